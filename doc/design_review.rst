@@ -1,0 +1,254 @@
+Design review
+=============
+
+Before design work this specification was reviewed against the requirements
+alone. The review worked concrete cases through it step by step (area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards), recomputed its
+budgets, and reported only faults that it could show with a failing case.
+Findings R1 to R16 come from that review. A second review of the unit
+boundaries added cases S1 to S5. Every fix below is already written into the
+specification.
+
+The covering runs are the bench runs (``workload``, ``port_gbps``,
+``hazards``, ``packets``, ``epoch``, ``freelist``, ``spill``, ``linerate``,
+``resets``, ``reset_min``, ``apb`` and ``dequeue``) and the flow and timing
+checks named in the table. A row stays open until a run shows its fix
+holding. None of the flow and timing checks has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 20 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Ports 0 and 1 send overlapping 1,500-byte packets to queue 9. Linked
+       cell by cell, the queue reads 0a, 1a, 0b, 1b, and the egress sees two
+       starts before one end.
+     - serious
+     - Each port chains its packet privately, and the packet is appended
+       whole at its last cell through the next-table write queue.
+     - ``packets`` (overlapping multi-cell packets from several ports into
+       one queue, checked packet by packet), ``workload`` with multi-cell
+       packets
+     - open
+   * - R2
+     - Queue 5 holds one cell whose stale next entry names a cell of queue 9.
+       An append in the cycle after the pop that empties queue 5 meets the
+       pop's head write-back. If the write-back wins, the cell of queue 9 is
+       dequeued and freed twice, and the appended cell leaks.
+     - serious
+     - A pop of the last cell writes no head. An append in the pop's cycle
+       or the next uses the count after the pop, and its head load wins.
+       After a meet the forwarded id wins in the bypass.
+     - ``hazards`` (one-cell queue, appends at every offset from -2 to +3
+       around one or two pops), the every-cycle assertion that each id is
+       in exactly one place
+     - open
+   * - R3
+     - Queue 7 spills packets 1 to 20, returns on chip a sweep later, and
+       packet 21 leaves the dequeue port while 1 to 20 are still in the HBM.
+       Nothing at the pins shows the order.
+     - serious
+     - A 4-bit epoch a queue, changed at each switch and carried on every
+       dequeue beat and spill half, with the fence on packets admitted
+       before the previous switch.
+     - ``epoch`` (a queue flipped to spill and back within two sweeps, order
+       checked per port across both ports)
+     - open
+   * - R4
+     - The egress is paused with 70 cells free. Eight ports each hold five
+       72-byte packets and start a 1,518-byte one, needing 88 cells. The
+       ingress waits for ids and every ``ready`` falls.
+     - serious
+     - With no free id inside a packet, the rest is dropped and the stored
+       part is appended with ``abort`` and counted. ``BUF_LOW`` defaults to
+       64 cells, derived from eight unfinished packets.
+     - ``freelist`` (egress paused, buffer filled to ``BUF_LOW`` plus 6,
+       mixed lengths on every port, ``ready`` high, counters checked)
+     - open
+   * - R5
+     - A half holds one cell, so the spill port carries 281 M cells a second
+       at 72 bytes, not 288 Gb/s of packets. Three ports at 75 Gb/s into a
+       spilling queue offer 306 M cells a second, credit runs out and
+       ``ready`` falls.
+     - serious
+     - Spill capacity is stated in cells, and ``spill_low`` makes the ports
+       drop new spill packets instead of stopping credit.
+     - ``spill`` (three ports at 75 Gb/s of 72-byte packets into one
+       spilling queue), ``port_gbps`` variant with spill below drop
+     - open
+   * - R6
+     - With all gates at the clock generator the related clocks share about
+       100 ps and run 530 ps apart each. The 5% derate adds 53 ps to 70 ps
+       of skew, 123 ps at SS.
+     - serious
+     - One ``clk_core`` trunk with matched clock groups at each point of
+       use, which cuts the unshared path to about 330 ps (33 ps of derate).
+       The budget has a derate row.
+     - Flat timing at SS and FF with sign-off's derates after the first top
+       tree, skew on the gearbox paths of ``u_port0`` and ``u_port7``, the
+       occupancy and the admission paths. Not run yet.
+     - open
+   * - R7
+     - ``clk_half_out`` leaves mid-spine at 250 to 370 ps while the port
+       registers clock at about 630 ps. Source data changing 300 ps after
+       the pin edge misses hold on every port input, while sign-off, which
+       counts from the mean register arrival, passes.
+     - serious
+     - The forwarded clocks leave from a clock group of their own, padded to
+       the mean arrival at their registers within 30 ps.
+     - Flat timing of ``port*`` and ``spill_*`` against the forwarded clocks
+       at SS and FF, with the pin-to-register offset. Not run yet.
+     - open
+   * - R8
+     - With the phase counter in reset the divided clocks either run at
+       ``clk_core`` rate or stop with stale beats that the core side reads
+       after the release, and separate synchronizers let the domains leave
+       reset a clock apart.
+     - serious
+     - The counter leaves reset first with the divided gates closed. The
+       three domains leave reset together on one ``clk_qtr`` edge at least
+       two ``clk_qtr`` cycles later. ``ready`` and ``spill_valid`` fall with
+       the reset, and the forwarded clocks stop during it.
+     - ``resets`` (four-state, release at each of the four counter phases
+       in mid-traffic), ``reset_min``
+     - open
+   * - R9
+     - After a write of ``DROP_DELAY[2]`` and ``BUF_LOW``, ``rst_core_n``
+       alone returns the core copies to their reset values while APB still
+       reads the written ones. ``rst_apb_n`` alone does the reverse.
+     - serious
+     - The ``clk_core`` family pulls a snapshot of the settings at each
+       sweep and after its own reset. ``apb_pready`` never waits on it for
+       a settings access.
+     - ``apb`` (settings written, each reset pulsed alone, read back,
+       admission follows within one sweep, access during a core reset and
+       in the first ``pclk`` cycle after each reset), ``resets``
+     - open
+   * - R10
+     - A core gate with its enable tied high passes no edge in OpenSTA, so
+       the flow's repair never sees the top's ``clk_core`` registers, the
+       macros and the next-table loop, which sign-off then times.
+     - moderate
+     - No gate has a constant on its enable or test pin. ``test_mode`` and
+       ``scan_en`` stay free in the flow's SDC and are set by case analysis
+       only in sign-off's modes.
+     - Placed-stage check after the top floorplan (``check_setup`` lists no
+       unclocked register in either mode) and the flow's ``clk_core`` slack
+       compared with sign-off's. Not run yet.
+     - open
+   * - R11
+     - A queue idle for 20 sweeps has a rate near 0, so the first 4 cells of
+       a burst exceed delay times rate and packets drop with 380 cells free.
+     - moderate
+     - Per-class drop and spill floors, thresholds taken as the larger of
+       floor and delay times rate, and at least ``rate_shift`` fraction bits
+       in the rate.
+     - ``epoch`` (a burst into an idle queue, its dropped-packet counter at
+       zero while the occupancy is under the floor)
+     - open
+   * - R12
+     - An end beat with ``bytes`` = 0 wraps the cell's byte count to its
+       maximum, and the dequeue sends 14 unwritten words of an earlier packet
+       as valid data.
+     - moderate
+     - The rx takes such a count as 32, ends an open packet at a start,
+       discards a beat outside a packet, and counts each case.
+     - ``packets`` (end beats of 0, 33 and 63 bytes, a start inside a packet
+       and a beat without start, each followed by a clean packet)
+     - open
+   * - R13
+     - A 128 x 56 um partition holds 4,200 um2 at 58.6%. At 58% it needs
+       56.7 um of height, and the stack grows to 523.6 um in 520.
+     - moderate
+     - 130 x 56.16 um (208 rows), with growth taken in width.
+     - Floorplan check in CI (utilization at the first synthesis, stack
+       height against 520 um). Not run yet.
+     - open
+   * - R14
+     - The registers the units need come to about 12,500, and without enable
+       flops and with hold buffers at the macro inputs the top is near
+       40,000 cells, while ``NUM_BANKS`` moves about 1,100.
+     - minor
+     - The top's planned size is corrected from the first synthesis, never
+       padded or cut. A miss of its cell limit is recorded as a miss.
+     - First synthesis, counts by level with flops and enable muxes apart.
+       Not run yet.
+     - open
+   * - R15
+     - A lone port at 1,500 bytes needs 0.687 words a cycle and keeps about
+       0.71 against a dequeue that streams full cells with priority. Not
+       shown to fail.
+     - risk
+     - None yet, because no failing case was shown. The arbiter is checked
+       cycle by cycle in a model before its RTL is fixed.
+     - ``linerate`` at 1,500 bytes on all ports with the egress streaming
+       full cells, ``ready`` never falling, and the arbiter cycle model
+     - open
+   * - R16
+     - ``port_gbps`` counted as linked cells is capped near 52 Gb/s by the
+       egress, and counted at the port the 103.5 Gb/s bound does not apply.
+     - minor
+     - It counts beats taken at the port, dropped packets included, and a
+       directed run checks that ``ready`` never falls at exactly line rate.
+     - ``workload`` (``port_gbps``), ``linerate``
+     - open
+   * - S1
+     - Queue 7 switches from spill back to on chip while cells of the epoch
+       before the spill are still in its list. The new packets join the
+       same list, and its single epoch register labels the old cells with
+       the new epoch, so the egress takes them after the spilled packets.
+     - serious
+     - A queue returns to on chip only when its on-chip list is empty.
+     - ``epoch`` (switch back requested while cells remain on chip)
+     - open
+   * - S2
+     - With an in-order top buffer, a head word whose bank is claimed by the
+       dequeue blocks every word behind it, and a port at 1,500 bytes falls
+       below its 0.687 words a cycle.
+     - moderate
+     - Each port's top buffer asks for banks for any buffered word and
+       writes words out of order. Buffer and credits are 8 words, to be
+       confirmed by the arbiter cycle model. ``NUM_BANKS`` stays 12 unless
+       the model shows otherwise.
+     - ``linerate``, ``workload``, the arbiter cycle model
+     - open
+   * - S3
+     - While ``spill_ready`` is low, long spill packets already open at
+       several ports keep arriving. A backlog watermark stops only new
+       packets, the open ones fill the port buffers, and ``ready`` falls.
+     - serious
+     - ``spill_low`` also rises when two spill packets are open at the top.
+       A port cuts an open spill packet short when its buffer holds 12 of
+       its 16 beats, with ``spill_abort`` on the last half.
+     - ``spill`` (``spill_ready`` held low during long spill packets on
+       several ports, ``ready`` high, truncations counted and marked)
+     - open
+   * - S4
+     - Port 2's cell A waits on lane 0 behind a full beat register while its
+       cell B is granted lane 1 and is taken first. The HBM controller
+       rebuilds port 2's packet with B before A.
+     - serious
+     - A port changes spill lanes only after all its earlier halves have
+       been taken at the spill port.
+     - ``spill`` (per-port order of halves checked beat by beat)
+     - open
+   * - S5
+     - The admission update from the north band to port 0 has about 210 ps
+       of unshared top path plus the partition's 280 ps tree. The derate
+       gives 49 ps, which with 30 ps of spread and 30 ps of tree skew is
+       109 ps.
+     - serious
+     - Top-to-partition crossings are budgeted apart. Before the partition
+       is hardened, the unshared branch, gate and partition tree are held
+       below 400 ps on each side (40 ps of derate, 100 ps in all).
+     - Placed-stage checks of the clock tree and flat timing at SS and FF
+       on the top-to-partition crossings of ``u_port0`` and ``u_port7``.
+       Not run yet.
+     - open

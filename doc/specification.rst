@@ -1,0 +1,710 @@
+Specification
+=============
+
+Quillwort-BM is the ingress buffer manager of one eight-port pipe of a
+deep-buffer routing switch. The switch has twelve such pipes (96 ports of
+100GbE), and four pipes share each of three HBM stacks. Each of the eight
+ports hands the block a stream of packets. The block cuts the packets into
+256-byte cells, decides from the state of each packet's queue whether to keep
+it on chip, send it to the HBM controller (spill) or drop it, and keeps the
+on-chip cells in 64 linked-list queues until the egress scheduler asks for
+them. A delay estimator watches how fast each queue drains and sets the
+admission states so that a queue that would wait too long spills or drops
+instead of filling the buffer.
+
+The kit is ASAP7. Timing is signed off at the slow corner (SS, 0.63 V,
+100 C) and the fast corner. The pins, the registers and every visible
+outcome are given in the interface chapter. The clocks and resets are given
+in the clocking chapter.
+
+
+Levels and sizes
+----------------
+
+The block has two levels. The port partition is hardened once and placed
+eight times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 26 14 24
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Cell limit of the specification
+   * - top
+     - ``quillwort_bm``
+     - 1
+     - 19,000
+     - 38,000
+   * - port partition
+     - ``qbm_port``
+     - ``u_port0`` to ``u_port7``
+     - 21,000 each
+     - 42,000
+
+The block holds about 187,000 placed cells and 26 SRAM macros. The sizing
+parameter is ``NUM_BANKS``, planned at 12. With the pointer layout below it
+can be 11 or 12, and each bank adds 144 Gb/s of access bandwidth and about
+1,100 cells. Its final value is set after the first synthesis, to bring the
+total nearest 187,000 cells.
+
+The planned cell counts are estimates. Counting the registers that the units
+below need already puts the top near 40,000 cells, because ASAP7 has no flop
+with an enable (every held register takes a mux) and every macro input needs
+hold buffers. The eight ingress buffers alone hold 8 x 8 x 128 = 8,192 flops.
+``NUM_BANKS`` is therefore expected to settle at 11, and the top's own count
+is expected to be above its limit of 38,000 even then. The top's size is
+taken from the first synthesis and is never padded or cut to fit. A miss of
+the limit is recorded as a miss.
+
+Cell counts at the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The measured columns are filled from the first synthesis of each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 12 16 16 16
+
+   * - Level
+     - Planned cells
+     - Planned flops
+     - Measured cells
+     - Measured flops
+     - Measured area (um2)
+   * - ``qbm_port``, one copy
+     - 21,000
+     - 7,500
+     -
+     -
+     -
+   * - ``qbm_port``, eight copies
+     - 168,000
+     - 60,000
+     -
+     -
+     -
+   * - ``quillwort_bm``, own cells
+     - 19,000
+     - 12,500
+     -
+     -
+     -
+   * - Whole block
+     - 187,000
+     - 72,500
+     -
+     -
+     -
+   * - SRAM macros
+     - 26
+     -
+     -
+     -
+     -
+
+The synthesis report is also to show the enable muxes apart from the flops,
+since they are the largest part of the top's excess over its estimate.
+
+
+Data flow
+---------
+
+A port's packets arrive as 256-bit beats on ``clk_half``. The partition
+checks the stream, looks up the queue's admission state at the start beat,
+and cuts the packet into cells of 256 bytes (eight beats) and at its end. It
+buffers up to 16 beats and turns each beat into one or two 128-bit words
+through a 2:1 gearbox onto ``clk_core``, sending a word only when it holds a
+credit from the top.
+
+At the top each port's words enter an 8-word buffer in the spine. Words of
+on-chip cells are written into the data banks, one word a bank a cycle.
+Words of spill cells go to one of two spill lanes and through a 4:1 gearbox
+into 1024-bit beats on ``clk_qtr``. The link manager links each stored
+packet into its queue once its last cell is written. The egress scheduler
+asks for cells by queue number, and the dequeue path pops the cell and reads
+its words from four banks at a time into 512-bit beats.
+
+The delay estimator runs on ``clk_qtr`` in the north band. It sweeps the 64
+queues, updates each queue's drain rate from the pops, compares the queue's
+occupancy with thresholds of its class and broadcasts the admission state
+to the eight partitions. The APB registers run on ``pclk``.
+
+
+Units
+-----
+
+Port partition
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``qbm_port_rx``
+     - half
+     - Input register and the protocol repairs, with the protocol-error
+       counter.
+   * - ``qbm_port_admission``
+     - half
+     - 64-entry admission table (state and epoch), the decision at the start
+       beat held for the packet, the ``buf_low`` and ``spill_low`` overrides,
+       the dropped-packet counters (64 of 32 bits), the dropped-byte counter
+       (48 bits) and the count of admitted packets.
+   * - ``qbm_port_segmenter``
+     - half
+     - Cuts cells at 256 bytes and at the packet's end, and tags each cell
+       with queue, destination (bank or spill), epoch, ``sop``, ``eop``,
+       ``abort`` and byte count. Truncates an open spill packet when the
+       buffer nears full.
+   * - ``qbm_port_buffer``
+     - half
+     - 16 beats of 256 bits. Absorbs credit stalls.
+   * - ``qbm_port_gearbox``
+     - half to core
+     - 2:1, one beat into one or two words.
+   * - ``qbm_port_out``
+     - core
+     - Credit counter and output word register.
+
+The partition's east pins carry the word stream (``word_*``), the returning
+``credit`` pulse, the admission updates (``adm_*``), the ``buf_low`` and
+``spill_low`` levels, the count of admitted packets (``adm_count``), the
+statistics read port (``stat_*``), the two clocks, the reset and scan. Its
+west pins are the port stream (``rx_*``). Every top-level port has a buffer
+of the top between it and any partition pin.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``qbm_clock_gen``
+     - core
+     - Reset synchronizer, phase counter and release sequence. Drives the
+       clock groups (``qbm_clock_group``) placed at each point of use.
+   * - ``qbm_ingress``
+     - core
+     - Per port an 8-word buffer with credit return on removal, a free cell
+       id taken ahead, bank write requests for any buffered word, the
+       port's private cell chain, append requests and spill cell requests.
+   * - ``qbm_bank_arbiter``
+     - core
+     - Per bank one access a cycle. Dequeue reads first, then the ports
+       round-robin. Spill lanes are granted for whole cells.
+   * - ``qbm_bank`` (x ``NUM_BANKS``)
+     - core
+     - Input register, 8:1 write mux and the two macros.
+   * - ``qbm_link_manager``
+     - core
+     - Head, tail, head metadata, occupancy and epoch of every queue in
+       flops. The next table with its write queue, the free-cell FIFO, and
+       the append and pop pipelines.
+   * - ``qbm_dequeue``
+     - core
+     - Request register, pop, beat sequencer, read crossbar from the banks to
+       four lanes, output register and the delayed free.
+   * - ``qbm_spill``
+     - core to qtr
+     - Two 128-bit spill lanes, the 4:1 gearbox into 1024-bit beats (each
+       half one lane's four words) and ``spill_low``.
+   * - ``qbm_delay_estimator``
+     - qtr
+     - Sweep, drain rates, two pipelined multipliers, thresholds, the epoch
+       fence and the admission broadcast.
+   * - ``qbm_apb``
+     - pclk
+     - Registers, the settings snapshot and the status reads, with
+       handshakes to the ``clk_core`` family.
+   * - ``qbm_thru``
+     - thru
+     - Two register stages, no reset, latency exactly two cycles.
+
+Every macro sits behind a wrapper (``qbm_sram_256x128``, ``qbm_rf_128x64``)
+with its own behavioural model, and every clock gate behind
+``qbm_clock_gate``.
+
+
+Memories and the cell layout
+----------------------------
+
+A cell id is ``{k[4:0], r[3:0]}`` with ``r`` < ``NUM_BANKS``, so there are
+32 x ``NUM_BANKS`` cells (384 at 12 banks). Word w (0 to 15) of cell (k, r)
+is stored in bank ``(r + w) mod NUM_BANKS`` at address ``{k, w}``. For one
+bank and one address the cell is fixed (``r = (bank - w) mod NUM_BANKS``),
+so every bank address holds exactly one word of one cell, and the 512
+addresses of each bank are all used. Four consecutive words of a cell always
+lie in four different banks, which lets the dequeue read a 512-bit beat in
+one cycle. A port's successive words walk around the banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Memory
+     - Macro
+     - Use
+   * - data bank (x ``NUM_BANKS``)
+     - 2 x ``fakeram_256x128`` (1RW)
+     - 512 words of 128 bits, one read or write a ``clk_core`` cycle.
+       Address bit 8 (``k[4]``) selects the macro.
+   * - next table
+     - ``fakeregfile_128x64`` (1R1W, bit mask)
+     - Word ``{k, r[1:0]}``, lane ``r[3:2]`` (three lanes of 21 bits). The
+       entry of cell c holds its successor's id (9 bits), the successor's
+       ``sop`` and its metadata (``eop``, ``abort``, bytes minus one in 8
+       bits), 20 bits in all.
+   * - free-cell FIFO
+     - ``fakeregfile_128x64``
+     - Seven 9-bit ids a word (896 places for 384 ids), with a push buffer
+       and a pop buffer in flops.
+
+After reset the ids are handed out from a counter over every valid id before
+the FIFO is read, so no memory needs clearing after reset. The bank contents
+are never cleared. A cell's metadata travels with the pointer that leads to
+it (or in the queue's head metadata), so the dequeue knows the cell's length
+without reading the cell.
+
+The Liberty views of both macros are typical only (0.7 V, 25 C, clock to
+output 218 ps). The flow applies a 10% derate to them, and every figure in
+this specification that rests on them is an estimate.
+
+
+Enqueue
+-------
+
+The partition decides a packet's fate at its start beat and cuts it into
+cells. A beat of 17 to 32 bytes gives two words and a beat of 1 to 16 bytes
+gives one, and the cells start on beat boundaries, so a cell never shares a
+word with another.
+
+The top allocates a cell id when the first word of an on-chip cell is
+written, from the id that the port's buffer took ahead. Packets are linked
+whole. Each port chains its packet's cells privately (``next[previous]``
+gets each new cell when it completes), and the packet is appended at its
+last cell: ``next[tail[q]]`` gets the first cell, ``tail[q]`` the last, and
+the queue's count rises by the packet's cells. Appending to an empty queue
+loads the head registers directly. Chain writes and appends share one
+next-table write a cycle through a short write queue, and the queue's state
+changes only when the append's write retires, so a pop never reads an entry
+that is still waiting in the write queue. Because packets are appended whole,
+packets from several ports never interleave in a queue.
+
+The longest packet is 9,216 bytes (36 cells). If no free id is left inside
+a packet, the rest of it is dropped, the stored part is appended with
+``abort`` on its last cell, and ``FREE_ABORTS`` counts it. If the first cell
+finds no id, the packet is discarded whole and counted the same way. A port
+is therefore never stalled by the free list.
+
+Free-cell watermark
+~~~~~~~~~~~~~~~~~~~
+
+``buf_low`` makes the partitions drop new on-chip packets before the free
+list runs out. It is raised while ``FREE_COUNT`` < ``BUF_LOW``, and its
+default of 64 cells covers eight unfinished packets. When ``buf_low`` rises,
+each port can still need ids for the packet that it has already admitted and
+for the admitted beats in its buffer ahead of the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Ids still needed by one port after ``buf_low`` rises
+     - Cells
+   * - open packet of up to 1,518 bytes
+     - 6
+   * - beats in the 16-beat port buffer (512 bytes)
+     - 2
+   * - one port
+     - 8
+   * - eight ports
+     - 64
+
+The words in the top's 8-word buffer belong to cells that already hold an
+id, so they add nothing. Jumbo packets, or many short packets waiting in a
+stalled buffer, can need more than this. They are then cut short with
+``abort`` and counted, so the watermark only makes that case rare. You can
+raise ``BUF_LOW`` for jumbo traffic, but eight open jumbo packets would need
+288 cells, which would leave only 96 for the queues.
+
+
+Dequeue
+-------
+
+A pop takes ``head[q]``, reads ``next[head]`` and writes the result to
+``head[q]`` one cycle later. A pop of the same queue in the next cycle uses
+the next table's read data directly as its id and as its next read address.
+This path (macro clock to output of 240 ps with the derate, a bypass mux and
+the address setup) is the one-cycle loop of the design, so the next table is
+placed beside the queue-state flops. The 240 ps is an estimate from the
+typical-only model.
+
+Appends and pops that meet on one queue follow three rules:
+
+#. A pop that takes the last cell of a queue does not write the head back,
+   because the next-table entry of that cell is stale.
+#. An append in the pop's cycle or in the cycle after uses the count after
+   the pop, and its head load wins over the pop's write-back.
+#. In the cycle after a meet, the forwarded id has priority over the next
+   table's read data in the bypass.
+
+Every id is at all times in exactly one place: the free counter, the free
+FIFO and its buffers, a port's chain or cell, a queue, or a dequeue in
+flight. The link manager asserts this every cycle in simulation. A freed id
+is pushed to the FIFO only after the last bank read of its cell has been
+issued, so a new write to the cell can never overtake that read. A request
+for an empty queue returns one beat with ``deq_empty``.
+
+Dequeue latency
+~~~~~~~~~~~~~~~
+
+The requirement is a first beat within 8 ``clk_core`` cycles of the request
+edge without bank contention. Dequeue reads have priority at every bank, so
+port traffic never adds to the latency. Numbering the ``clk_core`` edges from
+the request edge (edge 0), the stages are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage registered at that edge
+   * - 0
+     - request register
+   * - 1
+     - queue lookup, pop and next-table read. The popped id and metadata are
+       registered.
+   * - 2
+     - bank addresses of the first beat. The bank claim is registered.
+   * - 3
+     - read enables and addresses for the bank slot
+   * - 4
+     - bank input register
+   * - 5
+     - macro read (macro clock edge)
+   * - 6
+     - read crossbar to the lane register
+   * - 7
+     - output register
+   * - 8
+     - the first beat is sampled by the egress
+
+The stages use all eight cycles, so the bound is met with no cycle to spare.
+A wire stage to the far banks would have to be paid for by merging two of
+the stages above, for example by registering the claim and the read address
+at the same edge. The bench's dequeue run measures the latency.
+
+
+Admission and the delay estimator
+---------------------------------
+
+The estimator takes one queue each ``clk_qtr`` cycle, so a sweep of 64
+queues takes 256 ``clk_core`` cycles (228 ns). At each visit it adds the
+queue's pops since the last visit into its drain rate
+(``rate += (count - rate) >> shift``, in U9.8 with at least ``shift``
+fraction bits), and compares the occupancy with the larger of a floor and a
+delay times the rate, for drop and for spill. The floors keep a burst into
+an idle queue from being dropped while the buffer is empty, because an idle
+queue has a rate of 0. The exact arithmetic and the switching rule are in the
+interface chapter.
+
+The two products (a 16-bit delay times a 17-bit rate) come from two
+pipelined multipliers that split each operand in halves and add the partial
+products in a second registered stage (Ramos Lara, *Diseño de Subsistemas
+Aritméticos*, section 3.4.5, pipelined multipliers). At ``clk_qtr`` the
+visit has four ``clk_core`` cycles of time, and the pipeline takes one
+queue a cycle.
+
+Between two visits of a queue the eight ports can store up to 128 cells
+(eight words a cycle for 256 cycles), so the global ``buf_low`` watermark,
+compared every ``clk_core`` cycle, makes the partitions drop new on-chip
+packets before the estimator sees a full buffer.
+
+The estimator works from a snapshot of the APB settings, pulled at the
+start of each sweep and after its own reset. Either reset alone therefore
+takes effect within one sweep, and ``apb_pready`` never waits on the
+``clk_core`` family.
+
+Epoch fence
+~~~~~~~~~~~
+
+Each partition counts the packets that it admits (modulo 64, ``adm_count``).
+The top counts, per port, the packets that finish: appends retired by the
+link manager, packets discarded whole at the top, and spill packets whose
+last half was taken at the spill port. When a queue switches, the estimator
+records every port's admitted count as the queue's fence, taken after the
+update has reached the partitions. The queue's next switch waits until every
+port's finished count has reached its fence. A switch to on-chip also waits
+for the queue's on-chip list to be empty. The fence counts packets of every
+queue, which can only delay a switch and never reorders one. A port's
+unfinished packets all have data inside the block (its 16-beat buffer, its
+8-word top buffer, the spill lanes and the next-table write queue), so a port
+has well under 64 of them at once, and 6-bit counters compared modulo 64 are
+enough.
+
+
+Spill
+-----
+
+A spill cell's words leave the port's top buffer on one of two 128-bit
+lanes. A lane is granted to a port for a whole cell. Each lane's 4:1 gearbox
+fills one 512-bit half per ``clk_qtr`` cycle with up to four words of one
+cell, and the two halves leave together as a 1024-bit beat, ping-ponging
+between two beat registers so that one can wait for ``spill_ready`` while
+the other fills. A half never holds words of two cells, so a cell of five
+words (a 72-byte packet) takes two halves, eight word slots. A port changes
+lanes only after all its earlier halves have been taken, which keeps each
+port's halves in order at the pin.
+
+``spill_low`` is raised when the spill backlog at the top reaches
+``SPILL_LOW.backlog`` cells or the open spill packets at the top reach
+``SPILL_LOW.open_limit``. While it is raised the partitions drop new spill
+packets, so ``ready`` never falls for spill. A spill packet that is open at a
+port when the lanes back up is cut short once the port's buffer holds 12 of
+its 16 beats, and its last half carries ``spill_abort``.
+
+
+Rates
+-----
+
+Line rate is counted with 20 bytes of preamble and gap a packet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - 72-byte packets at 100 Gb/s, one port
+     - 135.9 Mpps, 3 beats and 5 words a packet, 0.604 words a ``clk_core``
+       cycle
+   * - 1,500-byte packets at 100 Gb/s, one port
+     - 8.22 Mpps, 47 beats, 94 words and 6 cells a packet, 0.687 words a
+       cycle
+   * - eight ports at 72 bytes
+     - 0.966 cell appends and 4.83 bank writes a cycle
+   * - bank load at 72 bytes with 4 dequeue reads a cycle
+     - (4.83 + 4) / 12 = 74%
+   * - bank load at 1,500 bytes with 4 dequeue reads a cycle
+     - (5.50 + 4) / 12 = 79%
+   * - port rate allowed by one append a cycle
+     - 1.125 G / 8 = 140.6 Mpps, 103.5 Gb/s at 72 bytes
+   * - one bank
+     - 128 bits x 1.125 GHz = 144 Gb/s
+   * - port stream
+     - 256 bits x 562.5 MHz = 144 Gb/s
+   * - dequeue port
+     - 512 bits x 1.125 GHz = 576 Gb/s
+   * - spill port
+     - 1024 bits x 281.25 MHz = 288 Gb/s, 562.5 M halves a second
+   * - spill capacity at 72 bytes (two halves a cell)
+     - 281 M cells a second, 207 Gb/s of line rate
+   * - spill capacity at 256-byte cells (four halves)
+     - 140.6 M cells a second, 288 Gb/s
+
+Three ports at 75 Gb/s of 72-byte packets into one spilling queue offer
+306 M cells a second, more than the spill port carries, which is why the
+spill path drops through ``spill_low`` instead of stopping credit.
+
+A lone port at 1,500 bytes needs 0.687 words a cycle. Against a dequeue that
+streams full cells with priority it keeps, by a hand count, only about 0.71
+words a cycle before any conflict with other ports. This margin is too thin
+to trust without a cycle model of the arbiter, which is checked before the
+arbiter's RTL is fixed. The figure is an estimate.
+
+
+Credit loop and buffer depths
+-----------------------------
+
+A partition sends a word only with a credit, and the top returns a credit
+when it removes a word from the port's buffer. The loop, in ``clk_core``
+edges after the partition's output register launches a word, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Step
+   * - 1
+     - spine input register
+   * - 2
+     - write into the port's top buffer
+   * - 3
+     - earliest bank grant, removal from the buffer, credit register
+   * - 4
+     - credit pulse registered at the partition's pin
+   * - 5
+     - credit counter updated
+   * - 6
+     - a word sent on that credit is launched
+
+A credit is therefore back in use 6 cycles after its word left. The gearbox
+can deliver one word a cycle, so 6 credits keep a port at full rate when no
+word waits at the banks. The top buffer (``PORT_FIFO_WORDS``) and the credit
+count are set to 8 words a port. The two extra words let the arbiter pick
+any buffered word whose bank is free, so a word blocked by a dequeue claim
+does not stop the port. By Little's law, at 8 credits a port's words can
+spend on average 8 / 0.687 = 11.6 cycles in the loop at 1,500 bytes, and
+8 / 0.604 = 13.2 cycles at 72 bytes, so a word can wait 5.6 or 7.2 cycles
+at the banks on average before the port falls below line rate. The 16-beat
+partition buffer then absorbs the bursts. The depth of 8 is to be confirmed
+by the arbiter's cycle model, and if the model needs more, the shared
+constant is changed.
+
+
+Scan
+----
+
+Scan flops replace every flop but the reset synchronizers, since all other
+flops use synchronous resets. Chains are built per clock domain with at most
+2,000 flops a chain. The partition has five chains (about 1,500 flops each
+at its estimate of 7,500 flops), and the top twelve, which take up to 24,000
+flops over its five domains (core, half, qtr, pclk and thru). The
+partition declares ``scan_en``, ``test_mode``, ``scan_in[4:0]`` and
+``scan_out[4:0]`` in its RTL, and its chains go to top-level ports. The split
+of each level's chains between its domains is set from the first
+synthesis. Shift runs at 100 MHz with the dividers bypassed.
+
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Region
+     - Extent
+     - Content
+   * - west strip
+     - x 0 to 6 um
+     - Port input buffers, with placed taps.
+   * - partition stack
+     - x 6 to 136 um
+     - ``qbm_port``, eight partitions of 130 x 56.16 um with 10 um channels,
+       port 7 at the north and port 0 at the south.
+   * - spine
+     - x 136 to 196 um
+     - ``qbm_ingress``, the clock generator at mid-height, the link manager
+       and its two register files, and the pass-through corridor.
+   * - bank field
+     - x 196 to 342 um
+     - Four columns of six ``fakeram_256x128`` with their pins facing three
+       logic channels, the bank logic and write muxes.
+   * - east zone
+     - x 342 to 382 um
+     - Read crossbar, dequeue output and the ``deq_*`` pins.
+   * - north band
+     - y 545 to 570 um
+     - APB, delay estimator and the first pass-through stage.
+   * - south band
+     - y 0 to 25 um
+     - Spill gearbox under the ``spill_*`` pins and the second pass-through
+       stage.
+
+The die is about 382 x 570 um. Its height follows the partition stack and its
+width the bank field.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition's cell area is estimated from its 7,500 scan flops and 13,500
+other cells, plus 10% for the clock tree and repair:
+
+.. code-block:: text
+
+   scan flops     7,500 x 0.3645 um2 (SDFHx1_ASAP7_75t_R)   = 2,734 um2
+   other cells   13,500 x about 0.080 um2                    = 1,080 um2
+   subtotal                                                  = 3,814 um2
+   with 10% for tree and repair                              = 4,195, about 4,200 um2
+
+   outline at 58% utilization   4,200 / 0.58                 = 7,241 um2
+   height, 208 rows of 0.27 um                               = 56.16 um
+   width   7,241 / 56.16 = 128.9, rounded up                 = 130 um
+   outline 130 x 56.16                                       = 7,300.8 um2
+   utilization 4,200 / 7,300.8                               = 57.5%
+
+The outline is redone at the first synthesis from the measured area, and its
+growth is taken in width (``width = area / (0.58 x 56.16 um)``, rounded up to
+the 0.054 um site), because the stack cannot grow in height. Every 100 um2
+of extra cells adds 3.1 um of width.
+
+Stack and channels
+~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   eight partitions   8 x 56.16   = 449.28 um
+   seven channels     7 x 10.00   =  70.00 um
+   stack                          = 519.28 um
+   die height less the two bands   570 - 25 - 25 = 520.00 um
+   spare                          =   0.72 um
+
+One more row in every partition would add 2.16 um, so the partition height
+is fixed at 208 rows and the channels at their limit of 10 um.
+
+Bank field
+~~~~~~~~~~
+
+A ``fakeram_256x128`` is 16.72 x 84.0 um. Six in a column are 504 um high,
+which fits in the 520 um between the bands. Four columns take 66.88 um of the
+field's 146 um, which leaves 79.12 um for the three logic channels and the
+macro halos. The two ``fakeregfile_128x64`` (8.36 x 33.6 um) sit in the
+spine beside the queue-state flops.
+
+Pins and routing
+~~~~~~~~~~~~~~~~
+
+A port's 272 stream pins sit on the west edge beside its partition, one
+every 0.21 um of its 56.16 um, which uses about a quarter of the M4 tracks
+(0.048 um pitch). The port words leave the partitions' east pins on M4, are
+registered in the spine, and cross the bank field on M6, the only horizontal
+layer over the macros, which block M1 to M4. The 1,024 word bits and their
+controls take about 16% of the 7,875 M6 tracks over a 504 um column. The
+pass-through runs north to south on M7 in the spine (320 wires at 0.064 um
+pitch take 20.5 um of its 60 um width), crossing the port words at right
+angles, with repeaters in the spine's rows. Partitions route M1 to M5. The
+top routes signals on M1 to M7, and M8 and M9 carry power.
+
+
+Power
+-----
+
+The static IR drop limit of 3% a rail is shared between the levels, because
+a partition cell sees the top's drop at its power pins plus the partition's
+own drop.
+
+.. code-block:: text
+
+   rail voltage at SS                 0.63 V
+   limit, 3% a rail                   18.9 mV
+   top, from the bumps on M9          2.5%  = 15.75 mV
+   partition, from its M5 pins        0.5%  =  3.15 mV
+
+Partitions place their supply on M1 to M5 with power pins on M5. The top
+carries its mesh on M8 and M9 and joins the partitions and the macros through
+M6 and M7 straps.
+
+For IR analysis each ``fakeram_256x128`` draws 4 mW and each
+``fakeregfile_128x64`` 1 mW:
+
+.. code-block:: text
+
+   data banks      24 x 4 mW   = 96 mW
+   register files   2 x 1 mW   =  2 mW
+   macros                      = 98 mW, 156 mA at 0.63 V
+   one bank column  6 x 4 mW   = 24 mW, 38 mA
+
+The logic's power comes from the activity of the bench's workload run, which
+has not been run yet.
