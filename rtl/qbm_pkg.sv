@@ -20,7 +20,7 @@ package qbm_pkg;
   localparam int MAX_PACKET_CELLS = 36;
 
   // credit loop between a partition and the top
-  localparam int PORT_FIFO_WORDS = 8;
+  localparam int PORT_FIFO_WORDS = 12;
 
   // admission states
   localparam logic [1:0] STATE_ONCHIP = 2'd0;

@@ -1,0 +1,78 @@
+// Data bank
+module qbm_bank
+  import qbm_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  rd_en,
+  input  logic [BANK_ADDR_W-1:0]                rd_addr,
+  input  logic                                  wr_en,
+  input  logic [2:0]                            wr_port,
+  input  logic [NUM_PORTS-1:0][BANK_ADDR_W-1:0] wr_addr,
+  input  logic [NUM_PORTS-1:0][WORD_W-1:0]      wr_data,
+  output logic [WORD_W-1:0]                     rdata
+);
+
+  logic                   access_q;
+  logic                   write_q;
+  logic [BANK_ADDR_W-1:0] addr_q;
+  logic [WORD_W-1:0]      wdata_q;
+  logic                   upper_q;
+  logic [WORD_W-1:0]      lower_rdata;
+  logic [WORD_W-1:0]      upper_rdata;
+
+  // register the slot, a read wins over a write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_q <= 1'b0;
+      write_q  <= 1'b0;
+    end else begin
+      access_q <= rd_en | wr_en;
+      write_q  <= wr_en & ~rd_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_en) begin
+      addr_q <= rd_addr;
+    end else begin
+      addr_q <= wr_addr[wr_port];
+    end
+    wdata_q <= wr_data[wr_port];
+  end
+
+  // remember which macro was read
+  always_ff @(posedge clk) begin
+    if (access_q & ~write_q) begin
+      upper_q <= addr_q[8];
+    end
+  end
+
+  qbm_sram_256x128 u_lower (
+    .clk   (clk),
+    .ce    (access_q & ~addr_q[8]),
+    .we    (write_q),
+    .addr  (addr_q[7:0]),
+    .wdata (wdata_q),
+    .rdata (lower_rdata)
+  );
+
+  qbm_sram_256x128 u_upper (
+    .clk   (clk),
+    .ce    (access_q & addr_q[8]),
+    .we    (write_q),
+    .addr  (addr_q[7:0]),
+    .wdata (wdata_q),
+    .rdata (upper_rdata)
+  );
+
+  assign rdata = upper_q ? upper_rdata : lower_rdata;
+
+  // check that the arbiter never writes a bank the dequeue reads
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(rd_en & wr_en));
+    end
+  end
+
+endmodule

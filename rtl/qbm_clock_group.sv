@@ -1,0 +1,104 @@
+// Matched clock gate group
+module qbm_clock_group #(
+  parameter bit HAS_CORE = 1'b1,
+  parameter bit HAS_HALF = 1'b0,
+  parameter bit HAS_QTR  = 1'b0
+) (
+  input  logic clk_core,
+  input  logic rst_gen_n,
+  // a group without a gate leaves its enable unread
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic en_core,
+  input  logic en_half,
+  input  logic en_qtr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic rst_release,
+  input  logic test_mode,
+  output logic gclk_core,
+  output logic gclk_half,
+  output logic gclk_qtr,
+  output logic rst_n
+);
+
+  logic rst_q;
+
+  // Retime the release and each enable on the trunk. Every group has this
+  // one stage, so every gate of a kind opens on the same clk_core edge and
+  // every domain leaves reset on the same edge.
+  always_ff @(posedge clk_core) begin
+    if (!rst_gen_n) begin
+      rst_q <= 1'b0;
+    end else begin
+      rst_q <= rst_release;
+    end
+  end
+
+  assign rst_n = rst_q;
+
+  // gate the core branch
+  if (HAS_CORE) begin : g_core
+    logic en_core_q;
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_gen_n) begin
+        en_core_q <= 1'b1;
+      end else begin
+        en_core_q <= en_core;
+      end
+    end
+
+    qbm_clock_gate u_gate_core (
+      .clk       (clk_core),
+      .enable    (en_core_q),
+      .test_mode (test_mode),
+      .gclk      (gclk_core)
+    );
+  end else begin : g_no_core
+    assign gclk_core = 1'b0;
+  end
+
+  // gate the half branch
+  if (HAS_HALF) begin : g_half
+    logic en_half_q;
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_gen_n) begin
+        en_half_q <= 1'b0;
+      end else begin
+        en_half_q <= en_half;
+      end
+    end
+
+    qbm_clock_gate u_gate_half (
+      .clk       (clk_core),
+      .enable    (en_half_q),
+      .test_mode (test_mode),
+      .gclk      (gclk_half)
+    );
+  end else begin : g_no_half
+    assign gclk_half = 1'b0;
+  end
+
+  // gate the quarter branch
+  if (HAS_QTR) begin : g_qtr
+    logic en_qtr_q;
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_gen_n) begin
+        en_qtr_q <= 1'b0;
+      end else begin
+        en_qtr_q <= en_qtr;
+      end
+    end
+
+    qbm_clock_gate u_gate_qtr (
+      .clk       (clk_core),
+      .enable    (en_qtr_q),
+      .test_mode (test_mode),
+      .gclk      (gclk_qtr)
+    );
+  end else begin : g_no_qtr
+    assign gclk_qtr = 1'b0;
+  end
+
+endmodule

@@ -1,0 +1,350 @@
+// Ingress: port buffers, bank writes, links and spill lanes
+module qbm_ingress
+  import qbm_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  input  logic [NUM_PORTS-1:0]                  word_valid,
+  input  logic [NUM_PORTS-1:0][WORD_W-1:0]      word_data,
+  input  logic [NUM_PORTS-1:0][QUEUE_W-1:0]     word_queue,
+  input  logic [NUM_PORTS-1:0]                  word_spill,
+  input  logic [NUM_PORTS-1:0][EPOCH_W-1:0]     word_epoch,
+  input  logic [NUM_PORTS-1:0]                  word_first,
+  input  logic [NUM_PORTS-1:0]                  word_last,
+  input  logic [NUM_PORTS-1:0]                  word_sop,
+  input  logic [NUM_PORTS-1:0]                  word_eop,
+  input  logic [NUM_PORTS-1:0]                  word_abort,
+  input  logic [NUM_PORTS-1:0][7:0]             word_bytes,
+  output logic [NUM_PORTS-1:0]                  credit,
+
+  input  logic                                  free_valid,
+  input  logic [CELL_ID_W-1:0]                  free_id,
+  output logic                                  free_take,
+  input  logic [FREE_COUNT_W-1:0]               free_count,
+
+  output logic                                  link_valid,
+  input  logic                                  link_ready,
+  output logic                                  link_append,
+  output logic [CELL_ID_W-1:0]                  link_prev,
+  output logic [CELL_ID_W-1:0]                  link_id,
+  output logic [META_W-1:0]                     link_meta,
+  output logic [CELL_ID_W-1:0]                  link_tail,
+  output logic [5:0]                            link_cells,
+  output logic [QUEUE_W-1:0]                    link_queue,
+  output logic [EPOCH_W-1:0]                    link_epoch,
+  output logic [2:0]                            link_port,
+
+  input  logic [NUM_BANKS-1:0]                  deq_claim,
+  output logic [NUM_BANKS-1:0]                  bank_wr_en,
+  output logic [NUM_BANKS-1:0][2:0]             bank_wr_port,
+  output logic [NUM_PORTS-1:0][BANK_ADDR_W-1:0] bank_wr_addr,
+  output logic [NUM_PORTS-1:0][WORD_W-1:0]      bank_wr_data,
+
+  output logic [1:0]                            lane_valid,
+  output logic [1:0][WORD_W-1:0]                lane_data,
+  output logic [1:0][2:0]                       lane_port,
+  output logic [1:0][QUEUE_W-1:0]               lane_queue,
+  output logic [1:0][EPOCH_W-1:0]               lane_epoch,
+  output logic [1:0][3:0]                       lane_word,
+  output logic [1:0]                            lane_last,
+  output logic [1:0]                            lane_sop,
+  output logic [1:0]                            lane_eop,
+  output logic [1:0]                            lane_abort,
+  output logic [1:0][7:0]                       lane_bytes,
+  input  logic [1:0]                            lane_credit,
+  input  logic [1:0]                            cell_done,
+  input  logic [1:0][2:0]                       cell_done_port,
+  output logic [NUM_PORTS-1:0]                  spill_cell_new,
+  output logic [NUM_PORTS-1:0]                  spill_packet_new,
+
+  output logic                                  discard_valid,
+  output logic [2:0]                            discard_port,
+  output logic [NUM_PORTS-1:0][31:0]            abort_count
+);
+
+  function automatic logic [NUM_PORTS-1:0] pick_port(input logic [NUM_PORTS-1:0] ports, input logic [NUM_PORTS-1:0] from);
+    logic [NUM_PORTS-1:0] upper;
+    logic [NUM_PORTS-1:0] field;
+    upper = ports & from;
+    field = (upper != '0) ? upper : ports;
+    return field & (~field + 1'b1);
+  endfunction
+
+  function automatic logic [NUM_PORTS-1:0] above(input logic [NUM_PORTS-1:0] winner);
+    return ~((winner << 1) - 1'b1);
+  endfunction
+
+  function automatic logic [2:0] port_number(input logic [NUM_PORTS-1:0] onehot);
+    logic [2:0] number;
+    number = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      number = number | (onehot[p] ? 3'(p) : 3'd0);
+    end
+    return number;
+  endfunction
+
+  logic [NUM_PORTS-1:0]                spare_need;
+  logic [NUM_PORTS-1:0]                spare_load;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] request;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] start;
+  logic [NUM_PORTS-1:0]                grant_valid;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] grant_bank;
+  logic [NUM_PORTS-1:0]                port_link_req;
+  logic [NUM_PORTS-1:0]                port_link_append;
+  logic [NUM_PORTS-1:0][CELL_ID_W-1:0] port_link_prev;
+  logic [NUM_PORTS-1:0][CELL_ID_W-1:0] port_link_id;
+  logic [NUM_PORTS-1:0][META_W-1:0]    port_link_meta;
+  logic [NUM_PORTS-1:0][CELL_ID_W-1:0] port_link_tail;
+  logic [NUM_PORTS-1:0][5:0]           port_link_cells;
+  logic [NUM_PORTS-1:0][QUEUE_W-1:0]   port_link_queue;
+  logic [NUM_PORTS-1:0][EPOCH_W-1:0]   port_link_epoch;
+  logic [NUM_PORTS-1:0]                link_gnt;
+  logic [NUM_PORTS-1:0]                lane_req;
+  logic [NUM_PORTS-1:0][1:0]           lane_ok;
+  logic [NUM_PORTS-1:0]                lane_grant;
+  logic                                lane_grant_lane;
+  logic [NUM_PORTS-1:0]                spill_send;
+  logic [NUM_PORTS-1:0]                spill_lane;
+  logic [NUM_PORTS-1:0][3:0]           spill_word;
+  logic [NUM_PORTS-1:0]                spill_last;
+  logic [NUM_PORTS-1:0]                spill_sop;
+  logic [NUM_PORTS-1:0]                spill_eop;
+  logic [NUM_PORTS-1:0]                spill_abort;
+  logic [NUM_PORTS-1:0][7:0]           spill_bytes;
+  logic [NUM_PORTS-1:0][QUEUE_W-1:0]   spill_queue;
+  logic [NUM_PORTS-1:0][EPOCH_W-1:0]   spill_epoch;
+  logic [NUM_PORTS-1:0]                port_cell_done;
+  logic [NUM_PORTS-1:0]                discard_req;
+  logic [NUM_PORTS-1:0]                discard_gnt;
+  logic                                free_empty;
+  logic [1:0]                          lane_space;
+
+  assign free_empty = free_count == '0;
+
+  // port buffers
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+    qbm_ingress_port u_port (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .word_valid       (word_valid[p]),
+      .word_data        (word_data[p]),
+      .word_queue       (word_queue[p]),
+      .word_spill       (word_spill[p]),
+      .word_epoch       (word_epoch[p]),
+      .word_first       (word_first[p]),
+      .word_last        (word_last[p]),
+      .word_sop         (word_sop[p]),
+      .word_eop         (word_eop[p]),
+      .word_abort       (word_abort[p]),
+      .word_bytes       (word_bytes[p]),
+      .credit           (credit[p]),
+      .spare_need       (spare_need[p]),
+      .spare_load       (spare_load[p]),
+      .spare_id         (free_id),
+      .free_empty       (free_empty),
+      .request          (request[p]),
+      .start            (start[p]),
+      .grant_valid      (grant_valid[p]),
+      .grant_bank       (grant_bank[p]),
+      .out_data         (bank_wr_data[p]),
+      .out_addr         (bank_wr_addr[p]),
+      .link_req         (port_link_req[p]),
+      .link_append      (port_link_append[p]),
+      .link_prev        (port_link_prev[p]),
+      .link_id          (port_link_id[p]),
+      .link_meta        (port_link_meta[p]),
+      .link_tail        (port_link_tail[p]),
+      .link_cells       (port_link_cells[p]),
+      .link_queue       (port_link_queue[p]),
+      .link_epoch       (port_link_epoch[p]),
+      .link_gnt         (link_gnt[p]),
+      .lane_req         (lane_req[p]),
+      .lane_ok          (lane_ok[p]),
+      .lane_grant       (lane_grant[p]),
+      .lane_grant_lane  (lane_grant_lane),
+      .lane_space       (lane_space),
+      .spill_send       (spill_send[p]),
+      .spill_lane       (spill_lane[p]),
+      .spill_word       (spill_word[p]),
+      .spill_last       (spill_last[p]),
+      .spill_sop        (spill_sop[p]),
+      .spill_eop        (spill_eop[p]),
+      .spill_abort      (spill_abort[p]),
+      .spill_bytes      (spill_bytes[p]),
+      .spill_queue      (spill_queue[p]),
+      .spill_epoch      (spill_epoch[p]),
+      .cell_done        (port_cell_done[p]),
+      .spill_cell_new   (spill_cell_new[p]),
+      .spill_packet_new (spill_packet_new[p]),
+      .discard_req      (discard_req[p]),
+      .discard_gnt      (discard_gnt[p]),
+      .abort_count      (abort_count[p])
+    );
+  end
+
+  // bank write arbiter
+  qbm_bank_arbiter u_arbiter (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .claim        (deq_claim),
+    .request      (request),
+    .start        (start),
+    .grant_valid  (grant_valid),
+    .grant_bank   (grant_bank),
+    .bank_wr_en   (bank_wr_en),
+    .bank_wr_port (bank_wr_port)
+  );
+
+  // hand out one free id a cycle
+  logic [NUM_PORTS-1:0] refill_pointer;
+
+  assign spare_load = free_valid ? pick_port(spare_need, refill_pointer) : '0;
+  assign free_take  = spare_load != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refill_pointer <= '0;
+    end else if (free_take) begin
+      refill_pointer <= above(spare_load);
+    end
+  end
+
+  // one chain or append request a cycle into the link manager
+  logic [NUM_PORTS-1:0] link_pointer;
+  logic                 link_load;
+  logic [2:0]           link_winner;
+
+  assign link_load   = ~link_valid | link_ready;
+  assign link_gnt    = link_load ? pick_port(port_link_req, link_pointer) : '0;
+  assign link_winner = port_number(link_gnt);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_valid   <= 1'b0;
+      link_pointer <= '0;
+    end else if (link_load) begin
+      link_valid <= link_gnt != '0;
+      if (link_gnt != '0) begin
+        link_pointer <= above(link_gnt);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_load) begin
+      link_append <= port_link_append[link_winner];
+      link_prev   <= port_link_prev[link_winner];
+      link_id     <= port_link_id[link_winner];
+      link_meta   <= port_link_meta[link_winner];
+      link_tail   <= port_link_tail[link_winner];
+      link_cells  <= port_link_cells[link_winner];
+      link_queue  <= port_link_queue[link_winner];
+      link_epoch  <= port_link_epoch[link_winner];
+      link_port   <= link_winner;
+    end
+  end
+
+  // grant a free spill lane to one port a cycle for a whole cell
+  logic [1:0]           lane_busy;
+  logic [1:0][2:0]      lane_owner;
+  logic [1:0][1:0]      lane_halves;
+  logic [NUM_PORTS-1:0] lane_pointer;
+  logic [NUM_PORTS-1:0] lane_askers;
+  logic                 lane_free;
+
+  assign lane_free       = ~lane_busy[0] | ~lane_busy[1];
+  assign lane_grant_lane = lane_busy[0];
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      lane_askers[p] = lane_req[p] & lane_ok[p][lane_grant_lane];
+    end
+  end
+
+  assign lane_grant = lane_free ? pick_port(lane_askers, lane_pointer) : '0;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      lane_space[h] = lane_halves[h] != '0;
+    end
+  end
+
+  // move the owner's word into the lane register
+  logic [1:0] lane_send;
+  logic [1:0] lane_half_start;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      lane_send[h] = lane_busy[h] & spill_send[lane_owner[h]] & (spill_lane[lane_owner[h]] == 1'(h));
+      lane_half_start[h] = lane_send[h] & (spill_word[lane_owner[h]][1:0] == 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_busy    <= '0;
+      lane_owner   <= '0;
+      lane_halves  <= {2'd2, 2'd2};
+      lane_pointer <= '0;
+      lane_valid   <= '0;
+    end else begin
+      if (lane_grant != '0) begin
+        lane_busy[lane_grant_lane]  <= 1'b1;
+        lane_owner[lane_grant_lane] <= port_number(lane_grant);
+        lane_pointer                <= above(lane_grant);
+      end
+      for (int h = 0; h < 2; h++) begin
+        if (lane_send[h] && spill_last[lane_owner[h]]) begin
+          lane_busy[h] <= 1'b0;
+        end
+        lane_halves[h] <= lane_halves[h] + 2'(lane_credit[h]) - 2'(lane_half_start[h]);
+      end
+      lane_valid <= lane_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (lane_send[h]) begin
+        lane_data[h]  <= bank_wr_data[lane_owner[h]];
+        lane_port[h]  <= lane_owner[h];
+        lane_queue[h] <= spill_queue[lane_owner[h]];
+        lane_epoch[h] <= spill_epoch[lane_owner[h]];
+        lane_word[h]  <= spill_word[lane_owner[h]];
+        lane_last[h]  <= spill_last[lane_owner[h]];
+        lane_sop[h]   <= spill_sop[lane_owner[h]];
+        lane_eop[h]   <= spill_eop[lane_owner[h]];
+        lane_abort[h] <= spill_abort[lane_owner[h]];
+        lane_bytes[h] <= spill_bytes[lane_owner[h]];
+      end
+    end
+  end
+
+  // route accepted spill cells back to their ports
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      port_cell_done[p] = (cell_done[0] & (cell_done_port[0] == 3'(p))) | (cell_done[1] & (cell_done_port[1] == 3'(p)));
+    end
+  end
+
+  // report packets discarded whole, one a cycle
+  logic [NUM_PORTS-1:0] discard_pointer;
+
+  assign discard_gnt = pick_port(discard_req, discard_pointer);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discard_valid   <= 1'b0;
+      discard_port    <= '0;
+      discard_pointer <= '0;
+    end else begin
+      discard_valid <= discard_gnt != '0;
+      discard_port  <= port_number(discard_gnt);
+      if (discard_gnt != '0) begin
+        discard_pointer <= above(discard_gnt);
+      end
+    end
+  end
+
+endmodule
