@@ -75,6 +75,7 @@ module qbm_port
   logic [31:0]        truncation_count;
   logic [4:0]         write_pointer;
   logic [4:0]         read_pointer;
+  logic [15:0]        data_select;
   logic [BEAT_W-1:0]  head_data;
   logic [QUEUE_W-1:0] head_queue;
   logic               head_spill;
@@ -185,6 +186,7 @@ module qbm_port
     .store_spill      (store_spill),
     .store_epoch      (store_epoch),
     .read_pointer     (read_pointer),
+    .data_select      (data_select),
     .write_pointer    (write_pointer),
     .level            (buffer_level),
     .truncation_count (truncation_count),
@@ -205,6 +207,7 @@ module qbm_port
     .rst_n         (rst_core_n),
     .write_pointer (write_pointer),
     .read_pointer  (read_pointer),
+    .data_select   (data_select),
     .head_data     (head_data),
     .head_queue    (head_queue),
     .head_spill    (head_spill),

@@ -16,6 +16,7 @@ module qbm_port_buffer
   input  logic               store_spill,
   input  logic [EPOCH_W-1:0] store_epoch,
   input  logic [4:0]         read_pointer,
+  input  logic [15:0]        data_select,
   output logic [4:0]         write_pointer,
   output logic [4:0]         level,
   output logic [31:0]        truncation_count,
@@ -146,7 +147,13 @@ module qbm_port_buffer
   end
 
   // read the head entry for the gearbox
-  assign head_data = data[read_pointer[3:0]];
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_data = head_data | (data[i] & {BEAT_W{data_select[i]}});
+    end
+  end
+
   assign head_queue = queue[read_pointer[3:0]];
   assign head_spill = spill[read_pointer[3:0]];
   assign head_epoch = epoch[read_pointer[3:0]];

@@ -6,6 +6,7 @@ module qbm_port_gearbox
   input  logic               rst_n,
   input  logic [4:0]         write_pointer,
   output logic [4:0]         read_pointer,
+  output logic [15:0]        data_select,
   input  logic [BEAT_W-1:0]  head_data,
   input  logic [QUEUE_W-1:0] head_queue,
   input  logic               head_spill,
@@ -55,13 +56,17 @@ module qbm_port_gearbox
   assign gear_bytes = {head_index, head_bytes_m1};
 
   // step through the halves of the head beat
+  // The data multiplexer takes its own one-hot copy of the entry index, so that
+  // the fanout to all 4,096 data bits stays out of the pointer loop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= '0;
+      data_select <= 16'd1;
       upper <= 1'b0;
     end else if (gear_take) begin
       if (beat_done) begin
         read_pointer <= read_pointer + 5'd1;
+        data_select <= {data_select[14:0], data_select[15]};
         upper <= 1'b0;
       end else begin
         upper <= 1'b1;
