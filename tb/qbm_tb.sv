@@ -1,0 +1,2332 @@
+// Quillwort-BM top-level testbench
+module qbm_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import qbm_pkg::*;
+  import qbm_model_pkg::*;
+
+  // Register map
+  localparam logic [11:0] REG_ID         = 12'h000;
+  localparam logic [11:0] REG_CONFIG     = 12'h004;
+  localparam logic [11:0] REG_CONTROL    = 12'h008;
+  localparam logic [11:0] REG_BUF_LOW    = 12'h00C;
+  localparam logic [11:0] REG_SPILL_LOW  = 12'h010;
+  localparam logic [11:0] REG_FREE_COUNT = 12'h014;
+
+  localparam logic [31:0] ID_VALUE     = 32'h5142_4D01;
+  localparam logic [31:0] CONFIG_VALUE = 32'h0001_800C;
+
+  localparam int SWEEP_CYCLES = 256;
+  localparam realtime PCLK_PERIOD = 10.0;
+  localparam realtime PCLK_DRIVE = 1.0;
+  localparam realtime PCLK_SAMPLE = 3.0;
+  localparam realtime THRU_PERIOD = 1.0;
+  localparam realtime THRU_DRIVE = 0.12;
+  localparam realtime THRU_SAMPLE = 0.30;
+
+  function automatic logic [11:0] reg_drop_delay(int class_index);
+    return 12'h020 + 12'(16 * class_index);
+  endfunction
+
+  function automatic logic [11:0] reg_drop_floor(int class_index);
+    return 12'h024 + 12'(16 * class_index);
+  endfunction
+
+  function automatic logic [11:0] reg_spill_delay(int class_index);
+    return 12'h028 + 12'(16 * class_index);
+  endfunction
+
+  function automatic logic [11:0] reg_spill_floor(int class_index);
+    return 12'h02C + 12'(16 * class_index);
+  endfunction
+
+  function automatic logic [11:0] reg_queue_status(int queue);
+    return 12'h100 + 12'(4 * queue);
+  endfunction
+
+  function automatic logic [11:0] reg_rate(int queue);
+    return 12'h200 + 12'(4 * queue);
+  endfunction
+
+  function automatic logic [11:0] reg_port(int port, int offset);
+    return 12'h300 + 12'(32 * port + offset);
+  endfunction
+
+  function automatic logic [11:0] reg_drop_packets(int port, int queue);
+    return 12'h800 + 12'(256 * port + 4 * queue);
+  endfunction
+
+  // Run settings
+  string test_name = "workload";
+  real period_ns = 0.889;
+  int unsigned seed = 1;
+  realtime core_drive;
+  realtime core_sample;
+  realtime time_limit;
+  int errors = 0;
+  qbm_model model;
+
+  // Clocks, resets and pins
+  logic clk_core = 0;
+  logic pclk = 0;
+  logic clk_thru = 0;
+  logic rst_core_n = 0;
+  logic rst_apb_n = 0;
+
+  logic [NUM_PORTS-1:0] port_valid = '0;
+  wire [NUM_PORTS-1:0] port_ready;
+  logic [NUM_PORTS-1:0] port_start = '0;
+  logic [NUM_PORTS-1:0] port_end = '0;
+  logic [255:0] port_data [NUM_PORTS];
+  logic [5:0] port_bytes [NUM_PORTS];
+  logic [5:0] port_queue [NUM_PORTS];
+  wire clk_half_out;
+  wire clk_qtr_out;
+
+  logic deq_req_valid = 0;
+  wire deq_req_ready;
+  logic [5:0] deq_req_queue = '0;
+  wire deq_valid;
+  wire [511:0] deq_data;
+  wire deq_sop;
+  wire deq_eop;
+  wire deq_abort;
+  wire [6:0] deq_bytes;
+  wire [5:0] deq_queue;
+  wire [3:0] deq_epoch;
+  wire deq_empty;
+
+  wire spill_valid;
+  logic spill_ready = 1;
+  wire [1023:0] spill_data;
+  wire [1:0] spill_lane_valid;
+  wire [11:0] spill_queue;
+  wire [5:0] spill_port;
+  wire [7:0] spill_epoch;
+  wire [1:0] spill_sop;
+  wire [1:0] spill_eop;
+  wire [1:0] spill_abort;
+  wire [13:0] spill_bytes;
+
+  logic [319:0] thru_in = '0;
+  wire [319:0] thru_out;
+
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  wire [51:0] scan_out;
+
+  quillwort_bm dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .pclk(pclk),
+    .rst_apb_n(rst_apb_n),
+    .clk_thru(clk_thru),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(52'd0),
+    .scan_out(scan_out),
+    .port0_valid(port_valid[0]),
+    .port0_ready(port_ready[0]),
+    .port0_data(port_data[0]),
+    .port0_start(port_start[0]),
+    .port0_end(port_end[0]),
+    .port0_bytes(port_bytes[0]),
+    .port0_queue(port_queue[0]),
+    .port1_valid(port_valid[1]),
+    .port1_ready(port_ready[1]),
+    .port1_data(port_data[1]),
+    .port1_start(port_start[1]),
+    .port1_end(port_end[1]),
+    .port1_bytes(port_bytes[1]),
+    .port1_queue(port_queue[1]),
+    .port2_valid(port_valid[2]),
+    .port2_ready(port_ready[2]),
+    .port2_data(port_data[2]),
+    .port2_start(port_start[2]),
+    .port2_end(port_end[2]),
+    .port2_bytes(port_bytes[2]),
+    .port2_queue(port_queue[2]),
+    .port3_valid(port_valid[3]),
+    .port3_ready(port_ready[3]),
+    .port3_data(port_data[3]),
+    .port3_start(port_start[3]),
+    .port3_end(port_end[3]),
+    .port3_bytes(port_bytes[3]),
+    .port3_queue(port_queue[3]),
+    .port4_valid(port_valid[4]),
+    .port4_ready(port_ready[4]),
+    .port4_data(port_data[4]),
+    .port4_start(port_start[4]),
+    .port4_end(port_end[4]),
+    .port4_bytes(port_bytes[4]),
+    .port4_queue(port_queue[4]),
+    .port5_valid(port_valid[5]),
+    .port5_ready(port_ready[5]),
+    .port5_data(port_data[5]),
+    .port5_start(port_start[5]),
+    .port5_end(port_end[5]),
+    .port5_bytes(port_bytes[5]),
+    .port5_queue(port_queue[5]),
+    .port6_valid(port_valid[6]),
+    .port6_ready(port_ready[6]),
+    .port6_data(port_data[6]),
+    .port6_start(port_start[6]),
+    .port6_end(port_end[6]),
+    .port6_bytes(port_bytes[6]),
+    .port6_queue(port_queue[6]),
+    .port7_valid(port_valid[7]),
+    .port7_ready(port_ready[7]),
+    .port7_data(port_data[7]),
+    .port7_start(port_start[7]),
+    .port7_end(port_end[7]),
+    .port7_bytes(port_bytes[7]),
+    .port7_queue(port_queue[7]),
+    .clk_half_out(clk_half_out),
+    .clk_qtr_out(clk_qtr_out),
+    .deq_req_valid(deq_req_valid),
+    .deq_req_ready(deq_req_ready),
+    .deq_req_queue(deq_req_queue),
+    .deq_valid(deq_valid),
+    .deq_data(deq_data),
+    .deq_sop(deq_sop),
+    .deq_eop(deq_eop),
+    .deq_abort(deq_abort),
+    .deq_bytes(deq_bytes),
+    .deq_queue(deq_queue),
+    .deq_epoch(deq_epoch),
+    .deq_empty(deq_empty),
+    .spill_valid(spill_valid),
+    .spill_ready(spill_ready),
+    .spill_data(spill_data),
+    .spill_lane_valid(spill_lane_valid),
+    .spill_queue(spill_queue),
+    .spill_port(spill_port),
+    .spill_epoch(spill_epoch),
+    .spill_sop(spill_sop),
+    .spill_eop(spill_eop),
+    .spill_abort(spill_abort),
+    .spill_bytes(spill_bytes),
+    .thru_in(thru_in),
+    .thru_out(thru_out),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // Reporting
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR: [%0d] %s", core_cycle, text);
+    if (errors == 40)
+      $display("ERROR: further bench errors are counted but not printed");
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0d] %s: %s", core_cycle, test_name, text);
+  endfunction
+
+  // Random numbers, independent of $urandom so that a run repeats exactly
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  // Cycle count and clock edges
+  longint core_cycle = 0;
+  realtime core_edge_time = 0;
+  int half_rises = 0;
+  int qtr_rises = 0;
+  realtime half_rise_time = -1;
+  realtime qtr_rise_time = -1;
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge clk_half_out) begin
+    half_rises++;
+    half_rise_time = $realtime;
+  end
+
+  always @(posedge clk_qtr_out) begin
+    qtr_rises++;
+    qtr_rise_time = $realtime;
+  end
+
+  // Clock generators
+  task automatic run_core_clock();
+    realtime high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    realtime low = period_ns - high;
+    #0.25;
+    forever begin
+      clk_core = 1;
+      #(high);
+      clk_core = 0;
+      #(low);
+    end
+  endtask
+
+  task automatic run_pclk(realtime offset);
+    #(offset);
+    forever begin
+      pclk = 1;
+      #(PCLK_PERIOD / 2);
+      pclk = 0;
+      #(PCLK_PERIOD / 2);
+    end
+  endtask
+
+  task automatic run_thru_clock(realtime offset);
+    #(offset);
+    forever begin
+      clk_thru = 1;
+      #(THRU_PERIOD / 2);
+      clk_thru = 0;
+      #(THRU_PERIOD / 2);
+    end
+  endtask
+
+  // Reset bookkeeping
+  int core_resets = 0;
+  longint core_assert_cycle = 0;
+  realtime core_assert_time = 0;
+  longint core_rise_cycle = -1;
+  realtime core_read_ok_after = 1.0e12;
+  bit awaiting_restart = 0;
+  bit awaiting_release = 0;
+  bit release_late_reported = 0;
+  longint restart_cycle = -1;
+  longint release_cycle = -1;
+  int qtr_since_restart = 0;
+  bit core_up = 0;
+  int apb_resets = 0;
+  realtime apb_assert_time = -1.0e12;
+  realtime apb_release_time = -1.0e12;
+  int settings_grace;
+  int admission_grace;
+
+  // Forwarded clock checks
+  longint last_half_cycle = -1;
+  longint last_qtr_cycle = -1;
+  int half_seen = 0;
+  int qtr_seen = 0;
+  bit half_now = 0;
+  bit qtr_now = 0;
+  int clock_faults = 0;
+
+  function automatic void clock_fault(string text);
+    clock_faults++;
+    if (clock_faults <= 8)
+      fail(text);
+  endfunction
+
+  function automatic void check_clocks(longint cycle);
+    half_now = half_rises != half_seen;
+    qtr_now = qtr_rises != qtr_seen;
+    if (half_now && half_rises - half_seen > 1)
+      clock_fault("clk_half_out rose twice in one clk_core cycle");
+    half_seen = half_rises;
+    qtr_seen = qtr_rises;
+    if (half_now && half_rise_time != core_edge_time)
+      clock_fault($sformatf("clk_half_out rose at %t, off the clk_core edge at %t", half_rise_time, core_edge_time));
+    if (qtr_now && qtr_rise_time != core_edge_time)
+      clock_fault($sformatf("clk_qtr_out rose at %t, off the clk_core edge at %t", qtr_rise_time, core_edge_time));
+    if (qtr_now && !half_now)
+      clock_fault("clk_qtr_out rose without clk_half_out");
+    if (!rst_core_n && cycle > core_assert_cycle + 4 && (half_now || qtr_now))
+      clock_fault("forwarded clock still running 4 cycles into rst_core_n");
+    if (rst_core_n && awaiting_restart && half_now) begin
+      awaiting_restart = 0;
+      restart_cycle = cycle;
+      qtr_since_restart = 0;
+      if (!qtr_now)
+        clock_fault("first clk_half_out edge after reset without clk_qtr_out");
+    end else if (half_now && last_half_cycle >= 0 && last_half_cycle > core_assert_cycle &&
+                 cycle - last_half_cycle != 2)
+      clock_fault($sformatf("clk_half_out edges %0d cycles apart", cycle - last_half_cycle));
+    if (qtr_now && last_qtr_cycle >= 0 && last_qtr_cycle > core_assert_cycle && restart_cycle != cycle &&
+        cycle - last_qtr_cycle != 4)
+      clock_fault($sformatf("clk_qtr_out edges %0d cycles apart", cycle - last_qtr_cycle));
+    if (qtr_now)
+      qtr_since_restart++;
+    if (half_now)
+      last_half_cycle = cycle;
+    if (qtr_now)
+      last_qtr_cycle = cycle;
+  endfunction
+
+  always @(negedge clk_core) begin
+    #(core_drive);
+    if (clk_half_out !== 1'b0 || clk_qtr_out !== 1'b0)
+      clock_fault("forwarded clock high in the low phase of clk_core");
+  end
+
+  // Port sources
+  typedef struct {
+    int queue;
+    int bytes;
+    int end_field;
+    int cut_beats;
+    bit no_start;
+    longint not_before;
+    bit align_qtr;
+  } job_t;
+
+  job_t jobs [NUM_PORTS][$];
+  bit stream_on [NUM_PORTS];
+  int stream_queues [NUM_PORTS][$];
+  int stream_lengths [NUM_PORTS][$];
+  int stream_min [NUM_PORTS];
+  int stream_max [NUM_PORTS];
+  int stream_queue_index [NUM_PORTS];
+  int stream_length_index [NUM_PORTS];
+  real rate_gbps [NUM_PORTS];
+  bit source_active [NUM_PORTS];
+  bit source_restart [NUM_PORTS];
+  bit ready_seen [NUM_PORTS];
+  int next_seq [NUM_PORTS];
+  int starts_taken [NUM_PORTS];
+  longint last_start_cycle [NUM_PORTS];
+  longint last_end_cycle [NUM_PORTS];
+  longint last_beat_cycle = 0;
+  longint beats_taken [NUM_PORTS];
+  longint window_bits [NUM_PORTS];
+  longint window_from = -1;
+  longint window_to = -1;
+  bit ready_watch = 0;
+  longint ready_low [NUM_PORTS];
+
+  function automatic job_t make_job(int queue, int bytes);
+    job_t job;
+    job.queue = queue;
+    job.bytes = bytes;
+    job.end_field = -1;
+    job.cut_beats = 0;
+    job.no_start = 0;
+    job.not_before = 0;
+    job.align_qtr = 0;
+    return job;
+  endfunction
+
+  function automatic void send(int port, int queue, int bytes);
+    jobs[port].push_back(make_job(queue, bytes));
+  endfunction
+
+  function automatic bit source_idle(int port);
+    return jobs[port].size() == 0 && !source_active[port] && !stream_on[port];
+  endfunction
+
+  function automatic bit sources_idle();
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (!source_idle(p))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void stream(int port, int queues[$], int lengths[$], real rate);
+    stream_queues[port] = queues;
+    stream_lengths[port] = lengths;
+    stream_queue_index[port] = port;
+    stream_length_index[port] = port;
+    rate_gbps[port] = rate;
+    stream_on[port] = 1;
+  endfunction
+
+  function automatic void stop_streams();
+    for (int p = 0; p < NUM_PORTS; p++)
+      stream_on[p] = 0;
+  endfunction
+
+  function automatic int beats_of(job_t job);
+    if (job.cut_beats > 0)
+      return job.cut_beats;
+    return (job.bytes + 31) / 32;
+  endfunction
+
+  // Drive a beat for the next clk_half edge and take the one of this edge, so the sampled ready and
+  // the reset pin at the edge decide every transfer.
+  task automatic run_source(int port);
+    job_t job;
+    bit have_job = 0;
+    int beat = 0;
+    int beats = 0;
+    int seq = 0;
+    realtime next_start = 0;
+    bit pin;
+    longint cycle;
+    forever begin
+      @(posedge clk_half_out);
+      pin = rst_core_n;
+      #(core_drive);
+      cycle = core_cycle;
+
+      // take the beat of this edge
+      if (source_restart[port]) begin
+        source_restart[port] = 0;
+        source_active[port] = 0;
+        port_valid[port] = 0;
+      end else if (port_valid[port] && ready_seen[port] && pin) begin
+        int count = 32;
+        if (port_end[port]) begin
+          count = port_bytes[port];
+          if (count == 0 || count > 32)
+            count = 32;
+        end
+        model.port_beat(port, port_start[port], port_end[port], int'(port_bytes[port]), int'(port_queue[port]),
+                        port_data[port], cycle);
+        beats_taken[port]++;
+        last_beat_cycle = cycle;
+        if (cycle >= window_from && cycle < window_to)
+          window_bits[port] += 8 * (count + (port_start[port] ? 20 : 0));
+        if (port_start[port]) begin
+          starts_taken[port]++;
+          last_start_cycle[port] = cycle;
+        end
+        beat++;
+        if (beat == beats) begin
+          source_active[port] = 0;
+          last_end_cycle[port] = cycle;
+        end
+      end
+
+      // pick the next packet
+      if (!source_active[port] && !have_job) begin
+        if (jobs[port].size() > 0) begin
+          job = jobs[port].pop_front();
+          have_job = 1;
+        end else if (stream_on[port] && stream_queues[port].size() > 0) begin
+          job = make_job(stream_queues[port][stream_queue_index[port] % stream_queues[port].size()], 64);
+          stream_queue_index[port]++;
+          if (stream_lengths[port].size() > 0) begin
+            job.bytes = stream_lengths[port][stream_length_index[port] % stream_lengths[port].size()];
+            stream_length_index[port]++;
+          end else
+            job.bytes = random_range(stream_min[port], stream_max[port]);
+          have_job = 1;
+        end
+      end
+      if (!source_active[port] && have_job && rst_core_n) begin
+        realtime take_time = $realtime - core_drive + 2.0 * period_ns;
+        realtime wire_time = rate_gbps[port] > 0.0 ? (job.bytes + 20) * 8.0 / rate_gbps[port] : 0.0;
+        bit allowed = cycle + 2 >= job.not_before;
+        if (job.align_qtr && last_qtr_cycle >= 0 && ((cycle + 2 - last_qtr_cycle) % 4) != 0)
+          allowed = 0;
+        if (rate_gbps[port] > 0.0 && take_time < next_start - 0.001)
+          allowed = 0;
+        if (allowed) begin
+          if (take_time - next_start > wire_time)
+            next_start = take_time;
+          next_start += wire_time;
+          have_job = 0;
+          source_active[port] = 1;
+          beat = 0;
+          beats = beats_of(job);
+          seq = next_seq[port];
+          next_seq[port]++;
+        end
+      end
+
+      // drive the beat
+      if (source_active[port]) begin
+        bit last = beat == beats - 1 && job.cut_beats == 0;
+        port_valid[port] = 1;
+        port_start[port] = beat == 0 && !job.no_start;
+        port_end[port] = last;
+        if (!last)
+          port_bytes[port] = 6'd32;
+        else if (job.end_field >= 0)
+          port_bytes[port] = 6'(job.end_field);
+        else
+          port_bytes[port] = 6'(job.bytes - 32 * (beats - 1));
+        port_queue[port] = beat == 0 ? 6'(job.queue) : 6'(job.queue) ^ 6'h2A;
+        port_data[port] = beat_payload(port, seq, beat);
+      end else
+        port_valid[port] = 0;
+
+      #(core_sample - core_drive);
+      ready_seen[port] = port_ready[port];
+      if (ready_watch && rst_core_n && core_up && !port_ready[port]) begin
+        if (ready_low[port] == 0)
+          fail($sformatf("port%0d_ready fell", port));
+        ready_low[port]++;
+      end
+    end
+  endtask
+
+  // Egress: requests and responses
+  typedef struct {
+    int queue;
+    longint cycle;
+    bit idle;
+  } request_t;
+
+  typedef struct {
+    int queue;
+    bit empty;
+    int port;
+    int seq;
+    longint request;
+    longint first;
+  } response_t;
+
+  request_t outstanding[$];
+  int plan_queue[$];
+  longint plan_cycle[$];
+  bit egress_stream = 0;
+  int egress_list[$];
+  int egress_next = 0;
+  bit request_from_plan = 0;
+  bit request_ready_seen = 0;
+  bit request_ready_watch = 0;
+  longint request_ready_low = 0;
+  longint requests_taken = 0;
+  response_t responses[$];
+  bit log_responses = 0;
+
+  bit response_open = 0;
+  int response_count = 0;
+  int response_beats = 0;
+  bit response_sop = 0;
+  int response_epoch = 0;
+  longint response_first = 0;
+  logic [7:0] response_cell [BYTES_PER_CELL];
+  longint cells_out = 0;
+  longint empties_out = 0;
+  longint last_cell_cycle = 0;
+  longint window_cells = 0;
+  int worst_latency = 0;
+  int idle_requests = 0;
+
+  function automatic void plan(int queue, longint cycle);
+    plan_queue.push_back(queue);
+    plan_cycle.push_back(cycle);
+  endfunction
+
+  function automatic void egress_edge(longint cycle, bit pin);
+    if (deq_req_valid && request_ready_seen && pin) begin
+      request_t request;
+      request.queue = deq_req_queue;
+      request.cycle = cycle;
+      request.idle = outstanding.size() == 0;
+      outstanding.push_back(request);
+      requests_taken++;
+      if (request_from_plan) begin
+        void'(plan_queue.pop_front());
+        void'(plan_cycle.pop_front());
+      end else
+        egress_next++;
+      deq_req_valid = 0;
+    end
+    if (!rst_core_n) begin
+      deq_req_valid = 0;
+      return;
+    end
+    if (deq_req_valid)
+      return;
+    request_from_plan = 0;
+    if (plan_queue.size() > 0 && plan_cycle[0] <= cycle + 1) begin
+      deq_req_valid = 1;
+      deq_req_queue = 6'(plan_queue[0]);
+      request_from_plan = 1;
+    end else if (egress_stream && egress_list.size() > 0) begin
+      deq_req_valid = 1;
+      deq_req_queue = 6'(egress_list[egress_next % egress_list.size()]);
+    end
+  endfunction
+
+  function automatic void finish_response(request_t request, bit empty, bit eop, bit abort, longint cycle);
+    response_t entry;
+    logic [31:0] tag = {response_cell[3], response_cell[2], response_cell[1], response_cell[0]};
+    model.dequeue_cell(request.queue, request.cycle, cycle, empty, response_epoch, response_sop, eop, abort,
+                       response_count, response_cell);
+    if (log_responses) begin
+      entry.queue = request.queue;
+      entry.empty = empty;
+      entry.port = !empty && response_sop ? int'(tag[26:24]) : -1;
+      entry.seq = !empty && response_sop ? int'(tag[23:0]) : -1;
+      entry.request = request.cycle;
+      entry.first = response_first;
+      responses.push_back(entry);
+    end
+    if (!empty) begin
+      cells_out++;
+      last_cell_cycle = cycle;
+      if (response_first >= window_from && response_first < window_to)
+        window_cells++;
+    end else
+      empties_out++;
+    void'(outstanding.pop_front());
+    response_open = 0;
+  endfunction
+
+  // A beat seen after edge c is on the port for edge c + 1.
+  function automatic void dequeue_beat(longint cycle);
+    request_t request;
+    int count;
+    if (outstanding.size() == 0) begin
+      fail("deq_valid without an outstanding request");
+      return;
+    end
+    request = outstanding[0];
+    if (!response_open) begin
+      int latency = int'(cycle + 1 - request.cycle);
+      if (request.idle) begin
+        idle_requests++;
+        if (latency > worst_latency)
+          worst_latency = latency;
+        if (latency > 8)
+          fail($sformatf("first beat of the request taken at %0d came %0d cycles later", request.cycle, latency));
+      end
+      response_open = 1;
+      response_count = 0;
+      response_beats = 0;
+      response_sop = deq_sop;
+      response_epoch = deq_epoch;
+      response_first = cycle;
+    end else begin
+      if (deq_sop)
+        fail("deq_sop on a beat after the first of a cell");
+      if (deq_epoch != response_epoch)
+        fail("deq_epoch changed inside a cell");
+    end
+    if (deq_queue != 6'(request.queue))
+      fail($sformatf("beat for queue %0d answers a request for queue %0d", deq_queue, request.queue));
+    if (deq_empty) begin
+      if (response_beats != 0)
+        fail("empty beat inside a cell");
+      if (deq_bytes != 0 || deq_data != '0 || deq_sop || deq_eop || deq_abort)
+        fail("empty beat with bytes, data or flags");
+      finish_response(request, 1, 0, 0, cycle);
+      return;
+    end
+    count = deq_bytes;
+    if (count < 1 || count > 64) begin
+      fail($sformatf("deq_bytes %0d", count));
+      count = 64;
+    end
+    for (int i = 0; i < count; i++)
+      if (response_count + i < BYTES_PER_CELL)
+        response_cell[response_count + i] = deq_data[8*i +: 8];
+    response_count += count;
+    response_beats++;
+    if (deq_abort && !deq_eop)
+      fail("deq_abort without deq_eop");
+    if (!deq_eop && count != 64)
+      fail($sformatf("beat of %0d bytes that does not end its packet", count));
+    if (response_count > BYTES_PER_CELL) begin
+      fail("cell longer than 256 bytes");
+      response_count = BYTES_PER_CELL;
+    end
+    if (deq_eop || response_count == BYTES_PER_CELL || count != 64)
+      finish_response(request, 0, deq_eop, deq_abort, cycle);
+  endfunction
+
+  // Reset outputs: four fall with the pin, the rest within four cycles, and all stay low until the
+  // release edge, when every ready rises together on a clk_qtr edge.
+  function automatic void check_reset_outputs(longint cycle);
+    bit any_ready = port_ready != '0 || deq_req_ready;
+    bit all_ready = port_ready == '1 && deq_req_ready;
+    bit controls = deq_sop || deq_eop || deq_abort || deq_empty || spill_lane_valid != '0;
+    if (!rst_core_n) begin
+      if (port_ready != '0 || deq_req_ready || deq_valid || spill_valid)
+        fail("ready, deq_valid or spill_valid high while rst_core_n is low");
+      if (cycle > core_assert_cycle + 4 && controls)
+        fail("dequeue or spill control output high 4 cycles into rst_core_n");
+      return;
+    end
+    if (!awaiting_release)
+      return;
+    if (!any_ready) begin
+      if (deq_valid || spill_valid || controls)
+        fail("control output high before the release edge");
+      if (cycle - core_rise_cycle > 24 && !release_late_reported) begin
+        release_late_reported = 1;
+        fail("no release edge within 24 clk_core cycles of rst_core_n rising");
+      end
+      return;
+    end
+    awaiting_release = 0;
+    release_cycle = cycle;
+    core_up = 1;
+    core_read_ok_after = $realtime + 3 * PCLK_PERIOD;
+    if (!all_ready)
+      fail($sformatf("readies rose apart at the release edge (ports %b, dequeue %b)", port_ready, deq_req_ready));
+    if (!qtr_now)
+      fail("release edge is not a clk_qtr edge");
+    if (awaiting_restart || qtr_since_restart < 3)
+      fail($sformatf("release edge only %0d clk_qtr edges after the clocks restarted", qtr_since_restart - 1));
+    if (cycle - core_rise_cycle > 24)
+      fail($sformatf("release edge %0d cycles after rst_core_n rose", cycle - core_rise_cycle));
+  endfunction
+
+  task automatic run_core_agent();
+    bit pin;
+    longint cycle;
+    forever begin
+      @(posedge clk_core);
+      pin = rst_core_n;
+      #(core_drive);
+      cycle = core_cycle;
+      check_clocks(cycle);
+      egress_edge(cycle, pin);
+      #(core_sample - core_drive);
+      request_ready_seen = deq_req_ready;
+      if (request_ready_watch && core_up && rst_core_n && !deq_req_ready) begin
+        if (request_ready_low == 0)
+          fail("deq_req_ready fell under requests for cells of 64 bytes");
+        request_ready_low++;
+      end
+      check_reset_outputs(cycle);
+      if (rst_core_n && deq_valid)
+        dequeue_beat(cycle);
+    end
+  endtask
+
+  // Spill port: the HBM side
+  bit spill_random = 0;
+  realtime spill_hold_from = -1;
+  realtime spill_hold_to = -1;
+  bit spill_seen_valid = 0;
+  int spill_seen_resets = 0;
+  logic [1023:0] seen_data;
+  logic [1:0] seen_lane_valid;
+  logic [11:0] seen_queue;
+  logic [5:0] seen_port;
+  logic [7:0] seen_epoch;
+  logic [1:0] seen_sop;
+  logic [1:0] seen_eop;
+  logic [1:0] seen_abort;
+  logic [13:0] seen_bytes;
+  longint spill_beats = 0;
+  longint halves_out = 0;
+  longint last_half_out = 0;
+
+  function automatic void spill_take(longint cycle);
+    spill_beats++;
+    if (seen_lane_valid == 2'b00)
+      fail("spill beat with no valid half");
+    if (seen_lane_valid == 2'b11 && seen_port[2:0] == seen_port[5:3])
+      fail($sformatf("both halves of a spill beat from port %0d", seen_port[2:0]));
+    for (int h = 0; h < 2; h++)
+      if (seen_lane_valid[h]) begin
+        halves_out++;
+        last_half_out = cycle;
+        model.spill_half(int'(seen_port[3*h +: 3]), int'(seen_queue[6*h +: 6]), int'(seen_epoch[4*h +: 4]),
+                         seen_sop[h], seen_eop[h], seen_abort[h], int'(seen_bytes[7*h +: 7]),
+                         seen_data[512*h +: 512], cycle);
+      end
+  endfunction
+
+  task automatic run_spill_agent();
+    bit pin;
+    bit taken;
+    longint cycle;
+    forever begin
+      @(posedge clk_qtr_out);
+      pin = rst_core_n;
+      #(core_drive);
+      cycle = core_cycle;
+      taken = spill_seen_valid && spill_ready && pin && spill_seen_resets == core_resets;
+      if (taken)
+        spill_take(cycle);
+      if ($realtime >= spill_hold_from && $realtime < spill_hold_to)
+        spill_ready = 0;
+      else if (spill_random)
+        spill_ready = random32() % 4 != 0;
+      else
+        spill_ready = 1;
+      #(core_sample - core_drive);
+      if (!rst_core_n) begin
+        spill_seen_valid = 0;
+        continue;
+      end
+      if (spill_seen_valid && !taken && spill_seen_resets == core_resets) begin
+        if (!spill_valid)
+          fail("spill_valid withdrawn before the beat was taken");
+        else if (spill_data != seen_data || spill_lane_valid != seen_lane_valid || spill_queue != seen_queue ||
+                 spill_port != seen_port || spill_epoch != seen_epoch || spill_sop != seen_sop ||
+                 spill_eop != seen_eop || spill_abort != seen_abort || spill_bytes != seen_bytes)
+          fail("spill beat changed before it was taken");
+      end
+      spill_seen_valid = spill_valid;
+      spill_seen_resets = core_resets;
+      seen_data = spill_data;
+      seen_lane_valid = spill_lane_valid;
+      seen_queue = spill_queue;
+      seen_port = spill_port;
+      seen_epoch = spill_epoch;
+      seen_sop = spill_sop;
+      seen_eop = spill_eop;
+      seen_abort = spill_abort;
+      seen_bytes = spill_bytes;
+    end
+  endtask
+
+  // Pass-through: the value driven for edge t must be on thru_out for edge t + 2.
+  longint thru_checks = 0;
+  int thru_faults = 0;
+
+  task automatic run_thru_agent();
+    logic [319:0] sent[$];
+    logic [319:0] value;
+    forever begin
+      @(posedge clk_thru);
+      #(THRU_DRIVE);
+      for (int i = 0; i < 10; i++)
+        value[32*i +: 32] = random32();
+      thru_in = value;
+      sent.push_back(value);
+      if (sent.size() > 3)
+        void'(sent.pop_front());
+      #(THRU_SAMPLE - THRU_DRIVE);
+      if (sent.size() == 3) begin
+        thru_checks++;
+        if (thru_out !== sent[0]) begin
+          thru_faults++;
+          if (thru_faults <= 4)
+            fail("thru_out is not thru_in of two clk_thru cycles before");
+        end
+      end
+    end
+  endtask
+
+  // APB master
+  bit apb_busy = 0;
+  realtime apb_free_at = -1.0;
+
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, output int waits,
+                            output realtime access_start);
+    bit ready;
+    bit pin;
+    logic [31:0] data;
+    bit error;
+    while (apb_busy)
+      @(posedge pclk);
+    apb_busy = 1;
+
+    // Start the setup phase at once when the previous transfer ended at this edge.
+    if ($realtime != apb_free_at) begin
+      @(posedge pclk);
+      #(PCLK_DRIVE);
+    end
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(posedge pclk);
+    #(PCLK_DRIVE);
+    apb_penable = 1;
+    access_start = $realtime - PCLK_DRIVE;
+    waits = 0;
+    forever begin
+      #(PCLK_SAMPLE - PCLK_DRIVE);
+      ready = apb_pready;
+      data = apb_prdata;
+      error = apb_pslverr;
+      if (!rst_apb_n && ready)
+        fail("apb_pready high while rst_apb_n is low");
+      @(posedge pclk);
+      pin = rst_apb_n;
+      #(PCLK_DRIVE);
+      if (ready && pin)
+        break;
+      waits++;
+      if (waits > 200) begin
+        fail($sformatf("APB access to %h never completes", addr));
+        break;
+      end
+    end
+    rdata = data;
+    slverr = error;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_busy = 0;
+    apb_free_at = $realtime;
+  endtask
+
+  function automatic bit apb_reset_near(realtime from_time);
+    return apb_release_time + 3 * PCLK_PERIOD >= from_time - PCLK_PERIOD;
+  endfunction
+
+  // Settings and constants complete in the first cycle of the access phase.
+  task automatic reg_write(logic [11:0] addr, logic [31:0] value);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    realtime start;
+    apb_access(1, addr, value, data, error, waits, start);
+    if (error)
+      fail($sformatf("write of %h to %h ended with pslverr", value, addr));
+    if (waits != 0 && !apb_reset_near(start))
+      fail($sformatf("settings write to %h took %0d wait states", addr, waits));
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] value);
+    bit error;
+    int waits;
+    realtime start;
+    apb_access(0, addr, 0, value, error, waits, start);
+    if (error)
+      fail($sformatf("read of %h ended with pslverr", addr));
+    if (waits != 0 && !apb_reset_near(start))
+      fail($sformatf("settings read of %h took %0d wait states", addr, waits));
+  endtask
+
+  task automatic expect_reg(logic [11:0] addr, logic [31:0] expected);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if (value !== expected)
+      fail($sformatf("register %h reads %h, expected %h", addr, value, expected));
+  endtask
+
+  task automatic expect_slverr(bit write, logic [11:0] addr);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    realtime start;
+    apb_access(write, addr, 32'hFFFF_FFFF, data, error, waits, start);
+    if (!error)
+      fail($sformatf("%s of %h ended without pslverr", write ? "write" : "read", addr));
+    if (data !== 0)
+      fail($sformatf("%s of %h with pslverr returned prdata %h", write ? "write" : "read", addr, data));
+  endtask
+
+  // Core reads wait for a handshake. They may fail only if they overlap a core reset and its settling.
+  task automatic core_read(logic [11:0] addr, output logic [31:0] value, output bit ok);
+    bit error;
+    int waits;
+    realtime start;
+    realtime finish;
+    bit excused;
+    apb_access(0, addr, 0, value, error, waits, start);
+    finish = $realtime;
+    excused = finish >= core_assert_time && start <= core_read_ok_after;
+    ok = !error;
+    if (error && value !== 0)
+      fail($sformatf("core read of %h with pslverr returned prdata %h", addr, value));
+    if (error && !excused)
+      fail($sformatf("core read of %h ended with pslverr while the core was running", addr));
+    if (waits > 66 && !apb_reset_near(finish))
+      fail($sformatf("core read of %h took %0d wait states", addr, waits));
+  endtask
+
+  task automatic core_value(logic [11:0] addr, output logic [31:0] value);
+    bit ok;
+    core_read(addr, value, ok);
+    if (!ok)
+      value = 0;
+  endtask
+
+  // The two halves are not captured together, which matters only while packets are being dropped.
+  task automatic read_drop_bytes(int port, bit still, output longint value);
+    logic [31:0] high_first;
+    logic [31:0] low;
+    logic [31:0] high_again;
+    core_value(reg_port(port, 'h04), high_first);
+    core_value(reg_port(port, 'h00), low);
+    high_again = high_first;
+    if (!still)
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        core_value(reg_port(port, 'h04), high_again);
+        if (high_first == high_again)
+          break;
+        high_first = high_again;
+        core_value(reg_port(port, 'h00), low);
+      end
+    if (high_again[31:16] != 0)
+      fail($sformatf("DROP_BYTES_HI of port %0d has reserved bits set (%h)", port, high_again));
+    value = {16'd0, high_again[15:0], low};
+  endtask
+
+  // Resets. Edges of the pins are kept clear of the agents' drive and sample points.
+  task automatic assert_core_reset();
+    rst_core_n = 0;
+    core_resets++;
+    core_up = 0;
+    core_assert_cycle = core_cycle;
+    core_assert_time = $realtime;
+    core_read_ok_after = 1.0e12;
+    awaiting_restart = 1;
+    awaiting_release = 1;
+    release_late_reported = 0;
+    model.core_reset();
+    outstanding.delete();
+    plan_queue.delete();
+    plan_cycle.delete();
+    response_open = 0;
+    spill_seen_valid = 0;
+    request_ready_seen = 0;
+    deq_req_valid = 0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      ready_seen[p] = 0;
+    #0.001;
+    if (port_ready != '0 || deq_req_ready || deq_valid || spill_valid)
+      fail("ready, deq_valid or spill_valid did not fall with rst_core_n");
+  endtask
+
+  task automatic release_core_reset();
+    rst_core_n = 1;
+    core_rise_cycle = core_cycle;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      port_valid[p] = 0;
+      source_restart[p] = 1;
+    end
+  endtask
+
+  // Hold rst_core_n low for a whole number of clk_core periods from a point inside a cycle.
+  task automatic core_reset_pulse(int cycles, real fraction);
+    @(posedge clk_core);
+    #(period_ns * fraction);
+    assert_core_reset();
+    repeat (cycles)
+      @(posedge clk_core);
+    #(period_ns * fraction - 0.001);
+    release_core_reset();
+  endtask
+
+  task automatic apb_reset_pulse(int cycles, realtime offset);
+    @(posedge pclk);
+    #(offset);
+    rst_apb_n = 0;
+    apb_resets++;
+    apb_assert_time = $realtime;
+    repeat (cycles)
+      @(posedge pclk);
+    #(offset);
+    rst_apb_n = 1;
+    apb_release_time = $realtime;
+  endtask
+
+  function automatic real random_fraction();
+    return 0.35 + 0.6 * (random32() % 1000) / 1000.0;
+  endfunction
+
+  // Test steps act after the agents have handled the edge.
+  task automatic tick();
+    @(posedge clk_core);
+    #(core_sample + 0.005);
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles)
+      tick();
+  endtask
+
+  task automatic wait_release(int limit);
+    for (int i = 0; i < limit; i++) begin
+      if (core_up)
+        return;
+      tick();
+    end
+    fail("the core did not leave reset");
+  endtask
+
+  task automatic wait_sources(int limit);
+    for (int i = 0; i < limit; i++) begin
+      if (sources_idle())
+        return;
+      tick();
+    end
+    fail("sources did not finish their packets");
+    stop_streams();
+    for (int p = 0; p < NUM_PORTS; p++)
+      jobs[p].delete();
+  endtask
+
+  task automatic wait_start(int port, int started, int limit);
+    for (int i = 0; i < limit; i++) begin
+      if (starts_taken[port] > started)
+        return;
+      tick();
+    end
+    fail($sformatf("port %0d did not start its packet", port));
+  endtask
+
+  task automatic wait_responses(int limit);
+    for (int i = 0; i < limit; i++) begin
+      if (plan_queue.size() == 0 && outstanding.size() == 0 && !deq_req_valid)
+        return;
+      tick();
+    end
+    fail($sformatf("dequeue responses did not all arrive (%0d planned, %0d outstanding, request valid %0d)",
+                   plan_queue.size(), outstanding.size(), deq_req_valid));
+  endtask
+
+  function automatic void egress(int queues[$]);
+    egress_list = queues;
+    egress_next = 0;
+    egress_stream = queues.size() > 0;
+  endfunction
+
+  function automatic void egress_pause();
+    egress_stream = 0;
+  endfunction
+
+  function automatic void spill_allow(int queues[$]);
+    foreach (queues[i])
+      model.spill_ok[queues[i]] = 1;
+  endfunction
+
+  function automatic void fate_of(int queues[$], longint from_cycle, int kind);
+    foreach (queues[i])
+      model.set_fate(queues[i], from_cycle, kind);
+  endfunction
+
+  function automatic int queue_list(int first, int count, int step, ref int list[$]);
+    list.delete();
+    for (int i = 0; i < count; i++)
+      list.push_back(first + i * step);
+    return count;
+  endfunction
+
+  // Power-up: both resets from time zero, then the first release edge.
+  task automatic power_up();
+    awaiting_restart = 1;
+    awaiting_release = 1;
+    core_assert_cycle = 0;
+    core_assert_time = 0;
+    repeat (3)
+      @(posedge pclk);
+    #(PCLK_PERIOD * 0.6);
+    rst_apb_n = 1;
+    apb_release_time = $realtime;
+    wait_cycles(4);
+    #(period_ns * 0.6);
+    release_core_reset();
+    wait_release(200);
+    if (!core_up) begin
+      fail("the design never raised its readies after reset");
+      finish_run();
+    end
+    note($sformatf("out of reset at cycle %0d, release edge %0d cycles after rst_core_n rose", release_cycle,
+                   release_cycle - core_rise_cycle));
+  endtask
+
+  // Settings used in a run
+  task automatic set_class(int class_index, int drop_delay, int drop_floor, int spill_delay, int spill_floor);
+    reg_write(reg_drop_delay(class_index), drop_delay);
+    reg_write(reg_drop_floor(class_index), drop_floor);
+    reg_write(reg_spill_delay(class_index), spill_delay);
+    reg_write(reg_spill_floor(class_index), spill_floor);
+  endtask
+
+  task automatic queue_status(int queue, output int occupancy, output int state, output int epoch);
+    logic [31:0] value;
+    core_value(reg_queue_status(queue), value);
+    occupancy = value[8:0];
+    state = value[11:10];
+    epoch = value[15:12];
+  endtask
+
+  task automatic wait_state(int queue, int state, int limit);
+    int occupancy;
+    int now_state;
+    int epoch;
+    longint deadline = core_cycle + limit;
+    while (core_cycle < deadline) begin
+      queue_status(queue, occupancy, now_state, epoch);
+      if (now_state == state)
+        return;
+      wait_cycles(40);
+    end
+    fail($sformatf("queue %0d did not reach state %0d (occupancy %0d, state %0d)", queue, state, occupancy, now_state));
+  endtask
+
+  task automatic read_free_count(output int free);
+    logic [31:0] value;
+    core_value(REG_FREE_COUNT, value);
+    free = value[9:0];
+  endtask
+
+  // Drain: stop the sources, request the queues in use until three passes bring no data, then make one
+  // pass over every queue.
+  task automatic drain(int limit);
+    int used_queues[$];
+    int all_queues[$];
+    longint quiet_from;
+    spill_random = 0;
+    spill_hold_to = -1;
+    stop_streams();
+    wait_sources(20000);
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      all_queues.push_back(q);
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (model.used(p, q)) begin
+          used_queues.push_back(q);
+          break;
+        end
+    end
+    if (used_queues.size() == 0)
+      used_queues.push_back(0);
+    egress(used_queues);
+    quiet_from = core_cycle;
+    for (int i = 0; i < limit; i++) begin
+      longint busy = last_cell_cycle > last_half_out ? last_cell_cycle : last_half_out;
+      if (last_beat_cycle > busy)
+        busy = last_beat_cycle;
+      if (core_cycle > busy + 3 * used_queues.size() + 64 && core_cycle > quiet_from + 64)
+        break;
+      tick();
+      if (i == limit - 1)
+        fail("the design did not drain");
+    end
+    egress_pause();
+    wait_responses(200);
+    foreach (all_queues[i])
+      plan(all_queues[i], core_cycle + 2 + i);
+    wait_responses(400);
+  endtask
+
+  int last_drops = 0;
+  int last_free_aborts = 0;
+  int last_truncations = 0;
+
+  // Counters after a drain: every packet taken at a port is accounted for once, and every cell is free.
+  task automatic check_counters();
+    int drop_packets [NUM_PORTS][NUM_QUEUES];
+    bit drop_read [NUM_PORTS][NUM_QUEUES];
+    longint drop_bytes [NUM_PORTS];
+    int protocol [NUM_PORTS];
+    int truncations [NUM_PORTS];
+    int free_aborts [NUM_PORTS];
+    logic [31:0] value;
+    int free;
+    int total_drops = 0;
+    int total_truncations = 0;
+    int total_free_aborts = 0;
+    note("reading counters");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      bit spot_checked = 0;
+
+      // A port that took no beat since the last core reset has nothing to count.
+      drop_bytes[p] = 0;
+      protocol[p] = 0;
+      truncations[p] = 0;
+      free_aborts[p] = 0;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        drop_read[p][q] = 1;
+        drop_packets[p][q] = 0;
+      end
+      if (model.beats_taken[p] == 0)
+        continue;
+      read_drop_bytes(p, 1, drop_bytes[p]);
+      core_value(reg_port(p, 'h08), value);
+      protocol[p] = value;
+      core_value(reg_port(p, 'h0C), value);
+      truncations[p] = value;
+      core_value(reg_port(p, 'h10), value);
+      free_aborts[p] = value;
+      total_truncations += truncations[p];
+      total_free_aborts += free_aborts[p];
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        drop_read[p][q] = 0;
+        drop_packets[p][q] = 0;
+        if (model.used(p, q) || (!spot_checked && q == (7 * p + 5) % NUM_QUEUES)) begin
+          core_value(reg_drop_packets(p, q), value);
+          drop_packets[p][q] = value;
+          drop_read[p][q] = 1;
+          total_drops += value;
+          if (!model.used(p, q)) begin
+            spot_checked = 1;
+            if (value != 0)
+              fail($sformatf("DROP_PACKETS of port %0d queue %0d reads %0d without traffic", p, q, value));
+          end
+        end
+      end
+    end
+    model.check_counters(drop_packets, drop_read, drop_bytes, protocol, truncations, free_aborts);
+    read_free_count(free);
+    if (free < NUM_CELLS - NUM_PORTS || free > NUM_CELLS)
+      fail($sformatf("FREE_COUNT reads %0d after the drain", free));
+    for (int q = 0; q < NUM_QUEUES; q++)
+      if (model.used(0, q) || model.used(1, q) || model.used(2, q) || model.used(3, q) ||
+          model.used(4, q) || model.used(5, q) || model.used(6, q) || model.used(7, q)) begin
+        int occupancy;
+        int state;
+        int epoch;
+        queue_status(q, occupancy, state, epoch);
+        if (occupancy != 0)
+          fail($sformatf("queue %0d holds %0d cells after the drain", q, occupancy));
+      end
+    note($sformatf("counters: %0d drops, %0d free aborts, %0d spill truncations, FREE_COUNT %0d", total_drops,
+                   total_free_aborts, total_truncations, free));
+    last_drops = total_drops;
+    last_free_aborts = total_free_aborts;
+    last_truncations = total_truncations;
+  endtask
+
+  task automatic finish_run();
+    int total;
+    stop_streams();
+    total = errors + model.errors;
+    note($sformatf("%0d packets out, %0d cells and %0d empty beats dequeued, %0d spill halves, %0d thru checks",
+                   model.packets_done, cells_out, empties_out, halves_out, thru_checks));
+    note($sformatf("%0d idle requests, worst first-beat latency %0d cycles", idle_requests, worst_latency));
+    $display("FIGURE cycles %0d", core_cycle);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d bench errors, %0d model errors)", errors, model.errors);
+    $finish;
+
+    // Hold the calling thread, which may be inside another step, until the simulation stops.
+    @(posedge clk_core);
+  endtask
+
+  task automatic run_watchdog();
+    #(time_limit);
+    fail($sformatf("watchdog: run %s did not end within %0t", test_name, time_limit));
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  endtask
+
+  // Run: workload
+  task automatic run_workload();
+    int queues[$] = '{1, 2, 3, 4};
+    int mixed[$] = '{64, 1500, 300, 9216, 576, 2048, 72, 1518};
+    int free = NUM_CELLS;
+    longint enqueued;
+    real figure;
+    note("BUF_LOW 0 and every floor above the buffer size, so admission drops nothing");
+    reg_write(REG_BUF_LOW, 0);
+    for (int c = 0; c < 8; c++) begin
+      reg_write(reg_drop_floor(c), 16'h0200);
+      reg_write(reg_spill_floor(c), 16'h0200);
+    end
+    wait_cycles(settings_grace);
+
+    // Once the buffer is full the top discards what it cannot store, so any packet may be lost.
+    fate_of(queues, 0, FATE_ANY);
+    egress(queues);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int rotated[$];
+      for (int i = 0; i < 4; i++)
+        rotated.push_back(queues[(p + i) % 4]);
+      stream(p, rotated, '{64}, 0.0);
+    end
+
+    note("filling the buffer with 64-byte packets from eight ports");
+    for (int i = 0; i < 100 && free >= 8; i++)
+      read_free_count(free);
+    if (free >= 8)
+      fail($sformatf("buffer never filled (FREE_COUNT %0d)", free));
+    window_from = core_cycle + 4;
+    window_to = window_from + 4096;
+    note($sformatf("buffer full, counting cells over cycles %0d to %0d", window_from, window_to - 1));
+    wait_cycles(4);
+    request_ready_watch = 1;
+    wait_cycles(4096);
+    request_ready_watch = 0;
+
+    note("multi-cell packets into the same queues");
+    for (int p = 0; p < NUM_PORTS; p++)
+      stream(p, stream_queues[p], mixed, 0.0);
+    wait_cycles(1200);
+    stop_streams();
+    drain(40000);
+    check_counters();
+
+    enqueued = model.cells_ended_between(window_from, window_to);
+    note($sformatf("window: %0d cells enqueued, %0d cells dequeued", enqueued, window_cells));
+    figure = (enqueued < window_cells ? enqueued : window_cells) / 4096.0;
+    $display("FIGURE cells_per_cycle %0.4f", figure);
+  endtask
+
+  // Run: port_gbps
+  task automatic run_port_gbps();
+    int queues[$];
+    real slowest = 1.0e9;
+    int slowest_port = 0;
+    note("DROP_FLOOR 32 on every class, so each port's excess is dropped");
+    for (int c = 0; c < 8; c++)
+      reg_write(reg_drop_floor(c), 32);
+    wait_cycles(settings_grace);
+    void'(queue_list(8, NUM_PORTS, 1, queues));
+    fate_of(queues, 0, FATE_ANY);
+    egress(queues);
+    for (int p = 0; p < NUM_PORTS; p++)
+      stream(p, '{8 + p}, '{72}, 0.0);
+    wait_cycles(600);
+    window_from = core_cycle + 4;
+    window_to = window_from + 2048;
+    note($sformatf("back-to-back 72-byte packets, counting beats over cycles %0d to %0d", window_from,
+                   window_to - 1));
+    wait_cycles(2060);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      real rate = window_bits[p] / (2048 * period_ns);
+      note($sformatf("port %0d: %0.2f Gb/s", p, rate));
+      if (rate < slowest) begin
+        slowest = rate;
+        slowest_port = p;
+      end
+    end
+    $display("FIGURE port_gbps %0.2f", slowest);
+    note($sformatf("slowest port %0d", slowest_port));
+    stop_streams();
+    drain(20000);
+    check_counters();
+  endtask
+
+  // Run: hazards
+  int append_latency = 0;
+
+  task automatic calibrate_append(int port, int queue);
+    job_t job = make_job(queue, 64);
+    int started = starts_taken[port];
+    longint start;
+    job.align_qtr = 1;
+    jobs[port].push_back(job);
+    wait_start(port, started, 400);
+    start = last_start_cycle[port];
+    responses.delete();
+    log_responses = 1;
+    for (int k = 2; k < 120; k++)
+      plan(queue, start + k);
+    wait_responses(400);
+    log_responses = 0;
+    append_latency = 0;
+    foreach (responses[i]) begin
+      if (responses[i].request != start + 2 + i)
+        fail($sformatf("polling request %0d taken at %0d, planned for %0d", i, responses[i].request, start + 2 + i));
+      if (!responses[i].empty && append_latency == 0)
+        append_latency = int'(responses[i].request - start);
+    end
+    if (append_latency == 0)
+      fail("calibration packet never came out");
+    note($sformatf("a one-cell packet is first seen by the request %0d cycles after its start beat", append_latency));
+  endtask
+
+  // Pops around the append of C: the queue holds `preload` cells of port 1 and the first pop is
+  // requested `offset` cycles from the first request that can see C.
+  int hazard_second_pop_hits = 0;
+  int hazard_second_pop_misses = 0;
+
+  task automatic hazard_case(string label, int queue, int preload, int pops, int offset, bit two_ports);
+    job_t job = make_job(queue, 64);
+    int started = starts_taken[0];
+    int expected = preload + 1 + (two_ports ? 1 : 0);
+    int found = 0;
+    longint start;
+    string outcome = "";
+    for (int i = 0; i < preload; i++)
+      send(1, queue, 64);
+    wait_sources(400);
+    wait_cycles(append_latency + 40);
+    job.align_qtr = 1;
+    jobs[0].push_back(job);
+    if (two_ports)
+      jobs[2].push_back(job);
+    wait_start(0, started, 400);
+    start = last_start_cycle[0];
+    responses.delete();
+    log_responses = 1;
+    for (int i = 0; i < pops; i++)
+      plan(queue, start + append_latency + offset + i);
+    for (int i = 0; i <= expected; i++)
+      plan(queue, start + append_latency + 40 + 2 * i);
+    wait_responses(400);
+    log_responses = 0;
+    foreach (responses[i]) begin
+      outcome = {outcome, responses[i].empty ? " -" : $sformatf(" %0d.%0d", responses[i].port, responses[i].seq)};
+      if (!responses[i].empty)
+        found++;
+    end
+    note($sformatf("%s offset %0d:%s", label, offset, outcome));
+    if (found != expected)
+      fail($sformatf("%s offset %0d: %0d cells out, %0d sent", label, offset, found, expected));
+    if (responses.size() > 0 && !responses[responses.size() - 1].empty)
+      fail($sformatf("%s offset %0d: queue not empty after its cells", label, offset));
+    for (int i = 0; i < pops && i < responses.size(); i++)
+      if (responses[i].request != start + append_latency + offset + i)
+        fail($sformatf("%s offset %0d: pop %0d taken at %0d, planned %0d", label, offset, i, responses[i].request,
+                       start + append_latency + offset + i));
+    if (preload > 0 && responses.size() > 0 && responses[0].port != 1)
+      fail($sformatf("%s offset %0d: first pop did not return the head cell", label, offset));
+    // With the queue empty, a pop sees C exactly from the calibrated cycle on.
+    if (preload == 0 && pops == 1 && responses.size() > 0 && responses[0].empty != (offset < 0))
+      fail($sformatf("%s offset %0d: pop %s", label, offset, offset < 0 ? "saw the packet before its append" :
+                     "missed an appended packet"));
+    if (preload == 1 && pops == 2 && !two_ports && responses.size() > 1) begin
+      if (responses[1].empty)
+        hazard_second_pop_misses++;
+      else
+        hazard_second_pop_hits++;
+    end
+  endtask
+
+  task automatic run_hazards();
+    int queue = 5;
+    note("pops of queues that never held a cell");
+    responses.delete();
+    log_responses = 1;
+    plan(0, core_cycle + 3);
+    plan(5, core_cycle + 20);
+    plan(63, core_cycle + 40);
+    wait_responses(200);
+    log_responses = 0;
+    if (responses.size() != 3 || !responses[0].empty || !responses[1].empty || !responses[2].empty)
+      fail("a pop of an empty queue did not return one empty beat");
+
+    calibrate_append(0, queue);
+    if (append_latency == 0)
+      return;
+    model.append_bound = append_latency + 16;
+    for (int offset = -2; offset <= 3; offset++) begin
+      hazard_case("one cell, one pop", queue, 1, 1, offset, 0);
+      hazard_case("one cell, two pops", queue, 1, 2, offset, 0);
+      hazard_case("empty queue, one pop", queue, 0, 1, offset, 0);
+      hazard_case("two cells, two pops", queue, 2, 2, offset, 0);
+    end
+    for (int offset = -1; offset <= 1; offset++)
+      hazard_case("one cell, two pops, two ports", queue, 1, 2, offset, 1);
+    if (hazard_second_pop_hits == 0 || hazard_second_pop_misses == 0)
+      fail("the second pop never straddled the append");
+
+    note("a dequeue idle between requests, for the latency bound on data cells");
+    for (int i = 0; i < 6; i++)
+      send(i % NUM_PORTS, 6 + i % 2, 64 + 150 * i);
+    wait_sources(2000);
+    wait_cycles(append_latency + 40);
+    for (int i = 0; i < 8; i++) begin
+      plan(6 + i % 2, core_cycle + 2);
+      wait_responses(100);
+      wait_cycles(3);
+    end
+    model.append_bound = 0;
+    drain(4000);
+    check_counters();
+  endtask
+
+  // Run: overlap
+  task automatic run_overlap();
+    int lengths[NUM_PORTS][$] = '{
+      '{9216, 1500, 64}, '{1500, 1518, 257}, '{1518, 512, 1000}, '{2048, 257, 1500},
+      '{9216, 64, 513}, '{1000, 1500, 256}, '{257, 2048, 1518}, '{1500, 1000, 64}};
+    longint start = core_cycle + 20;
+    note("overlapping multi-cell packets from eight ports into queue 9");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      rate_gbps[p] = 80.0;
+      foreach (lengths[p][i]) begin
+        job_t job = make_job(i == 0 ? 9 : 9 + i % 2, lengths[p][i]);
+        job.not_before = start;
+        jobs[p].push_back(job);
+      end
+    end
+    wait_cycles(300);
+    note("egress streams full cells while the ports still write");
+    egress('{9, 10});
+    wait_sources(4000);
+
+    note("mixed packets into four queues with the egress streaming");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      stream_min[p] = 64;
+      stream_max[p] = 700;
+      stream(p, '{9, 10, 11, 12}, '{}, 60.0);
+    end
+    egress('{9, 10, 11, 12});
+    wait_cycles(1500);
+
+    note("idle requests to an empty queue under port traffic");
+    egress_pause();
+    for (int i = 0; i < 20; i++) begin
+      plan(13, core_cycle + 2);
+      wait_responses(100);
+      wait_cycles(15);
+    end
+    stop_streams();
+    drain(20000);
+    check_counters();
+  endtask
+
+  // Run: free_low
+  task automatic run_free_low();
+    int queues[$];
+    int reuse_queues[$] = '{28, 29};
+    int free_before;
+    int free_after;
+    int cells;
+    int total = 0;
+    longint burst;
+    void'(queue_list(20, NUM_PORTS, 1, queues));
+    expect_reg(REG_BUF_LOW, 32'h40);
+    egress_pause();
+    read_free_count(free_before);
+    cells = free_before - 70;
+    note($sformatf("FREE_COUNT %0d, storing %0d cells to leave BUF_LOW plus 6", free_before, cells));
+    for (int i = 0; cells > 0; i++) begin
+      int bytes = cells >= 36 ? 9216 : 256;
+      send(i % NUM_PORTS, queues[i % NUM_PORTS], bytes);
+      cells -= (bytes + 255) / 256;
+    end
+    wait_sources(6000);
+    wait_cycles(200);
+    read_free_count(free_after);
+    if (free_after != 70)
+      fail($sformatf("FREE_COUNT reads %0d after the fill, expected 70", free_after));
+    foreach (queues[i]) begin
+      int occupancy;
+      int state;
+      int epoch;
+      queue_status(queues[i], occupancy, state, epoch);
+      total += occupancy;
+    end
+    if (total != free_before - 70)
+      fail($sformatf("queues hold %0d cells, %0d were stored", total, free_before - 70));
+
+    note("mixed lengths on every port with the free list short");
+    burst = core_cycle + 20;
+    fate_of(queues, burst, FATE_ANY);
+    ready_watch = 1;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      job_t job = make_job(queues[p], p < 4 ? 9216 : 1518);
+      job.not_before = burst;
+      jobs[p].push_back(job);
+      for (int i = 0; i < 5; i++)
+        send(p, queues[p], 72);
+      send(p, queues[p], 1518);
+    end
+    wait_sources(6000);
+    wait_cycles(300);
+    read_free_count(free_after);
+    note($sformatf("FREE_COUNT %0d after the burst", free_after));
+    if (free_after >= 64)
+      fail("the burst did not take the free list below BUF_LOW");
+
+    note("BUF_LOW 0, every allocation reuses a cell just freed");
+    reg_write(REG_BUF_LOW, 0);
+    wait_cycles(settings_grace);
+    fate_of(reuse_queues, 0, FATE_ANY);
+    egress(queues);
+    for (int p = 0; p < NUM_PORTS; p++)
+      stream(p, reuse_queues, '{256, 64, 512}, 0.0);
+    wait_cycles(1200);
+    ready_watch = 0;
+    stop_streams();
+    drain(20000);
+    check_counters();
+    if (last_free_aborts == 0)
+      fail("no packet was cut short or discarded for want of a free cell");
+    if (model.aborted_of(PATH_ONCHIP) == 0)
+      fail("no packet came out with deq_abort");
+  endtask
+
+  // Run: spill
+  int class1[$] = '{1, 9, 17, 25, 33, 41, 49, 57};
+
+  task automatic plug_spill_queues();
+    for (int p = 0; p < NUM_PORTS; p++)
+      send(p, class1[p], 64);
+    wait_sources(400);
+    wait_state(17, STATE_SPILL, 3 * SWEEP_CYCLES + 200);
+  endtask
+
+  task automatic run_spill();
+    real slowest = 1.0e9;
+    int occupancy;
+    int state;
+    int epoch;
+    longint back;
+    note("class 1 spills once a queue holds a cell");
+    reg_write(reg_spill_floor(1), 0);
+    wait_cycles(settings_grace);
+    spill_allow(class1);
+    fate_of(class1, 0, FATE_ANY);
+    egress_pause();
+    plug_spill_queues();
+
+    note("three ports at 75 Gb/s of 72-byte packets into queue 17");
+    ready_watch = 1;
+    for (int p = 0; p < 3; p++)
+      stream(p, '{17}, '{72}, 75.0);
+    wait_cycles(700);
+    note("spill_ready low for 50 ns");
+    spill_hold_from = $realtime;
+    spill_hold_to = $realtime + 50.0;
+    wait_cycles(800);
+    stop_streams();
+    wait_sources(2000);
+
+    note("eight ports start a 9,216-byte packet into spilling queues");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      job_t job = make_job(class1[p], 9216);
+      job.not_before = core_cycle + 10;
+      jobs[p].push_back(job);
+    end
+    wait_cycles(40);
+    spill_hold_from = $realtime;
+    spill_hold_to = $realtime + 50.0;
+    wait_sources(4000);
+
+    note("back-to-back 72-byte packets from every port into spilling queues");
+    for (int p = 0; p < NUM_PORTS; p++)
+      stream(p, '{class1[p]}, '{72}, 0.0);
+    spill_random = 1;
+    wait_cycles(300);
+    window_from = core_cycle + 4;
+    window_to = window_from + 1024;
+    wait_cycles(1040);
+    spill_random = 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      real rate = window_bits[p] / (1024 * period_ns);
+      if (rate < slowest)
+        slowest = rate;
+    end
+    note($sformatf("spill below drop: slowest port %0.2f Gb/s", slowest));
+    stop_streams();
+    wait_sources(2000);
+    ready_watch = 0;
+
+    note("spill floor back to 0xFFFF, queues return on-chip once emptied");
+    reg_write(reg_spill_floor(1), 16'hFFFF);
+    wait_cycles(400);
+    plan(17, core_cycle + 2);
+    foreach (class1[i])
+      plan(class1[i], core_cycle + 4 + i);
+    wait_responses(200);
+    wait_state(17, STATE_ONCHIP, 3 * SWEEP_CYCLES + 200);
+    queue_status(17, occupancy, state, epoch);
+    if (epoch != 2)
+      fail($sformatf("queue 17 returned on-chip with epoch %0d", epoch));
+    back = core_cycle;
+    model.set_fate(17, back, FATE_KEEP);
+    for (int i = 0; i < 4; i++)
+      send(3, 17, 200 + 100 * i);
+    drain(20000);
+    check_counters();
+    if (last_truncations == 0 || model.aborted_of(PATH_SPILL) == 0)
+      fail("no spill packet was cut short with spill_abort");
+  endtask
+
+  // Run: epoch
+  task automatic run_epoch();
+    int spill_packets;
+    int onchip_packets;
+    note("queue 7 spills above 4 cells, open-spill limit raised so nothing is dropped");
+    reg_write(reg_spill_floor(7), 4);
+    reg_write(REG_SPILL_LOW, 32'hFF);
+    wait_cycles(settings_grace);
+    spill_allow('{7});
+    for (int p = 0; p < 3; p++)
+      stream(p, '{7}, '{200, 700, 64, 1200, 300}, 20.0);
+    rate_gbps[3] = 40.0;
+    send(3, 7, 9216);
+    for (int round = 0; round < 3; round++) begin
+      note($sformatf("round %0d: egress paused", round));
+      egress_pause();
+      wait_cycles(500);
+      note($sformatf("round %0d: egress drains queue 7", round));
+      egress('{7});
+      wait_cycles(700);
+    end
+    stop_streams();
+    drain(20000);
+    check_counters();
+    model.check_return_rule();
+    spill_packets = model.packets_seen_of(PATH_SPILL);
+    onchip_packets = model.packets_seen_of(PATH_ONCHIP);
+    note($sformatf("%0d packets on-chip, %0d spilled, %0d epochs of queue 7", onchip_packets, spill_packets,
+                   model.epoch_path[7].size()));
+    if (model.epoch_path[7].size() < 3 || spill_packets == 0)
+      fail("queue 7 did not switch to spill and back");
+  endtask
+
+  // Run: protocol
+  task automatic check_register_map();
+    note("register map");
+    expect_reg(REG_ID, ID_VALUE);
+    expect_reg(REG_ID | 12'h003, ID_VALUE);
+    expect_reg(REG_CONFIG, CONFIG_VALUE);
+    expect_reg(REG_CONTROL, 3);
+    expect_reg(REG_BUF_LOW, 32'h40);
+    expect_reg(REG_SPILL_LOW, 32'h48);
+    for (int c = 0; c < 8; c++) begin
+      expect_reg(reg_drop_delay(c), 0);
+      expect_reg(reg_drop_floor(c), 32'hFFFF);
+      expect_reg(reg_spill_delay(c), 0);
+      expect_reg(reg_spill_floor(c), 32'hFFFF);
+    end
+    reg_write(REG_CONTROL, 32'hFFFF_FFFF);
+    expect_reg(REG_CONTROL, 8);
+    reg_write(REG_CONTROL, 5);
+    expect_reg(REG_CONTROL, 5);
+    reg_write(REG_CONTROL, 3);
+    reg_write(REG_BUF_LOW, 32'hFFFF_FC40);
+    expect_reg(REG_BUF_LOW, 32'h40);
+    reg_write(REG_SPILL_LOW, 32'hFFFF_FF48);
+    expect_reg(REG_SPILL_LOW, 32'h48);
+    reg_write(reg_drop_delay(5), 32'hABCD_1234);
+    expect_reg(reg_drop_delay(5), 32'h1234);
+    reg_write(reg_drop_delay(5), 0);
+    expect_slverr(1, REG_ID);
+    expect_slverr(1, REG_CONFIG);
+    expect_slverr(1, REG_FREE_COUNT);
+    expect_slverr(1, reg_queue_status(3));
+    expect_slverr(1, reg_drop_packets(2, 9));
+    expect_slverr(0, 12'h018);
+    expect_slverr(1, 12'h018);
+    expect_slverr(0, 12'h0A0);
+    expect_slverr(0, 12'h400);
+    expect_slverr(0, 12'h314);
+    expect_reg(REG_ID, ID_VALUE);
+    begin
+      int free;
+      logic [31:0] value;
+      read_free_count(free);
+      if (free < NUM_CELLS - NUM_PORTS || free > NUM_CELLS)
+        fail($sformatf("idle FREE_COUNT reads %0d", free));
+      core_value(reg_queue_status(40), value);
+      if (value != 0)
+        fail($sformatf("QUEUE_STATUS of an unused queue reads %h", value));
+      core_value(reg_rate(40), value);
+      if (value != 0)
+        fail($sformatf("RATE of an unused queue reads %h", value));
+    end
+  endtask
+
+  task automatic run_protocol();
+    int queues[$];
+    longint over;
+    int occupancy;
+    int state;
+    int epoch;
+    logic [31:0] value;
+    check_register_map();
+
+    note("protocol errors on every port, each followed by a clean packet");
+    void'(queue_list(32, NUM_PORTS, 1, queues));
+    egress(queues);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      job_t job;
+      int q = queues[p];
+      job = make_job(q, 96);
+      job.end_field = 0;
+      jobs[p].push_back(job);
+      send(p, q, 100);
+      job = make_job(q, 70);
+      job.end_field = 33;
+      jobs[p].push_back(job);
+      send(p, q, 64);
+      job = make_job(q, 40);
+      job.end_field = 63;
+      jobs[p].push_back(job);
+      send(p, q, 130);
+      job = make_job(q, 200);
+      job.cut_beats = 3;
+      jobs[p].push_back(job);
+      send(p, q, 300);
+      job = make_job(q, 10);
+      job.no_start = 1;
+      jobs[p].push_back(job);
+      send(p, q, 64);
+      job = make_job(q, 20);
+      job.no_start = 1;
+      job.end_field = 0;
+      jobs[p].push_back(job);
+      send(p, q, 72);
+      job = make_job(q, 300);
+      job.cut_beats = 2;
+      jobs[p].push_back(job);
+      job = make_job(q, 20);
+      job.end_field = 0;
+      jobs[p].push_back(job);
+      send(p, q, 257);
+    end
+    wait_sources(4000);
+    wait_cycles(400);
+
+    note("burst into idle queue 20 under DROP_FLOOR 16 with the largest DROP_DELAY");
+    reg_write(reg_drop_delay(4), 16'hFFFF);
+    reg_write(reg_drop_floor(4), 16);
+    wait_cycles(admission_grace);
+    for (int i = 0; i < 16; i++)
+      send(4, 20, 256);
+    wait_sources(2000);
+    wait_cycles(2 * SWEEP_CYCLES);
+    core_value(reg_drop_packets(4, 20), value);
+    if (value != 0)
+      fail($sformatf("%0d packets dropped from queue 20 under its floor", value));
+    queue_status(20, occupancy, state, epoch);
+    if (occupancy != 16 || state != STATE_ONCHIP)
+      fail($sformatf("queue 20 holds %0d cells in state %0d, expected 16 on-chip", occupancy, state));
+
+    note("queue 20 above its floor, admission must drop");
+    model.set_fate(20, core_cycle, FATE_ANY);
+    for (int i = 0; i < 4; i++)
+      send(4, 20, 256);
+    wait_sources(2000);
+    over = core_cycle;
+    model.set_fate(20, over + admission_grace, FATE_DROP);
+    wait_cycles(admission_grace + 10);
+    for (int i = 0; i < 4; i++)
+      send(5, 20, 100 + 50 * i);
+    wait_sources(2000);
+    core_value(reg_drop_packets(5, 20), value);
+    if (value != 4)
+      fail($sformatf("DROP_PACKETS of port 5 queue 20 reads %0d, expected 4", value));
+
+    note("queue 20 drained, admission keeps packets again");
+    model.set_fate(20, core_cycle, FATE_ANY);
+    egress('{20});
+    wait_cycles(200);
+    model.set_fate(20, core_cycle + admission_grace, FATE_KEEP);
+    wait_cycles(admission_grace + 10);
+    for (int i = 0; i < 4; i++)
+      send(6, 20, 300);
+    wait_sources(2000);
+    drain(10000);
+    check_counters();
+  endtask
+
+  // Run: line_rate
+  task automatic run_line_rate();
+    int queues[$];
+    int full_cells[$] = '{40, 41, 42, 43};
+    note("full cells in queues 40 to 43 for the egress");
+    for (int p = 0; p < 4; p++)
+      send(p, full_cells[p], 9216);
+    wait_sources(3000);
+    wait_cycles(100);
+    void'(queue_list(48, 16, 1, queues));
+    fate_of(queues, 0, FATE_ANY);
+
+    note("every port at exactly 100 Gb/s of 72-byte packets, egress streaming full cells");
+    ready_watch = 1;
+    egress(full_cells);
+    for (int p = 0; p < NUM_PORTS; p++)
+      stream(p, '{48 + p}, '{72}, 100.0);
+    wait_cycles(600);
+
+    note("every port at exactly 100 Gb/s of 1,500-byte packets, egress streaming their cells");
+    for (int p = 0; p < NUM_PORTS; p++)
+      stream(p, '{56 + p}, '{1500}, 100.0);
+    egress(queues);
+    wait_cycles(1500);
+
+    // The egress backlog lasts long after buf_low clears, so port 0's cells are written under full-cell reads.
+    note("port 0 alone at 1,500 bytes against the streaming egress");
+    for (int p = 1; p < NUM_PORTS; p++)
+      stream_on[p] = 0;
+    wait_cycles(1200);
+    ready_watch = 0;
+    stop_streams();
+    drain(20000);
+    check_counters();
+  endtask
+
+  // Run: reset_alone
+  task automatic run_reset_alone();
+    int queues[$];
+    logic [31:0] data;
+    bit error;
+    int waits;
+    realtime start;
+    logic [31:0] value;
+    bit ok;
+    int must_drop = 0;
+    void'(queue_list(0, 8, 1, queues));
+    egress(queues);
+    for (int p = 0; p < 4; p++) begin
+      stream_min[p] = 64;
+      stream_max[p] = 700;
+      stream(p, '{p, p + 4}, '{}, 30.0);
+    end
+    reg_write(REG_CONTROL, 5);
+    reg_write(REG_SPILL_LOW, 32'h3F);
+    wait_cycles(300);
+
+    note("BUF_LOW 1023, so admission drops every new packet within one sweep");
+    reg_write(REG_BUF_LOW, 1023);
+    fate_of(queues, core_cycle, FATE_ANY);
+    fate_of(queues, core_cycle + settings_grace, FATE_DROP);
+    wait_cycles(settings_grace + 300);
+
+    note("rst_core_n alone in mid-traffic, with APB accesses during it");
+    fork
+      core_reset_pulse(150, random_fraction());
+    join_none
+    wait (!rst_core_n);
+    reg_write(REG_CONTROL, 4);
+    if (rst_core_n)
+      fail("the settings write did not fall inside the core reset");
+    expect_reg(REG_BUF_LOW, 1023);
+    core_read(REG_FREE_COUNT, value, ok);
+    if (ok && !rst_core_n)
+      fail("core read completed during rst_core_n");
+    wait (rst_core_n);
+    fate_of(queues, core_cycle, FATE_ANY);
+    fate_of(queues, core_cycle + 24 + settings_grace, FATE_DROP);
+    core_read(REG_FREE_COUNT, value, ok);
+    note($sformatf("core read right after the release %s", ok ? "returned a value" : "ended with pslverr"));
+    wait_release(100);
+    expect_reg(REG_BUF_LOW, 1023);
+    expect_reg(REG_CONTROL, 4);
+    expect_reg(REG_SPILL_LOW, 32'h3F);
+    wait_cycles(settings_grace + 600);
+
+    note("rst_apb_n alone in mid-traffic, with a read on the bus during it");
+    fork
+      apb_reset_pulse(5, 6.0);
+    join_none
+    wait (!rst_apb_n);
+    fate_of(queues, core_cycle, FATE_ANY);
+    apb_access(0, REG_ID, 0, data, error, waits, start);
+    if (error || data !== ID_VALUE)
+      fail($sformatf("read of ID across rst_apb_n returned %h, pslverr %0d", data, error));
+    if (!rst_apb_n || $realtime < apb_release_time)
+      fail("read of ID completed during rst_apb_n");
+    expect_reg(REG_BUF_LOW, 32'h40);
+    expect_reg(REG_CONTROL, 3);
+    expect_reg(REG_SPILL_LOW, 32'h48);
+
+    note("rst_apb_n again, then a write in the first pclk cycle after it");
+    apb_reset_pulse(2, 6.0);
+    apb_access(1, reg_drop_delay(0), 0, data, error, waits, start);
+    if (error || waits > 2)
+      fail($sformatf("write in the first pclk cycle after rst_apb_n: %0d wait states, pslverr %0d", waits, error));
+    fate_of(queues, core_cycle + settings_grace, FATE_KEEP);
+    wait_cycles(settings_grace + 600);
+    stop_streams();
+    drain(20000);
+    for (int p = 0; p < NUM_PORTS; p++)
+      foreach (model.packets[p][i])
+        if (model.fate(model.packets[p][i].queue, model.packets[p][i].start_cycle) == FATE_DROP)
+          must_drop++;
+    note($sformatf("%0d packets had to be dropped after the core reset", must_drop));
+    if (must_drop == 0)
+      fail("no packet was sent while BUF_LOW 1023 was in use");
+    check_counters();
+  endtask
+
+  // Run: reset_min
+  task automatic wait_access_phase();
+    while (!(apb_psel && apb_penable))
+      tick();
+  endtask
+
+  task automatic wait_apb_idle(int limit);
+    for (int i = 0; i < limit; i++) begin
+      if (!apb_busy)
+        return;
+      @(posedge pclk);
+    end
+    fail("APB read never ended");
+  endtask
+
+  task automatic both_reset_pulse(real fraction, realtime apb_offset);
+    fork
+      core_reset_pulse(4, fraction);
+      begin
+        @(posedge clk_core);
+        #(period_ns * fraction);
+        rst_apb_n = 0;
+        apb_resets++;
+        apb_assert_time = $realtime;
+        repeat (2)
+          @(posedge pclk);
+        #(apb_offset);
+        rst_apb_n = 1;
+        apb_release_time = $realtime;
+      end
+    join
+  endtask
+
+  task automatic settle_and_read();
+    logic [31:0] value;
+    bit ok;
+    wait_release(100);
+    #(4 * PCLK_PERIOD);
+    core_read(REG_FREE_COUNT, value, ok);
+    if (!ok || value > NUM_CELLS)
+      fail($sformatf("core read after the reset returned %0d, pslverr %0d", value, !ok));
+  endtask
+
+  task automatic run_reset_min();
+    int queues[$] = '{0, 1, 2, 3};
+    logic [31:0] value;
+    bit ok;
+    realtime read_start;
+    int read_cycles;
+    int read_pclks;
+    fate_of(queues, 0, FATE_ANY);
+    egress(queues);
+    for (int p = 0; p < 2; p++) begin
+      stream_min[p] = 64;
+      stream_max[p] = 512;
+      stream(p, queues, '{}, 20.0);
+    end
+    wait_cycles(200);
+    read_start = $realtime;
+    core_read(REG_FREE_COUNT, value, ok);
+    read_cycles = int'($ceil(($realtime - read_start) / period_ns));
+    read_pclks = int'($ceil(($realtime - read_start) / PCLK_PERIOD));
+    note($sformatf("a core read takes %0d clk_core cycles (%0d pclk)", read_cycles, read_pclks));
+
+    note("rst_core_n for 4 cycles at each clk_core cycle of a core read");
+    for (int k = 0; k <= read_cycles; k++) begin
+      wait_cycles(random_range(20, 60));
+      fork
+        core_read(REG_FREE_COUNT, value, ok);
+      join_none
+      wait_access_phase();
+      wait_cycles(k);
+      core_reset_pulse(4, random_fraction());
+      wait_apb_idle(200);
+      settle_and_read();
+    end
+
+    note("rst_apb_n for 2 pclk cycles at each pclk cycle of a core read");
+    for (int k = 0; k <= read_pclks; k++) begin
+      wait_cycles(random_range(20, 60));
+      fork
+        core_read(REG_FREE_COUNT, value, ok);
+      join_none
+      wait_access_phase();
+      repeat (k)
+        @(posedge pclk);
+      apb_reset_pulse(2, 4.0 + 0.5 * (random32() % 10));
+      wait_apb_idle(200);
+      #(3 * PCLK_PERIOD);
+      core_read(REG_FREE_COUNT, value, ok);
+      if (!ok)
+        fail("core read after rst_apb_n ended with pslverr");
+    end
+
+    note("both resets together at each clk_core cycle of a core read");
+    for (int k = 0; k <= read_cycles; k++) begin
+      wait_cycles(random_range(20, 60));
+      fork
+        core_read(REG_FREE_COUNT, value, ok);
+      join_none
+      wait_access_phase();
+      wait_cycles(k);
+      both_reset_pulse(random_fraction(), 4.0 + 0.5 * (random32() % 10));
+      wait_apb_idle(200);
+      settle_and_read();
+    end
+
+    note("settings across the resets");
+    reg_write(REG_BUF_LOW, 100);
+    core_reset_pulse(4, random_fraction());
+    wait_release(100);
+    expect_reg(REG_BUF_LOW, 100);
+    apb_reset_pulse(2, 5.0);
+    expect_reg(REG_BUF_LOW, 32'h40);
+    stop_streams();
+    drain(10000);
+    check_counters();
+  endtask
+
+  // Run: reset_phase
+  task automatic run_reset_phase();
+    int onchip[$] = '{0, 2, 3, 4, 5, 6};
+    note("class 1 spills once occupied, ports 6 and 7 feed queues 17 and 25");
+    reg_write(reg_spill_floor(1), 0);
+    wait_cycles(settings_grace);
+    spill_allow('{17, 25});
+    fate_of('{17, 25}, 0, FATE_ANY);
+    egress(onchip);
+    for (int p = 0; p < 6; p++)
+      stream(p, onchip, '{64, 300, 1500, 72, 700}, 50.0);
+    stream(6, '{17}, '{72, 500}, 40.0);
+    stream(7, '{25}, '{256, 900}, 40.0);
+    for (int phase = 0; phase < 4; phase++) begin
+      int length = random_range(12, 20);
+      wait_cycles(random_range(300, 500));
+      while ((core_cycle + 1 - last_qtr_cycle) % 4 != phase)
+        tick();
+      note($sformatf("rst_core_n for %0d cycles from divider phase %0d", length, phase));
+      core_reset_pulse(length, random_fraction());
+      wait_release(60);
+      note($sformatf("clocks restarted %0d cycles and release edge %0d cycles after rst_core_n rose",
+                     restart_cycle - core_rise_cycle, release_cycle - core_rise_cycle));
+    end
+    wait_cycles(600);
+    stop_streams();
+    drain(20000);
+    check_counters();
+  endtask
+
+  // Main sequence
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random_state = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
+    if (random_state == 0)
+      random_state = 1;
+    core_drive = period_ns * 0.12;
+    core_sample = period_ns * 0.30;
+    settings_grace = SWEEP_CYCLES + int'($ceil(8 * PCLK_PERIOD / period_ns)) + 32;
+    admission_grace = 2 * SWEEP_CYCLES + int'($ceil(8 * PCLK_PERIOD / period_ns)) + 32;
+    time_limit = 120000.0 * period_ns;
+    model = new();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      port_data[p] = '0;
+      port_bytes[p] = '0;
+      port_queue[p] = '0;
+      stream_min[p] = 64;
+      stream_max[p] = 1518;
+      last_start_cycle[p] = -1;
+      last_end_cycle[p] = -1;
+    end
+    fork
+      run_core_clock();
+      run_pclk(1.37 + (seed % 7) * 0.71);
+      run_thru_clock(0.61 + (seed % 5) * 0.043);
+      run_core_agent();
+      run_spill_agent();
+      run_thru_agent();
+      run_watchdog();
+    join_none
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      automatic int port = p;
+      fork
+        run_source(port);
+      join_none
+    end
+    note($sformatf("clk_core period %0.3f ns, seed %0d", period_ns, seed));
+    power_up();
+    expect_reg(REG_ID, ID_VALUE);
+    case (test_name)
+      "workload": run_workload();
+      "port_gbps": run_port_gbps();
+      "hazards": run_hazards();
+      "overlap": run_overlap();
+      "free_low": run_free_low();
+      "spill": run_spill();
+      "epoch": run_epoch();
+      "protocol": run_protocol();
+      "line_rate": run_line_rate();
+      "reset_alone": run_reset_alone();
+      "reset_min": run_reset_min();
+      "reset_phase": run_reset_phase();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
