@@ -106,22 +106,24 @@ module qbm_dequeue
   logic [1:0]           clm_beat;
 
   // read stage
-  logic [NUM_BANKS-1:0][4:0]        bank_word;
-  logic [LANES-1:0][NUM_BANKS-1:0]  lane_select;
+  logic [4:0]                       bank_word [NUM_BANKS];
+  logic [LANES*NUM_BANKS-1:0]       lane_select;
   beat_t                            rd_info;
   logic                             rd_release;
   logic [CELL_ID_W-1:0]             rd_id;
-  logic [LANES-1:0][NUM_BANKS-1:0]  rd_select;
+  logic [BANK_ADDR_W-1:0]           rd_addr_r [NUM_BANKS];
+  logic [LANES*NUM_BANKS-1:0]       rd_select;
 
   // bank and macro stages
   beat_t                            bk_info;
-  logic [LANES-1:0][NUM_BANKS-1:0]  bk_select;
+  logic [LANES*NUM_BANKS-1:0]       bk_select;
   beat_t                            mr_info;
-  logic [LANES-1:0][NUM_BANKS-1:0]  mr_select;
+  logic [LANES*NUM_BANKS-1:0]       mr_select;
 
   // lane register
-  logic [LANES-1:0][WORD_W-1:0]     lane_data;
-  logic [LANES-1:0][WORD_W-1:0]     ln_data;
+  logic [WORD_W-1:0]                read_word [NUM_BANKS];
+  logic [WORD_W-1:0]                lane_data [LANES];
+  logic [LANES*WORD_W-1:0]          ln_data;
   beat_t                            ln_info;
 
   // accept a request while a cell slot is free
@@ -294,7 +296,7 @@ module qbm_dequeue
       else
         bank_word[i] = offset + 5'(NUM_BANKS);
       for (int j = 0; j < LANES; j++)
-        lane_select[j][i] = deq_claim[i] && (bank_word[i][1:0] == 2'(j));
+        lane_select[j*NUM_BANKS + i] = deq_claim[i] && (bank_word[i][1:0] == 2'(j));
     end
   end
 
@@ -315,7 +317,7 @@ module qbm_dequeue
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_BANKS; i++)
-      rd_addr[i] <= {clm_k, bank_word[i][3:0]};
+      rd_addr_r[i] <= {clm_k, bank_word[i][3:0]};
     rd_id <= clm_id;
   end
 
@@ -346,18 +348,25 @@ module qbm_dequeue
     end
   end
 
+  // connect the per-bank read ports
+  for (genvar i = 0; i < NUM_BANKS; i++) begin : g_bank_port
+    assign rd_addr[i] = rd_addr_r[i];
+    assign read_word[i] = bank_rdata[i];
+  end
+
   // read crossbar, lanes without a claimed bank read zero
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       lane_data[j] = '0;
       for (int i = 0; i < NUM_BANKS; i++)
-        lane_data[j] = lane_data[j] | ({WORD_W{mr_select[j][i]}} & bank_rdata[i]);
+        lane_data[j] = lane_data[j] | ({WORD_W{mr_select[j*NUM_BANKS + i]}} & read_word[i]);
     end
   end
 
   // lane register
   always_ff @(posedge clk) begin
-    ln_data <= lane_data;
+    for (int j = 0; j < LANES; j++)
+      ln_data[j*WORD_W +: WORD_W] <= lane_data[j];
   end
 
   always_ff @(posedge clk) begin

@@ -68,7 +68,11 @@ module qbm_link_manager
   logic [CELL_ID_W-1:0]  wq_id;
   logic [META_W-1:0]     wq_meta;
   logic [CELL_ID_W-1:0]  wq_tail;
-  logic [5:0]            wq_cells;
+  logic [OCC_W-1:0]      wq_cells;
+  logic [OCC_W-1:0]      wq_cells_m1;
+  logic [OCC_W-1:0]      wq_cells_m2;
+  logic [OCC_W-1:0]      wq_count;
+  logic                  wq_minus;
   logic [QUEUE_W-1:0]    wq_queue;
   logic [EPOCH_W-1:0]    wq_epoch;
   logic [2:0]            wq_port;
@@ -106,16 +110,20 @@ module qbm_link_manager
   logic                  cur_last;
   logic                  cur_end;
   logic                  pop_take;
-  logic [OCC_W-1:0]      pop_new_count;
 
   logic                  app_valid;
   logic                  chain_valid;
-  logic [OCC_W-1:0]      app_count;
+  logic [OCC_W-1:0]      link_count;
+  logic                  app_empty;
+  logic                  app_single;
+  logic [OCC_W-1:0]      app_addend;
+  logic [OCC_W-1:0]      app_addend_m1;
   logic [CELL_ID_W-1:0]  app_tail;
   logic                  app_pop;
   logic                  app_load;
   logic                  app_link;
   logic [OCC_W-1:0]      app_sum;
+  logic [OCC_W-1:0]      app_sum_m1;
   logic [OCC_W-1:0]      app_new_count;
   logic [CELL_ID_W-1:0]  wr_cell;
   logic [ENTRY_W-1:0]    wr_entry;
@@ -141,7 +149,9 @@ module qbm_link_manager
     wq_id <= link_id;
     wq_meta <= link_meta;
     wq_tail <= link_tail;
-    wq_cells <= link_cells;
+    wq_cells <= OCC_W'(link_cells);
+    wq_cells_m1 <= OCC_W'(link_cells) - OCC_W'(1);
+    wq_cells_m2 <= OCC_W'(link_cells) - OCC_W'(2);
     wq_queue <= link_queue;
     wq_epoch <= link_epoch;
     wq_port <= link_port;
@@ -172,7 +182,6 @@ module qbm_link_manager
   assign cur_last = (cur_count == OCC_W'(1));
   assign cur_end = cur_meta[META_EOP] || cur_meta[META_ABORT];
   assign pop_take = pop_valid && !cur_empty;
-  assign pop_new_count = cur_count - OCC_W'(1);
 
   assign next_ren = pop_valid;
   assign next_raddr = {cur_id[8:4], cur_id[1:0]};
@@ -181,13 +190,32 @@ module qbm_link_manager
   // cycle sees the count after the pop and loads the head instead of linking to the old tail.
   assign app_valid = wq_valid && wq_append;
   assign chain_valid = wq_valid && !wq_append;
-  assign app_count = count[wq_queue];
   assign app_tail = tail_id[wq_queue];
   assign app_pop = pop_valid && (pop_queue == wq_queue);
-  assign app_load = app_valid && ((app_count == '0) || ((app_count == OCC_W'(1)) && app_pop));
+  assign app_empty = wq_minus ? (wq_count == OCC_W'(1)) : (wq_count == '0);
+  assign app_single = wq_minus ? (wq_count == OCC_W'(2)) : (wq_count == OCC_W'(1));
+  assign app_load = app_valid && (app_empty || (app_single && app_pop));
   assign app_link = app_valid && !app_load;
-  assign app_sum = app_count + OCC_W'(wq_cells);
-  assign app_new_count = (app_pop && (app_count != '0)) ? app_sum - OCC_W'(1) : app_sum;
+  assign app_addend = wq_minus ? wq_cells_m1 : wq_cells;
+  assign app_addend_m1 = wq_minus ? wq_cells_m2 : wq_cells_m1;
+  assign app_sum = wq_count + app_addend;
+  assign app_sum_m1 = wq_count + app_addend_m1;
+  assign app_new_count = (app_pop && !app_empty) ? app_sum_m1 : app_sum;
+
+  // Look up the count of a request's queue as it enters the write queue register. An append
+  // retiring to the same queue forwards its new count, and a pop of that queue is subtracted
+  // at retirement.
+  assign link_count = count[link_queue];
+
+  always_ff @(posedge clk) begin
+    if (app_valid && (wq_queue == link_queue)) begin
+      wq_count <= app_new_count;
+      wq_minus <= 1'b0;
+    end else begin
+      wq_count <= link_count;
+      wq_minus <= pop_valid && (pop_queue == link_queue) && (link_count != '0);
+    end
+  end
 
   // write the next-table entry of the chained cell or of the old tail
   assign wr_cell = wq_append ? app_tail : wq_prev;
@@ -248,7 +276,8 @@ module qbm_link_manager
     end
   end
 
-  // update counts, epochs and packet starts
+  // Update counts, epochs and packet starts. Each queue decrements its own count, which keeps
+  // the count lookup of the popped queue off the path to the count registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
@@ -261,12 +290,12 @@ module qbm_link_manager
         if (app_valid && (wq_queue == QUEUE_W'(q))) begin
           count[q] <= app_new_count;
           epoch[q] <= wq_epoch;
-        end else if (pop_take && (pop_queue == QUEUE_W'(q))) begin
-          count[q] <= pop_new_count;
+        end else if (pop_valid && (pop_queue == QUEUE_W'(q)) && (count[q] != '0)) begin
+          count[q] <= count[q] - OCC_W'(1);
         end
         if (app_load && (wq_queue == QUEUE_W'(q)))
           at_sop[q] <= 1'b1;
-        else if (pop_take && (pop_queue == QUEUE_W'(q)))
+        else if (pop_valid && (pop_queue == QUEUE_W'(q)) && (count[q] != '0))
           at_sop[q] <= cur_end;
       end
     end
@@ -352,9 +381,9 @@ module qbm_link_manager
         assert (id_place[free_id] == ((fresh_ids != '0) ? PLACE_FRESH : PLACE_FREE));
         id_place[free_id] <= PLACE_HELD;
       end
-      if (evt_valid) begin
-        assert (id_place[pop_id] == PLACE_HELD);
-        id_place[pop_id] <= PLACE_POPPED;
+      if (pop_take) begin
+        assert (id_place[cur_id] == PLACE_HELD);
+        id_place[cur_id] <= PLACE_POPPED;
       end
       if (rel_valid) begin
         assert (rel_id[3:0] < 4'(NUM_BANKS));
@@ -363,8 +392,8 @@ module qbm_link_manager
       end
       if (free_take && (fresh_ids != '0))
         fresh_ids <= fresh_ids - FREE_COUNT_W'(1);
-      held_ids <= held_ids + FREE_COUNT_W'(free_take) - FREE_COUNT_W'(evt_valid);
-      popped_ids <= popped_ids + FREE_COUNT_W'(evt_valid) - FREE_COUNT_W'(rel_valid);
+      held_ids <= held_ids + FREE_COUNT_W'(free_take) - FREE_COUNT_W'(pop_take);
+      popped_ids <= popped_ids + FREE_COUNT_W'(pop_take) - FREE_COUNT_W'(rel_valid);
     end
   end
 
