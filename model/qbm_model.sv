@@ -47,7 +47,6 @@ package qbm_model_pkg;
     int seq;
     int queue;
     int bytes;
-    int beats;
     longint start_cycle;
     longint end_cycle;
     bit closed;
@@ -58,7 +57,6 @@ package qbm_model_pkg;
     int epoch;
     int delivered;
     int cells_out;
-    longint first_out_cycle;
     longint last_request;
 
     function new(int port, int seq, int queue, longint cycle);
@@ -68,12 +66,7 @@ package qbm_model_pkg;
       this.start_cycle = cycle;
       this.end_cycle = -1;
       this.path = -1;
-      this.first_out_cycle = -1;
       this.last_request = -1;
-    endfunction
-
-    function int cells();
-      return (bytes + BYTES_PER_CELL - 1) / BYTES_PER_CELL;
     endfunction
 
     function string name();
@@ -100,9 +93,6 @@ package qbm_model_pkg;
     int epoch_ref[NUM_QUEUES];
     int last_epoch[2][NUM_QUEUES];
     int epoch_path[NUM_QUEUES][int];
-    longint cells_dequeued;
-    longint empty_responses;
-    longint halves_spilled;
     longint packets_done;
 
     // expectations set by the test
@@ -110,7 +100,6 @@ package qbm_model_pkg;
     int fate_kind[NUM_QUEUES][$];
     bit spill_ok[NUM_QUEUES];
     int append_bound;
-    int eras;
 
     function new();
       for (int q = 0; q < NUM_QUEUES; q++) begin
@@ -153,7 +142,6 @@ package qbm_model_pkg;
 
     // A core reset empties the design and clears its counters, so the era ends unjudged.
     function void core_reset();
-      eras++;
       clear_era();
     endfunction
 
@@ -182,7 +170,6 @@ package qbm_model_pkg;
       qbm_packet packet;
       int count;
       logic [31:0] tag;
-      bit repaired = 0;
       now = cycle;
       beats_taken[port]++;
       if (start) begin
@@ -190,7 +177,7 @@ package qbm_model_pkg;
           open_packet[port].closed = 1;
           open_packet[port].end_cycle = cycle;
           open_packet[port] = null;
-          repaired = 1;
+          protocol_errors[port]++;
         end
         tag = data[31:0];
         if (tag[31:27] != TAG_MARK || tag[26:24] != port[2:0])
@@ -211,14 +198,10 @@ package qbm_model_pkg;
         count = bytes_field;
         if (count == 0 || count > 32) begin
           count = 32;
-          repaired = 1;
+          protocol_errors[port]++;
         end
       end
-      // Count a repaired beat once, even where it shows two of the cases.
-      if (repaired)
-        protocol_errors[port]++;
       packet.bytes += count;
-      packet.beats++;
       if (last) begin
         packet.closed = 1;
         packet.end_cycle = cycle;
@@ -294,7 +277,6 @@ package qbm_model_pkg;
       now = out_cycle;
       where = $sformatf("dequeue of queue %0d requested at %0d", queue, request_cycle);
       if (empty) begin
-        empty_responses++;
         if (egress_packet[queue] != null)
           error($sformatf("%s: empty although %s has cells left", where, egress_packet[queue].name()));
         if (!pending(queue) && epoch4 != (last_epoch[PATH_ONCHIP][queue] & 15))
@@ -307,7 +289,6 @@ package qbm_model_pkg;
                               packets[p][i].end_cycle));
         return;
       end
-      cells_dequeued++;
       packet = egress_packet[queue];
       if (packet == null) begin
         if (!sop)
@@ -339,7 +320,6 @@ package qbm_model_pkg;
                 error($sformatf("%s: %s overtook %s", where, packet.name(), packets[p][i].name()));
         packet.seen = 1;
         packet.path = PATH_ONCHIP;
-        packet.first_out_cycle = out_cycle;
         note_epoch(packet, PATH_ONCHIP, epoch4);
         egress_packet[queue] = packet;
       end else begin
@@ -383,7 +363,6 @@ package qbm_model_pkg;
       qbm_packet packet;
       string where;
       now = cycle;
-      halves_spilled++;
       where = $sformatf("spill half of port %0d queue %0d", port, queue);
       if (count < 1 || count > 64)
         error($sformatf("%s: byte count %0d", where, count));
@@ -413,7 +392,6 @@ package qbm_model_pkg;
         last_seq[PATH_SPILL][port][queue] = packet.seq;
         packet.seen = 1;
         packet.path = PATH_SPILL;
-        packet.first_out_cycle = cycle;
         note_epoch(packet, PATH_SPILL, epoch4);
         spill_packet[port] = packet;
       end else begin
@@ -481,6 +459,14 @@ package qbm_model_pkg;
         foreach (packets[p][i])
           if (packets[p][i].aborted && packets[p][i].path == path)
             total++;
+      return total;
+    endfunction
+
+    function int missing(int port, int queue);
+      int total = 0;
+      foreach (packets[port][i])
+        if (packets[port][i].queue == queue && packets[port][i].closed && !packets[port][i].seen)
+          total++;
       return total;
     endfunction
 

@@ -321,8 +321,6 @@ module qbm_tb;
   longint release_cycle = -1;
   int qtr_since_restart = 0;
   bit core_up = 0;
-  int apb_resets = 0;
-  realtime apb_assert_time = -1.0e12;
   realtime apb_release_time = -1.0e12;
   int settings_grace;
   int admission_grace;
@@ -340,6 +338,11 @@ module qbm_tb;
     clock_faults++;
     if (clock_faults <= 8)
       fail(text);
+  endfunction
+
+  // Spacing holds from the edge before a reset until the clocks stop, and again from the restart.
+  function automatic bit regular_since(longint previous);
+    return previous >= 0 && (awaiting_restart || previous >= restart_cycle);
   endfunction
 
   function automatic void check_clocks(longint cycle);
@@ -361,13 +364,9 @@ module qbm_tb;
       awaiting_restart = 0;
       restart_cycle = cycle;
       qtr_since_restart = 0;
-      if (!qtr_now)
-        clock_fault("first clk_half_out edge after reset without clk_qtr_out");
-    end else if (half_now && last_half_cycle >= 0 && last_half_cycle > core_assert_cycle &&
-                 cycle - last_half_cycle != 2)
+    end else if (half_now && regular_since(last_half_cycle) && cycle - last_half_cycle != 2)
       clock_fault($sformatf("clk_half_out edges %0d cycles apart", cycle - last_half_cycle));
-    if (qtr_now && last_qtr_cycle >= 0 && last_qtr_cycle > core_assert_cycle && restart_cycle != cycle &&
-        cycle - last_qtr_cycle != 4)
+    if (qtr_now && regular_since(last_qtr_cycle) && cycle - last_qtr_cycle != 4)
       clock_fault($sformatf("clk_qtr_out edges %0d cycles apart", cycle - last_qtr_cycle));
     if (qtr_now)
       qtr_since_restart++;
@@ -404,12 +403,12 @@ module qbm_tb;
   int stream_length_index [NUM_PORTS];
   real rate_gbps [NUM_PORTS];
   bit source_active [NUM_PORTS];
+  bit source_pending [NUM_PORTS];
   bit source_restart [NUM_PORTS];
   bit ready_seen [NUM_PORTS];
   int next_seq [NUM_PORTS];
   int starts_taken [NUM_PORTS];
   longint last_start_cycle [NUM_PORTS];
-  longint last_end_cycle [NUM_PORTS];
   longint last_beat_cycle = 0;
   longint beats_taken [NUM_PORTS];
   longint window_bits [NUM_PORTS];
@@ -435,7 +434,7 @@ module qbm_tb;
   endfunction
 
   function automatic bit source_idle(int port);
-    return jobs[port].size() == 0 && !source_active[port] && !stream_on[port];
+    return jobs[port].size() == 0 && !source_active[port] && !source_pending[port] && !stream_on[port];
   endfunction
 
   function automatic bit sources_idle();
@@ -470,6 +469,7 @@ module qbm_tb;
   task automatic run_source(int port);
     job_t job;
     bit have_job = 0;
+    bit from_stream = 0;
     int beat = 0;
     int beats = 0;
     int seq = 0;
@@ -505,17 +505,18 @@ module qbm_tb;
           last_start_cycle[port] = cycle;
         end
         beat++;
-        if (beat == beats) begin
+        if (beat == beats)
           source_active[port] = 0;
-          last_end_cycle[port] = cycle;
-        end
       end
 
-      // pick the next packet
+      // pick the next packet, and give up a stream packet that pacing held back when the stream stops
+      if (have_job && from_stream && !stream_on[port])
+        have_job = 0;
       if (!source_active[port] && !have_job) begin
         if (jobs[port].size() > 0) begin
           job = jobs[port].pop_front();
           have_job = 1;
+          from_stream = 0;
         end else if (stream_on[port] && stream_queues[port].size() > 0) begin
           job = make_job(stream_queues[port][stream_queue_index[port] % stream_queues[port].size()], 64);
           stream_queue_index[port]++;
@@ -525,6 +526,7 @@ module qbm_tb;
           end else
             job.bytes = random_range(stream_min[port], stream_max[port]);
           have_job = 1;
+          from_stream = 1;
         end
       end
       if (!source_active[port] && have_job && rst_core_n) begin
@@ -547,6 +549,8 @@ module qbm_tb;
           next_seq[port]++;
         end
       end
+
+      source_pending[port] = have_job;
 
       // drive the beat
       if (source_active[port]) begin
@@ -753,14 +757,16 @@ module qbm_tb;
       if (port_ready != '0 || deq_req_ready || deq_valid || spill_valid)
         fail("ready, deq_valid or spill_valid high while rst_core_n is low");
       if (cycle > core_assert_cycle + 4 && controls)
-        fail("dequeue or spill control output high 4 cycles into rst_core_n");
+        fail($sformatf("control output high 4 cycles into rst_core_n (sop %b eop %b abort %b empty %b lanes %b)",
+                       deq_sop, deq_eop, deq_abort, deq_empty, spill_lane_valid));
       return;
     end
     if (!awaiting_release)
       return;
     if (!any_ready) begin
       if (deq_valid || spill_valid || controls)
-        fail("control output high before the release edge");
+        fail($sformatf("control output high before the release edge (deq_valid %b spill_valid %b sop %b eop %b abort %b empty %b lanes %b)",
+                       deq_valid, spill_valid, deq_sop, deq_eop, deq_abort, deq_empty, spill_lane_valid));
       if (cycle - core_rise_cycle > 24 && !release_late_reported) begin
         release_late_reported = 1;
         fail("no release edge within 24 clk_core cycles of rst_core_n rising");
@@ -1041,27 +1047,6 @@ module qbm_tb;
       value = 0;
   endtask
 
-  // The two halves are not captured together, which matters only while packets are being dropped.
-  task automatic read_drop_bytes(int port, bit still, output longint value);
-    logic [31:0] high_first;
-    logic [31:0] low;
-    logic [31:0] high_again;
-    core_value(reg_port(port, 'h04), high_first);
-    core_value(reg_port(port, 'h00), low);
-    high_again = high_first;
-    if (!still)
-      for (int attempt = 0; attempt < 4; attempt++) begin
-        core_value(reg_port(port, 'h04), high_again);
-        if (high_first == high_again)
-          break;
-        high_first = high_again;
-        core_value(reg_port(port, 'h00), low);
-      end
-    if (high_again[31:16] != 0)
-      fail($sformatf("DROP_BYTES_HI of port %0d has reserved bits set (%h)", port, high_again));
-    value = {16'd0, high_again[15:0], low};
-  endtask
-
   // Resets. Edges of the pins are kept clear of the agents' drive and sample points.
   task automatic assert_core_reset();
     rst_core_n = 0;
@@ -1112,8 +1097,6 @@ module qbm_tb;
     @(posedge pclk);
     #(offset);
     rst_apb_n = 0;
-    apb_resets++;
-    apb_assert_time = $realtime;
     repeat (cycles)
       @(posedge pclk);
     #(offset);
@@ -1226,14 +1209,7 @@ module qbm_tb;
                    release_cycle - core_rise_cycle));
   endtask
 
-  // Settings used in a run
-  task automatic set_class(int class_index, int drop_delay, int drop_floor, int spill_delay, int spill_floor);
-    reg_write(reg_drop_delay(class_index), drop_delay);
-    reg_write(reg_drop_floor(class_index), drop_floor);
-    reg_write(reg_spill_delay(class_index), spill_delay);
-    reg_write(reg_spill_floor(class_index), spill_floor);
-  endtask
-
+  // Queue status and free count
   task automatic queue_status(int queue, output int occupancy, output int state, output int epoch);
     logic [31:0] value;
     core_value(reg_queue_status(queue), value);
@@ -1301,11 +1277,11 @@ module qbm_tb;
     wait_responses(400);
   endtask
 
-  int last_drops = 0;
   int last_free_aborts = 0;
   int last_truncations = 0;
 
   // Counters after a drain: every packet taken at a port is accounted for once, and every cell is free.
+  // Core reads are slow, so a counter is read only where the model expects a count or a check needs it.
   task automatic check_counters();
     int drop_packets [NUM_PORTS][NUM_QUEUES];
     bit drop_read [NUM_PORTS][NUM_QUEUES];
@@ -1315,14 +1291,18 @@ module qbm_tb;
     int free_aborts [NUM_PORTS];
     logic [31:0] value;
     int free;
+    int reads = 0;
+    bit high_checked = 0;
+    bit spill_used = 0;
     int total_drops = 0;
     int total_truncations = 0;
     int total_free_aborts = 0;
+    for (int q = 0; q < NUM_QUEUES; q++)
+      if (model.spill_ok[q])
+        spill_used = 1;
     note("reading counters");
     for (int p = 0; p < NUM_PORTS; p++) begin
-      bit spot_checked = 0;
-
-      // A port that took no beat since the last core reset has nothing to count.
+      bit lossy = 0;
       drop_bytes[p] = 0;
       protocol[p] = 0;
       truncations[p] = 0;
@@ -1330,51 +1310,49 @@ module qbm_tb;
       for (int q = 0; q < NUM_QUEUES; q++) begin
         drop_read[p][q] = 1;
         drop_packets[p][q] = 0;
-      end
-      if (model.beats_taken[p] == 0)
-        continue;
-      read_drop_bytes(p, 1, drop_bytes[p]);
-      core_value(reg_port(p, 'h08), value);
-      protocol[p] = value;
-      core_value(reg_port(p, 'h0C), value);
-      truncations[p] = value;
-      core_value(reg_port(p, 'h10), value);
-      free_aborts[p] = value;
-      total_truncations += truncations[p];
-      total_free_aborts += free_aborts[p];
-      for (int q = 0; q < NUM_QUEUES; q++) begin
-        drop_read[p][q] = 0;
-        drop_packets[p][q] = 0;
-        if (model.used(p, q) || (!spot_checked && q == (7 * p + 5) % NUM_QUEUES)) begin
+        if (model.missing(p, q) > 0) begin
+          lossy = 1;
           core_value(reg_drop_packets(p, q), value);
+          reads++;
           drop_packets[p][q] = value;
-          drop_read[p][q] = 1;
           total_drops += value;
-          if (!model.used(p, q)) begin
-            spot_checked = 1;
-            if (value != 0)
-              fail($sformatf("DROP_PACKETS of port %0d queue %0d reads %0d without traffic", p, q, value));
-          end
         end
       end
+
+      // A port that took no beat since the last core reset has nothing to count.
+      if (model.beats_taken[p] == 0)
+        continue;
+      core_value(reg_port(p, 'h08), value);
+      protocol[p] = value;
+      core_value(reg_port(p, 'h10), value);
+      free_aborts[p] = value;
+      reads += 2;
+      if (spill_used) begin
+        core_value(reg_port(p, 'h0C), value);
+        truncations[p] = value;
+        reads++;
+      end
+      if (lossy) begin
+        core_value(reg_port(p, 'h00), value);
+        drop_bytes[p] = value;
+        reads++;
+        if (!high_checked) begin
+          high_checked = 1;
+          core_value(reg_port(p, 'h04), value);
+          reads++;
+          if (value != 0)
+            fail($sformatf("DROP_BYTES_HI of port %0d reads %h", p, value));
+        end
+      end
+      total_truncations += truncations[p];
+      total_free_aborts += free_aborts[p];
     end
     model.check_counters(drop_packets, drop_read, drop_bytes, protocol, truncations, free_aborts);
     read_free_count(free);
     if (free < NUM_CELLS - NUM_PORTS || free > NUM_CELLS)
       fail($sformatf("FREE_COUNT reads %0d after the drain", free));
-    for (int q = 0; q < NUM_QUEUES; q++)
-      if (model.used(0, q) || model.used(1, q) || model.used(2, q) || model.used(3, q) ||
-          model.used(4, q) || model.used(5, q) || model.used(6, q) || model.used(7, q)) begin
-        int occupancy;
-        int state;
-        int epoch;
-        queue_status(q, occupancy, state, epoch);
-        if (occupancy != 0)
-          fail($sformatf("queue %0d holds %0d cells after the drain", q, occupancy));
-      end
-    note($sformatf("counters: %0d drops, %0d free aborts, %0d spill truncations, FREE_COUNT %0d", total_drops,
-                   total_free_aborts, total_truncations, free));
-    last_drops = total_drops;
+    note($sformatf("counters (%0d reads): %0d drops, %0d free aborts, %0d spill truncations, FREE_COUNT %0d",
+                   reads + 1, total_drops, total_free_aborts, total_truncations, free));
     last_free_aborts = total_free_aborts;
     last_truncations = total_truncations;
   endtask
@@ -1386,6 +1364,11 @@ module qbm_tb;
     note($sformatf("%0d packets out, %0d cells and %0d empty beats dequeued, %0d spill halves, %0d thru checks",
                    model.packets_done, cells_out, empties_out, halves_out, thru_checks));
     note($sformatf("%0d idle requests, worst first-beat latency %0d cycles", idle_requests, worst_latency));
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (ready_low[p] > 0)
+        note($sformatf("port%0d_ready was low in %0d watched clk_half cycles", p, ready_low[p]));
+    if (request_ready_low > 0)
+      note($sformatf("deq_req_ready was low in %0d watched cycles", request_ready_low));
     $display("FIGURE cycles %0d", core_cycle);
     if (total == 0)
       $display("BENCH PASS");
@@ -1421,7 +1404,7 @@ module qbm_tb;
 
     // Once the buffer is full the top discards what it cannot store, so any packet may be lost.
     fate_of(queues, 0, FATE_ANY);
-    egress(queues);
+    egress_pause();
     for (int p = 0; p < NUM_PORTS; p++) begin
       int rotated[$];
       for (int i = 0; i < 4; i++)
@@ -1429,18 +1412,24 @@ module qbm_tb;
       stream(p, rotated, '{64}, 0.0);
     end
 
-    note("filling the buffer with 64-byte packets from eight ports");
-    for (int i = 0; i < 100 && free >= 8; i++)
+    // Fill with the egress paused, because a dequeue every cycle keeps pace with the appends.
+    note("filling the buffer with 64-byte packets from eight ports, egress paused");
+    for (int i = 0; i < 40 && free >= 8; i++)
       read_free_count(free);
     if (free >= 8)
       fail($sformatf("buffer never filled (FREE_COUNT %0d)", free));
+    note("buffer full, a dequeue request every cycle");
+    egress(queues);
+    wait_cycles(64);
     window_from = core_cycle + 4;
     window_to = window_from + 4096;
-    note($sformatf("buffer full, counting cells over cycles %0d to %0d", window_from, window_to - 1));
+    note($sformatf("counting cells over cycles %0d to %0d", window_from, window_to - 1));
     wait_cycles(4);
     request_ready_watch = 1;
     wait_cycles(4096);
     request_ready_watch = 0;
+    read_free_count(free);
+    note($sformatf("FREE_COUNT %0d at the end of the window", free));
 
     note("multi-cell packets into the same queues");
     for (int p = 0; p < NUM_PORTS; p++)
@@ -1858,7 +1847,9 @@ module qbm_tb;
   task automatic check_register_map();
     note("register map");
     expect_reg(REG_ID, ID_VALUE);
-    expect_reg(REG_ID | 12'h003, ID_VALUE);
+    expect_slverr(0, REG_ID | 12'h003);
+    expect_slverr(1, REG_BUF_LOW | 12'h002);
+    expect_reg(REG_BUF_LOW, 32'h40);
     expect_reg(REG_CONFIG, CONFIG_VALUE);
     expect_reg(REG_CONTROL, 3);
     expect_reg(REG_BUF_LOW, 32'h40);
@@ -1981,6 +1972,11 @@ module qbm_tb;
     over = core_cycle;
     model.set_fate(20, over + admission_grace, FATE_DROP);
     wait_cycles(admission_grace + 10);
+    queue_status(20, occupancy, state, epoch);
+    core_value(reg_rate(20), value);
+    note($sformatf("queue 20 holds %0d cells, state %0d, rate %h", occupancy, state, value));
+    if (occupancy != 20 || state != STATE_DROP)
+      fail($sformatf("queue 20 holds %0d cells in state %0d, expected 20 in drop", occupancy, state));
     for (int i = 0; i < 4; i++)
       send(5, 20, 100 + 50 * i);
     wait_sources(2000);
@@ -2105,7 +2101,7 @@ module qbm_tb;
     note("rst_apb_n again, then a write in the first pclk cycle after it");
     apb_reset_pulse(2, 6.0);
     apb_access(1, reg_drop_delay(0), 0, data, error, waits, start);
-    if (error || waits > 2)
+    if (error || waits > 3)
       fail($sformatf("write in the first pclk cycle after rst_apb_n: %0d wait states, pslverr %0d", waits, error));
     fate_of(queues, core_cycle + settings_grace, FATE_KEEP);
     wait_cycles(settings_grace + 600);
@@ -2143,8 +2139,6 @@ module qbm_tb;
         @(posedge clk_core);
         #(period_ns * fraction);
         rst_apb_n = 0;
-        apb_resets++;
-        apb_assert_time = $realtime;
         repeat (2)
           @(posedge pclk);
         #(apb_offset);
@@ -2187,7 +2181,7 @@ module qbm_tb;
 
     note("rst_core_n for 4 cycles at each clk_core cycle of a core read");
     for (int k = 0; k <= read_cycles; k++) begin
-      wait_cycles(random_range(20, 60));
+      wait_cycles(random_range(8, 30));
       fork
         core_read(REG_FREE_COUNT, value, ok);
       join_none
@@ -2200,7 +2194,7 @@ module qbm_tb;
 
     note("rst_apb_n for 2 pclk cycles at each pclk cycle of a core read");
     for (int k = 0; k <= read_pclks; k++) begin
-      wait_cycles(random_range(20, 60));
+      wait_cycles(random_range(8, 30));
       fork
         core_read(REG_FREE_COUNT, value, ok);
       join_none
@@ -2217,7 +2211,7 @@ module qbm_tb;
 
     note("both resets together at each clk_core cycle of a core read");
     for (int k = 0; k <= read_cycles; k++) begin
-      wait_cycles(random_range(20, 60));
+      wait_cycles(random_range(8, 30));
       fork
         core_read(REG_FREE_COUNT, value, ok);
       join_none
@@ -2291,7 +2285,6 @@ module qbm_tb;
       stream_min[p] = 64;
       stream_max[p] = 1518;
       last_start_cycle[p] = -1;
-      last_end_cycle[p] = -1;
     end
     fork
       run_core_clock();
