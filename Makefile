@@ -1,0 +1,32 @@
+# Quillwort-BM build and check targets
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+BUILD ?= build
+THREADS ?= 4
+
+export TMPDIR := /tmp
+
+.PHONY: help sim check-function check-function-port ci signoff
+
+help:
+	@echo "targets: sim check-function check-function-port ci model"
+	@echo "         synth-port synth-top floorplan-port place-port floorplan-top place-top early-port early-top check-floorplan"
+
+# Bench on the RTL, every run, outside signoff
+sim:
+	python3 scripts/run_bench.py --design design.json --out $(BUILD)/sim --threads $(THREADS)
+
+# Function checks by signoff
+check-function:
+	signoff run signoff/quillwort_bm.toml --only lock,design,bench --out $(BUILD)/signoff/function_top
+
+check-function-port:
+	signoff run signoff/qbm_port.toml --only lock,design,bench --out $(BUILD)/signoff/function_port
+
+# Continuous integration
+ci:
+	bash scripts/ci_checks.sh
+
+-include flow/flow.mk
+-include model/murphi/model.mk

@@ -1,0 +1,197 @@
+# quillwort_bm constraints
+
+# Select the mode. Sign-off sets SIGNOFF_MODE, and only then are test_mode and
+# scan_en held by case analysis. The flow leaves it unset and times func with
+# both pins free, so that no clock gate sees a constant that stops its clock
+# and shift paths stay visible to repair.
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+  set hold_test_pins 1
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+  set hold_test_pins 1
+} else {
+  set mode func
+  set hold_test_pins 0
+}
+if {$mode ni {func shift}} {
+  error "quillwort_bm.sdc: SIGNOFF_MODE must be func or shift, not '$mode'"
+}
+
+# Find the GCLK pins of the gates of one kind in the clock groups. The layout
+# is read flat, so the gates are found by cell and name, never by module pin.
+proc gate_outputs {kind} {
+  set pins {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    if {![string match "u_cg_*g_${kind}.u_gate_${kind}*" [get_full_name $cell]]} continue
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "GCLK"} { lappend pins $pin }
+    }
+  }
+  if {![llength $pins]} { error "quillwort_bm.sdc: no $kind clock gate found" }
+  return $pins
+}
+
+proc forward_gate {kind} {
+  foreach pin [gate_outputs $kind] {
+    if {[string match "u_cg_fwd*" [get_full_name $pin]]} { return $pin }
+  }
+  error "quillwort_bm.sdc: no forwarding gate for $kind"
+}
+
+# clocks, in ps like the rest of the file
+if {$mode eq "func"} {
+  set core_period 889
+  set thru_period 1000
+} else {
+  set core_period 10000
+  set thru_period 10000
+}
+create_clock -name clk_core -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports clk_core]
+create_clock -name pclk -period 10000 [get_ports pclk]
+create_clock -name clk_thru -period $thru_period [get_ports clk_thru]
+
+# The divided clocks leave the matched gate groups, one gate of each kind a
+# group. A half gate opens on every second clk_core edge and a quarter gate
+# on every fourth, each for the high phase of clk_core only. In shift every
+# gate is held open and passes clk_core.
+if {$mode eq "func"} {
+  set half_edges {1 2 5}
+  set qtr_edges {1 2 9}
+} else {
+  set half_edges {1 2 3}
+  set qtr_edges {1 2 3}
+}
+create_generated_clock -name clk_half -source [get_ports clk_core] -edges $half_edges [gate_outputs half]
+create_generated_clock -name clk_qtr -source [get_ports clk_core] -edges $qtr_edges [gate_outputs qtr]
+
+# forwarded clocks, each from its own gate in u_cg_fwd
+create_generated_clock -name clk_half_out -source [forward_gate half] -master_clock clk_half -divide_by 1 \
+  [get_ports clk_half_out]
+create_generated_clock -name clk_qtr_out -source [forward_gate qtr] -master_clock clk_qtr -divide_by 1 \
+  [get_ports clk_qtr_out]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# uncertainty
+if {$mode eq "func"} {
+  set_clock_uncertainty -setup 25 [get_clocks clk_core]
+  set_clock_uncertainty -setup 50 [get_clocks {clk_half clk_half_out}]
+  set_clock_uncertainty -setup 100 [get_clocks {clk_qtr clk_qtr_out}]
+  set_clock_uncertainty -setup 30 [get_clocks clk_thru]
+  set_clock_uncertainty -setup 100 [get_clocks pclk]
+} else {
+  set_clock_uncertainty -setup 100 [all_clocks]
+}
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Hold the test pins in sign-off's modes only. In func scan is off and every
+# gate follows its enable; in shift the gates are open and the chains shift.
+if {$hold_test_pins} {
+  if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+  } else {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+  }
+}
+
+# drivers and loads, in fF
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macros have a typical view only, so they take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+source /opt/signoff/sdc.tcl
+set core_ports [at_mean_arrival clk_core]
+set half_ports [at_mean_arrival clk_half]
+set qtr_ports [at_mean_arrival clk_qtr]
+set thru_ports [at_mean_arrival clk_thru]
+set apb_ports [at_mean_arrival pclk]
+
+# west, port streams on clk_half
+set stream_inputs [get_ports {port*_valid port*_data[*] port*_start port*_end port*_bytes[*] port*_queue[*]}]
+set_input_delay {*}$half_ports -max 800 $stream_inputs
+set_input_delay {*}$half_ports -min 0 $stream_inputs
+set_output_delay {*}$half_ports -max 800 [get_ports port*_ready]
+set_output_delay {*}$half_ports -min 0 [get_ports port*_ready]
+
+# east, dequeue on clk_core
+set_input_delay {*}$core_ports -max 355 [get_ports {deq_req_valid deq_req_queue[*]}]
+set_input_delay {*}$core_ports -min 0 [get_ports {deq_req_valid deq_req_queue[*]}]
+set dequeue_outputs [get_ports {deq_req_ready deq_valid deq_data[*] deq_sop deq_eop deq_abort deq_bytes[*] deq_queue[*] deq_epoch[*] deq_empty}]
+set_output_delay {*}$core_ports -max 445 $dequeue_outputs
+set_output_delay {*}$core_ports -min 0 $dequeue_outputs
+
+# south, spill to the HBM controller on clk_qtr
+set_input_delay {*}$qtr_ports -max 1600 [get_ports spill_ready]
+set_input_delay {*}$qtr_ports -min 0 [get_ports spill_ready]
+set spill_outputs [get_ports {spill_valid spill_data[*] spill_lane_valid[*] spill_queue[*] spill_port[*] spill_epoch[*] spill_sop[*] spill_eop[*] spill_abort[*] spill_bytes[*]}]
+set_output_delay {*}$qtr_ports -max 1950 $spill_outputs
+set_output_delay {*}$qtr_ports -min 0 $spill_outputs
+
+# north to south, pass-through on clk_thru
+set_input_delay {*}$thru_ports -max 450 [get_ports thru_in*]
+set_input_delay {*}$thru_ports -min 0 [get_ports thru_in*]
+set_output_delay {*}$thru_ports -max 450 [get_ports thru_out*]
+set_output_delay {*}$thru_ports -min 0 [get_ports thru_out*]
+
+# north, APB on pclk
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$apb_ports -max 4000 $apb_inputs
+set_input_delay {*}$apb_ports -min 0 $apb_inputs
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb_ports -max 4000 $apb_outputs
+set_output_delay {*}$apb_ports -min 0 $apb_outputs
+
+# North, test pins on clk_core. The tester changes and samples them only at
+# the shift rate, so in func they keep 10% of the cycle (89 ps) outside and
+# in shift 4,000 ps of the 10 ns cycle.
+set test_delay [expr {$mode eq "func" ? 89 : 4000}]
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core_ports -max $test_delay $test_inputs
+set_input_delay {*}$core_ports -min 0 $test_inputs
+set_output_delay {*}$core_ports -max $test_delay [get_ports scan_out*]
+set_output_delay {*}$core_ports -min 0 [get_ports scan_out*]
+
+# Asynchronous inputs and crossings
+
+# rst_core_n asserts asynchronously into the reset synchroniser of the clock
+# generator and the APB side's core-reset synchroniser. Bound it by one
+# clk_core period and drop its hold check, since it has no clock.
+set_max_delay 889 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+
+# rst_core_n also forces the ready and valid outputs low through a gate, with
+# no register. OpenSTA takes a bound to an output port less its output delay,
+# which leaves these paths 89 ps to the ready pins and a negative bound to
+# spill_valid, and a bound to the gate's own pin would stop the timing of the
+# functional paths through it. These pin-to-pin paths are therefore left out,
+# and the minimum reset length covers them.
+set_false_path -from [get_ports rst_core_n] -to [get_ports {port*_ready deq_req_ready deq_valid spill_valid}]
+
+# rst_apb_n asserts asynchronously into the APB reset synchroniser.
+set_max_delay 889 -ignore_clock_latency -from [get_ports rst_apb_n]
+set_false_path -hold -from [get_ports rst_apb_n]
+
+# pclk is asynchronous to the clk_core family. Every crossing goes through a
+# two-flop synchroniser or takes held data behind one, so each path is bounded
+# by one clk_core period and has no hold check.
+set core_family [get_clocks {clk_core clk_half clk_qtr}]
+set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -to $core_family
+set_false_path -hold -from [get_clocks pclk] -to $core_family
+set_max_delay 889 -ignore_clock_latency -from $core_family -to [get_clocks pclk]
+set_false_path -hold -from $core_family -to [get_clocks pclk]

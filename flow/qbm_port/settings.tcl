@@ -1,0 +1,37 @@
+# qbm_port flow settings
+
+set design_name qbm_port
+set sdc_file constraints/qbm_port.sdc
+
+# floorplan
+set die_height 56.16
+set edge_margin 0.27
+set target_utilization 0.58
+set growth_allowance 0.10
+set width_grid 0.54
+set plan_width 130.0
+set tap_distance 25
+set pin_layer M4
+set west_pin_patterns {rx_*}
+set east_pin_patterns {word_* credit adm_* buf_low spill_low stat_* clk_core clk_half rst_core_n test_mode scan_en scan_in* scan_out*}
+
+# power grid
+set supply_pin_layer M5
+set supply_top_layer M5
+
+# scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_count 5
+set scan_chain_limit 2000
+set scan_excluded {}
+
+# placement
+set place_density 0.66
+set place_utilization_limit 0.70
+set max_fanout 24
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M5

@@ -1,0 +1,23 @@
+# Design load for a stage
+
+source $::env(PROJECT_ROOT)/flow/$::env(LEVEL)/settings.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/platform.tcl
+set level_build $::env(FLOW_BUILD)/$::env(LEVEL)
+
+# read the netlist or the previous stage's database
+if {[file extension $start] eq ".v"} {
+  read_verilog $start
+  link_design $design_name
+} else {
+  read_db $start
+}
+set block [ord::get_db_block]
+
+# Keep the cells that the platform bars, and the flop without a scan twin, out
+# of every repair.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+source $platform_dir/setRC.tcl
+if {$read_constraints} {
+  read_sdc $::env(PROJECT_ROOT)/$sdc_file
+}

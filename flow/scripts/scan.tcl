@@ -1,0 +1,216 @@
+# Scan insertion
+
+set start $::env(FLOW_BUILD)/$::env(LEVEL)/3_pdn.odb
+set read_constraints 1
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+set db [ord::get_db]
+
+# map every clock source pin or port to its clock
+set clock_of [dict create]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_of [get_full_name $source] [get_name $clock]
+  }
+}
+
+# Walk back from a clock pin through buffers, inverters and clock gates to
+# the first pin or port that the SDC names as a clock source.
+proc clock_domain {iterm} {
+  global clock_of
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] {
+      if {[dict exists $clock_of [$bterm getName]]} { return [dict get $clock_of [$bterm getName]] }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set pin_name "[$inst getName]/[[$driver getMTerm] getName]"
+    if {[dict exists $clock_of $pin_name]} { return [dict get $clock_of $pin_name] }
+    set cell [[$inst getMaster] getName]
+    if {[string match {ICG*} $cell]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[string match {BUF*} $cell] || [string match {INV*} $cell]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc excluded {name} {
+  global scan_excluded
+  foreach pattern $scan_excluded {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+proc net_of_port {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "scan: no port $name" }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Swap each plain flop for its scan twin in place. SDFH has only QN, like the
+# DFFHQN that synthesis used, so the logic is unchanged.
+set scan_enable [net_of_port $scan_enable_port]
+set domains [dict create]
+set swapped 0
+set kept 0
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $cell -> drive vt]} continue
+  set name [$inst getName]
+  if {[excluded $name]} {
+    incr kept
+    continue
+  }
+  set domain [clock_domain [$inst findITerm CLK]]
+  if {$domain eq ""} { error "scan: no clock reaches $name" }
+  set nets {}
+  foreach pin {D CLK QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
+  set location [$inst getLocation]
+  odb::dbInst_destroy $inst
+  set twin [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+  dict for {pin net} $nets { [$twin findITerm $pin] connect $net }
+  [$twin findITerm SE] connect $scan_enable
+  dict lappend domains $domain $name
+  incr swapped
+}
+puts "scan: $swapped flops swapped, $kept kept out"
+dict for {domain names} $domains {
+  puts "scan: $domain has [llength $names] flops"
+}
+
+# Give every domain its share of the chains, at least enough to keep each
+# under the limit.
+set scan_ports {}
+foreach term [$block getBTerms] {
+  if {[regexp "^${scan_in_port}\\\[(\\d+)\\\]$" [$term getName] -> bit]} { lappend scan_ports $bit }
+}
+set scan_ports [lsort -integer $scan_ports]
+if {[info exists scan_port_bits]} { set scan_ports $scan_port_bits }
+if {[llength $scan_ports] != $scan_chain_count} {
+  error "scan: [llength $scan_ports] scan ports for $scan_chain_count chains"
+}
+set shares [dict create]
+set used 0
+dict for {domain names} $domains {
+  set count [expr {int(ceil([llength $names] / double($scan_chain_limit)))}]
+  dict set shares $domain $count
+  incr used $count
+}
+if {$used > $scan_chain_count} { error "scan: $used chains needed, $scan_chain_count ports" }
+while {$used < $scan_chain_count} {
+  set longest ""
+  set longest_length 0
+  dict for {domain names} $domains {
+    set length [expr {[llength $names] / double([dict get $shares $domain])}]
+    if {$length > $longest_length} {
+      set longest $domain
+      set longest_length $length
+    }
+  }
+  dict incr shares $longest
+  incr used
+}
+
+# Place the cells before stitching, so that the chains can follow them. This
+# is the level's global placement: the place stage only buffers, repairs and
+# legalizes.
+global_placement -timing_driven -density $place_density -skip_io
+
+# Cut each domain into bands from north to south, one a chain. A chain runs
+# west along the upper half of its band and back east along the lower half,
+# so it starts and ends near the east edge.
+set chains {}
+dict for {domain names} $domains {
+  set cells {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    lappend cells [list $name $x $y]
+  }
+  set cells [lsort -real -decreasing -index 2 $cells]
+  set count [dict get $shares $domain]
+  set size [expr {int(ceil([llength $cells] / double($count)))}]
+  for {set i 0} {$i < $count} {incr i} {
+    set band [lrange $cells [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set outward [lsort -real -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set inward [lsort -real -increasing -index 1 [lrange $band $half end]]
+    set order {}
+    foreach cell [concat $outward $inward] { lappend order [lindex $cell 0] }
+    set top_y [lindex [lindex $band 0] 2]
+    lappend chains [list $top_y $domain $order]
+  }
+}
+set chains [lsort -real -decreasing -index 0 $chains]
+
+# Take the ports in the same north to south order as the chains.
+set ordered_ports {}
+foreach bit $scan_ports {
+  set term [$block findBTerm "${scan_in_port}\[$bit\]"]
+  lappend ordered_ports [list $bit [[$term getBBox] yMin] [[$term getBBox] xMin]]
+}
+set ordered_ports [lsort -integer -decreasing -index 1 [lsort -integer -index 2 $ordered_ports]]
+
+# Stitch. The first flop takes scan_in, each next one the previous QN, so the
+# data inverts at every stage. The last QN drives scan_out, through the port
+# buffer that synthesis left on the tied output.
+set report [open $level_build/reports/scan_chains.rpt w]
+puts $report [format "%-6s %-10s %7s  %-40s %s" port domain flops first last]
+foreach chain $chains port $ordered_ports {
+  lassign $chain top_y domain order
+  set bit [lindex $port 0]
+  set previous [net_of_port "${scan_in_port}\[$bit\]"]
+  foreach name $order {
+    set inst [$block findInst $name]
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "${name}_scan_out"]
+    }
+    set previous [$output getNet]
+  }
+  set out_term [$block findBTerm "${scan_out_port}\[$bit\]"]
+  set out_net [$out_term getNet]
+  set driver [expr {$out_net eq "NULL" ? "NULL" : [$out_net getFirstOutput]}]
+  if {$driver ne "NULL" && [string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+    set buffer_input [[$driver getInst] findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $previous
+  } else {
+    if {$driver ne "NULL"} { $out_term disconnect }
+    $out_term connect $previous
+  }
+  puts [format "scan: chain %2d  %-9s %5d flops" $bit $domain [llength $order]]
+  puts $report [format "%-6s %-10s %7d  %-40s %s" $bit $domain [llength $order] [lindex $order 0] [lindex $order end]]
+}
+close $report
+
+# remove the tie cells that held scan_out low
+foreach inst [$block getInsts] {
+  if {![string match {TIE*} [[$inst getMaster] getName]]} continue
+  set net "NULL"
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} { set net [$term getNet] }
+  }
+  if {$net eq "NULL"} continue
+  set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+  if {$loads == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+write_db $level_build/4_scan.odb
