@@ -16,14 +16,32 @@ module qbm_adm_broadcast
   output logic [EPOCH_W-1:0] port_adm_epoch
 );
 
-  // Flip a toggle with each update, so that the clk_half side sees one pulse per update even though an update is held for a whole clk_qtr cycle.
-  logic update_toggle;
+  logic               update_toggle;
+  logic [QUEUE_W-1:0] held_queue;
+  logic [1:0]         held_state;
+  logic [EPOCH_W-1:0] held_epoch;
 
+  // flip a toggle per update
   always_ff @(posedge clk_qtr) begin
     if (!rst_qtr_n) begin
       update_toggle <= 1'b0;
     end else if (est_adm_valid) begin
       update_toggle <= ~update_toggle;
+    end
+  end
+
+  // Hold the fields until the next update. The estimator drives them for one
+  // clk_qtr cycle only, and the clk_half side takes them a clk_qtr cycle
+  // later, after the toggle has flipped.
+  always_ff @(posedge clk_qtr) begin
+    if (!rst_qtr_n) begin
+      held_queue <= '0;
+      held_state <= STATE_ONCHIP;
+      held_epoch <= '0;
+    end else if (est_adm_valid) begin
+      held_queue <= est_adm_queue;
+      held_state <= est_adm_state;
+      held_epoch <= est_adm_epoch;
     end
   end
 
@@ -42,9 +60,9 @@ module qbm_adm_broadcast
 
   // register the update fields
   always_ff @(posedge clk_half) begin
-    port_adm_queue <= est_adm_queue;
-    port_adm_state <= est_adm_state;
-    port_adm_epoch <= est_adm_epoch;
+    port_adm_queue <= held_queue;
+    port_adm_state <= held_state;
+    port_adm_epoch <= held_epoch;
   end
 
 endmodule

@@ -121,6 +121,8 @@ module qbm_delay_estimator
   logic                 current_pending;
   logic                 send;
   logic                 switch_path;
+  logic                 switch_held;
+  logic [1:0]           granted;
   logic [1:0]           fence_wait;
   logic                 fence_armed;
   logic [NUM_PORTS-1:0][5:0] fence_target;
@@ -420,8 +422,8 @@ module qbm_delay_estimator
 
   // Apply the switching rule. Drop is always allowed and keeps the path. A
   // change of path needs the fence of the last switch to have cleared, and a
-  // return to on-chip also needs an empty on-chip list. A held change leaves
-  // the queue as it is until a later visit.
+  // return to on-chip also needs an empty on-chip list. A held change takes
+  // the state of the current path and is tried again at the next visit.
   assign current_state   = state[s4_queue];
   assign current_epoch   = epoch[s4_queue];
   assign current_path    = path_spill[s4_queue];
@@ -430,14 +432,18 @@ module qbm_delay_estimator
   always_comb begin
     send        = 1'b0;
     switch_path = 1'b0;
-    if (s4_valid && settings_valid && wanted != current_state) begin
-      if (wanted == STATE_DROP) begin
-        send = 1'b1;
-      end else if ((wanted == STATE_SPILL) == current_path) begin
-        send = 1'b1;
+    switch_held = 1'b0;
+    granted     = wanted;
+    if (s4_valid && settings_valid) begin
+      if (wanted == STATE_DROP || (wanted == STATE_SPILL) == current_path) begin
+        send = wanted != current_state;
       end else if (!current_pending && (wanted == STATE_SPILL || s4_occ == '0)) begin
         send        = 1'b1;
         switch_path = 1'b1;
+      end else begin
+        switch_held = 1'b1;
+        granted     = current_path ? STATE_SPILL : STATE_ONCHIP;
+        send        = granted != current_state;
       end
     end
   end
@@ -449,7 +455,7 @@ module qbm_delay_estimator
         epoch[q]      <= '0;
         path_spill[q] <= 1'b0;
       end else if (send && s4_queue == QUEUE_W'(q)) begin
-        state[q] <= wanted;
+        state[q] <= granted;
         if (switch_path) begin
           epoch[q]      <= current_epoch + 1'b1;
           path_spill[q] <= (wanted == STATE_SPILL);
@@ -468,7 +474,7 @@ module qbm_delay_estimator
     end else begin
       adm_valid <= send;
       adm_queue <= s4_queue;
-      adm_state <= wanted;
+      adm_state <= granted;
       adm_epoch <= switch_path ? current_epoch + 1'b1 : current_epoch;
     end
   end
@@ -533,11 +539,9 @@ module qbm_delay_estimator
       status_epoch   <= '0;
       status_pending <= 1'b0;
     end else if (s4_valid && s4_queue == status_queue_q) begin
-      status_state   <= send ? wanted : current_state;
+      status_state   <= send ? granted : current_state;
       status_epoch   <= switch_path ? current_epoch + 1'b1 : current_epoch;
-      status_pending <= switch_path || current_pending;
-    end else if (!switch_path && fence_wait == '0 && fence_armed && fence_met) begin
-      status_pending <= 1'b0;
+      status_pending <= switch_held;
     end
   end
 

@@ -65,6 +65,7 @@ module qbm_spill
   logic [1:0][2:0]                   accept_port;
   logic [1:0]                        out_end;
   logic [1:0][2:0]                   out_port;
+  logic [1:0]                        out_lane_valid;
 
   // clk_core copies of the clk_qtr toggles
   logic [1:0]                        take_seen;
@@ -133,7 +134,7 @@ module qbm_spill
   always_ff @(posedge clk_qtr) begin
     if (!rst_n) begin
       spill_valid      <= 1'b0;
-      spill_lane_valid <= '0;
+      out_lane_valid   <= '0;
       take_toggle      <= '0;
       accept_toggle    <= 1'b0;
       accept_end       <= '0;
@@ -141,13 +142,13 @@ module qbm_spill
     end else begin
       if (free_out) begin
         spill_valid      <= take != '0;
-        spill_lane_valid <= take;
+        out_lane_valid   <= take;
       end
       take_toggle <= take_toggle ^ take;
       if (spill_valid && spill_ready) begin
         accept_toggle <= ~accept_toggle;
-        accept_end    <= spill_lane_valid & out_end;
-        accept_eop    <= spill_lane_valid & spill_eop;
+        accept_end    <= out_lane_valid & out_end;
+        accept_eop    <= out_lane_valid & spill_eop;
       end
     end
   end
@@ -172,6 +173,11 @@ module qbm_spill
   end
 
   assign spill_port = {out_port[1], out_port[0]};
+
+  // Clear the lane flags as soon as the unit's reset arrives. The clk_qtr
+  // flops take their reset only when clk_qtr restarts, and the clock stops
+  // early in a core reset.
+  assign spill_lane_valid = out_lane_valid & {2{rst_n}};
 
   // report accepted cell and packet ends at clk_core
   always_comb begin
