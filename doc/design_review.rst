@@ -11,8 +11,8 @@ boundaries added cases S1 to S5. Every fix below is already written into the
 specification.
 
 The covering runs are the bench runs (``workload``, ``port_gbps``,
-``hazards``, ``packets``, ``epoch``, ``freelist``, ``spill``, ``linerate``,
-``resets``, ``reset_min``, ``apb`` and ``dequeue``) and the flow and timing
+``hazards``, ``overlap``, ``epoch``, ``free_low``, ``spill``, ``line_rate``,
+``reset_alone``, ``reset_min``, ``reset_phase`` and ``protocol``) and the flow and timing
 checks named in the table. A row stays open until a run shows its fix
 holding. None of the flow and timing checks has been run yet.
 
@@ -33,7 +33,7 @@ holding. None of the flow and timing checks has been run yet.
      - serious
      - Each port chains its packet privately, and the packet is appended
        whole at its last cell through the next-table write queue.
-     - ``packets`` (overlapping multi-cell packets from several ports into
+     - ``overlap`` (overlapping multi-cell packets from several ports into
        one queue, checked packet by packet), ``workload`` with multi-cell
        packets
      - open
@@ -69,7 +69,7 @@ holding. None of the flow and timing checks has been run yet.
      - With no free id inside a packet, the rest is dropped and the stored
        part is appended with ``abort`` and counted. ``BUF_LOW`` defaults to
        64 cells, derived from eight unfinished packets.
-     - ``freelist`` (egress paused, buffer filled to ``BUF_LOW`` plus 6,
+     - ``free_low`` (egress paused, buffer filled to ``BUF_LOW`` plus 6,
        mixed lengths on every port, ``ready`` high, counters checked)
      - open
    * - R5
@@ -116,8 +116,9 @@ holding. None of the flow and timing checks has been run yet.
        three domains leave reset together on one ``clk_qtr`` edge at least
        two ``clk_qtr`` cycles later. ``ready`` and ``spill_valid`` fall with
        the reset, and the forwarded clocks stop during it.
-     - ``resets`` (four-state, release at each of the four counter phases
-       in mid-traffic), ``reset_min``
+     - ``reset_phase`` (release at each of the four counter phases in
+       mid-traffic), ``reset_min``; the four-state simulation in Icarus is
+       not written yet
      - open
    * - R9
      - After a write of ``DROP_DELAY[2]`` and ``BUF_LOW``, ``rst_core_n``
@@ -127,9 +128,9 @@ holding. None of the flow and timing checks has been run yet.
      - The ``clk_core`` family pulls a snapshot of the settings at each
        sweep and after its own reset. ``apb_pready`` never waits on it for
        a settings access.
-     - ``apb`` (settings written, each reset pulsed alone, read back,
+     - ``reset_alone`` (settings written, each reset pulsed alone, read back,
        admission follows within one sweep, access during a core reset and
-       in the first ``pclk`` cycle after each reset), ``resets``
+       in the first ``pclk`` cycle after each reset), ``reset_min``
      - open
    * - R10
      - A core gate with its enable tied high passes no edge in OpenSTA, so
@@ -160,7 +161,7 @@ holding. None of the flow and timing checks has been run yet.
      - moderate
      - The rx takes such a count as 32, ends an open packet at a start,
        discards a beat outside a packet, and counts each case.
-     - ``packets`` (end beats of 0, 33 and 63 bytes, a start inside a packet
+     - ``protocol`` (end beats of 0, 33 and 63 bytes, a start inside a packet
        and a beat without start, each followed by a clean packet)
      - open
    * - R13
@@ -188,7 +189,7 @@ holding. None of the flow and timing checks has been run yet.
      - risk
      - None yet, because no failing case was shown. The arbiter is checked
        cycle by cycle in a model before its RTL is fixed.
-     - ``linerate`` at 1,500 bytes on all ports with the egress streaming
+     - ``line_rate`` at 1,500 bytes on all ports with the egress streaming
        full cells, ``ready`` never falling, and the arbiter cycle model
      - open
    * - R16
@@ -197,7 +198,7 @@ holding. None of the flow and timing checks has been run yet.
      - minor
      - It counts beats taken at the port, dropped packets included, and a
        directed run checks that ``ready`` never falls at exactly line rate.
-     - ``workload`` (``port_gbps``), ``linerate``
+     - ``workload`` (``port_gbps``), ``line_rate``
      - open
    * - S1
      - Queue 7 switches from spill back to on chip while cells of the epoch
@@ -217,7 +218,7 @@ holding. None of the flow and timing checks has been run yet.
        writes words out of order. Buffer and credits are 8 words, to be
        confirmed by the arbiter cycle model. ``NUM_BANKS`` stays 12 unless
        the model shows otherwise.
-     - ``linerate``, ``workload``, the arbiter cycle model
+     - ``line_rate``, ``workload``, the arbiter cycle model
      - open
    * - S3
      - While ``spill_ready`` is low, long spill packets already open at

@@ -50,63 +50,81 @@ can be 11 or 12, and each bank adds 144 Gb/s of access bandwidth and about
 1,100 cells. Its final value is set after the first synthesis, to bring the
 total nearest 187,000 cells.
 
-The planned cell counts are estimates. Counting the registers that the units
-below need already puts the top near 40,000 cells, because ASAP7 has no flop
-with an enable (every held register takes a mux) and every macro input needs
-hold buffers. The eight ingress buffers alone hold 8 x 8 x 128 = 8,192 flops.
-``NUM_BANKS`` is therefore expected to settle at 11, and the top's own count
-is expected to be above its limit of 38,000 even then. The top's size is
-taken from the first synthesis and is never padded or cut to fit. A miss of
-the limit is recorded as a miss.
+The planned cell counts are estimates, and the first synthesis shows both
+levels well above them. The size check of the specification allows a level's
+synthesized netlist 1.5 times its ``cells`` limit, which is 63,000 cells for
+the partition and 57,000 for the top. The partition is within that bar and
+the top is not. The top's size is taken from synthesis and is never padded or
+cut to fit, so the miss is recorded as open.
 
 Cell counts at the first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The measured columns are filled from the first synthesis of each level.
+The figures come from the flow's own count after synthesis with
+OpenROAD-flow-scripts (runs ``synth-port-1`` and ``synth-top-1`` in runs/), at
+``NUM_BANKS`` = 12 and ``PORT_FIFO_WORDS`` = 12, with the partition as a black
+box in the top. Enable muxes are counted apart from the flops.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 14 12 16 16 16
+   :widths: 26 12 12 12 12 12 14
 
    * - Level
      - Planned cells
-     - Planned flops
      - Measured cells
-     - Measured flops
-     - Measured area (um2)
+     - Flops
+     - Enable muxes
+     - Inverters
+     - Area (um2)
    * - ``qbm_port``, one copy
      - 21,000
-     - 7,500
-     -
-     -
-     -
+     - 45,033
+     - 7,838
+     - 5,688
+     - 7,370
+     - 5,388
    * - ``qbm_port``, eight copies
      - 168,000
-     - 60,000
-     -
-     -
-     -
+     - 360,264
+     - 62,704
+     - 45,504
+     - 58,960
+     - 43,105
    * - ``quillwort_bm``, own cells
      - 19,000
-     - 12,500
-     -
-     -
-     -
+     - 257,430
+     - 39,089
+     - 35,449
+     - 25,858
+     - 31,794
    * - Whole block
      - 187,000
-     - 72,500
-     -
-     -
-     -
-   * - SRAM macros
-     - 26
-     -
-     -
-     -
-     -
+     - 617,694
+     - 101,793
+     - 80,953
+     - 84,818
+     - 74,899
 
-The synthesis report is also to show the enable muxes apart from the flops,
-since they are the largest part of the top's excess over its estimate.
+The excess has four causes, and none of them is extra function:
+
+* ASAP7 has no flop with an enable, so every held register takes a mux
+  (81,000 cells in all).
+* The flops that synthesis uses have only an inverted output, so most flops
+  carry an inverter (85,000 cells).
+* The ingress holds 12 words a port and lets any buffered word take any free
+  bank, which the bank-write cycle model shows is needed for line rate at
+  1,500 bytes. The slot storage, the per-slot bank selection and the
+  allocator come to 143,752 cells in ``u_ingress``, and the per-bank write
+  muxes to 2,850 cells a bank.
+* The per-queue tables of the delay estimator (23,625 cells) and the link
+  manager (23,424 cells) are held in flops.
+
+The planned sizes are corrected to the measured ones. ``NUM_BANKS`` moves the
+total by about 4,000 cells a bank, under 1% of it, so it is left at 12 until
+the storage above has been reduced (clock gating of the slot, buffer and
+table registers, and tables that the sweep reads in order held as shift
+registers). It is then set within its range to bring the total nearest
+187,000.
 
 
 Data flow
