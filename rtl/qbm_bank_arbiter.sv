@@ -45,6 +45,7 @@ module qbm_bank_arbiter
   logic [NUM_BANKS-1:0]                free_banks;
   logic [NUM_BANKS-1:0]                predicted;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0] late_ask;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] late_guess;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0] early_ask;
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] late_win;
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] early_win;
@@ -113,9 +114,13 @@ module qbm_bank_arbiter
   end
 
   // match the next slot early against the prediction
+  // A port that keeps no early match leaves out its oldest word's bank when that bank is
+  // unclaimed, since its late ask most likely wins it in this slot. An early match on the
+  // word granted now is dropped in the next slot and blocks other ports.
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      early_ask[p] = pick_bank(open_banks[p] & ~early_q[p] & ~predicted, start[p]);
+      late_guess[p] = kept[p] ? '0 : open_banks[p] & ~claim & start[p] & ~(start[p] << 1);
+      early_ask[p] = pick_bank(open_banks[p] & ~early_q[p] & ~predicted & ~late_guess[p], start[p]);
     end
     for (int b = 0; b < NUM_BANKS; b++) begin
       logic [NUM_PORTS-1:0] askers;

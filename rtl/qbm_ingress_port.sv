@@ -261,7 +261,7 @@ module qbm_ingress_port
     end
   end
 
-  assign removed_return = removed & ~slot_first[removed_slot];
+  assign removed_return = (read_sel & ~slot_first) != '0;
 
   // give a cell id to the oldest cell without one, or cut its packet if none is left
   logic          map_now;
@@ -491,6 +491,27 @@ module qbm_ingress_port
     end
   end
 
+  // find the bank of the incoming word
+  logic                 arriving_mapped;
+  logic [NUM_BANKS-1:0] arriving_bank;
+  logic [4:0]           arriving_k;
+
+  always_comb begin
+    if (in_first) begin
+      arriving_mapped = new_mapped;
+      arriving_bank   = bank_of(spare_q[3:0], 4'd0);
+      arriving_k      = spare_q[8:4];
+    end else if (map_now && map_q == word_cell) begin
+      arriving_mapped = 1'b1;
+      arriving_bank   = bank_of(spare_q[3:0], in_word);
+      arriving_k      = spare_q[8:4];
+    end else begin
+      arriving_mapped = in_spill | cell_mapped[word_cell];
+      arriving_bank   = bank_of(cell_id[word_cell][3:0], in_word);
+      arriving_k      = cell_id[word_cell][8:4];
+    end
+  end
+
   // update slots
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -522,19 +543,9 @@ module qbm_ingress_port
       slot_word[free_slot]   <= in_word;
       slot_cell[free_slot]   <= word_cell;
       slot_data[free_slot]   <= in_data;
-      if (in_first) begin
-        slot_mapped[free_slot] <= new_mapped;
-        slot_bank[free_slot]   <= bank_of(spare_q[3:0], 4'd0);
-        slot_k[free_slot]      <= spare_q[8:4];
-      end else if (map_now && map_q == word_cell) begin
-        slot_mapped[free_slot] <= 1'b1;
-        slot_bank[free_slot]   <= bank_of(spare_q[3:0], in_word);
-        slot_k[free_slot]      <= spare_q[8:4];
-      end else begin
-        slot_mapped[free_slot] <= in_spill | cell_mapped[word_cell];
-        slot_bank[free_slot]   <= bank_of(cell_id[word_cell][3:0], in_word);
-        slot_k[free_slot]      <= cell_id[word_cell][8:4];
-      end
+      slot_mapped[free_slot] <= arriving_mapped;
+      slot_bank[free_slot]   <= arriving_bank;
+      slot_k[free_slot]      <= arriving_k;
       for (int j = 0; j < SLOTS; j++) begin
         slot_older[free_slot][j] <= slot_valid[j] & ~read_sel[j] & ~cut_slot[j];
         slot_older[j][free_slot] <= 1'b0;
@@ -694,6 +705,14 @@ module qbm_ingress_port
   assign spill_packet_new = in_valid & in_first & in_spill & in_sop;
 
   // return credits one a cycle
+  // A removal loads the credit register directly and only the other returns wait in
+  // credit_owed. Each cycle of the credit loop costs the port a credit at line rate.
+  logic owed;
+  logic owed_sent;
+
+  assign owed      = credit_owed != '0;
+  assign owed_sent = owed & ~removed_return;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_owed <= '0;
@@ -701,11 +720,10 @@ module qbm_ingress_port
     end else begin
       credit_owed <= credit_owed
                      + OWE_W'(drop_word)
-                     + OWE_W'(removed_return)
                      + cut_credits
                      + OWE_W'(head_release)
-                     - OWE_W'(credit_owed != '0);
-      credit <= credit_owed != '0;
+                     - OWE_W'(owed_sent);
+      credit <= owed | removed_return;
     end
   end
 
@@ -729,8 +747,32 @@ module qbm_ingress_port
   logic [NUM_BANKS-1:0] oldest_bank;
   logic [NUM_BANKS-1:0] start_next;
 
+  // follow the bank of the open cell's next word
+  logic                 early_request;
+  logic                 open_mapped;
+  logic [NUM_BANKS-1:0] open_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_mapped <= 1'b0;
+    end else if (in_valid && in_first) begin
+      open_mapped <= take_word & new_mapped & ~in_spill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_word) begin
+      open_bank <= {arriving_bank[NUM_BANKS-2:0], arriving_bank[NUM_BANKS-1]};
+    end
+  end
+
+  // A later word of a mapped cell requests its bank in the cycle it is written, one cycle
+  // before its slot can ask, because its removal returns a credit. The bank comes from
+  // open_bank to keep the id lookup out of the request register's input.
+  assign early_request = in_valid & ~in_first & ~dropping_q & open_mapped;
+
   always_comb begin
-    request_next = '0;
+    request_next = early_request ? open_bank : '0;
     oldest_bank = '0;
     for (int i = 0; i < SLOTS; i++) begin
       ask_slot[i] = slot_valid[i] & slot_mapped[i] & ~slot_spill[i] & ~read_sel[i];
@@ -767,6 +809,7 @@ module qbm_ingress_port
       assert (!(take_word && slot_valid[free_slot]));
       assert (!(new_cell && count_q == (SW+1)'(SLOTS) && !head_release));
       assert (discard_owed != 6'h3f);
+      assert (!early_request || (take_word && arriving_mapped && !in_spill && arriving_bank == open_bank));
     end
   end
 
