@@ -36,7 +36,7 @@ holding. None of the flow and timing checks has been run yet.
      - ``overlap`` (overlapping multi-cell packets from several ports into
        one queue, checked packet by packet), ``workload`` with multi-cell
        packets
-     - open
+     - passes in bench-3 (``overlap``)
    * - R2
      - Queue 5 holds one cell whose stale next entry names a cell of queue 9.
        An append in the cycle after the pop that empties queue 5 meets the
@@ -49,7 +49,7 @@ holding. None of the flow and timing checks has been run yet.
      - ``hazards`` (one-cell queue, appends at every offset from -2 to +3
        around one or two pops), the every-cycle assertion that each id is
        in exactly one place
-     - open
+     - passes in bench-3 (``hazards``), id assertion silent
    * - R3
      - Queue 7 spills packets 1 to 20, returns on chip a sweep later, and
        packet 21 leaves the dequeue port while 1 to 20 are still in the HBM.
@@ -60,7 +60,7 @@ holding. None of the flow and timing checks has been run yet.
        before the previous switch.
      - ``epoch`` (a queue flipped to spill and back within two sweeps, order
        checked per port across both ports)
-     - open
+     - ``epoch`` passes in bench-3, but the epoch model finds a reordering (M1), so open
    * - R4
      - The egress is paused with 70 cells free. Eight ports each hold five
        72-byte packets and start a 1,518-byte one, needing 88 cells. The
@@ -71,7 +71,7 @@ holding. None of the flow and timing checks has been run yet.
        64 cells, derived from eight unfinished packets.
      - ``free_low`` (egress paused, buffer filled to ``BUF_LOW`` plus 6,
        mixed lengths on every port, ``ready`` high, counters checked)
-     - open
+     - passes in bench-3 (``free_low``)
    * - R5
      - A half holds one cell, so the spill port carries 281 M cells a second
        at 72 bytes, not 288 Gb/s of packets. Three ports at 75 Gb/s into a
@@ -82,7 +82,7 @@ holding. None of the flow and timing checks has been run yet.
        drop new spill packets instead of stopping credit.
      - ``spill`` (three ports at 75 Gb/s of 72-byte packets into one
        spilling queue), ``port_gbps`` variant with spill below drop
-     - open
+     - passes in bench-3 (``spill``)
    * - R6
      - With all gates at the clock generator the related clocks share about
        100 ps and run 530 ps apart each. The 5% derate adds 53 ps to 70 ps
@@ -119,7 +119,7 @@ holding. None of the flow and timing checks has been run yet.
      - ``reset_phase`` (release at each of the four counter phases in
        mid-traffic), ``reset_min``; the four-state simulation in Icarus is
        not written yet
-     - open
+     - ``reset_phase`` and ``reset_min`` pass in bench-3; the four-state simulation is not written, so open
    * - R9
      - After a write of ``DROP_DELAY[2]`` and ``BUF_LOW``, ``rst_core_n``
        alone returns the core copies to their reset values while APB still
@@ -131,7 +131,7 @@ holding. None of the flow and timing checks has been run yet.
      - ``reset_alone`` (settings written, each reset pulsed alone, read back,
        admission follows within one sweep, access during a core reset and
        in the first ``pclk`` cycle after each reset), ``reset_min``
-     - open
+     - passes in bench-3 (``reset_alone``, ``reset_min``)
    * - R10
      - A core gate with its enable tied high passes no edge in OpenSTA, so
        the flow's repair never sees the top's ``clk_core`` registers, the
@@ -151,9 +151,9 @@ holding. None of the flow and timing checks has been run yet.
      - Per-class drop and spill floors, thresholds taken as the larger of
        floor and delay times rate, and at least ``rate_shift`` fraction bits
        in the rate.
-     - ``epoch`` (a burst into an idle queue, its dropped-packet counter at
+     - ``protocol`` (a burst into an idle queue, its dropped-packet counter at
        zero while the occupancy is under the floor)
-     - open
+     - passes in bench-3 (``protocol``)
    * - R12
      - An end beat with ``bytes`` = 0 wraps the cell's byte count to its
        maximum, and the dequeue sends 14 unwritten words of an earlier packet
@@ -163,7 +163,7 @@ holding. None of the flow and timing checks has been run yet.
        discards a beat outside a packet, and counts each case.
      - ``protocol`` (end beats of 0, 33 and 63 bytes, a start inside a packet
        and a beat without start, each followed by a clean packet)
-     - open
+     - passes in bench-3 (``protocol``)
    * - R13
      - A 128 x 56 um partition holds 4,200 um2 at 58.6%. At 58% it needs
        56.7 um of height, and the stack grows to 523.6 um in 520.
@@ -171,7 +171,7 @@ holding. None of the flow and timing checks has been run yet.
      - 130 x 56.16 um (208 rows), with growth taken in width.
      - Floorplan check in CI (utilization at the first synthesis, stack
        height against 520 um). Not run yet.
-     - open
+     - open: the synthesized partition needs 203.58 x 56.16 um at 54% (place-port-1), so the stack widens
    * - R14
      - The registers the units need come to about 12,500, and without enable
        flops and with hold buffers at the macro inputs the top is near
@@ -181,7 +181,7 @@ holding. None of the flow and timing checks has been run yet.
        padded or cut. A miss of its cell limit is recorded as a miss.
      - First synthesis, counts by level with flops and enable muxes apart.
        Not run yet.
-     - open
+     - open: the first synthesis gives 257,430 top cells (synth-top-1)
    * - R15
      - A lone port at 1,500 bytes needs 0.687 words a cycle and keeps about
        0.71 against a dequeue that streams full cells with priority. Not
@@ -191,7 +191,7 @@ holding. None of the flow and timing checks has been run yet.
        cycle by cycle in a model before its RTL is fixed.
      - ``line_rate`` at 1,500 bytes on all ports with the egress streaming
        full cells, ``ready`` never falling, and the arbiter cycle model
-     - open
+     - passes in bench-3 (``line_rate``) with one beat of margin
    * - R16
      - ``port_gbps`` counted as linked cells is capped near 52 Gb/s by the
        egress, and counted at the port the 103.5 Gb/s bound does not apply.
@@ -199,7 +199,7 @@ holding. None of the flow and timing checks has been run yet.
      - It counts beats taken at the port, dropped packets included, and a
        directed run checks that ``ready`` never falls at exactly line rate.
      - ``workload`` (``port_gbps``), ``line_rate``
-     - open
+     - passes in bench-3 (``port_gbps`` 132.45, ``line_rate``)
    * - S1
      - Queue 7 switches from spill back to on chip while cells of the epoch
        before the spill are still in its list. The new packets join the
@@ -208,7 +208,7 @@ holding. None of the flow and timing checks has been run yet.
      - serious
      - A queue returns to on chip only when its on-chip list is empty.
      - ``epoch`` (switch back requested while cells remain on chip)
-     - open
+     - passes in bench-3 (``epoch``, ``spill``)
    * - S2
      - With an in-order top buffer, a head word whose bank is claimed by the
        dequeue blocks every word behind it, and a port at 1,500 bytes falls
@@ -219,7 +219,7 @@ holding. None of the flow and timing checks has been run yet.
        confirmed by the arbiter cycle model. ``NUM_BANKS`` stays 12 unless
        the model shows otherwise.
      - ``line_rate``, ``workload``, the arbiter cycle model
-     - open
+     - passes in bench-3 (``line_rate``) with one beat of margin
    * - S3
      - While ``spill_ready`` is low, long spill packets already open at
        several ports keep arriving. A backlog watermark stops only new
@@ -230,7 +230,7 @@ holding. None of the flow and timing checks has been run yet.
        its 16 beats, with ``spill_abort`` on the last half.
      - ``spill`` (``spill_ready`` held low during long spill packets on
        several ports, ``ready`` high, truncations counted and marked)
-     - open
+     - passes in bench-3 (``spill``)
    * - S4
      - Port 2's cell A waits on lane 0 behind a full beat register while its
        cell B is granted lane 1 and is taken first. The HBM controller
@@ -239,7 +239,7 @@ holding. None of the flow and timing checks has been run yet.
      - A port changes spill lanes only after all its earlier halves have
        been taken at the spill port.
      - ``spill`` (per-port order of halves checked beat by beat)
-     - open
+     - passes in bench-3 (``spill``)
    * - S5
      - The admission update from the north band to port 0 has about 210 ps
        of unshared top path plus the partition's 280 ps tree. The derate
@@ -253,3 +253,60 @@ holding. None of the flow and timing checks has been run yet.
        on the top-to-partition crossings of ``u_port0`` and ``u_port7``.
        Not run yet.
      - open
+   * - M1
+     - Port 0 admits P1 and P2 to a queue on chip. P1 is appended, the queue
+       switches to spill (the fence is clear, since there was no earlier
+       switch), P3 is admitted on spill and spilled, and the egress takes P1
+       and moves to the spill epoch before P2 is appended. P2 then leaves
+       after P3. Found by the epoch model in 9 events.
+     - serious
+     - A queue changes path only through drop. The admitted counts of each
+       port are sampled per path in the ``clk_half`` cycle in which the drop
+       update is written, and the queue leaves drop for the other path only
+       when every port's finished count on each path has reached its sample.
+       The epoch model passes with this rule. It needs a second
+       ``adm_count`` per path at the partition's pins.
+     - the epoch model (``make model``); a directed bench case from the
+       model's trace is still to be written
+     - open: the RTL has the earlier rule
+   * - M2
+     - The fence compares one total of finished packets a port with
+       ``adm_count``. A port's later on-chip packet is appended while its
+       earlier spill packet waits at a stalled spill port, so the total
+       reaches its target with that packet still inside.
+     - serious
+     - Count admitted and finished packets per path, as in M1.
+     - the epoch model's variant with one finished count a port fails in
+       13 events; no bench run holds ``spill_ready`` low long enough
+     - open
+   * - M3
+     - Every admission update was written into the next queue's entry,
+       because the broadcast read the estimator's fields half a ``clk_qtr``
+       cycle late. No port ever saw a spill or drop state.
+     - serious
+     - The update fields are held in ``clk_qtr`` registers loaded with the
+       toggle that marks the update.
+     - ``spill``, ``epoch``, ``protocol``
+     - fixed, passes in bench-3
+   * - M4
+     - ``clk_half`` is stopped while ``rst_core_n`` is low, so a partition's
+       ready register keeps its old value. Gated with the pin alone, ready
+       rises with the pin, about 16 cycles before the partition leaves reset.
+     - serious
+     - Every port's ready, ``deq_req_ready``, ``deq_valid`` and
+       ``spill_valid`` are gated with the pin and with their clock group's
+       reset. ``spill_lane_valid`` is gated with the spill unit's reset.
+     - ``reset_min``, ``reset_alone``, ``reset_phase``
+     - fixed, passes in bench-3
+   * - M5
+     - With every port at exactly line rate of 1,500-byte packets, sent
+       back to back and started together, and the egress streaming full
+       cells, port 0's ready fell for one ``clk_half`` cycle. The credit loop
+       in the RTL was 8 cycles where the specification derives 6.
+     - serious
+     - The credit register loads on removal, later words request their bank
+       in the cycle they are written, and the arbiter's early pass no longer
+       asks for a bank the port will most likely win. The fullest partition
+       buffer now peaks at 12 beats, one below the ready threshold.
+     - ``line_rate``
+     - fixed with one beat of margin, passes in bench-3

@@ -567,19 +567,25 @@ edges after the partition's output register launches a word, is:
    * - 6
      - a word sent on that credit is launched
 
-A credit is therefore back in use 6 cycles after its word left. The gearbox
-can deliver one word a cycle, so 6 credits keep a port at full rate when no
-word waits at the banks. The top buffer (``PORT_FIFO_WORDS``) and the credit
-count are set to 8 words a port. The two extra words let the arbiter pick
-any buffered word whose bank is free, so a word blocked by a dequeue claim
-does not stop the port. By Little's law, at 8 credits a port's words can
-spend on average 8 / 0.687 = 11.6 cycles in the loop at 1,500 bytes, and
-8 / 0.604 = 13.2 cycles at 72 bytes, so a word can wait 5.6 or 7.2 cycles
-at the banks on average before the port falls below line rate. The 16-beat
-partition buffer then absorbs the bursts. The depth of 8 is to be confirmed
-by the arbiter's cycle model, and if the model needs more, the shared
-constant is changed.
+A credit is therefore back in use 6 cycles after its word left (measured in
+the ``line_rate`` run: a removal in cycle 1809 brings the next word into the
+buffer in cycle 1813, and it can be removed in cycle 1815). The gearbox can
+deliver one word a cycle, so 6 credits would keep a port at full rate only if
+no word ever waited at the banks. The top buffer (``PORT_FIFO_WORDS``) and
+the credit count are 12 words a port. The extra words let the arbiter pick
+any buffered word whose bank is free, so a word blocked by a dequeue claim or
+by another port does not stop the port.
 
+The depth comes from the bank-write cycle model
+(``model/arbiter_cycle_model.py``), in which 12 words kept every port at line
+rate at 72 and 1,500 bytes, at 11 and 12 banks, and 8 words did not. The
+model paces each packet's beats evenly and starts the ports at random, while
+the testbench sends each packet's beats back to back and starts all eight
+1,500-byte streams together. Under that traffic the fullest partition buffer
+peaks at 12 of its 16 beats, and ready falls at 13, so the margin is one
+beat. Either a full priority pick in the arbiter's early pass or 16 words a
+port brings the peak to 10 beats. The choice is open, because 16 words add
+about a third to the ingress storage.
 
 Scan
 ----

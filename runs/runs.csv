@@ -1,0 +1,6 @@
+run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+synth-port-1,qbm_port,synthesis,3f86a53,,,,,,5388,45033,first synthesis; 7838 flops and 5688 enable muxes
+synth-top-1,quillwort_bm,synthesis,d00c468,,,,,,31794,257430,partitions as black boxes; 39089 flops and 35449 enable muxes
+place-port-1,qbm_port,global and detailed placement,672e05f,-12.0,-178.7,,,,6117,47373,SS with scan flops and derates and ideal clocks; 54.0% of a 203.58 x 56.16 um core
+bench-1,quillwort_bm,RTL bench,e42ae81,,,,,,,,7 of 12 runs pass
+bench-2,quillwort_bm,RTL bench,4df88ee,,,,,,,,11 of 12 runs pass; line_rate fails

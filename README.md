@@ -1,0 +1,85 @@
+# Quillwort-BM
+
+Quillwort-BM is the ingress buffer manager of one eight-port pipe of a
+deep-buffer switch, in ASAP7 at 1.125 GHz. Eight hardened port partitions
+(`qbm_port`) take 100GbE packet streams, cut them into 256-byte cells and apply
+each queue's admission state. The top (`quillwort_bm`) writes the cells into
+12 data banks of two `fakeram_256x128` macros each, links them into 64 queues
+with the next table and free list in two `fakeregfile_128x64` macros, returns
+them to the egress 512 bits a clk_core cycle, sends spilled packets to the HBM
+controller through a 1024-bit port at clk_qtr, and sets admission from a
+delay estimator. The specification is in doc/ (start at doc/index.rst), and
+what is seen at the pins and registers is in doc/interface.rst.
+
+![qbm_port after placement](doc/images/qbm_port_place.png)
+
+*qbm_port after placement (run place-port-1), 203.58 x 56.16 um.*
+
+## Targets and results
+
+The design is not signed off. Figures come from the runs named, recorded in
+runs/, at commit 672e05f or later as runs/runs.csv gives.
+
+| Target | Goal | Measured | Run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS at both levels | not run whole; lock, design and bench run | CI |
+| bench runs | 12 of 12 pass | 11 of 12 (line_rate fails) | bench-2 |
+| `cells_per_cycle` | at least 1.0 | 0.9993 | bench-2, workload |
+| `port_gbps` | at least 100 | 132.77 | bench-2, port_gbps |
+| first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-2, hazards |
+| partition cells | 21,000 planned, 63,000 size bar | 45,033 | synth-port-1 |
+| top cells | 19,000 planned, 57,000 size bar | 257,430 | synth-top-1 |
+| partition setup at placement, SS | within 5% of 889 ps | -12.0 ps | place-port-1 |
+| partition utilization | 58% | 54.0% | place-port-1 |
+| channels between partitions | at most 10 um | top not placed | |
+| clock insertion, skew, SLVT share, IR drop | 715 ps, 100 ps, 35%, 3% | not built yet | |
+
+## What is closed and what is open
+
+Closed: the RTL of every unit at full size, the specification and interface
+document, the reference model and the self-checking testbench, the model
+checks of the link pipeline and the epoch rule (`make model`), the
+constraints of both levels and both modes, synthesis of both levels and the
+partition through placement with scan chains.
+
+Open, each listed in signoff/pending or in doc/design_review.rst:
+
+- `line_rate`: a port's ready falls for one clk_half cycle at 1,500 bytes on
+  every port with the egress streaming full cells.
+- The workload figure is three cells short of 1.0 in the 4,096-cycle window.
+- The top is 257,430 cells against its size bar of 57,000, mostly storage in
+  flops with enable muxes (doc/specification.rst, cell counts).
+- The epoch model shows that the switching rule as written can reorder a
+  queue across the two paths. The corrected rule (switch through drop, with
+  admitted counts per path) is in doc/model_check.rst and is not in the RTL yet.
+- The top's floorplan, both clock trees, routing, GDS and every sign-off check
+  after placement.
+
+## Tools
+
+The project needs the machine's `signoff` command (its sign-off: only
+SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts
+(`$FLOW_HOME`), Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout,
+and rumur for `make model`.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: what CI runs (below) |
+| `make sim` | builds the testbench with Verilator and runs all twelve runs |
+| `make check-function` | `signoff run` of lock, design and bench on the top |
+| `make synth-port`, `make place-port` | the partition through synthesis or placement |
+| `make synth-top`, `make floorplan-top` | the top through synthesis or floorplan |
+| `make check-floorplan-port` | floorplan and scan targets on the placed partition |
+| `make early-port`, `make early-top` | signoff's early checks of both levels |
+| `make model` | the Murphi models (outside CI) |
+
+`make ci` runs, and counts as it goes: `signoff run --only lock,design,bench`
+on both levels; the partition through placement, which stops on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+an unconnected supply; the floorplan and scan check on the placed partition
+and on a damaged copy that it must fail; synthesis of the top; and
+`signoff run --early` on both levels. Mutants join once every bench run passes.
+
+Build output goes to build/, which can be a link to a folder elsewhere.
