@@ -91,7 +91,8 @@
   "model": "model/qbm_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "qbm_port"
   ],
   "platform": "asap7",
   "flow": {
