@@ -125,3 +125,11 @@ early-port: $(PORT_BUILD)/5_place.odb
 
 early-top: $(TOP_BUILD)/1_synth.v
 	signoff run signoff/quillwort_bm.toml --early $< --out $(FLOW_BUILD)/early_top
+
+# Checks on the placed partition. A constraint that matches nothing shows as a
+# warning of the timer when the SDC is read, so the log is searched for them.
+check-place-port: $(PORT_BUILD)/5_place.odb
+	$(call run_stage,qbm_port,place_checks)
+	@if grep -E "STA-0(349|350|363|366|367|471)|not found|no valid objects" $(FLOW_BUILD)/qbm_port/logs/place_checks.log; then \
+		echo "check-place-port: a constraint matches nothing"; exit 1; \
+	else echo "check-place-port: every constraint matches"; fi

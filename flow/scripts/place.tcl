@@ -17,12 +17,15 @@ repair_design
 
 # Repair setup before the tree, mostly by sizing the trees that repair_design
 # built of BUFx2.
-repair_timing -setup -setup_margin 0 -max_utilization [expr {100 * $place_utilization_limit}]
+repair_timing -setup -setup_margin 0
 
 # legalize
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# connect the supply pins of cells added since the grid
+global_connect
 
 # the cells' supply pins now lie on the rails
 check_power_grid -net VDD
