@@ -54,3 +54,16 @@ taken at the pins from packets' end beats, moves between 4,093 and 4,096 when
 the window is moved by up to 40 cycles. Both stay open in signoff/pending.
 
 Not run yet: coverage, mutants, gate-level simulation.
+
+Run ``bench-3`` (7568313), after the ingress credit loop was shortened from 8
+to 6 cycles, passes all twelve runs, with ``cells_per_cycle`` 0.9995 and
+``port_gbps`` 132.45. In ``line_rate`` the fullest partition buffer peaks at
+12 beats against the ready threshold of 13, so the margin is one beat.
+
+Run ``mutants-1`` (083bb8c, ``signoff run --only mutants``, 737 s) caught 24 of
+30 mutants over all modules (bar 85%) and 12 of 20 in control logic (bar
+70%). The 14 survivors are in the admission table reset, the arbiter's
+round-robin pointer, the estimator's class select, fence and pop counters,
+the free list's word count, the multiplier's reset value, the drop counters
+and the ingress's spill and discard paths. None has a better test yet, and
+both items stay in signoff/pending.

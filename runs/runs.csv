@@ -4,3 +4,5 @@ synth-top-1,quillwort_bm,synthesis,d00c468,,,,,,31794,257430,partitions as black
 place-port-1,qbm_port,global and detailed placement,672e05f,-12.0,-178.7,,,,6117,47373,SS with scan flops and derates and ideal clocks; 54.0% of a 203.58 x 56.16 um core
 bench-1,quillwort_bm,RTL bench,e42ae81,,,,,,,,7 of 12 runs pass
 bench-2,quillwort_bm,RTL bench,4df88ee,,,,,,,,11 of 12 runs pass; line_rate fails
+bench-3,quillwort_bm,RTL bench,7568313,,,,,,,,12 of 12 runs pass; cells_per_cycle 0.9995; port_gbps 132.45
+mutants-1,quillwort_bm,mutants,083bb8c,,,,,,,,24 of 30 and 12 of 20 control caught; 737 s

@@ -32,7 +32,7 @@ signoff_run() {
 mkdir -p build/ci
 
 # function: lock, design description and every bench run
-check function_top signoff_run signoff/quillwort_bm.toml --only lock,design,bench --out build/ci/function_top
+check function_top signoff_run signoff/quillwort_bm.toml --only lock,design,bench,mutants --out build/ci/function_top
 check function_port signoff_run signoff/qbm_port.toml --only lock,design,bench --out build/ci/function_port
 
 # partition flow through global placement

@@ -18,15 +18,16 @@ what is seen at the pins and registers is in doc/interface.rst.
 ## Targets and results
 
 The design is not signed off. Figures come from the runs named, recorded in
-runs/, at commit 672e05f or later as runs/runs.csv gives.
+runs/, at the commits that runs/runs.csv gives.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels | not run whole; lock, design and bench run | CI |
-| bench runs | 12 of 12 pass | 11 of 12 (line_rate fails) | bench-2 |
-| `cells_per_cycle` | at least 1.0 | 0.9993 | bench-2, workload |
-| `port_gbps` | at least 100 | 132.77 | bench-2, port_gbps |
-| first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-2, hazards |
+| bench runs | 12 of 12 pass | 12 of 12 | bench-3 |
+| mutants caught | 85% of 30, 70% of 20 in control | 80%, 60% | mutants-1 |
+| `cells_per_cycle` | at least 1.0 | 0.9995 | bench-3, workload |
+| `port_gbps` | at least 100 | 132.45 | bench-3, port_gbps |
+| first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-3, hazards |
 | partition cells | 21,000 planned, 63,000 size bar | 45,033 | synth-port-1 |
 | top cells | 19,000 planned, 57,000 size bar | 257,430 | synth-top-1 |
 | partition setup at placement, SS | within 5% of 889 ps | -12.0 ps | place-port-1 |
@@ -44,9 +45,11 @@ partition through placement with scan chains.
 
 Open, each listed in signoff/pending or in doc/design_review.rst:
 
-- `line_rate`: a port's ready falls for one clk_half cycle at 1,500 bytes on
-  every port with the egress streaming full cells.
-- The workload figure is three cells short of 1.0 in the 4,096-cycle window.
+- `line_rate` passes with one beat of margin: the fullest partition buffer
+  peaks at 12 beats and ready falls at 13.
+- The workload figure is two cells short of 1.0 in the 4,096-cycle window.
+- Mutants: 24 of 30 and 12 of 20 in control logic are caught, below the bars
+  of 85% and 70%. The 14 survivors need better tests.
 - The top is 257,430 cells against its size bar of 57,000, mostly storage in
   flops with enable muxes (doc/specification.rst, cell counts).
 - The epoch model shows that the switching rule as written can reorder a
@@ -75,11 +78,11 @@ and rumur for `make model`.
 | `make early-port`, `make early-top` | signoff's early checks of both levels |
 | `make model` | the Murphi models (outside CI) |
 
-`make ci` runs, and counts as it goes: `signoff run --only lock,design,bench`
-on both levels; the partition through placement, which stops on an
+`make ci` runs, and counts as it goes: `signoff run --only lock,design,bench` on both levels, with mutants on the
+top; the partition through placement, which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply; the floorplan and scan check on the placed partition
 and on a damaged copy that it must fail; synthesis of the top; and
-`signoff run --early` on both levels. Mutants join once every bench run passes.
+`signoff run --early` on both levels.
 
 Build output goes to build/, which can be a link to a folder elsewhere.
