@@ -737,8 +737,10 @@ Switching and epochs
 ~~~~~~~~~~~~~~~~~~~~
 
 Drop is not a path. A change between on-chip and spill is a switch, and every
-switch adds one to the queue's epoch (modulo 16). A visit applies its target
-as follows:
+switch adds one to the queue's epoch (modulo 16). A queue never switches
+directly. It first waits in drop until every packet admitted on the old path
+has finished, and only then opens the new path. A visit applies its target as
+follows:
 
 .. list-table::
    :header-rows: 1
@@ -747,43 +749,48 @@ as follows:
    * - Target
      - Result
    * - drop
-     - The state becomes drop. Path and epoch do not change.
+     - The state becomes drop. Path, epoch and a waiting switch do not
+       change.
    * - on the current path
-     - The state becomes the target. The epoch does not change.
-   * - on the other path, conditions (a) and (b) met
-     - The switch is made. The state and path become the target's, and the
-       epoch rises by one.
-   * - on the other path, a condition not met
-     - The switch is pending (``QUEUE_STATUS.pending`` high). The state
-       becomes that of the current path, and the switch is tried again at
-       the next visit.
+     - The state becomes the target, and a waiting switch is withdrawn. The
+       epoch does not change.
+   * - on the other path, no switch waiting
+     - The switch starts to wait (``QUEUE_STATUS.pending`` high) and the
+       state becomes drop. Path and epoch do not change.
+   * - on the other path, switch waiting, conditions (a) and (b) met
+     - The switch is made. The state and path become the target's, the epoch
+       rises by one and ``pending`` falls.
+   * - on the other path, switch waiting, a condition not met
+     - The state stays drop and the switch goes on waiting.
 
 The conditions are:
 
-a. every packet whose start beat was taken at any port, for any queue,
-   before the queue's previous switch reached the ports has finished. A
-   packet finishes when it is appended to its queue, when it is discarded
-   whole at the top for want of a free cell, or when its last half is taken
-   at the spill port. The first switch after ``rst_core_n`` meets this
-   condition at once.
+a. every packet that any port admitted on either path, for any queue, up to
+   and including the ``clk_half`` cycle in which the drop of the waiting
+   switch reached the ports, has finished. A packet admitted on-chip finishes
+   when it is appended to its queue (with or without ``abort``) or discarded
+   whole at the top for want of a free cell. A spill packet finishes when its
+   last half is taken at the spill port.
 b. for a switch to on-chip, the queue's on-chip list is empty.
 
-A switch reaches all eight ports in the same ``clk_half`` cycle, and a start
-beat in that cycle still sees the old state and epoch. The block may make a
-switch one visit later than the first visit at which both conditions hold,
-but never before they hold.
+Every update of a queue reaches all eight ports in the same ``clk_half``
+cycle, and a start beat in that cycle still sees the old state and epoch. The
+block may make a switch one visit later than the first visit at which both
+conditions hold, but never before they hold. While a switch waits, new
+packets of the queue are dropped and counted as drops, for about as long as
+the queue's last admitted packet takes to finish. At 100 Gb/s a 9,216-byte
+packet takes under 800 ns, so a switch normally waits one sweep.
 
 From these rules you get these guarantees:
 
-* Inside the block only the current epoch and the one before it have packets
-  in flight, so a 4-bit epoch compared modulo 16 is enough.
-* On the dequeue port a queue's list holds one epoch at a time. A cell of
-  epoch e + 2 is appended only after every cell of epoch e has been popped.
-* On the spill port every half of a queue's epoch e is taken before the
-  first half of its epoch e + 2.
+* Every packet of epoch e of a queue, on either path, has finished before the
+  first packet of epoch e + 1 is admitted.
+* On the dequeue port a queue's list holds one epoch at a time.
+* On the spill port every half of a queue's epoch e is taken before the first
+  half of its epoch e + 1.
 * A queue that switches back to on-chip has drained its on-chip list first,
   so the egress can take the epochs of a queue in turn, on-chip and spill
-  alternately.
+  alternately, and a 4-bit epoch compared modulo 16 is enough.
 
 Drop needs no switch, so a move between drop and the current path's state
 takes effect at the visit.
@@ -875,7 +882,8 @@ already ended is discarded and never completes a later read.
      - RO, core
      - 0x0000_0000
      - [8:0] occupancy in cells, [11:10] state (0 on-chip, 1 spill,
-       2 drop), [15:12] epoch, [16] ``pending``, for queue q = 0 to 63
+       2 drop), [15:12] epoch, [16] ``pending`` (a switch waits in drop),
+       for queue q = 0 to 63
    * - 0x200 + 4q
      - ``RATE[q]``
      - RO, core
@@ -1116,8 +1124,9 @@ order is free, the table says so.
    * - Admission update in the cycle of a start beat
      - The start beat uses the old state and epoch.
    * - Switch between on-chip and spill
-     - Made only under the conditions of the epoch rule. Packets of the old
-       and the new epoch never meet on one path out of order.
+     - Made only through drop, under the conditions of the epoch rule. Every
+       packet of the old epoch finishes before the first packet of the new
+       epoch is admitted.
    * - Settings write during a sweep
      - The sweep keeps its snapshot. The write is used from the next
        snapshot on.

@@ -192,7 +192,8 @@ Port partition
 
 The partition's east pins carry the word stream (``word_*``), the returning
 ``credit`` pulse, the admission updates (``adm_*``), the ``buf_low`` and
-``spill_low`` levels, the count of admitted packets (``adm_count``), the
+``spill_low`` levels, the counts of admitted packets per path
+(``adm_count_chip`` and ``adm_count_spill``), the
 statistics read port (``stat_*``), the two clocks, the reset and scan. Its
 west pins are the port stream (``rx_*``). Every top-level port has a buffer
 of the top between it and any partition pin.
@@ -456,18 +457,35 @@ takes effect within one sweep, and ``apb_pready`` never waits on the
 Epoch fence
 ~~~~~~~~~~~
 
-Each partition counts the packets that it admits (modulo 64, ``adm_count``).
-The top counts, per port, the packets that finish: appends retired by the
-link manager, packets discarded whole at the top, and spill packets whose
-last half was taken at the spill port. When a queue switches, the estimator
-records every port's admitted count as the queue's fence, taken after the
-update has reached the partitions. The queue's next switch waits until every
-port's finished count has reached its fence. A switch to on-chip also waits
-for the queue's on-chip list to be empty. The fence counts packets of every
-queue, which can only delay a switch and never reorders one. A port's
+A queue changes path only through drop, in three steps that the epoch model
+checks (*Model checking of the link manager and the epoch switch*, section
+Epoch switch).
+
+#. The visit that wants the other path sets the queue to drop, with path and
+   epoch unchanged, and marks the switch as waiting.
+#. A fixed number of ``clk_qtr`` cycles later, when the drop update is
+   written in every partition, the estimator samples each port's admitted
+   counts, one for each path (``adm_count_chip`` and ``adm_count_spill``,
+   modulo 64). This is the fence. A later sample than the update's own
+   ``clk_half`` cycle only adds packets of other queues, which can delay the
+   switch and never reorders it.
+#. A later visit makes the switch when every port's finished count on each
+   path has reached its fence, and, for a switch to on-chip, the queue's
+   on-chip list is empty.
+
+The top counts finished packets per port and per path. On-chip, these are
+appends retired by the link manager and packets discarded whole at the top.
+On spill, they are packets whose last half was taken at the spill port. A
+single count per port fails, because a port's packets finish in order on
+each path but not across the two (finding M2).
+
+The estimator keeps one fence. A new sample replaces the old one, which it
+covers, since counts only grow. Every waiting switch whose drop was written
+before the latest sample is released when that fence is met. A port's
 unfinished packets all have data inside the block (its 16-beat buffer, its
-8-word top buffer, the spill lanes and the next-table write queue), so a port
-has well under 64 of them at once, and 6-bit counters compared modulo 64 are
+12-word top buffer, the spill lanes and the next-table write queue), so a port
+has well under 32 of them on a path, and 6-bit counters compared modulo 64,
+with a finished count taken as at its fence when it is up to 31 ahead, are
 enough.
 
 

@@ -7,7 +7,7 @@ module qbm_bank
   input  logic                                  rd_en,
   input  logic [BANK_ADDR_W-1:0]                rd_addr,
   input  logic                                  wr_en,
-  input  logic [2:0]                            wr_port,
+  input  logic [NUM_PORTS-1:0]                  wr_select,
   input  logic [NUM_PORTS-1:0][BANK_ADDR_W-1:0] wr_addr,
   input  logic [NUM_PORTS-1:0][WORD_W-1:0]      wr_data,
   output logic [WORD_W-1:0]                     rdata
@@ -20,6 +20,8 @@ module qbm_bank
   logic                   upper_q;
   logic [WORD_W-1:0]      lower_rdata;
   logic [WORD_W-1:0]      upper_rdata;
+  logic [BANK_ADDR_W-1:0] wr_addr_sel;
+  logic [WORD_W-1:0]      wr_data_sel;
 
   // register the slot, a read wins over a write
   always_ff @(posedge clk) begin
@@ -32,13 +34,23 @@ module qbm_bank
     end
   end
 
+  // select the writing port, one-hot
+  always_comb begin
+    wr_addr_sel = '0;
+    wr_data_sel = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      wr_addr_sel = wr_addr_sel | (wr_select[p] ? wr_addr[p] : '0);
+      wr_data_sel = wr_data_sel | (wr_select[p] ? wr_data[p] : '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rd_en) begin
       addr_q <= rd_addr;
     end else begin
-      addr_q <= wr_addr[wr_port];
+      addr_q <= wr_addr_sel;
     end
-    wdata_q <= wr_data[wr_port];
+    wdata_q <= wr_data_sel;
   end
 
   // remember which macro was read

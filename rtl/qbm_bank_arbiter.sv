@@ -10,7 +10,7 @@ module qbm_bank_arbiter
   output logic [NUM_PORTS-1:0]                grant_valid,
   output logic [NUM_PORTS-1:0][NUM_BANKS-1:0] grant_bank,
   output logic [NUM_BANKS-1:0]                bank_wr_en,
-  output logic [NUM_BANKS-1:0][2:0]           bank_wr_port
+  output logic [NUM_BANKS-1:0][NUM_PORTS-1:0] bank_wr_select
 );
 
   // lowest set bit at or above the mask, else the lowest set bit
@@ -53,7 +53,7 @@ module qbm_bank_arbiter
   logic [NUM_PORTS-1:0]                early_won;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0] grant_next;
   logic [NUM_BANKS-1:0]                wr_en_next;
-  logic [NUM_BANKS-1:0][2:0]           wr_port_next;
+  logic [NUM_BANKS-1:0][NUM_PORTS-1:0] wr_select_next;
 
   // drop the bank granted last cycle, its slot clears only now
   always_comb begin
@@ -97,12 +97,10 @@ module qbm_bank_arbiter
   // write enables and port selects of the slot
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      wr_en_next[b] = 1'b0;
-      wr_port_next[b] = '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        wr_en_next[b] = wr_en_next[b] | grant_next[p][b];
-        wr_port_next[b] = wr_port_next[b] | (grant_next[p][b] ? 3'(p) : 3'd0);
+        wr_select_next[b][p] = grant_next[p][b];
       end
+      wr_en_next[b] = wr_select_next[b] != '0;
     end
   end
 
@@ -143,7 +141,7 @@ module qbm_bank_arbiter
       grant_valid     <= '0;
       grant_bank      <= '0;
       bank_wr_en      <= '0;
-      bank_wr_port    <= '0;
+      bank_wr_select  <= '0;
       early_q         <= '0;
       late_pointer_q  <= '0;
       early_pointer_q <= '0;
@@ -154,7 +152,7 @@ module qbm_bank_arbiter
       end
       grant_bank   <= grant_next;
       bank_wr_en   <= wr_en_next;
-      bank_wr_port <= wr_port_next;
+      bank_wr_select <= wr_select_next;
       for (int b = 0; b < NUM_BANKS; b++) begin
         if (late_win[b] != '0) begin
           late_pointer_q[b] <= above(late_win[b]);

@@ -17,7 +17,8 @@ module qbm_clock_group #(
   output logic gclk_core,
   output logic gclk_half,
   output logic gclk_qtr,
-  output logic rst_n
+  output logic rst_n,
+  output logic rst_out_n
 );
 
   logic rst_q;
@@ -34,6 +35,35 @@ module qbm_clock_group #(
   end
 
   assign rst_n = rst_q;
+
+  // Delay the release by one clk_core cycle for the gating of ready and valid
+  // pins on the divided clocks. This copy rises on the clk_qtr edge at which
+  // the domains leave reset, so the constraints can time its paths to those
+  // pins over a whole divided cycle.
+  logic rst_out_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_gen_n) begin
+      rst_out_q <= 1'b0;
+    end else begin
+      rst_out_q <= rst_q;
+    end
+  end
+
+  assign rst_out_n = rst_out_q;
+
+  // check that the copy rises only on a clk_qtr edge
+  logic qtr_edge_q;
+
+  always_ff @(posedge clk_core) begin
+    qtr_edge_q <= en_qtr;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_gen_n && rst_q && !rst_out_q && !test_mode) begin
+      assert (qtr_edge_q);
+    end
+  end
 
   // gate the core branch
   if (HAS_CORE) begin : g_core

@@ -17,7 +17,8 @@ module qbm_delay_estimator
   input  logic [2:0]                        discard_port,
   input  logic [1:0]                        sdone_valid,
   input  logic [5:0]                        sdone_port,
-  input  logic [NUM_PORTS-1:0][5:0]         adm_count,
+  input  logic [NUM_PORTS-1:0][5:0]         adm_count_chip,
+  input  logic [NUM_PORTS-1:0][5:0]         adm_count_spill,
   input  logic [FREE_COUNT_W-1:0]           free_count,
   output logic                              snap_req,
   input  logic                              snap_ack,
@@ -68,11 +69,14 @@ module qbm_delay_estimator
   logic [COUNT_W-1:0]                   pop_count [NUM_QUEUES];
   logic [COUNT_W-1:0]                   pop_count_next;
   logic [COUNT_W-1:0]                   swept_count;
-  logic [NUM_PORTS-1:0][5:0]            finished;
-  logic [NUM_PORTS-1:0][2:0]            finished_add;
+  logic [NUM_PORTS-1:0][5:0]            finished_chip;
+  logic [NUM_PORTS-1:0][5:0]            finished_spill;
+  logic [NUM_PORTS-1:0][1:0]            chip_add;
+  logic [NUM_PORTS-1:0][1:0]            spill_add;
   logic                                 fence_met;
   logic                                 fence_met_next;
-  logic [5:0]                           fence_gap [NUM_PORTS];
+  logic [5:0]                           chip_gap [NUM_PORTS];
+  logic [5:0]                           spill_gap [NUM_PORTS];
 
   // sweep pipeline (clk_qtr)
   logic [QUEUE_W-1:0]   sweep_queue;
@@ -114,18 +118,26 @@ module qbm_delay_estimator
   logic [1:0]           state [NUM_QUEUES];
   logic [EPOCH_W-1:0]   epoch [NUM_QUEUES];
   logic                 path_spill [NUM_QUEUES];
-  logic                 pending [NUM_QUEUES];
+  logic [NUM_QUEUES-1:0] waiting;
+  logic [NUM_QUEUES-1:0] fenced;
+  logic [NUM_QUEUES-1:0] covered;
   logic [1:0]           current_state;
   logic [EPOCH_W-1:0]   current_epoch;
   logic                 current_path;
-  logic                 current_pending;
+  logic                 current_waiting;
+  logic                 current_fenced;
   logic                 send;
   logic                 switch_path;
-  logic                 switch_held;
+  logic                 drain_start;
+  logic                 still_waiting;
   logic [1:0]           granted;
   logic [1:0]           fence_wait;
   logic                 fence_armed;
-  logic [NUM_PORTS-1:0][5:0] fence_target;
+  logic                 fence_done;
+  logic                 fence_start;
+  logic                 rearm;
+  logic [NUM_PORTS-1:0][5:0] chip_target;
+  logic [NUM_PORTS-1:0][5:0] spill_target;
 
   // status read (clk_qtr)
   logic [QUEUE_W-1:0]   status_queue_q;
@@ -248,35 +260,35 @@ module qbm_delay_estimator
     end
   end
 
-  // add up finished packets per port
+  // count finished packets per port and path
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      finished_add[p] = '0;
-      finished_add[p] = finished_add[p] + 3'(done_valid && done_port == 3'(p));
-      finished_add[p] = finished_add[p] + 3'(discard_valid && discard_port == 3'(p));
-      finished_add[p] = finished_add[p] + 3'(sdone_valid[0] && sdone_port[2:0] == 3'(p));
-      finished_add[p] = finished_add[p] + 3'(sdone_valid[1] && sdone_port[5:3] == 3'(p));
+      chip_add[p]  = 2'(done_valid && done_port == 3'(p)) + 2'(discard_valid && discard_port == 3'(p));
+      spill_add[p] = 2'(sdone_valid[0] && sdone_port[2:0] == 3'(p)) + 2'(sdone_valid[1] && sdone_port[5:3] == 3'(p));
     end
   end
 
   always_ff @(posedge clk_core) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (!rst_n) begin
-        finished[p] <= '0;
+        finished_chip[p]  <= '0;
+        finished_spill[p] <= '0;
       end else begin
-        finished[p] <= finished[p] + 6'(finished_add[p]);
+        finished_chip[p]  <= finished_chip[p] + 6'(chip_add[p]);
+        finished_spill[p] <= finished_spill[p] + 6'(spill_add[p]);
       end
     end
   end
 
-  // Test the fence. A port has reached its target when its finished count is
-  // at or up to 31 packets past it, so later packets that finish early on the
-  // other path do not hide the target.
+  // Test the fence. A count has reached its target when it is at or up to
+  // 31 packets past it, since a port has fewer than 32 unfinished packets on
+  // a path.
   always_comb begin
     fence_met_next = 1'b1;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      fence_gap[p] = finished[p] - fence_target[p];
-      if (fence_gap[p][5]) begin
+      chip_gap[p]  = finished_chip[p] - chip_target[p];
+      spill_gap[p] = finished_spill[p] - spill_target[p];
+      if (chip_gap[p][5] || spill_gap[p][5]) begin
         fence_met_next = 1'b0;
       end
     end
@@ -420,30 +432,41 @@ module qbm_delay_estimator
     end
   end
 
-  // Apply the switching rule. Drop is always allowed and keeps the path. A
-  // change of path needs the fence of the last switch to have cleared, and a
-  // return to on-chip also needs an empty on-chip list. A held change takes
-  // the state of the current path and is tried again at the next visit.
+  // Apply the switching rule. A queue changes path only through drop. The
+  // first visit that wants the other path sets drop and starts the switch
+  // waiting. A later visit makes the switch once a fence taken after the drop
+  // has been met, and for a return to on-chip once the list is empty. A visit
+  // that wants the current path again withdraws the waiting switch.
   assign current_state   = state[s4_queue];
   assign current_epoch   = epoch[s4_queue];
   assign current_path    = path_spill[s4_queue];
-  assign current_pending = pending[s4_queue];
+  assign current_waiting = waiting[s4_queue];
+  assign current_fenced  = fenced[s4_queue];
 
   always_comb begin
-    send        = 1'b0;
-    switch_path = 1'b0;
-    switch_held = 1'b0;
-    granted     = wanted;
+    send          = 1'b0;
+    switch_path   = 1'b0;
+    drain_start   = 1'b0;
+    still_waiting = current_waiting;
+    granted       = wanted;
     if (s4_valid && settings_valid) begin
-      if (wanted == STATE_DROP || (wanted == STATE_SPILL) == current_path) begin
-        send = wanted != current_state;
-      end else if (!current_pending && (wanted == STATE_SPILL || s4_occ == '0)) begin
-        send        = 1'b1;
-        switch_path = 1'b1;
+      if (wanted == STATE_DROP) begin
+        send = current_state != STATE_DROP;
+      end else if ((wanted == STATE_SPILL) == current_path) begin
+        send          = wanted != current_state;
+        still_waiting = 1'b0;
+      end else if (!current_waiting) begin
+        granted       = STATE_DROP;
+        send          = current_state != STATE_DROP;
+        drain_start   = 1'b1;
+        still_waiting = 1'b1;
+      end else if (current_fenced && (wanted == STATE_SPILL || s4_occ == '0)) begin
+        send          = 1'b1;
+        switch_path   = 1'b1;
+        still_waiting = 1'b0;
       end else begin
-        switch_held = 1'b1;
-        granted     = current_path ? STATE_SPILL : STATE_ONCHIP;
-        send        = granted != current_state;
+        granted = STATE_DROP;
+        send    = current_state != STATE_DROP;
       end
     end
   end
@@ -464,6 +487,71 @@ module qbm_delay_estimator
     end
   end
 
+  // Take a fence a few clk_qtr cycles after it starts, once the partitions
+  // have applied the drop and counted every start beat decided before it. A
+  // fence covers the switches that were waiting when it started. A switch
+  // that starts to wait later asks for the next fence.
+  assign fence_done  = fence_armed & fence_met;
+  assign fence_start = (fence_wait == '0) & (~fence_armed | fence_done) & (rearm | drain_start);
+
+  always_ff @(posedge clk_qtr) begin
+    if (!rst_n) begin
+      fence_wait   <= '0;
+      fence_armed  <= 1'b0;
+      rearm        <= 1'b0;
+      chip_target  <= '0;
+      spill_target <= '0;
+    end else begin
+      if (fence_start) begin
+        fence_wait  <= 2'(FENCE_DELAY);
+        fence_armed <= 1'b0;
+        rearm       <= 1'b0;
+      end else begin
+        if (drain_start) begin
+          rearm <= 1'b1;
+        end
+        if (fence_done) begin
+          fence_armed <= 1'b0;
+        end
+        if (fence_wait != '0) begin
+          fence_wait <= fence_wait - 1'b1;
+          if (fence_wait == 2'd1) begin
+            chip_target  <= adm_count_chip;
+            spill_target <= adm_count_spill;
+            fence_armed  <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // track waiting switches and the fences that cover them
+  always_ff @(posedge clk_qtr) begin
+    if (!rst_n) begin
+      waiting <= '0;
+      fenced  <= '0;
+      covered <= '0;
+    end else begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        logic visited;
+        logic waits;
+        visited = s4_valid && settings_valid && s4_queue == QUEUE_W'(q);
+        waits   = visited ? still_waiting : waiting[q];
+        waiting[q] <= waits;
+        if (!waits || (visited && drain_start)) begin
+          fenced[q] <= 1'b0;
+        end else if (fence_done && covered[q]) begin
+          fenced[q] <= 1'b1;
+        end
+        if (fence_start) begin
+          covered[q] <= waits;
+        end else if (fence_done || !waits) begin
+          covered[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // send the change to the partitions
   always_ff @(posedge clk_qtr) begin
     if (!rst_n) begin
@@ -476,41 +564,6 @@ module qbm_delay_estimator
       adm_queue <= s4_queue;
       adm_state <= granted;
       adm_epoch <= switch_path ? current_epoch + 1'b1 : current_epoch;
-    end
-  end
-
-  // Arm the fence a few clk_qtr cycles after a switch, once the partitions
-  // have applied the update and counted every start beat decided with the old
-  // entry. Every pending queue waits for the latest fence, which also covers
-  // the earlier switches.
-  always_ff @(posedge clk_qtr) begin
-    if (!rst_n) begin
-      fence_wait   <= '0;
-      fence_armed  <= 1'b0;
-      fence_target <= '0;
-    end else if (switch_path) begin
-      fence_wait  <= 2'(FENCE_DELAY);
-      fence_armed <= 1'b0;
-    end else if (fence_wait != '0) begin
-      fence_wait <= fence_wait - 1'b1;
-      if (fence_wait == 2'd1) begin
-        fence_target <= adm_count;
-        fence_armed  <= 1'b1;
-      end
-    end else if (fence_armed && fence_met) begin
-      fence_armed <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk_qtr) begin
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (!rst_n) begin
-        pending[q] <= 1'b0;
-      end else if (switch_path && s4_queue == QUEUE_W'(q)) begin
-        pending[q] <= 1'b1;
-      end else if (!switch_path && fence_wait == '0 && fence_armed && fence_met) begin
-        pending[q] <= 1'b0;
-      end
     end
   end
 
@@ -541,7 +594,7 @@ module qbm_delay_estimator
     end else if (s4_valid && s4_queue == status_queue_q) begin
       status_state   <= send ? granted : current_state;
       status_epoch   <= switch_path ? current_epoch + 1'b1 : current_epoch;
-      status_pending <= switch_held;
+      status_pending <= still_waiting;
     end
   end
 

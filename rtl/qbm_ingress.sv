@@ -37,7 +37,7 @@ module qbm_ingress
 
   input  logic [NUM_BANKS-1:0]                  deq_claim,
   output logic [NUM_BANKS-1:0]                  bank_wr_en,
-  output logic [NUM_BANKS-1:0][2:0]             bank_wr_port,
+  output logic [NUM_BANKS-1:0][NUM_PORTS-1:0]   bank_wr_select,
   output logic [NUM_PORTS-1:0][BANK_ADDR_W-1:0] bank_wr_addr,
   output logic [NUM_PORTS-1:0][WORD_W-1:0]      bank_wr_data,
 
@@ -193,7 +193,7 @@ module qbm_ingress
     .grant_valid  (grant_valid),
     .grant_bank   (grant_bank),
     .bank_wr_en   (bank_wr_en),
-    .bank_wr_port (bank_wr_port)
+    .bank_wr_select (bank_wr_select)
   );
 
   // hand out one free id a cycle

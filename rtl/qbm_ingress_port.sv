@@ -198,12 +198,17 @@ module qbm_ingress_port
   logic             spill_ready;
   logic             spill_ok;
 
+  // The oldest slot for each bank is found a cycle ahead, so the grant
+  // selects the word through one AND-OR and the word reaches the banks early.
+  logic [NUM_BANKS-1:0][SLOTS-1:0] bank_slot;
+
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      bank_match[i] = slot_valid[i] & slot_mapped[i] & ~slot_spill[i] & ((slot_bank[i] & grant_bank) != '0);
-    end
-    for (int i = 0; i < SLOTS; i++) begin
-      bank_sel[i] = grant_valid & bank_match[i] & ((bank_match & slot_older[i]) == '0);
+      bank_sel[i] = 1'b0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        bank_sel[i] = bank_sel[i] | (grant_bank[b] & bank_slot[b][i]);
+      end
+      bank_sel[i] = bank_sel[i] & grant_valid;
     end
   end
 
@@ -553,6 +558,56 @@ module qbm_ingress_port
     end
   end
 
+  // find the oldest word of each bank in the next cycle
+  logic [SLOTS-1:0]                valid_next;
+  logic [SLOTS-1:0]                eligible_next;
+  logic [SLOTS-1:0][NUM_BANKS-1:0] bank_next;
+  logic [SLOTS-1:0][SLOTS-1:0]     older_next;
+  logic [NUM_BANKS-1:0][SLOTS-1:0] bank_slot_next;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      logic arrives;
+      logic mapped_now;
+      arrives = take_word && free_slot == SW'(i);
+      mapped_now = map_now && slot_valid[i] && slot_cell[i] == map_q && !slot_mapped[i];
+      valid_next[i] = arrives | (slot_valid[i] & ~read_sel[i] & ~cut_slot[i]);
+      if (arrives) begin
+        eligible_next[i] = arriving_mapped & ~in_spill;
+        bank_next[i]     = arriving_bank;
+      end else begin
+        eligible_next[i] = valid_next[i] & (slot_mapped[i] | mapped_now) & ~slot_spill[i];
+        bank_next[i]     = mapped_now ? bank_of(spare_q[3:0], slot_word[i]) : slot_bank[i];
+      end
+      for (int j = 0; j < SLOTS; j++) begin
+        if (arrives) begin
+          older_next[i][j] = (j != i) & slot_valid[j] & ~read_sel[j] & ~cut_slot[j];
+        end else if (take_word && free_slot == SW'(j)) begin
+          older_next[i][j] = 1'b0;
+        end else begin
+          older_next[i][j] = slot_older[i][j];
+        end
+      end
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      logic [SLOTS-1:0] holds;
+      for (int i = 0; i < SLOTS; i++) begin
+        holds[i] = eligible_next[i] & bank_next[i][b];
+      end
+      for (int i = 0; i < SLOTS; i++) begin
+        bank_slot_next[b][i] = holds[i] & ((holds & older_next[i]) == '0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_slot <= '0;
+    end else begin
+      bank_slot <= bank_slot_next;
+    end
+  end
+
   // update cells
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -728,12 +783,18 @@ module qbm_ingress_port
   end
 
   // count packets cut or discarded for want of a cell id
+  // The events are registered first, because head_abort comes late through
+  // the link grant.
+  logic [1:0] aborts_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      aborts_seen  <= '0;
       abort_count  <= '0;
       discard_owed <= '0;
     end else begin
-      abort_count  <= abort_count + 32'(input_discard) + 32'(head_abort);
+      aborts_seen  <= 2'(input_discard) + 2'(head_abort);
+      abort_count  <= abort_count + 32'(aborts_seen);
       discard_owed <= discard_owed + 6'(input_discard) + 6'(head_discard) - 6'(discard_gnt);
     end
   end
@@ -803,9 +864,18 @@ module qbm_ingress_port
     end
   end
 
-  // check the credit and cell bounds
+  // check the credit and cell bounds, and the early bank selection
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      bank_match[i] = slot_valid[i] & slot_mapped[i] & ~slot_spill[i] & ((slot_bank[i] & grant_bank) != '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        assert (bank_sel[i] == (grant_valid & bank_match[i] & ((bank_match & slot_older[i]) == '0)));
+      end
       assert (!(take_word && slot_valid[free_slot]));
       assert (!(new_cell && count_q == (SW+1)'(SLOTS) && !head_release));
       assert (discard_owed != 6'h3f);

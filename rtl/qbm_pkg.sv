@@ -29,6 +29,6 @@ package qbm_pkg;
 
   // scan chains
   localparam int PORT_SCAN_CHAINS = 5;
-  localparam int TOP_SCAN_CHAINS  = 52;
+  localparam int TOP_SCAN_CHAINS  = 72;
 
 endpackage

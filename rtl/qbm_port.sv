@@ -37,7 +37,8 @@ module qbm_port
   input  logic [3:0]   adm_epoch,
   input  logic         buf_low,
   input  logic         spill_low,
-  output logic [5:0]   adm_count,
+  output logic [5:0]   adm_count_chip,
+  output logic [5:0]   adm_count_spill,
   input  logic [6:0]   stat_addr,
   output logic [31:0]  stat_data
 );
@@ -141,7 +142,8 @@ module qbm_port
     .packet_spill     (packet_spill),
     .packet_epoch     (packet_epoch),
     .packet_queue     (packet_queue),
-    .adm_count        (adm_count),
+    .adm_count_chip   (adm_count_chip),
+    .adm_count_spill  (adm_count_spill),
     .error_count      (error_count),
     .truncation_count (truncation_count),
     .stat_addr        (stat_addr),

@@ -18,7 +18,8 @@ module qbm_port_admission
   output logic               packet_spill,
   output logic [EPOCH_W-1:0] packet_epoch,
   output logic [QUEUE_W-1:0] packet_queue,
-  output logic [5:0]         adm_count,
+  output logic [5:0]         adm_count_chip,
+  output logic [5:0]         adm_count_spill,
   input  logic [31:0]        error_count,
   input  logic [31:0]        truncation_count,
   input  logic [6:0]         stat_addr,
@@ -92,12 +93,17 @@ module qbm_port_admission
     end
   end
 
-  // count admitted packets
+  // count admitted packets per path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      adm_count <= '0;
+      adm_count_chip  <= '0;
+      adm_count_spill <= '0;
     end else if (start_valid && !drop) begin
-      adm_count <= adm_count + 6'd1;
+      if (entry_state == STATE_SPILL) begin
+        adm_count_spill <= adm_count_spill + 6'd1;
+      end else begin
+        adm_count_chip <= adm_count_chip + 6'd1;
+      end
     end
   end
 

@@ -177,7 +177,7 @@ module qbm_spill
   // Clear the lane flags as soon as the unit's reset arrives. The clk_qtr
   // flops take their reset only when clk_qtr restarts, and the clock stops
   // early in a core reset.
-  assign spill_lane_valid = out_lane_valid & {2{rst_n}};
+  assign spill_lane_valid = out_lane_valid;
 
   // report accepted cell and packet ends at clk_core
   always_comb begin

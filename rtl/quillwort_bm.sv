@@ -9,8 +9,8 @@ module quillwort_bm
   input  logic clk_thru,
   input  logic scan_en,
   input  logic test_mode,
-  input  logic [51:0] scan_in,
-  output logic [51:0] scan_out,
+  input  logic [TOP_SCAN_CHAINS-1:0] scan_in,
+  output logic [TOP_SCAN_CHAINS-1:0] scan_out,
   input  logic port0_valid,
   output logic port0_ready,
   input  logic [255:0] port0_data,
@@ -126,6 +126,7 @@ module quillwort_bm
   logic [NUM_PORTS-1:0] port_clk_core;
   logic [NUM_PORTS-1:0] port_clk_half;
   logic [NUM_PORTS-1:0] port_rst_n;
+  logic [NUM_PORTS-1:0] port_out_n;
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b1), .HAS_QTR(1'b0)) u_cg_port0 (
     .clk_core    (clk_core),
@@ -138,7 +139,8 @@ module quillwort_bm
     .gclk_core   (port_clk_core[0]),
     .gclk_half   (port_clk_half[0]),
     .gclk_qtr    (),
-    .rst_n       (port_rst_n[0])
+    .rst_n       (port_rst_n[0]),
+    .rst_out_n   (port_out_n[0])
   );
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b1), .HAS_QTR(1'b0)) u_cg_port1 (
@@ -152,7 +154,8 @@ module quillwort_bm
     .gclk_core   (port_clk_core[1]),
     .gclk_half   (port_clk_half[1]),
     .gclk_qtr    (),
-    .rst_n       (port_rst_n[1])
+    .rst_n       (port_rst_n[1]),
+    .rst_out_n   (port_out_n[1])
   );
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b1), .HAS_QTR(1'b0)) u_cg_port2 (
@@ -166,7 +169,8 @@ module quillwort_bm
     .gclk_core   (port_clk_core[2]),
     .gclk_half   (port_clk_half[2]),
     .gclk_qtr    (),
-    .rst_n       (port_rst_n[2])
+    .rst_n       (port_rst_n[2]),
+    .rst_out_n   (port_out_n[2])
   );
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b1), .HAS_QTR(1'b0)) u_cg_port3 (
@@ -180,7 +184,8 @@ module quillwort_bm
     .gclk_core   (port_clk_core[3]),
     .gclk_half   (port_clk_half[3]),
     .gclk_qtr    (),
-    .rst_n       (port_rst_n[3])
+    .rst_n       (port_rst_n[3]),
+    .rst_out_n   (port_out_n[3])
   );
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b1), .HAS_QTR(1'b0)) u_cg_port4 (
@@ -194,7 +199,8 @@ module quillwort_bm
     .gclk_core   (port_clk_core[4]),
     .gclk_half   (port_clk_half[4]),
     .gclk_qtr    (),
-    .rst_n       (port_rst_n[4])
+    .rst_n       (port_rst_n[4]),
+    .rst_out_n   (port_out_n[4])
   );
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b1), .HAS_QTR(1'b0)) u_cg_port5 (
@@ -208,7 +214,8 @@ module quillwort_bm
     .gclk_core   (port_clk_core[5]),
     .gclk_half   (port_clk_half[5]),
     .gclk_qtr    (),
-    .rst_n       (port_rst_n[5])
+    .rst_n       (port_rst_n[5]),
+    .rst_out_n   (port_out_n[5])
   );
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b1), .HAS_QTR(1'b0)) u_cg_port6 (
@@ -222,7 +229,8 @@ module quillwort_bm
     .gclk_core   (port_clk_core[6]),
     .gclk_half   (port_clk_half[6]),
     .gclk_qtr    (),
-    .rst_n       (port_rst_n[6])
+    .rst_n       (port_rst_n[6]),
+    .rst_out_n   (port_out_n[6])
   );
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b1), .HAS_QTR(1'b0)) u_cg_port7 (
@@ -236,7 +244,8 @@ module quillwort_bm
     .gclk_core   (port_clk_core[7]),
     .gclk_half   (port_clk_half[7]),
     .gclk_qtr    (),
-    .rst_n       (port_rst_n[7])
+    .rst_n       (port_rst_n[7]),
+    .rst_out_n   (port_out_n[7])
   );
 
   // top clock groups
@@ -251,6 +260,7 @@ module quillwort_bm
   logic south_clk_core;
   logic south_clk_qtr;
   logic south_rst_n;
+  logic south_out_n;
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b1), .HAS_QTR(1'b0)) u_cg_spine (
     .clk_core    (clk_core),
@@ -263,7 +273,8 @@ module quillwort_bm
     .gclk_core   (spine_clk_core),
     .gclk_half   (spine_clk_half),
     .gclk_qtr    (),
-    .rst_n       (spine_rst_n)
+    .rst_n       (spine_rst_n),
+    .rst_out_n   ()
   );
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b0), .HAS_QTR(1'b0)) u_cg_bank (
@@ -277,7 +288,8 @@ module quillwort_bm
     .gclk_core   (bank_clk_core),
     .gclk_half   (),
     .gclk_qtr    (),
-    .rst_n       (bank_rst_n)
+    .rst_n       (bank_rst_n),
+    .rst_out_n   ()
   );
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b0), .HAS_QTR(1'b1)) u_cg_north (
@@ -291,7 +303,8 @@ module quillwort_bm
     .gclk_core   (north_clk_core),
     .gclk_half   (),
     .gclk_qtr    (north_clk_qtr),
-    .rst_n       (north_rst_n)
+    .rst_n       (north_rst_n),
+    .rst_out_n   ()
   );
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b0), .HAS_QTR(1'b1)) u_cg_south (
@@ -305,7 +318,8 @@ module quillwort_bm
     .gclk_core   (south_clk_core),
     .gclk_half   (),
     .gclk_qtr    (south_clk_qtr),
-    .rst_n       (south_rst_n)
+    .rst_n       (south_rst_n),
+    .rst_out_n   (south_out_n)
   );
 
   qbm_clock_group #(.HAS_CORE(1'b0), .HAS_HALF(1'b1), .HAS_QTR(1'b1)) u_cg_fwd (
@@ -319,7 +333,8 @@ module quillwort_bm
     .gclk_core   (),
     .gclk_half   (clk_half_out),
     .gclk_qtr    (clk_qtr_out),
-    .rst_n       ()
+    .rst_n       (),
+    .rst_out_n   ()
   );
 
   // partition signals
@@ -336,7 +351,8 @@ module quillwort_bm
   logic [NUM_PORTS-1:0]                 word_abort;
   logic [NUM_PORTS-1:0][7:0]            word_bytes;
   logic [NUM_PORTS-1:0]                 credit;
-  logic [NUM_PORTS-1:0][5:0]            adm_count;
+  logic [NUM_PORTS-1:0][5:0]            adm_count_chip;
+  logic [NUM_PORTS-1:0][5:0]            adm_count_spill;
   logic [NUM_PORTS-1:0][31:0]           stat_data;
   logic [6:0]                           stat_addr;
   logic                                 port_adm_valid;
@@ -412,14 +428,14 @@ module quillwort_bm
 
   // Gate ready with the pin and the partition's reset, because clk_half is stopped during reset and the ready register keeps its old value until release.
 
-  assign port0_ready = rx_ready[0] & rst_core_n & port_rst_n[0];
-  assign port1_ready = rx_ready[1] & rst_core_n & port_rst_n[1];
-  assign port2_ready = rx_ready[2] & rst_core_n & port_rst_n[2];
-  assign port3_ready = rx_ready[3] & rst_core_n & port_rst_n[3];
-  assign port4_ready = rx_ready[4] & rst_core_n & port_rst_n[4];
-  assign port5_ready = rx_ready[5] & rst_core_n & port_rst_n[5];
-  assign port6_ready = rx_ready[6] & rst_core_n & port_rst_n[6];
-  assign port7_ready = rx_ready[7] & rst_core_n & port_rst_n[7];
+  assign port0_ready = rx_ready[0] & rst_core_n & port_out_n[0];
+  assign port1_ready = rx_ready[1] & rst_core_n & port_out_n[1];
+  assign port2_ready = rx_ready[2] & rst_core_n & port_out_n[2];
+  assign port3_ready = rx_ready[3] & rst_core_n & port_out_n[3];
+  assign port4_ready = rx_ready[4] & rst_core_n & port_out_n[4];
+  assign port5_ready = rx_ready[5] & rst_core_n & port_out_n[5];
+  assign port6_ready = rx_ready[6] & rst_core_n & port_out_n[6];
+  assign port7_ready = rx_ready[7] & rst_core_n & port_out_n[7];
 
   qbm_port u_port0 (
     .clk_core   (port_clk_core[0]),
@@ -454,7 +470,8 @@ module quillwort_bm
     .adm_epoch  (port_adm_epoch),
     .buf_low    (buf_low),
     .spill_low  (spill_low),
-    .adm_count  (adm_count[0]),
+    .adm_count_chip  (adm_count_chip[0]),
+    .adm_count_spill (adm_count_spill[0]),
     .stat_addr  (stat_addr),
     .stat_data  (stat_data[0])
   );
@@ -492,7 +509,8 @@ module quillwort_bm
     .adm_epoch  (port_adm_epoch),
     .buf_low    (buf_low),
     .spill_low  (spill_low),
-    .adm_count  (adm_count[1]),
+    .adm_count_chip  (adm_count_chip[1]),
+    .adm_count_spill (adm_count_spill[1]),
     .stat_addr  (stat_addr),
     .stat_data  (stat_data[1])
   );
@@ -530,7 +548,8 @@ module quillwort_bm
     .adm_epoch  (port_adm_epoch),
     .buf_low    (buf_low),
     .spill_low  (spill_low),
-    .adm_count  (adm_count[2]),
+    .adm_count_chip  (adm_count_chip[2]),
+    .adm_count_spill (adm_count_spill[2]),
     .stat_addr  (stat_addr),
     .stat_data  (stat_data[2])
   );
@@ -568,7 +587,8 @@ module quillwort_bm
     .adm_epoch  (port_adm_epoch),
     .buf_low    (buf_low),
     .spill_low  (spill_low),
-    .adm_count  (adm_count[3]),
+    .adm_count_chip  (adm_count_chip[3]),
+    .adm_count_spill (adm_count_spill[3]),
     .stat_addr  (stat_addr),
     .stat_data  (stat_data[3])
   );
@@ -606,7 +626,8 @@ module quillwort_bm
     .adm_epoch  (port_adm_epoch),
     .buf_low    (buf_low),
     .spill_low  (spill_low),
-    .adm_count  (adm_count[4]),
+    .adm_count_chip  (adm_count_chip[4]),
+    .adm_count_spill (adm_count_spill[4]),
     .stat_addr  (stat_addr),
     .stat_data  (stat_data[4])
   );
@@ -644,7 +665,8 @@ module quillwort_bm
     .adm_epoch  (port_adm_epoch),
     .buf_low    (buf_low),
     .spill_low  (spill_low),
-    .adm_count  (adm_count[5]),
+    .adm_count_chip  (adm_count_chip[5]),
+    .adm_count_spill (adm_count_spill[5]),
     .stat_addr  (stat_addr),
     .stat_data  (stat_data[5])
   );
@@ -682,7 +704,8 @@ module quillwort_bm
     .adm_epoch  (port_adm_epoch),
     .buf_low    (buf_low),
     .spill_low  (spill_low),
-    .adm_count  (adm_count[6]),
+    .adm_count_chip  (adm_count_chip[6]),
+    .adm_count_spill (adm_count_spill[6]),
     .stat_addr  (stat_addr),
     .stat_data  (stat_data[6])
   );
@@ -720,7 +743,8 @@ module quillwort_bm
     .adm_epoch  (port_adm_epoch),
     .buf_low    (buf_low),
     .spill_low  (spill_low),
-    .adm_count  (adm_count[7]),
+    .adm_count_chip  (adm_count_chip[7]),
+    .adm_count_spill (adm_count_spill[7]),
     .stat_addr  (stat_addr),
     .stat_data  (stat_data[7])
   );
@@ -763,7 +787,7 @@ module quillwort_bm
   logic [QUEUE_W-1:0]                    evt_queue;
   logic [NUM_BANKS-1:0]                  deq_claim;
   logic [NUM_BANKS-1:0]                  bank_wr_en;
-  logic [NUM_BANKS-1:0][2:0]             bank_wr_port;
+  logic [NUM_BANKS-1:0][NUM_PORTS-1:0]   bank_wr_select;
   logic [NUM_PORTS-1:0][BANK_ADDR_W-1:0] bank_wr_addr;
   logic [NUM_PORTS-1:0][WORD_W-1:0]      bank_wr_data;
   logic [1:0]                            lane_valid;
@@ -818,7 +842,7 @@ module quillwort_bm
     .link_port        (link_port),
     .deq_claim        (deq_claim),
     .bank_wr_en       (bank_wr_en),
-    .bank_wr_port     (bank_wr_port),
+    .bank_wr_select   (bank_wr_select),
     .bank_wr_addr     (bank_wr_addr),
     .bank_wr_data     (bank_wr_data),
     .lane_valid       (lane_valid),
@@ -922,20 +946,21 @@ module quillwort_bm
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     qbm_bank u_bank (
-      .clk     (bank_clk_core),
-      .rst_n   (bank_rst_n),
-      .rd_en   (rd_en[b]),
-      .rd_addr (rd_addr[b]),
-      .wr_en   (bank_wr_en[b]),
-      .wr_port (bank_wr_port[b]),
-      .wr_addr (bank_wr_addr),
-      .wr_data (bank_wr_data),
-      .rdata   (bank_rdata[b])
+      .clk       (bank_clk_core),
+      .rst_n     (bank_rst_n),
+      .rd_en     (rd_en[b]),
+      .rd_addr   (rd_addr[b]),
+      .wr_en     (bank_wr_en[b]),
+      .wr_select (bank_wr_select[b]),
+      .wr_addr   (bank_wr_addr),
+      .wr_data   (bank_wr_data),
+      .rdata     (bank_rdata[b])
     );
   end
 
   // south band: spill
   logic                 spill_valid_raw;
+  logic [1:0]           spill_lane_valid_raw;
   logic [4:0]           spill_low_level;
   logic [2:0]           spill_open_limit;
   logic [1:0]           sdone_valid;
@@ -969,7 +994,7 @@ module quillwort_bm
     .spill_valid      (spill_valid_raw),
     .spill_ready      (spill_ready),
     .spill_data       (spill_data),
-    .spill_lane_valid (spill_lane_valid),
+    .spill_lane_valid (spill_lane_valid_raw),
     .spill_queue      (spill_queue),
     .spill_port       (spill_port),
     .spill_epoch      (spill_epoch),
@@ -980,7 +1005,8 @@ module quillwort_bm
   );
 
   // Gate spill_valid with the pin and the spill unit's reset, so no beat is offered in reset.
-  assign spill_valid = spill_valid_raw & rst_core_n & south_rst_n;
+  assign spill_valid      = spill_valid_raw & rst_core_n & south_out_n;
+  assign spill_lane_valid = spill_lane_valid_raw & {2{rst_core_n & south_out_n}};
 
   // north band: delay estimator and APB
   logic                    snap_req;
@@ -1021,7 +1047,8 @@ module quillwort_bm
     .discard_port     (discard_port),
     .sdone_valid      (sdone_valid),
     .sdone_port       (sdone_port),
-    .adm_count        (adm_count),
+    .adm_count_chip   (adm_count_chip),
+    .adm_count_spill  (adm_count_spill),
     .free_count       (free_count),
     .snap_req         (snap_req),
     .snap_ack         (snap_ack),

@@ -27,7 +27,7 @@ models = [os.path.join(root, "models", name) for name in ("fakeram_256x128.v", "
 binary = os.path.join(out, "obj_dir", "qbm_sim")
 if not args.no_build:
     print(f"sim: building {bench['top']} with {len(sources)} files", flush=True)
-    command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", str(args.threads), "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", bench["top"], "-I" + os.path.join(root, "rtl"), "--Mdir", os.path.join(out, "obj_dir"),
                "-o", "qbm_sim"] + models + sources
     with open(os.path.join(out, "build.log"), "w") as log:
