@@ -119,12 +119,21 @@ The excess has four causes, and none of them is extra function:
 * The per-queue tables of the delay estimator (23,625 cells) and the link
   manager (23,424 cells) are held in flops.
 
-The planned sizes are corrected to the measured ones. ``NUM_BANKS`` moves the
-total by about 4,000 cells a bank, under 1% of it, so it is left at 12 until
-the storage above has been reduced (clock gating of the slot, buffer and
-table registers, and tables that the sweep reads in order held as shift
-registers). It is then set within its range to bring the total nearest
-187,000.
+The planned sizes are corrected to the measured ones.
+
+Bank count
+~~~~~~~~~~
+
+``NUM_BANKS`` is set to 12. With the pointer layout it can be 11 or 12, and
+at 11 the total would be about 4,000 cells (under 1%) nearer the estimate of
+187,000. Eleven banks were run through the testbench (run ``banks-1`` in
+runs/). Every run that does not read the ``CONFIG`` register passed, but in
+the ``line_rate`` run the fullest partition buffer reached 13 of its 16
+beats, against 12 at 12 banks. ``ready`` falls once the level and the beats
+still in flight reach 16, which at a level of 13 takes three beats in
+flight, so at 11 banks the run passed with no margin left. The
+line-rate requirement has the priority, so the bank count stays at the plan's
+12 (96 KB, 384 cells, 24 data-bank macros).
 
 
 Data flow
