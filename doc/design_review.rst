@@ -56,11 +56,12 @@ holding. None of the flow and timing checks has been run yet.
        Nothing at the pins shows the order.
      - serious
      - A 4-bit epoch a queue, changed at each switch and carried on every
-       dequeue beat and spill half, with the fence on packets admitted
-       before the previous switch.
+       dequeue beat and spill half. A queue switches only through drop, after
+       every packet admitted before the drop has finished (M1, M2).
      - ``epoch`` (a queue flipped to spill and back within two sweeps, order
-       checked per port across both ports)
-     - ``epoch`` passes in bench-3, but the epoch model finds a reordering (M1), so open
+       checked per port across both paths, every epoch finished before the
+       next is admitted) and the epoch model
+     - passes in bench-4
    * - R4
      - The egress is paused with 70 cells free. Eight ports each hold five
        72-byte packets and start a 1,518-byte one, needing 88 cells. The
@@ -266,9 +267,9 @@ holding. None of the flow and timing checks has been run yet.
        when every port's finished count on each path has reached its sample.
        The epoch model passes with this rule. It needs a second
        ``adm_count`` per path at the partition's pins.
-     - the epoch model (``make model``); a directed bench case from the
-       model's trace is still to be written
-     - open: the RTL has the earlier rule
+     - the epoch model (``make model``); the ``epoch`` run's direct-switch
+       phase, which follows the model's trace and fails on the earlier rule
+     - fixed
    * - M2
      - The fence compares one total of finished packets a port with
        ``adm_count``. A port's later on-chip packet is appended while its
@@ -277,8 +278,10 @@ holding. None of the flow and timing checks has been run yet.
      - serious
      - Count admitted and finished packets per path, as in M1.
      - the epoch model's variant with one finished count a port fails in
-       13 events; no bench run holds ``spill_ready`` low long enough
-     - open
+       13 events; the ``spill`` run's M2 phase holds ``spill_ready`` low
+       while a later on-chip packet of the port is appended, and fails on a
+       copy of the RTL with one finished count a port
+     - fixed
    * - M3
      - Every admission update was written into the next queue's entry,
        because the broadcast read the estimator's fields half a ``clk_qtr``

@@ -436,13 +436,13 @@ North edge
      - Scan shift enable.
    * - ``scan_in``
      - in
-     - 52
+     - 72
      - shift clocks
      - 4 ns in shift mode
      - Scan chain inputs.
    * - ``scan_out``
      - out
-     - 52
+     - 72
      - shift clocks
      - 4 ns in shift mode
      - Scan chain outputs.
@@ -1044,9 +1044,10 @@ after the release. A core read that starts later completes normally.
 Scan
 ----
 
-In scan shift mode the block has 52 chains. Chains 0 to 39 belong to the
+In scan shift mode the block has 72 chains. Chains 0 to 39 belong to the
 port partitions, five to each (port P uses ``scan_in[5P+4:5P]`` and
-``scan_out[5P+4:5P]``), and chains 40 to 51 belong to the top. No chain
+``scan_out[5P+4:5P]``), and chains 40 to 71 belong to the top. Chain 50 holds
+the ``pclk`` flops and chain 51 the ``clk_thru`` flops. No chain
 holds more than 2,000 flops, and each chain holds flops of one clock domain.
 The reset synchronizers are not in any chain. Hold ``rst_core_n`` and
 ``rst_apb_n`` high during shift. In the RTL ``scan_out`` is tied low, and

@@ -620,8 +620,11 @@ Scan
 Scan flops replace every flop but the reset synchronizers, since all other
 flops use synchronous resets. Chains are built per clock domain with at most
 2,000 flops a chain. The partition has five chains (about 1,500 flops each
-at its estimate of 7,500 flops), and the top twelve, which take up to 24,000
-flops over its five domains (core, half, qtr, pclk and thru). The
+at its estimate of 7,500 flops), and the top 32. The top's first synthesis
+has 39,228 flops (run ``synth-top-1``), about 34,000 of them on the
+``clk_core`` family, which needs at least 18 chains. Twelve chains, as first
+planned, cannot hold them. With 32, a chain of the top holds about 1,300
+flops, close to the partition's, so the shift time is set by neither level. The
 partition declares ``scan_en``, ``test_mode``, ``scan_in[4:0]`` and
 ``scan_out[4:0]`` in its RTL, and its chains go to top-level ports. The split
 of each level's chains between its domains is set from the first

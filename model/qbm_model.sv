@@ -9,6 +9,12 @@ package qbm_model_pkg;
   localparam int FATE_ANY  = 0;
   localparam int FATE_KEEP = 1;
   localparam int FATE_DROP = 2;
+  // kept, except that packets are dropped while a switch of the queue waits in drop
+  localparam int FATE_SWITCH = 3;
+  // spilled or dropped, never stored on-chip
+  localparam int FATE_OFFCHIP = 4;
+  // spilled whole
+  localparam int FATE_SPILL = 5;
 
   localparam logic [4:0] TAG_MARK = 5'b10110;
 
@@ -57,7 +63,9 @@ package qbm_model_pkg;
     int epoch;
     int delivered;
     int cells_out;
+    longint first_request;
     longint last_request;
+    longint finish_cycle;
 
     function new(int port, int seq, int queue, longint cycle);
       this.port = port;
@@ -66,13 +74,23 @@ package qbm_model_pkg;
       this.start_cycle = cycle;
       this.end_cycle = -1;
       this.path = -1;
+      this.first_request = -1;
       this.last_request = -1;
+      this.finish_cycle = -1;
     endfunction
 
     function string name();
       return $sformatf("packet %0d.%0d (queue %0d, %0d bytes)", port, seq, queue, bytes);
     endfunction
   endclass
+
+  // QUEUE_STATUS of a queue as the bench polled it
+  typedef struct {
+    longint cycle;
+    int state;
+    int epoch;
+    bit pending;
+  } status_sample_t;
 
   class qbm_model;
     int errors;
@@ -93,6 +111,8 @@ package qbm_model_pkg;
     int epoch_ref[NUM_QUEUES];
     int last_epoch[2][NUM_QUEUES];
     int epoch_path[NUM_QUEUES][int];
+    longint empty_requests[NUM_QUEUES][$];
+    status_sample_t status_samples[NUM_QUEUES][$];
     longint packets_done;
 
     // expectations set by the test
@@ -100,6 +120,11 @@ package qbm_model_pkg;
     int fate_kind[NUM_QUEUES][$];
     bit spill_ok[NUM_QUEUES];
     int append_bound;
+    int append_floor;
+    int switch_drops;
+    int switch_waits;
+    int withdrawn_waits;
+    int unseen_waits;
 
     function new();
       for (int q = 0; q < NUM_QUEUES; q++) begin
@@ -137,6 +162,8 @@ package qbm_model_pkg;
         last_epoch[PATH_SPILL][q] = -1;
         epoch_path[q].delete();
         epoch_path[q][0] = PATH_ONCHIP;
+        empty_requests[q].delete();
+        status_samples[q].delete();
       end
     endfunction
 
@@ -277,6 +304,7 @@ package qbm_model_pkg;
       now = out_cycle;
       where = $sformatf("dequeue of queue %0d requested at %0d", queue, request_cycle);
       if (empty) begin
+        empty_requests[queue].push_back(request_cycle);
         if (egress_packet[queue] != null)
           error($sformatf("%s: empty although %s has cells left", where, egress_packet[queue].name()));
         if (!pending(queue) && epoch4 != (last_epoch[PATH_ONCHIP][queue] & 15))
@@ -320,6 +348,7 @@ package qbm_model_pkg;
                 error($sformatf("%s: %s overtook %s", where, packet.name(), packets[p][i].name()));
         packet.seen = 1;
         packet.path = PATH_ONCHIP;
+        packet.first_request = request_cycle;
         note_epoch(packet, PATH_ONCHIP, epoch4);
         egress_packet[queue] = packet;
       end else begin
@@ -427,6 +456,7 @@ package qbm_model_pkg;
         end else if (!packet.closed || packet.delivered != packet.bytes)
           error($sformatf("%s: %s ends after %0d bytes", where, packet.name(), packet.delivered));
         packet.complete = 1;
+        packet.finish_cycle = cycle;
         packets_done++;
         spill_packet[port] = null;
       end else if (abort)
@@ -522,6 +552,15 @@ package qbm_model_pkg;
           end
           if (kind == FATE_KEEP && (!packet.seen || packet.aborted))
             error($sformatf("%s: lost, although the test keeps every packet of this queue", packet.name()));
+          if (kind == FATE_SWITCH && packet.aborted)
+            error($sformatf("%s: cut short, although only a waiting switch may drop packets of this queue",
+                            packet.name()));
+          if (kind == FATE_SWITCH && !packet.seen)
+            must_drop[packet.queue]++;
+          if (kind == FATE_OFFCHIP && packet.seen && packet.path == PATH_ONCHIP)
+            error($sformatf("%s: stored on-chip, although its queue was spilling", packet.name()));
+          if (kind == FATE_SPILL && (!packet.seen || packet.path != PATH_SPILL || packet.aborted))
+            error($sformatf("%s: not spilled whole, although its queue was spilling", packet.name()));
           if (kind == FATE_DROP) begin
             if (packet.seen)
               error($sformatf("%s: delivered, although admission must drop it", packet.name()));
@@ -568,6 +607,239 @@ package qbm_model_pkg;
         if (drop_bytes[p] < exact_bytes || drop_bytes[p] > exact_bytes + slack_bytes)
           error($sformatf("port %0d: dropped bytes read %0d, expected %0d to %0d", p, drop_bytes[p],
                           exact_bytes, exact_bytes + slack_bytes));
+      end
+    endfunction
+
+    // Status samples from the bench's poll of QUEUE_STATUS
+    function void status_sample(int queue, longint cycle, int state, int epoch4, bit pending);
+      status_sample_t sample;
+      sample.cycle = cycle;
+      sample.state = state;
+      sample.epoch = epoch4;
+      sample.pending = pending;
+      status_samples[queue].push_back(sample);
+    endfunction
+
+    // Judge a drop from the polls around it: 1 when the nearer poll on either side found the switch
+    // waiting, 0 when both found none and lie too close together for a wait to fit between them
+    // (a wait lasts whole visit intervals of 256 cycles), and 2 when the polls leave it open.
+    function int wait_seen(int queue, longint cycle);
+      int before_index = -1;
+      int after_index = -1;
+      foreach (status_samples[queue][i])
+        if (status_samples[queue][i].cycle <= cycle)
+          before_index = i;
+        else if (after_index < 0)
+          after_index = i;
+      if (before_index >= 0 && status_samples[queue][before_index].pending)
+        return 1;
+      if (after_index >= 0 && status_samples[queue][after_index].pending)
+        return 1;
+      if (before_index < 0 || after_index < 0)
+        return 2;
+      if (status_samples[queue][after_index].cycle - status_samples[queue][before_index].cycle > 192)
+        return 2;
+      return 0;
+    endfunction
+
+    // Earliest cycle at which a packet can have finished. An on-chip packet is appended after its end
+    // beat, and after any empty answer for its queue that came before its first cell.
+    function longint finished_after(qbm_packet packet);
+      longint bound;
+      if (packet.path == PATH_SPILL)
+        return packet.finish_cycle;
+      if (packet.aborted)
+        return packet.start_cycle;
+      bound = packet.end_cycle + append_floor;
+      foreach (empty_requests[packet.queue][i])
+        if (empty_requests[packet.queue][i] < packet.first_request && empty_requests[packet.queue][i] - 2 > bound)
+          bound = empty_requests[packet.queue][i] - 2;
+      return bound;
+    endfunction
+
+    // Latest cycle by which a packet had surely finished, or -1 if nothing shows it
+    function longint finished_by(qbm_packet packet);
+      if (!packet.seen || !packet.complete)
+        return -1;
+      if (packet.path == PATH_SPILL)
+        return packet.finish_cycle;
+      return packet.first_request;
+    endfunction
+
+    function string path_name(int path);
+      if (path == PATH_SPILL)
+        return "spill";
+      return "on-chip";
+    endfunction
+
+    function string epoch_text(qbm_packet packet);
+      return $sformatf("%s, epoch %0d %s, admitted at %0d", packet.name(), packet.epoch & 15,
+                       path_name(packet.path), packet.start_cycle);
+    endfunction
+
+    // Epochs of a queue as seen at both egress ports. Every update reaches all ports in one cycle, so
+    // admitted packets carry epochs that grow with their start beats. Every packet of epoch e has
+    // finished before the first packet of a later epoch is admitted.
+    function void check_epoch_order(int queue, qbm_packet list[$]);
+      qbm_packet previous = null;
+      qbm_packet first_of[int];
+      qbm_packet last_of[int];
+      longint finish_of[int];
+      int epochs[$];
+      foreach (list[i]) begin
+        qbm_packet packet = list[i];
+        longint finish;
+        if (!packet.seen)
+          continue;
+        // A queue restarts on-chip in epoch 0 after reset, and cannot switch before it holds a cell.
+        if (previous == null && (packet.epoch != 0 || packet.path != PATH_ONCHIP))
+          error($sformatf("queue %0d: its first packet since reset is %s", queue, epoch_text(packet)));
+        if (previous != null && packet.epoch < previous.epoch)
+          error($sformatf("queue %0d: %s after %s", queue, epoch_text(packet), epoch_text(previous)));
+        else if (previous != null && packet.start_cycle == previous.start_cycle && packet.epoch != previous.epoch)
+          error($sformatf("queue %0d: %s in the cycle of %s", queue, epoch_text(packet), epoch_text(previous)));
+        previous = packet;
+        if (packet.path == PATH_SPILL && !packet.complete)
+          continue;
+        finish = finished_after(packet);
+        if (!first_of.exists(packet.epoch)) begin
+          first_of[packet.epoch] = packet;
+          epochs.push_back(packet.epoch);
+        end
+        if (!finish_of.exists(packet.epoch) || finish > finish_of[packet.epoch]) begin
+          finish_of[packet.epoch] = finish;
+          last_of[packet.epoch] = packet;
+        end
+      end
+      epochs.sort();
+      for (int i = 1; i < epochs.size(); i++)
+        for (int j = 0; j < i; j++)
+          if (finish_of[epochs[j]] >= first_of[epochs[i]].start_cycle)
+            error($sformatf("queue %0d: %s finished at %0d or later, after %s", queue, epoch_text(last_of[epochs[j]]),
+                            finish_of[epochs[j]], epoch_text(first_of[epochs[i]])));
+    endfunction
+
+    // Drops of a switching queue are allowed only while a switch waits. Between kept packets of two
+    // epochs a switch was made, and it waited in drop first. Between kept packets of one epoch, or
+    // at either end, the wait was withdrawn or is still open, and the polls next to each drop must
+    // not rule it out. A made switch must come at most one visit after its conditions hold.
+    function void check_switch_drops(int queue, qbm_packet list[$], qbm_packet everything[$]);
+      qbm_packet earlier = null;
+      qbm_packet gap[$];
+      for (int i = 0; i <= list.size(); i++) begin
+        qbm_packet packet = i < list.size() ? list[i] : null;
+        if (packet != null && !packet.seen) begin
+          if (fate(queue, packet.start_cycle) == FATE_SWITCH)
+            gap.push_back(packet);
+          continue;
+        end
+        if (gap.size() > 0) begin
+          bit switched = packet != null && packet.epoch > (earlier == null ? 0 : earlier.epoch);
+          longint from_cycle = earlier == null ? 0 : earlier.start_cycle;
+          longint to_cycle = packet == null ? now : packet.start_cycle;
+          bit alone = 0;
+          bit unseen = 0;
+          if (!switched && status_samples[queue].size() == 0) begin
+            error($sformatf("queue %0d: %0d packets dropped from %0d without a switch, and QUEUE_STATUS was never polled",
+                            queue, gap.size(), gap[0].start_cycle));
+            alone = 1;
+          end else if (!switched)
+            foreach (gap[k]) begin
+              int seen = wait_seen(queue, gap[k].start_cycle);
+              if (seen == 0) begin
+                error($sformatf("queue %0d: %s dropped at %0d while no switch waited (kept packets start at %0d and %0d)",
+                                queue, gap[k].name(), gap[k].start_cycle, from_cycle,
+                                packet == null ? -1 : packet.start_cycle));
+                alone = 1;
+              end else if (seen == 2)
+                unseen = 1;
+            end
+          if (unseen)
+            unseen_waits++;
+          if (!alone) begin
+            switch_drops += gap.size();
+            if (switched) begin
+              switch_waits++;
+              check_wait_length(queue, earlier, gap, packet, everything);
+            end else
+              withdrawn_waits++;
+          end
+          gap.delete();
+        end
+        if (packet != null)
+          earlier = packet;
+      end
+    endfunction
+
+    // The wait starts by the first drop. Every packet admitted up to then, on any port and path, must
+    // finish, and a switch to on-chip also needs the queue's list empty. From the latest of these the
+    // switch can take two visits and the broadcast.
+    function void check_wait_length(int queue, qbm_packet earlier, qbm_packet gap[$], qbm_packet later,
+                                    qbm_packet everything[$]);
+      longint drop_by = gap[0].start_cycle;
+      longint ready = 0;
+      longint limit;
+      foreach (everything[i]) begin
+        qbm_packet packet = everything[i];
+        longint finish;
+        if (packet.start_cycle > drop_by + 64)
+          break;
+        if (!packet.seen) begin
+          if (fate(packet.queue, packet.start_cycle) == FATE_SWITCH || fate(packet.queue, packet.start_cycle) == FATE_DROP)
+            continue;
+          return;
+        end
+        finish = finished_by(packet);
+        if (finish < 0)
+          return;
+        if (finish > ready)
+          ready = finish;
+      end
+      if (later.path == PATH_ONCHIP && earlier != null)
+        foreach (everything[i])
+          if (everything[i].queue == queue && everything[i].seen && everything[i].path == PATH_ONCHIP &&
+              everything[i].epoch < later.epoch && everything[i].last_request + 2 > ready)
+            ready = everything[i].last_request + 2;
+      limit = ready + 2 * 256 + 64;
+      foreach (gap[k])
+        if (gap[k].start_cycle > limit)
+          error($sformatf("queue %0d: %s dropped at %0d, although the switch could be made from %0d", queue,
+                          gap[k].name(), gap[k].start_cycle, ready));
+    endfunction
+
+    // While a switch waits the queue is in drop, and drop without a waiting switch comes only from
+    // the drop threshold, which a switching queue never reaches.
+    function void check_status_samples(int queue);
+      foreach (status_samples[queue][i]) begin
+        status_sample_t sample = status_samples[queue][i];
+        if (fate(queue, sample.cycle) != FATE_SWITCH)
+          continue;
+        if (sample.pending && sample.state != STATE_DROP)
+          error($sformatf("queue %0d: QUEUE_STATUS read at %0d shows a waiting switch in state %0d", queue,
+                          sample.cycle, sample.state));
+        if (!sample.pending && sample.state == STATE_DROP)
+          error($sformatf("queue %0d: QUEUE_STATUS read at %0d shows drop with no switch waiting", queue,
+                          sample.cycle));
+      end
+    endfunction
+
+    function void check_epochs();
+      qbm_packet everything[$];
+      for (int p = 0; p < NUM_PORTS; p++)
+        foreach (packets[p][i])
+          if (packets[p][i].closed)
+            everything.push_back(packets[p][i]);
+      everything.sort(packet) with (packet.start_cycle);
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        qbm_packet list[$];
+        foreach (everything[i])
+          if (everything[i].queue == q)
+            list.push_back(everything[i]);
+        check_status_samples(q);
+        if (list.size() == 0)
+          continue;
+        check_epoch_order(q, list);
+        check_switch_drops(q, list, everything);
       end
     endfunction
 

@@ -13,10 +13,11 @@ module qbm_bank
   output logic [WORD_W-1:0]                     rdata
 );
 
-  logic                   access_q;
+  logic                   read_q;
   logic                   write_q;
-  logic [BANK_ADDR_W-1:0] addr_q;
-  logic [WORD_W-1:0]      wdata_q;
+  logic [NUM_PORTS-1:0]   select_q;
+  logic [BANK_ADDR_W-1:0] read_addr_q;
+  logic [BANK_ADDR_W-1:0] addr;
   logic                   upper_q;
   logic [WORD_W-1:0]      lower_rdata;
   logic [WORD_W-1:0]      upper_rdata;
@@ -26,55 +27,58 @@ module qbm_bank
   // register the slot, a read wins over a write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      access_q <= 1'b0;
+      read_q   <= 1'b0;
       write_q  <= 1'b0;
+      select_q <= '0;
     end else begin
-      access_q <= rd_en | wr_en;
+      read_q   <= rd_en;
       write_q  <= wr_en & ~rd_en;
-    end
-  end
-
-  // select the writing port, one-hot
-  always_comb begin
-    wr_addr_sel = '0;
-    wr_data_sel = '0;
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      wr_addr_sel = wr_addr_sel | (wr_select[p] ? wr_addr[p] : '0);
-      wr_data_sel = wr_data_sel | (wr_select[p] ? wr_data[p] : '0);
+      select_q <= wr_select;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rd_en) begin
-      addr_q <= rd_addr;
-    end else begin
-      addr_q <= wr_addr_sel;
+      read_addr_q <= rd_addr;
     end
-    wdata_q <= wr_data_sel;
   end
+
+  // Select the writing port's word, one-hot. The ports register their words
+  // in the spine in the same edge as the slot, so the word comes straight to
+  // the macro pins.
+  always_comb begin
+    wr_addr_sel = '0;
+    wr_data_sel = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      wr_addr_sel = wr_addr_sel | (select_q[p] ? wr_addr[p] : '0);
+      wr_data_sel = wr_data_sel | (select_q[p] ? wr_data[p] : '0);
+    end
+  end
+
+  assign addr = read_q ? read_addr_q : wr_addr_sel;
 
   // remember which macro was read
   always_ff @(posedge clk) begin
-    if (access_q & ~write_q) begin
-      upper_q <= addr_q[8];
+    if (read_q) begin
+      upper_q <= addr[8];
     end
   end
 
   qbm_sram_256x128 u_lower (
     .clk   (clk),
-    .ce    (access_q & ~addr_q[8]),
+    .ce    ((read_q | write_q) & ~addr[8]),
     .we    (write_q),
-    .addr  (addr_q[7:0]),
-    .wdata (wdata_q),
+    .addr  (addr[7:0]),
+    .wdata (wr_data_sel),
     .rdata (lower_rdata)
   );
 
   qbm_sram_256x128 u_upper (
     .clk   (clk),
-    .ce    (access_q & addr_q[8]),
+    .ce    ((read_q | write_q) & addr[8]),
     .we    (write_q),
-    .addr  (addr_q[7:0]),
-    .wdata (wdata_q),
+    .addr  (addr[7:0]),
+    .wdata (wr_data_sel),
     .rdata (upper_rdata)
   );
 

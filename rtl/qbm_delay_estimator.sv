@@ -13,8 +13,7 @@ module qbm_delay_estimator
   input  logic [QUEUE_W-1:0]                evt_queue,
   input  logic                              done_valid,
   input  logic [2:0]                        done_port,
-  input  logic                              discard_valid,
-  input  logic [2:0]                        discard_port,
+  input  logic [NUM_PORTS-1:0][1:0]         discards,
   input  logic [1:0]                        sdone_valid,
   input  logic [5:0]                        sdone_port,
   input  logic [NUM_PORTS-1:0][5:0]         adm_count_chip,
@@ -263,7 +262,7 @@ module qbm_delay_estimator
   // count finished packets per port and path
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      chip_add[p]  = 2'(done_valid && done_port == 3'(p)) + 2'(discard_valid && discard_port == 3'(p));
+      chip_add[p]  = 2'(done_valid && done_port == 3'(p)) + discards[p];
       spill_add[p] = 2'(sdone_valid[0] && sdone_port[2:0] == 3'(p)) + 2'(sdone_valid[1] && sdone_port[5:3] == 3'(p));
     end
   end

@@ -58,8 +58,7 @@ module qbm_ingress
   output logic [NUM_PORTS-1:0]                  spill_cell_new,
   output logic [NUM_PORTS-1:0]                  spill_packet_new,
 
-  output logic                                  discard_valid,
-  output logic [2:0]                            discard_port,
+  output logic [NUM_PORTS-1:0][1:0]             discards,
   output logic [NUM_PORTS-1:0][31:0]            abort_count
 );
 
@@ -115,8 +114,6 @@ module qbm_ingress
   logic [NUM_PORTS-1:0][QUEUE_W-1:0]   spill_queue;
   logic [NUM_PORTS-1:0][EPOCH_W-1:0]   spill_epoch;
   logic [NUM_PORTS-1:0]                port_cell_done;
-  logic [NUM_PORTS-1:0]                discard_req;
-  logic [NUM_PORTS-1:0]                discard_gnt;
   logic                                free_empty;
   logic [1:0]                          lane_space;
 
@@ -177,8 +174,7 @@ module qbm_ingress
       .cell_done        (port_cell_done[p]),
       .spill_cell_new   (spill_cell_new[p]),
       .spill_packet_new (spill_packet_new[p]),
-      .discard_req      (discard_req[p]),
-      .discard_gnt      (discard_gnt[p]),
+      .discards         (discards[p]),
       .abort_count      (abort_count[p])
     );
   end
@@ -247,6 +243,16 @@ module qbm_ingress
 
   // grant a free spill lane to one port a cycle for a whole cell
   logic [1:0]           lane_busy;
+  logic [1:0]           sent_valid;
+  logic [1:0][2:0]      sent_port;
+  logic [1:0][QUEUE_W-1:0] sent_queue;
+  logic [1:0][EPOCH_W-1:0] sent_epoch;
+  logic [1:0][3:0]      sent_word;
+  logic [1:0]           sent_last;
+  logic [1:0]           sent_sop;
+  logic [1:0]           sent_eop;
+  logic [1:0]           sent_abort;
+  logic [1:0][7:0]      sent_bytes;
   logic [1:0][2:0]      lane_owner;
   logic [1:0][1:0]      lane_halves;
   logic [NUM_PORTS-1:0] lane_pointer;
@@ -287,6 +293,7 @@ module qbm_ingress
       lane_owner   <= '0;
       lane_halves  <= {2'd2, 2'd2};
       lane_pointer <= '0;
+      sent_valid   <= '0;
       lane_valid   <= '0;
     end else begin
       if (lane_grant != '0) begin
@@ -300,23 +307,41 @@ module qbm_ingress
         end
         lane_halves[h] <= lane_halves[h] + 2'(lane_credit[h]) - 2'(lane_half_start[h]);
       end
-      lane_valid <= lane_send;
+      sent_valid <= lane_send;
+      lane_valid <= sent_valid;
+    end
+  end
+
+  // Take the word a cycle after its send, once the port has registered it.
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (lane_send[h]) begin
+        sent_port[h]  <= lane_owner[h];
+        sent_queue[h] <= spill_queue[lane_owner[h]];
+        sent_epoch[h] <= spill_epoch[lane_owner[h]];
+        sent_word[h]  <= spill_word[lane_owner[h]];
+        sent_last[h]  <= spill_last[lane_owner[h]];
+        sent_sop[h]   <= spill_sop[lane_owner[h]];
+        sent_eop[h]   <= spill_eop[lane_owner[h]];
+        sent_abort[h] <= spill_abort[lane_owner[h]];
+        sent_bytes[h] <= spill_bytes[lane_owner[h]];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
-      if (lane_send[h]) begin
-        lane_data[h]  <= bank_wr_data[lane_owner[h]];
-        lane_port[h]  <= lane_owner[h];
-        lane_queue[h] <= spill_queue[lane_owner[h]];
-        lane_epoch[h] <= spill_epoch[lane_owner[h]];
-        lane_word[h]  <= spill_word[lane_owner[h]];
-        lane_last[h]  <= spill_last[lane_owner[h]];
-        lane_sop[h]   <= spill_sop[lane_owner[h]];
-        lane_eop[h]   <= spill_eop[lane_owner[h]];
-        lane_abort[h] <= spill_abort[lane_owner[h]];
-        lane_bytes[h] <= spill_bytes[lane_owner[h]];
+      if (sent_valid[h]) begin
+        lane_data[h]  <= bank_wr_data[sent_port[h]];
+        lane_port[h]  <= sent_port[h];
+        lane_queue[h] <= sent_queue[h];
+        lane_epoch[h] <= sent_epoch[h];
+        lane_word[h]  <= sent_word[h];
+        lane_last[h]  <= sent_last[h];
+        lane_sop[h]   <= sent_sop[h];
+        lane_eop[h]   <= sent_eop[h];
+        lane_abort[h] <= sent_abort[h];
+        lane_bytes[h] <= sent_bytes[h];
       end
     end
   end
@@ -325,25 +350,6 @@ module qbm_ingress
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       port_cell_done[p] = (cell_done[0] & (cell_done_port[0] == 3'(p))) | (cell_done[1] & (cell_done_port[1] == 3'(p)));
-    end
-  end
-
-  // report packets discarded whole, one a cycle
-  logic [NUM_PORTS-1:0] discard_pointer;
-
-  assign discard_gnt = pick_port(discard_req, discard_pointer);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      discard_valid   <= 1'b0;
-      discard_port    <= '0;
-      discard_pointer <= '0;
-    end else begin
-      discard_valid <= discard_gnt != '0;
-      discard_port  <= port_number(discard_gnt);
-      if (discard_gnt != '0) begin
-        discard_pointer <= above(discard_gnt);
-      end
     end
   end
 

@@ -60,8 +60,7 @@ module qbm_ingress_port
   output logic                     spill_cell_new,
   output logic                     spill_packet_new,
 
-  output logic                     discard_req,
-  input  logic                     discard_gnt,
+  output logic [1:0]               discards,
   output logic [31:0]              abort_count
 );
 
@@ -151,7 +150,6 @@ module qbm_ingress_port
   logic                   dropping_q;
   logic                   open_q;
   logic [OWE_W-1:0]       credit_owed;
-  logic [5:0]             discard_owed;
   logic                   own_valid;
   logic                   own_lane;
   logic                   last_lane;
@@ -223,12 +221,24 @@ module qbm_ingress_port
     read_sel = bank_sel | spill_sel;
   end
 
+  // Register the removed word in the spine. It reaches the bank's macro or
+  // the spill lane in the next cycle, which leaves that cycle to the wires.
+  logic [WORD_W-1:0]      word_next;
+  logic [BANK_ADDR_W-1:0] addr_next;
+
   always_comb begin
-    out_data = '0;
-    out_addr = '0;
+    word_next = '0;
+    addr_next = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      out_data = out_data | (read_sel[i] ? slot_data[i] : '0);
-      out_addr = out_addr | (read_sel[i] ? {slot_k[i], slot_word[i]} : '0);
+      word_next = word_next | (read_sel[i] ? slot_data[i] : '0);
+      addr_next = addr_next | (read_sel[i] ? {slot_k[i], slot_word[i]} : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_sel != '0) begin
+      out_data <= word_next;
+      out_addr <= addr_next;
     end
   end
 
@@ -791,15 +801,13 @@ module qbm_ingress_port
     if (!rst_n) begin
       aborts_seen  <= '0;
       abort_count  <= '0;
-      discard_owed <= '0;
+      discards     <= '0;
     end else begin
       aborts_seen  <= 2'(input_discard) + 2'(head_abort);
       abort_count  <= abort_count + 32'(aborts_seen);
-      discard_owed <= discard_owed + 6'(input_discard) + 6'(head_discard) - 6'(discard_gnt);
+      discards     <= 2'(input_discard) + 2'(head_discard);
     end
   end
-
-  assign discard_req = discard_owed != '0;
 
   // register the bank requests and the oldest word's bank
   logic [SLOTS-1:0]     ask_slot;
@@ -878,7 +886,6 @@ module qbm_ingress_port
       end
       assert (!(take_word && slot_valid[free_slot]));
       assert (!(new_cell && count_q == (SW+1)'(SLOTS) && !head_release));
-      assert (discard_owed != 6'h3f);
       assert (!early_request || (take_word && arriving_mapped && !in_spill && arriving_bank == open_bank));
     end
   end

@@ -806,8 +806,7 @@ module quillwort_bm
   logic [1:0][2:0]                       cell_done_port;
   logic [NUM_PORTS-1:0]                  spill_cell_new;
   logic [NUM_PORTS-1:0]                  spill_packet_new;
-  logic                                  discard_valid;
-  logic [2:0]                            discard_port;
+  logic [NUM_PORTS-1:0][1:0]             discards;
   logic [NUM_PORTS-1:0][31:0]            abort_count;
 
   qbm_ingress u_ingress (
@@ -861,8 +860,7 @@ module quillwort_bm
     .cell_done_port   (cell_done_port),
     .spill_cell_new   (spill_cell_new),
     .spill_packet_new (spill_packet_new),
-    .discard_valid    (discard_valid),
-    .discard_port     (discard_port),
+    .discards         (discards),
     .abort_count      (abort_count)
   );
 
@@ -1043,8 +1041,7 @@ module quillwort_bm
     .evt_queue        (evt_queue),
     .done_valid       (done_valid),
     .done_port        (done_port),
-    .discard_valid    (discard_valid),
-    .discard_port     (discard_port),
+    .discards         (discards),
     .sdone_valid      (sdone_valid),
     .sdone_port       (sdone_port),
     .adm_count_chip   (adm_count_chip),

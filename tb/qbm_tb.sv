@@ -120,7 +120,7 @@ module qbm_tb;
   wire apb_pready;
   wire apb_pslverr;
 
-  wire [51:0] scan_out;
+  wire [TOP_SCAN_CHAINS-1:0] scan_out;
 
   quillwort_bm dut (
     .clk_core(clk_core),
@@ -130,7 +130,7 @@ module qbm_tb;
     .clk_thru(clk_thru),
     .scan_en(1'b0),
     .test_mode(1'b0),
-    .scan_in(52'd0),
+    .scan_in('0),
     .scan_out(scan_out),
     .port0_valid(port_valid[0]),
     .port0_ready(port_ready[0]),
@@ -1238,6 +1238,41 @@ module qbm_tb;
     free = value[9:0];
   endtask
 
+  // Poll QUEUE_STATUS of one queue so that the model knows when its switch waited. A read returns the
+  // state of the queue's latest visit, taken about 30 cycles before the read ends.
+  bit status_watch_on = 0;
+  bit status_watch_busy = 0;
+
+  task automatic watch_status(int queue);
+    logic [31:0] value;
+    bit ok;
+    status_watch_busy = 1;
+    while (status_watch_on) begin
+      // leave the bus free for a pclk cycle, so that other accesses of the test get their turn
+      @(posedge pclk);
+      @(posedge pclk);
+      if (!status_watch_on)
+        break;
+      core_read(reg_queue_status(queue), value, ok);
+      if (ok)
+        model.status_sample(queue, core_cycle - 30, value[11:10], value[15:12], value[16]);
+    end
+    status_watch_busy = 0;
+  endtask
+
+  task automatic start_status_watch(int queue);
+    status_watch_on = 1;
+    fork
+      watch_status(queue);
+    join_none
+  endtask
+
+  task automatic stop_status_watch();
+    status_watch_on = 0;
+    while (status_watch_busy)
+      tick();
+  endtask
+
   // Drain: stop the sources, request the queues in use until three passes bring no data, then make one
   // pass over every queue.
   task automatic drain(int limit);
@@ -1348,6 +1383,10 @@ module qbm_tb;
       total_free_aborts += free_aborts[p];
     end
     model.check_counters(drop_packets, drop_read, drop_bytes, protocol, truncations, free_aborts);
+    model.check_epochs();
+    if (model.switch_drops > 0)
+      note($sformatf("%0d packets dropped while a switch waited, %0d switches made, %0d waits withdrawn or open (%0d between polls)",
+                     model.switch_drops, model.switch_waits, model.withdrawn_waits, model.unseen_waits));
     read_free_count(free);
     if (free < NUM_CELLS - NUM_PORTS || free > NUM_CELLS)
       fail($sformatf("FREE_COUNT reads %0d after the drain", free));
@@ -1392,6 +1431,7 @@ module qbm_tb;
     int queues[$] = '{1, 2, 3, 4};
     int mixed[$] = '{64, 1500, 300, 9216, 576, 2048, 72, 1518};
     int free = NUM_CELLS;
+    int refilled;
     longint enqueued;
     real figure;
     note("BUF_LOW 0 and every floor above the buffer size, so admission drops nothing");
@@ -1443,6 +1483,21 @@ module qbm_tb;
     note($sformatf("window: %0d cells enqueued, %0d cells dequeued", enqueued, window_cells));
     figure = (enqueued < window_cells ? enqueued : window_cells) / 4096.0;
     $display("FIGURE cells_per_cycle %0.4f", figure);
+
+    // After the drain the free ids sit mostly in the FIFO's memory, so this fill reads all of it back.
+    note("the whole free list again: ten 9,216-byte packets with the egress paused");
+    read_free_count(free);
+    fate_of(queues, core_cycle, FATE_KEEP);
+    for (int i = 0; i < 10; i++)
+      send(i % NUM_PORTS, queues[i % 4], 9216);
+    wait_sources(6000);
+    wait_cycles(300);
+    read_free_count(refilled);
+    note($sformatf("FREE_COUNT %0d before and %0d after storing 360 cells", free, refilled));
+    if (free - refilled != 360)
+      fail($sformatf("FREE_COUNT fell by %0d while 360 cells were stored", free - refilled));
+    drain(20000);
+    check_counters();
   endtask
 
   // Run: port_gbps
@@ -1652,6 +1707,10 @@ module qbm_tb;
   endtask
 
   // Run: free_low
+  // Packet length while the free list is held at zero. One-beat packets (+churn_bytes=24) fail an
+  // assertion of the ingress port, so the listed run uses 64 bytes.
+  int churn_bytes = 64;
+
   task automatic run_free_low();
     int queues[$];
     int reuse_queues[$] = '{28, 29};
@@ -1661,8 +1720,19 @@ module qbm_tb;
     int total = 0;
     longint burst;
     void'(queue_list(20, NUM_PORTS, 1, queues));
+    queues[2] = 31;
     expect_reg(REG_BUF_LOW, 32'h40);
     egress_pause();
+
+    // Spill cells take no cell id, so queue 30 must spill every packet even with no id left.
+    note("class 6 spills from one cell, queue 30 takes one cell and switches to spill");
+    reg_write(reg_spill_floor(6), 0);
+    reg_write(REG_SPILL_LOW, 32'hFF);
+    wait_cycles(settings_grace);
+    spill_allow('{30});
+    send(0, 30, 64);
+    wait_sources(400);
+    wait_state(30, STATE_SPILL, 3 * SWEEP_CYCLES + 200);
     read_free_count(free_before);
     cells = free_before - 70;
     note($sformatf("FREE_COUNT %0d, storing %0d cells to leave BUF_LOW plus 6", free_before, cells));
@@ -1686,12 +1756,14 @@ module qbm_tb;
     if (total != free_before - 70)
       fail($sformatf("queues hold %0d cells, %0d were stored", total, free_before - 70));
 
-    note("mixed lengths on every port with the free list short");
+    // Every port stores several cells of its 9,216-byte packet before the ids run out, so each one
+    // appends a packet of many cells with abort.
+    note("a 9,216-byte packet and then mixed lengths on every port with the free list short");
     burst = core_cycle + 20;
     fate_of(queues, burst, FATE_ANY);
     ready_watch = 1;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      job_t job = make_job(queues[p], p < 4 ? 9216 : 1518);
+      job_t job = make_job(queues[p], 9216);
       job.not_before = burst;
       jobs[p].push_back(job);
       for (int i = 0; i < 5; i++)
@@ -1713,8 +1785,51 @@ module qbm_tb;
     for (int p = 0; p < NUM_PORTS; p++)
       stream(p, reuse_queues, '{256, 64, 512}, 0.0);
     wait_cycles(1200);
-    ready_watch = 0;
     stop_streams();
+    wait_sources(2000);
+
+    // With no id left, cells wait for ids and are cut both inside and between packets, on every port.
+    // Spill packets need no id, so all of them must come out. Back-to-back short packets are above
+    // line rate, so ready may fall from here on.
+    ready_watch = 0;
+    note($sformatf("free list held at zero: %0d-byte packets on every port, two cells freed every 12 cycles",
+                   churn_bytes));
+    egress_pause();
+    wait_responses(200);
+    for (int p = 0; p < NUM_PORTS; p++)
+      stream(p, reuse_queues, '{churn_bytes}, 0.0);
+    for (int i = 0; i < 40 && free_after > 0; i++)
+      read_free_count(free_after);
+    if (free_after > 0)
+      fail($sformatf("FREE_COUNT never reached 0 (%0d)", free_after));
+    note("free list held at zero: spill packets to queue 30 from every port");
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int i = 0; i < 6; i++) begin
+        job_t job = make_job(30, i % 2 == 0 ? 64 : 300);
+        job.not_before = core_cycle + 25 * p + 200 * i;
+        jobs[p].push_back(job);
+      end
+    for (int i = 0; i < 240; i++)
+      plan(i % 2 == 0 ? reuse_queues[0] : reuse_queues[1], core_cycle + 4 + 12 * (i / 2) + i % 2);
+    wait_responses(4000);
+
+    // Each port uses up its spare id on an on-chip packet while no id is left, and then spills.
+    note("no id and no spare left: every port sends an on-chip packet, then spill packets to queue 30");
+    for (int i = 0; i < 40 && free_after > 0; i++)
+      read_free_count(free_after);
+    stop_streams();
+    wait_sources(2000);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      send(p, reuse_queues[p % 2], 64);
+      send(p, reuse_queues[p % 2], 64);
+      send(p, 30, 64);
+      send(p, 30, 300);
+      wait_sources(1000);
+    end
+    read_free_count(free_after);
+    note($sformatf("FREE_COUNT %0d after the spill packets", free_after));
+    if (free_after != 0)
+      fail($sformatf("FREE_COUNT reads %0d, so the spill packets did not meet an empty free list", free_after));
     drain(20000);
     check_counters();
     if (last_free_aborts == 0)
@@ -1731,6 +1846,135 @@ module qbm_tb;
       send(p, class1[p], 64);
     wait_sources(400);
     wait_state(17, STATE_SPILL, 3 * SWEEP_CYCLES + 200);
+    wait_state(57, STATE_SPILL, 3 * SWEEP_CYCLES + 200);
+  endtask
+
+  // Finding M2: queue 18 spills, port 0's spill packet X waits at a stalled spill port, and the queue's
+  // list empties, so it waits to return on-chip. Port 0 then sends P to on-chip queue 19, which is
+  // appended while X still waits, and ports 1 to 3 keep sending to queue 18. X is one half long, because
+  // a cell that the lanes cannot take whole stays at the head of the port's top buffer and holds P back.
+  int stalled_queue = 18;
+  int stalled_seq [NUM_PORTS];
+
+  task automatic stalled_spill_case();
+    job_t job;
+    wait_sources(2000);
+    note("M2: class 2 spills from one cell, queue 18 takes one cell and switches to spill");
+    reg_write(reg_spill_floor(2), 0);
+    wait_cycles(settings_grace);
+    spill_allow('{stalled_queue});
+    model.set_fate(stalled_queue, core_cycle, FATE_SWITCH);
+    send(4, stalled_queue, 64);
+    wait_sources(400);
+    wait_state(stalled_queue, STATE_SPILL, 3 * SWEEP_CYCLES + 200);
+
+    note("M2: spill_ready low for 2,400 ns, port 0 sends X to queue 18");
+    for (int p = 0; p < NUM_PORTS; p++)
+      stalled_seq[p] = next_seq[p];
+    spill_hold_from = $realtime;
+    spill_hold_to = $realtime + 2400.0;
+    send(0, stalled_queue, 64);
+    wait_sources(400);
+
+    note("M2: queue 18's cell dequeued, so it waits to return on-chip");
+    start_status_watch(stalled_queue);
+    plan(stalled_queue, core_cycle + 2);
+    wait_responses(100);
+    reg_write(reg_spill_floor(2), 16'hFFFF);
+    wait_cycles(2 * SWEEP_CYCLES + 100);
+
+    note("M2: port 0 sends P to queue 19 on-chip, ports 1 to 3 send to queue 18");
+    send(0, 19, 64);
+    for (int i = 0; i < 24; i++) begin
+      job = make_job(stalled_queue, 64 + 24 * i);
+      job.not_before = core_cycle + 150 * i;
+      jobs[1 + i % 3].push_back(job);
+    end
+    wait_sources(5000);
+    wait_cycles(200);
+    stop_status_watch();
+  endtask
+
+  // After the drain: X spilled whole once spill_ready rose, every packet to queue 18 that started
+  // before X finished was dropped, some of them after P had been appended, and later ones were kept.
+  function automatic void check_stalled_spill();
+    qbm_packet stalled;
+    qbm_packet onchip;
+    int dropped = 0;
+    int dropped_late = 0;
+    int kept = 0;
+    if (!model.by_seq[0].exists(stalled_seq[0]) || !model.by_seq[0].exists(stalled_seq[0] + 1)) begin
+      fail("M2: X or P was never sent");
+      return;
+    end
+    stalled = model.by_seq[0][stalled_seq[0]];
+    onchip = model.by_seq[0][stalled_seq[0] + 1];
+    if (!stalled.seen || stalled.path != PATH_SPILL || stalled.aborted || !stalled.complete) begin
+      fail("M2: X did not leave whole on the spill port");
+      return;
+    end
+    if (!onchip.seen || onchip.path != PATH_ONCHIP) begin
+      fail("M2: P did not come out on-chip");
+      return;
+    end
+    for (int p = 1; p < 4; p++)
+      foreach (model.packets[p][i]) begin
+        qbm_packet packet = model.packets[p][i];
+        if (packet.queue != stalled_queue || packet.seq < stalled_seq[p])
+          continue;
+        if (packet.seen && packet.start_cycle <= stalled.finish_cycle)
+          fail($sformatf("M2: %s admitted at %0d in epoch %0d, before X finished at %0d", packet.name(),
+                         packet.start_cycle, packet.epoch & 15, stalled.finish_cycle));
+        if (!packet.seen) begin
+          dropped++;
+          if (packet.start_cycle > onchip.end_cycle + 64)
+            dropped_late++;
+        end else
+          kept++;
+      end
+    note($sformatf("M2: X finished at %0d, P ended at %0d, queue 18 kept %0d and dropped %0d, %0d of them after P",
+                   stalled.finish_cycle, onchip.end_cycle, kept, dropped, dropped_late));
+    if (dropped_late == 0)
+      fail("M2: no packet of queue 18 waited out the append of P");
+    if (kept == 0)
+      fail("M2: queue 18 never returned on-chip after X");
+  endfunction
+
+  // Every one of the 64 queues switches to spill and must then spill a packet from each port.
+  task automatic every_queue_spills();
+    int all_queues[$];
+    longint from_cycle;
+    void'(queue_list(0, NUM_QUEUES, 1, all_queues));
+    wait_sources(2000);
+    note("every class spills from one cell, and each of the 64 queues takes one cell");
+    egress_pause();
+    wait_responses(200);
+    for (int c = 0; c < 8; c++)
+      reg_write(reg_spill_floor(c), 0);
+    reg_write(REG_SPILL_LOW, 32'hFF);
+    wait_cycles(settings_grace);
+    spill_allow(all_queues);
+    fate_of(all_queues, core_cycle, FATE_ANY);
+    foreach (all_queues[q])
+      send(q % NUM_PORTS, q, 64);
+    wait_sources(2000);
+    wait_cycles(5 * SWEEP_CYCLES);
+
+    // Space the 512 packets so that fewer than SPILL_LOW.open_limit are open at once.
+    note("every queue spilling: one packet from each port to each queue");
+    fate_of(all_queues, core_cycle, FATE_SPILL);
+    from_cycle = core_cycle;
+    for (int q = 0; q < NUM_QUEUES; q++)
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        job_t job = make_job((q + 8 * p) % NUM_QUEUES, 64 + 8 * p);
+        job.not_before = from_cycle + 8 * (8 * q + p);
+        jobs[p].push_back(job);
+      end
+    wait_sources(8000);
+    wait_cycles(200);
+    fate_of(all_queues, core_cycle, FATE_ANY);
+    for (int c = 0; c < 8; c++)
+      reg_write(reg_spill_floor(c), 16'hFFFF);
   endtask
 
   task automatic run_spill();
@@ -1747,6 +1991,8 @@ module qbm_tb;
     egress_pause();
     plug_spill_queues();
 
+    // Every port's admission table must now send these queues to spill or drop.
+    fate_of(class1, core_cycle + SWEEP_CYCLES, FATE_OFFCHIP);
     note("three ports at 75 Gb/s of 72-byte packets into queue 17");
     ready_watch = 1;
     for (int p = 0; p < 3; p++)
@@ -1790,6 +2036,7 @@ module qbm_tb;
     ready_watch = 0;
 
     note("spill floor back to 0xFFFF, queues return on-chip once emptied");
+    fate_of(class1, core_cycle, FATE_ANY);
     reg_write(reg_spill_floor(1), 16'hFFFF);
     wait_cycles(400);
     plan(17, core_cycle + 2);
@@ -1804,21 +2051,177 @@ module qbm_tb;
     model.set_fate(17, back, FATE_KEEP);
     for (int i = 0; i < 4; i++)
       send(3, 17, 200 + 100 * i);
+    stalled_spill_case();
+    every_queue_spills();
     drain(20000);
     check_counters();
+    check_stalled_spill();
     if (last_truncations == 0 || model.aborted_of(PATH_SPILL) == 0)
       fail("no spill packet was cut short with spill_abort");
   endtask
 
   // Run: epoch
+  int direct_queue = 14;
+  int direct_seq [3];
+
+  // Port 0 sends a short P1 and a 9,216-byte P2 to queue 14, whose class spills from one cell, so the
+  // queue wants to spill while P2 arrives. P3 follows P2 on port 0, another short packet starts on port
+  // 1 during P2, and port 2 sends one long after.
+  task automatic direct_switch_case();
+    job_t job;
+    longint from_cycle;
+    note("direct switch: calibrating the append of a one-cell packet");
+    egress_pause();
+    wait_responses(200);
+    calibrate_append(0, 13);
+    model.append_floor = append_latency > 8 ? append_latency - 8 : 0;
+    note($sformatf("an on-chip packet finishes at the earliest %0d cycles after its end beat", model.append_floor));
+
+    note("direct switch: class 6 spills from one cell, P1 and P2 on port 0 to queue 14, egress paused");
+    reg_write(reg_spill_floor(6), 0);
+    wait_cycles(settings_grace);
+    spill_allow('{direct_queue});
+    model.set_fate(direct_queue, core_cycle, FATE_SWITCH);
+    start_status_watch(direct_queue);
+    for (int p = 0; p < 3; p++) begin
+      rate_gbps[p] = 0.0;
+      direct_seq[p] = next_seq[p];
+    end
+    from_cycle = core_cycle;
+    send(0, direct_queue, 64);
+    send(0, direct_queue, 9216);
+    send(0, direct_queue, 64);
+    job = make_job(direct_queue, 64);
+    job.not_before = from_cycle + 450;
+    jobs[1].push_back(job);
+    job = make_job(direct_queue, 64);
+    job.not_before = from_cycle + 2000;
+    jobs[2].push_back(job);
+    wait_sources(3000);
+    wait_cycles(200);
+
+    note("direct switch: egress drains queue 14, which returns on-chip");
+    egress('{direct_queue});
+    wait_cycles(1500);
+    stop_status_watch();
+  endtask
+
+  // After the drain: P1 and P2 on-chip in epoch 0, P3 and the packet of port 1 dropped because P2 had
+  // not finished, and the late packet of port 2 spilled in epoch 1.
+  function automatic void check_direct_switch();
+    string names [5] = '{"P1", "P2", "P3", "packet of port 1", "packet of port 2"};
+    int ports [5] = '{0, 0, 0, 1, 2};
+    int offsets [5] = '{0, 1, 2, 0, 0};
+    int paths [5] = '{PATH_ONCHIP, PATH_ONCHIP, -1, -1, PATH_SPILL};
+    int epochs [5] = '{0, 0, -1, -1, 1};
+    string outcome = "";
+    for (int i = 0; i < 5; i++) begin
+      int seq = direct_seq[ports[i]] + offsets[i];
+      qbm_packet packet;
+      if (!model.by_seq[ports[i]].exists(seq)) begin
+        fail($sformatf("direct switch: %s was never sent", names[i]));
+        continue;
+      end
+      packet = model.by_seq[ports[i]][seq];
+      if (packet.seen)
+        outcome = {outcome, $sformatf(" %s %s epoch %0d,", names[i], model.path_name(packet.path), packet.epoch & 15)};
+      else
+        outcome = {outcome, $sformatf(" %s dropped,", names[i])};
+      if (paths[i] < 0 && packet.seen)
+        fail($sformatf("direct switch: %s was admitted in epoch %0d while P2 had not finished", names[i],
+                       packet.epoch & 15));
+      if (paths[i] >= 0 && (!packet.seen || packet.path != paths[i] || packet.epoch != epochs[i]))
+        fail($sformatf("direct switch: %s expected %s in epoch %0d", names[i], model.path_name(paths[i]), epochs[i]));
+    end
+    note($sformatf("direct switch:%s", outcome));
+  endfunction
+
+  // A waiting switch withdrawn: queue 22 (class 6, spills from one cell) takes a cell from port 6 while
+  // port 5 sends a 9,216-byte packet elsewhere, so the wait cannot end before that packet is appended.
+  // Port 7 sends to queue 22 every 24 cycles. Once the first drop shows in DROP_PACKETS the egress
+  // empties the queue, so the next visit must withdraw the wait.
+  int withdraw_queue = 22;
+  int withdraw_seq;
+  longint withdraw_pop;
+
+  task automatic withdrawn_wait_case();
+    job_t job;
+    longint from_cycle;
+    logic [31:0] value = 0;
+    note("withdrawn wait: queue 22 takes a cell while a 9,216-byte packet arrives on port 5");
+    egress_pause();
+    wait_responses(200);
+    spill_allow('{withdraw_queue});
+    model.set_fate(withdraw_queue, core_cycle, FATE_SWITCH);
+    start_status_watch(withdraw_queue);
+    for (int p = 5; p < 8; p++)
+      rate_gbps[p] = 0.0;
+    withdraw_seq = next_seq[7];
+    from_cycle = core_cycle;
+    send(6, withdraw_queue, 64);
+    send(5, 5, 9216);
+    for (int i = 0; i < 36; i++) begin
+      job = make_job(withdraw_queue, 64);
+      job.not_before = from_cycle + 24 * i;
+      jobs[7].push_back(job);
+    end
+    while (value == 0 && core_cycle < from_cycle + 800)
+      core_value(reg_drop_packets(7, withdraw_queue), value);
+    withdraw_pop = core_cycle;
+    note($sformatf("withdrawn wait: first drop seen at %0d, egress empties queue 22", withdraw_pop));
+    egress('{withdraw_queue});
+    wait_sources(3000);
+    wait_cycles(600);
+    egress_pause();
+    stop_status_watch();
+  endtask
+
+  // After the drain: port 7's packets to queue 22 were kept, then dropped for exactly one visit interval
+  // from the drop's arrival, then kept again in the same epoch.
+  function automatic void check_withdrawn_wait();
+    qbm_packet kept_before = null;
+    qbm_packet first_drop = null;
+    qbm_packet last_drop = null;
+    qbm_packet kept_after = null;
+    foreach (model.packets[7][i]) begin
+      qbm_packet packet = model.packets[7][i];
+      if (packet.queue != withdraw_queue || packet.seq < withdraw_seq)
+        continue;
+      if (!packet.seen) begin
+        if (first_drop == null)
+          first_drop = packet;
+        last_drop = packet;
+      end else if (first_drop == null)
+        kept_before = packet;
+      else if (kept_after == null)
+        kept_after = packet;
+    end
+    if (first_drop == null || kept_before == null || kept_after == null) begin
+      fail("withdrawn wait: port 7 did not see kept, dropped and kept packets in turn");
+      return;
+    end
+    note($sformatf("withdrawn wait: kept until %0d, dropped from %0d to %0d, kept again from %0d in epoch %0d",
+                   kept_before.start_cycle, first_drop.start_cycle, last_drop.start_cycle, kept_after.start_cycle,
+                   kept_after.epoch & 15));
+    if (withdraw_pop + 64 > kept_before.start_cycle + SWEEP_CYCLES)
+      fail($sformatf("withdrawn wait: the queue was emptied at %0d, too late for the next visit", withdraw_pop));
+    if (last_drop.start_cycle >= first_drop.start_cycle + SWEEP_CYCLES)
+      fail($sformatf("withdrawn wait: drops went on for %0d cycles, longer than one visit interval",
+                     last_drop.start_cycle - first_drop.start_cycle));
+    if (kept_after.epoch != kept_before.epoch || kept_after.path != PATH_ONCHIP)
+      fail("withdrawn wait: the queue did not stay on-chip in its epoch");
+  endfunction
+
   task automatic run_epoch();
     int spill_packets;
     int onchip_packets;
-    note("queue 7 spills above 4 cells, open-spill limit raised so nothing is dropped");
+    note("queue 7 spills above 4 cells, open-spill limit raised, so only a waiting switch drops");
     reg_write(reg_spill_floor(7), 4);
     reg_write(REG_SPILL_LOW, 32'hFF);
     wait_cycles(settings_grace);
     spill_allow('{7});
+    model.set_fate(7, 0, FATE_SWITCH);
+    start_status_watch(7);
     for (int p = 0; p < 3; p++)
       stream(p, '{7}, '{200, 700, 64, 1200, 300}, 20.0);
     rate_gbps[3] = 40.0;
@@ -1832,15 +2235,24 @@ module qbm_tb;
       wait_cycles(700);
     end
     stop_streams();
+    wait_sources(4000);
+    stop_status_watch();
+
+    direct_switch_case();
+    withdrawn_wait_case();
     drain(20000);
     check_counters();
     model.check_return_rule();
+    check_direct_switch();
+    check_withdrawn_wait();
     spill_packets = model.packets_seen_of(PATH_SPILL);
     onchip_packets = model.packets_seen_of(PATH_ONCHIP);
-    note($sformatf("%0d packets on-chip, %0d spilled, %0d epochs of queue 7", onchip_packets, spill_packets,
-                   model.epoch_path[7].size()));
+    note($sformatf("%0d packets on-chip, %0d spilled, %0d epochs of queue 7, %0d of queue 14", onchip_packets,
+                   spill_packets, model.epoch_path[7].size(), model.epoch_path[direct_queue].size()));
     if (model.epoch_path[7].size() < 3 || spill_packets == 0)
       fail("queue 7 did not switch to spill and back");
+    if (model.epoch_path[direct_queue].size() < 2)
+      fail("queue 14 did not switch to spill");
   endtask
 
   // Run: protocol
@@ -1896,6 +2308,83 @@ module qbm_tb;
       if (value != 0)
         fail($sformatf("RATE of an unused queue reads %h", value));
     end
+  endtask
+
+  // Queues 2 and 3 drain at a steady rate, then fill with the egress paused. Class 2 drops above 8
+  // cells and class 3 spills above 8 cells, both with a delay of 0, while every other class has the
+  // largest delays. A threshold taken from another class's delay would stay far above 8 cells.
+  task automatic own_class_thresholds();
+    longint full;
+    note("class thresholds: queues 2 and 3 drain at about ten cells a sweep");
+    for (int c = 0; c < 8; c++) begin
+      reg_write(reg_drop_delay(c), c == 2 ? 0 : 16'hFFFF);
+      reg_write(reg_spill_delay(c), c == 3 ? 0 : 16'hFFFF);
+    end
+    reg_write(reg_drop_floor(2), 8);
+    reg_write(reg_spill_floor(3), 8);
+    wait_cycles(settings_grace);
+    spill_allow('{3});
+    fate_of('{2, 3}, core_cycle, FATE_ANY);
+    egress('{2, 3});
+    stream(0, '{2}, '{64}, 30.0);
+    stream(1, '{3}, '{64}, 30.0);
+    wait_cycles(3 * SWEEP_CYCLES);
+
+    note("class thresholds: egress paused, queue 2 must drop and queue 3 must spill");
+    egress_pause();
+    full = core_cycle + 500;
+    model.set_fate(2, full + 2 * SWEEP_CYCLES, FATE_DROP);
+    model.set_fate(3, full + 3 * SWEEP_CYCLES, FATE_OFFCHIP);
+    wait_cycles(5 * SWEEP_CYCLES + 500);
+    stop_streams();
+    wait_sources(2000);
+    fate_of('{2, 3}, core_cycle, FATE_ANY);
+    for (int c = 0; c < 8; c++) begin
+      reg_write(reg_drop_delay(c), c == 4 ? 16'hFFFF : 0);
+      reg_write(reg_spill_delay(c), 0);
+    end
+    reg_write(reg_drop_floor(2), 16'hFFFF);
+    reg_write(reg_spill_floor(3), 16'hFFFF);
+  endtask
+
+  // With rate_shift 0 RATE is 256 times the pops in the queue's last visit interval. The egress pops
+  // queues q and q + 32 in turn in every cycle while the ports refill both, so every interval of 256
+  // cycles holds exactly 128 pops of each, and RATE must read 0x8000 for both. Every queue takes its
+  // turn, because the pop counters are separate flops per queue.
+  task automatic check_rate_steps();
+    logic [31:0] value;
+    int wrong = 0;
+    note("drain rate: rate_shift 0, queues popped in pairs in every cycle");
+    reg_write(REG_CONTROL, 0);
+    reg_write(reg_drop_floor(4), 16'hFFFF);
+    egress_pause();
+    wait_responses(200);
+    wait_cycles(settings_grace);
+    for (int q = 0; q < NUM_QUEUES / 2; q++) begin
+      int pair[$] = '{q, q + 32};
+      fate_of(pair, core_cycle, FATE_ANY);
+      for (int i = 0; i < 80; i++)
+        send(i % NUM_PORTS, pair[i % 2], 64);
+      wait_sources(2000);
+      for (int p = 0; p < NUM_PORTS; p++)
+        stream(p, '{pair[p / 4]}, '{64}, 90.0);
+      egress(pair);
+      wait_cycles(300);
+      foreach (pair[i]) begin
+        core_value(reg_rate(pair[i]), value);
+        if (value != 32'h8000) begin
+          wrong++;
+          fail($sformatf("RATE of queue %0d reads %h under a pop every other cycle, expected 8000", pair[i], value));
+        end
+      end
+      stop_streams();
+      wait_sources(2000);
+      wait_cycles(150);
+      egress_pause();
+      wait_responses(200);
+    end
+    note($sformatf("drain rate: %0d of 64 queues read a wrong RATE", wrong));
+    reg_write(REG_CONTROL, 3);
   endtask
 
   task automatic run_protocol();
@@ -1984,6 +2473,17 @@ module qbm_tb;
     if (value != 4)
       fail($sformatf("DROP_PACKETS of port 5 queue 20 reads %0d, expected 4", value));
 
+    // One-beat packets start every clk_half cycle, so each drop meets the counter write of the one before.
+    note("one-beat packets to queue 20 back to back, then alternating with queue 36");
+    for (int i = 0; i < 6; i++)
+      send(5, 20, 20 + i);
+    for (int i = 0; i < 8; i++)
+      send(5, i % 2 == 0 ? 20 : 36, 24);
+    wait_sources(2000);
+    core_value(reg_drop_packets(5, 20), value);
+    if (value != 14)
+      fail($sformatf("DROP_PACKETS of port 5 queue 20 reads %0d after back-to-back drops, expected 14", value));
+
     note("queue 20 drained, admission keeps packets again");
     model.set_fate(20, core_cycle, FATE_ANY);
     egress('{20});
@@ -1993,6 +2493,9 @@ module qbm_tb;
     for (int i = 0; i < 4; i++)
       send(6, 20, 300);
     wait_sources(2000);
+
+    check_rate_steps();
+    own_class_thresholds();
     drain(10000);
     check_counters();
   endtask
@@ -2034,6 +2537,38 @@ module qbm_tb;
   endtask
 
   // Run: reset_alone
+  function automatic bit jobs_done();
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (jobs[p].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // After a core reset every dropped-packet counter reads 0, except where the new traffic drops.
+  task automatic expect_counters_clear();
+    logic [31:0] value;
+    int reads = 0;
+    int stale = 0;
+    note("reading every DROP_PACKETS counter after the core reset");
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        bit streamed = 0;
+        foreach (stream_queues[p][i])
+          if (stream_on[p] && stream_queues[p][i] == q)
+            streamed = 1;
+        if (streamed || model.used(p, q))
+          continue;
+        core_value(reg_drop_packets(p, q), value);
+        reads++;
+        if (value != 0) begin
+          stale++;
+          if (stale <= 8)
+            fail($sformatf("DROP_PACKETS of port %0d queue %0d reads %0d after the core reset", p, q, value));
+        end
+      end
+    note($sformatf("%0d counters read, %0d not cleared", reads, stale));
+  endtask
+
   task automatic run_reset_alone();
     int queues[$];
     logic [31:0] data;
@@ -2060,6 +2595,14 @@ module qbm_tb;
     fate_of(queues, core_cycle + settings_grace, FATE_DROP);
     wait_cycles(settings_grace + 300);
 
+    note("every port drops a one-beat packet to each of the 64 queues");
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int q = 0; q < NUM_QUEUES; q++)
+        send(p, q, 20);
+    for (int i = 0; i < 2000 && !jobs_done(); i++)
+      tick();
+    wait_cycles(100);
+
     note("rst_core_n alone in mid-traffic, with APB accesses during it");
     fork
       core_reset_pulse(150, random_fraction());
@@ -2078,6 +2621,7 @@ module qbm_tb;
     core_read(REG_FREE_COUNT, value, ok);
     note($sformatf("core read right after the release %s", ok ? "returned a value" : "ended with pslverr"));
     wait_release(100);
+    expect_counters_clear();
     expect_reg(REG_BUF_LOW, 1023);
     expect_reg(REG_CONTROL, 4);
     expect_reg(REG_SPILL_LOW, 32'h3F);
@@ -2269,6 +2813,7 @@ module qbm_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("churn_bytes=%d", churn_bytes));
     random_state = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
     if (random_state == 0)
       random_state = 1;
