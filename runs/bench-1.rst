@@ -67,3 +67,64 @@ round-robin pointer, the estimator's class select, fence and pop counters,
 the free list's word count, the multiplier's reset value, the drop counters
 and the ingress's spill and discard paths. None has a better test yet, and
 both items stay in signoff/pending.
+
+Bench and mutants on the switch-through-drop rule
+-------------------------------------------------
+
+Run ``bench-4`` (2c16a2f, ``make sim``) passed 12 of 12 runs in 27 s
+together, with the checks of the corrected epoch rule and the new directed
+phases (the epoch model's direct-switch trace, finding M2, a withdrawn wait,
+one 9,216-byte packet a port with the free list at zero, all 64 queues
+spilling, per-class thresholds, paired ``RATE`` reads). Each directed check
+of the rule was seen to fail on a broken copy of the RTL: the old direct
+switch, one finished count a port, a wait that is not withdrawn, switches
+made only every fourth sweep, drop counters without forwarding and a wrong
+class select. A copy with the admission table left out of reset still passed
+``reset_phase``, so the check of the first packet after a reset has not been
+seen to fail.
+
+At 24-byte packets with no free cell (``free_low`` with
+``+churn_bytes=24``, not one of the twelve listed runs) the bench tripped the
+ingress assertion on the 6-bit backlog of discarded packets waiting for the
+one-a-cycle report to the estimator. Commit 2c16a2f reports discards as a
+per-port count each cycle, and that case now passes.
+
+Run ``mutants-2`` (2c16a2f, ``signoff run --only lock,design,bench,mutants``,
+648 s for mutants) caught 28 of 30 mutants (93%, bar 85%) and 16 of 20 in
+control logic (80%, bar 70%), and both pending rows were removed. Six
+survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Why it survives
+   * - 4
+     - arbiter pointer of bank 6 stuck for port 7
+     - changes only the order of ports at one bank, which the interface
+       leaves free; per-port rates in ``port_gbps`` move by under 0.6 Gb/s
+       and no test forces the starvation
+   * - 23
+     - reset value of a multiplier's partial product
+     - the register is reloaded at every ``clk_qtr`` edge and the first
+       decision comes at the fifth edge after reset, so the value never
+       reaches a pin (equivalent by this argument, not proved)
+   * - 92
+     - ``in_spill`` stuck at 0 in the new-cell decision
+     - delays an on-chip packet's id by a cycle or moves its discard from
+       the input to the head, counted the same; not proved equivalent
+   * - 95
+     - ``in_last`` inverted in the open-packet flag
+     - needs a cell of an ended packet cut while it waits for an id; no
+       run produces that case
+   * - 101
+     - ``~slot_spill`` stuck in the cut mask
+     - every valid spill slot is mapped, so the term is redundant
+       (equivalent by this argument, not proved)
+   * - 109
+     - ``packet_dead`` not set for a cut first cell
+     - a second cell of the packet cannot exist while the first is unmapped,
+       since 16 words do not fit in 12 (equivalent by this argument, not
+       proved)

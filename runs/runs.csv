@@ -6,3 +6,7 @@ bench-1,quillwort_bm,RTL bench,e42ae81,,,,,,,,7 of 12 runs pass
 bench-2,quillwort_bm,RTL bench,4df88ee,,,,,,,,11 of 12 runs pass; line_rate fails
 bench-3,quillwort_bm,RTL bench,7568313,,,,,,,,12 of 12 runs pass; cells_per_cycle 0.9995; port_gbps 132.45
 mutants-1,quillwort_bm,mutants,083bb8c,,,,,,,,24 of 30 and 12 of 20 control caught; 737 s
+sta-top-1,quillwort_bm,synthesized netlist STA,b9a23d9,-1409,,,,,31794,257430,func at SS with ideal clocks and no wires; worst the reset gating of spill_valid and the grant-to-bank write path
+banks-1,quillwort_bm,RTL bench,25b2171,,,,,,,,11 banks: line_rate passes with the fullest buffer at 13 beats against 12 at 12 banks; bank count kept at 12
+bench-4,quillwort_bm,RTL bench,2c16a2f,,,,,,,,12 of 12 runs pass in 27 s; cells_per_cycle 0.9995; port_gbps 132.45; switch through drop checked
+mutants-2,quillwort_bm,mutants,2c16a2f,,,,,,,,28 of 30 and 16 of 20 control caught; 648 s
