@@ -41,7 +41,7 @@ if {$mode ni {func shift}} {
 #   rst_core_n          in   clk_core  reset fanout       70%   group register        30%   267
 #   buf_low, spill_low  in   clk_core  start decision     40%   spine, up the stack   60%   533
 #   adm_*               in   clk_half  table write        40%   north band broadcast  60%  1067
-#   adm_count           out  clk_half  packet counter     40%   wire to north band    60%  1067
+#   adm_count_*         out  clk_half  packet counters    40%   wire to north band    60%  1067
 #   stat_addr           in   clk_half  68:1 read mux      60%   APB bridge register   40%   711
 #   stat_data           out  clk_half  read register      40%   wire to north band    60%  1067
 #
@@ -91,8 +91,12 @@ if {$hold_test_pins} {
   }
 }
 
-# drivers and loads, in fF
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers and loads, in fF. The flow writes the partition's timing views
+# without the drivers (timing_views set), since write_timing_model counts a
+# driver's delay into every arc.
+if {![info exists ::timing_views] || !$::timing_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # derates
@@ -126,7 +130,7 @@ set_input_delay {*}$core_ports -min 0 [get_ports rst_core_n]
 set_input_delay {*}$core_ports -max 533 [get_ports {buf_low spill_low}]
 set_input_delay {*}$core_ports -min 0 [get_ports {buf_low spill_low}]
 
-# east, admission updates and count on clk_half
+# east, admission updates and counts on clk_half
 set adm_inputs [get_ports {adm_valid adm_queue[*] adm_state[*] adm_epoch[*]}]
 set_input_delay {*}$half_ports -max 1067 $adm_inputs
 set_input_delay {*}$half_ports -min 0 $adm_inputs

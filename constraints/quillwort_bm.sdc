@@ -1,20 +1,25 @@
 # quillwort_bm constraints
 
-# Select the mode. Sign-off sets SIGNOFF_MODE, and only then are test_mode and
-# scan_en held by case analysis. The flow leaves it unset and times func with
-# both pins free, so that no clock gate sees a constant that stops its clock
-# and shift paths stay visible to repair.
+# Select the mode. Sign-off sets SIGNOFF_MODE, and only in its func mode are
+# test_mode and scan_en held, both at 0. The flow leaves it unset and times
+# func with both pins free, so that no clock gate sees a constant that stops
+# its clock and shift paths stay visible to repair. Shift leaves them free
+# too: OpenSTA passes no clock edge through an ICG whose SE is held at 1, and
+# every gate's SE is test_mode or scan_en, so holding them there would leave
+# every gated register unclocked. Shift therefore times the functional paths
+# as well as the chains, at the shift period.
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
-  set hold_test_pins 1
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
-  set hold_test_pins 1
 } else {
-  set mode func
-  set hold_test_pins 0
+  set mode ""
 }
-if {$mode ni {func shift}} {
+set in_flow [expr {$mode eq ""}]
+set hold_test_pins [expr {$mode eq "func"}]
+if {$in_flow} {
+  set mode func
+} elseif {$mode ni {func shift}} {
   error "quillwort_bm.sdc: SIGNOFF_MODE must be func or shift, not '$mode'"
 }
 
@@ -29,6 +34,19 @@ proc gate_outputs {kind} {
     }
   }
   if {![llength $pins]} { error "quillwort_bm.sdc: no $kind clock gate found" }
+  return $pins
+}
+
+# Find the clock pins of the registers whose full names match a pattern.
+proc register_clock_pins {pattern} {
+  set pins {}
+  foreach cell [all_registers -cells] {
+    if {![string match $pattern [get_full_name $cell]]} continue
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} { lappend pins $pin }
+    }
+  }
+  if {![llength $pins]} { error "quillwort_bm.sdc: no register matches $pattern" }
   return $pins
 }
 
@@ -87,16 +105,11 @@ if {$mode eq "func"} {
 }
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Hold the test pins in sign-off's modes only. In func scan is off and every
-# gate follows its enable; in shift the gates are open and the chains shift.
+# Hold the test pins in sign-off's func mode, where scan is off and every
+# gate follows its enable.
 if {$hold_test_pins} {
-  if {$mode eq "func"} {
-    set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
-  } else {
-    set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
-  }
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # drivers and loads, in fF
@@ -143,6 +156,24 @@ set spill_outputs [get_ports {spill_valid spill_data[*] spill_lane_valid[*] spil
 set_output_delay {*}$qtr_ports -max 1950 $spill_outputs
 set_output_delay {*}$qtr_ports -min 0 $spill_outputs
 
+# Reset gating of the divided-clock outputs. portN_ready is gated with the
+# rst_out_n register of u_cg_portN, and spill_valid and spill_lane_valid with
+# that of u_cg_south. These are clk_core registers, but each rises only on
+# the clk_qtr edge at which the domains leave reset (asserted in
+# qbm_clock_group), so its path to a clk_half pin has two clk_core cycles and
+# to a clk_qtr pin four, with hold on the launching edge. It falls at any
+# clk_core edge, but only in reset, while rst_core_n holds the same pins low
+# for its minimum length. In shift these registers shift every cycle and the
+# clocks are not divided, so the paths keep one cycle there.
+if {$mode eq "func"} {
+  set port_reset_copies [register_clock_pins u_cg_port*/rst_out*]
+  set_multicycle_path 2 -setup -start -from $port_reset_copies -to [get_ports port*_ready]
+  set_multicycle_path 1 -hold -start -from $port_reset_copies -to [get_ports port*_ready]
+  set spill_reset_copy [register_clock_pins u_cg_south/rst_out*]
+  set_multicycle_path 4 -setup -start -from $spill_reset_copy -to [get_ports {spill_valid spill_lane_valid[*]}]
+  set_multicycle_path 3 -hold -start -from $spill_reset_copy -to [get_ports {spill_valid spill_lane_valid[*]}]
+}
+
 # north to south, pass-through on clk_thru
 set_input_delay {*}$thru_ports -max 450 [get_ports thru_in*]
 set_input_delay {*}$thru_ports -min 0 [get_ports thru_in*]
@@ -157,15 +188,53 @@ set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb_ports -max 4000 $apb_outputs
 set_output_delay {*}$apb_ports -min 0 $apb_outputs
 
-# North, test pins on clk_core. The tester changes and samples them only at
-# the shift rate, so in func they keep 10% of the cycle (89 ps) outside and
-# in shift 4,000 ps of the 10 ns cycle.
-set test_delay [expr {$mode eq "func" ? 89 : 4000}]
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core_ports -max $test_delay $test_inputs
-set_input_delay {*}$core_ports -min 0 $test_inputs
-set_output_delay {*}$core_ports -max $test_delay [get_ports scan_out*]
-set_output_delay {*}$core_ports -min 0 [get_ports scan_out*]
+# North, test pins. The tester changes and samples them only at the shift
+# rate, so in func they keep 10% of their clock's cycle outside and in shift
+# 4,000 ps of the 10 ns cycle. The scan stage gives the top's pclk chain
+# scan_in[50] and scan_out[50], and its clk_thru chain bit 51. Every other
+# chain, the partitions' included, shifts on a clk_core family clock.
+proc test_delay {clock} {
+  global mode
+  if {$mode eq "shift"} { return 4000 }
+  return [expr {round(0.1 * [get_property [get_clocks $clock] period])}]
+}
+set core_test_inputs {}
+foreach port [get_ports {scan_en test_mode scan_in[*]}] {
+  if {[get_name $port] ni {scan_in[50] scan_in[51]}} { lappend core_test_inputs $port }
+}
+set core_test_outputs {}
+foreach port [get_ports {scan_out[*]}] {
+  if {[get_name $port] ni {scan_out[50] scan_out[51]}} { lappend core_test_outputs $port }
+}
+foreach {ports_in ports_out clock timing} [list \
+    $core_test_inputs $core_test_outputs clk_core $core_ports \
+    [get_ports {scan_in[50]}] [get_ports {scan_out[50]}] pclk $apb_ports \
+    [get_ports {scan_in[51]}] [get_ports {scan_out[51]}] clk_thru $thru_ports] {
+  set delay [test_delay $clock]
+  set_input_delay {*}$timing -max $delay $ports_in
+  set_input_delay {*}$timing -min 0 $ports_in
+  set_output_delay {*}$timing -max $delay $ports_out
+  set_output_delay {*}$timing -min 0 $ports_out
+}
+
+# In shift, hold scan_en at 1 on the SE pins of the pclk and clk_thru scan
+# flops. scan_en is timed on clk_core, so its path to these flops would be a
+# crossing, bounded by one clk_core period against its input delay of 4,000
+# ps. The rest of scan_en stays free (see the mode selection). Before the
+# scan stage these flops have no SE pin and there is no chain to hold.
+if {$mode eq "shift"} {
+  set async_enables {}
+  foreach clock {pclk clk_thru} {
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "SE"} { lappend async_enables $pin }
+      }
+    }
+  }
+  if {[llength $async_enables]} {
+    set_case_analysis 1 $async_enables
+  }
+}
 
 # Asynchronous inputs and crossings
 
@@ -181,7 +250,7 @@ set_false_path -hold -from [get_ports rst_core_n]
 # spill_valid, and a bound to the gate's own pin would stop the timing of the
 # functional paths through it. These pin-to-pin paths are therefore left out,
 # and the minimum reset length covers them.
-set_false_path -from [get_ports rst_core_n] -to [get_ports {port*_ready deq_req_ready deq_valid spill_valid}]
+set_false_path -from [get_ports rst_core_n] -to [get_ports {port*_ready deq_req_ready deq_valid spill_valid spill_lane_valid[*]}]
 
 # rst_apb_n asserts asynchronously into the APB reset synchroniser.
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_apb_n]
@@ -195,3 +264,17 @@ set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -to $core_family
 set_false_path -hold -from [get_clocks pclk] -to $core_family
 set_max_delay 889 -ignore_clock_latency -from $core_family -to [get_clocks pclk]
 set_false_path -hold -from $core_family -to [get_clocks pclk]
+
+# The flow times scan_en and test_mode in func, where sign-off holds them at
+# 0. They change only at the shift rate, so their paths get the shift budget
+# here: seven clk_core cycles (6,223 ps) within the clk_core family, against
+# the 6,000 ps that shift leaves after its input delay of 4,000 ps, with hold
+# on the launching edge, and the same bound to the pclk and clk_thru flops,
+# which these clk_core-timed pins reach as a crossing. Sign-off times these
+# paths in shift, where the pclk and clk_thru flops have their SE held.
+if {$in_flow} {
+  set_multicycle_path 7 -setup -start -from [get_ports {scan_en test_mode}] -to $core_family
+  set_multicycle_path 6 -hold -start -from [get_ports {scan_en test_mode}] -to $core_family
+  set_max_delay 6223 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks {pclk clk_thru}]
+  set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks {pclk clk_thru}]
+}

@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := $(BUILD)/flow
 ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
 NUM_CORES ?= $(THREADS)
+PYTHON_EXE ?= python3
 
 # DFFHQx4 is the only flop with Q and has no scan twin, so synthesis must not
 # use it. The platform sets this list with '=', so it is given here on make's
@@ -18,59 +19,168 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 PORT_BUILD := $(FLOW_BUILD)/qbm_port
 TOP_BUILD := $(FLOW_BUILD)/quillwort_bm
 
+# sign-off's files of the partition and its views for the top
+PORT_OUT := $(BUILD)/qbm_port
+
 PORT_RTL := rtl/qbm_pkg.sv $(wildcard rtl/qbm_port*.sv)
 TOP_RTL := $(wildcard rtl/*.sv)
 
 # Each stage of the own flow runs one script on the level's database, with
-# the Vt list of the level's synthesis, and logs beside it.
+# the Vt list of the level's synthesis, and logs beside it (with an optional
+# suffix to the log's name).
 vt_list = $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/$(1)/config.mk)
 
 define run_stage
 	mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
 	set -o pipefail; LEVEL=$(1) VT_LIST='$(call vt_list,$(1))' PROJECT_ROOT=$(CURDIR) \
 		FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_HOME=$(FLOW_HOME) $(3) \
-		$(OPENROAD) flow/scripts/$(2).tcl 2>&1 | tee $(FLOW_BUILD)/$(1)/logs/$(2).log
+		$(OPENROAD) flow/scripts/$(2).tcl 2>&1 | tee $(FLOW_BUILD)/$(1)/logs/$(2)$(4).log
 endef
 
+# Stages rerun when the content of their inputs changes, not their dates. A
+# stage depends on a stamp that holds the hash of its scripts, settings and
+# constraints, and the stamp is rewritten only when that hash changes. A
+# stage's database still depends on the previous one by date.
+STAMPS := $(FLOW_BUILD)/stamps
+stamp = $(STAMPS)/$(1).sha256
+
+define content_stamp
+$(call stamp,$(1)): FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@echo '$(3)' >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: inputs of $(1) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+LOAD_SCRIPTS := flow/scripts/load.tcl flow/scripts/platform.tcl
+PORT_STAGE := $(LOAD_SCRIPTS) constraints/qbm_port.sdc
+TOP_STAGE := $(LOAD_SCRIPTS) constraints/quillwort_bm.sdc
+
+$(eval $(call content_stamp,synth-port,flow/qbm_port/config.mk flow/scripts/synth.tcl $(PORT_RTL),$(SYNTH_DONT_USE)))
+$(eval $(call content_stamp,synth-top,flow/quillwort_bm/config.mk flow/scripts/synth.tcl $(TOP_RTL),$(SYNTH_DONT_USE)))
+$(eval $(call content_stamp,counts-port,flow/scripts/cell_counts.tcl flow/qbm_port/settings.tcl $(LOAD_SCRIPTS)))
+$(eval $(call content_stamp,counts-top,flow/scripts/cell_counts.tcl flow/quillwort_bm/settings.tcl $(LOAD_SCRIPTS)))
+$(eval $(call content_stamp,floorplan-port,flow/scripts/port_floorplan.tcl flow/qbm_port/settings.tcl $(LOAD_SCRIPTS)))
+$(eval $(call content_stamp,pdn-port,flow/scripts/port_pdn.tcl $(LOAD_SCRIPTS)))
+$(eval $(call content_stamp,scan-port,flow/scripts/scan.tcl $(PORT_STAGE)))
+$(eval $(call content_stamp,place-port,flow/scripts/place.tcl $(PORT_STAGE)))
+$(eval $(call content_stamp,cts-port,flow/scripts/cts.tcl $(PORT_STAGE)))
+$(eval $(call content_stamp,repair-port,flow/scripts/repair.tcl flow/scripts/timing_report.tcl $(PORT_STAGE)))
+$(eval $(call content_stamp,groute-port,flow/scripts/global_route.tcl flow/scripts/timing_report.tcl $(PORT_STAGE)))
+$(eval $(call content_stamp,droute-port,flow/scripts/detailed_route.tcl $(PORT_STAGE)))
+$(eval $(call content_stamp,antenna-port,flow/scripts/antenna.tcl $(PORT_STAGE)))
+$(eval $(call content_stamp,fill-port,flow/scripts/fill.tcl $(PORT_STAGE)))
+$(eval $(call content_stamp,final-port,flow/scripts/final.tcl flow/scripts/timing_report.tcl $(PORT_STAGE)))
+$(eval $(call content_stamp,views-port,flow/scripts/views.tcl $(PORT_STAGE)))
+$(eval $(call content_stamp,floorplan-top,flow/scripts/top_floorplan.tcl flow/quillwort_bm/settings.tcl $(LOAD_SCRIPTS)))
+$(eval $(call content_stamp,pdn-top,flow/scripts/top_pdn.tcl $(LOAD_SCRIPTS)))
+$(eval $(call content_stamp,scan-top,flow/scripts/scan.tcl $(TOP_STAGE)))
+$(eval $(call content_stamp,place-top,flow/scripts/place.tcl $(TOP_STAGE)))
+
 .PHONY: synth-port synth-top floorplan-port floorplan-top pdn-port pdn-top scan-port scan-top \
-	place-port place-top early-port early-top check-floorplan check-floorplan-port check-floorplan-top \
-	flow-port flow-top
+	place-port place-top cts-port route-port final-port views-port flow-port flow-top \
+	early-port early-top check-floorplan check-floorplan-port check-floorplan-top check-floorplan-damaged \
+	check-place-port check-place-port-bad-sdc
 
 # Synthesis stops at ORFS's netlist. Its own database step would need the
-# partition's abstract at the top, and the own stages read the netlist.
-synth-port: $(PORT_BUILD)/1_synth.v
-synth-top: $(TOP_BUILD)/1_synth.v
+# partition's abstract at the top, and the own stages read the netlist. The
+# stamp does not reach ORFS, so its results are cleared to make it run again.
+synth-port: $(PORT_BUILD)/reports/cell_counts.rpt
+synth-top: $(TOP_BUILD)/reports/cell_counts.rpt
 
-$(PORT_BUILD)/1_synth.v: flow/qbm_port/config.mk $(PORT_RTL)
+$(PORT_BUILD)/1_synth.v: $(call stamp,synth-port)
+	rm -rf $(ORFS_WORK)/*/asap7/qbm_port
 	$(ORFS) DESIGN_CONFIG=$(abspath flow/qbm_port/config.mk) $(ORFS_WORK)/results/asap7/qbm_port/base/1_2_yosys.v
-	mkdir -p $(@D)/reports
+	mkdir -p $(@D) $(PORT_OUT)
 	cp $(ORFS_WORK)/results/asap7/qbm_port/base/1_2_yosys.v $@
+	cp $@ $(PORT_OUT)/synth.v
+
+$(PORT_BUILD)/reports/cell_counts.rpt: $(PORT_BUILD)/1_synth.v $(call stamp,counts-port)
 	$(call run_stage,qbm_port,cell_counts)
 
-$(TOP_BUILD)/1_synth.v: flow/quillwort_bm/config.mk $(TOP_RTL)
+$(TOP_BUILD)/1_synth.v: $(call stamp,synth-top)
+	rm -rf $(ORFS_WORK)/*/asap7/quillwort_bm
 	$(ORFS) DESIGN_CONFIG=$(abspath flow/quillwort_bm/config.mk) $(ORFS_WORK)/results/asap7/quillwort_bm/base/1_2_yosys.v
-	mkdir -p $(@D)/reports
+	mkdir -p $(@D)
 	cp $(ORFS_WORK)/results/asap7/quillwort_bm/base/1_2_yosys.v $@
+
+# The top's count links the partitions through the abstract that place-port
+# writes.
+$(TOP_BUILD)/reports/cell_counts.rpt: $(TOP_BUILD)/1_synth.v $(PORT_BUILD)/qbm_port.lef $(call stamp,counts-top)
 	$(call run_stage,quillwort_bm,cell_counts,BLOCK_LEFS=$(abspath $(PORT_BUILD)/qbm_port.lef))
 
-# partition stages
+# partition through placement
 floorplan-port: $(PORT_BUILD)/2_floorplan.odb
 pdn-port: $(PORT_BUILD)/3_pdn.odb
 scan-port: $(PORT_BUILD)/4_scan.odb
 place-port: $(PORT_BUILD)/5_place.odb
 
-$(PORT_BUILD)/2_floorplan.odb: $(PORT_BUILD)/1_synth.v flow/scripts/port_floorplan.tcl flow/qbm_port/settings.tcl \
-		flow/scripts/load.tcl flow/scripts/platform.tcl
+$(PORT_BUILD)/2_floorplan.odb: $(PORT_BUILD)/1_synth.v $(call stamp,floorplan-port)
 	$(call run_stage,qbm_port,port_floorplan)
 
-$(PORT_BUILD)/3_pdn.odb: $(PORT_BUILD)/2_floorplan.odb flow/scripts/port_pdn.tcl
+$(PORT_BUILD)/3_pdn.odb: $(PORT_BUILD)/2_floorplan.odb $(call stamp,pdn-port)
 	$(call run_stage,qbm_port,port_pdn)
 
-$(PORT_BUILD)/4_scan.odb: $(PORT_BUILD)/3_pdn.odb flow/scripts/scan.tcl constraints/qbm_port.sdc
+$(PORT_BUILD)/4_scan.odb: $(PORT_BUILD)/3_pdn.odb $(call stamp,scan-port)
 	$(call run_stage,qbm_port,scan)
 
-$(PORT_BUILD)/5_place.odb: $(PORT_BUILD)/4_scan.odb flow/scripts/place.tcl constraints/qbm_port.sdc
+$(PORT_BUILD)/5_place.odb $(PORT_BUILD)/qbm_port.lef &: $(PORT_BUILD)/4_scan.odb $(call stamp,place-port)
 	$(call run_stage,qbm_port,place)
+
+# partition back end
+cts-port: $(PORT_BUILD)/7_repair.odb
+route-port: $(PORT_BUILD)/10_antenna.odb
+final-port: $(PORT_OUT)/final.gds
+views-port: $(PORT_OUT)/qbm_port_SS.lib $(PORT_OUT)/qbm_port_TT.lib $(PORT_OUT)/qbm_port_FF.lib
+
+$(PORT_BUILD)/6_cts.odb: $(PORT_BUILD)/5_place.odb $(call stamp,cts-port)
+	$(call run_stage,qbm_port,cts)
+
+$(PORT_BUILD)/7_repair.odb: $(PORT_BUILD)/6_cts.odb $(call stamp,repair-port)
+	$(call run_stage,qbm_port,repair)
+
+$(PORT_BUILD)/8_groute.odb: $(PORT_BUILD)/7_repair.odb $(call stamp,groute-port)
+	$(call run_stage,qbm_port,global_route)
+
+$(PORT_BUILD)/9_route.odb: $(PORT_BUILD)/8_groute.odb $(call stamp,droute-port)
+	$(call run_stage,qbm_port,detailed_route)
+
+$(PORT_BUILD)/10_antenna.odb: $(PORT_BUILD)/9_route.odb $(call stamp,antenna-port)
+	$(call run_stage,qbm_port,antenna)
+
+$(PORT_BUILD)/11_fill.odb: $(PORT_BUILD)/10_antenna.odb $(call stamp,fill-port)
+	$(call run_stage,qbm_port,fill)
+
+# The final stage writes sign-off's database, the netlist, the DEF for the
+# GDS, the parasitics for the views and the abstract.
+$(PORT_OUT)/final.odb $(PORT_OUT)/final.def $(PORT_OUT)/final.spef $(PORT_OUT)/qbm_port.lef &: $(PORT_BUILD)/11_fill.odb $(call stamp,final-port)
+	mkdir -p $(PORT_OUT)
+	$(call run_stage,qbm_port,final,FINAL_DIR=$(abspath $(PORT_OUT)))
+
+# Merge the cells' GDS into the routed DEF with the platform's layer map. The
+# technology file names its LEFs relative to the DEF's folder, so it is
+# written there.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+vt_tags = $(patsubst %VT,%,$(call vt_list,$(1)))
+
+$(PORT_OUT)/final.gds: $(PORT_OUT)/final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(PORT_OUT)/klayout.lyt --reference-dir $(PORT_OUT) \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(foreach tag,$(call vt_tags,qbm_port),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+	set -o pipefail; klayout -zz -rd design_name=qbm_port -rd in_def=$(PORT_OUT)/final.def \
+		-rd in_files="$(foreach tag,$(call vt_tags,qbm_port),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)" \
+		-rd seal_file= -rd out_file=$@.new -rd tech_file=$(PORT_OUT)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PORT_BUILD)/logs/gds.log
+	mv $@.new $@
+
+# Each corner's timing view is written in a session of its own, since with
+# several corners loaded every view takes the slow clock-to-output.
+$(PORT_OUT)/qbm_port_%.lib: $(PORT_OUT)/final.odb $(call stamp,views-port)
+	$(call run_stage,qbm_port,views,FINAL_DIR=$(abspath $(PORT_OUT)) CORNER=$*,_$*)
 
 # top stages, with the partition read as its abstract
 TOP_BLOCKS := BLOCK_LEFS=$(abspath $(PORT_BUILD)/qbm_port.lef)
@@ -80,17 +190,16 @@ pdn-top: $(TOP_BUILD)/3_pdn.odb
 scan-top: $(TOP_BUILD)/4_scan.odb
 place-top: $(TOP_BUILD)/5_place.odb
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(PORT_BUILD)/5_place.odb flow/scripts/top_floorplan.tcl \
-		flow/quillwort_bm/settings.tcl flow/scripts/load.tcl flow/scripts/platform.tcl
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(PORT_BUILD)/qbm_port.lef $(call stamp,floorplan-top)
 	$(call run_stage,quillwort_bm,top_floorplan,$(TOP_BLOCKS))
 
-$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/scripts/top_pdn.tcl
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(call stamp,pdn-top)
 	$(call run_stage,quillwort_bm,top_pdn,$(TOP_BLOCKS))
 
-$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb flow/scripts/scan.tcl constraints/quillwort_bm.sdc
+$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb $(call stamp,scan-top)
 	$(call run_stage,quillwort_bm,scan,$(TOP_BLOCKS))
 
-$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/scripts/place.tcl constraints/quillwort_bm.sdc
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb $(call stamp,place-top)
 	$(call run_stage,quillwort_bm,place,$(TOP_BLOCKS))
 
 # each level through placement and its check
@@ -119,6 +228,25 @@ check-floorplan-damaged: $(PORT_BUILD)/5_place.odb
 		echo "check-floorplan-damaged: the check passed a damaged floorplan"; exit 1; \
 	else echo "check-floorplan-damaged: the check failed as it must"; fi
 
+# Sign-off's two modes on the placed top: every register reached by a clock
+# edge (finding R10), and setup slack by clock. The check must fail on the
+# top's SDC with both test pins held at 1.
+MODES_TOP = LEVEL=quillwort_bm VT_LIST='$(call vt_list,quillwort_bm)' PROJECT_ROOT=$(CURDIR) \
+	FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_HOME=$(FLOW_HOME) $(TOP_BLOCKS)
+
+.PHONY: check-modes-top check-modes-top-held
+check-modes-top: $(TOP_BUILD)/5_place.odb
+	$(call run_stage,quillwort_bm,top_modes,$(TOP_BLOCKS) MODE=func,_func)
+	$(call run_stage,quillwort_bm,top_modes,$(TOP_BLOCKS) MODE=shift,_shift)
+
+check-modes-top-held: $(TOP_BUILD)/5_place.odb
+	@if $(MODES_TOP) MODE=shift MODES_SDC=tests/cases/quillwort_bm_test_pins_held.sdc \
+			$(OPENROAD) flow/scripts/top_modes.tcl > $(TOP_BUILD)/logs/top_modes_held.log 2>&1; then \
+		echo "check-modes-top-held: the check passed with the test pins held"; exit 1; \
+	elif grep -q "registers without a clock" $(TOP_BUILD)/logs/top_modes_held.log; then \
+		echo "check-modes-top-held: the check failed on the held test pins as it must"; \
+	else tail -5 $(TOP_BUILD)/logs/top_modes_held.log; echo "check-modes-top-held: the check failed for another reason"; exit 1; fi
+
 # sign-off's early checks on the placed partition and the synthesized top
 early-port: $(PORT_BUILD)/5_place.odb
 	signoff run signoff/qbm_port.toml --early $< --out $(FLOW_BUILD)/early_port
@@ -128,8 +256,27 @@ early-top: $(TOP_BUILD)/1_synth.v
 
 # Checks on the placed partition. A constraint that matches nothing shows as a
 # warning of the timer when the SDC is read, so the log is searched for them.
+# PLACE_CHECKS_SDC names another SDC for the checks, relative to the root.
+PLACE_CHECKS_SDC ?= constraints/qbm_port.sdc
+UNMATCHED := STA-0(349|350|363|366|367|471)|not found|no valid objects
+
 check-place-port: $(PORT_BUILD)/5_place.odb
-	$(call run_stage,qbm_port,place_checks)
-	@if grep -E "STA-0(349|350|363|366|367|471)|not found|no valid objects" $(FLOW_BUILD)/qbm_port/logs/place_checks.log; then \
+	$(call run_stage,qbm_port,place_checks,SDC_FILE=$(PLACE_CHECKS_SDC))
+	@if grep -E "$(UNMATCHED)" $(FLOW_BUILD)/qbm_port/logs/place_checks.log; then \
 		echo "check-place-port: a constraint matches nothing"; exit 1; \
 	else echo "check-place-port: every constraint matches"; fi
+
+# The checks must fail on tests/cases/qbm_port_unmatched.sdc, which adds to
+# the partition's SDC one constraint on a port that the partition lacks, and
+# must fail for that reason.
+check-place-port-bad-sdc: $(PORT_BUILD)/5_place.odb
+	mkdir -p $(FLOW_BUILD)/tests
+	@if $(MAKE) --no-print-directory check-place-port PLACE_CHECKS_SDC=tests/cases/qbm_port_unmatched.sdc \
+			> $(FLOW_BUILD)/tests/place_checks_unmatched.log 2>&1; then \
+		echo "check-place-port-bad-sdc: the checks passed an SDC with an unmatched constraint"; exit 1; \
+	elif grep -q "check-place-port: a constraint matches nothing" $(FLOW_BUILD)/tests/place_checks_unmatched.log; then \
+		echo "check-place-port-bad-sdc: the checks failed on the unmatched constraint as they must"; \
+	else \
+		tail -20 $(FLOW_BUILD)/tests/place_checks_unmatched.log; \
+		echo "check-place-port-bad-sdc: the checks failed for another reason"; exit 1; \
+	fi

@@ -47,16 +47,25 @@ puts "check: $level from $database, die [expr {[$die dx] / double($dbu)}] x [exp
 set height [expr {[$die dy] / double($dbu)}]
 report outline [expr {abs($height - $die_height) < 0.001}] "die height $height um, target $die_height um"
 
-# utilization of the free rows by placed cells
+# utilization of the rows that no keep-out covers, by placed cells
 set row_area 0.0
+set blocked_area 0.0
+set blockage_boxes {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blockage_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + [$box dx] * double([$box dy]) / $dbu / $dbu}]
-}
-set blocked_area 0.0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  set blocked_area [expr {$blocked_area + [$box getDX] * double([$box getDY]) / $dbu / $dbu}]
+  foreach zone $blockage_boxes {
+    lassign $zone x0 y0 x1 y1
+    set width [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+    set height [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+    if {$width > 0 && $height > 0} {
+      set blocked_area [expr {$blocked_area + $width * double($height) / $dbu / $dbu}]
+    }
+  }
 }
 set cell_area 0.0
 set unplaced 0

@@ -38,6 +38,7 @@ check function_port signoff_run signoff/qbm_port.toml --only lock,design,bench -
 # partition flow through global placement
 check flow_port make --no-print-directory place-port THREADS=$THREADS
 check place_checks_port make --no-print-directory check-place-port
+check place_checks_bad_sdc make --no-print-directory check-place-port-bad-sdc
 
 # floorplan and scan targets on the placed partition, and once on a bad input
 check floorplan_port make --no-print-directory check-floorplan-port

@@ -86,4 +86,6 @@ reason = "scan chains are stitched into the placed design; the RTL declares the 
 # the hardened partition, placed eight times; its views come from its own flow
 [[macro]]
 name = "qbm_port"
-lef = "build/flow/qbm_port/qbm_port.lef"
+lef = "build/qbm_port/qbm_port.lef"
+gds = "build/qbm_port/final.gds"
+lib = { slow = "build/qbm_port/qbm_port_SS.lib", typical = "build/qbm_port/qbm_port_TT.lib", fast = "build/qbm_port/qbm_port_FF.lib" }

@@ -24,6 +24,12 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 889
 
+# Gate the clocks of enabled registers ahead of flop mapping. A group of
+# fewer than four flops keeps its enable muxes, since an ICGx1 (0.262 um2)
+# takes the area of about three of them and adds a sink to the tree.
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/scripts/synth.tcl
+export CLOCK_GATE_MIN_FLOPS ?= 4
+
 # keep every unit by name
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0

@@ -2,6 +2,7 @@
 
 set design_name qbm_port
 set sdc_file constraints/qbm_port.sdc
+set macro_names {}
 
 # floorplan
 set die_height 56.16
@@ -17,6 +18,7 @@ set east_pin_patterns {word_* credit adm_* buf_low spill_low stat_* clk_core clk
 
 # power grid
 set supply_pin_layer M5
+set supply_strap_pitch 10.8
 set supply_top_layer M5
 
 # scan
@@ -31,6 +33,20 @@ set scan_excluded {}
 set place_density 0.66
 set place_utilization_limit 0.70
 set max_fanout 24
+set place_max_displacement {27 27}
+
+# Clock tree. Clock wires are estimated on M5, which carries them. The
+# platform's figure of 51 ohm/um fits M2, and M5 has 19.
+set clock_wire_layer M5
+set clock_routing_layers M4-M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_balance_tolerance 10
+
+# timing repair
+set setup_margin 10
+set hold_margin 10
 
 # routing
 set min_routing_layer M2

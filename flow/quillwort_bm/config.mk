@@ -30,6 +30,11 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 889
 
+# Gate the clocks of enabled registers ahead of flop mapping, as in the
+# partition. The clock groups' own gates come from the RTL.
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/scripts/synth.tcl
+export CLOCK_GATE_MIN_FLOPS ?= 4
+
 # keep every unit by name
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0

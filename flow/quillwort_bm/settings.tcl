@@ -2,29 +2,44 @@
 
 set design_name quillwort_bm
 set sdc_file constraints/quillwort_bm.sdc
+set macro_names {fakeram_256x128 fakeregfile_128x64}
 
 # floorplan
 set die_height 570.0
-set plan_die_width 382.0
-set strip_width 6.0
 set band_height 25.0
+set strip_width 6.0
 set channel_limit 10.0
 set port_count 8
-set spine_width 40.0
-set bank_channel 18.0
-set east_width 24.0
+set macro_halo 2.0
+set width_grid 0.54
+set target_utilization 0.58
+set growth_allowance 0.10
+
+# The spine and the east zone are sized from the cells of these units. The
+# bands have a fixed height and are only reported.
+set spine_units {u_ingress u_link u_apb_bridge u_clock_gen u_cg_spine u_cg_port*}
+set east_units {u_dequeue}
+set north_units {u_estimator u_apb u_adm_broadcast u_cg_north}
+set south_units {u_spill u_cg_south}
+set east_min_width 10.0
+
+# A logic channel holds six banks' input registers and write muxes and about
+# five hold buffers on each macro input, some 1,700 um2 or 6 um of rows over
+# the field. The rest of its 18 um reaches the 270 pins on each macro edge.
+# The back channel is the two halos and a few rows for read-data repeaters.
 set bank_columns 4
 set bank_rows 6
-set macro_halo 2.0
+set bank_channel 18.0
+set back_channel 8.0
+
 set tap_distance 25
+set port_buffer BUFx4_ASAP7_75t_L
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set west_pin_patterns {port* clk_half_out clk_core rst_core_n}
 set east_pin_patterns {deq_*}
 set south_pin_patterns {spill_* clk_qtr_out thru_out*}
 set north_pin_patterns {apb_* pclk rst_apb_n clk_thru scan_en test_mode scan_in* scan_out* thru_in*}
-set target_utilization 0.58
-set growth_allowance 0.10
 
 # power grid
 set supply_top_layer M9
@@ -33,15 +48,23 @@ set supply_top_layer M9
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
-set scan_chain_count 12
-set scan_port_bits {40 41 42 43 44 45 46 47 48 49 50 51}
+set scan_chain_count 32
+set scan_port_bits {40 41 42 43 44 45 46 47 48 49 50 51 52 53 54 55 56 57 58 59 60 61 62 63 64 65 66 67 68 69 70 71}
+set scan_domain_bits {pclk 50 clk_thru 51}
 set scan_chain_limit 2000
-set scan_excluded {*_sync/stage1* *_sync/stage2*}
+set scan_excluded {*_sync/stage1* *_sync/sync_out*}
 
 # placement
 set place_density 0.66
 set place_utilization_limit 0.70
 set max_fanout 24
+set place_max_displacement {110 110}
+
+# Repair only the worst endpoint at each step. About 13,700 endpoints fail
+# by logic depth in the ingress, the bank writes and the estimator, and a
+# full repair of them ran over 30 minutes for 1,200 moves; this one takes
+# about 8.
+set place_repair_options {-repair_tns 0}
 
 # routing
 set min_routing_layer M2

@@ -44,8 +44,9 @@ foreach inst [$block getInsts] {
 }
 
 # Sort each cell into its unit and kind. Macros and partitions are counted
-# apart and left out of the cells and their area.
-set columns {cells flops enable_muxes buffers inverters ties macros logic area}
+# apart and left out of the cells and their area. Clock gates, whether from
+# the RTL or from synthesis, have a column of their own.
+set columns {cells flops enable_muxes clock_gates buffers inverters ties macros logic area}
 set units {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -57,6 +58,8 @@ foreach inst [$block getInsts] {
     set kind macros
   } elseif {[string match {DFF*} $cell] || [string match {SDF*} $cell]} {
     set kind flops
+  } elseif {[string match {ICG*} $cell]} {
+    set kind clock_gates
   } elseif {[dict exists $enable_muxes $name]} {
     set kind enable_muxes
   } elseif {[string match {BUF*} $cell]} {
@@ -84,12 +87,12 @@ foreach unit $units {
 
 # report
 set report [open $level_build/reports/cell_counts.rpt w]
-set line [format "%-16s %8s %8s %8s %8s %9s %5s %6s %8s %9s" unit cells flops enable buffers inverters ties macros logic area_um2]
+set line [format "%-16s %8s %8s %8s %6s %8s %9s %5s %6s %8s %9s" unit cells flops enable gates buffers inverters ties macros logic area_um2]
 puts $line
 puts $report $line
 foreach unit [concat [lsort $units] total] {
-  set line [format "%-16s %8d %8d %8d %8d %9d %5d %6d %8d %9.1f" $unit $count($unit,cells) $count($unit,flops) \
-    $count($unit,enable_muxes) $count($unit,buffers) $count($unit,inverters) $count($unit,ties) $count($unit,macros) \
+  set line [format "%-16s %8d %8d %8d %6d %8d %9d %5d %6d %8d %9.1f" $unit $count($unit,cells) $count($unit,flops) \
+    $count($unit,enable_muxes) $count($unit,clock_gates) $count($unit,buffers) $count($unit,inverters) $count($unit,ties) $count($unit,macros) \
     $count($unit,logic) $count($unit,area)]
   puts $line
   puts $report $line

@@ -18,6 +18,9 @@ set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 source $platform_dir/setRC.tcl
+if {[info exists clock_wire_layer]} {
+  set_wire_rc -clock -layer $clock_wire_layer
+}
 if {$read_constraints} {
   read_sdc $::env(PROJECT_ROOT)/$sdc_file
 }

@@ -13,14 +13,17 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 # drives through one long string of buffers.
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
-repair_design
+set design_options [expr {[info exists place_design_options] ? $place_design_options : {}}]
+repair_design {*}$design_options
 
 # Repair setup before the tree, mostly by sizing the trees that repair_design
-# built of BUFx2.
-repair_timing -setup -setup_margin 0
+# built of BUFx2. A level can limit the effort in its settings.
+set repair_options [expr {[info exists place_repair_options] ? $place_repair_options : {}}]
+repair_timing -setup -setup_margin 0 {*}$repair_options
 
-# legalize
-detailed_placement
+# Legalize. At the top, repair buffers on nets that cross a partition land
+# far from any row, so the reach (in um) is wide there.
+detailed_placement -max_displacement $place_max_displacement
 optimize_mirroring
 check_placement -verbose
 

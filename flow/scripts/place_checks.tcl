@@ -1,8 +1,12 @@
 # Checks on a placed level
 
 set start $::env(FLOW_BUILD)/$::env(LEVEL)/5_place.odb
-set read_constraints 1
+set read_constraints 0
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+
+# read the SDC that the make target names
+puts "place_checks: constraints $::env(SDC_FILE)"
+read_sdc $::env(PROJECT_ROOT)/$::env(SDC_FILE)
 set failures 0
 
 # look for unclocked registers and unconstrained endpoints

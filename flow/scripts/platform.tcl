@@ -6,7 +6,6 @@ set vt_tags {}
 foreach vt $::env(VT_LIST) {
   lappend vt_tags [string map {VT ""} $vt]
 }
-set macro_names {fakeram_256x128 fakeregfile_128x64}
 
 source $platform_dir/liberty_suppressions.tcl
 
@@ -24,19 +23,27 @@ if {[info exists ::env(BLOCK_LEFS)]} {
   }
 }
 
-# Read the slow corner only. Placement needs no other, and a second corner
-# here would need its own copy of each macro view, since OpenSTA ignores a
-# second read of one library (STA-1140). The macros ship a typical view only,
+# Read the slow corner alone unless the stage names its corners. A second
+# corner needs its own copy of each macro view, since OpenSTA ignores a second
+# read of one library (STA-1140). The macros ship a typical view only,
 # derated in the SDC.
-foreach tag $vt_tags {
-  set vt ${tag}VT
-  foreach file [list \
-      asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-      asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-      asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-      asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
-      asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz] {
-    read_liberty $library_dir/$file
+if {![info exists corners]} { set corners SS }
+if {[llength $corners] > 1} {
+  if {[llength $macro_names]} { error "platform: macros $macro_names have no view for each of the corners $corners" }
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach tag $vt_tags {
+    set vt ${tag}VT
+    foreach file [list \
+        asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+        asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+        asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+        asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+        asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
+      read_liberty {*}$corner_option $library_dir/$file
+    }
   }
 }
 foreach macro $macro_names {

@@ -72,12 +72,23 @@ proc bus {name high low} {
   return $bits
 }
 
+# Take every bit of the count buses as the netlist has them, highest first,
+# since the admitted count is split by path in later RTL.
+proc count_pins {} {
+  global block
+  set names {}
+  foreach term [$block getBTerms] {
+    if {[string match adm_count* [$term getName]]} { lappend names [$term getName] }
+  }
+  return [lsort -dictionary -decreasing $names]
+}
+
 # Order the east edge as the top sees it: statistics and admission from the
 # north band first, then levels, test pins, clocks and reset, credit and the
 # word stream.
 set east_control [concat \
   [bus stat_addr 6 0] [bus stat_data 31 0] \
-  adm_valid [bus adm_queue 5 0] [bus adm_state 1 0] [bus adm_epoch 3 0] [bus adm_count 5 0] \
+  adm_valid [bus adm_queue 5 0] [bus adm_state 1 0] [bus adm_epoch 3 0] [count_pins] \
   buf_low spill_low test_mode scan_en [bus scan_in 4 0] [bus scan_out 4 0] \
   rst_core_n clk_half clk_core credit \
   word_valid word_first word_last word_sop word_eop word_abort word_spill \

@@ -12,12 +12,15 @@ set_voltage_domain -power VDD -ground VSS
 
 # Rails on M1 and M2 follow the rows. M5 straps carry them to the top, whose
 # M6 straps land on them, so M5 holds the grid's pins and nothing goes higher.
-# A VDD and VSS pair every 5.4 um keeps the rail runs under 3 um and uses
-# about 6% of M5.
+# Each strap joins every rail through a stack of vias whose M3 and M4 pads
+# block routing, so the straps are kept sparse (supply_strap_pitch). A VDD and
+# VSS pair every 10.8 um keeps the rail runs under 5.4 um and uses about 3%
+# of M5.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $supply_strap_pitch -offset 1.5 \
+  -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 pdngen

@@ -60,8 +60,9 @@ proc net_of_port {name} {
   return $net
 }
 
-# Swap each plain flop for its scan twin in place. SDFH has only QN, like the
-# DFFHQN that synthesis used, so the logic is unchanged.
+# Swap each plain flop for its scan twin in place and join its supply pins.
+# SDFH has only QN, like the DFFHQN that synthesis used, so the logic is
+# unchanged.
 set scan_enable [net_of_port $scan_enable_port]
 set domains [dict create]
 set swapped 0
@@ -79,20 +80,54 @@ foreach inst [$block getInsts] {
   set nets {}
   foreach pin {D CLK QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
   set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
   odb::dbInst_destroy $inst
   set twin [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
   dict for {pin net} $nets { [$twin findITerm $pin] connect $net }
+  # keep a flop that the floorplan fixed where it was
+  if {$status in {FIRM LOCKED}} {
+    $twin setOrient $orient
+    $twin setLocation {*}$location
+    $twin setPlacementStatus $status
+  }
   [$twin findITerm SE] connect $scan_enable
   dict lappend domains $domain $name
   incr swapped
 }
+global_connect
 puts "scan: $swapped flops swapped, $kept kept out"
+
+# Join the test pin of every clock gate that synthesis added to scan_en, so
+# that in shift every gated register shifts. Synthesis ties those pins low.
+# The clock groups' own gates take test_mode in the RTL and are left alone.
+set joined 0
+set left {}
+foreach inst [$block getInsts] {
+  if {![string match {ICG*} [[$inst getMaster] getName]]} continue
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq "NULL"} { error "scan: [$inst getName] has no net on SE" }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match {TIELO*} [[[$driver getInst] getMaster] getName]]} {
+    lappend left [$inst getName]
+    continue
+  }
+  if {[string match {u_cg_*} [$inst getName]] || [string match {u_clock_gen/*} [$inst getName]]} {
+    error "scan: the clock group gate [$inst getName] has SE tied low"
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr joined
+}
+puts "scan: $joined clock gates from synthesis joined to $scan_enable_port, [llength $left] others left as wired"
 dict for {domain names} $domains {
   puts "scan: $domain has [llength $names] flops"
 }
 
 # Give every domain its share of the chains, at least enough to keep each
-# under the limit.
+# under the limit. A domain named in scan_domain_bits takes exactly those
+# ports, since the SDC times them on its clock.
 set scan_ports {}
 foreach term [$block getBTerms] {
   if {[regexp "^${scan_in_port}\\\[(\\d+)\\\]$" [$term getName] -> bit]} { lappend scan_ports $bit }
@@ -102,10 +137,16 @@ if {[info exists scan_port_bits]} { set scan_ports $scan_port_bits }
 if {[llength $scan_ports] != $scan_chain_count} {
   error "scan: [llength $scan_ports] scan ports for $scan_chain_count chains"
 }
+set fixed [expr {[info exists scan_domain_bits] ? $scan_domain_bits : {}}]
 set shares [dict create]
 set used 0
 dict for {domain names} $domains {
   set count [expr {int(ceil([llength $names] / double($scan_chain_limit)))}]
+  if {[dict exists $fixed $domain]} {
+    set given [llength [dict get $fixed $domain]]
+    if {$count > $given} { error "scan: $domain needs $count chains and has $given ports" }
+    set count $given
+  }
   dict set shares $domain $count
   incr used $count
 }
@@ -114,6 +155,7 @@ while {$used < $scan_chain_count} {
   set longest ""
   set longest_length 0
   dict for {domain names} $domains {
+    if {[dict exists $fixed $domain]} continue
     set length [expr {[llength $names] / double([dict get $shares $domain])}]
     if {$length > $longest_length} {
       set longest $domain
@@ -131,14 +173,17 @@ global_placement -timing_driven -density $place_density -skip_io
 
 # Cut each domain into bands from north to south, one a chain. A chain runs
 # west along the upper half of its band and back east along the lower half,
-# so it starts and ends near the east edge.
+# so it starts and ends near the east edge. Within a band, the flops behind
+# one clock gate follow each other, in the order in which the path meets
+# their gate. The tree skews gated groups against each other by tens of ps,
+# and every step of the chain between two groups can need a hold buffer.
 set chains {}
 dict for {domain names} $domains {
   set cells {}
   foreach name $names {
     set inst [$block findInst $name]
     lassign [$inst getLocation] x y
-    lappend cells [list $name $x $y]
+    lappend cells [list $name $x $y [[[$inst findITerm CLK] getNet] getName]]
   }
   set cells [lsort -real -decreasing -index 2 $cells]
   set count [dict get $shares $domain]
@@ -148,30 +193,44 @@ dict for {domain names} $domains {
     set half [expr {[llength $band] / 2}]
     set outward [lsort -real -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
     set inward [lsort -real -increasing -index 1 [lrange $band $half end]]
-    set order {}
-    foreach cell [concat $outward $inward] { lappend order [lindex $cell 0] }
+    set groups [dict create]
+    foreach cell [concat $outward $inward] { dict lappend groups [lindex $cell 3] [lindex $cell 0] }
+    set order [concat {*}[dict values $groups]]
     set top_y [lindex [lindex $band 0] 2]
     lappend chains [list $top_y $domain $order]
   }
 }
 set chains [lsort -real -decreasing -index 0 $chains]
 
-# Take the ports in the same north to south order as the chains.
+# Take the free ports in the same north to south order as the chains.
+set reserved [concat {*}[dict values $fixed]]
 set ordered_ports {}
 foreach bit $scan_ports {
+  if {$bit in $reserved} continue
   set term [$block findBTerm "${scan_in_port}\[$bit\]"]
   lappend ordered_ports [list $bit [[$term getBBox] yMin] [[$term getBBox] xMin]]
 }
 set ordered_ports [lsort -integer -decreasing -index 1 [lsort -integer -index 2 $ordered_ports]]
+set assignments {}
+foreach chain $chains {
+  set domain [lindex $chain 1]
+  if {[dict exists $fixed $domain]} {
+    set bits [dict get $fixed $domain]
+    lappend assignments $chain [lindex $bits 0]
+    dict set fixed $domain [lrange $bits 1 end]
+  } else {
+    lappend assignments $chain [lindex [lindex $ordered_ports 0] 0]
+    set ordered_ports [lrange $ordered_ports 1 end]
+  }
+}
 
 # Stitch. The first flop takes scan_in, each next one the previous QN, so the
 # data inverts at every stage. The last QN drives scan_out, through the port
 # buffer that synthesis left on the tied output.
 set report [open $level_build/reports/scan_chains.rpt w]
 puts $report [format "%-6s %-10s %7s  %-40s %s" port domain flops first last]
-foreach chain $chains port $ordered_ports {
+foreach {chain bit} $assignments {
   lassign $chain top_y domain order
-  set bit [lindex $port 0]
   set previous [net_of_port "${scan_in_port}\[$bit\]"]
   foreach name $order {
     set inst [$block findInst $name]

@@ -1,0 +1,63 @@
+# Clock tree
+
+set start $::env(FLOW_BUILD)/$::env(LEVEL)/5_place.odb
+set read_constraints 1
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $clock_routing_layers
+
+# build the trees
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf $clock_root_buffer -buf_list $clock_buffers
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balance the two trees at SS. The gearbox crosses between clk_half and
+# clk_core at their true edges, so the registers of both must clock together.
+# The earlier tree gets delay buffers at its root, next to its pin, until the
+# mean arrivals meet within the tolerance.
+set gap [expr {[mean_clock_arrival clk_half] - [mean_clock_arrival clk_core]}]
+puts [format "cts: clk_half mean arrival %+.1f ps from clk_core's" $gap]
+set early [expr {$gap > 0 ? "clk_core" : "clk_half"}]
+set early_term [$block findBTerm $early]
+set pin_x [[$early_term getBBox] xCenter]
+set pin_y [[$early_term getBBox] yCenter]
+set added 0
+while {abs($gap) > $clock_balance_tolerance && $added < 40} {
+  set net [get_nets [[$early_term getNet] getName]]
+  set location [list [expr {$pin_x / 1000.0 - 2.0}] [expr {$pin_y / 1000.0}]]
+  insert_buffer -net $net -buffer_cell $clock_delay_buffer -location $location \
+    -buffer_name ${early}_delay_$added -net_name ${early}_delay_net
+  estimate_parasitics -placement
+  set previous $gap
+  set gap [expr {[mean_clock_arrival clk_half] - [mean_clock_arrival clk_core]}]
+  incr added
+  if {abs($gap) > abs($previous)} {
+    puts [format "cts: buffer %d overshoots, gap %+.1f ps" $added $gap]
+    break
+  }
+}
+puts [format "cts: %d delay buffers on %s, clk_half mean arrival %+.1f ps from clk_core's" $added $early $gap]
+
+# legalize the tree and delay buffers
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# report both trees at SS
+set report [open $level_build/reports/cts.rpt w]
+foreach clock {clk_core clk_half} {
+  set line [format "cts: %s mean arrival %.1f ps" $clock [mean_clock_arrival $clock]]
+  puts $line
+  puts $report $line
+}
+puts $report [format "cts: clk_half minus clk_core %+.1f ps, %d delay buffers on %s" $gap $added $early]
+close $report
+report_clock_latency >> $level_build/reports/cts.rpt
+report_clock_skew >> $level_build/reports/cts.rpt
+report_checks -path_delay max -group_path_count 5 > $level_build/reports/cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 >> $level_build/reports/cts_paths.rpt
+
+write_db $level_build/6_cts.odb

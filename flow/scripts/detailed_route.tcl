@@ -1,0 +1,19 @@
+# Detailed route
+
+set start $::env(FLOW_BUILD)/$::env(LEVEL)/8_groute.odb
+set read_constraints 0
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $clock_routing_layers
+
+detailed_route -output_drc $level_build/reports/route_drc.rpt -output_maze $level_build/reports/route_maze.log -verbose 1
+
+# count what the router left
+set markers 0
+set handle [open $level_build/reports/route_drc.rpt]
+foreach line [split [read $handle] "\n"] {
+  if {[string match {violation type:*} [string trim $line]]} { incr markers }
+}
+close $handle
+puts "route: $markers violations left by the router"
+
+write_db $level_build/9_route.odb

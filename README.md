@@ -22,41 +22,47 @@ runs/, at the commits that runs/runs.csv gives.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | not run whole; lock, design and bench run | CI |
-| bench runs | 12 of 12 pass | 12 of 12 | bench-3 |
-| mutants caught | 85% of 30, 70% of 20 in control | 80%, 60% | mutants-1 |
-| `cells_per_cycle` | at least 1.0 | 0.9995 | bench-3, workload |
-| `port_gbps` | at least 100 | 132.45 | bench-3, port_gbps |
+| sign-off | SIGNOFF PASS at both levels | not run whole; lock, design, bench and mutants pass | CI, mutants-2 |
+| bench runs | 12 of 12 pass, under 40 s | 12 of 12, 27 s | bench-4 |
+| mutants caught | 85% of 30, 70% of 20 in control | 93%, 80% | mutants-2 |
+| `cells_per_cycle` | at least 1.0 | 0.9995 (exactly 1.0 over 16,384 cycles) | bench-4, banks-1 |
+| `port_gbps` | at least 100 | 132.45 | bench-4 |
 | first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-3, hazards |
-| partition cells | 21,000 planned, 63,000 size bar | 45,033 | synth-port-1 |
-| top cells | 19,000 planned, 57,000 size bar | 257,430 | synth-top-1 |
-| partition setup at placement, SS | within 5% of 889 ps | -12.0 ps | place-port-1 |
-| partition utilization | 58% | 54.0% | place-port-1 |
-| channels between partitions | at most 10 um | top not placed | |
-| clock insertion, skew, SLVT share, IR drop | 715 ps, 100 ps, 35%, 3% | not built yet | |
+| partition cells | 21,000 planned, 63,000 size bar | 31,201 | synth-port-2 |
+| top cells | 19,000 planned, 57,000 size bar | 207,222 | synth-top-2 |
+| partition setup at placement, SS | within 5% of 889 ps | +1.0 ps | place-port-2 |
+| partition utilization | 58% | 53.9% of 163.62 x 56.16 um | place-port-2 |
+| top setup at placement, SS | within 5% of 889 ps | -701 ps before the registered bank word | see runs/ |
+| channels between partitions | at most 10 um | 10 um | top floorplan |
+| clock insertion, skew, SLVT share, IR drop | 715 ps, 100 ps, 35%, 3% | partition trees 333 ps at SS; the rest not built yet | cts-port |
 
 ## What is closed and what is open
 
-Closed: the RTL of every unit at full size, the specification and interface
+Closed: the RTL of every unit at full size, with the corrected epoch rule
+(a queue changes path only through drop), the specification and interface
 document, the reference model and the self-checking testbench, the model
-checks of the link pipeline and the epoch rule (`make model`), the
-constraints of both levels and both modes, synthesis of both levels and the
-partition through placement with scan chains.
+checks of the link pipeline and the epoch rule (`make model`), mutants above
+their bars, the constraints of both levels and both modes, synthesis of both
+levels with clock gates, and the partition through placement with scan
+chains. `NUM_BANKS` is set to 12 (doc/specification.rst, bank count).
 
 Open, each listed in signoff/pending or in doc/design_review.rst:
 
+- The top's placed timing is far from 5% of the clk_core period. The
+  registered bank word (commit 2c16a2f) takes out the worst path, which was
+  701 ps short; the next are the reset fanout of the estimator's clk_qtr
+  flops and the spill lane path, and the top has not been placed again.
 - `line_rate` passes with one beat of margin: the fullest partition buffer
-  peaks at 12 beats and ready falls at 13.
-- The workload figure is two cells short of 1.0 in the 4,096-cycle window.
-- Mutants: 24 of 30 and 12 of 20 in control logic are caught, below the bars
-  of 85% and 70%. The 14 survivors need better tests.
-- The top is 257,430 cells against its size bar of 57,000, mostly storage in
-  flops with enable muxes (doc/specification.rst, cell counts).
-- The epoch model shows that the switching rule as written can reorder a
-  queue across the two paths. The corrected rule (switch through drop, with
-  admitted counts per path) is in doc/model_check.rst and is not in the RTL yet.
-- The top's floorplan, both clock trees, routing, GDS and every sign-off check
-  after placement.
+  peaks at 12 beats.
+- The workload figure is two cells short of 1.0 in the 4,096-cycle window,
+  from cells in flight at the window's edges.
+- The top is 207,222 cells against its size bar of 57,000, mostly flops and
+  the 12-word out-of-order ingress buffers (doc/specification.rst, cell counts).
+- Six mutants survive (runs/bench-1.rst); three are argued equivalent but
+  not proved.
+- Both clock trees at the top, routing and GDS of the top, and every
+  sign-off check after placement. Four-state, scan shift and flat timing
+  scripts do not exist yet.
 
 ## Tools
 
