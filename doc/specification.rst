@@ -119,7 +119,38 @@ The excess has four causes, and none of them is extra function:
 * The per-queue tables of the delay estimator (23,625 cells) and the link
   manager (23,424 cells) are held in flops.
 
-The planned sizes are corrected to the measured ones.
+Synthesis now gates the clock of every group of four or more flops that
+share an enable (``flow/scripts/synth.tcl``), which removes most of the
+enable muxes (runs ``synth-port-2`` and ``synth-top-2``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 17 19
+
+   * - Level
+     - Cells
+     - Flops
+     - Clock gates
+     - Area (um2)
+   * - ``qbm_port``, one copy
+     - 31,201
+     - 7,844
+     - 145
+     - 4,219
+   * - ``quillwort_bm``, own cells
+     - 207,222
+     - 40,598
+     - 948
+     - 28,080
+   * - Whole block
+     - 456,830
+     - 103,350
+     - 2,108
+     - 61,834
+
+The planned sizes are corrected to these measured ones. The partition is
+within its size bar, and the top is 3.6 times its bar of 57,000 cells, with
+the 12-word ingress buffers alone at 123,094 cells.
 
 Bank count
 ~~~~~~~~~~
