@@ -10,3 +10,11 @@ sta-top-1,quillwort_bm,synthesized netlist STA,b9a23d9,-1409,,,,,31794,257430,fu
 banks-1,quillwort_bm,RTL bench,25b2171,,,,,,,,11 banks: line_rate passes with the fullest buffer at 13 beats against 12 at 12 banks; bank count kept at 12
 bench-4,quillwort_bm,RTL bench,2c16a2f,,,,,,,,12 of 12 runs pass in 27 s; cells_per_cycle 0.9995; port_gbps 132.45; switch through drop checked
 mutants-2,quillwort_bm,mutants,2c16a2f,,,,,,,,28 of 30 and 16 of 20 control caught; 648 s
+synth-top-3,quillwort_bm,synthesis,wip,,,,,,27943,205966,RTL of 2c16a2f with clock gates; 40271 flops and 970 gates; partitions as black boxes
+place-top-1,quillwort_bm,global and detailed placement,wip,-1997.7,,,,,,,stopped in repair; scan_en and test_mode timed on clk_core in the flow; 48581 endpoints failing
+place-top-2,quillwort_bm,global and detailed placement,wip,-1711.1,,,,,,,stopped in repair; rst_core_n to spill_lane_valid not excepted; 15089 endpoints failing
+place-top-3,quillwort_bm,global and detailed placement,wip,,,,,,,,failed DPL-0033: repair resized logic cells of two clock groups that the floorplan had fixed
+place-top-4,quillwort_bm,global and detailed placement,wip,,,,,,,,failed DPL-0004: 483 taps in the partition channels
+place-top-5,quillwort_bm,global and detailed placement,wip,-701.3,-5036942.2,,,,36193,258200,flow timing at SS; ports to partition pins left unbuffered
+place-top-6,quillwort_bm,global and detailed placement,wip,-763.4,-4278349.0,,,,36332,257166,RTL of 2c16a2f; flow timing at SS; 67.6% of a 374.22 x 570 um core with macros
+early-top-1,quillwort_bm,signoff --early on place-top-6,wip,,,,,,,,SIGNOFF PARTIAL; lock placement exceptions sdc constrained pass

@@ -60,6 +60,11 @@ set place_utilization_limit 0.70
 set max_fanout 24
 set place_max_displacement {110 110}
 
+# Put repeaters on every wire over 150 um. The reset trees of the clock
+# groups and the enables from the clock generator to them had single wires
+# of about 390 ps after repair_design alone (place-top-6).
+set place_design_options {-max_wire_length 150}
+
 # Repair only the worst endpoint at each step. About 13,700 endpoints fail
 # by logic depth in the ingress, the bank writes and the estimator, and a
 # full repair of them ran over 30 minutes for 1,200 moves; this one takes
