@@ -32,7 +32,7 @@ runs/, at the commits that runs/runs.csv gives.
 | top cells | 19,000 planned, 57,000 size bar | 207,222 | synth-top-2 |
 | partition setup at placement, SS | within 5% of 889 ps | +1.0 ps | place-port-2 |
 | partition utilization | 58% | 53.9% of 163.62 x 56.16 um | place-port-2 |
-| top setup at placement, SS | within 5% of 889 ps | -701 ps before the registered bank word | see runs/ |
+| top setup at placement, SS | within 5% of 889 ps | -763 ps | place-top-6 |
 | channels between partitions | at most 10 um | 10 um | top floorplan |
 | clock insertion, skew, SLVT share, IR drop | 715 ps, 100 ps, 35%, 3% | partition trees 333 ps at SS; the rest not built yet | cts-port |
 
@@ -48,10 +48,11 @@ chains. `NUM_BANKS` is set to 12 (doc/specification.rst, bank count).
 
 Open, each listed in signoff/pending or in doc/design_review.rst:
 
-- The top's placed timing is far from 5% of the clk_core period. The
-  registered bank word (commit 2c16a2f) takes out the worst path, which was
-  701 ps short; the next are the reset fanout of the estimator's clk_qtr
-  flops and the spill lane path, and the top has not been placed again.
+- The top's placed timing is far from 5% of the clk_core period: -763 ps at
+  SS in place-top-6, after the registered bank word (commit 2c16a2f) took
+  out the path that was 701 ps short in place-top-5. Known causes are the
+  reset fanout of the estimator's clk_qtr flops, the spill-lane and bank-word
+  wires, and the ingress's logic depth.
 - `line_rate` passes with one beat of margin: the fullest partition buffer
   peaks at 12 beats.
 - The workload figure is two cells short of 1.0 in the 4,096-cycle window,
