@@ -59,7 +59,18 @@
     "inc": [],
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=port_gbps",
+      "+test=hazards",
+      "+test=overlap",
+      "+test=free_low",
+      "+test=spill",
+      "+test=epoch",
+      "+test=protocol",
+      "+test=line_rate",
+      "+test=reset_alone",
+      "+test=reset_min",
+      "+test=reset_phase"
     ],
     "timescale": "1ns/1ps"
   },

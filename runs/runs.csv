@@ -18,3 +18,12 @@ place-top-4,quillwort_bm,global and detailed placement,wip,,,,,,,,failed DPL-000
 place-top-5,quillwort_bm,global and detailed placement,wip,-701.3,-5036942.2,,,,36193,258200,flow timing at SS; ports to partition pins left unbuffered
 place-top-6,quillwort_bm,global and detailed placement,wip,-763.4,-4278349.0,,,,36332,257166,RTL of 2c16a2f; flow timing at SS; 67.6% of a 374.22 x 570 um core with macros
 early-top-1,quillwort_bm,signoff --early on place-top-6,wip,,,,,,,,SIGNOFF PARTIAL; lock placement exceptions sdc constrained pass
+place-top-7,quillwort_bm,global and detailed placement,wip,-668.7,-3814768.7,,,,36367,257442,repeaters on wires over 150 um; func at SS clk_core -668.7 clk_qtr -603.7 clk_half +311.2 clk_thru +60.8
+place-top-8,quillwort_bm,global and detailed placement,wip,,,,,,,,failed GPL-0304 with the bands fenced; fences taken out
+early-top-2,quillwort_bm,signoff --early on place-top-7,wip,,,,,,,,SIGNOFF PARTIAL; lock placement exceptions sdc constrained pass
+place-top-9,quillwort_bm,global and detailed placement,wip,-589.1,-3411207.2,,,,36409,257638,scan chains grouped by clock gate; func at SS clk_core -589.1 clk_qtr -454.7 clk_half +322.3 clk_thru +60.8; no unclocked register in func or shift
+early-top-3,quillwort_bm,signoff --early on place-top-9,wip,,,,,,,,SIGNOFF PARTIAL; lock placement exceptions sdc constrained pass
+place-top-10,quillwort_bm,global and detailed placement,wip,-798.3,-3636146.2,,,,37415,271290,experiment: top synthesized with ABC_AREA=1 (RTL and scripts of place-top-9); 271290 cells against 257638 and WNS -798.3 against -589.1; ABC_AREA stays 0
+coverage-top-1,quillwort_bm,RTL coverage,f1b936c,,,,,,,,signoff coverage passes: lines 99.85% and branches 99.02% over 12 runs
+coverage-port-1,qbm_port,RTL coverage,f1b936c,,,,,,,,signoff coverage fails: branches 86.67% (lines 90.09%) with only the workload run listed
+coverage-port-2,qbm_port,RTL coverage,f1b936c,,,,,,,,signoff coverage passes: lines 99.57% and branches 98.89% with all 12 runs listed
