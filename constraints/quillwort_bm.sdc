@@ -174,6 +174,19 @@ if {$mode eq "func"} {
   set_multicycle_path 3 -hold -start -from $spill_reset_copy -to [get_ports {spill_valid spill_lane_valid[*]}]
 }
 
+# Reset of the clk_qtr flops in the north and south bands. Each of u_cg_north
+# and u_cg_south keeps a clk_core copy (rst_qtr_q) that rises only on a clk_qtr
+# edge, the one before the release edge, and falls only in reset, after the
+# qtr gate has shut. The clock group asserts that no clk_qtr edge follows a
+# change within three clk_core cycles, so its paths to clk_qtr flops and gate
+# enables have four clk_core cycles, with hold on the launching edge. In shift
+# the clocks are not divided and the paths keep one cycle.
+if {$mode eq "func"} {
+  set qtr_reset_copies [register_clock_pins u_cg_*rst_qtr*]
+  set_multicycle_path 4 -setup -start -from $qtr_reset_copies -to [get_clocks clk_qtr]
+  set_multicycle_path 3 -hold -start -from $qtr_reset_copies -to [get_clocks clk_qtr]
+}
+
 # north to south, pass-through on clk_thru
 set_input_delay {*}$thru_ports -max 450 [get_ports thru_in*]
 set_input_delay {*}$thru_ports -min 0 [get_ports thru_in*]

@@ -3,7 +3,7 @@ module qbm_bank_arbiter
   import qbm_pkg::*;
 (
   input  logic                                clk,
-  input  logic                                rst_n,
+  input  logic                                rst_early_n,
   input  logic [NUM_BANKS-1:0]                claim,
   input  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] request,
   input  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] start,
@@ -12,6 +12,13 @@ module qbm_bank_arbiter
   output logic [NUM_BANKS-1:0]                bank_wr_en,
   output logic [NUM_BANKS-1:0][NUM_PORTS-1:0] bank_wr_select
 );
+
+  // Copy the reset from the release a cycle ahead, beside this unit's flops.
+  logic rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_n <= rst_early_n;
+  end
 
   // lowest set bit at or above the mask, else the lowest set bit
   function automatic logic [NUM_BANKS-1:0] pick_bank(input logic [NUM_BANKS-1:0] banks, input logic [NUM_BANKS-1:0] from);
@@ -39,44 +46,62 @@ module qbm_bank_arbiter
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] late_pointer_q;
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] early_pointer_q;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0] open_banks;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] candidate;
+  logic [NUM_BANKS-1:0]                candidate_mask;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] open_free;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] oldest_open;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] early_open;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0] kept_bank;
   logic [NUM_PORTS-1:0]                kept;
   logic [NUM_BANKS-1:0]                kept_mask;
-  logic [NUM_BANKS-1:0]                free_banks;
   logic [NUM_BANKS-1:0]                predicted;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] late_pick;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0] late_ask;
-  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] late_guess;
+  logic [NUM_PORTS-1:0]                guessed;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] early_pick;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] early_pick_guessed;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0] early_ask;
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] late_win;
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] early_win;
-  logic [NUM_PORTS-1:0]                late_won;
-  logic [NUM_PORTS-1:0]                early_won;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0] grant_next;
+  logic [NUM_PORTS-1:0]                grant_valid_next;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] early_next;
   logic [NUM_BANKS-1:0]                wr_en_next;
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] wr_select_next;
 
+  // The dequeue claim arrives late in the cycle, so everything that does not
+  // depend on it is formed first and the claim only masks.
+
   // drop the bank granted last cycle, its slot clears only now
   always_comb begin
+    candidate_mask = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       open_banks[p] = request[p] & ~grant_bank[p];
+      candidate[p] = early_q[p] & open_banks[p];
+      candidate_mask = candidate_mask | candidate[p];
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      open_free[p] = open_banks[p] & ~candidate_mask;
+      oldest_open[p] = open_banks[p] & start[p] & ~(start[p] << 1);
+      early_open[p] = open_banks[p] & ~early_q[p];
     end
   end
 
   // keep early matches whose bank is not claimed
   always_comb begin
-    kept_mask = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      kept_bank[p] = early_q[p] & open_banks[p] & ~claim;
+      kept_bank[p] = candidate[p] & ~claim;
       kept[p] = kept_bank[p] != '0;
-      kept_mask = kept_mask | kept_bank[p];
     end
-    free_banks = ~claim & ~kept_mask;
+    kept_mask = candidate_mask & ~claim;
   end
 
-  // match the other ports against the real claims
+  // Match the other ports against the real claims. A port that keeps a match
+  // asks for nothing more, which is applied after its pick.
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      late_ask[p] = kept[p] ? '0 : pick_bank(open_banks[p] & free_banks, start[p]);
+      late_pick[p] = pick_bank(open_free[p] & ~claim, start[p]);
+      late_ask[p] = kept[p] ? '0 : late_pick[p];
     end
     for (int b = 0; b < NUM_BANKS; b++) begin
       logic [NUM_PORTS-1:0] askers;
@@ -85,12 +110,16 @@ module qbm_bank_arbiter
       end
       late_win[b] = pick_port(askers, late_pointer_q[b]);
     end
+  end
+
+  // Each port asks for one bank, so a bank's winner is granted that bank.
+  always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      late_won[p] = 1'b0;
+      grant_valid_next[p] = kept[p];
       for (int b = 0; b < NUM_BANKS; b++) begin
-        late_won[p] = late_won[p] | late_win[b][p];
+        grant_next[p][b] = kept_bank[p][b] | late_win[b][p];
+        grant_valid_next[p] = grant_valid_next[p] | late_win[b][p];
       end
-      grant_next[p] = kept_bank[p] | (late_won[p] ? late_ask[p] : '0);
     end
   end
 
@@ -100,7 +129,7 @@ module qbm_bank_arbiter
       for (int p = 0; p < NUM_PORTS; p++) begin
         wr_select_next[b][p] = grant_next[p][b];
       end
-      wr_en_next[b] = wr_select_next[b] != '0;
+      wr_en_next[b] = kept_mask[b] | (late_win[b] != '0);
     end
   end
 
@@ -111,14 +140,17 @@ module qbm_bank_arbiter
     end
   end
 
-  // match the next slot early against the prediction
+  // Match the next slot early against the prediction.
   // A port that keeps no early match leaves out its oldest word's bank when that bank is
   // unclaimed, since its late ask most likely wins it in this slot. An early match on the
-  // word granted now is dropped in the next slot and blocks other ports.
+  // word granted now is dropped in the next slot and blocks other ports. Both picks are
+  // made, and the claim and the kept match choose between them.
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      late_guess[p] = kept[p] ? '0 : open_banks[p] & ~claim & start[p] & ~(start[p] << 1);
-      early_ask[p] = pick_bank(open_banks[p] & ~early_q[p] & ~predicted & ~late_guess[p], start[p]);
+      early_pick[p] = pick_bank(early_open[p] & ~predicted, start[p]);
+      early_pick_guessed[p] = pick_bank(early_open[p] & ~predicted & ~(oldest_open[p] & ~claim), start[p]);
+      guessed[p] = ((oldest_open[p] & ~claim) != '0) & ~kept[p];
+      early_ask[p] = guessed[p] ? early_pick_guessed[p] : early_pick[p];
     end
     for (int b = 0; b < NUM_BANKS; b++) begin
       logic [NUM_PORTS-1:0] askers;
@@ -128,9 +160,8 @@ module qbm_bank_arbiter
       early_win[b] = pick_port(askers, early_pointer_q[b]);
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
-      early_won[p] = 1'b0;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        early_won[p] = early_won[p] | early_win[b][p];
+        early_next[p][b] = early_win[b][p];
       end
     end
   end
@@ -146,12 +177,10 @@ module qbm_bank_arbiter
       late_pointer_q  <= '0;
       early_pointer_q <= '0;
     end else begin
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        grant_valid[p] <= grant_next[p] != '0;
-        early_q[p]     <= early_won[p] ? early_ask[p] : '0;
-      end
-      grant_bank   <= grant_next;
-      bank_wr_en   <= wr_en_next;
+      grant_valid    <= grant_valid_next;
+      early_q        <= early_next;
+      grant_bank     <= grant_next;
+      bank_wr_en     <= wr_en_next;
       bank_wr_select <= wr_select_next;
       for (int b = 0; b < NUM_BANKS; b++) begin
         if (late_win[b] != '0) begin

@@ -7,6 +7,7 @@ module qbm_clock_gen (
   output logic en_half,
   output logic en_qtr,
   output logic rst_release,
+  output logic rst_release_soon,
   output logic rst_gen_n
 );
 
@@ -17,6 +18,7 @@ module qbm_clock_gen (
   logic       en_half_r;
   logic       en_qtr_r;
   logic       release_r;
+  logic       soon_r;
   logic       rst_gen_r;
   logic       running;
 
@@ -92,10 +94,21 @@ module qbm_clock_gen (
     end
   end
 
+  // Announce the release one clk_qtr cycle early, for the clk_qtr reset
+  // copies that change only on a clk_qtr edge.
+  always_ff @(posedge clk_core) begin
+    if (!rst_sync_n) begin
+      soon_r <= 1'b0;
+    end else if (phase == 2'd3 && wraps == 2'd1) begin
+      soon_r <= 1'b1;
+    end
+  end
+
   assign en_core     = en_core_r;
   assign en_half     = en_half_r;
   assign en_qtr      = en_qtr_r;
   assign rst_release = release_r;
+  assign rst_release_soon = soon_r;
   assign rst_gen_n   = rst_gen_r;
 
 endmodule

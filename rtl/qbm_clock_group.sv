@@ -13,12 +13,17 @@ module qbm_clock_group #(
   input  logic en_qtr,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic rst_release,
+  // read only by a group with a quarter branch
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic rst_release_soon,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic test_mode,
   output logic gclk_core,
   output logic gclk_half,
   output logic gclk_qtr,
   output logic rst_n,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic rst_qtr_n
 );
 
   logic rst_q;
@@ -127,8 +132,53 @@ module qbm_clock_group #(
       .test_mode (test_mode),
       .gclk      (gclk_qtr)
     );
+
+    // Keep a reset copy for the clk_qtr flops that rises only on a clk_qtr
+    // edge, one clk_qtr cycle before the release edge, so that they leave
+    // reset on the release edge with a whole clk_qtr cycle for the fanout.
+    // It falls in reset, when the qtr gate is already shut.
+    logic soon_q;
+    logic rst_qtr_q;
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_gen_n) begin
+        soon_q <= 1'b0;
+      end else begin
+        soon_q <= rst_release_soon;
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_gen_n) begin
+        rst_qtr_q <= 1'b0;
+      end else if (en_qtr_q) begin
+        rst_qtr_q <= soon_q;
+      end
+    end
+
+    assign rst_qtr_n = rst_qtr_q;
+
+    // check that no clk_qtr edge comes in the three clk_core cycles after the copy changes
+    logic       qtr_copy_seen;
+    logic [1:0] quiet;
+
+    always_ff @(posedge clk_core) begin
+      qtr_copy_seen <= rst_qtr_q;
+      if (rst_qtr_q != qtr_copy_seen) begin
+        quiet <= 2'd1;
+      end else if (quiet != 2'd3) begin
+        quiet <= quiet + 2'd1;
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (rst_gen_n && en_qtr_q && !test_mode) begin
+        assert (rst_qtr_q == qtr_copy_seen && quiet == 2'd3);
+      end
+    end
   end else begin : g_no_qtr
-    assign gclk_qtr = 1'b0;
+    assign gclk_qtr  = 1'b0;
+    assign rst_qtr_n = 1'b0;
   end
 
 endmodule

@@ -6,7 +6,8 @@ module qbm_delay_estimator
 ) (
   input  logic                              clk_core,
   input  logic                              clk_qtr,
-  input  logic                              rst_n,
+  input  logic                              rst_early_n,
+  input  logic                              rst_qtr_n,
   output logic [QUEUE_W-1:0]                occ_queue,
   input  logic [OCC_W-1:0]                  occ_count,
   input  logic                              evt_valid,
@@ -41,6 +42,22 @@ module qbm_delay_estimator
   output logic                              status_pending,
   output logic [16:0]                       status_rate
 );
+
+  // Copy the reset from the release a cycle ahead, twice, so that the settings
+  // copy and the counters each have their own. The clk_qtr flops take the clock
+  // group's clk_qtr copy.
+  logic rst_n;
+  logic rst_settings_n;
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    rst_n <= rst_early_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    rst_settings_n <= rst_early_n;
+  end
 
   localparam int RATE_W  = 17;
   localparam int COUNT_W = 9;
@@ -79,6 +96,7 @@ module qbm_delay_estimator
 
   // sweep pipeline (clk_qtr)
   logic [QUEUE_W-1:0]   sweep_queue;
+  logic [NUM_QUEUES-1:0] sweep_hit;
   logic                 sweep_live;
   logic                 s1_valid;
   logic [QUEUE_W-1:0]   s1_queue;
@@ -179,7 +197,7 @@ module qbm_delay_estimator
 
   // take the held settings
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_settings_n) begin
       rate_shift_set <= 4'd3;
       buf_low_set    <= 10'd64;
       spill_low_set  <= {3'd2, 5'd8};
@@ -235,19 +253,50 @@ module qbm_delay_estimator
     end
   end
 
+  // decode the pop into one flop a queue
+  logic [NUM_QUEUES-1:0] pop_hit;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      pop_hit <= '0;
+    end else begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        pop_hit[q] <= pop_valid && pop_queue == QUEUE_W'(q);
+      end
+    end
+  end
+
   // Count pops per queue through one shared incrementer. The swept queue is
   // read and cleared in one edge, and a pop in that edge starts the new count.
-  assign pop_count_next = pop_count[pop_queue] + 1'b1;
+  logic [COUNT_W-1:0] popped_count;
+
+  always_comb begin
+    popped_count = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      popped_count = popped_count | (pop_hit[q] ? pop_count[q] : '0);
+    end
+  end
+
+  assign pop_count_next = popped_count + 1'b1;
 
   always_ff @(posedge clk_core) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if (!rst_n) begin
         pop_count[q] <= '0;
-      end else if (sweep_strobe && sweep_queue == QUEUE_W'(q)) begin
-        pop_count[q] <= COUNT_W'(pop_valid && pop_queue == QUEUE_W'(q));
-      end else if (pop_valid && pop_queue == QUEUE_W'(q)) begin
+      end else if (sweep_strobe && sweep_hit[q]) begin
+        pop_count[q] <= COUNT_W'(pop_hit[q]);
+      end else if (pop_hit[q]) begin
         pop_count[q] <= pop_count_next;
       end
+    end
+  end
+
+  logic [COUNT_W-1:0] visited_count;
+
+  always_comb begin
+    visited_count = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      visited_count = visited_count | (sweep_hit[q] ? pop_count[q] : '0);
     end
   end
 
@@ -255,7 +304,13 @@ module qbm_delay_estimator
     if (!rst_n) begin
       swept_count <= '0;
     end else if (sweep_strobe) begin
-      swept_count <= pop_count[sweep_queue];
+      swept_count <= visited_count;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n) begin
+      assert ($onehot0(pop_hit));
     end
   end
 
@@ -303,20 +358,28 @@ module qbm_delay_estimator
 
   // clk_qtr side
 
-  // step the sweep one queue a cycle
+  // step the sweep one queue a cycle, with the queue also kept one-hot
   always_ff @(posedge clk_qtr) begin
-    if (!rst_n) begin
+    if (!rst_qtr_n) begin
       sweep_queue <= '0;
+      sweep_hit   <= NUM_QUEUES'(1);
       sweep_live  <= 1'b0;
     end else begin
       sweep_queue <= sweep_queue + 1'b1;
+      sweep_hit   <= {sweep_hit[NUM_QUEUES-2:0], sweep_hit[NUM_QUEUES-1]};
       sweep_live  <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_qtr) begin
+    if (rst_qtr_n) begin
+      assert (sweep_hit == NUM_QUEUES'(1) << sweep_queue);
     end
   end
 
   // stage 1: take the swept count
   always_ff @(posedge clk_qtr) begin
-    if (!rst_n) begin
+    if (!rst_qtr_n) begin
       s1_valid     <= 1'b0;
       s1_queue     <= '0;
       s1_count     <= '0;
@@ -338,7 +401,7 @@ module qbm_delay_estimator
 
   always_ff @(posedge clk_qtr) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (!rst_n) begin
+      if (!rst_qtr_n) begin
         rate[q] <= '0;
       end else if (s1_valid && s1_queue == QUEUE_W'(q)) begin
         rate[q] <= rate_new;
@@ -347,7 +410,7 @@ module qbm_delay_estimator
   end
 
   always_ff @(posedge clk_qtr) begin
-    if (!rst_n) begin
+    if (!rst_qtr_n) begin
       s2_valid       <= 1'b0;
       s2_queue       <= '0;
       s2_rate        <= '0;
@@ -368,7 +431,7 @@ module qbm_delay_estimator
     .B_WIDTH (RATE_W)
   ) u_drop_multiplier (
     .clk     (clk_qtr),
-    .rst_n   (rst_n),
+    .rst_n   (rst_qtr_n),
     .a       (s2_drop_delay),
     .b       (s2_rate),
     .product (drop_product)
@@ -379,7 +442,7 @@ module qbm_delay_estimator
     .B_WIDTH (RATE_W)
   ) u_spill_multiplier (
     .clk     (clk_qtr),
-    .rst_n   (rst_n),
+    .rst_n   (rst_qtr_n),
     .a       (s2_spill_delay),
     .b       (s2_rate),
     .product (spill_product)
@@ -388,7 +451,7 @@ module qbm_delay_estimator
   // Ask for the occupancy during stage 3. The link manager registers it every
   // clk_core cycle, so it is settled by the stage 4 edge.
   always_ff @(posedge clk_qtr) begin
-    if (!rst_n) begin
+    if (!rst_qtr_n) begin
       s3_valid <= 1'b0;
       s3_queue <= '0;
     end else begin
@@ -400,7 +463,7 @@ module qbm_delay_estimator
   assign occ_queue = s3_queue;
 
   always_ff @(posedge clk_qtr) begin
-    if (!rst_n) begin
+    if (!rst_qtr_n) begin
       s4_valid       <= 1'b0;
       s4_queue       <= '0;
       s4_occ         <= '0;
@@ -472,7 +535,7 @@ module qbm_delay_estimator
 
   always_ff @(posedge clk_qtr) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (!rst_n) begin
+      if (!rst_qtr_n) begin
         state[q]      <= STATE_ONCHIP;
         epoch[q]      <= '0;
         path_spill[q] <= 1'b0;
@@ -494,7 +557,7 @@ module qbm_delay_estimator
   assign fence_start = (fence_wait == '0) & (~fence_armed | fence_done) & (rearm | drain_start);
 
   always_ff @(posedge clk_qtr) begin
-    if (!rst_n) begin
+    if (!rst_qtr_n) begin
       fence_wait   <= '0;
       fence_armed  <= 1'b0;
       rearm        <= 1'b0;
@@ -526,7 +589,7 @@ module qbm_delay_estimator
 
   // track waiting switches and the fences that cover them
   always_ff @(posedge clk_qtr) begin
-    if (!rst_n) begin
+    if (!rst_qtr_n) begin
       waiting <= '0;
       fenced  <= '0;
       covered <= '0;
@@ -553,7 +616,7 @@ module qbm_delay_estimator
 
   // send the change to the partitions
   always_ff @(posedge clk_qtr) begin
-    if (!rst_n) begin
+    if (!rst_qtr_n) begin
       adm_valid <= 1'b0;
       adm_queue <= '0;
       adm_state <= STATE_ONCHIP;
@@ -570,7 +633,7 @@ module qbm_delay_estimator
   // at stage 2 and the state at stage 5. This avoids a second read port on
   // every table, and the answer is at most one sweep old.
   always_ff @(posedge clk_qtr) begin
-    if (!rst_n) begin
+    if (!rst_qtr_n) begin
       status_queue_q <= '0;
     end else begin
       status_queue_q <= status_queue;
@@ -578,7 +641,7 @@ module qbm_delay_estimator
   end
 
   always_ff @(posedge clk_qtr) begin
-    if (!rst_n) begin
+    if (!rst_qtr_n) begin
       status_rate <= '0;
     end else if (s1_valid && s1_queue == status_queue_q) begin
       status_rate <= rate_new;
@@ -586,7 +649,7 @@ module qbm_delay_estimator
   end
 
   always_ff @(posedge clk_qtr) begin
-    if (!rst_n) begin
+    if (!rst_qtr_n) begin
       status_state   <= STATE_ONCHIP;
       status_epoch   <= '0;
       status_pending <= 1'b0;

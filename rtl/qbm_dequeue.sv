@@ -3,7 +3,7 @@ module qbm_dequeue
   import qbm_pkg::*;
 (
   input  logic                                  clk,
-  input  logic                                  rst_n,
+  input  logic                                  rst_early_n,
 
   // egress requests
   input  logic                                  deq_req_valid,
@@ -22,8 +22,6 @@ module qbm_dequeue
   output logic                                  deq_empty,
 
   // link manager
-  output logic                                  pop_valid,
-  output logic [QUEUE_W-1:0]                    pop_queue,
   input  logic [CELL_ID_W-1:0]                  pop_id,
   input  logic [META_W-1:0]                     pop_meta,
   input  logic                                  pop_sop,
@@ -38,6 +36,13 @@ module qbm_dequeue
   output logic [NUM_BANKS-1:0][BANK_ADDR_W-1:0] rd_addr,
   input  logic [NUM_BANKS-1:0][WORD_W-1:0]      bank_rdata
 );
+
+  // Copy the reset from the release a cycle ahead, beside this unit's flops.
+  logic rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_n <= rst_early_n;
+  end
 
   localparam int LANES = 4;
   localparam int CELL_SLOTS = 4;
@@ -140,9 +145,6 @@ module qbm_dequeue
     if (accept)
       req_queue_r <= deq_req_queue;
   end
-
-  assign pop_valid = req_valid_r;
-  assign pop_queue = req_queue_r;
 
   // collect the pop result
   always_ff @(posedge clk) begin

@@ -3,14 +3,22 @@ module qbm_free_list
   import qbm_pkg::*;
 (
   input  logic                    clk,
-  input  logic                    rst_n,
+  input  logic                    rst_early_n,
   output logic                    free_valid,
   output logic [CELL_ID_W-1:0]    free_id,
   input  logic                    free_take,
   output logic [FREE_COUNT_W-1:0] free_count,
+  output logic                    free_empty,
   input  logic                    rel_valid,
   input  logic [CELL_ID_W-1:0]    rel_id
 );
+
+  // Copy the reset from the release a cycle ahead, beside this unit's flops.
+  logic rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_n <= rst_early_n;
+  end
 
   localparam int IDS_PER_WORD = 7;
   localparam int WORD_IDS_W = IDS_PER_WORD * CELL_ID_W;
@@ -191,6 +199,14 @@ module qbm_free_list
       free_count <= free_count - FREE_COUNT_W'(free_take) + FREE_COUNT_W'(rel_valid);
   end
 
+  // Keep the empty flag in its own register, since it reaches every ingress port.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      free_empty <= 1'b0;
+    else
+      free_empty <= !rel_valid && ((free_count == '0) || (free_count == FREE_COUNT_W'(1) && free_take));
+  end
+
   // check that the count matches the ids held in the counter, buffers and memory
   logic [FREE_COUNT_W-1:0] fresh_left;
   logic [FREE_COUNT_W-1:0] stored_ids;
@@ -203,6 +219,7 @@ module qbm_free_list
       assert (free_count == fresh_left + stored_ids);
       assert (mem_words < 8'(FIFO_WORDS));
       assert (!free_take || free_valid);
+      assert (free_empty == (free_count == '0));
     end
   end
 

@@ -3,7 +3,7 @@ module qbm_ingress
   import qbm_pkg::*;
 (
   input  logic                                  clk,
-  input  logic                                  rst_n,
+  input  logic                                  rst_early_n,
 
   input  logic [NUM_PORTS-1:0]                  word_valid,
   input  logic [NUM_PORTS-1:0][WORD_W-1:0]      word_data,
@@ -21,7 +21,7 @@ module qbm_ingress
   input  logic                                  free_valid,
   input  logic [CELL_ID_W-1:0]                  free_id,
   output logic                                  free_take,
-  input  logic [FREE_COUNT_W-1:0]               free_count,
+  input  logic                                  free_empty,
 
   output logic                                  link_valid,
   input  logic                                  link_ready,
@@ -62,6 +62,13 @@ module qbm_ingress
   output logic [NUM_PORTS-1:0][31:0]            abort_count
 );
 
+  // Copy the reset from the release a cycle ahead, beside this unit's flops.
+  logic rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_n <= rst_early_n;
+  end
+
   function automatic logic [NUM_PORTS-1:0] pick_port(input logic [NUM_PORTS-1:0] ports, input logic [NUM_PORTS-1:0] from);
     logic [NUM_PORTS-1:0] upper;
     logic [NUM_PORTS-1:0] field;
@@ -85,19 +92,20 @@ module qbm_ingress
 
   logic [NUM_PORTS-1:0]                spare_need;
   logic [NUM_PORTS-1:0]                spare_load;
+  logic [CELL_ID_W-1:0]                spare_id;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0] request;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0] start;
   logic [NUM_PORTS-1:0]                grant_valid;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0] grant_bank;
-  logic [NUM_PORTS-1:0]                port_link_req;
-  logic [NUM_PORTS-1:0]                port_link_append;
-  logic [NUM_PORTS-1:0][CELL_ID_W-1:0] port_link_prev;
-  logic [NUM_PORTS-1:0][CELL_ID_W-1:0] port_link_id;
-  logic [NUM_PORTS-1:0][META_W-1:0]    port_link_meta;
-  logic [NUM_PORTS-1:0][CELL_ID_W-1:0] port_link_tail;
-  logic [NUM_PORTS-1:0][5:0]           port_link_cells;
-  logic [NUM_PORTS-1:0][QUEUE_W-1:0]   port_link_queue;
-  logic [NUM_PORTS-1:0][EPOCH_W-1:0]   port_link_epoch;
+  logic [NUM_PORTS-1:0]                offer_valid;
+  logic [NUM_PORTS-1:0]                offer_append;
+  logic [NUM_PORTS-1:0][CELL_ID_W-1:0] offer_prev;
+  logic [NUM_PORTS-1:0][CELL_ID_W-1:0] offer_id;
+  logic [NUM_PORTS-1:0][META_W-1:0]    offer_meta;
+  logic [NUM_PORTS-1:0][CELL_ID_W-1:0] offer_tail;
+  logic [NUM_PORTS-1:0][5:0]           offer_cells;
+  logic [NUM_PORTS-1:0][QUEUE_W-1:0]   offer_queue;
+  logic [NUM_PORTS-1:0][EPOCH_W-1:0]   offer_epoch;
   logic [NUM_PORTS-1:0]                link_gnt;
   logic [NUM_PORTS-1:0]                lane_req;
   logic [NUM_PORTS-1:0][1:0]           lane_ok;
@@ -114,16 +122,13 @@ module qbm_ingress
   logic [NUM_PORTS-1:0][QUEUE_W-1:0]   spill_queue;
   logic [NUM_PORTS-1:0][EPOCH_W-1:0]   spill_epoch;
   logic [NUM_PORTS-1:0]                port_cell_done;
-  logic                                free_empty;
   logic [1:0]                          lane_space;
-
-  assign free_empty = free_count == '0;
 
   // port buffers
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     qbm_ingress_port u_port (
       .clk              (clk),
-      .rst_n            (rst_n),
+      .rst_early_n      (rst_early_n),
       .word_valid       (word_valid[p]),
       .word_data        (word_data[p]),
       .word_queue       (word_queue[p]),
@@ -138,7 +143,7 @@ module qbm_ingress
       .credit           (credit[p]),
       .spare_need       (spare_need[p]),
       .spare_load       (spare_load[p]),
-      .spare_id         (free_id),
+      .spare_id         (spare_id),
       .free_empty       (free_empty),
       .request          (request[p]),
       .start            (start[p]),
@@ -146,15 +151,15 @@ module qbm_ingress
       .grant_bank       (grant_bank[p]),
       .out_data         (bank_wr_data[p]),
       .out_addr         (bank_wr_addr[p]),
-      .link_req         (port_link_req[p]),
-      .link_append      (port_link_append[p]),
-      .link_prev        (port_link_prev[p]),
-      .link_id          (port_link_id[p]),
-      .link_meta        (port_link_meta[p]),
-      .link_tail        (port_link_tail[p]),
-      .link_cells       (port_link_cells[p]),
-      .link_queue       (port_link_queue[p]),
-      .link_epoch       (port_link_epoch[p]),
+      .offer_valid      (offer_valid[p]),
+      .offer_append     (offer_append[p]),
+      .offer_prev       (offer_prev[p]),
+      .offer_id         (offer_id[p]),
+      .offer_meta       (offer_meta[p]),
+      .offer_tail       (offer_tail[p]),
+      .offer_cells      (offer_cells[p]),
+      .offer_queue      (offer_queue[p]),
+      .offer_epoch      (offer_epoch[p]),
       .link_gnt         (link_gnt[p]),
       .lane_req         (lane_req[p]),
       .lane_ok          (lane_ok[p]),
@@ -182,7 +187,7 @@ module qbm_ingress
   // bank write arbiter
   qbm_bank_arbiter u_arbiter (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_early_n  (rst_early_n),
     .claim        (deq_claim),
     .request      (request),
     .start        (start),
@@ -192,28 +197,38 @@ module qbm_ingress
     .bank_wr_select (bank_wr_select)
   );
 
-  // hand out one free id a cycle
+  // Hand out one free id a cycle. The id reaches its port a cycle after it
+  // leaves the free list, so a port with an id in flight does not ask again.
   logic [NUM_PORTS-1:0] refill_pointer;
+  logic [NUM_PORTS-1:0] spare_grant;
 
-  assign spare_load = free_valid ? pick_port(spare_need, refill_pointer) : '0;
-  assign free_take  = spare_load != '0;
+  assign spare_grant = free_valid ? pick_port(spare_need & ~spare_load, refill_pointer) : '0;
+  assign free_take   = spare_grant != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refill_pointer <= '0;
-    end else if (free_take) begin
-      refill_pointer <= above(spare_load);
+      spare_load     <= '0;
+    end else begin
+      spare_load <= spare_grant;
+      if (free_take) begin
+        refill_pointer <= above(spare_grant);
+      end
     end
   end
 
-  // one chain or append request a cycle into the link manager
+  always_ff @(posedge clk) begin
+    if (free_take) begin
+      spare_id <= free_id;
+    end
+  end
+
+  // one chain or append request a cycle into the link manager, from the ports' registered offers
   logic [NUM_PORTS-1:0] link_pointer;
   logic                 link_load;
-  logic [2:0]           link_winner;
 
-  assign link_load   = ~link_valid | link_ready;
-  assign link_gnt    = link_load ? pick_port(port_link_req, link_pointer) : '0;
-  assign link_winner = port_number(link_gnt);
+  assign link_load = ~link_valid | link_ready;
+  assign link_gnt  = link_load ? pick_port(offer_valid, link_pointer) : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -227,17 +242,48 @@ module qbm_ingress
     end
   end
 
+  // select the granted offer through one AND-OR
+  logic                 chosen_append;
+  logic [CELL_ID_W-1:0] chosen_prev;
+  logic [CELL_ID_W-1:0] chosen_id;
+  logic [META_W-1:0]    chosen_meta;
+  logic [CELL_ID_W-1:0] chosen_tail;
+  logic [5:0]           chosen_cells;
+  logic [QUEUE_W-1:0]   chosen_queue;
+  logic [EPOCH_W-1:0]   chosen_epoch;
+
+  always_comb begin
+    chosen_append = 1'b0;
+    chosen_prev   = '0;
+    chosen_id     = '0;
+    chosen_meta   = '0;
+    chosen_tail   = '0;
+    chosen_cells  = '0;
+    chosen_queue  = '0;
+    chosen_epoch  = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      chosen_append = chosen_append | (link_gnt[p] & offer_append[p]);
+      chosen_prev   = chosen_prev | (link_gnt[p] ? offer_prev[p] : '0);
+      chosen_id     = chosen_id | (link_gnt[p] ? offer_id[p] : '0);
+      chosen_meta   = chosen_meta | (link_gnt[p] ? offer_meta[p] : '0);
+      chosen_tail   = chosen_tail | (link_gnt[p] ? offer_tail[p] : '0);
+      chosen_cells  = chosen_cells | (link_gnt[p] ? offer_cells[p] : '0);
+      chosen_queue  = chosen_queue | (link_gnt[p] ? offer_queue[p] : '0);
+      chosen_epoch  = chosen_epoch | (link_gnt[p] ? offer_epoch[p] : '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (link_load) begin
-      link_append <= port_link_append[link_winner];
-      link_prev   <= port_link_prev[link_winner];
-      link_id     <= port_link_id[link_winner];
-      link_meta   <= port_link_meta[link_winner];
-      link_tail   <= port_link_tail[link_winner];
-      link_cells  <= port_link_cells[link_winner];
-      link_queue  <= port_link_queue[link_winner];
-      link_epoch  <= port_link_epoch[link_winner];
-      link_port   <= link_winner;
+      link_append <= chosen_append;
+      link_prev   <= chosen_prev;
+      link_id     <= chosen_id;
+      link_meta   <= chosen_meta;
+      link_tail   <= chosen_tail;
+      link_cells  <= chosen_cells;
+      link_queue  <= chosen_queue;
+      link_epoch  <= chosen_epoch;
+      link_port   <= port_number(link_gnt);
     end
   end
 

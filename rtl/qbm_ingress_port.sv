@@ -3,7 +3,7 @@ module qbm_ingress_port
   import qbm_pkg::*;
 (
   input  logic                     clk,
-  input  logic                     rst_n,
+  input  logic                     rst_early_n,
 
   input  logic                     word_valid,
   input  logic [WORD_W-1:0]        word_data,
@@ -30,15 +30,15 @@ module qbm_ingress_port
   output logic [WORD_W-1:0]        out_data,
   output logic [BANK_ADDR_W-1:0]   out_addr,
 
-  output logic                     link_req,
-  output logic                     link_append,
-  output logic [CELL_ID_W-1:0]     link_prev,
-  output logic [CELL_ID_W-1:0]     link_id,
-  output logic [META_W-1:0]        link_meta,
-  output logic [CELL_ID_W-1:0]     link_tail,
-  output logic [5:0]               link_cells,
-  output logic [QUEUE_W-1:0]       link_queue,
-  output logic [EPOCH_W-1:0]       link_epoch,
+  output logic                     offer_valid,
+  output logic                     offer_append,
+  output logic [CELL_ID_W-1:0]     offer_prev,
+  output logic [CELL_ID_W-1:0]     offer_id,
+  output logic [META_W-1:0]        offer_meta,
+  output logic [CELL_ID_W-1:0]     offer_tail,
+  output logic [5:0]               offer_cells,
+  output logic [QUEUE_W-1:0]       offer_queue,
+  output logic [EPOCH_W-1:0]       offer_epoch,
   input  logic                     link_gnt,
 
   output logic                     lane_req,
@@ -63,6 +63,13 @@ module qbm_ingress_port
   output logic [1:0]               discards,
   output logic [31:0]              abort_count
 );
+
+  // Copy the reset from the release a cycle ahead, beside this unit's flops.
+  logic rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_n <= rst_early_n;
+  end
 
   localparam int SLOTS = PORT_FIFO_WORDS;
   localparam int SW = $clog2(SLOTS);
@@ -210,7 +217,6 @@ module qbm_ingress_port
     end
   end
 
-  assign spill_slot  = spill_order[spill_rd];
   assign spill_ready = spill_count != '0;
   assign spill_ok    = (slot_word[spill_slot][1:0] != 2'd0) | lane_space[own_lane];
   assign spill_send  = ~grant_valid & own_valid & spill_ready & spill_ok;
@@ -371,6 +377,15 @@ module qbm_ingress_port
   end
 
   // link the head cell
+  logic                 link_req;
+  logic                 link_append;
+  logic [CELL_ID_W-1:0] link_prev;
+  logic [CELL_ID_W-1:0] link_id;
+  logic [META_W-1:0]    link_meta;
+  logic [CELL_ID_W-1:0] link_tail;
+  logic [5:0]           link_cells;
+  logic [QUEUE_W-1:0]   link_queue;
+  logic [EPOCH_W-1:0]   link_epoch;
   logic            head_valid;
   logic            head_complete;
   logic            head_release;
@@ -457,6 +472,32 @@ module qbm_ingress_port
         end
       end
     end
+  end
+
+  // Offer the request from registers, so the ingress arbitrates on flops.
+  // A request that is not granted leaves head_q, the packet registers,
+  // append_phase and the head cell unchanged (its release waits for the
+  // grant, and a complete head cell is mapped, so a cut never reaches it).
+  // The offer therefore still matches the request when the grant comes, and
+  // the grant acts on the request as before. A granted port offers again
+  // from the next cycle's request, one cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid <= 1'b0;
+    end else begin
+      offer_valid <= link_req & ~link_gnt;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_append <= link_append;
+    offer_prev   <= link_prev;
+    offer_id     <= link_id;
+    offer_meta   <= link_meta;
+    offer_tail   <= link_tail;
+    offer_cells  <= link_cells;
+    offer_queue  <= link_queue;
+    offer_epoch  <= link_epoch;
   end
 
   // track the packet being linked
@@ -747,6 +788,21 @@ module qbm_ingress_port
     end
   end
 
+  // Keep the slot of the oldest spill word in a register, so the lane's word
+  // fields start one table lookup later. It follows the read pointer and
+  // takes a slot written into the entry it moves to.
+  logic [SW-1:0] spill_rd_next;
+
+  assign spill_rd_next = spill_send ? next_entry(spill_rd) : spill_rd;
+
+  always_ff @(posedge clk) begin
+    if (take_word && in_spill && spill_wr == spill_rd_next) begin
+      spill_slot <= free_slot;
+    end else begin
+      spill_slot <= spill_order[spill_rd_next];
+    end
+  end
+
   // own a lane for a whole cell, change lanes only when the old one is drained
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -772,11 +828,25 @@ module qbm_ingress_port
   // return credits one a cycle
   // A removal loads the credit register directly and only the other returns wait in
   // credit_owed. Each cycle of the credit loop costs the port a credit at line rate.
-  logic owed;
-  logic owed_sent;
+  // Drops and cuts are registered before they are added. A release is added at once,
+  // because the first word of every cell returns its credit that way.
+  logic             owed;
+  logic             owed_sent;
+  logic             drop_return;
+  logic [OWE_W-1:0] cut_return_count;
 
   assign owed      = credit_owed != '0;
   assign owed_sent = owed & ~removed_return;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_return      <= 1'b0;
+      cut_return_count <= '0;
+    end else begin
+      drop_return      <= drop_word;
+      cut_return_count <= cut_credits;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -784,8 +854,8 @@ module qbm_ingress_port
       credit      <= 1'b0;
     end else begin
       credit_owed <= credit_owed
-                     + OWE_W'(drop_word)
-                     + cut_credits
+                     + OWE_W'(drop_return)
+                     + cut_return_count
                      + OWE_W'(head_release)
                      - OWE_W'(owed_sent);
       credit <= owed | removed_return;
@@ -886,7 +956,15 @@ module qbm_ingress_port
       end
       assert (!(take_word && slot_valid[free_slot]));
       assert (!(new_cell && count_q == (SW+1)'(SLOTS) && !head_release));
+      assert (spill_count == '0 || spill_slot == spill_order[spill_rd]);
       assert (!early_request || (take_word && arriving_mapped && !in_spill && arriving_bank == open_bank));
+      if (link_gnt) begin
+        assert (offer_valid && link_req);
+        assert (offer_append == link_append && offer_id == link_id && offer_meta == link_meta);
+        assert (offer_tail == link_tail && offer_cells == link_cells);
+        assert (offer_queue == link_queue && offer_epoch == link_epoch);
+        assert (link_append || offer_prev == link_prev);
+      end
     end
   end
 

@@ -3,13 +3,14 @@ module qbm_link_manager
   import qbm_pkg::*;
 (
   input  logic                    clk,
-  input  logic                    rst_n,
+  input  logic                    rst_early_n,
 
   // free ids
   output logic                    free_valid,
   output logic [CELL_ID_W-1:0]    free_id,
   input  logic                    free_take,
   output logic [FREE_COUNT_W-1:0] free_count,
+  output logic                    free_empty,
 
   // chain and append requests
   input  logic                    link_valid,
@@ -27,8 +28,8 @@ module qbm_link_manager
   output logic [2:0]              done_port,
 
   // pops
-  input  logic                    pop_valid,
-  input  logic [QUEUE_W-1:0]      pop_queue,
+  input  logic                    req_valid,
+  input  logic [QUEUE_W-1:0]      req_queue,
   output logic [CELL_ID_W-1:0]    pop_id,
   output logic [META_W-1:0]       pop_meta,
   output logic                    pop_sop,
@@ -47,6 +48,13 @@ module qbm_link_manager
   output logic                    evt_valid,
   output logic [QUEUE_W-1:0]      evt_queue
 );
+
+  // Copy the reset from the release a cycle ahead, beside this unit's flops.
+  logic rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_n <= rst_early_n;
+  end
 
   localparam int META_EOP = META_W - 1;
   localparam int META_ABORT = META_W - 2;
@@ -128,6 +136,24 @@ module qbm_link_manager
   logic [CELL_ID_W-1:0]  wr_cell;
   logic [ENTRY_W-1:0]    wr_entry;
 
+  // Register each egress request taken at the pins here, beside the queue state,
+  // in step with the dequeue's own request register. The queue number then
+  // crosses the bank field before the register and not before the lookup.
+  logic               pop_valid;
+  logic [QUEUE_W-1:0] pop_queue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pop_valid <= 1'b0;
+    else
+      pop_valid <= req_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_valid)
+      pop_queue <= req_queue;
+  end
+
   // accept one request a cycle once out of reset
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -141,6 +167,21 @@ module qbm_link_manager
       wq_valid <= 1'b0;
     else
       wq_valid <= link_valid && link_ready;
+  end
+
+  // Look up the cell whose next entry the request writes: the queue's tail for
+  // an append, forwarded from an append retiring to the same queue, else the
+  // chain's previous cell. This keeps the tail lookup off the write port.
+  logic [CELL_ID_W-1:0] wq_cell;
+
+  always_ff @(posedge clk) begin
+    if (!link_append) begin
+      wq_cell <= link_prev;
+    end else if (app_valid && (wq_queue == link_queue)) begin
+      wq_cell <= wq_tail;
+    end else begin
+      wq_cell <= tail_id[link_queue];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -218,7 +259,7 @@ module qbm_link_manager
   end
 
   // write the next-table entry of the chained cell or of the old tail
-  assign wr_cell = wq_append ? app_tail : wq_prev;
+  assign wr_cell = wq_cell;
   assign wr_entry = {wq_meta, wq_id};
   assign next_wen = chain_valid || app_link;
   assign next_waddr = {wr_cell[8:4], wr_cell[1:0]};
@@ -326,24 +367,30 @@ module qbm_link_manager
     done_port <= wq_port;
   end
 
-  // register the count lookups
+  // Register the count lookups. The estimator's queue comes from the north band
+  // and is registered before the lookup.
+  logic [QUEUE_W-1:0] occ_queue_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      occ_queue_q <= '0;
       occ_count <= '0;
       stat_count <= '0;
     end else begin
-      occ_count <= count[occ_queue];
+      occ_queue_q <= occ_queue;
+      occ_count <= count[occ_queue_q];
       stat_count <= count[stat_queue];
     end
   end
 
   qbm_free_list u_free_list (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_early_n (rst_early_n),
     .free_valid (free_valid),
     .free_id    (free_id),
     .free_take  (free_take),
     .free_count (free_count),
+    .free_empty (free_empty),
     .rel_valid  (rel_valid),
     .rel_id     (rel_id)
   );
@@ -400,6 +447,7 @@ module qbm_link_manager
   // check the totals and the ids named by link requests
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (!wq_valid || wq_cell == (wq_append ? app_tail : wq_prev));
       assert (free_count + held_ids + popped_ids == FREE_COUNT_W'(NUM_CELLS));
       assert (queued_ids <= held_ids);
       if (link_valid && link_ready) begin

@@ -4,7 +4,8 @@ module qbm_spill
 (
   input  logic                         clk_core,
   input  logic                         clk_qtr,
-  input  logic                         rst_n,
+  input  logic                         rst_early_n,
+  input  logic                         rst_qtr_n,
 
   input  logic [1:0]                   lane_valid,
   input  logic [1:0][WORD_W-1:0]       lane_data,
@@ -41,6 +42,14 @@ module qbm_spill
   output logic [1:0]                   spill_abort,
   output logic [13:0]                  spill_bytes
 );
+
+  // Copy the reset from the release a cycle ahead, beside the clk_core flops.
+  // The clk_qtr flops take the clock group's clk_qtr copy.
+  logic rst_n;
+
+  always_ff @(posedge clk_core) begin
+    rst_n <= rst_early_n;
+  end
 
   // two half buffers a lane, filled at clk_core
   logic [1:0][1:0][3:0][WORD_W-1:0]  fill_data;
@@ -132,7 +141,7 @@ module qbm_spill
   end
 
   always_ff @(posedge clk_qtr) begin
-    if (!rst_n) begin
+    if (!rst_qtr_n) begin
       spill_valid      <= 1'b0;
       out_lane_valid   <= '0;
       take_toggle      <= '0;
@@ -205,12 +214,26 @@ module qbm_spill
   logic [3:0] cells_in;
   logic [3:0] packets_in;
 
+  // Register the ports' events before they are counted, since they come from the spine.
+  logic [NUM_PORTS-1:0] cell_new_q;
+  logic [NUM_PORTS-1:0] packet_new_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      cell_new_q   <= '0;
+      packet_new_q <= '0;
+    end else begin
+      cell_new_q   <= spill_cell_new;
+      packet_new_q <= spill_packet_new;
+    end
+  end
+
   always_comb begin
     cells_in = '0;
     packets_in = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      cells_in = cells_in + 4'(spill_cell_new[p]);
-      packets_in = packets_in + 4'(spill_packet_new[p]);
+      cells_in = cells_in + 4'(cell_new_q[p]);
+      packets_in = packets_in + 4'(packet_new_q[p]);
     end
   end
 

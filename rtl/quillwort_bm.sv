@@ -109,6 +109,7 @@ module quillwort_bm
   logic en_half;
   logic en_qtr;
   logic rst_release;
+  logic rst_release_soon;
   logic rst_gen_n;
 
   qbm_clock_gen u_clock_gen (
@@ -119,6 +120,7 @@ module quillwort_bm
     .en_half     (en_half),
     .en_qtr      (en_qtr),
     .rst_release (rst_release),
+    .rst_release_soon (rst_release_soon),
     .rst_gen_n   (rst_gen_n)
   );
 
@@ -135,12 +137,14 @@ module quillwort_bm
     .en_half     (en_half),
     .en_qtr      (en_qtr),
     .rst_release (rst_release),
+    .rst_release_soon (rst_release_soon),
     .test_mode   (test_mode),
     .gclk_core   (port_clk_core[0]),
     .gclk_half   (port_clk_half[0]),
     .gclk_qtr    (),
     .rst_n       (port_rst_n[0]),
-    .rst_out_n   (port_out_n[0])
+    .rst_out_n   (port_out_n[0]),
+    .rst_qtr_n   ()
   );
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b1), .HAS_QTR(1'b0)) u_cg_port1 (
@@ -150,12 +154,14 @@ module quillwort_bm
     .en_half     (en_half),
     .en_qtr      (en_qtr),
     .rst_release (rst_release),
+    .rst_release_soon (rst_release_soon),
     .test_mode   (test_mode),
     .gclk_core   (port_clk_core[1]),
     .gclk_half   (port_clk_half[1]),
     .gclk_qtr    (),
     .rst_n       (port_rst_n[1]),
-    .rst_out_n   (port_out_n[1])
+    .rst_out_n   (port_out_n[1]),
+    .rst_qtr_n   ()
   );
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b1), .HAS_QTR(1'b0)) u_cg_port2 (
@@ -165,12 +171,14 @@ module quillwort_bm
     .en_half     (en_half),
     .en_qtr      (en_qtr),
     .rst_release (rst_release),
+    .rst_release_soon (rst_release_soon),
     .test_mode   (test_mode),
     .gclk_core   (port_clk_core[2]),
     .gclk_half   (port_clk_half[2]),
     .gclk_qtr    (),
     .rst_n       (port_rst_n[2]),
-    .rst_out_n   (port_out_n[2])
+    .rst_out_n   (port_out_n[2]),
+    .rst_qtr_n   ()
   );
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b1), .HAS_QTR(1'b0)) u_cg_port3 (
@@ -180,12 +188,14 @@ module quillwort_bm
     .en_half     (en_half),
     .en_qtr      (en_qtr),
     .rst_release (rst_release),
+    .rst_release_soon (rst_release_soon),
     .test_mode   (test_mode),
     .gclk_core   (port_clk_core[3]),
     .gclk_half   (port_clk_half[3]),
     .gclk_qtr    (),
     .rst_n       (port_rst_n[3]),
-    .rst_out_n   (port_out_n[3])
+    .rst_out_n   (port_out_n[3]),
+    .rst_qtr_n   ()
   );
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b1), .HAS_QTR(1'b0)) u_cg_port4 (
@@ -195,12 +205,14 @@ module quillwort_bm
     .en_half     (en_half),
     .en_qtr      (en_qtr),
     .rst_release (rst_release),
+    .rst_release_soon (rst_release_soon),
     .test_mode   (test_mode),
     .gclk_core   (port_clk_core[4]),
     .gclk_half   (port_clk_half[4]),
     .gclk_qtr    (),
     .rst_n       (port_rst_n[4]),
-    .rst_out_n   (port_out_n[4])
+    .rst_out_n   (port_out_n[4]),
+    .rst_qtr_n   ()
   );
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b1), .HAS_QTR(1'b0)) u_cg_port5 (
@@ -210,12 +222,14 @@ module quillwort_bm
     .en_half     (en_half),
     .en_qtr      (en_qtr),
     .rst_release (rst_release),
+    .rst_release_soon (rst_release_soon),
     .test_mode   (test_mode),
     .gclk_core   (port_clk_core[5]),
     .gclk_half   (port_clk_half[5]),
     .gclk_qtr    (),
     .rst_n       (port_rst_n[5]),
-    .rst_out_n   (port_out_n[5])
+    .rst_out_n   (port_out_n[5]),
+    .rst_qtr_n   ()
   );
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b1), .HAS_QTR(1'b0)) u_cg_port6 (
@@ -225,12 +239,14 @@ module quillwort_bm
     .en_half     (en_half),
     .en_qtr      (en_qtr),
     .rst_release (rst_release),
+    .rst_release_soon (rst_release_soon),
     .test_mode   (test_mode),
     .gclk_core   (port_clk_core[6]),
     .gclk_half   (port_clk_half[6]),
     .gclk_qtr    (),
     .rst_n       (port_rst_n[6]),
-    .rst_out_n   (port_out_n[6])
+    .rst_out_n   (port_out_n[6]),
+    .rst_qtr_n   ()
   );
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b1), .HAS_QTR(1'b0)) u_cg_port7 (
@@ -240,12 +256,14 @@ module quillwort_bm
     .en_half     (en_half),
     .en_qtr      (en_qtr),
     .rst_release (rst_release),
+    .rst_release_soon (rst_release_soon),
     .test_mode   (test_mode),
     .gclk_core   (port_clk_core[7]),
     .gclk_half   (port_clk_half[7]),
     .gclk_qtr    (),
     .rst_n       (port_rst_n[7]),
-    .rst_out_n   (port_out_n[7])
+    .rst_out_n   (port_out_n[7]),
+    .rst_qtr_n   ()
   );
 
   // top clock groups
@@ -256,10 +274,10 @@ module quillwort_bm
   logic bank_rst_n;
   logic north_clk_core;
   logic north_clk_qtr;
-  logic north_rst_n;
+  logic north_qtr_rst_n;
   logic south_clk_core;
   logic south_clk_qtr;
-  logic south_rst_n;
+  logic south_qtr_rst_n;
   logic south_out_n;
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b1), .HAS_QTR(1'b0)) u_cg_spine (
@@ -269,12 +287,14 @@ module quillwort_bm
     .en_half     (en_half),
     .en_qtr      (en_qtr),
     .rst_release (rst_release),
+    .rst_release_soon (rst_release_soon),
     .test_mode   (test_mode),
     .gclk_core   (spine_clk_core),
     .gclk_half   (spine_clk_half),
     .gclk_qtr    (),
     .rst_n       (spine_rst_n),
-    .rst_out_n   ()
+    .rst_out_n   (),
+    .rst_qtr_n   ()
   );
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b0), .HAS_QTR(1'b0)) u_cg_bank (
@@ -284,12 +304,14 @@ module quillwort_bm
     .en_half     (en_half),
     .en_qtr      (en_qtr),
     .rst_release (rst_release),
+    .rst_release_soon (rst_release_soon),
     .test_mode   (test_mode),
     .gclk_core   (bank_clk_core),
     .gclk_half   (),
     .gclk_qtr    (),
     .rst_n       (bank_rst_n),
-    .rst_out_n   ()
+    .rst_out_n   (),
+    .rst_qtr_n   ()
   );
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b0), .HAS_QTR(1'b1)) u_cg_north (
@@ -299,12 +321,14 @@ module quillwort_bm
     .en_half     (en_half),
     .en_qtr      (en_qtr),
     .rst_release (rst_release),
+    .rst_release_soon (rst_release_soon),
     .test_mode   (test_mode),
     .gclk_core   (north_clk_core),
     .gclk_half   (),
     .gclk_qtr    (north_clk_qtr),
-    .rst_n       (north_rst_n),
-    .rst_out_n   ()
+    .rst_n       (),
+    .rst_out_n   (),
+    .rst_qtr_n   (north_qtr_rst_n)
   );
 
   qbm_clock_group #(.HAS_CORE(1'b1), .HAS_HALF(1'b0), .HAS_QTR(1'b1)) u_cg_south (
@@ -314,12 +338,14 @@ module quillwort_bm
     .en_half     (en_half),
     .en_qtr      (en_qtr),
     .rst_release (rst_release),
+    .rst_release_soon (rst_release_soon),
     .test_mode   (test_mode),
     .gclk_core   (south_clk_core),
     .gclk_half   (),
     .gclk_qtr    (south_clk_qtr),
-    .rst_n       (south_rst_n),
-    .rst_out_n   (south_out_n)
+    .rst_n       (),
+    .rst_out_n   (south_out_n),
+    .rst_qtr_n   (south_qtr_rst_n)
   );
 
   qbm_clock_group #(.HAS_CORE(1'b0), .HAS_HALF(1'b1), .HAS_QTR(1'b1)) u_cg_fwd (
@@ -329,12 +355,14 @@ module quillwort_bm
     .en_half     (en_half),
     .en_qtr      (en_qtr),
     .rst_release (rst_release),
+    .rst_release_soon (rst_release_soon),
     .test_mode   (test_mode),
     .gclk_core   (),
     .gclk_half   (clk_half_out),
     .gclk_qtr    (clk_qtr_out),
     .rst_n       (),
-    .rst_out_n   ()
+    .rst_out_n   (),
+    .rst_qtr_n   ()
   );
 
   // partition signals
@@ -757,6 +785,7 @@ module quillwort_bm
   logic [CELL_ID_W-1:0]                  free_id;
   logic                                  free_take;
   logic [FREE_COUNT_W-1:0]               free_count;
+  logic                                  free_empty;
   logic                                  link_valid;
   logic                                  link_ready;
   logic                                  link_append;
@@ -770,8 +799,7 @@ module quillwort_bm
   logic [2:0]                            link_port;
   logic                                  done_valid;
   logic [2:0]                            done_port;
-  logic                                  pop_valid;
-  logic [QUEUE_W-1:0]                    pop_queue;
+  logic                                  deq_accept;
   logic [CELL_ID_W-1:0]                  pop_id;
   logic [META_W-1:0]                     pop_meta;
   logic                                  pop_sop;
@@ -811,7 +839,7 @@ module quillwort_bm
 
   qbm_ingress u_ingress (
     .clk              (spine_clk_core),
-    .rst_n            (spine_rst_n),
+    .rst_early_n      (rst_release),
     .word_valid       (word_valid),
     .word_data        (word_data),
     .word_queue       (word_queue),
@@ -827,7 +855,7 @@ module quillwort_bm
     .free_valid       (free_valid),
     .free_id          (free_id),
     .free_take        (free_take),
-    .free_count       (free_count),
+    .free_empty       (free_empty),
     .link_valid       (link_valid),
     .link_ready       (link_ready),
     .link_append      (link_append),
@@ -866,11 +894,12 @@ module quillwort_bm
 
   qbm_link_manager u_link (
     .clk         (spine_clk_core),
-    .rst_n       (spine_rst_n),
+    .rst_early_n (rst_release),
     .free_valid  (free_valid),
     .free_id     (free_id),
     .free_take   (free_take),
     .free_count  (free_count),
+    .free_empty  (free_empty),
     .link_valid  (link_valid),
     .link_ready  (link_ready),
     .link_append (link_append),
@@ -884,8 +913,8 @@ module quillwort_bm
     .link_port   (link_port),
     .done_valid  (done_valid),
     .done_port   (done_port),
-    .pop_valid   (pop_valid),
-    .pop_queue   (pop_queue),
+    .req_valid   (deq_accept),
+    .req_queue   (deq_req_queue),
     .pop_id      (pop_id),
     .pop_meta    (pop_meta),
     .pop_sop     (pop_sop),
@@ -910,7 +939,7 @@ module quillwort_bm
 
   qbm_dequeue u_dequeue (
     .clk           (bank_clk_core),
-    .rst_n         (bank_rst_n),
+    .rst_early_n   (rst_release),
     .deq_req_valid (deq_req_valid),
     .deq_req_ready (deq_req_ready_raw),
     .deq_req_queue (deq_req_queue),
@@ -923,8 +952,6 @@ module quillwort_bm
     .deq_queue     (deq_queue),
     .deq_epoch     (deq_epoch),
     .deq_empty     (deq_empty),
-    .pop_valid     (pop_valid),
-    .pop_queue     (pop_queue),
     .pop_id        (pop_id),
     .pop_meta      (pop_meta),
     .pop_sop       (pop_sop),
@@ -938,9 +965,20 @@ module quillwort_bm
     .bank_rdata    (bank_rdata)
   );
 
-  // Gate the dequeue handshake with the pin and the bank field's reset, so nothing is taken or offered in reset.
-  assign deq_req_ready = deq_req_ready_raw & rst_core_n & bank_rst_n;
-  assign deq_valid     = deq_valid_raw & rst_core_n & bank_rst_n;
+  // the link manager registers each request taken at the pins itself
+  assign deq_accept = deq_req_valid & deq_req_ready_raw;
+
+  // Gate the dequeue handshake with the pin and a reset copy of its own beside the
+  // pins, so nothing is taken or offered in reset. The copy takes the release a
+  // cycle ahead and rises with the bank field's reset.
+  logic deq_out_n;
+
+  always_ff @(posedge bank_clk_core) begin
+    deq_out_n <= rst_release;
+  end
+
+  assign deq_req_ready = deq_req_ready_raw & rst_core_n & deq_out_n;
+  assign deq_valid     = deq_valid_raw & rst_core_n & deq_out_n;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     qbm_bank u_bank (
@@ -967,7 +1005,8 @@ module quillwort_bm
   qbm_spill u_spill (
     .clk_core         (south_clk_core),
     .clk_qtr          (south_clk_qtr),
-    .rst_n            (south_rst_n),
+    .rst_early_n      (rst_release),
+    .rst_qtr_n        (south_qtr_rst_n),
     .lane_valid       (lane_valid),
     .lane_data        (lane_data),
     .lane_port        (lane_port),
@@ -1034,7 +1073,8 @@ module quillwort_bm
   qbm_delay_estimator u_estimator (
     .clk_core         (north_clk_core),
     .clk_qtr          (north_clk_qtr),
-    .rst_n            (north_rst_n),
+    .rst_early_n      (rst_release),
+    .rst_qtr_n        (north_qtr_rst_n),
     .occ_queue        (occ_queue),
     .occ_count        (occ_count),
     .evt_valid        (evt_valid),
@@ -1072,7 +1112,7 @@ module quillwort_bm
 
   qbm_adm_broadcast u_adm_broadcast (
     .clk_qtr        (north_clk_qtr),
-    .rst_qtr_n      (north_rst_n),
+    .rst_qtr_n      (north_qtr_rst_n),
     .clk_half       (spine_clk_half),
     .rst_half_n     (spine_rst_n),
     .est_adm_valid  (est_adm_valid),

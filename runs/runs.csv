@@ -27,3 +27,5 @@ place-top-10,quillwort_bm,global and detailed placement,wip,-798.3,-3636146.2,,,
 coverage-top-1,quillwort_bm,RTL coverage,f1b936c,,,,,,,,signoff coverage passes: lines 99.85% and branches 99.02% over 12 runs
 coverage-port-1,qbm_port,RTL coverage,f1b936c,,,,,,,,signoff coverage fails: branches 86.67% (lines 90.09%) with only the workload run listed
 coverage-port-2,qbm_port,RTL coverage,f1b936c,,,,,,,,signoff coverage passes: lines 99.57% and branches 98.89% with all 12 runs listed
+place-top-11,quillwort_bm,global placement and repair,wip,-871.4,-2230384.0,,,,,,experiment: synthesis buffers removed in the floorplan (19732) and rebuilt by repair_design; WNS after setup repair -871.4 against -585.5 in place-top-9; stopped before legalization and taken out
+place-top-12,quillwort_bm,global and detailed placement,wip,-456.9,-2653445.3,,,,36454,257219,registered link offers and credit returns in the ingress; func at SS clk_core -456.9 clk_qtr -420.5 clk_half +255.6 clk_thru +121.3

@@ -49,3 +49,10 @@ foreach corner $corners {
 foreach macro $macro_names {
   read_liberty $library_dir/$macro.lib
 }
+
+# read the hardened partition's timing view at the slow corner
+if {[info exists ::env(BLOCK_LIBS)]} {
+  foreach lib $::env(BLOCK_LIBS) {
+    read_liberty $lib
+  }
+}
