@@ -128,3 +128,16 @@ survive:
      - a second cell of the packet cannot exist while the first is unmapped,
        since 16 words do not fit in 12 (equivalent by this argument, not
        proved)
+
+Mutants after the timing pipeline (mutants-3)
+---------------------------------------------
+
+On the RTL of commit 811bbab, 27 of 30 mutants (90%) and 17 of 20 in the
+control set (85%) were caught. Survivors 4 (arbiter pointer), 24
+(multiplier reset constant), 92, 96 and 103 (ingress port) remain from
+before. Survivor 21 is new: it changes the phase at which the clock
+generator announces the release (``wraps == 2'd1`` in ``qbm_clock_gen``),
+so the clk_qtr reset copies rise one clk_qtr edge early and the clk_qtr
+flops leave reset before the other domains. No run notices it. It needs a
+check that the clk_qtr reset copy equals the clk_core reset at every clk_qtr
+edge, which the bench does not have yet.

@@ -29,3 +29,6 @@ coverage-port-1,qbm_port,RTL coverage,f1b936c,,,,,,,,signoff coverage fails: bra
 coverage-port-2,qbm_port,RTL coverage,f1b936c,,,,,,,,signoff coverage passes: lines 99.57% and branches 98.89% with all 12 runs listed
 place-top-11,quillwort_bm,global placement and repair,wip,-871.4,-2230384.0,,,,,,experiment: synthesis buffers removed in the floorplan (19732) and rebuilt by repair_design; WNS after setup repair -871.4 against -585.5 in place-top-9; stopped before legalization and taken out
 place-top-12,quillwort_bm,global and detailed placement,wip,-456.9,-2653445.3,,,,36454,257219,registered link offers and credit returns in the ingress; func at SS clk_core -456.9 clk_qtr -420.5 clk_half +255.6 clk_thru +121.3
+bench-5,quillwort_bm,RTL bench,811bbab,,,,,,,,12 of 12 runs pass; cells_per_cycle 0.9990; port_gbps 135.39; first beat within 8 cycles
+mutants-3,quillwort_bm,mutants,811bbab,,,,,,,,27 of 30 and 17 of 20 control caught; new survivor 21 (release announce phase in qbm_clock_gen); survivors 4 24 92 96 103
+synth-top-4,quillwort_bm,synthesis,811bbab,,,,,,,206045,40988 flops and 972 clock gates; synthesis-only STA at SS with ideal clocks and no wires: clk_core +36.1 ps and clk_qtr +396.8 ps before the last two registers were added

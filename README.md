@@ -23,16 +23,17 @@ runs/, at the commits that runs/runs.csv gives.
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels | not run whole; lock, design, bench and mutants pass | CI, mutants-2 |
-| bench runs | 12 of 12 pass, under 40 s | 12 of 12, 27 s | bench-4 |
-| mutants caught | 85% of 30, 70% of 20 in control | 93%, 80% | mutants-2 |
-| `cells_per_cycle` | at least 1.0 | 0.9995 (exactly 1.0 over 16,384 cycles) | bench-4, banks-1 |
-| `port_gbps` | at least 100 | 132.45 | bench-4 |
+| bench runs | 12 of 12 pass, under 40 s | 12 of 12, 20 s | bench-5 |
+| mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | mutants-3 |
+| RTL coverage, lines and branches | 90% | top 99.85%, 99.02%; partition 99.57%, 98.89% | coverage-top-1, coverage-port-2 |
+| `cells_per_cycle` | at least 1.0 | 0.9990 in the 4,096-cycle window | bench-5 |
+| `port_gbps` | at least 100 | 135.39 | bench-5 |
 | first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-3, hazards |
 | partition cells | 21,000 planned, 63,000 size bar | 31,201 | synth-port-2 |
 | top cells | 19,000 planned, 57,000 size bar | 207,222 | synth-top-2 |
 | partition setup at placement, SS | within 5% of 889 ps | +1.0 ps | place-port-2 |
 | partition utilization | 58% | 53.9% of 163.62 x 56.16 um | place-port-2 |
-| top setup at placement, SS | within 5% of 889 ps | -763 ps | place-top-6 |
+| top setup at placement, SS | within 5% of 889 ps | -456.9 ps (link offers only) | place-top-12 |
 | channels between partitions | at most 10 um | 10 um | top floorplan |
 | clock insertion, skew, SLVT share, IR drop | 715 ps, 100 ps, 35%, 3% | partition trees 333 ps at SS; the rest not built yet | cts-port |
 
@@ -48,11 +49,12 @@ chains. `NUM_BANKS` is set to 12 (doc/specification.rst, bank count).
 
 Open, each listed in signoff/pending or in doc/design_review.rst:
 
-- The top's placed timing is far from 5% of the clk_core period: -763 ps at
-  SS in place-top-6, after the registered bank word (commit 2c16a2f) took
-  out the path that was 701 ps short in place-top-5. Known causes are the
-  reset fanout of the estimator's clk_qtr flops, the spill-lane and bank-word
-  wires, and the ingress's logic depth.
+- The top's placed timing is not within 5% of the clk_core period. The
+  registered link offers alone took it from -589.1 ps (place-top-9) to
+  -456.9 ps (place-top-12). Commit 811bbab also pipelines the spare id
+  hand-off, the reset fanouts, the bank arbiter, the estimator, the spill
+  counters and the link manager (synthesis-only timing at SS met on every
+  clock), but that RTL has not been placed yet.
 - `line_rate` passes with one beat of margin: the fullest partition buffer
   peaks at 12 beats.
 - The workload figure is two cells short of 1.0 in the 4,096-cycle window,
