@@ -1,19 +1,23 @@
 # qbm_port constraints
 
-# Select the mode. Sign-off sets SIGNOFF_MODE, and only then are test_mode and
-# scan_en held by case analysis. The flow leaves it unset and times func with
-# both pins free, so that shift paths stay visible to repair.
+# Select the mode. Sign-off sets SIGNOFF_MODE, and only in its func mode are
+# test_mode and scan_en held, both at 0. The flow leaves it unset and times
+# func with both pins free, so that shift paths stay visible to repair. Shift
+# leaves them free too: OpenSTA passes no clock edge through an ICG whose SE
+# is held at 1, and scan_en is the SE of every clock gate from synthesis, so
+# holding it there would leave the gated registers unclocked. Shift therefore
+# times the functional paths as well as the chains, at the shift period.
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
-  set hold_test_pins 1
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
-  set hold_test_pins 1
 } else {
-  set mode func
-  set hold_test_pins 0
+  set mode ""
 }
-if {$mode ni {func shift}} {
+set hold_test_pins [expr {$mode eq "func"}]
+if {$mode eq ""} {
+  set mode func
+} elseif {$mode ni {func shift}} {
   error "qbm_port.sdc: SIGNOFF_MODE must be func or shift, not '$mode'"
 }
 
@@ -79,16 +83,12 @@ if {$mode eq "func"} {
 }
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_half}]
 
-# Hold the test pins in sign-off's modes only. In func scan is off and every
-# gate follows its enable; in shift the chains shift.
+# Hold the test pins in sign-off's func mode, where scan is off and every
+# gate follows its enable. Every scan flop of the partition is on clk_core or
+# clk_half, the clock of scan_en's budget, so shift needs no SE held.
 if {$hold_test_pins} {
-  if {$mode eq "func"} {
-    set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
-  } else {
-    set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
-  }
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Drivers and loads, in fF. The flow writes the partition's timing views

@@ -162,7 +162,8 @@ $(PORT_OUT)/final.odb $(PORT_OUT)/final.def $(PORT_OUT)/final.spef $(PORT_OUT)/q
 
 # Merge the cells' GDS into the routed DEF with the platform's layer map. The
 # technology file names its LEFs relative to the DEF's folder, so it is
-# written there.
+# written there. KLayout takes the format from the name's extension, so the
+# file is written as final.new.gds and renamed.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 vt_tags = $(patsubst %VT,%,$(call vt_list,$(1)))
 
@@ -173,9 +174,17 @@ $(PORT_OUT)/final.gds: $(PORT_OUT)/final.def
 		$(foreach tag,$(call vt_tags,qbm_port),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 	set -o pipefail; klayout -zz -rd design_name=qbm_port -rd in_def=$(PORT_OUT)/final.def \
 		-rd in_files="$(foreach tag,$(call vt_tags,qbm_port),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)" \
-		-rd seal_file= -rd out_file=$@.new -rd tech_file=$(PORT_OUT)/klayout.lyt -rd layer_map= \
+		-rd seal_file= -rd out_file=$(PORT_OUT)/final.new.gds -rd tech_file=$(PORT_OUT)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PORT_BUILD)/logs/gds.log
-	mv $@.new $@
+	mv $(PORT_OUT)/final.new.gds $@
+
+# Sign-off's two modes on the placed partition, with the top's script, which
+# serves any level: every register reached by a clock edge, and setup slack
+# by clock.
+.PHONY: check-modes-port
+check-modes-port: $(PORT_BUILD)/5_place.odb
+	$(call run_stage,qbm_port,top_modes,MODE=func,_func)
+	$(call run_stage,qbm_port,top_modes,MODE=shift,_shift)
 
 # Each corner's timing view is written in a session of its own, since with
 # several corners loaded every view takes the slow clock-to-output.

@@ -113,7 +113,7 @@ Runs
 The shift mode of the constraints no longer holds ``test_mode`` and
 ``scan_en`` at 1. OpenSTA passes no rising edge through an ICG whose ``SE``
 is held at 1, and with both pins held 35,375 of 40,598 register clock pins
-had no clock in shift on the floorplan of ``place-top-5``, while
+had no clock in shift on the floorplan of ``place-top-1``, while
 ``check_setup`` listed them only as 35,873 unconstrained endpoints. Shift now
 leaves both pins free and holds ``SE`` at 1 only on the ``pclk`` and
 ``clk_thru`` scan flops, whose path from the ``clk_core``-timed ``scan_en``

@@ -32,3 +32,4 @@ place-top-12,quillwort_bm,global and detailed placement,wip,-456.9,-2653445.3,,,
 bench-5,quillwort_bm,RTL bench,811bbab,,,,,,,,12 of 12 runs pass; cells_per_cycle 0.9990; port_gbps 135.39; first beat within 8 cycles
 mutants-3,quillwort_bm,mutants,811bbab,,,,,,,,27 of 30 and 17 of 20 control caught; new survivor 21 (release announce phase in qbm_clock_gen); survivors 4 24 92 96 103
 synth-top-4,quillwort_bm,synthesis,811bbab,,,,,,,206045,40988 flops and 972 clock gates; synthesis-only STA at SS with ideal clocks and no wires: clk_core +36.1 ps and clk_qtr +396.8 ps before the last two registers were added
+route-port-1,qbm_port,detailed route to views,wip,-38.2,-977.2,1.2,0,2003,5642,39164,router stopped after 4 iterations; M2 derated 45% at global route; final SS setup -38.2 FF hold +1.2; 62.0% of 163.62 x 56.16 um

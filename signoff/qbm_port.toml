@@ -111,3 +111,9 @@ model = ["models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# test_mode has no load inside the partition
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no clock gate, asynchronous reset or bypass of its own; the pin is kept so that all eight copies and the top's scan wiring match"

@@ -28,9 +28,11 @@ set scan_out_port scan_out
 set scan_chain_count 5
 set scan_chain_limit 2000
 set scan_excluded {}
+set scan_group_span 4.0
 
 # placement
-set place_density 0.66
+set place_modes {-timing_driven -routability_driven}
+set place_density 0.58
 set place_utilization_limit 0.70
 set max_fanout 24
 set place_max_displacement {27 27}
@@ -51,3 +53,15 @@ set hold_margin 10
 # routing
 set min_routing_layer M2
 set max_routing_layer M5
+
+# Take 45% of M2 out of the global router's capacity. The cells' pins sit
+# under M2, and with all of it counted the guides asked for more M2 than the
+# pins leave, most of all over u_admission. The detailed router then left
+# 5,863 markers after six iterations, 45% of them on M2. The demand moves to
+# M4, the other horizontal layer.
+set route_layer_adjustments {M2 0.45}
+
+# Stop the detailed router after four iterations. Each takes about half an
+# hour on 8 threads here, and the markers that remain are counted in the
+# stage's report.
+set route_end_iteration 4

@@ -53,22 +53,23 @@ set scan_port_bits {40 41 42 43 44 45 46 47 48 49 50 51 52 53 54 55 56 57 58 59 
 set scan_domain_bits {pclk 50 clk_thru 51}
 set scan_chain_limit 2000
 set scan_excluded {*_sync/stage1* *_sync/sync_out*}
+set scan_group_span 4.0
 
 # placement
+set place_modes {-timing_driven}
 set place_density 0.66
 set place_utilization_limit 0.70
 set max_fanout 24
 set place_max_displacement {110 110}
 
-# Put repeaters on every wire over 150 um. The reset trees of the clock
-# groups and the enables from the clock generator to them had single wires
-# of about 390 ps after repair_design alone (place-top-6).
+# Put a repeater on every wire over 150 um. Without it the reset trees of
+# the clock groups and the enables from the clock generator had single wires
+# of about 390 ps.
 set place_design_options {-max_wire_length 150}
 
-# Repair only the worst endpoint at each step. About 13,700 endpoints fail
-# by logic depth in the ingress, the bank writes and the estimator, and a
-# full repair of them ran over 30 minutes for 1,200 moves; this one takes
-# about 8.
+# Repair only the worst endpoint at each step. Some 11,000 endpoints fail at
+# placement, most of them by logic depth in the ingress and the estimator,
+# and a full repair ran 30 minutes for 1,200 moves where this one takes 8.
 set place_repair_options {-repair_tns 0}
 
 # routing

@@ -4,10 +4,14 @@ set start $::env(FLOW_BUILD)/$::env(LEVEL)/10_antenna.odb
 set read_constraints 0
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 
-# Fill the row gaps with the primary Vt's fillers. Decap cells are left out,
-# since after routing they can break spacing to the wires.
-set primary [lindex $vt_tags 0]
-filler_placement [list FILLER_ASAP7_75t_$primary FILLERxp5_ASAP7_75t_$primary]
+# Fill the row gaps with the fillers of every Vt, since a gap next to an RVT
+# cell takes an RVT filler (DPL-0050 with LVT fillers alone). Decap cells are
+# left out, since after routing they can break spacing to the wires.
+set fillers {}
+foreach tag $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

@@ -8,6 +8,11 @@ source $::env(PROJECT_ROOT)/flow/scripts/timing_report.tcl
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $clock_routing_layers
 
 # route, and stop on any overflow
+if {[info exists route_layer_adjustments]} {
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 pin_access
 global_route -congestion_report_file $level_build/reports/congestion.rpt -verbose
 

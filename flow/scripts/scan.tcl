@@ -169,14 +169,18 @@ while {$used < $scan_chain_count} {
 # Place the cells before stitching, so that the chains can follow them. This
 # is the level's global placement: the place stage only buffers, repairs and
 # legalizes.
-global_placement -timing_driven -density $place_density -skip_io
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer}
+global_placement {*}$place_modes -density $place_density -skip_io
 
 # Cut each domain into bands from north to south, one a chain. A chain runs
 # west along the upper half of its band and back east along the lower half,
-# so it starts and ends near the east edge. Within a band, the flops behind
-# one clock gate follow each other, in the order in which the path meets
-# their gate. The tree skews gated groups against each other by tens of ps,
-# and every step of the chain between two groups can need a hold buffer.
+# so it starts and ends near the east edge. The tree skews gated groups
+# against each other by tens of ps, and every step of a chain between two
+# groups can need a hold buffer. So within each column of scan_group_span um
+# along the path, the flops behind one clock gate follow each other. The
+# narrow column keeps the detours short, since grouping a whole band made the
+# chains more than twice as long and crowded the horizontal layers.
+set dbu [$block getDbUnitsPerMicron]
 set chains {}
 dict for {domain names} $domains {
   set cells {}
@@ -193,9 +197,21 @@ dict for {domain names} $domains {
     set half [expr {[llength $band] / 2}]
     set outward [lsort -real -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
     set inward [lsort -real -increasing -index 1 [lrange $band $half end]]
-    set groups [dict create]
-    foreach cell [concat $outward $inward] { dict lappend groups [lindex $cell 3] [lindex $cell 0] }
-    set order [concat {*}[dict values $groups]]
+    set order {}
+    foreach side [list $outward $inward] {
+      set column ""
+      set groups [dict create]
+      foreach cell $side {
+        set here [expr {int([lindex $cell 1] / ($scan_group_span * $dbu))}]
+        if {$here ne $column} {
+          lappend order {*}[concat {*}[dict values $groups]]
+          set groups [dict create]
+          set column $here
+        }
+        dict lappend groups [lindex $cell 3] [lindex $cell 0]
+      }
+      lappend order {*}[concat {*}[dict values $groups]]
+    }
     set top_y [lindex [lindex $band 0] 2]
     lappend chains [list $top_y $domain $order]
   }
