@@ -55,7 +55,35 @@ Crossings
 
 Paths among ``clk_core``, ``clk_half`` and ``clk_qtr`` are timed at their
 true edges. None of them is false, and the gearboxes are written so that no
-multicycle path is needed. Crossings with ``pclk`` go through a synchronizer
+multicycle path is needed for data. Only the reset copies of the clock
+groups have multicycle paths, each backed by an assertion in
+``qbm_clock_group``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - From (``clk_core`` register)
+     - To
+     - Setup and hold cycles of ``clk_core``
+   * - ``rst_out_n`` of ``u_cg_port0`` to ``u_cg_port7``
+     - ``port*_ready`` pins (``clk_half``)
+     - 2 and 1
+   * - ``rst_out_n`` of ``u_cg_south``
+     - ``spill_valid`` and ``spill_lane_valid`` pins (``clk_qtr``)
+     - 4 and 3
+   * - ``rst_qtr_q`` of ``u_cg_north`` and ``u_cg_south``
+     - every ``clk_qtr`` register and gate enable
+     - 4 and 3
+
+Each of these registers rises only on the ``clk_qtr`` edge before the
+domains leave reset, and falls only in reset, after the divided gates have
+shut. The assertion fails if a ``clk_qtr`` edge follows a change of the
+register within three ``clk_core`` cycles. In scan shift the clocks are not
+divided, and these paths keep one cycle.
+
+Every large unit takes its own ``clk_core`` copy of the released reset, so
+that no reset net spans the die. Crossings with ``pclk`` go through a synchronizer
 with held data, and each is bounded by ``set_max_delay`` of one ``clk_core``
 period (0.889 ns). ``clk_thru`` clocks only the pass-through and crosses to
 no other clock.
@@ -213,8 +241,9 @@ they fall at once, and with the clock group's reset, so that they stay low
 until the release edge even when the pin has already risen.
 
 On release the synchronizer lets the phase counter run first, and the
-divided gates start, the half gates one ``clk_half`` cycle ahead of the qtr
-gates. From the first ``clk_qtr`` edge on, every ``clk_qtr`` edge is a
+divided gates start together: the first ``clk_half`` edge is also the first
+``clk_qtr`` edge, 8 ``clk_core`` cycles after ``rst_core_n`` rises in the
+four-state simulation. From then on every ``clk_qtr`` edge is a
 ``clk_half`` edge. At least two ``clk_qtr`` cycles later every
 group's reset rises in the ``clk_core`` cycle before one ``clk_qtr`` edge,
 so all three domains leave reset together on that edge. By then every flop

@@ -625,6 +625,10 @@ edges after the partition's output register launches a word, is:
    * - 6
      - a word sent on that credit is launched
 
+A word that is dropped or cut at the top instead of written returns its
+credit through a register, one cycle later than a removal does. The loop
+above is that of a removal.
+
 A credit is therefore back in use 6 cycles after its word left (measured in
 the ``line_rate`` run: a removal in cycle 1809 brings the next word into the
 buffer in cycle 1813, and it can be removed in cycle 1815). The gearbox can

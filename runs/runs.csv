@@ -33,3 +33,7 @@ bench-5,quillwort_bm,RTL bench,811bbab,,,,,,,,12 of 12 runs pass; cells_per_cycl
 mutants-3,quillwort_bm,mutants,811bbab,,,,,,,,27 of 30 and 17 of 20 control caught; new survivor 21 (release announce phase in qbm_clock_gen); survivors 4 24 92 96 103
 synth-top-4,quillwort_bm,synthesis,811bbab,,,,,,,206045,40988 flops and 972 clock gates; synthesis-only STA at SS with ideal clocks and no wires: clk_core +36.1 ps and clk_qtr +396.8 ps before the last two registers were added
 route-port-1,qbm_port,detailed route to views,wip,-38.2,-977.2,1.2,0,2003,5642,39164,router stopped after 4 iterations; M2 derated 45% at global route; final SS setup -38.2 FF hold +1.2; 62.0% of 163.62 x 56.16 um
+place-top-13,quillwort_bm,global and detailed placement,811bbab,-316.6,-745968.5,,,,36385,255790,chains end on the side of their ports; func at SS clk_core -316.6 clk_qtr +109.4 clk_half +425.7 clk_thru +195.7 pclk +5184.8
+place-top-14,quillwort_bm,global and detailed placement,811bbab,-265.6,-706827.9,,,,36398,255878,repair of every violating endpoint at placement (33 min); not kept
+place-top-15,quillwort_bm,global and detailed placement,wip,-338.9,-1022180.6,,,,36357,256150,register copies for the ingress ports (taken out again) and tied scan_out buffers removed; no scan_out path fails
+checks-1,both,four-state scan shift targets,947708c,,,,,,,,fourstate testbench checks pass and 13 RTL assertions fail on unknown values; scan shift 5 partition chains and 72 top chains 0 bits wrong; partition utilization 61.7% (target 58%); top SLVT 19.5%; channels 10 um

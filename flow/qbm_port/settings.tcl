@@ -29,6 +29,7 @@ set scan_chain_count 5
 set scan_chain_limit 2000
 set scan_excluded {}
 set scan_group_span 4.0
+set scan_port_side east
 
 # placement
 set place_modes {-timing_driven -routability_driven}

@@ -54,6 +54,7 @@ set scan_domain_bits {pclk 50 clk_thru 51}
 set scan_chain_limit 2000
 set scan_excluded {*_sync/stage1* *_sync/sync_out*}
 set scan_group_span 4.0
+set scan_port_side west
 
 # placement
 set place_modes {-timing_driven}

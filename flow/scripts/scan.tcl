@@ -173,13 +173,18 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer}
 global_placement {*}$place_modes -density $place_density -skip_io
 
 # Cut each domain into bands from north to south, one a chain. A chain runs
-# west along the upper half of its band and back east along the lower half,
-# so it starts and ends near the east edge. The tree skews gated groups
-# against each other by tens of ps, and every step of a chain between two
-# groups can need a hold buffer. So within each column of scan_group_span um
-# along the path, the flops behind one clock gate follow each other. The
-# narrow column keeps the detours short, since grouping a whole band made the
-# chains more than twice as long and crowded the horizontal layers.
+# away from the side of the scan ports (scan_port_side) along the upper half
+# of its band and back along the lower half, so it starts and ends on that
+# side. In func the last flop still drives scan_out within the test pins'
+# budget of 10% of a cycle, and a chain that ended across the die missed it
+# by 363 ps (place-top-12).
+#
+# The tree skews gated groups against each other by tens of ps, and every
+# step of a chain between two groups can need a hold buffer. So within each
+# column of scan_group_span um along the path, the flops behind one clock
+# gate follow each other. The narrow column keeps the detours short, since
+# grouping a whole band made the chains more than twice as long and crowded
+# the horizontal layers.
 set dbu [$block getDbUnitsPerMicron]
 set chains {}
 dict for {domain names} $domains {
@@ -195,8 +200,10 @@ dict for {domain names} $domains {
   for {set i 0} {$i < $count} {incr i} {
     set band [lrange $cells [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
     set half [expr {[llength $band] / 2}]
-    set outward [lsort -real -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
-    set inward [lsort -real -increasing -index 1 [lrange $band $half end]]
+    set away [expr {$scan_port_side eq "east" ? "-decreasing" : "-increasing"}]
+    set back [expr {$scan_port_side eq "east" ? "-increasing" : "-decreasing"}]
+    set outward [lsort -real $away -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set inward [lsort -real $back -index 1 [lrange $band $half end]]
     set order {}
     foreach side [list $outward $inward] {
       set column ""
@@ -241,8 +248,7 @@ foreach chain $chains {
 }
 
 # Stitch. The first flop takes scan_in, each next one the previous QN, so the
-# data inverts at every stage. The last QN drives scan_out, through the port
-# buffer that synthesis left on the tied output.
+# data inverts at every stage. The last QN drives scan_out.
 set report [open $level_build/reports/scan_chains.rpt w]
 puts $report [format "%-6s %-10s %7s  %-40s %s" port domain flops first last]
 foreach {chain bit} $assignments {
@@ -257,17 +263,22 @@ foreach {chain bit} $assignments {
     }
     set previous [$output getNet]
   }
+  # Remove the buffer that synthesis left on the tied output. Placed with
+  # nothing to pull it, it sat across the die from both its flop and its
+  # port. The place stage buffers the port again.
   set out_term [$block findBTerm "${scan_out_port}\[$bit\]"]
   set out_net [$out_term getNet]
   set driver [expr {$out_net eq "NULL" ? "NULL" : [$out_net getFirstOutput]}]
   if {$driver ne "NULL" && [string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
-    set buffer_input [[$driver getInst] findITerm A]
-    $buffer_input disconnect
-    $buffer_input connect $previous
-  } else {
-    if {$driver ne "NULL"} { $out_term disconnect }
-    $out_term connect $previous
+    odb::dbInst_destroy [$driver getInst]
   }
+  if {$out_net ne "NULL"} {
+    $out_term disconnect
+    if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
+      odb::dbNet_destroy $out_net
+    }
+  }
+  $out_term connect $previous
   puts [format "scan: chain %2d  %-9s %5d flops" $bit $domain [llength $order]]
   puts $report [format "%-6s %-10s %7d  %-40s %s" $bit $domain [llength $order] [lindex $order 0] [lindex $order end]]
 }
