@@ -64,8 +64,26 @@ module qbm_clock_group #(
     qtr_edge_q <= en_qtr;
   end
 
+  // Arm the checks once the reset has held for eight cycles. Two-state
+  // simulation starts the flops and the reset copies at random values.
+`ifdef VERILATOR
+  logic [3:0] reset_held = '0;
+
   always_ff @(posedge clk_core) begin
-    if (rst_gen_n && rst_q && !rst_out_q && !test_mode) begin
+    if (rst_gen_n) begin
+      if (reset_held != 4'd8) reset_held <= '0;
+    end else if (reset_held != 4'd8) begin
+      reset_held <= reset_held + 4'd1;
+    end
+  end
+
+  wire checks_armed = reset_held == 4'd8;
+`else
+  wire checks_armed = 1'b1;
+`endif
+
+  always_ff @(posedge clk_core) begin
+    if (checks_armed && rst_gen_n && rst_q && !rst_out_q && !test_mode) begin
       assert (qtr_edge_q);
     end
   end
@@ -163,16 +181,21 @@ module qbm_clock_group #(
     logic [1:0] quiet;
 
     always_ff @(posedge clk_core) begin
-      qtr_copy_seen <= rst_qtr_q;
-      if (rst_qtr_q != qtr_copy_seen) begin
-        quiet <= 2'd1;
-      end else if (quiet != 2'd3) begin
-        quiet <= quiet + 2'd1;
+      if (!rst_gen_n) begin
+        qtr_copy_seen <= 1'b0;
+        quiet         <= 2'd3;
+      end else begin
+        qtr_copy_seen <= rst_qtr_q;
+        if (rst_qtr_q != qtr_copy_seen) begin
+          quiet <= 2'd1;
+        end else if (quiet != 2'd3) begin
+          quiet <= quiet + 2'd1;
+        end
       end
     end
 
     always_ff @(posedge clk_core) begin
-      if (rst_gen_n && en_qtr_q && !test_mode) begin
+      if (checks_armed && rst_gen_n && en_qtr_q && !test_mode) begin
         assert (rst_qtr_q == qtr_copy_seen && quiet == 2'd3);
       end
     end
