@@ -7,15 +7,21 @@ THREADS ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: help sim check-function check-function-port ci signoff
+.PHONY: help sim prove-mutants check-function check-function-port ci signoff
 
 help:
-	@echo "targets: sim check-function check-function-port ci model"
+	@echo "targets: sim prove-mutants check-function check-function-port ci model"
 	@echo "         synth-port synth-top floorplan-port place-port floorplan-top place-top early-port early-top check-floorplan"
+	@echo "         checks checks-broken fourstate scan-shift-port scan-shift-top targets-port targets-top"
 
 # Bench on the RTL, every run, outside signoff
 sim:
 	python3 scripts/run_bench.py --design design.json --out $(BUILD)/sim --threads $(THREADS)
+
+# Equivalence proofs of mutants that no run can catch, and a broken copy that must fail
+prove-mutants:
+	python3 scripts/prove_equivalence.py tests/cases/equiv_cut_slot.json tests/cases/equiv_multiplier_reset.json --out $(BUILD)/proofs
+	python3 scripts/prove_equivalence.py --expect-fail tests/cases/equiv_broken_broadcast.json --out $(BUILD)/proofs
 
 # Function checks by signoff
 check-function:
@@ -29,4 +35,5 @@ ci:
 	bash scripts/ci_checks.sh
 
 -include flow/flow.mk
+-include scripts/checks.mk
 -include model/murphi/model.mk

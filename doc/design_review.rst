@@ -118,9 +118,15 @@ holding. None of the flow and timing checks has been run yet.
        two ``clk_qtr`` cycles later. ``ready`` and ``spill_valid`` fall with
        the reset, and the forwarded clocks stop during it.
      - ``reset_phase`` (release at each of the four counter phases in
-       mid-traffic), ``reset_min``; the four-state simulation in Icarus is
-       not written yet
-     - ``reset_phase`` and ``reset_min`` pass in bench-3; the four-state simulation is not written, so open
+       mid-traffic), ``reset_min``, and the four-state simulation in Icarus
+       (``make -f Makefile -f scripts/checks.mk fourstate``), which asserts
+       ``rst_core_n`` in mid-traffic at each divider phase and checks the
+       divided clocks, the admission updates and every control output
+     - ``reset_phase`` and ``reset_min`` pass in bench-3. The four-state
+       testbench checks passed in checks-1, where 13 RTL assertions failed
+       on unknown values. With the clock group's check registers reset and
+       the link manager's tail check limited to written cells (commit
+       de2f1d5), the four-state run passes with all 113 assertions kept.
    * - R9
      - After a write of ``DROP_DELAY[2]`` and ``BUF_LOW``, ``rst_core_n``
        alone returns the core copies to their reset values while APB still
@@ -141,10 +147,13 @@ holding. None of the flow and timing checks has been run yet.
      - No gate has a constant on its enable or test pin. ``test_mode`` and
        ``scan_en`` stay free in the flow's SDC and are set by case analysis
        only in sign-off's modes.
-     - Placed-stage check after the top floorplan (``check_setup`` lists no
-       unclocked register in either mode) and the flow's ``clk_core`` slack
-       compared with sign-off's. Not run yet.
-     - open
+     - Placed-stage check after the top floorplan (``make
+       check-modes-top``: every register clock pin reached by a clock edge
+       in either mode), and the flow's ``clk_core`` slack compared with
+       sign-off's once the top has a whole sign-off run
+     - 0 of 40,988 register clock pins without a clock in func and in shift
+       (place-top-13). The comparison with sign-off waits for the routed
+       top, so open
    * - R11
      - A queue idle for 20 sweeps has a rate near 0, so the first 4 cells of
        a burst exceed delay times rate and packets drop with 380 cells free.

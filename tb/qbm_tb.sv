@@ -416,6 +416,8 @@ module qbm_tb;
   longint window_to = -1;
   bit ready_watch = 0;
   longint ready_low [NUM_PORTS];
+  bit start_logging = 0;
+  longint start_log [NUM_PORTS][$];
 
   function automatic job_t make_job(int queue, int bytes);
     job_t job;
@@ -502,6 +504,8 @@ module qbm_tb;
           window_bits[port] += 8 * (count + (port_start[port] ? 20 : 0));
         if (port_start[port]) begin
           starts_taken[port]++;
+          if (start_logging)
+            start_log[port].push_back(cycle);
           last_start_cycle[port] = cycle;
         end
         beat++;
@@ -1707,8 +1711,8 @@ module qbm_tb;
   endtask
 
   // Run: free_low
-  // Packet length while the free list is held at zero. One-beat packets (+churn_bytes=24) fail an
-  // assertion of the ingress port, so the listed run uses 64 bytes.
+  // Packet length while the free list is held at zero. The listed run uses 64 bytes, and one-beat packets
+  // (+churn_bytes=16 or 24) pass as well.
   int churn_bytes = 64;
 
   task automatic run_free_low();
@@ -1830,6 +1834,22 @@ module qbm_tb;
     note($sformatf("FREE_COUNT %0d after the spill packets", free_after));
     if (free_after != 0)
       fail($sformatf("FREE_COUNT reads %0d, so the spill packets did not meet an empty free list", free_after));
+
+    // A one-word packet has ended by the time its waiting cell is cut, so the cut must leave the port's
+    // next packet whole. The next packet is a spill packet here, which needs no id. Eight ports of spill
+    // packets can reach SPILL_LOW.open_limit, so queue 30 may drop, but every source must finish.
+    fate_of('{30}, core_cycle, FATE_ANY);
+    for (int round = 0; round < 2; round++) begin
+      note($sformatf("free list held at zero: 16-byte on-chip packets between 64-byte spill packets, %s",
+                     round == 0 ? "port p at 30 + p Gb/s" : "port p at 37 - p Gb/s"));
+      for (int p = 0; p < NUM_PORTS; p++)
+        stream(p, '{reuse_queues[p % 2], 30}, '{16, 64}, round == 0 ? 30.0 + p : 37.0 - p);
+      for (int i = 0; i < 160; i++)
+        plan(reuse_queues[i % 2], core_cycle + 4 + 12 * (i / 2) + i % 2);
+      wait_responses(4000);
+    end
+    stop_streams();
+    wait_sources(2000);
     drain(20000);
     check_counters();
     if (last_free_aborts == 0)
@@ -2779,6 +2799,64 @@ module qbm_tb;
   endtask
 
   // Run: reset_phase
+  // The sweep leaves reset on the release edge with the other domains, so every visit, and the update it
+  // sends, lands at the same cycle after every release. Queue 47 holds one cell from the release on and its
+  // class drops from one cell, so its first visit sets drop. The specification gives no latency from a visit
+  // to the ports, so the edge below is the one measured on the RTL.
+  localparam int PHASE_QUEUE = 47;
+  localparam int PHASE_FIRST_DROP = 212;
+
+  task automatic sweep_phase_case(int length);
+    int probes = 12;
+    int stored = 0;
+    int offset = -1;
+    job_t job;
+    fate_of('{PHASE_QUEUE}, core_cycle, FATE_ANY);
+    core_reset_pulse(length, random_fraction());
+    wait_release(60);
+
+    // one cell in the queue, then one-word packets at every clk_half edge around the expected drop
+    rate_gbps[0] = 0.0;
+    rate_gbps[1] = 0.0;
+    jobs[0].push_back(make_job(PHASE_QUEUE, 64));
+    start_log[1].delete();
+    start_logging = 1;
+    for (int i = 0; i < probes; i++) begin
+      job = make_job(PHASE_QUEUE, 16);
+      job.not_before = release_cycle + PHASE_FIRST_DROP - probes;
+      jobs[1].push_back(job);
+    end
+    wait_sources(1000);
+    start_logging = 0;
+    wait_cycles(60);
+
+    // count the packets of port 1 that were stored
+    responses.delete();
+    log_responses = 1;
+    for (int i = 0; i < probes + 2; i++)
+      plan(PHASE_QUEUE, core_cycle + 2 + i);
+    wait_responses(400);
+    log_responses = 0;
+    foreach (responses[i])
+      if (!responses[i].empty && responses[i].port == 1)
+        stored++;
+    if (start_log[1].size() != probes) begin
+      fail($sformatf("%0d of %0d start beats of port 1 were taken", start_log[1].size(), probes));
+      return;
+    end
+    for (int i = 1; i < probes; i++)
+      if (start_log[1][i] != start_log[1][i - 1] + 2)
+        fail($sformatf("start beats of port 1 at cycles %0d and %0d are not on consecutive clk_half edges",
+                       start_log[1][i - 1], start_log[1][i]));
+    if (stored > 0 && stored < probes)
+      offset = int'(start_log[1][stored] - release_cycle);
+    note($sformatf("release edge at %0d: %0d of %0d packets stored, first drop %0d cycles after the release edge",
+                   release_cycle, stored, probes, offset));
+    if (offset != PHASE_FIRST_DROP)
+      fail($sformatf("queue %0d first dropped a start beat %0d cycles after the release edge, expected %0d",
+                     PHASE_QUEUE, offset, PHASE_FIRST_DROP));
+  endtask
+
   task automatic run_reset_phase();
     int onchip[$] = '{0, 2, 3, 4, 5, 6};
     note("class 1 spills once occupied, ports 6 and 7 feed queues 17 and 25");
@@ -2804,7 +2882,46 @@ module qbm_tb;
     end
     wait_cycles(600);
     stop_streams();
+    wait_sources(2000);
+    egress_pause();
+    wait_responses(200);
+
+    note($sformatf("class 7 drops from one cell: the first drop of queue %0d after each release", PHASE_QUEUE));
+    reg_write(reg_drop_floor(7), 0);
+    sweep_phase_case(6);
+    sweep_phase_case(17);
+    reg_write(reg_drop_floor(7), 16'hFFFF);
     drain(20000);
+    check_counters();
+  endtask
+
+  // Run: line_rate_long, kept out of the listed runs because ready falls on the RTL at both lengths
+  task automatic run_line_rate_long();
+    int queues[$];
+    int full_cells[$] = '{40, 41, 42, 43};
+    int lengths[$] = '{2048, 9216};
+    note("full cells in queues 40 to 43 for the egress");
+    for (int p = 0; p < 4; p++)
+      send(p, full_cells[p], 9216);
+    wait_sources(3000);
+    wait_cycles(100);
+    void'(queue_list(48, 16, 1, queues));
+    fate_of(queues, 0, FATE_ANY);
+    ready_watch = 1;
+    egress(full_cells);
+    foreach (lengths[i]) begin
+      note($sformatf("every port at exactly 100 Gb/s of %0d-byte packets, egress streaming full cells", lengths[i]));
+      for (int p = 0; p < NUM_PORTS; p++)
+        stream(p, '{48 + 8 * i + p}, '{lengths[i]}, 100.0);
+      wait_cycles(300);
+      egress(queues);
+      wait_cycles(1500);
+      stop_streams();
+      wait_sources(4000);
+      egress(full_cells);
+    end
+    ready_watch = 0;
+    drain(40000);
     check_counters();
   endtask
 
@@ -2862,6 +2979,7 @@ module qbm_tb;
       "reset_alone": run_reset_alone();
       "reset_min": run_reset_min();
       "reset_phase": run_reset_phase();
+      "line_rate_long": run_line_rate_long();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

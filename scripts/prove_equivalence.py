@@ -1,0 +1,282 @@
+#!/usr/bin/env python3
+"""Equivalence proofs of changed RTL"""
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("cases", nargs="+", help="case files (tests/cases/equiv_*.json)")
+parser.add_argument("--out", default="build/proofs")
+parser.add_argument("--timeout", type=int, default=1800)
+parser.add_argument("--expect-fail", action="store_true", help="every case must end with a counterexample")
+args = parser.parse_args()
+
+root = os.path.abspath(os.path.dirname(os.path.dirname(__file__)))
+SIGNAL = re.compile(r"\b(gold|gate):([A-Za-z0-9_.\[\]]+)")
+
+
+def run(command, cwd, log_name, timeout):
+    with open(os.path.join(cwd, log_name), "w") as log:
+        try:
+            return subprocess.call(command, cwd=cwd, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return None
+
+
+def local_name(prefix, name):
+    return prefix + "_" + re.sub(r"[^A-Za-z0-9_]", "_", name)
+
+
+def escaped(port):
+    return port if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", port) else "\\" + port + " "
+
+
+def build_copy(case, version, work):
+    """Copy the sources, change the gate copy, and write the flattened design with its registers as ports."""
+    source_dir = os.path.join(work, version)
+    os.makedirs(source_dir, exist_ok=True)
+    files = []
+    for name in case["files"]:
+        text = open(os.path.join(root, name)).read()
+        for edit in case["edits"]:
+            if edit["file"] != name:
+                continue
+            count = text.count(edit["old"])
+            if count != 1:
+                raise RuntimeError(f"{name}: the text to change occurs {count} times, not once: {edit['old']!r}")
+            if version == "gate":
+                text = text.replace(edit["old"], edit["new"])
+        path = os.path.join(source_dir, os.path.basename(name))
+        open(path, "w").write(text)
+        files.append(path)
+
+    # A miter cuts every register into an input (its value) and an output (its next value). The redundant
+    # kind keeps the registers and shows their values as outputs.
+    module = f"{case['top']}_{version}"
+    expose = "expose -evert-dff" if case["kind"] == "miter" else "expose -dff"
+    steps = [
+        f"read_slang --ignore-assertions {' '.join(files)} --top {case['top']}",
+        f"hierarchy -top {case['top']}",
+        "proc",
+        "chformal -remove",
+        "flatten",
+        "memory -nomap -nordff",
+        "memory_map",
+        "setattr -unset keep",
+        "opt_clean",
+        f"write_json {version}_pre.json",
+        expose,
+        "opt_clean",
+        "setundef -zero -init",
+        f"rename {case['top']} {module}",
+        f"write_rtlil {version}.il",
+        f"write_json {version}.json",
+    ]
+    open(os.path.join(work, f"{version}.ys"), "w").write("\n".join(steps) + "\n")
+    status = run(["yosys", "-q", "-l", f"{version}.log", f"{version}.ys"], work, f"{version}.out", 1200)
+    if status != 0:
+        raise RuntimeError(f"yosys on the {version} copy ended with {status}, see {version}.log")
+
+    design = json.load(open(os.path.join(work, f"{version}.json")))["modules"][module]
+    ports = design["ports"]
+    pre = json.load(open(os.path.join(work, f"{version}_pre.json")))["modules"][case["top"]]
+    if any("Q" in cell["connections"] for cell in design["cells"].values()) and case["kind"] == "miter":
+        raise RuntimeError(f"registers of the {version} copy were not cut")
+
+    # Map every register bit to its cell, and every name of the design to register bits. Several names can
+    # show one register, and a cut copy takes its value from one of them, so all must get the same value.
+    registers = {}
+    owner = {}
+    for cell_name, cell in pre["cells"].items():
+        if "Q" not in cell["connections"]:
+            continue
+        if cell["type"] not in ("$dff", "$ff"):
+            raise RuntimeError(f"register {cell_name} is a {cell['type']}, which the proof does not handle")
+        bits = cell["connections"]["Q"]
+        registers[cell_name] = {"bits": bits, "clock": tuple(cell["connections"].get("CLK", []))}
+        for index, bit in enumerate(bits):
+            owner[bit] = (cell_name, index)
+    names = {}
+    for name, net in pre["netnames"].items():
+        if all(bit in owner for bit in net["bits"]):
+            names[name] = [owner[bit] for bit in net["bits"]]
+    return {"module": module, "ports": ports, "registers": registers, "names": names,
+            "original": {name for name in pre["ports"]}}
+
+
+def width(port):
+    return len(port["bits"])
+
+
+def redundant_wrapper(case, gold):
+    """One copy. The invariants are proved by induction over the shown register values."""
+    module, ports = gold["module"], gold["ports"]
+    inputs = [name for name, port in ports.items() if port["direction"] == "input"]
+    outputs = [name for name, port in ports.items() if port["direction"] == "output"]
+    lines = ["// generated by scripts/prove_equivalence.py", "module proof_top ("]
+    lines.append(",\n".join(f"  input wire [{width(ports[name]) - 1}:0] {local_name('in', name)}" for name in inputs))
+    lines.append(");")
+    for name in outputs:
+        lines.append(f"  wire [{width(ports[name]) - 1}:0] {local_name('gold', name)};")
+    connections = [f"    .{escaped(name)}({local_name('in', name)})" for name in inputs]
+    connections += [f"    .{escaped(name)}({local_name('gold', name)})" for name in outputs]
+    lines.append(f"  {module} gold (\n" + ",\n".join(connections) + "\n  );")
+    lines.append("  always @* begin")
+    for invariant in case["invariants"]:
+        if "gate:" in invariant:
+            raise RuntimeError("an invariant of a redundant change names the gate copy")
+        lines.append(f"    assert ({SIGNAL.sub(lambda m: local_name('gold', m.group(2)), invariant)});")
+    lines.append("  end")
+    lines.append("endmodule")
+    return lines, 0
+
+
+def miter_wrapper(case, gold, gate):
+    """Both copies with their registers cut. A register outside the case's list has one value for both copies,
+    and the check is one step: from any state in which the invariants hold, every such register gets the same
+    next value in both copies, the outputs match, and the invariants hold again. The all-zero start must
+    satisfy the invariants too."""
+    ports, registers, names = gold["ports"], gold["registers"], gold["names"]
+    if {name: width(port) for name, port in ports.items()} != {name: width(port) for name, port in gate["ports"].items()}:
+        raise RuntimeError("the two copies have different ports or registers")
+    if {name: len(cell["bits"]) for name, cell in registers.items()} != \
+            {name: len(cell["bits"]) for name, cell in gate["registers"].items()}:
+        raise RuntimeError("the two copies have different registers")
+    order = sorted(registers)
+    number = {cell: index for index, cell in enumerate(order)}
+    differ = set()
+    for name in case["differ"]:
+        if name not in names:
+            raise RuntimeError(f"{name} of the case is not a register of the design")
+        differ.update(cell for cell, _ in names[name])
+    cut = [name[:-2] for name in ports if name.endswith(".q")]
+    inputs = [name for name, port in ports.items() if port["direction"] == "input" and not name.endswith(".q")]
+    outputs = [name for name, port in ports.items() if port["direction"] == "output" and name in gold["original"]]
+    for name in cut:
+        if name not in names:
+            raise RuntimeError(f"cut signal {name} is not made of register bits")
+
+    def register(prefix, cell):
+        shared = prefix in ("gold", "gate") and cell not in differ
+        return f"{'now' if shared else prefix}_r{number[cell]}"
+
+    def bits_of(prefix, name):
+        parts = [f"{register(prefix, cell)}[{index}]" for cell, index in reversed(names[name])]
+        return "{" + ", ".join(parts) + "}"
+
+    def state(invariant, when):
+        for match in SIGNAL.finditer(invariant):
+            if match.group(2) not in names:
+                raise RuntimeError(f"{match.group(2)} in an invariant is not a register of the design")
+        if when == "zero":
+            return SIGNAL.sub(lambda m: f"{len(names[m.group(2)])}'d0", invariant)
+        suffix = "" if when == "now" else "_next"
+        return SIGNAL.sub(lambda m: bits_of(m.group(1) + suffix, m.group(2)), invariant)
+
+    # the registers of one invariant must share a clock, so that they always change together
+    for invariant in case["invariants"]:
+        clocks = {registers[cell]["clock"] for m in SIGNAL.finditer(invariant) for cell, _ in names[m.group(2)]}
+        if len(clocks) != 1:
+            raise RuntimeError(f"the registers of an invariant are on {len(clocks)} clocks: {invariant}")
+
+    declared = [f"  input wire [{width(ports[name]) - 1}:0] {local_name('in', name)}" for name in inputs]
+    for cell in order:
+        bits = len(registers[cell]["bits"]) - 1
+        for prefix in (("gold", "gate") if cell in differ else ("now",)):
+            declared.append(f"  input wire [{bits}:0] {prefix}_r{number[cell]}")
+    lines = ["// generated by scripts/prove_equivalence.py", "module proof_top (", ",\n".join(declared), ");"]
+    for prefix, module in (("gold", gold["module"]), ("gate", gate["module"])):
+        connections = [f"    .{escaped(name)}({local_name('in', name)})" for name in inputs]
+        next_bits = {}
+        for name in cut:
+            lines.append(f"  wire [{len(names[name]) - 1}:0] {local_name(prefix + '_d', name)};")
+            connections.append(f"    .{escaped(name + '.q')}({bits_of(prefix, name)})")
+            connections.append(f"    .{escaped(name + '.d')}({local_name(prefix + '_d', name)})")
+            for index, (cell, bit) in enumerate(names[name]):
+                next_bits.setdefault((cell, bit), f"{local_name(prefix + '_d', name)}[{index}]")
+        for name in outputs:
+            lines.append(f"  wire [{width(ports[name]) - 1}:0] {local_name(prefix, name)};")
+            connections.append(f"    .{escaped(name)}({local_name(prefix, name)})")
+        lines.append(f"  {gold['module'] if prefix == 'gold' else gate['module']} {prefix} (\n" + ",\n".join(connections) + "\n  );")
+        for cell in order:
+            width_bits = len(registers[cell]["bits"])
+            missing = [bit for bit in range(width_bits) if (cell, bit) not in next_bits]
+            if missing:
+                raise RuntimeError(f"register {cell} has no next value for bit {missing[0]}")
+            parts = [next_bits[(cell, bit)] for bit in reversed(range(width_bits))]
+            lines.append(f"  wire [{width_bits - 1}:0] {prefix}_next_r{number[cell]} = {{{', '.join(parts)}}};")
+
+    lines.append("  always @* begin")
+    for invariant in case["invariants"]:
+        lines.append(f"    assume ({state(invariant, 'now')});")
+    for invariant in case["invariants"]:
+        lines.append(f"    assert ({state(invariant, 'zero')});")
+        lines.append(f"    assert ({state(invariant, 'next')});")
+    for name in outputs:
+        lines.append(f"    assert ({local_name('gold', name)} == {local_name('gate', name)});")
+    for cell in order:
+        if cell not in differ:
+            lines.append(f"    assert (gold_next_r{number[cell]} == gate_next_r{number[cell]});")
+    lines.append("  end")
+    lines.append("endmodule")
+    return lines, len(outputs) + len(order) - len(differ)
+
+
+def prove(case_path):
+    case = json.load(open(case_path))
+    name = os.path.splitext(os.path.basename(case_path))[0]
+    work = os.path.join(os.path.abspath(args.out), name)
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    print(f"prove: {name}: mutant {case['mutant']}, {case['change']}", flush=True)
+
+    # A change that only drops a redundant term is proved on the original alone, by an invariant under which
+    # the changed expression equals the original one. Other changes are proved on both copies together.
+    try:
+        gold = build_copy(case, "gold", work)
+        if case["kind"] == "redundant":
+            lines, compared = redundant_wrapper(case, gold)
+            designs, depth = ["gold.il"], case["depth"]
+        elif case["kind"] == "miter":
+            lines, compared = miter_wrapper(case, gold, build_copy(case, "gate", work))
+            designs, depth = ["gold.il", "gate.il"], 1
+        else:
+            raise RuntimeError(f"unknown kind {case['kind']}")
+    except (RuntimeError, KeyError) as error:
+        print(f"prove: {name}: FAIL, {error}", flush=True)
+        return False
+    open(os.path.join(work, "proof_top.sv"), "w").write("\n".join(lines) + "\n")
+    print(f"prove: {name}: {compared} outputs and next register values compared, {len(case['invariants'])} invariants",
+          flush=True)
+
+    sby = ["[options]", "mode prove", f"depth {depth}", "", "[engines]", "smtbmc yices", "", "[script]"]
+    sby += [f"read_rtlil {design}" for design in designs]
+    # Flatten and merge the logic that the copies share, so that the solver never compares two multipliers.
+    sby += ["read_verilog -formal proof_top.sv", "prep -top proof_top", "flatten", "opt -full", "", "[files]"]
+    sby += designs + ["proof_top.sv", ""]
+    open(os.path.join(work, "proof.sby"), "w").write("\n".join(sby))
+    status = run(["sby", "-f", "proof.sby"], work, "sby.out", args.timeout)
+    summary = os.path.join(work, "proof", "status")
+    verdict = open(summary).read().split()[0] if os.path.exists(summary) else "none"
+    if status is None:
+        verdict = "time-out"
+    if args.expect_fail:
+        if verdict != "FAIL":
+            print(f"prove: {name}: FAIL, expected a counterexample, sby ended with {status}, status {verdict}", flush=True)
+            return False
+        print(f"prove: {name}: counterexample found, as expected", flush=True)
+        return True
+    if status != 0 or verdict != "PASS":
+        print(f"prove: {name}: FAIL, sby ended with {status}, status {verdict}, see {work}/sby.out", flush=True)
+        return False
+    print(f"prove: {name}: PASS", flush=True)
+    return True
+
+
+results = [prove(path) for path in args.cases]
+print(f"prove: {sum(results)} of {len(results)} cases as expected", flush=True)
+sys.exit(0 if all(results) else 1)
