@@ -35,6 +35,9 @@ mkdir -p build/ci
 check function_top signoff_run signoff/quillwort_bm.toml --only lock,design,bench,mutants --out build/ci/function_top
 check function_port signoff_run signoff/qbm_port.toml --only lock,design,bench --out build/ci/function_port
 
+# four-state reset simulation of the top's RTL
+check fourstate make --no-print-directory fourstate
+
 # partition flow through global placement
 check flow_port make --no-print-directory place-port THREADS=$THREADS
 check place_checks_port make --no-print-directory check-place-port
