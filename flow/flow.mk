@@ -71,6 +71,7 @@ $(eval $(call content_stamp,cts-port,flow/scripts/cts.tcl $(PORT_STAGE)))
 $(eval $(call content_stamp,repair-port,flow/scripts/repair.tcl flow/scripts/timing_report.tcl $(PORT_STAGE)))
 $(eval $(call content_stamp,groute-port,flow/scripts/global_route.tcl flow/scripts/timing_report.tcl $(PORT_STAGE)))
 $(eval $(call content_stamp,droute-port,flow/scripts/detailed_route.tcl $(PORT_STAGE)))
+$(eval $(call content_stamp,eco-port,flow/scripts/eco.tcl flow/scripts/timing_report.tcl flow/qbm_port/settings.tcl $(PORT_STAGE)))
 $(eval $(call content_stamp,antenna-port,flow/scripts/antenna.tcl $(PORT_STAGE)))
 $(eval $(call content_stamp,fill-port,flow/scripts/fill.tcl $(PORT_STAGE)))
 $(eval $(call content_stamp,final-port,flow/scripts/final.tcl flow/scripts/timing_report.tcl $(PORT_STAGE)))
@@ -81,7 +82,7 @@ $(eval $(call content_stamp,scan-top,flow/scripts/scan.tcl $(TOP_STAGE)))
 $(eval $(call content_stamp,place-top,flow/scripts/place.tcl $(TOP_STAGE)))
 
 .PHONY: synth-port synth-top floorplan-port floorplan-top pdn-port pdn-top scan-port scan-top \
-	place-port place-top cts-port route-port final-port views-port flow-port flow-top \
+	place-port place-top cts-port eco-port route-port final-port views-port flow-port flow-top \
 	early-port early-top check-floorplan check-floorplan-port check-floorplan-top check-floorplan-damaged \
 	check-place-port check-place-port-bad-sdc
 
@@ -132,6 +133,7 @@ $(PORT_BUILD)/5_place.odb $(PORT_BUILD)/qbm_port.lef &: $(PORT_BUILD)/4_scan.odb
 
 # partition back end
 cts-port: $(PORT_BUILD)/7_repair.odb
+eco-port: $(PORT_BUILD)/9_2_eco.odb
 route-port: $(PORT_BUILD)/10_antenna.odb
 final-port: $(PORT_OUT)/final.gds
 views-port: $(PORT_OUT)/qbm_port_SS.lib $(PORT_OUT)/qbm_port_TT.lib $(PORT_OUT)/qbm_port_FF.lib
@@ -145,10 +147,19 @@ $(PORT_BUILD)/7_repair.odb: $(PORT_BUILD)/6_cts.odb $(call stamp,repair-port)
 $(PORT_BUILD)/8_groute.odb: $(PORT_BUILD)/7_repair.odb $(call stamp,groute-port)
 	$(call run_stage,qbm_port,global_route)
 
-$(PORT_BUILD)/9_route.odb: $(PORT_BUILD)/8_groute.odb $(call stamp,droute-port)
+$(PORT_BUILD)/9_route.odb $(PORT_BUILD)/9_route.spef &: $(PORT_BUILD)/8_groute.odb $(call stamp,droute-port)
 	$(call run_stage,qbm_port,detailed_route)
 
-$(PORT_BUILD)/10_antenna.odb: $(PORT_BUILD)/9_route.odb $(call stamp,antenna-port)
+# The timing ECO runs on the routed database with its parasitics, in two
+# rounds, and each round's router run also clears markers that the previous
+# run left.
+$(PORT_BUILD)/9_1_eco.odb $(PORT_BUILD)/9_1_eco.spef &: $(PORT_BUILD)/9_route.odb $(PORT_BUILD)/9_route.spef $(call stamp,eco-port)
+	$(call run_stage,qbm_port,eco,ECO_ROUND=1,_1)
+
+$(PORT_BUILD)/9_2_eco.odb $(PORT_BUILD)/9_2_eco.spef &: $(PORT_BUILD)/9_1_eco.odb $(PORT_BUILD)/9_1_eco.spef $(call stamp,eco-port)
+	$(call run_stage,qbm_port,eco,ECO_ROUND=2,_2)
+
+$(PORT_BUILD)/10_antenna.odb: $(PORT_BUILD)/9_2_eco.odb $(call stamp,antenna-port)
 	$(call run_stage,qbm_port,antenna)
 
 $(PORT_BUILD)/11_fill.odb: $(PORT_BUILD)/10_antenna.odb $(call stamp,fill-port)

@@ -91,3 +91,28 @@ resized, 16 buffers removed and 12 added). Repair uses a
 by which a block's hold was seen to be worse in flat timing.
 
 Each run took 3 min 40 s from the scan stage on, with 6 threads.
+
+Mean arrival on the tree
+------------------------
+
+The cts stage measures each tree with ``mean_clock_arrival``, which the
+partition's SDC brings in when it sources the sign-off's ``sdc.tcl`` for its
+port budgets. The stage reads the SDC on load, so the procedure is defined
+before its first use. On the ``6_cts.odb`` of ``route-port-1``, at SS with
+placement parasitics, it was compared with ``report_arrival`` on a sample of
+register clock pins:
+
+.. code-block:: text
+
+   check: clk_core mean_clock_arrival 324.38 ps
+   check: clk_core 180 register clock pins
+   check: u_gearbox/data_select[0]$_SDFFE_PN1P_/CLK per-pin 326.69 ps
+   (clk_core ^) r 306.33:347.04 f ---:---
+   check: clk_half mean_clock_arrival 323.37 ps
+   check: clk_half 7664 register clock pins
+   check: u_admission/adm_count_chip[0]$_SDFFE_PN0P_/CLK per-pin 315.49 ps
+   (clk_half ^) r 295.41:335.58 f ---:---
+
+Each pin counts with the midpoint of its early and late rising arrival
+(derates included), clock gates are left out, and the means equal the
+stage's own report (324.4 and 323.4 ps).

@@ -37,3 +37,5 @@ place-top-13,quillwort_bm,global and detailed placement,811bbab,-316.6,-745968.5
 place-top-14,quillwort_bm,global and detailed placement,811bbab,-265.6,-706827.9,,,,36398,255878,repair of every violating endpoint at placement (33 min); not kept
 place-top-15,quillwort_bm,global and detailed placement,wip,-338.9,-1022180.6,,,,36357,256150,register copies for the ingress ports (taken out again) and tied scan_out buffers removed; no scan_out path fails
 checks-1,both,four-state scan shift targets,947708c,,,,,,,,fourstate testbench checks pass and 13 RTL assertions fail on unknown values; scan shift 5 partition chains and 72 top chains 0 bits wrong; partition utilization 61.7% (target 58%); top SLVT 19.5%; channels 10 um
+signoff-port-1,qbm_port,whole signoff run on route-port-1,1bdb6c5,-38.5,-726.0,1.2,,112,,,SIGNOFF FAIL: gatesim routing lvs slack electrical ir drc record; 19 checks pass
+eco-port-1,qbm_port,post-route ECO round 1 on route-port-1,wip,-35.8,,7.3,0,224,,,router 71 min to 224 markers; func SS setup -35.8 over 257 endpoints in u_admission; round 2 not finished

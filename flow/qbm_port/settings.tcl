@@ -66,3 +66,11 @@ set route_layer_adjustments {M2 0.45}
 # hour on 8 threads here, and the markers that remain are counted in the
 # stage's report.
 set route_end_iteration 4
+
+# Timing ECO after routing, in two rounds. Round 1 repairs with the routed
+# parasitics and the usual margin, but after its reroute in the crowded
+# u_admission region 257 endpoints still missed setup at SS in func (worst
+# -35.8 ps), so round 2 repairs with 25 ps of margin. Each round's router run
+# may take up to eight iterations, and stops early once no marker is left.
+set eco_setup_margins {10 25}
+set eco_route_end_iteration 8

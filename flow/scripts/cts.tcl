@@ -17,6 +17,11 @@ estimate_parasitics -placement
 # clk_core at their true edges, so the registers of both must clock together.
 # The earlier tree gets delay buffers at its root, next to its pin, until the
 # mean arrivals meet within the tolerance.
+#
+# mean_clock_arrival comes with the SDC, which sources the sign-off's
+# sdc.tcl for its port budgets, so this stage must read the SDC on load. It
+# gives the mean over the clock's register clock pins, clock gates left out,
+# of the midpoint between early and late arrival, at the one corner loaded.
 set gap [expr {[mean_clock_arrival clk_half] - [mean_clock_arrival clk_core]}]
 puts [format "cts: clk_half mean arrival %+.1f ps from clk_core's" $gap]
 set early [expr {$gap > 0 ? "clk_core" : "clk_half"}]

@@ -19,3 +19,9 @@ close $handle
 puts "route: $markers violations left by the router"
 
 write_db $level_build/9_route.odb
+
+# Extract the parasitics for the timing ECO. The database is written first,
+# since extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $level_build/9_route.spef
