@@ -84,27 +84,9 @@ module qbm_bank
 
   assign rdata = upper_q ? upper_rdata : lower_rdata;
 
-  // Arm the checks once the reset has held for eight cycles. Two-state
-  // simulation starts the flops and the reset copies at random values.
-`ifdef VERILATOR
-  logic [3:0] reset_held = '0;
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      if (reset_held != 4'd8) reset_held <= '0;
-    end else if (reset_held != 4'd8) begin
-      reset_held <= reset_held + 4'd1;
-    end
-  end
-
-  wire checks_armed = reset_held == 4'd8;
-`else
-  wire checks_armed = 1'b1;
-`endif
-
   // check that the arbiter never writes a bank the dequeue reads
   always_ff @(posedge clk) begin
-    if (checks_armed && rst_n) begin
+    if (rst_n) begin
       assert (!(rd_en & wr_en));
     end
   end

@@ -64,26 +64,8 @@ module qbm_clock_group #(
     qtr_edge_q <= en_qtr;
   end
 
-  // Arm the checks once the reset has held for eight cycles. Two-state
-  // simulation starts the flops and the reset copies at random values.
-`ifdef VERILATOR
-  logic [3:0] reset_held = '0;
-
   always_ff @(posedge clk_core) begin
-    if (rst_gen_n) begin
-      if (reset_held != 4'd8) reset_held <= '0;
-    end else if (reset_held != 4'd8) begin
-      reset_held <= reset_held + 4'd1;
-    end
-  end
-
-  wire checks_armed = reset_held == 4'd8;
-`else
-  wire checks_armed = 1'b1;
-`endif
-
-  always_ff @(posedge clk_core) begin
-    if (checks_armed && rst_gen_n && rst_q && !rst_out_q && !test_mode) begin
+    if (rst_gen_n && rst_q && !rst_out_q && !test_mode) begin
       assert (qtr_edge_q);
     end
   end
@@ -195,7 +177,7 @@ module qbm_clock_group #(
     end
 
     always_ff @(posedge clk_core) begin
-      if (checks_armed && rst_gen_n && en_qtr_q && !test_mode) begin
+      if (rst_gen_n && en_qtr_q && !test_mode) begin
         assert (rst_qtr_q == qtr_copy_seen && quiet == 2'd3);
       end
     end

@@ -308,26 +308,8 @@ module qbm_delay_estimator
     end
   end
 
-  // Arm the checks once the reset has held for eight cycles. Two-state
-  // simulation starts the flops and the reset copies at random values.
-`ifdef VERILATOR
-  logic [3:0] reset_held = '0;
-
   always_ff @(posedge clk_core) begin
     if (rst_n) begin
-      if (reset_held != 4'd8) reset_held <= '0;
-    end else if (reset_held != 4'd8) begin
-      reset_held <= reset_held + 4'd1;
-    end
-  end
-
-  wire checks_armed = reset_held == 4'd8;
-`else
-  wire checks_armed = 1'b1;
-`endif
-
-  always_ff @(posedge clk_core) begin
-    if (checks_armed && rst_n) begin
       assert ($onehot0(pop_hit));
     end
   end
@@ -390,7 +372,7 @@ module qbm_delay_estimator
   end
 
   always_ff @(posedge clk_qtr) begin
-    if (checks_armed && rst_qtr_n) begin
+    if (rst_qtr_n) begin
       assert (sweep_hit == NUM_QUEUES'(1) << sweep_queue);
     end
   end

@@ -207,24 +207,6 @@ module qbm_free_list
       free_empty <= !rel_valid && ((free_count == '0) || (free_count == FREE_COUNT_W'(1) && free_take));
   end
 
-  // Arm the checks once the reset has held for eight cycles. Two-state
-  // simulation starts the flops and the reset copies at random values.
-`ifdef VERILATOR
-  logic [3:0] reset_held = '0;
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      if (reset_held != 4'd8) reset_held <= '0;
-    end else if (reset_held != 4'd8) begin
-      reset_held <= reset_held + 4'd1;
-    end
-  end
-
-  wire checks_armed = reset_held == 4'd8;
-`else
-  wire checks_armed = 1'b1;
-`endif
-
   // check that the count matches the ids held in the counter, buffers and memory
   logic [FREE_COUNT_W-1:0] fresh_left;
   logic [FREE_COUNT_W-1:0] stored_ids;
@@ -233,7 +215,7 @@ module qbm_free_list
   assign stored_ids = FREE_COUNT_W'(push_count) + FREE_COUNT_W'(pop_left) + FREE_COUNT_W'(IDS_PER_WORD) * (FREE_COUNT_W'(mem_words) + FREE_COUNT_W'(staged));
 
   always_ff @(posedge clk) begin
-    if (checks_armed && rst_n) begin
+    if (rst_n) begin
       assert (free_count == fresh_left + stored_ids);
       assert (mem_words < 8'(FIFO_WORDS));
       assert (!free_take || free_valid);

@@ -942,24 +942,6 @@ module qbm_ingress_port
     end
   end
 
-  // Arm the checks once the reset has held for eight cycles. Two-state
-  // simulation starts the flops and the reset copies at random values.
-`ifdef VERILATOR
-  logic [3:0] reset_held = '0;
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      if (reset_held != 4'd8) reset_held <= '0;
-    end else if (reset_held != 4'd8) begin
-      reset_held <= reset_held + 4'd1;
-    end
-  end
-
-  wire checks_armed = reset_held == 4'd8;
-`else
-  wire checks_armed = 1'b1;
-`endif
-
   // check the credit and cell bounds, and the early bank selection
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -968,7 +950,7 @@ module qbm_ingress_port
   end
 
   always_ff @(posedge clk) begin
-    if (checks_armed && rst_n) begin
+    if (rst_n) begin
       for (int i = 0; i < SLOTS; i++) begin
         assert (bank_sel[i] == (grant_valid & bank_match[i] & ((bank_match & slot_older[i]) == '0)));
       end

@@ -395,24 +395,6 @@ module qbm_link_manager
     .rel_id     (rel_id)
   );
 
-  // Arm the checks once the reset has held for eight cycles. Two-state
-  // simulation starts the flops and the reset copies at random values.
-`ifdef VERILATOR
-  logic [3:0] reset_held = '0;
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      if (reset_held != 4'd8) reset_held <= '0;
-    end else if (reset_held != 4'd8) begin
-      reset_held <= reset_held + 4'd1;
-    end
-  end
-
-  wire checks_armed = reset_held == 4'd8;
-`else
-  wire checks_armed = 1'b1;
-`endif
-
   // Track where every id is and check each move against the place it must come from.
   // Fresh ids are those the counter has not handed out yet.
   localparam logic [1:0] PLACE_FRESH = 2'd0;
@@ -439,7 +421,7 @@ module qbm_link_manager
       fresh_ids <= FREE_COUNT_W'(NUM_CELLS);
       held_ids <= '0;
       popped_ids <= '0;
-    end else if (checks_armed) begin
+    end else begin
       if (free_take) begin
         assert (free_valid);
         assert (free_id[3:0] < 4'(NUM_BANKS));
@@ -464,7 +446,7 @@ module qbm_link_manager
 
   // check the totals and the ids named by link requests
   always_ff @(posedge clk) begin
-    if (checks_armed && rst_n) begin
+    if (rst_n) begin
       assert (!next_wen || wr_cell == (wq_append ? app_tail : wq_prev));
       assert (free_count + held_ids + popped_ids == FREE_COUNT_W'(NUM_CELLS));
       assert (queued_ids <= held_ids);

@@ -1191,7 +1191,10 @@ module qbm_tb;
   endfunction
 
   // Power-up: both resets from time zero, then the first release edge.
+  // The design's own assertions stay off until the reset has acted, since a
+  // two-state start leaves its reset copies at random values.
   task automatic power_up();
+    $assertoff(0);
     awaiting_restart = 1;
     awaiting_release = 1;
     core_assert_cycle = 0;
@@ -1209,6 +1212,7 @@ module qbm_tb;
       fail("the design never raised its readies after reset");
       finish_run();
     end
+    $asserton(0);
     note($sformatf("out of reset at cycle %0d, release edge %0d cycles after rst_core_n rose", release_cycle,
                    release_cycle - core_rise_cycle));
   endtask
