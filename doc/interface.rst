@@ -495,9 +495,17 @@ under the spill port.
 
 ``portP_ready`` falls in two cases only: while the logic behind the port is
 in reset, and when the port's 16-beat buffer is full because the top has not
-taken its words. With every source sending at exactly 100 Gb/s of packets of
-72 bytes or more, ``portP_ready`` never falls. The bench's line-rate run
-checks this at 72 and 1,500 bytes.
+taken its words. A source at line rate offers the beats of a packet no
+faster than 100 Gb/s, counted with 20 bytes of preamble and gap a packet, as
+a 100GbE MAC delivers them. The 256-bit port runs at 144 Gb/s, so such a
+source leaves about three beats in ten idle inside a long packet. With every
+source at line rate and packets of 72 bytes or more, ``portP_ready`` never
+falls, whatever the packet length. A source may also send a packet's beats
+back to back at the port's full rate and keep 100 Gb/s on average between
+packets. ``portP_ready`` then stays high for packets of up to 1,500 bytes,
+but a longer burst above line rate fills the buffer and can lower it (at
+2,048 bytes and more with all eight ports bursting together and the egress
+streaming full cells). The bench's line-rate runs check both cases.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
