@@ -199,17 +199,21 @@ holding. None of the flow and timing checks has been run yet.
      - risk
      - None yet, because no failing case was shown. The arbiter is checked
        cycle by cycle in a model before its RTL is fixed.
-     - ``line_rate`` at 1,500 bytes on all ports with the egress streaming
-       full cells, ``ready`` never falling, and the arbiter cycle model
-     - passes in bench-3 (``line_rate``) with one beat of margin
+     - ``line_rate`` (1,500 bytes back to back and one 9,216-byte packet
+       paced at line rate, on all ports with the egress streaming full
+       cells and ``ready`` never falling), ``line_rate_long`` (paced 2,048
+       and 9,216 bytes, not a listed run) and the arbiter cycle model
+     - passes in bench-3 (``line_rate``) with one beat of margin at 1,500
+       bytes, and ``line_rate`` and ``line_rate_long`` pass in bench-6
    * - R16
      - ``port_gbps`` counted as linked cells is capped near 52 Gb/s by the
        egress, and counted at the port the 103.5 Gb/s bound does not apply.
      - minor
      - It counts beats taken at the port, dropped packets included, and a
        directed run checks that ``ready`` never falls at exactly line rate.
-     - ``workload`` (``port_gbps``), ``line_rate``
-     - passes in bench-3 (``port_gbps`` 132.45, ``line_rate``)
+     - ``port_gbps``, ``line_rate``, ``line_rate_long`` (not a listed run)
+     - passes in bench-6 (``port_gbps`` 135.39, ``line_rate``,
+       ``line_rate_long``)
    * - S1
      - Queue 7 switches from spill back to on chip while cells of the epoch
        before the spill are still in its list. The new packets join the

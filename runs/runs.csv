@@ -40,3 +40,4 @@ checks-1,both,four-state scan shift targets,947708c,,,,,,,,fourstate testbench c
 signoff-port-1,qbm_port,whole signoff run on route-port-1,1bdb6c5,-38.5,-726.0,1.2,,112,,,SIGNOFF FAIL: gatesim routing lvs slack electrical ir drc record; 19 checks pass
 eco-port-1,qbm_port,post-route ECO round 1 on route-port-1,wip,-35.8,,7.3,0,224,,,router 71 min to 224 markers; func SS setup -35.8 over 257 endpoints in u_admission; round 2 not finished
 place-top-16,quillwort_bm,global and detailed placement,fb90dc4,-277.8,-573025.9,,,,36458,257748,rebuilt on a new machine with 6 threads; all 6108 failing endpoints in the ingress; new worst u_ingress/lane_data <- sent_port
+bench-6,quillwort_bm,RTL bench,wip,,,,,,,,12 of 12 runs pass in 20.6 s (protocol 6.1 s from 40.5 s); cells_per_cycle 0.9990; port_gbps 135.39; paced sources; line_rate_long passes and fails with +burst

@@ -402,6 +402,8 @@ module qbm_tb;
   int stream_queue_index [NUM_PORTS];
   int stream_length_index [NUM_PORTS];
   real rate_gbps [NUM_PORTS];
+  bit pace_beats [NUM_PORTS];
+  real pace_credit [NUM_PORTS];
   bit source_active [NUM_PORTS];
   bit source_pending [NUM_PORTS];
   bit source_restart [NUM_PORTS];
@@ -452,7 +454,16 @@ module qbm_tb;
     stream_queue_index[port] = port;
     stream_length_index[port] = port;
     rate_gbps[port] = rate;
+    pace_beats[port] = 0;
     stream_on[port] = 1;
+  endfunction
+
+  // A paced stream offers each beat only once the port's byte credit at the rate covers it, as a MAC
+  // delivers a packet, and charges 20 bytes of preamble and gap to the start beat.
+  function automatic void stream_paced(int port, int queues[$], int lengths[$], real rate);
+    stream(port, queues, lengths, rate);
+    pace_beats[port] = 1;
+    pace_credit[port] = 0.0;
   endfunction
 
   function automatic void stop_streams();
@@ -466,6 +477,12 @@ module qbm_tb;
     return (job.bytes + 31) / 32;
   endfunction
 
+  // Bytes of line time that a beat takes, preamble and gap included on the start beat
+  function automatic int beat_cost(job_t job, int beat, int beats);
+    int bytes = beat == beats - 1 ? job.bytes - 32 * (beats - 1) : 32;
+    return beat == 0 ? bytes + 20 : bytes;
+  endfunction
+
   // Drive a beat for the next clk_half edge and take the one of this edge, so the sampled ready and
   // the reset pin at the edge decide every transfer.
   task automatic run_source(int port);
@@ -477,12 +494,20 @@ module qbm_tb;
     int seq = 0;
     realtime next_start = 0;
     bit pin;
+    bit taken;
+    real step;
     longint cycle;
     forever begin
       @(posedge clk_half_out);
       pin = rst_core_n;
       #(core_drive);
       cycle = core_cycle;
+      taken = 0;
+
+      // add the credit of one clk_half cycle
+      step = rate_gbps[port] * 2.0 * period_ns / 8.0;
+      if (pace_beats[port])
+        pace_credit[port] += step;
 
       // take the beat of this edge
       if (source_restart[port]) begin
@@ -498,6 +523,9 @@ module qbm_tb;
         end
         model.port_beat(port, port_start[port], port_end[port], int'(port_bytes[port]), int'(port_queue[port]),
                         port_data[port], cycle);
+        taken = 1;
+        if (pace_beats[port])
+          pace_credit[port] -= count + (port_start[port] ? 20 : 0);
         beats_taken[port]++;
         last_beat_cycle = cycle;
         if (cycle >= window_from && cycle < window_to)
@@ -512,6 +540,11 @@ module qbm_tb;
         if (beat == beats)
           source_active[port] = 0;
       end
+
+      // Bank no more than a start beat and one cycle's credit. A flowing source never reaches the cap,
+      // which only keeps a source that waited from bursting.
+      if (pace_beats[port] && pace_credit[port] > 52.0 + step)
+        pace_credit[port] = 52.0 + step;
 
       // pick the next packet, and give up a stream packet that pacing held back when the stream stops
       if (have_job && from_stream && !stream_on[port])
@@ -539,7 +572,7 @@ module qbm_tb;
         bit allowed = cycle + 2 >= job.not_before;
         if (job.align_qtr && last_qtr_cycle >= 0 && ((cycle + 2 - last_qtr_cycle) % 4) != 0)
           allowed = 0;
-        if (rate_gbps[port] > 0.0 && take_time < next_start - 0.001)
+        if (rate_gbps[port] > 0.0 && !pace_beats[port] && take_time < next_start - 0.001)
           allowed = 0;
         if (allowed) begin
           if (take_time - next_start > wire_time)
@@ -556,8 +589,11 @@ module qbm_tb;
 
       source_pending[port] = have_job;
 
-      // drive the beat
-      if (source_active[port]) begin
+      // drive the beat, or an idle cycle while a paced source waits for credit
+      if (source_active[port] && pace_beats[port] && !(port_valid[port] && !taken) &&
+          pace_credit[port] < beat_cost(job, beat, beats))
+        port_valid[port] = 0;
+      else if (source_active[port]) begin
         bit last = beat == beats - 1 && job.cut_beats == 0;
         port_valid[port] = 1;
         port_start[port] = beat == 0 && !job.no_start;
@@ -2371,6 +2407,12 @@ module qbm_tb;
     reg_write(reg_spill_floor(3), 16'hFFFF);
   endtask
 
+  // An empty beat of the queue answered a request made at or after the cycle
+  function automatic bit emptied(int queue, longint after);
+    int count = model.empty_requests[queue].size();
+    return count > 0 && model.empty_requests[queue][count - 1] >= after;
+  endfunction
+
   // With rate_shift 0 RATE is 256 times the pops in the queue's last visit interval. The egress pops
   // queues q and q + 32 in turn in every cycle while the ports refill both, so every interval of 256
   // cycles holds exactly 128 pops of each, and RATE must read 0x8000 for both. Every queue takes its
@@ -2378,6 +2420,7 @@ module qbm_tb;
   task automatic check_rate_steps();
     logic [31:0] value;
     int wrong = 0;
+    longint settled;
     note("drain rate: rate_shift 0, queues popped in pairs in every cycle");
     reg_write(REG_CONTROL, 0);
     reg_write(reg_drop_floor(4), 16'hFFFF);
@@ -2401,14 +2444,29 @@ module qbm_tb;
           fail($sformatf("RATE of queue %0d reads %h under a pop every other cycle, expected 8000", pair[i], value));
         end
       end
+
+      // Pause the egress once both queues answer empty after the last append, because every empty pop
+      // makes the model scan all the packets of the run.
       stop_streams();
       wait_sources(2000);
-      wait_cycles(150);
+      settled = last_beat_cycle + 40;
+      for (int i = 0; i < 400 && !(emptied(pair[0], settled) && emptied(pair[1], settled)); i++)
+        tick();
+      if (!(emptied(pair[0], settled) && emptied(pair[1], settled)))
+        fail($sformatf("queues %0d and %0d were not empty 400 cycles after their last beat", pair[0], pair[1]));
       egress_pause();
       wait_responses(200);
     end
     note($sformatf("drain rate: %0d of 64 queues read a wrong RATE", wrong));
     reg_write(REG_CONTROL, 3);
+
+    // Check the counters here and start a new era of the model with a core reset. The model keeps every
+    // packet of the era and scans them all at each empty pop, so the later phases would pay for every
+    // packet above. Every queue was emptied in its turn, so no drain is needed first.
+    check_counters();
+    note("core reset, so that the model forgets the packets of the drain-rate phase");
+    core_reset_pulse(8, random_fraction());
+    wait_release(100);
   endtask
 
   task automatic run_protocol();
@@ -2528,6 +2586,7 @@ module qbm_tb;
   task automatic run_line_rate();
     int queues[$];
     int full_cells[$] = '{40, 41, 42, 43};
+    int free = 0;
     note("full cells in queues 40 to 43 for the egress");
     for (int p = 0; p < 4; p++)
       send(p, full_cells[p], 9216);
@@ -2554,8 +2613,21 @@ module qbm_tb;
     for (int p = 1; p < NUM_PORTS; p++)
       stream_on[p] = 0;
     wait_cycles(1200);
-    ready_watch = 0;
+
+    // Empty the buffer first, so that buf_low does not drop the long packets at their start beats.
     stop_streams();
+    wait_sources(2000);
+    for (int i = 0; i < 40 && free < NUM_CELLS - 2 * NUM_PORTS; i++)
+      read_free_count(free);
+    if (free < NUM_CELLS - 2 * NUM_PORTS)
+      fail($sformatf("FREE_COUNT reads %0d before the paced phase", free));
+    note($sformatf("one 9,216-byte packet a port, paced at 100 Gb/s from FREE_COUNT %0d, egress streaming", free));
+    for (int p = 0; p < NUM_PORTS; p++)
+      stream_paced(p, '{48 + p}, '{9216}, 100.0);
+    wait_cycles(100);
+    stop_streams();
+    wait_sources(2000);
+    ready_watch = 0;
     drain(20000);
     check_counters();
   endtask
@@ -2899,11 +2971,15 @@ module qbm_tb;
     check_counters();
   endtask
 
-  // Run: line_rate_long, kept out of the listed runs because ready falls on the RTL at both lengths
+  // Run: line_rate_long, paced sources at 2,048 and 9,216 bytes, unlisted for its length. With +burst the
+  // sources send each packet's beats back to back instead, which the interface does not cover above
+  // 1,500 bytes, so ready is expected to fall.
   task automatic run_line_rate_long();
     int queues[$];
     int full_cells[$] = '{40, 41, 42, 43};
     int lengths[$] = '{2048, 9216};
+    int spans[$] = '{1500, 3400};
+    bit burst = $test$plusargs("burst");
     note("full cells in queues 40 to 43 for the egress");
     for (int p = 0; p < 4; p++)
       send(p, full_cells[p], 9216);
@@ -2914,12 +2990,32 @@ module qbm_tb;
     ready_watch = 1;
     egress(full_cells);
     foreach (lengths[i]) begin
-      note($sformatf("every port at exactly 100 Gb/s of %0d-byte packets, egress streaming full cells", lengths[i]));
+      string mode = "paced";
+      if (burst)
+        mode = "bursting";
+      note($sformatf("every port %s at 100 Gb/s of %0d-byte packets, egress streaming full cells", mode,
+                     lengths[i]));
       for (int p = 0; p < NUM_PORTS; p++)
-        stream(p, '{48 + 8 * i + p}, '{lengths[i]}, 100.0);
+        if (burst)
+          stream(p, '{48 + 8 * i + p}, '{lengths[i]}, 100.0);
+        else
+          stream_paced(p, '{48 + 8 * i + p}, '{lengths[i]}, 100.0);
       wait_cycles(300);
       egress(queues);
-      wait_cycles(1500);
+
+      // count line bits at the pins, so that a source slower than line rate cannot pass unnoticed
+      for (int p = 0; p < NUM_PORTS; p++)
+        window_bits[p] = 0;
+      window_from = core_cycle + 4;
+      window_to = window_from + spans[i] - 8;
+      wait_cycles(spans[i]);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        real rate = window_bits[p] / ((window_to - window_from) * period_ns);
+        if (p == 0 || rate < 99.0 || rate > 101.0)
+          note($sformatf("port %0d took %0.2f Gb/s of line rate", p, rate));
+        if (rate < 99.0 || rate > 101.0)
+          fail($sformatf("port %0d took %0.2f Gb/s, not 100 Gb/s", p, rate));
+      end
       stop_streams();
       wait_sources(4000);
       egress(full_cells);
