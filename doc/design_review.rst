@@ -239,8 +239,10 @@ holding. None of the flow and timing checks has been run yet.
        A port cuts an open spill packet short when its buffer holds 12 of
        its 16 beats, with ``spill_abort`` on the last half.
      - ``spill`` (``spill_ready`` held low during long spill packets on
-       several ports, ``ready`` high, truncations counted and marked)
-     - passes in bench-3 (``spill``)
+       several ports, ``ready`` high, truncations counted and marked, and
+       eight rounds of stalls that truncate at other buffer entries and
+       fill the partition buffer to 16 beats)
+     - passes in bench-3 (``spill``), and with the stall rounds in bench-7
    * - S4
      - Port 2's cell A waits on lane 0 behind a full beat register while its
        cell B is granted lane 1 and is taken first. The HBM controller
@@ -298,8 +300,10 @@ holding. None of the flow and timing checks has been run yet.
      - serious
      - The update fields are held in ``clk_qtr`` registers loaded with the
        toggle that marks the update.
-     - ``spill``, ``epoch``, ``protocol``
-     - fixed, passes in bench-3
+     - ``spill`` (every spilled packet of the phase in which all 64 queues
+       spill carries the epoch that ``QUEUE_STATUS`` gives its queue),
+       ``epoch``, ``protocol``
+     - fixed, passes in bench-3, and with the epoch comparison in bench-7
    * - M4
      - ``clk_half`` is stopped while ``rst_core_n`` is low, so a partition's
        ready register keeps its old value. Gated with the pin alone, ready

@@ -39,3 +39,8 @@ place-top-15,quillwort_bm,global and detailed placement,wip,-338.9,-1022180.6,,,
 checks-1,both,four-state scan shift targets,947708c,,,,,,,,fourstate testbench checks pass and 13 RTL assertions fail on unknown values; scan shift 5 partition chains and 72 top chains 0 bits wrong; partition utilization 61.7% (target 58%); top SLVT 19.5%; channels 10 um
 signoff-port-1,qbm_port,whole signoff run on route-port-1,1bdb6c5,-38.5,-726.0,1.2,,112,,,SIGNOFF FAIL: gatesim routing lvs slack electrical ir drc record; 19 checks pass
 eco-port-1,qbm_port,post-route ECO round 1 on route-port-1,wip,-35.8,,7.3,0,224,,,router 71 min to 224 markers; func SS setup -35.8 over 257 endpoints in u_admission; round 2 not finished
+mutants-5,qbm_port,mutants,fb90dc4,,,,,,,,26 of 30 and 14 of 20 control caught; survivors 7 12 22 25 91 93 94 96 97 109; 1510 s
+mutants-6,quillwort_bm,mutants,fb90dc4,,,,,,,,28 of 30 and 18 of 20 control caught; survivors 4 24 92 103; 2049 s
+mutants-7,qbm_port,mutants,wip,,,,,,,,28 of 30 and 19 of 20 control caught with the new checks in spill reset_alone reset_phase; survivors 7 25 (proved invisible at the top) and 93; 1439 s
+mutants-8,quillwort_bm,mutants,wip,,,,,,,,28 of 30 and 18 of 20 control caught; survivors 4 24 92 103 as in mutants-6; 2113 s
+bench-7,quillwort_bm,RTL bench,wip,,,,,,,,12 of 12 runs pass; 81.6 s at load 19 and 44.8 s at load 9 against 40 (protocol 26.5 s with unchanged cycles); cells_per_cycle 0.9990; port_gbps 135.39; unlisted spill_stall fails (ready falls)

@@ -1968,6 +1968,9 @@ module qbm_tb;
   task automatic every_queue_spills();
     int all_queues[$];
     longint from_cycle;
+    int status_epoch [NUM_QUEUES];
+    int checked = 0;
+    int wrong = 0;
     void'(queue_list(0, NUM_QUEUES, 1, all_queues));
     wait_sources(2000);
     note("every class spills from one cell, and each of the 64 queues takes one cell");
@@ -1996,9 +1999,80 @@ module qbm_tb;
       end
     wait_sources(8000);
     wait_cycles(200);
+
+    // No queue switches while every queue spills, so each packet of the phase carries the epoch that
+    // QUEUE_STATUS gives its queue, from the port's admission table.
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      int occupancy;
+      int state;
+      queue_status(q, occupancy, state, status_epoch[q]);
+    end
+    for (int p = 0; p < NUM_PORTS; p++)
+      foreach (model.packets[p][i]) begin
+        qbm_packet packet = model.packets[p][i];
+        if (packet.start_cycle < from_cycle || !packet.seen || packet.path != PATH_SPILL)
+          continue;
+        checked++;
+        if ((packet.epoch & 15) != status_epoch[packet.queue]) begin
+          wrong++;
+          if (wrong <= 8)
+            fail($sformatf("%s spilled in epoch %0d, QUEUE_STATUS gives epoch %0d", packet.name(),
+                           packet.epoch & 15, status_epoch[packet.queue]));
+        end
+      end
+    note($sformatf("every queue spilling: %0d spilled packets checked against the QUEUE_STATUS epoch, %0d wrong",
+                   checked, wrong));
+    if (checked < NUM_QUEUES * NUM_PORTS / 2)
+      fail($sformatf("every queue spilling: only %0d packets spilled", checked));
     fate_of(all_queues, core_cycle, FATE_ANY);
     for (int c = 0; c < 8; c++)
       reg_write(reg_spill_floor(c), 16'hFFFF);
+  endtask
+
+  // With spill_ready low, a 1,500-byte spill packet fills the port's top buffer and is truncated once its
+  // partition buffer holds 12 beats. One-beat on-chip packets behind it then fill the partition buffer to
+  // all 16 entries, which stay unread until spill_ready rises. The one-beat packets before the spill packet
+  // move the buffer pointers by one entry a packet, so the truncation and the full buffer fall on other
+  // entries in each round. Every packet must come out whole or truncated on a beat, and every beat unchanged.
+  localparam int STALL_ROUNDS = 8;
+  int filler_queues[$] = '{42, 43, 44, 45};
+
+  task automatic stalled_buffer_rounds();
+    int truncated = 0;
+    note("stalled spill port: SPILL_LOW open limit raised, egress drains queues 42 to 45");
+    reg_write(REG_SPILL_LOW, 32'hFF);
+    wait_cycles(settings_grace);
+    egress(filler_queues);
+    ready_watch = test_name == "spill_stall";
+    for (int round = 0; round < STALL_ROUNDS; round++) begin
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < (2 * round + 5 * p) % 16; i++)
+          send(p, filler_queues[p], 16);
+      wait_sources(400);
+      wait_cycles(40);
+      spill_hold_from = $realtime;
+      spill_hold_to = $realtime + 600.0;
+      for (int p = 0; p < 4; p++) begin
+        send(p, class1[p], 1500);
+        for (int i = 0; i < 20; i++)
+          send(p, filler_queues[p], 16);
+      end
+      wait_sources(3000);
+      wait_cycles(100);
+    end
+    ready_watch = 0;
+    wait_cycles(300);
+    egress_pause();
+    wait_responses(200);
+    for (int p = 0; p < 4; p++)
+      foreach (model.packets[p][i])
+        if (model.packets[p][i].aborted && model.packets[p][i].path == PATH_SPILL)
+          truncated++;
+    note($sformatf("stalled spill port: %0d rounds, %0d spill packets truncated", STALL_ROUNDS, truncated));
+    if (truncated < 2 * STALL_ROUNDS)
+      fail($sformatf("stalled spill port: only %0d spill packets were truncated", truncated));
+    reg_write(REG_SPILL_LOW, 32'h48);
+    wait_cycles(settings_grace);
   endtask
 
   task automatic run_spill();
@@ -2014,6 +2088,7 @@ module qbm_tb;
     fate_of(class1, 0, FATE_ANY);
     egress_pause();
     plug_spill_queues();
+    stalled_buffer_rounds();
 
     // Every port's admission table must now send these queues to spill or drop.
     fate_of(class1, core_cycle + SWEEP_CYCLES, FATE_OFFCHIP);
@@ -2602,6 +2677,7 @@ module qbm_tb;
     logic [31:0] value;
     bit ok;
     int must_drop = 0;
+    int count_probes[$] = '{0, 44, 63};
     void'(queue_list(0, 8, 1, queues));
     egress(queues);
     for (int p = 0; p < 4; p++) begin
@@ -2626,6 +2702,17 @@ module qbm_tb;
     for (int i = 0; i < 2000 && !jobs_done(); i++)
       tick();
     wait_cycles(100);
+
+    // Ports 4 to 7 sent nothing before and dropped their packets on consecutive clk_half edges, so each
+    // drop's counter write meets the next queue's read. Every counter must still hold exactly one.
+    note("DROP_PACKETS of ports 4 to 7 after one back-to-back drop into each queue");
+    for (int p = 4; p < NUM_PORTS; p++)
+      foreach (count_probes[i]) begin
+        core_value(reg_drop_packets(p, count_probes[i]), value);
+        if (value != 1)
+          fail($sformatf("DROP_PACKETS of port %0d queue %0d reads %0d after one drop, expected 1", p,
+                         count_probes[i], value));
+      end
 
     note("rst_core_n alone in mid-traffic, with APB accesses during it");
     fork
@@ -2861,6 +2948,72 @@ module qbm_tb;
                      PHASE_QUEUE, offset, PHASE_FIRST_DROP));
   endtask
 
+  // Every queue is in drop at the ports when rst_core_n is asserted. After the release each port sends
+  // one-beat packets to queues 8k + p on its first eight clk_half edges, each before the first visit of
+  // its queue (the first visit of queue q reaches the ports about 24 + 4q cycles after the release
+  // edge), so each of them must find its queue on-chip from the reset.
+  task automatic table_reset_case();
+    int all_queues[$];
+    int occupancy;
+    int state;
+    int epoch;
+    int stored = 0;
+    int status_probes[$] = '{0, 20, 57, 63};
+    bit found [NUM_QUEUES];
+    void'(queue_list(0, NUM_QUEUES, 1, all_queues));
+    note("admission table: every class drops from one cell, and each of the 64 queues takes one cell");
+    for (int c = 0; c < 8; c++)
+      reg_write(reg_drop_floor(c), 0);
+    wait_cycles(settings_grace);
+    fate_of(all_queues, core_cycle, FATE_ANY);
+    foreach (all_queues[q])
+      send(q % NUM_PORTS, q, 64);
+    wait_sources(2000);
+    wait_cycles(2 * SWEEP_CYCLES);
+    foreach (status_probes[i]) begin
+      queue_status(status_probes[i], occupancy, state, epoch);
+      if (state != STATE_DROP)
+        fail($sformatf("admission table: queue %0d is in state %0d before the reset, expected drop",
+                       status_probes[i], state));
+    end
+
+    note("admission table: rst_core_n, then a one-beat packet to every queue right after the release");
+    fork
+      core_reset_pulse(random_range(4, 20), random_fraction());
+    join_none
+    wait (!rst_core_n);
+    fate_of(all_queues, core_cycle, FATE_KEEP);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      rate_gbps[p] = 0.0;
+      for (int k = 0; k < 8; k++)
+        send(p, 8 * k + p, 16);
+    end
+    wait (rst_core_n);
+    wait_release(60);
+    wait_sources(200);
+    fate_of(all_queues, core_cycle, FATE_ANY);
+    wait_cycles(100);
+
+    // one pop of every queue
+    responses.delete();
+    log_responses = 1;
+    foreach (all_queues[q])
+      plan(q, core_cycle + 2 + q);
+    wait_responses(400);
+    log_responses = 0;
+    foreach (responses[i])
+      if (!responses[i].empty) begin
+        found[responses[i].queue] = 1;
+        stored++;
+      end
+    for (int q = 0; q < NUM_QUEUES; q++)
+      if (!found[q])
+        fail($sformatf("admission table: queue %0d dropped its first packet after the reset", q));
+    note($sformatf("admission table: %0d of 64 first packets after the reset stored", stored));
+    for (int c = 0; c < 8; c++)
+      reg_write(reg_drop_floor(c), 16'hFFFF);
+  endtask
+
   task automatic run_reset_phase();
     int onchip[$] = '{0, 2, 3, 4, 5, 6};
     note("class 1 spills once occupied, ports 6 and 7 feed queues 17 and 25");
@@ -2895,6 +3048,23 @@ module qbm_tb;
     sweep_phase_case(6);
     sweep_phase_case(17);
     reg_write(reg_drop_floor(7), 16'hFFFF);
+    table_reset_case();
+    drain(20000);
+    check_counters();
+  endtask
+
+  // Run: spill_stall, the stall rounds of spill with ready watched, kept out of the listed runs because
+  // ready falls on the RTL in every port that stalls
+  task automatic run_spill_stall();
+    note("class 1 spills once a queue holds a cell");
+    reg_write(reg_spill_floor(1), 0);
+    wait_cycles(settings_grace);
+    spill_allow(class1);
+    fate_of(class1, 0, FATE_ANY);
+    egress_pause();
+    plug_spill_queues();
+    stalled_buffer_rounds();
+    reg_write(reg_spill_floor(1), 16'hFFFF);
     drain(20000);
     check_counters();
   endtask
@@ -2984,6 +3154,7 @@ module qbm_tb;
       "reset_min": run_reset_min();
       "reset_phase": run_reset_phase();
       "line_rate_long": run_line_rate_long();
+      "spill_stall": run_spill_stall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
