@@ -46,3 +46,4 @@ mutants-6,quillwort_bm,mutants,fb90dc4,,,,,,,,28 of 30 and 18 of 20 control caug
 mutants-7,qbm_port,mutants,wip,,,,,,,,28 of 30 and 19 of 20 control caught with the new checks in spill reset_alone reset_phase; survivors 7 25 (proved invisible at the top) and 93; 1439 s
 mutants-8,quillwort_bm,mutants,wip,,,,,,,,28 of 30 and 18 of 20 control caught; survivors 4 24 92 103 as in mutants-6; 2113 s
 bench-7,quillwort_bm,RTL bench,wip,,,,,,,,12 of 12 runs pass; 81.6 s at load 19 and 44.8 s at load 9 against 40 (protocol 26.5 s with unchanged cycles); cells_per_cycle 0.9990; port_gbps 135.39; unlisted spill_stall fails (ready falls)
+bench-8,quillwort_bm,RTL bench,b2a4dc4,,,,,,,,12 of 12 runs pass in 38.5 s together at a load near 12 (spill 6.4 s and protocol 10.2 s); paced sources and the mutant checks merged; cells_per_cycle 0.9990; port_gbps 135.39

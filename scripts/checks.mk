@@ -147,3 +147,22 @@ targets-broken:
 	if ! awk -v value="$$utilization" 'BEGIN { exit !(value > 60) }'; then \
 		echo "targets-broken: the damaged partition's utilization reads '$$utilization', not above the band"; missing=1; fi; \
 	if [ $$missing -eq 0 ]; then echo "targets-broken: every check failed on its damage as it must"; else exit 1; fi
+
+# Flat timing of both levels' final netlists and parasitics, one corner a
+# run. The top's final files come from its final stage once it is routed.
+CHECK_TOP_FINAL_NETLIST ?= $(BUILD)/quillwort_bm/final.v
+CHECK_TOP_FINAL_SPEF ?= $(BUILD)/quillwort_bm/final.spef
+CHECK_PORT_FINAL_SPEF ?= $(BUILD)/qbm_port/final.spef
+FLAT_ENV = TOP_NETLIST=$(CHECK_TOP_FINAL_NETLIST) TOP_SPEF=$(CHECK_TOP_FINAL_SPEF) \
+	PORT_NETLIST=$(CHECK_PORT_NETLIST) PORT_SPEF=$(CHECK_PORT_FINAL_SPEF) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	TOP_VT_LIST='$(call CHECK_VT,quillwort_bm)' PORT_VT_LIST='$(call CHECK_VT,qbm_port)'
+
+.PHONY: flat-timing
+flat-timing:
+	mkdir -p $(CHECKS_BUILD)/flat
+	status=0; \
+	for corner in SS FF; do \
+		$(FLAT_ENV) CORNER=$$corner OUT=$(CHECKS_BUILD)/flat/flat_$$corner.rpt \
+			sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl || status=1; \
+	done; \
+	exit $$status
