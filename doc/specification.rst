@@ -724,10 +724,57 @@ other cells, plus 10% for the clock tree and repair:
    outline 130 x 56.16                                       = 7,300.8 um2
    utilization 4,200 / 7,300.8                               = 57.5%
 
-The outline is redone at the first synthesis from the measured area, and its
-growth is taken in width (``width = area / (0.58 x 56.16 um)``, rounded up to
-the 0.054 um site), because the stack cannot grow in height. Every 100 um2
-of extra cells adds 3.1 um of width.
+The outline is redone from the measured area of each synthesis, and its
+growth is taken in width, because the stack cannot grow in height. The
+floorplan counts every flop of the synthesized netlist as its scan twin,
+adds the growth from that scan netlist to the routed partition, and divides
+by 58% of the 206 rows between the edge margins. The growth is the one that
+was measured on the routed partition of run ``route-port-1``, 5,672.4 um2 of
+cells and taps from a scan netlist of 4,791.1 um2:
+
+.. code-block:: text
+
+   scan netlist                                     4,791.1 um2
+   growth to the routed partition, 18%                862.4 um2
+   routed cells and taps                            5,653.5 um2
+   rows, 206 of 0.27 um                               55.62 um
+   width   5,653.5 / (0.58 x 55.62) = 175.25 um, up to the 0.054 um site
+                                                     175.50 um
+   outline 175.50 x 56.16                           9,856.1 um2
+
+The outline is therefore 175.50 x 56.16 um, 45.5 um wider than planned, and
+you must widen the partition stack of the top to match. Every 100 um2 of
+extra cells adds 3.1 um of width.
+
+Partition back end
+~~~~~~~~~~~~~~~~~~
+
+The partition is placed at a density of 53%, just above its placed
+utilization of 50.4% (run ``place-port-3``). At the 58% of the target, the
+global placer packs the cells to that density and leaves the corners of
+the outline empty. The cells of ``u_admission`` carry 27.5 pins per um2 of
+cell area against 21.4 in ``u_buffer``, and most of the router's markers in
+run ``route-port-1`` lay over them, so they are padded by one site on each
+side. The global placer does not see the padding, which separates the cells
+when they are legalized.
+
+Each clock has a tree of ``BUFx12_ASAP7_75t_L``, with its wires estimated
+on M5. The ``clk_core`` tree reaches 180 flops and ``clk_half`` more than
+7,600, so ``clk_core`` gets delay buffers at its pin until the two mean
+arrivals at SS meet within 10 ps. The delay buffers stand in a column, one
+every 1.08 um, so that they draw from different rail segments. The tree
+builder gives the top of each branch double spacing. The rule is taken off
+every gated branch of at most 64 registers, since those wires are a few um
+long and the 256 such nets of ``u_admission`` held 219 of the router's
+markers in run ``route-port-1``.
+
+Setup and hold are repaired at SS and FF after the tree and again at global
+route, with 10 ps of margin each. The hold margin covers the 4 to 6 ps by
+which hold inside a partition reads worse in flat timing. Signals route on
+M2 to M5, and the global router counts 55% of M2, since the cells' pins take
+the rest. The post-route ECO stage repairs what the extracted parasitics
+still show, legalizes only the new and resized cells, and routes again the
+nets that changed. A round that changes nothing keeps the routing.
 
 Stack and channels
 ~~~~~~~~~~~~~~~~~~

@@ -136,7 +136,7 @@ cts-port: $(PORT_BUILD)/7_repair.odb
 eco-port: $(PORT_BUILD)/9_2_eco.odb
 route-port: $(PORT_BUILD)/10_antenna.odb
 final-port: $(PORT_OUT)/final.gds
-views-port: $(PORT_OUT)/qbm_port_SS.lib $(PORT_OUT)/qbm_port_TT.lib $(PORT_OUT)/qbm_port_FF.lib
+views-port: $(PORT_OUT)/final.gds $(PORT_OUT)/qbm_port_SS.lib $(PORT_OUT)/qbm_port_TT.lib $(PORT_OUT)/qbm_port_FF.lib
 
 $(PORT_BUILD)/6_cts.odb: $(PORT_BUILD)/5_place.odb $(call stamp,cts-port)
 	$(call run_stage,qbm_port,cts)
@@ -151,8 +151,8 @@ $(PORT_BUILD)/9_route.odb $(PORT_BUILD)/9_route.spef &: $(PORT_BUILD)/8_groute.o
 	$(call run_stage,qbm_port,detailed_route)
 
 # The timing ECO runs on the routed database with its parasitics, in two
-# rounds, and each round's router run also clears markers that the previous
-# run left.
+# rounds. A round's router run also clears the markers that the previous run
+# left, and a round that changes nothing keeps the routing.
 $(PORT_BUILD)/9_1_eco.odb $(PORT_BUILD)/9_1_eco.spef &: $(PORT_BUILD)/9_route.odb $(PORT_BUILD)/9_route.spef $(call stamp,eco-port)
 	$(call run_stage,qbm_port,eco,ECO_ROUND=1,_1)
 

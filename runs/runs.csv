@@ -39,3 +39,7 @@ place-top-15,quillwort_bm,global and detailed placement,wip,-338.9,-1022180.6,,,
 checks-1,both,four-state scan shift targets,947708c,,,,,,,,fourstate testbench checks pass and 13 RTL assertions fail on unknown values; scan shift 5 partition chains and 72 top chains 0 bits wrong; partition utilization 61.7% (target 58%); top SLVT 19.5%; channels 10 um
 signoff-port-1,qbm_port,whole signoff run on route-port-1,1bdb6c5,-38.5,-726.0,1.2,,112,,,SIGNOFF FAIL: gatesim routing lvs slack electrical ir drc record; 19 checks pass
 eco-port-1,qbm_port,post-route ECO round 1 on route-port-1,wip,-35.8,,7.3,0,224,,,router 71 min to 224 markers; func SS setup -35.8 over 257 endpoints in u_admission; round 2 not finished
+place-port-3,qbm_port,global and detailed placement,wip,10.4,0.0,,,,4918,33318,175.50 x 56.16 um outline from the 18% growth of route-port-1; density 53% and u_admission padded one site at legalization; 50.4% utilization; densest bin over u_admission 14.4 pins/um2 against 16.2 at density 58%
+route-port-2,qbm_port,detailed route (killed in iteration 2),wip,1.4,0.0,9.8,0,5702,,,flow timing at global route (SS setup and FF hold); 19389 and 5702 markers after router iterations 0 and 1 against 24622 and 10050 in route-port-1; router killed by signal 9 at 14.1 GB; 4915 hold buffers at repair
+cts-port-3,qbm_port,tree and repair,wip,3.5,0.0,7.5,,,,,experiment on route-port-2's tree: chains restitched leaf by leaf; 1229 hold buffers against 4915 but scan nets 83938 um against 32256; global route kept overflow after 59 extra iterations and was stopped; not kept
+cts-port-4,qbm_port,tree repair and global route,wip,3.4,0.0,8.4,51,,,,experiment on route-port-2's tree: chains restitched leaf by leaf along the scan stage's path; 1661 hold buffers against 4915; scan nets 52140 um against 32256; global route failed with 51 overflow (GRT-0116) at 45.90% usage against 41.47%; not kept

@@ -4,11 +4,12 @@ set design_name qbm_port
 set sdc_file constraints/qbm_port.sdc
 set macro_names {}
 
-# floorplan
+# Floorplan. The growth allowance is the growth from the scan netlist to the
+# routed partition, measured on route-port-1 (4,791.1 to 5,672.4 um2).
 set die_height 56.16
 set edge_margin 0.27
 set target_utilization 0.58
-set growth_allowance 0.10
+set growth_allowance 0.18
 set width_grid 0.54
 set plan_width 130.0
 set tap_distance 25
@@ -31,9 +32,14 @@ set scan_excluded {}
 set scan_group_span 4.0
 set scan_port_side east
 
-# placement
+# Placement. The global placer packs the cells to the target density and
+# leaves the rest empty, so the density is set just above the placed
+# utilization of about 50% to spread them over the outline. The cells of
+# u_admission get one site of padding on each side, which only legalization
+# reads, since their pins are the densest of the partition.
+set placement_padding {u_admission/* 1 1}
 set place_modes {-timing_driven -routability_driven}
-set place_density 0.58
+set place_density 0.53
 set place_utilization_limit 0.70
 set max_fanout 24
 set place_max_displacement {27 27}
@@ -46,6 +52,11 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 10
+
+# Stand the delay buffers 1.08 um apart down a column, and route the gated
+# branches of at most 64 registers without the tree's wide spacing.
+set clock_delay_step 1.08
+set clock_rule_max_sinks 64
 
 # timing repair
 set setup_margin 10
@@ -62,10 +73,10 @@ set max_routing_layer M5
 # M4, the other horizontal layer.
 set route_layer_adjustments {M2 0.45}
 
-# Stop the detailed router after four iterations. Each takes about half an
-# hour on 8 threads here, and the markers that remain are counted in the
-# stage's report.
-set route_end_iteration 4
+# Bound the detailed router at ten iterations. It stops earlier once no
+# marker is left, and the markers that remain are counted in the stage's
+# report. The first iterations take 18 to 25 minutes each on 8 threads here.
+set route_end_iteration 10
 
 # Timing ECO after routing, in two rounds. Round 1 repairs with the routed
 # parasitics and the usual margin, but after its reroute in the crowded

@@ -28,10 +28,17 @@ set early [expr {$gap > 0 ? "clk_core" : "clk_half"}]
 set early_term [$block findBTerm $early]
 set pin_x [[$early_term getBBox] xCenter]
 set pin_y [[$early_term getBBox] yCenter]
+
+# Spread the delay buffers down a column, one every clock_delay_step um, so
+# that they draw from different rail segments. Packed beside the pin, they
+# stood where signoff-port-1 found the worst static drop (VDD 0.81%).
 set added 0
 while {abs($gap) > $clock_balance_tolerance && $added < 40} {
   set net [get_nets [[$early_term getNet] getName]]
-  set location [list [expr {$pin_x / 1000.0 - 2.0}] [expr {$pin_y / 1000.0}]]
+  set column [expr {$added / 8}]
+  set row [expr {$added % 8}]
+  set location [list [expr {$pin_x / 1000.0 - 2.0 - 1.5 * $column}] \
+    [expr {$pin_y / 1000.0 - $clock_delay_step * $row}]]
   insert_buffer -net $net -buffer_cell $clock_delay_buffer -location $location \
     -buffer_name ${early}_delay_$added -net_name ${early}_delay_net
   estimate_parasitics -placement
@@ -44,6 +51,46 @@ while {abs($gap) > $clock_balance_tolerance && $added < 40} {
   }
 }
 puts [format "cts: %d delay buffers on %s, clk_half mean arrival %+.1f ps from clk_core's" $added $early $gap]
+
+# Take the tree's non-default rule off the gated branches that reach no more
+# than clock_rule_max_sinks registers. The 256 such nets of u_admission held
+# 219 of the router's markers at double spacing (route-port-1), and their
+# wires are a few um long.
+proc clock_branch {net} {
+  set nets [list $net]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {![string match {BUF*} $cell] && ![string match {INV*} $cell]} {
+      incr sinks
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      lassign [clock_branch [$output getNet]] below count
+      lappend nets {*}$below
+      incr sinks $count
+    }
+  }
+  return [list $nets $sinks]
+}
+
+set freed 0
+foreach inst [$block getInsts] {
+  if {![string match {ICG*} [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  lassign [clock_branch $gated] nets sinks
+  if {$sinks > $clock_rule_max_sinks} continue
+  foreach net $nets {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    $net setNonDefaultRule NULL
+    incr freed
+  }
+}
+puts "cts: non-default rule taken off $freed nets of gated branches"
 
 # legalize the tree and delay buffers
 detailed_placement

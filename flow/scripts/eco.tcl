@@ -3,6 +3,7 @@
 # Round 1 starts from the router's database, round 2 from round 1's.
 set round $::env(ECO_ROUND)
 set previous [expr {$round == 1 ? "9_route" : "9_[expr {$round - 1}]_eco"}]
+set previous_drc [expr {$round == 1 ? "route_drc" : "eco_[expr {$round - 1}]_drc"}]
 set start $::env(FLOW_BUILD)/$::env(LEVEL)/$previous.odb
 set read_constraints 0
 set corners {SS FF}
@@ -40,6 +41,19 @@ proc net_pins {block} {
 }
 set places_before [cell_places $block]
 set pins_before [net_pins $block]
+
+# count the markers in a router report
+proc count_markers {file} {
+  set markers 0
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match {violation type:*} [string trim $line]]} { incr markers }
+  }
+  close $handle
+  return $markers
+}
+set markers_before [count_markers $level_build/reports/$previous_drc.rpt]
+puts "eco: $markers_before violations left by the previous router run"
 
 # repair slew and capacitance, setup at SS and hold at FF
 global_route -start_incremental
@@ -95,50 +109,40 @@ foreach net [$block getNets] {
 }
 puts "eco: [expr {[dict size $places_after] - [dict size $places_before]}] cells added, [dict size $moved] new or moved, $rerouted nets to route again"
 
-# Take the tree's non-default rule off the gated clock nets of u_admission
-# and route them again at normal spacing. The first router run left most of
-# its markers there, a sixth of them on those nets.
-set freed 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL" || ![string match *u_admission* [$net getName]]} continue
-  $net setNonDefaultRule NULL
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr freed
-}
-puts "eco: non-default rule taken off $freed clock nets"
-
-# Route every net on a scan enable pin again from the guides. On the routed
-# database the router stopped twice on such a pin with DRT-1231 (no access
-# point), each time a quarter of an hour in.
-set enables 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] ne "SE"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr enables
-    break
+# Keep the routing when the repair changed nothing. A router run on the
+# routed partition starts its schedule from iteration 0 over the whole block,
+# however small the change, and takes 20 minutes or more, so the markers
+# that the previous run left are carried over to its report.
+set drc_report $level_build/reports/eco_${round}_drc.rpt
+file delete -force $drc_report
+if {$rerouted == 0} {
+  global_route -end_incremental -congestion_report_file $level_build/reports/congestion_eco_$round.rpt
+  file copy $level_build/reports/$previous_drc.rpt $drc_report
+  puts "eco: nothing changed, routing kept"
+} else {
+  # Route every net on a scan enable pin again from the guides. On the
+  # routed database the router stopped twice on such a pin with DRT-1231 (no
+  # access point), each time a quarter of an hour in.
+  set enables 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ne "SE"} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      incr enables
+      break
+    }
   }
-}
-puts "eco: $enables scan enable nets routed again"
+  puts "eco: $enables scan enable nets routed again"
 
-# Route the changed nets. The router also works on the markers that the
-# first run left, so it gets its own iteration limit.
-global_route -end_incremental -congestion_report_file $level_build/reports/congestion_eco_$round.rpt
-file delete -force $level_build/reports/eco_${round}_drc.rpt
-set route_options [expr {[info exists eco_route_end_iteration] ? [list -droute_end_iter $eco_route_end_iteration] : {}}]
-detailed_route -output_drc $level_build/reports/eco_${round}_drc.rpt {*}$route_options -verbose 1
-
-# count what the router left
-set markers 0
-set handle [open $level_build/reports/eco_${round}_drc.rpt]
-foreach line [split [read $handle] "\n"] {
-  if {[string match {violation type:*} [string trim $line]]} { incr markers }
+  # Route the changed nets. The router also works on the markers that the
+  # previous run left, so it gets its own iteration limit.
+  global_route -end_incremental -congestion_report_file $level_build/reports/congestion_eco_$round.rpt
+  set route_options [expr {[info exists eco_route_end_iteration] ? [list -droute_end_iter $eco_route_end_iteration] : {}}]
+  detailed_route -output_drc $drc_report {*}$route_options -verbose 1
 }
-close $handle
-puts "eco: $markers violations left by the router"
+puts "eco: [count_markers $drc_report] violations left by the router"
 
 write_db $level_build/9_${round}_eco.odb
 

@@ -13,6 +13,18 @@ if {[file extension $start] eq ".v"} {
 }
 set block [ord::get_db_block]
 
+# Pad the cells that the level names. The padding is set on the session's
+# legalizer, so every stage sets it, and scan sets it again after its swap
+# replaces the flops.
+proc pad_cells {} {
+  global placement_padding
+  if {![info exists placement_padding]} return
+  foreach {pattern left right} $placement_padding {
+    set_placement_padding -instances [get_cells $pattern] -left $left -right $right
+  }
+}
+pad_cells
+
 # Keep the cells that the platform bars, and the flop without a scan twin, out
 # of every repair.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}

@@ -170,6 +170,7 @@ while {$used < $scan_chain_count} {
 # is the level's global placement: the place stage only buffers, repairs and
 # legalizes.
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer}
+pad_cells
 global_placement {*}$place_modes -density $place_density -skip_io
 
 # Cut each domain into bands from north to south, one a chain. A chain runs
