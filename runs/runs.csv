@@ -47,3 +47,7 @@ mutants-7,qbm_port,mutants,wip,,,,,,,,28 of 30 and 19 of 20 control caught with 
 mutants-8,quillwort_bm,mutants,wip,,,,,,,,28 of 30 and 18 of 20 control caught; survivors 4 24 92 103 as in mutants-6; 2113 s
 bench-7,quillwort_bm,RTL bench,wip,,,,,,,,12 of 12 runs pass; 81.6 s at load 19 and 44.8 s at load 9 against 40 (protocol 26.5 s with unchanged cycles); cells_per_cycle 0.9990; port_gbps 135.39; unlisted spill_stall fails (ready falls)
 bench-8,quillwort_bm,RTL bench,b2a4dc4,,,,,,,,12 of 12 runs pass in 38.5 s together at a load near 12 (spill 6.4 s and protocol 10.2 s); paced sources and the mutant checks merged; cells_per_cycle 0.9990; port_gbps 135.39
+place-port-3,qbm_port,global and detailed placement,wip,10.4,0.0,,,,4918,33318,175.50 x 56.16 um outline from the 18% growth of route-port-1; density 53% and u_admission padded one site at legalization; 50.4% utilization; densest bin over u_admission 14.4 pins/um2 against 16.2 at density 58%
+route-port-2,qbm_port,detailed route (killed in iteration 2),wip,1.4,0.0,9.8,0,5702,,,flow timing at global route (SS setup and FF hold); 19389 and 5702 markers after router iterations 0 and 1 against 24622 and 10050 in route-port-1; router killed by signal 9 at 14.1 GB; 4915 hold buffers at repair
+cts-port-3,qbm_port,tree and repair,wip,3.5,0.0,7.5,,,,,experiment on route-port-2's tree: chains restitched leaf by leaf; 1229 hold buffers against 4915 but scan nets 83938 um against 32256; global route kept overflow after 59 extra iterations and was stopped; not kept
+cts-port-4,qbm_port,tree repair and global route,wip,3.4,0.0,8.4,51,,,,experiment on route-port-2's tree: chains restitched leaf by leaf along the scan stage's path; 1661 hold buffers against 4915; scan nets 52140 um against 32256; global route failed with 51 overflow (GRT-0116) at 45.90% usage against 41.47%; not kept
