@@ -80,6 +80,13 @@ $(eval $(call content_stamp,floorplan-top,flow/scripts/top_floorplan.tcl flow/qu
 $(eval $(call content_stamp,pdn-top,flow/scripts/top_pdn.tcl $(LOAD_SCRIPTS)))
 $(eval $(call content_stamp,scan-top,flow/scripts/scan.tcl $(TOP_STAGE)))
 $(eval $(call content_stamp,place-top,flow/scripts/place.tcl $(TOP_STAGE)))
+$(eval $(call content_stamp,cts-top,flow/scripts/top_cts.tcl flow/quillwort_bm/settings.tcl $(TOP_STAGE)))
+$(eval $(call content_stamp,repair-top,flow/scripts/top_repair.tcl flow/scripts/timing_report.tcl flow/quillwort_bm/settings.tcl $(TOP_STAGE)))
+$(eval $(call content_stamp,groute-top,flow/scripts/top_global_route.tcl flow/scripts/timing_report.tcl flow/quillwort_bm/settings.tcl $(TOP_STAGE)))
+$(eval $(call content_stamp,droute-top,flow/scripts/top_detailed_route.tcl flow/quillwort_bm/settings.tcl $(TOP_STAGE)))
+$(eval $(call content_stamp,antenna-top,flow/scripts/top_antenna.tcl flow/quillwort_bm/settings.tcl $(TOP_STAGE)))
+$(eval $(call content_stamp,fill-top,flow/scripts/top_fill.tcl $(TOP_STAGE)))
+$(eval $(call content_stamp,final-top,flow/scripts/top_final.tcl flow/scripts/timing_report.tcl $(TOP_STAGE)))
 
 .PHONY: synth-port synth-top floorplan-port floorplan-top pdn-port pdn-top scan-port scan-top \
 	place-port place-top cts-port eco-port route-port final-port views-port flow-port flow-top \
@@ -221,6 +228,89 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb $(call stamp,scan-top)
 
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb $(call stamp,place-top)
 	$(call run_stage,quillwort_bm,place,$(TOP_BLOCKS))
+
+# top back end
+TOP_OUT := $(BUILD)/quillwort_bm
+
+.PHONY: cts-top repair-top groute-top route-top final-top clock-report-top clock-report-top-bad
+cts-top: $(TOP_BUILD)/6_cts.odb
+repair-top: $(TOP_BUILD)/7_repair.odb
+groute-top: $(TOP_BUILD)/8_groute.odb
+route-top: $(TOP_BUILD)/10_antenna.odb
+final-top: $(TOP_OUT)/final.gds
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(call stamp,cts-top)
+	$(call run_stage,quillwort_bm,top_cts,$(TOP_BLOCKS))
+
+$(TOP_BUILD)/7_repair.odb: $(TOP_BUILD)/6_cts.odb $(call stamp,repair-top)
+	$(call run_stage,quillwort_bm,top_repair,$(TOP_BLOCKS))
+
+$(TOP_BUILD)/8_groute.odb: $(TOP_BUILD)/7_repair.odb $(call stamp,groute-top)
+	$(call run_stage,quillwort_bm,top_global_route,$(TOP_BLOCKS))
+
+$(TOP_BUILD)/9_route.odb $(TOP_BUILD)/9_route.spef &: $(TOP_BUILD)/8_groute.odb $(call stamp,droute-top)
+	$(call run_stage,quillwort_bm,top_detailed_route,$(TOP_BLOCKS))
+
+$(TOP_BUILD)/10_antenna.odb: $(TOP_BUILD)/9_route.odb $(call stamp,antenna-top)
+	$(call run_stage,quillwort_bm,top_antenna,$(TOP_BLOCKS))
+
+$(TOP_BUILD)/11_fill.odb: $(TOP_BUILD)/10_antenna.odb $(call stamp,fill-top)
+	$(call run_stage,quillwort_bm,top_fill,$(TOP_BLOCKS))
+
+# The final stage writes sign-off's database, netlist and DEF. The GDS
+# merges the cells' and the partition's GDS into the DEF. The fake macros
+# have no layout, so their cells stay empty in it.
+$(TOP_OUT)/final.odb $(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TOP_OUT)/final.spef &: $(TOP_BUILD)/11_fill.odb $(call stamp,final-top)
+	mkdir -p $(TOP_OUT)
+	$(call run_stage,quillwort_bm,top_final,$(TOP_BLOCKS) FINAL_DIR=$(abspath $(TOP_OUT)))
+
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.def $(PORT_OUT)/final.gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(TOP_OUT)/klayout.lyt --reference-dir $(TOP_OUT) \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(foreach tag,$(call vt_tags,quillwort_bm),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+		$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(abspath $(PORT_BUILD)/qbm_port.lef)
+	set -o pipefail; klayout -zz -rd design_name=quillwort_bm -rd in_def=$(TOP_OUT)/final.def \
+		-rd in_files="$(foreach tag,$(call vt_tags,quillwort_bm),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(abspath $(PORT_OUT)/final.gds)" \
+		-rd seal_file= -rd out_file=$(TOP_OUT)/final.new.gds -rd tech_file=$(TOP_OUT)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/logs/gds.log
+	mv $(TOP_OUT)/final.new.gds $@
+
+# The picture of the top after the tree in doc/images is written by this
+# target from the tree stage's database.
+IMAGE_DB ?= $(TOP_BUILD)/6_cts.odb
+
+.PHONY: image-top
+image-top:
+	mkdir -p $(TOP_BUILD)/logs
+	set -o pipefail; QT_QPA_PLATFORM=offscreen IMAGE_DB=$(abspath $(IMAGE_DB)) IMAGE_FILE=$(CURDIR)/doc/images/quillwort_bm_cts.png \
+		IMAGE_WIDTH=600 LEVEL=quillwort_bm VT_LIST='$(call vt_list,quillwort_bm)' PROJECT_ROOT=$(CURDIR) \
+		FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_HOME=$(FLOW_HOME) $(TOP_BLOCKS) \
+		openroad -no_init -no_splash -exit -gui -threads $(NUM_CORES) flow/scripts/top_image.tcl 2>&1 | tee $(TOP_BUILD)/logs/top_image.log
+
+# Insertion and skew of every clock at SS on a database with its tree, by
+# default the tree stage's. CLOCK_REPORT_SPEF names extracted parasitics,
+# else placement parasitics are estimated. The report must fail on the
+# placed database, which has no tree.
+CLOCK_REPORT_DB ?= $(TOP_BUILD)/6_cts.odb
+CLOCK_REPORT_SPEF ?=
+CLOCK_REPORT = LEVEL=quillwort_bm VT_LIST='$(call vt_list,quillwort_bm)' PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	$(TOP_BLOCKS) $(OPENROAD) scripts/clock_report.tcl
+
+clock-report-top:
+	mkdir -p $(TOP_BUILD)/reports
+	set -o pipefail; DB=$(CLOCK_REPORT_DB) SPEF=$(CLOCK_REPORT_SPEF) \
+		REPORT=$(TOP_BUILD)/reports/clock_$(basename $(notdir $(CLOCK_REPORT_DB))).rpt $(CLOCK_REPORT) \
+		2>&1 | tee $(TOP_BUILD)/logs/clock_report_$(basename $(notdir $(CLOCK_REPORT_DB))).log
+
+clock-report-top-bad: $(TOP_BUILD)/5_place.odb
+	mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
+	@if DB=$< REPORT=$(TOP_BUILD)/reports/clock_bad.rpt $(CLOCK_REPORT) > $(TOP_BUILD)/logs/clock_report_bad.log 2>&1; then \
+		echo "clock-report-top-bad: the report passed a database without a tree"; exit 1; \
+	elif grep -q "^clock_report: FAIL" $(TOP_BUILD)/logs/clock_report_bad.log; then \
+		grep "^clock_report: FAIL" $(TOP_BUILD)/logs/clock_report_bad.log | head -3; \
+		echo "clock-report-top-bad: the report failed on the placed database as it must"; \
+	else tail -5 $(TOP_BUILD)/logs/clock_report_bad.log; echo "clock-report-top-bad: the report failed for another reason"; exit 1; fi
 
 # each level through placement and its check
 flow-port: check-floorplan-port

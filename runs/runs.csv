@@ -39,3 +39,12 @@ place-top-15,quillwort_bm,global and detailed placement,wip,-338.9,-1022180.6,,,
 checks-1,both,four-state scan shift targets,947708c,,,,,,,,fourstate testbench checks pass and 13 RTL assertions fail on unknown values; scan shift 5 partition chains and 72 top chains 0 bits wrong; partition utilization 61.7% (target 58%); top SLVT 19.5%; channels 10 um
 signoff-port-1,qbm_port,whole signoff run on route-port-1,1bdb6c5,-38.5,-726.0,1.2,,112,,,SIGNOFF FAIL: gatesim routing lvs slack electrical ir drc record; 19 checks pass
 eco-port-1,qbm_port,post-route ECO round 1 on route-port-1,wip,-35.8,,7.3,0,224,,,router 71 min to 224 markers; func SS setup -35.8 over 257 endpoints in u_admission; round 2 not finished
+cts-top-1,quillwort_bm,clock tree,wip,,,,,,,,hand trunk of BUFx12 with all 15 taps matched: taps 272 to 460 ps before padding and 560 ps after (131 buffers); stopped hanging the SRAM clocks on a dummy load
+cts-top-2,quillwort_bm,clock tree,wip,,,,,,,,BUFx24 hubs; partition spine and forwarded taps matched; estimator and spill placed far from their bands gave north and south registers 1561.7 and 1483.2 ps; stopped on all_fanin
+cts-top-3,quillwort_bm,clock tree,wip,,,,,,,,north and south groups moved to their registers; stopped in the trunk's seventh round with matched taps creeping from 311 to 367 ps by rounded pad counts
+cts-top-4,quillwort_bm,clock tree,wip,-916.0,-1321549.7,-732.1,,,,,SRAM pins on leaf nets: g_bank[11] clocked at 1363 ps and its read paths -444 ps; SS only
+cts-top-5,quillwort_bm,clock tree,wip,-916.0,-1163101.3,-732.1,,,,,kept; SRAM pins on own buffers; partition pins 338.3 to 359.7 ps; clk_core registers mean 828.5 max 1067.8 ps; SS setup and hold; FF hold -422.5 ps at the repair stage's start
+repair-top-1,quillwort_bm,repair after the tree,wip,-435.5,-1291513.5,,,,,,stopped: setup repair at the worst endpoint (clock gate enable u_estimator/_31595_/ENA) made no step in 20 minutes; repair_design with 150 um wires took WNS from -916.0 to -435.5
+repair-top-2,quillwort_bm,repair after the tree,wip,-435.2,-1269743.7,-422.6,,,,,slew capacitance and long wires only; no setup or hold repair; SS hold -731.1; FF setup -29.5; 303 electrical violations left (scan_in port nets up to 2921 ps slew)
+groute-top-1,quillwort_bm,global route,wip,,,,,,,,stopped in pin_access with DRT-0073: partitions placed off the M4 track grid (y 25.36 um and a 66.16 um step against a 0.048 um pitch)
+groute-top-2,quillwort_bm,global route,wip,,,,,,,,without pin_access; still in the router's extra iterations against overflow when recorded; clock nets routed as signals (SDC read after routing)

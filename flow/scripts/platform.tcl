@@ -29,7 +29,6 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 # derated in the SDC.
 if {![info exists corners]} { set corners SS }
 if {[llength $corners] > 1} {
-  if {[llength $macro_names]} { error "platform: macros $macro_names have no view for each of the corners $corners" }
   define_corners {*}$corners
 }
 foreach corner $corners {
@@ -46,8 +45,28 @@ foreach corner $corners {
     }
   }
 }
+# With several corners, each corner reads a run-time copy of the typical
+# view under a library name of its own, written beside the level's build.
 foreach macro $macro_names {
-  read_liberty $library_dir/$macro.lib
+  if {[llength $corners] == 1} {
+    read_liberty $library_dir/$macro.lib
+    continue
+  }
+  set view_dir $::env(FLOW_BUILD)/$::env(LEVEL)/macro_views
+  file mkdir $view_dir
+  set handle [open $library_dir/$macro.lib]
+  set text [read $handle]
+  close $handle
+  foreach corner $corners {
+    set copy $view_dir/${macro}_$corner.lib
+    if {![regsub {library\s*\(\s*[^)\s]+\s*\)} $text "library (${macro}_$corner)" renamed]} {
+      error "platform: no library name in $library_dir/$macro.lib"
+    }
+    set handle [open $copy w]
+    puts -nonewline $handle $renamed
+    close $handle
+    read_liberty -corner $corner $copy
+  }
 }
 
 # read the hardened partition's timing view at the slow corner
