@@ -51,3 +51,12 @@ place-port-3,qbm_port,global and detailed placement,wip,10.4,0.0,,,,4918,33318,1
 route-port-2,qbm_port,detailed route (killed in iteration 2),wip,1.4,0.0,9.8,0,5702,,,flow timing at global route (SS setup and FF hold); 19389 and 5702 markers after router iterations 0 and 1 against 24622 and 10050 in route-port-1; router killed by signal 9 at 14.1 GB; 4915 hold buffers at repair
 cts-port-3,qbm_port,tree and repair,wip,3.5,0.0,7.5,,,,,experiment on route-port-2's tree: chains restitched leaf by leaf; 1229 hold buffers against 4915 but scan nets 83938 um against 32256; global route kept overflow after 59 extra iterations and was stopped; not kept
 cts-port-4,qbm_port,tree repair and global route,wip,3.4,0.0,8.4,51,,,,experiment on route-port-2's tree: chains restitched leaf by leaf along the scan stage's path; 1661 hold buffers against 4915; scan nets 52140 um against 32256; global route failed with 51 overflow (GRT-0116) at 45.90% usage against 41.47%; not kept
+cts-top-1,quillwort_bm,clock tree,wip,,,,,,,,hand trunk of BUFx12 with all 15 taps matched: taps 272 to 460 ps before padding and 560 ps after (131 buffers); stopped hanging the SRAM clocks on a dummy load
+cts-top-2,quillwort_bm,clock tree,wip,,,,,,,,BUFx24 hubs; partition spine and forwarded taps matched; estimator and spill placed far from their bands gave north and south registers 1561.7 and 1483.2 ps; stopped on all_fanin
+cts-top-3,quillwort_bm,clock tree,wip,,,,,,,,north and south groups moved to their registers; stopped in the trunk's seventh round with matched taps creeping from 311 to 367 ps by rounded pad counts
+cts-top-4,quillwort_bm,clock tree,wip,-916.0,-1321549.7,-732.1,,,,,SRAM pins on leaf nets: g_bank[11] clocked at 1363 ps and its read paths -444 ps; SS only
+cts-top-5,quillwort_bm,clock tree,wip,-916.0,-1163101.3,-732.1,,,,,kept; SRAM pins on own buffers; partition pins 338.3 to 359.7 ps; clk_core registers mean 828.5 max 1067.8 ps; SS setup and hold; FF hold -422.5 ps at the repair stage's start
+repair-top-1,quillwort_bm,repair after the tree,wip,-435.5,-1291513.5,,,,,,stopped: setup repair at the worst endpoint (clock gate enable u_estimator/_31595_/ENA) made no step in 20 minutes; repair_design with 150 um wires took WNS from -916.0 to -435.5
+repair-top-2,quillwort_bm,repair after the tree,wip,-435.2,-1269743.7,-422.6,,,,,slew capacitance and long wires only; no setup or hold repair; SS hold -731.1; FF setup -29.5; 303 electrical violations left (scan_in port nets up to 2921 ps slew)
+groute-top-1,quillwort_bm,global route,wip,,,,,,,,stopped in pin_access with DRT-0073: partitions placed off the M4 track grid (y 25.36 um and a 66.16 um step against a 0.048 um pitch)
+groute-top-2,quillwort_bm,global route,wip,,,,,,,,without pin_access; still in the router's extra iterations against overflow when recorded; clock nets routed as signals (SDC read after routing)
