@@ -60,3 +60,4 @@ repair-top-1,quillwort_bm,repair after the tree,wip,-435.5,-1291513.5,,,,,,stopp
 repair-top-2,quillwort_bm,repair after the tree,wip,-435.2,-1269743.7,-422.6,,,,,slew capacitance and long wires only; no setup or hold repair; SS hold -731.1; FF setup -29.5; 303 electrical violations left (scan_in port nets up to 2921 ps slew)
 groute-top-1,quillwort_bm,global route,wip,,,,,,,,stopped in pin_access with DRT-0073: partitions placed off the M4 track grid (y 25.36 um and a 66.16 um step against a 0.048 um pitch)
 groute-top-2,quillwort_bm,global route,wip,,,,,,,,without pin_access; still in the router's extra iterations against overflow when recorded; clock nets routed as signals (SDC read after routing)
+place-top-17,quillwort_bm,global and detailed placement,wip,-216.3,-369207.1,,,,36644,254099,experiment: ingress retimed with a cycle for each long wire (working tree on fb90dc4); line_rate and free_low fail on it, so not kept

@@ -33,7 +33,7 @@ mkdir -p build/ci
 
 # function: lock, design description and every bench run
 check function_top signoff_run signoff/quillwort_bm.toml --only lock,design,bench,mutants --out build/ci/function_top
-check function_port signoff_run signoff/qbm_port.toml --only lock,design,bench --out build/ci/function_port
+check function_port signoff_run signoff/qbm_port.toml --only lock,design,bench,mutants --out build/ci/function_port
 
 # four-state reset simulation of the top's RTL
 check fourstate make --no-print-directory fourstate

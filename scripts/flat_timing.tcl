@@ -188,7 +188,7 @@ foreach {clock direction ports} [list clk_half_out from $stream_inputs clk_qtr_o
 
   # the clock's arrival at the pin, read at the pin's driver
   set driver ""
-  foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports $clock]]] {
+  foreach pin [get_pins -of_objects [get_nets $clock]] {
     if {[get_property $pin direction] eq "output"} { set driver $pin }
   }
   if {$driver eq ""} { fail "no driver of the $clock pin" }
