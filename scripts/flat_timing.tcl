@@ -170,6 +170,7 @@ foreach launch $related_clocks {
 # of the partitions for clk_half_out, the spill output registers for
 # clk_qtr_out.
 line "\nforwarded clocks: pin arrival against the mean arrival at the port registers"
+set offsets {}
 set stream_inputs [get_ports {port*_valid port*_data[*] port*_start port*_end port*_bytes[*] port*_queue[*]}]
 set spill_outputs [get_ports {spill_valid spill_data[*] spill_lane_valid[*] spill_queue[*] spill_port[*] spill_epoch[*] spill_sop[*] spill_eop[*] spill_abort[*] spill_bytes[*]}]
 foreach {clock direction ports} [list clk_half_out from $stream_inputs clk_qtr_out to $spill_outputs] {
@@ -195,6 +196,7 @@ foreach {clock direction ports} [list clk_half_out from $stream_inputs clk_qtr_o
   set pin_arrival [get_property $driver arrival_max_rise]
   if {$pin_arrival eq "" || $pin_arrival eq "INF"} { fail "no clock arrival at the $clock pin" }
   set offset [expr {$sum / $count - $pin_arrival}]
+  dict set offsets $clock $offset
   set verdict [expr {abs($offset) <= $forward_limit ? "pass" : "FAIL"}]
   line [format "  %-13s pin %6.1f ps, %5d registers at %6.1f ps, offset %+6.1f ps, limit %.0f: %s" \
     $clock $pin_arrival $count [expr {$sum / $count}] $offset $forward_limit $verdict]
@@ -202,29 +204,26 @@ foreach {clock direction ports} [list clk_half_out from $stream_inputs clk_qtr_o
 }
 
 # Time the port streams and the spill port against the forwarded clocks as
-# the source and sink see them at the pins.
+# the source and sink see them at the pins. The constraints count the port
+# budgets from the mean register arrival, which the forwarded clock leads by
+# its offset, so each slack moves by that offset: an input's setup gains it
+# and its hold loses it, and an output's the other way round. OpenSTA cannot
+# replace the input delays that the constraints set, so the slack is moved
+# here instead.
 line "\nport and spill paths timed against the forwarded clocks"
-set_input_delay -clock clk_half_out -reference_pin [get_ports clk_half_out] -max 800 $stream_inputs
-set_input_delay -clock clk_half_out -reference_pin [get_ports clk_half_out] -min 0 $stream_inputs
-set_output_delay -clock clk_half_out -reference_pin [get_ports clk_half_out] -max 800 [get_ports port*_ready]
-set_output_delay -clock clk_half_out -reference_pin [get_ports clk_half_out] -min 0 [get_ports port*_ready]
-set_input_delay -clock clk_qtr_out -reference_pin [get_ports clk_qtr_out] -max 1600 [get_ports spill_ready]
-set_input_delay -clock clk_qtr_out -reference_pin [get_ports clk_qtr_out] -min 0 [get_ports spill_ready]
-set_output_delay -clock clk_qtr_out -reference_pin [get_ports clk_qtr_out] -max 1950 $spill_outputs
-set_output_delay -clock clk_qtr_out -reference_pin [get_ports clk_qtr_out] -min 0 $spill_outputs
-foreach {name from to} [list \
-    "port inputs" $stream_inputs "" \
-    "port ready" "" [get_ports port*_ready] \
-    "spill ready" [get_ports spill_ready] "" \
-    "spill outputs" "" $spill_outputs] {
-  set options [list -path_delay $delay_type -group_path_count 1]
-  if {$from ne ""} { lappend options -from $from }
-  if {$to ne ""} { lappend options -to $to }
-  set paths [find_timing_paths {*}$options]
+foreach {name clock direction ports sign} [list \
+    "port inputs" clk_half_out from $stream_inputs 1 \
+    "port ready" clk_half_out to [get_ports port*_ready] -1 \
+    "spill ready" clk_qtr_out from [get_ports spill_ready] 1 \
+    "spill outputs" clk_qtr_out to $spill_outputs -1] {
+  set paths [find_timing_paths -$direction $ports -path_delay $delay_type -group_path_count 1]
   if {![llength $paths]} { fail "no path for the $name" }
   set slack [get_property [lindex $paths 0] slack]
-  line [format "  %-14s %s %9.1f ps" $name $check_name $slack]
-  if {$slack < 0} { lappend failures "$check_name $name against the forwarded clock" }
+  set shift [expr {$sign * [dict get $offsets $clock]}]
+  if {$delay_type eq "min"} { set shift [expr {-$shift}] }
+  set moved [expr {$slack + $shift}]
+  line [format "  %-14s %s %9.1f ps against the mean arrival, %9.1f ps against %s" $name $check_name $slack $moved $clock]
+  if {$moved < 0} { lappend failures "$check_name $name against $clock" }
 }
 
 close $report
