@@ -93,6 +93,7 @@ foreach inst [$block getInsts] {
 puts "cts: non-default rule taken off $freed nets of gated branches"
 
 # legalize the tree and delay buffers
+pad_cells
 detailed_placement
 check_placement -verbose
 global_connect

@@ -72,6 +72,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+pad_cells
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

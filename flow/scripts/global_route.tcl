@@ -26,12 +26,14 @@ report_corners groute_before
 # repair slew and capacitance, then setup and hold, rerouting what moved
 repair_design
 global_route -start_incremental
+pad_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_build/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
+pad_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_build/reports/congestion_repair.rpt
 check_placement -verbose

@@ -14,8 +14,9 @@ if {[file extension $start] eq ".v"} {
 set block [ord::get_db_block]
 
 # Pad the cells that the level names. The padding is set on the session's
-# legalizer, so every stage sets it, and scan sets it again after its swap
-# replaces the flops.
+# legalizer, so every stage sets it, scan sets it again after its swap
+# replaces the flops, and each legalization sets it again so that the cells
+# that repair adds get it too.
 proc pad_cells {} {
   global placement_padding
   if {![info exists placement_padding]} return

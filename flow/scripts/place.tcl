@@ -23,6 +23,7 @@ repair_timing -setup -setup_margin 0 {*}$repair_options
 
 # Legalize. At the top, repair buffers on nets that cross a partition land
 # far from any row, so the reach (in um) is wide there.
+pad_cells
 detailed_placement -max_displacement $place_max_displacement
 optimize_mirroring
 check_placement -verbose

@@ -20,6 +20,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # legalize
+pad_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose
