@@ -61,3 +61,5 @@ repair-top-2,quillwort_bm,repair after the tree,wip,-435.2,-1269743.7,-422.6,,,,
 groute-top-1,quillwort_bm,global route,wip,,,,,,,,stopped in pin_access with DRT-0073: partitions placed off the M4 track grid (y 25.36 um and a 66.16 um step against a 0.048 um pitch)
 groute-top-2,quillwort_bm,global route,wip,,,,,,,,without pin_access; still in the router's extra iterations against overflow when recorded; clock nets routed as signals (SDC read after routing)
 place-top-17,quillwort_bm,global and detailed placement,wip,-216.3,-369207.1,,,,36644,254099,experiment: ingress retimed with a cycle for each long wire (working tree on fb90dc4); line_rate and free_low fail on it, so not kept
+coverage-top-2,quillwort_bm,RTL coverage,7992f7f,,,,,,,,signoff coverage passes on the bench of bench-8: lines 99.86% (2098 of 2101) and branches 98.94%
+coverage-port-3,qbm_port,RTL coverage,7992f7f,,,,,,,,signoff coverage passes on the bench of bench-8: lines 99.57% (231 of 232) and branches 98.89%

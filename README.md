@@ -26,7 +26,7 @@ runs/, at the commits that runs/runs.csv gives.
 | bench runs | 12 of 12 pass, under 40 s | 12 of 12, 38.5 s on a loaded machine (20.6 s before the new mutant checks) | bench-8, bench-6 |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 93.3%, 90% | mutants-8 |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 95% | mutants-7 |
-| RTL coverage, lines and branches | 90% | top 99.85%, 99.02%; partition 99.57%, 98.89% (before the new checks) | coverage-top-1, coverage-port-2 |
+| RTL coverage, lines and branches | 90% | top 99.86%, 98.94%; partition 99.57%, 98.89% | coverage-top-2, coverage-port-3 |
 | `cells_per_cycle` | at least 1.0 | 0.9990 in the 4,096-cycle window | bench-8 |
 | `port_gbps` | at least 100 | 135.39 | bench-8 |
 | line rate, paced sources, 72 to 9,216 bytes | ready never falls | never falls | bench-6, line_rate and line_rate_long |
