@@ -21,8 +21,10 @@ sim:
 # Equivalence proofs of mutants that no run can catch, and a broken copy that must fail
 prove-mutants:
 	python3 scripts/prove_equivalence.py tests/cases/equiv_cut_slot.json tests/cases/equiv_multiplier_reset.json \
-		tests/cases/equiv_word_queue_reset.json tests/cases/equiv_word_first_reset.json --out $(BUILD)/proofs
-	python3 scripts/prove_equivalence.py --expect-fail tests/cases/equiv_broken_broadcast.json --out $(BUILD)/proofs
+		tests/cases/equiv_word_queue_reset.json tests/cases/equiv_word_first_reset.json \
+		tests/cases/equiv_table_update_reset.json --out $(BUILD)/proofs
+	python3 scripts/prove_equivalence.py --expect-fail tests/cases/equiv_broken_broadcast.json \
+		tests/cases/equiv_broken_reset_pulse.json --out $(BUILD)/proofs
 
 # Function checks by signoff
 check-function:

@@ -285,6 +285,11 @@ set_false_path -hold -from $core_family -to [get_clocks pclk]
 # on the launching edge, and the same bound to the pclk and clk_thru flops,
 # which these clk_core-timed pins reach as a crossing. Sign-off times these
 # paths in shift, where the pclk and clk_thru flops have their SE held.
+# Testbench assertions hold the tester to this. The functional testbench
+# fails any run in which either pin leaves 0, and the scan shift testbench
+# (make scan-shift-port, scan-shift-top) fails a change less than 6,223 ps
+# before a shift clock edge or in the time step of one. The targets
+# bench-test-pins-broken and scan-shift-port-pins-broken show each failing.
 if {$in_flow} {
   set_multicycle_path 7 -setup -start -from [get_ports {scan_en test_mode}] -to $core_family
   set_multicycle_path 6 -hold -start -from [get_ports {scan_en test_mode}] -to $core_family

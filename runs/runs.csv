@@ -63,3 +63,6 @@ groute-top-2,quillwort_bm,global route,wip,,,,,,,,without pin_access; still in t
 place-top-17,quillwort_bm,global and detailed placement,wip,-216.3,-369207.1,,,,36644,254099,experiment: ingress retimed with a cycle for each long wire (working tree on fb90dc4); line_rate and free_low fail on it, so not kept
 coverage-top-2,quillwort_bm,RTL coverage,7992f7f,,,,,,,,signoff coverage passes on the bench of bench-8: lines 99.86% (2098 of 2101) and branches 98.94%
 coverage-port-3,qbm_port,RTL coverage,7992f7f,,,,,,,,signoff coverage passes on the bench of bench-8: lines 99.57% (231 of 232) and branches 98.89%
+bench-9,quillwort_bm,RTL bench,4440c16+tb,,,,,,,,12 of 12 runs pass in 32.2 s (make sim THREADS=2; 27.4 s before); scan_en and test_mode held at 0 in every run; workload spills from every port with 5760 of 6144 bank addresses live; cells_per_cycle 0.9990; port_gbps 135.39; signoff lock design bench pass at both levels
+checks-2,qbm_port,scan shift,4440c16+tb,,,,,,,,shift on 4_scan.odb of make scan-port: 5 chains 0 bits wrong; test pins 5 changes nearest 8 ns before an edge 0 faults; broken test pins fail with 2 faults and 0 chains wrong
+mutants-9,quillwort_bm,mutant netlist runs of 4 and 92 only,4440c16+tb,,,,,,,,neither caught; 92 changes no run output; 4 moves cycles and port_gbps 132.45 against 135.39

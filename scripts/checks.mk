@@ -21,7 +21,7 @@ CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads 1
 	scan-shift-port-broken scan-shift-top-broken targets-port targets-top targets-broken
 
 checks: fourstate scan-shift-port scan-shift-top targets-port targets-top
-checks-broken: fourstate-broken scan-shift-port-broken scan-shift-top-broken targets-broken
+checks-broken: fourstate-broken scan-shift-port-broken scan-shift-top-broken targets-broken scan-shift-port-pins-broken
 
 # four-state reset simulation of the converted top in Icarus
 fourstate:
@@ -110,6 +110,49 @@ scan-shift-top-broken:
 		$(SCAN_SHIFT) quillwort_bm $(CHECKS_BUILD)/scan_top_broken/damaged.odb $(CHECK_TOP_SCAN_REPORT) \
 		$(CHECKS_BUILD)/scan_top_broken/run $(CHECKS_BUILD)/scan_top_broken/partition > $(CHECKS_BUILD)/scan_top_broken/run.log 2>&1
 	$(call SCAN_DAMAGE_VERDICT,scan_top_broken,45)
+
+# The shift must also fail when the test pins change inside the multicycle
+# of scan_en and test_mode (tests/cases/scan_test_pins_broken.txt), while
+# every chain still shifts.
+.PHONY: scan-shift-port-pins-broken bench-test-pins-broken
+
+SCAN_PINS_BROKEN = $(CHECKS_BUILD)/scan_port_pins_broken
+
+scan-shift-port-pins-broken:
+	mkdir -p $(SCAN_PINS_BROKEN)
+	-SCAN_BENCH_OPTIONS='--test-pins tests/cases/scan_test_pins_broken.txt' $(SCAN_SHIFT_PORT_ENV) $(SCAN_SHIFT) \
+		qbm_port $(CHECK_PORT_DB) $(CHECK_PORT_SCAN_REPORT) $(SCAN_PINS_BROKEN)/run > $(SCAN_PINS_BROKEN)/run.log 2>&1
+	@log=$(SCAN_PINS_BROKEN)/run.log; \
+	if grep -q "^scan_shift: PASS" $$log; then \
+		echo "scan-shift-port-pins-broken: the shift passed test pins that break the multicycle"; exit 1; \
+	elif grep -q "^scan_shift: ERROR, test pins changed at .* under the 6.223 ns" $$log && \
+			grep -q "^scan_shift: ERROR, test pins .* inside the hold window" $$log && \
+			grep -q "^scan_shift: FAIL, 0 of [0-9]* chains, 2 test pin faults" $$log; then \
+		grep "^scan_shift: ERROR\|^scan_shift: test pins" $$log; \
+		echo "scan-shift-port-pins-broken: the shift failed on the test pins as it must"; \
+	else \
+		tail -20 $$log; echo "scan-shift-port-pins-broken: the shift failed for another reason"; exit 1; \
+	fi
+
+# The functional testbench must fail a run in which scan_en and test_mode
+# move after power-up (tests/cases/func_test_pins_broken.txt). It runs the
+# testbench that make sim builds.
+BENCH_BINARY = $(BUILD)/sim/obj_dir/qbm_sim
+BENCH_PINS_BROKEN = $(CHECKS_BUILD)/bench_pins_broken
+
+bench-test-pins-broken:
+	@[ -x $(BENCH_BINARY) ] || { echo "bench-test-pins-broken: no testbench at $(BENCH_BINARY), make sim builds it"; exit 1; }
+	mkdir -p $(BENCH_PINS_BROKEN)
+	-$(BENCH_BINARY) +test=hazards +test_pins=tests/cases/func_test_pins_broken.txt +period_ns=0.889 \
+		> $(BENCH_PINS_BROKEN)/run.log 2>&1
+	@log=$(BENCH_PINS_BROKEN)/run.log; \
+	if grep -q "^BENCH PASS" $$log; then \
+		echo "bench-test-pins-broken: the run passed with test pins that leave 0"; exit 1; \
+	elif grep -q "scan_en changed to 1 in functional mode" $$log && grep -q "test_mode changed to 1 in functional mode" $$log; then \
+		grep "changed to\|^BENCH" $$log; echo "bench-test-pins-broken: the run failed on the test pins as it must"; \
+	else \
+		tail -5 $$log; echo "bench-test-pins-broken: the run failed for another reason"; exit 1; \
+	fi
 
 # SLVT share, partition utilization and channels
 CHECK_TARGETS = mkdir -p $(CHECKS_BUILD)/targets; set -o pipefail; LEVEL=$(1) DB=$(2) VT_LIST='$(call CHECK_VT,$(1))' \

@@ -135,6 +135,19 @@ def redundant_wrapper(case, gold):
     return lines, 0
 
 
+def register_widths(registers):
+    """Widths by register name. A word of a mapped memory is named after its memory and an id that Yosys
+    numbers in creation order, so a change that adds a cell ahead of it renumbers it. Such words are
+    compared without the id."""
+    widths = {}
+    for name, cell in registers.items():
+        key = re.sub(r"\$\d+$", "", name) if name.startswith("$memory") else name
+        if key in widths:
+            raise RuntimeError(f"two registers are named {key}")
+        widths[key] = len(cell["bits"])
+    return widths
+
+
 def miter_wrapper(case, gold, gate):
     """Both copies with their registers cut. A register outside the case's list has one value for both copies,
     and the check is one step: from any state in which the invariants hold, every such register gets the same
@@ -143,8 +156,7 @@ def miter_wrapper(case, gold, gate):
     ports, registers, names = gold["ports"], gold["registers"], gold["names"]
     if {name: width(port) for name, port in ports.items()} != {name: width(port) for name, port in gate["ports"].items()}:
         raise RuntimeError("the two copies have different ports or registers")
-    if {name: len(cell["bits"]) for name, cell in registers.items()} != \
-            {name: len(cell["bits"]) for name, cell in gate["registers"].items()}:
+    if register_widths(registers) != register_widths(gate["registers"]):
         raise RuntimeError("the two copies have different registers")
     order = sorted(registers)
     number = {cell: index for index, cell in enumerate(order)}

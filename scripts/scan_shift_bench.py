@@ -6,7 +6,14 @@ import re
 import sys
 
 CLOCK_PORTS = {"clk_core", "clk_half", "pclk", "clk_thru"}
-HIGH_PORTS = {"test_mode", "scan_en", "rst_core_n", "rst_apb_n"}
+HIGH_PORTS = {"rst_core_n", "rst_apb_n"}
+TEST_PINS = ("test_mode", "scan_en")
+
+# The tester raises the test pins before the first shift edge and lowers them
+# after the last: shift, offset in ns from the start of that shift (5 ns
+# before its rising edge), pin, value.
+DEFAULT_TEST_PINS = [(0, -4.0, "test_mode", 1), (0, -3.0, "scan_en", 1),
+                     ("end", 1.0, "scan_en", 0), ("end", 2.0, "test_mode", 0)]
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(\s*(\))?", re.M)
 
 
@@ -75,6 +82,45 @@ def instances(netlist):
     return found
 
 
+def read_test_pins(path):
+    changes = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            if len(fields) != 4 or fields[2] not in TEST_PINS or fields[3] not in ("0", "1") or \
+                    not (fields[0].isdigit() or fields[0] == "end"):
+                stop(f"unparsed line in {path}: {line.strip()}")
+            try:
+                offset = float(fields[1])
+            except ValueError:
+                stop(f"unparsed line in {path}: {line.strip()}")
+            changes.append((fields[0] if fields[0] == "end" else int(fields[0]), offset, fields[2], int(fields[3])))
+    if not changes:
+        stop(f"no test pin changes in {path}")
+    return changes
+
+
+def test_pin_steps(changes, cycles):
+    """Delays and assignments in time order, from the bench's shift timing."""
+    timed = []
+    for shift, offset, pin, value in changes:
+        start = 5.0 + 10.0 * (cycles if shift == "end" else shift)
+        at = round(start + offset, 2)
+        if at < 0:
+            stop(f"test pin change of {pin} before time 0")
+        timed.append((at, pin, value))
+    timed.sort(key=lambda change: change[0])
+    steps = []
+    now = 0.0
+    for at, pin, value in timed:
+        delay = f"#{at - now:.2f} " if at > now else ""
+        steps.append(f"    {delay}{pin} = 1'b{value};")
+        now = at
+    return steps
+
+
 def pattern_for(chain, length, cycles, seed):
     # alternating, random, sparse ones, sparse zeros, pairs, then random to flush
     generator = random.Random(seed * 1000 + chain)
@@ -112,6 +158,7 @@ def main():
     parser.add_argument("--two-state", action="store_true", help="write the bench for a two-state simulator")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--test-pins", help="changes of test_mode and scan_en, one a line: SHIFT OFFSET_NS PIN VALUE")
     arguments = parser.parse_args()
 
     chains = read_chains(arguments.chains)
@@ -211,8 +258,8 @@ def main():
         for cycle in range(cycles):
             handle.write("".join(str(patterns[bit][cycle]) for bit in reversed(range(width))) + "\n")
 
-    # Hold the resets released and the test pins high, run every clock as
-    # the shift clock and hold every other input low.
+    # Hold the resets released, drive the test pins from their schedule, run
+    # every clock as the shift clock and hold every other input low.
     connections = []
     declarations = []
     for direction, name, port_width in ports:
@@ -224,10 +271,17 @@ def main():
             connections.append(f"    .{name}({name})")
         elif name in CLOCK_PORTS:
             connections.append(f"    .{name}(shift_clock)")
+        elif name in TEST_PINS:
+            connections.append(f"    .{name}({name})")
         elif name in HIGH_PORTS:
             connections.append(f"    .{name}(1'b1)")
         else:
             connections.append(f"    .{name}({port_width}'d0)")
+    missing = [pin for pin in TEST_PINS if pin not in widths]
+    if missing:
+        stop(f"{arguments.top} has no {' or '.join(missing)} pin")
+    changes = read_test_pins(arguments.test_pins) if arguments.test_pins else DEFAULT_TEST_PINS
+    pin_steps = "\n".join(test_pin_steps(changes, cycles))
     lengths = "\n".join(f"    length[{bit}] = {chains[bit]['flops']};" for bit in range(width))
     parities = "".join(str(chains[bit]["inversions"] % 2) for bit in reversed(range(width)))
 
@@ -258,11 +312,79 @@ module scan_shift_tb;
   integer          compared [WIDTH];
   integer          wrong [WIDTH];
   integer          failures;
+  reg              test_mode;
+  reg              scan_en;
+  reg              pins_done;
 {chr(10).join(declarations)}
 
   {arguments.top} dut (
 {("," + chr(10)).join(connections)}
   );
+
+  // drive the test pins
+  initial begin
+    pins_done = 0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+{pin_steps}
+    pins_done = 1;
+  end
+
+  // The flow gives the paths from scan_en and test_mode a setup multicycle
+  // of 7 clk_core periods (6,223 ps) from the launching edge, and the same
+  // 6,223 ps as a maximum delay to pclk and clk_thru. Its hold multicycle of
+  // 6 moves the hold check back to the launching edge, with a minimum input
+  // delay of 0. So every change must come at least 6,223 ps before the next
+  // rising edge of any shift clock, and strictly after the edge before it.
+  // A change in the time step of an edge is taken as a hold violation, since
+  // nothing in this netlist delays the pin past the edge.
+  localparam realtime SETUP_NS = 6.223;
+  realtime last_edge = -1.0;
+  realtime change_time = -1.0;
+  realtime previous_change = -1.0;
+  realtime setup_change;
+  realtime setup_margin = 1.0e9;
+  realtime hold_margin = 1.0e9;
+  integer  pin_changes = 0;
+  integer  pin_faults = 0;
+
+  task automatic hold_fault();
+    pin_faults = pin_faults + 1;
+    hold_margin = 0.0;
+    $display("scan_shift: ERROR, test pins (test_mode %b, scan_en %b) changed with the clock edge at %0.2f ns, inside the hold window",
+             test_mode, scan_en, $realtime);
+  endtask
+
+  // keep the change before the latest, for an edge in the latest change's time step
+  always @(test_mode or scan_en) begin
+    pin_changes = pin_changes + 1;
+    if ($realtime != change_time) begin
+      previous_change = change_time;
+      change_time = $realtime;
+    end
+    if (last_edge >= 0.0 && $realtime == last_edge)
+      hold_fault();
+    else if (last_edge >= 0.0 && $realtime - last_edge < hold_margin)
+      hold_margin = $realtime - last_edge;
+  end
+
+  always @(posedge shift_clock) begin
+    setup_change = change_time;
+    if (change_time == $realtime) begin
+      hold_fault();
+      setup_change = previous_change;
+    end
+    if (setup_change > last_edge) begin
+      if ($realtime - setup_change < setup_margin)
+        setup_margin = $realtime - setup_change;
+      if ($realtime - setup_change < SETUP_NS) begin
+        pin_faults = pin_faults + 1;
+        $display("scan_shift: ERROR, test pins changed at %0.2f ns, %0.3f ns before the clock edge at %0.2f ns, under the 6.223 ns of the multicycle",
+                 setup_change, $realtime - setup_change, $realtime);
+      end
+    end
+    last_edge = $realtime;
+  end
 
   initial begin
     $readmemb("{arguments.out}/pattern.mem", pattern);
@@ -306,10 +428,18 @@ module scan_shift_tb;
       if (wrong[i] != 0 || {length_check})
         failures = failures + 1;
     end
-    if (failures == 0)
+
+    // report the test pins once their last change is made
+    wait (pins_done);
+    #1;
+    $display("scan_shift: test pins: %0d changes, nearest %0.3f ns before a clock edge and %0.3f ns after one, %0d faults",
+             pin_changes, setup_margin, hold_margin, pin_faults);
+    if (pin_changes == 0)
+      pin_faults = pin_faults + 1;
+    if (failures == 0 && pin_faults == 0)
       $display("scan_shift: PASS, %0d chains", WIDTH);
     else
-      $display("scan_shift: FAIL, %0d of %0d chains", failures, WIDTH);
+      $display("scan_shift: FAIL, %0d of %0d chains, %0d test pin faults", failures, WIDTH, pin_faults);
     $finish;
   end
 

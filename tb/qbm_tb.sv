@@ -58,6 +58,7 @@ module qbm_tb;
 
   // Run settings
   string test_name = "workload";
+  string test_pin_path;
   real period_ns = 0.889;
   int unsigned seed = 1;
   realtime core_drive;
@@ -120,6 +121,8 @@ module qbm_tb;
   wire apb_pready;
   wire apb_pslverr;
 
+  logic scan_en = 0;
+  logic test_mode = 0;
   wire [TOP_SCAN_CHAINS-1:0] scan_out;
 
   quillwort_bm dut (
@@ -128,8 +131,8 @@ module qbm_tb;
     .pclk(pclk),
     .rst_apb_n(rst_apb_n),
     .clk_thru(clk_thru),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .scan_in('0),
     .scan_out(scan_out),
     .port0_valid(port_valid[0]),
@@ -958,6 +961,53 @@ module qbm_tb;
     end
   endtask
 
+  // Test pins. The flow times scan_en and test_mode with a multicycle of 7 clk_core periods on the
+  // grounds that they change only at the shift rate and stay at 0 in functional mode, so every run
+  // must hold both at 0 from power-up to the end.
+  int test_pin_changes = 0;
+
+  always @(scan_en or test_mode) begin
+    if ($realtime > 0)
+      test_pin_changes++;
+    if (scan_en !== 1'b0)
+      fail($sformatf("scan_en changed to %b in functional mode", scan_en));
+    if (test_mode !== 1'b0)
+      fail($sformatf("test_mode changed to %b in functional mode", test_mode));
+  end
+
+  // Drive the test pins from a file of changes (clk_core cycle, pin, value), which only the check
+  // of this monitor uses.
+  task automatic run_test_pin_file(string path);
+    int file = $fopen(path, "r");
+    string line;
+    string pin;
+    int cycle;
+    int value;
+    if (file == 0) begin
+      fail($sformatf("cannot read test pin changes from %s", path));
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      if (line.len() < 2 || line[0] == "#")
+        continue;
+      if ($sscanf(line, "%d %s %d", cycle, pin, value) != 3 || !(pin == "scan_en" || pin == "test_mode")) begin
+        fail($sformatf("unparsed line in %s: %s", path, line));
+        break;
+      end
+      // take at least one edge a line, so that two changes never share a time step
+      do begin
+        @(posedge clk_core);
+        #(core_drive);
+      end while (core_cycle < cycle);
+      note($sformatf("%s set to %0d from %s", pin, value, path));
+      if (pin == "scan_en")
+        scan_en = value[0];
+      else
+        test_mode = value[0];
+    end
+    $fclose(file);
+  endtask
+
   // APB master
   bit apb_busy = 0;
   realtime apb_free_at = -1.0;
@@ -1452,6 +1502,9 @@ module qbm_tb;
         note($sformatf("port%0d_ready was low in %0d watched clk_half cycles", p, ready_low[p]));
     if (request_ready_low > 0)
       note($sformatf("deq_req_ready was low in %0d watched cycles", request_ready_low));
+    if (scan_en !== 1'b0 || test_mode !== 1'b0)
+      fail("test pins not at 0 at the end of the run");
+    note($sformatf("test pins at 0 since power-up, %0d changes", test_pin_changes));
     $display("FIGURE cycles %0d", core_cycle);
     if (total == 0)
       $display("BENCH PASS");
@@ -1529,6 +1582,7 @@ module qbm_tb;
     $display("FIGURE cells_per_cycle %0.4f", figure);
 
     // After the drain the free ids sit mostly in the FIFO's memory, so this fill reads all of it back.
+    plug_class5_spill();
     note("the whole free list again: ten 9,216-byte packets with the egress paused");
     read_free_count(free);
     fate_of(queues, core_cycle, FATE_KEEP);
@@ -1540,9 +1594,72 @@ module qbm_tb;
     note($sformatf("FREE_COUNT %0d before and %0d after storing 360 cells", free, refilled));
     if (free - refilled != 360)
       fail($sformatf("FREE_COUNT fell by %0d while 360 cells were stored", free - refilled));
+    spill_past_full_banks();
     drain(20000);
     check_counters();
+    check_spill_past_full_banks();
   endtask
+
+  // Spill traffic while every bank address holds a word of a stored cell. Each address of a bank holds
+  // one word of one cell, so a spill word written to a bank, or a stored word written to another cell's
+  // address, overwrites a word that the drain then reads back and the model compares.
+  int class5[$] = '{5, 13, 21, 29, 37, 45, 53, 61};
+  longint full_spill_from = -1;
+
+  task automatic plug_class5_spill();
+    note("class 5 spills from one cell, and each of its queues takes one cell");
+    reg_write(REG_SPILL_LOW, 32'hFF);
+    reg_write(reg_spill_floor(5), 0);
+    wait_cycles(settings_grace);
+    spill_allow(class5);
+    fate_of(class5, core_cycle, FATE_ANY);
+    foreach (class5[i])
+      send(i, class5[i], 64);
+    wait_sources(400);
+    wait_state(5, STATE_SPILL, 3 * SWEEP_CYCLES + 200);
+    wait_state(61, STATE_SPILL, 3 * SWEEP_CYCLES + 200);
+  endtask
+
+  // Three packets a port, spaced so that fewer than SPILL_LOW.open_limit are open at once. A port holds
+  // one lane for a whole cell, and a lane carries no more than the port's own rate, so a spill_ready
+  // that falls at random backs the lanes up and truncates the longer packets, as the interface allows.
+  task automatic spill_past_full_banks();
+    int lengths[$] = '{1500, 257, 72};
+    note("bank field full: every port spills 1,500, 257 and 72 bytes into class 5, spill_ready at random");
+    full_spill_from = core_cycle;
+    fate_of(class5, full_spill_from, FATE_OFFCHIP);
+    spill_random = 1;
+    foreach (lengths[i])
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        job_t job = make_job(class5[(p + i) % 8], lengths[i]);
+        job.not_before = full_spill_from + 120 * (NUM_PORTS * i + p);
+        jobs[p].push_back(job);
+      end
+    wait_sources(6000);
+    wait_cycles(200);
+    spill_random = 0;
+    fate_of(class5, core_cycle, FATE_ANY);
+  endtask
+
+  function automatic void check_spill_past_full_banks();
+    int spilled [NUM_PORTS];
+    int truncated = 0;
+    string counts = "";
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      spilled[p] = 0;
+      foreach (model.packets[p][i])
+        if (model.packets[p][i].start_cycle >= full_spill_from && model.packets[p][i].seen &&
+            model.packets[p][i].path == PATH_SPILL) begin
+          spilled[p]++;
+          truncated += model.packets[p][i].aborted;
+        end
+      counts = {counts, $sformatf(" %0d", spilled[p])};
+      if (spilled[p] != 3)
+        fail($sformatf("bank field full: port %0d spilled %0d of its 3 packets", p, spilled[p]));
+    end
+    note($sformatf("bank field full: spilled packets by port:%s, %0d of them truncated, every stored cell read back",
+                   counts, truncated));
+  endfunction
 
   // Run: port_gbps
   task automatic run_port_gbps();
@@ -3234,6 +3351,10 @@ module qbm_tb;
       join_none
     end
     note($sformatf("clk_core period %0.3f ns, seed %0d", period_ns, seed));
+    if ($value$plusargs("test_pins=%s", test_pin_path))
+      fork
+        run_test_pin_file(test_pin_path);
+      join_none
     power_up();
     expect_reg(REG_ID, ID_VALUE);
     case (test_name)
