@@ -56,6 +56,12 @@ endef
 FORCE:
 
 LOAD_SCRIPTS := flow/scripts/load.tcl flow/scripts/platform.tcl
+
+# The top's settings for the tree, and for repair and routing, which the
+# stages before them do not use.
+TOP_TREE := flow/quillwort_bm/back_end.tcl flow/quillwort_bm/clock_tree.tcl
+TOP_ROUTE := $(TOP_TREE) flow/quillwort_bm/repair_route.tcl
+
 PORT_STAGE := $(LOAD_SCRIPTS) constraints/qbm_port.sdc
 TOP_STAGE := $(LOAD_SCRIPTS) constraints/quillwort_bm.sdc
 
@@ -80,13 +86,13 @@ $(eval $(call content_stamp,floorplan-top,flow/scripts/top_floorplan.tcl flow/qu
 $(eval $(call content_stamp,pdn-top,flow/scripts/top_pdn.tcl $(LOAD_SCRIPTS)))
 $(eval $(call content_stamp,scan-top,flow/scripts/scan.tcl $(TOP_STAGE)))
 $(eval $(call content_stamp,place-top,flow/scripts/place.tcl $(TOP_STAGE)))
-$(eval $(call content_stamp,cts-top,flow/scripts/top_cts.tcl flow/quillwort_bm/settings.tcl $(TOP_STAGE)))
-$(eval $(call content_stamp,repair-top,flow/scripts/top_repair.tcl flow/scripts/timing_report.tcl flow/quillwort_bm/settings.tcl $(TOP_STAGE)))
-$(eval $(call content_stamp,groute-top,flow/scripts/top_global_route.tcl flow/scripts/timing_report.tcl flow/quillwort_bm/settings.tcl $(TOP_STAGE)))
-$(eval $(call content_stamp,droute-top,flow/scripts/top_detailed_route.tcl flow/quillwort_bm/settings.tcl $(TOP_STAGE)))
-$(eval $(call content_stamp,antenna-top,flow/scripts/top_antenna.tcl flow/quillwort_bm/settings.tcl $(TOP_STAGE)))
-$(eval $(call content_stamp,fill-top,flow/scripts/top_fill.tcl $(TOP_STAGE)))
-$(eval $(call content_stamp,final-top,flow/scripts/top_final.tcl flow/scripts/timing_report.tcl $(TOP_STAGE)))
+$(eval $(call content_stamp,cts-top,flow/scripts/top_cts.tcl flow/quillwort_bm/settings.tcl $(TOP_TREE) $(TOP_STAGE)))
+$(eval $(call content_stamp,repair-top,flow/scripts/top_repair.tcl flow/scripts/timing_report.tcl flow/quillwort_bm/settings.tcl $(TOP_ROUTE) $(TOP_STAGE)))
+$(eval $(call content_stamp,groute-top,flow/scripts/top_global_route.tcl flow/scripts/timing_report.tcl flow/quillwort_bm/settings.tcl $(TOP_ROUTE) $(TOP_STAGE)))
+$(eval $(call content_stamp,droute-top,flow/scripts/top_detailed_route.tcl flow/quillwort_bm/settings.tcl $(TOP_ROUTE) $(TOP_STAGE)))
+$(eval $(call content_stamp,antenna-top,flow/scripts/top_antenna.tcl flow/quillwort_bm/settings.tcl $(TOP_ROUTE) $(TOP_STAGE)))
+$(eval $(call content_stamp,fill-top,flow/scripts/top_fill.tcl flow/quillwort_bm/settings.tcl $(TOP_ROUTE) $(TOP_STAGE)))
+$(eval $(call content_stamp,final-top,flow/scripts/top_final.tcl flow/scripts/timing_report.tcl flow/quillwort_bm/settings.tcl $(TOP_ROUTE) $(TOP_STAGE)))
 
 .PHONY: synth-port synth-top floorplan-port floorplan-top pdn-port pdn-top scan-port scan-top \
 	place-port place-top cts-port eco-port route-port final-port views-port flow-port flow-top \
@@ -276,17 +282,27 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/final.def $(PORT_OUT)/final.gds
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/logs/gds.log
 	mv $(TOP_OUT)/final.new.gds $@
 
-# The picture of the top after the tree in doc/images is written by this
-# target from the tree stage's database.
+# The picture of the top after the tree in doc/images is drawn by KLayout
+# from a DEF of the tree stage's database, with the cell, memory and
+# partition LEFs.
 IMAGE_DB ?= $(TOP_BUILD)/6_cts.odb
+IMAGE_FILE ?= doc/images/quillwort_bm_cts.png
+empty :=
+space := $(empty) $(empty)
+comma := ,
 
 .PHONY: image-top
 image-top:
 	mkdir -p $(TOP_BUILD)/logs
-	set -o pipefail; QT_QPA_PLATFORM=offscreen IMAGE_DB=$(abspath $(IMAGE_DB)) IMAGE_FILE=$(CURDIR)/doc/images/quillwort_bm_cts.png \
-		IMAGE_WIDTH=600 LEVEL=quillwort_bm VT_LIST='$(call vt_list,quillwort_bm)' PROJECT_ROOT=$(CURDIR) \
+	rm -f $(IMAGE_FILE)
+	set -o pipefail; IMAGE_DB=$(abspath $(IMAGE_DB)) IMAGE_DEF=$(abspath $(TOP_BUILD))/image.def \
+		LEVEL=quillwort_bm VT_LIST='$(call vt_list,quillwort_bm)' PROJECT_ROOT=$(CURDIR) \
 		FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_HOME=$(FLOW_HOME) $(TOP_BLOCKS) \
-		openroad -no_init -no_splash -exit -gui -threads $(NUM_CORES) flow/scripts/top_image.tcl 2>&1 | tee $(TOP_BUILD)/logs/top_image.log
+		$(OPENROAD) flow/scripts/top_image.tcl 2>&1 | tee $(TOP_BUILD)/logs/top_image.log
+	set -o pipefail; klayout -zz -r scripts/layout_png.py -rd def=$(abspath $(TOP_BUILD))/image.def -rd png=$(IMAGE_FILE) \
+		-rd lefs=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef,$(subst $(space),$(comma),$(foreach tag,$(call vt_tags,quillwort_bm),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)),$(PLATFORM_DIR)/lef/fakeram_256x128.lef,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,$(abspath $(PORT_BUILD)/qbm_port.lef) \
+		2>&1 | tee -a $(TOP_BUILD)/logs/top_image.log
+	test -s $(IMAGE_FILE)
 
 # Insertion and skew of every clock at SS on a database with its tree, by
 # default the tree stage's. CLOCK_REPORT_SPEF names extracted parasitics,

@@ -66,3 +66,11 @@ coverage-port-3,qbm_port,RTL coverage,7992f7f,,,,,,,,signoff coverage passes on 
 bench-9,quillwort_bm,RTL bench,4440c16+tb,,,,,,,,12 of 12 runs pass in 32.2 s (make sim THREADS=2; 27.4 s before); scan_en and test_mode held at 0 in every run; workload spills from every port with 5760 of 6144 bank addresses live; cells_per_cycle 0.9990; port_gbps 135.39; signoff lock design bench pass at both levels
 checks-2,qbm_port,scan shift,4440c16+tb,,,,,,,,shift on 4_scan.odb of make scan-port: 5 chains 0 bits wrong; test pins 5 changes nearest 8 ns before an edge 0 faults; broken test pins fail with 2 faults and 0 chains wrong
 mutants-9,quillwort_bm,mutant netlist runs of 4 and 92 only,4440c16+tb,,,,,,,,neither caught; 92 changes no run output; 4 moves cycles and port_gbps 132.45 against 135.39
+place-top-18,quillwort_bm,global and detailed placement,4440c16+flow,-254.4,-641241.4,,,,36528.1,256005,new synthesis and 175.50 um partition outline; partitions on the M4 grid with 9.984 um channels and the stack at 25.392 um; every failing endpoint in the ingress
+cts-top-6,quillwort_bm,clock tree,4440c16+flow,,,,,,,,gates split and group flops on late taps; not kept: register taps read up to 500 ps early after the tree builder and were over-padded
+cts-top-7,quillwort_bm,clock tree,4440c16+flow,,,,,,,,stopped: same early reads with the SDC read again
+cts-top-8,quillwort_bm,clock tree,4440c16+flow,,,,,,,,stopped: same early reads after touching the trunk nets
+cts-top-9,quillwort_bm,clock tree,4440c16+flow,-923.1,-1109932.0,-276.3,,,,,kept; clk_core mean 673.4 max 895.1 ps; partition pins 331.0 to 347.8 ps; port register spread 17.8 ps; related skew up to 256.0 ps; FF hold -271.4 ps at repair start
+repair-top-3,quillwort_bm,repair after the tree,4440c16+flow,-394.3,-1158656.6,,,,,,stopped: setup repair made no step in 7 minutes at u_ingress/u_arbiter/bank_wr_en[6] after repair_design (285 buffers)
+repair-top-4,quillwort_bm,repair after the tree,4440c16+flow,,,-280.4,,,,,stopped: hold repair found 18160 endpoints and printed no progress in 30 minutes; no database
+groute-top-3,quillwort_bm,global route,4440c16+flow,,,,,,,,experiment on cts-top-9 without repair; SDC read before routing; pin access without DRT-0073; still running when recorded

@@ -215,6 +215,29 @@ if {[llength $partitions]} {
   }
 }
 
+# Insertion of the whole clk_core family against the limit, the partitions'
+# registers taken as their clock pins plus the partition's own mean
+# insertion. The abstract gives no spread inside a partition.
+set family {}
+foreach clock {clk_core clk_half clk_qtr} { lappend family {*}$late($clock) }
+set partition_registers {}
+foreach partition $partitions {
+  foreach clock {clk_core clk_half} {
+    set arrival [get_property [get_pins $partition/$clock] arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > -1e20} {
+      lappend partition_registers [expr {$arrival + $partition_clock_insertion}]
+    }
+  }
+}
+if {![llength $family]} {
+  fail family "no clk_core-family register reached"
+} else {
+  set all [concat $family $partition_registers]
+  say [format "family: %d top registers mean %.1f, max %.1f ps; with %d partition clock pins (+ %.1f) max %.1f ps" \
+    [llength $family] [mean $family] [tcl::mathfunc::max {*}$family] [llength $partition_registers] \
+    $partition_clock_insertion [tcl::mathfunc::max {*}$all]]
+}
+
 # Skew by the timer's own report, one section for each capturing clock.
 proc timer_skews {check} {
   global report_file
@@ -247,7 +270,10 @@ foreach check {setup hold} {
 # capturing register's clock arrival less the launching register's.
 set related {clk_core clk_half clk_qtr}
 set register_names [dict create]
-foreach cell [all_registers -cells] { dict set register_names [get_full_name $cell] 1 }
+foreach cell [all_registers -cells] {
+  if {[string match ICG* [get_property $cell ref_name]] || [get_pins -quiet [get_full_name $cell]/CLK] eq ""} continue
+  dict set register_names [get_full_name $cell] 1
+}
 set paired 0
 set worst_pair 0.0
 foreach from $related {
@@ -255,16 +281,20 @@ foreach from $related {
     puts "clock_report: paths from $from to $to"
     set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
       -group_path_count $related_path_count -endpoint_path_count 1]
-    set skews {}
+    # Take every name from the path ends before any other query. An arrival
+    # read in between can update the search and free the paths, and reading
+    # one of them then crashed the timer (signal 11, clk_half to clk_core on
+    # cts-top-9).
+    set pairs {}
     foreach end $ends {
-      set pins {}
-      foreach point [list [get_property $end startpoint] [get_property $end endpoint]] {
-        set instance [file dirname [get_full_name $point]]
-        if {![dict exists $register_names $instance]} break
-        lappend pins [sta::find_pin $instance/CLK]
-      }
-      if {[llength $pins] != 2} continue
-      lassign $pins launch capture
+      lappend pairs [list [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+    set skews {}
+    foreach pair $pairs {
+      lassign [lmap point $pair {file dirname $point}] launch capture
+      if {![dict exists $register_names $launch] || ![dict exists $register_names $capture]} continue
+      set launch [sta::find_pin $launch/CLK]
+      set capture [sta::find_pin $capture/CLK]
       lappend skews [expr {[get_property $capture arrival_max_rise] - [get_property $launch arrival_max_rise]}]
     }
     if {![llength $skews]} {

@@ -73,10 +73,6 @@ set east_width [round_up [expr {max($east_min_width, $east_area / $fill / $field
 set north_area [zone_area $north_units]
 set south_area [zone_area $south_units]
 
-set channel [expr {min($channel_limit, ($field_height - $port_count * $port_height) / ($port_count - 1))}]
-if {$channel < 2 * $macro_halo} { error "floorplan: the stack leaves $channel um between partitions" }
-set stack_height [expr {$port_count * $port_height + ($port_count - 1) * $channel}]
-set stack_bottom [expr {$band_height + ($field_height - $stack_height) / 2.0}]
 set spine_x [expr {$strip_width + $port_width}]
 set field_x [expr {$spine_x + $spine_width}]
 set pair_width [expr {2 * $ram_width + $bank_channel}]
@@ -85,8 +81,6 @@ set east_x [expr {$field_x + $field_width}]
 set die_width [round_up [expr {$east_x + $east_width}] $width_grid]
 set east_width [expr {$die_width - $east_x}]
 puts [format "floorplan: die %.2f x %.2f um" $die_width $die_height]
-puts [format "floorplan: stack x %.2f to %.2f, %d partitions of %.2f x %.2f with %.2f um channels, %.2f um tall" \
-  $strip_width $spine_x $port_count $port_width $port_height $channel $stack_height]
 puts [format "floorplan: spine x %.2f to %.2f for %.0f um2 of cells, bank field to %.2f, east zone to %.2f for %.0f um2" \
   $spine_x $field_x $spine_area $east_x $die_width $east_area]
 
@@ -96,6 +90,60 @@ set row_height 0.27
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
+
+# Find the track pitch across each layer that the partition's signal pins
+# use. The partition's tracks start at the same offsets from its own origin
+# as the top's from the die's, so a partition whose origin lies on a whole
+# number of pitches has every pin on a top track.
+proc lcm_dbu {a b} {
+  set x $a
+  set y $b
+  while {$y} { lassign [list $y [expr {$x % $y}]] x y }
+  return [expr {$a / $x * $b}]
+}
+
+set grid_x 1
+set grid_y 1
+set pin_layers {}
+foreach mterm [[$db findMaster qbm_port] getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      set layer [$shape getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] in $pin_layers} continue
+      lappend pin_layers [$layer getName]
+      set grid [$block findTrackGrid $layer]
+      if {$grid eq "NULL"} { error "floorplan: no tracks on [$layer getName]" }
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set grid_y [lcm_dbu $grid_y [lindex [$grid getGridPatternY 0] 2]]
+      } else {
+        set grid_x [lcm_dbu $grid_x [lindex [$grid getGridPatternX 0] 2]]
+      }
+    }
+  }
+}
+set grid_x [expr {$grid_x / double($dbu)}]
+set grid_y [expr {$grid_y / double($dbu)}]
+puts [format "floorplan: partition pins on %s, stack grid %.3f um in x and %.3f um in y" [join $pin_layers {, }] $grid_x $grid_y]
+if {abs($strip_width / $grid_x - round($strip_width / $grid_x)) > 1e-6} {
+  error "floorplan: the west strip of $strip_width um is off the partition pins' $grid_x um grid"
+}
+
+# Stack the partitions on that grid. The channels are cut down to a whole
+# number of pitches, and the stack is centred between the bands and moved
+# down to the grid.
+proc round_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+set channel [round_down [expr {min($channel_limit, ($field_height - $port_count * $port_height) / ($port_count - 1))}] $grid_y]
+if {$channel < 2 * $macro_halo} { error "floorplan: the stack leaves $channel um between partitions" }
+set stack_height [expr {$port_count * $port_height + ($port_count - 1) * $channel}]
+set stack_bottom [round_down [expr {$band_height + ($field_height - $stack_height) / 2.0}] $grid_y]
+if {$stack_bottom < $band_height || $stack_bottom + $stack_height > $die_height - $band_height} {
+  error "floorplan: the stack of $stack_height um at $stack_bottom um leaves the field between the bands"
+}
+puts [format "floorplan: stack x %.2f to %.2f, y %.3f to %.3f, %d partitions of %.2f x %.2f with %.3f um channels" \
+  $strip_width $spine_x $stack_bottom [expr {$stack_bottom + $stack_height}] $port_count $port_width $port_height $channel]
 
 # find the macros by master, and the bank and half of each memory by the
 # wrapper it sits in
@@ -135,6 +183,41 @@ for {set index 0} {$index < $port_count} {incr index} {
   place_macro [dict get $partitions $index] $strip_width $y R0
   lappend port_y $y
 }
+
+# Check that every signal pin of every partition is centred on a track of
+# its layer, across the layer's direction. The partitions are all R0, so a
+# pin's place is the origin plus its place in the abstract.
+proc on_track {grid horizontal coordinate} {
+  set pattern [expr {$horizontal ? [$grid getGridPatternY 0] : [$grid getGridPatternX 0]}]
+  lassign $pattern origin count step
+  return [expr {($coordinate - $origin) % $step == 0}]
+}
+set pins_checked 0
+set pins_off {}
+dict for {index inst} $partitions {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL"} continue
+        lassign [$inst getLocation] origin_x origin_y
+        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+        if {$horizontal} {
+          set centre [expr {$origin_y + ([$shape yMin] + [$shape yMax]) / 2}]
+        } else {
+          set centre [expr {$origin_x + ([$shape xMin] + [$shape xMax]) / 2}]
+        }
+        incr pins_checked
+        if {![on_track [$block findTrackGrid $layer] $horizontal $centre]} {
+          lappend pins_off "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+}
+puts "floorplan: $pins_checked partition pin shapes checked, [llength $pins_off] off their tracks"
+if {[llength $pins_off]} { error "floorplan: partition pins off the top's tracks: [lrange $pins_off 0 4]" }
 
 # The bank field holds two pairs of columns. In each pair the lower macro
 # faces east (MY) and the upper macro west (R0) across one logic channel,

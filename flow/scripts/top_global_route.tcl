@@ -7,6 +7,16 @@ source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/timing_report.tcl
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $clock_routing_layers
 
+# Read the SDC with the tree built before routing. The router takes its
+# clock nets from the timer, and without the clocks it routed them as
+# signals on M2 to M7.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/$sdc_file
+
+# find every pin's access points, the partitions' included
+pin_access
+
 # Route, and stop on any overflow. The congestion report is written
 # before the router stops.
 foreach {layer adjustment} $route_layer_adjustments {
@@ -14,11 +24,8 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 global_route -congestion_report_file $level_build/reports/congestion.rpt -verbose
 
-# Time with the routes' parasitics. The SDC is read after them, since the
-# port budgets count from the clock arrivals.
+# time with the routes' parasitics
 estimate_parasitics -global_routing
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/$sdc_file
 report_corners groute
 report_clock_skew > $level_build/reports/groute_clock_skew.rpt
 
