@@ -228,12 +228,18 @@ holding. None of the flow and timing checks has been run yet.
        dequeue blocks every word behind it, and a port at 1,500 bytes falls
        below its 0.687 words a cycle.
      - moderate
-     - Each port's top buffer asks for banks for any buffered word and
-       writes words out of order. Buffer and credits are 8 words, to be
-       confirmed by the arbiter cycle model. ``NUM_BANKS`` stays 12 unless
-       the model shows otherwise.
-     - ``line_rate``, ``workload``, the arbiter cycle model
-     - passes in bench-3 (``line_rate``) with one beat of margin
+     - Each port holds one write slot beside every bank and issues its words
+       into them in order from a 12-word FIFO, so a word whose bank is
+       claimed waits in its slot while the words behind it go on to other
+       banks. Each bank writes one waiting slot a cycle, round-robin, and
+       credits return as words leave the FIFO. ``NUM_BANKS`` stays 12.
+     - ``line_rate``, ``workload``, ``port_gbps``, the bank-write cycle
+       model with ``--slots``
+     - The model never fills a partition at 72 or 1,500 bytes paced, and
+       back to back at 1,500 bytes its fullest partition holds 18 words.
+       ``line_rate`` and ``workload`` pass in bench-11. ``port_gbps`` gives
+       133.14 there against 135.39 in bench-8, still above the requirement of
+       100.
    * - S3
      - While ``spill_ready`` is low, long spill packets already open at
        several ports keep arriving. A backlog watermark stops only new

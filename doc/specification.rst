@@ -152,6 +152,39 @@ The planned sizes are corrected to these measured ones. The partition is
 within its size bar, and the top is 3.6 times its bar of 57,000 cells, with
 the 12-word ingress buffers alone at 123,094 cells.
 
+The ingress now keeps a FIFO a port and one write slot for each port beside
+every bank (section Ingress buffer and bank writes), which removes the search
+for each bank's oldest word (run ``synth-top-7``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 17 19
+
+   * - Unit
+     - Cells
+     - Flops
+     - Clock gates
+     - Area (um2)
+   * - ``quillwort_bm``, own cells
+     - 170,715
+     - 52,725
+     - 1,082
+     - 26,246
+   * - ``u_ingress``
+     - 62,386
+     - 25,775
+     - 460
+     - 11,175
+   * - one ``qbm_bank``
+     - 3,468
+     - 1,131
+     - 9
+     - 517
+
+The top has 36,507 cells fewer and 12,127 flops more than before, because
+the 96 slots (13,152 flops) sit beside the banks while the FIFO keeps its 12
+words a port. It is still 3.0 times its size bar.
+
 Bank count
 ~~~~~~~~~~
 
@@ -177,10 +210,11 @@ buffers up to 16 beats and turns each beat into one or two 128-bit words
 through a 2:1 gearbox onto ``clk_core``, sending a word only when it holds a
 credit from the top.
 
-At the top each port's words enter an 8-word buffer in the spine. Words of
-on-chip cells are written into the data banks, one word a bank a cycle.
-Words of spill cells go to one of two spill lanes and through a 4:1 gearbox
-into 1024-bit beats on ``clk_qtr``. The link manager links each stored
+At the top each port's words enter a 12-word FIFO in the spine. An on-chip
+word leaves the FIFO in order into a write slot that its port holds beside
+the word's bank, and each bank writes one waiting slot a cycle. Words of
+spill cells go from the FIFO to one of two spill lanes and through a 4:1
+gearbox into 1024-bit beats on ``clk_qtr``. The link manager links each stored
 packet into its queue once its last cell is written. The egress scheduler
 asks for cells by queue number, and the dequeue path pops the cell and reads
 its words from four banks at a time into 512-bit beats.
@@ -254,16 +288,19 @@ Top
        clock groups (``qbm_clock_group``) placed at each point of use.
    * - ``qbm_ingress``
      - core
-     - Per port an 8-word buffer with credit return on removal, a free cell
-       id taken ahead, bank write requests for any buffered word, the
-       port's private cell chain, append requests and spill cell requests.
-   * - ``qbm_bank_arbiter``
-     - core
-     - Per bank one access a cycle. Dequeue reads first, then the ports
-       round-robin. Spill lanes are granted for whole cells.
+     - Per port a 12-word FIFO with credit return as words leave it, a free
+       cell id taken ahead, the issue register to the banks, the port's
+       private cell chain, append requests and spill words. In the middle of
+       the spine the id refill, the link request arbiter and the spill lane
+       grant, which gives a lane for a whole cell.
    * - ``qbm_bank`` (x ``NUM_BANKS``)
      - core
-     - Input register, 8:1 write mux and the two macros.
+     - One write slot for each port, the 8:1 write mux, the read register
+       and the two macros.
+   * - ``qbm_bank_arbiter`` (in each ``qbm_bank``)
+     - core
+     - One write a cycle among the ports' waiting slots, round-robin. A
+       dequeue read of the bank takes the cycle first.
    * - ``qbm_link_manager``
      - core
      - Head, tail, head metadata, occupancy and epoch of every queue in
@@ -347,8 +384,9 @@ cells. A beat of 17 to 32 bytes gives two words and a beat of 1 to 16 bytes
 gives one, and the cells start on beat boundaries, so a cell never shares a
 word with another.
 
-The top allocates a cell id when the first word of an on-chip cell is
-written, from the id that the port's buffer took ahead. Packets are linked
+The top allocates a cell id when the first word of an on-chip cell enters
+the port's FIFO, from the id that the port took ahead, or, if the port has
+none left, when that word reaches the FIFO's head. Packets are linked
 whole. Each port chains its packet's cells privately (``next[previous]``
 gets each new cell when it completes), and the packet is appended at its
 last cell: ``next[tail[q]]`` gets the first cell, ``tail[q]`` the last, and
@@ -370,9 +408,10 @@ Free-cell watermark
 
 ``buf_low`` makes the partitions drop new on-chip packets before the free
 list runs out. It is raised while ``FREE_COUNT`` < ``BUF_LOW``, and its
-default of 64 cells covers eight unfinished packets. When ``buf_low`` rises,
-each port can still need ids for the packet that it has already admitted and
-for the admitted beats in its buffer ahead of the top:
+default of 64 cells covers seven ports at their worst (below). When
+``buf_low`` rises, each port can still need ids for the packet that it has
+already admitted and for the admitted beats and words ahead of the cells
+that hold ids:
 
 .. list-table::
    :header-rows: 1
@@ -384,14 +423,18 @@ for the admitted beats in its buffer ahead of the top:
      - 6
    * - beats in the 16-beat port buffer (512 bytes)
      - 2
+   * - words in the top's FIFO (192 bytes)
+     - 1
    * - one port
-     - 8
+     - 9
    * - eight ports
-     - 64
+     - 72
 
-The words in the top's 8-word buffer belong to cells that already hold an
-id, so they add nothing. Jumbo packets, or many short packets waiting in a
-stalled buffer, can need more than this. They are then cut short with
+A cell can take its id as late as when its first word leaves the top's
+FIFO, so the FIFO's words count like the partition's beats. The default of
+64 therefore covers seven ports at their worst, and you can set ``BUF_LOW``
+to 72 to cover all eight. Jumbo packets, or many short packets waiting in a stalled buffer,
+can need more than this. They are then cut short with
 ``abort`` and counted, so the watermark only makes that case rare. You can
 raise ``BUF_LOW`` for jumbo traffic, but eight open jumbo packets would need
 288 cells, which would leave only 96 for the queues.
@@ -523,7 +566,8 @@ The estimator keeps one fence. A new sample replaces the old one, which it
 covers, since counts only grow. Every waiting switch whose drop was written
 before the latest sample is released when that fence is met. A port's
 unfinished packets all have data inside the block (its 16-beat buffer, its
-12-word top buffer, the spill lanes and the next-table write queue), so a port
+12 credits' worth of FIFO words and open cells at the top, the spill lanes and
+the next-table write queue), so a port
 has well under 32 of them on a path, and 6-bit counters compared modulo 64,
 with a finished count taken as at its fence when it is up to 31 ahead, are
 enough.
@@ -599,12 +643,104 @@ to trust without a cycle model of the arbiter, which is checked before the
 arbiter's RTL is fixed. The figure is an estimate.
 
 
-Credit loop and buffer depths
------------------------------
+Ingress buffer and bank writes
+------------------------------
+
+Each port's words enter a FIFO of ``PORT_FIFO_WORDS`` (12) words in the spine,
+in arrival order. One word a cycle leaves the FIFO head:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Word at the head
+     - Action
+   * - on-chip, later word of a cell
+     - Issued to the port's slot at bank ``(r + w) mod NUM_BANKS`` once that
+       slot is free.
+   * - on-chip, first word of a cell
+     - Takes the id that it was given on entry, or else the port's spare
+       id, and is issued in the same way once the slot is free. With no
+       spare and ``free_empty`` seen, the cell is cut (or the packet
+       discarded at its first cell). With no spare and ``free_empty`` low,
+       the word waits for the refill.
+   * - spill word
+     - Sent to the port's spill lane once the port owns a lane, and for the
+       first word of a half, once the lane has a free half.
+   * - word of a packet being dropped
+     - Dropped.
+
+The issue register (the word, its address ``{k, w}`` and a one-hot bank) goes
+from the port to every bank. Each bank holds one write slot for each port and
+writes one waiting slot a cycle, round-robin over the ports. A read of the
+bank takes the cycle first, so the arbiter needs no view of the dequeue's
+claims beyond the read enable that reaches the bank in the same cycle. The
+bank returns a one-cycle ``written`` pulse to the port, which may then issue
+the slot's next word. A port therefore holds at most one unwritten word a
+bank, a bank needs no search and no matching between ports and banks, and
+every wire between a port and a bank starts and ends at a register.
+
+A port's words are written out of order across banks. A cell is complete
+when its last word has left the FIFO and no slot still holds one of its
+words, and only a complete cell is chained or appended. A port holds one
+spare id (``FREE_COUNT`` reads 376 at idle), refilled from the middle of the
+spine, one port a cycle. The spare is given to a new on-chip cell as its
+first word enters the FIFO, so that the refill runs while the words ahead of
+it drain. Ids go to cells in order, so a cell takes the spare on entry only
+when every earlier cell in the FIFO already holds its id, and never while the
+port drops a packet, so a word that holds an id is never dropped. A port
+decides a cut from its own registered copy of ``free_empty``, so an id freed
+in the last cycle can cause a cut that a later look would have avoided. An id
+is never lost, because an id sent to a port stays its spare until the next
+cell takes it.
+
+The link request arbiter and the spill lane grant are in the middle of the
+spine. The lane grant answers from the ports' request registers, and the link
+arbiter from a registered copy of the ports' ``offer_valid`` with the offer's
+fields taken straight from the ports' registers, which hold a standing offer
+unchanged. Both register their grant on the way back, so a port sees its
+grant a cycle later, and a port that was just granted is passed over while
+its request registers catch up (one cycle for a lane, two for a link).
+
+The rules that the design relies on are checked every cycle in simulation:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Rule
+     - Checked in
+   * - A port never issues to a slot whose word is not yet written.
+     - ``qbm_bank``, ``qbm_bank_arbiter``, ``qbm_ingress_port``
+   * - A bank never writes in a cycle in which it is read.
+     - ``qbm_bank``
+   * - A cell is released only when every issued word of it is written.
+     - ``qbm_ingress_port``
+   * - A half starts on a lane only when the lane has a free half.
+     - ``qbm_ingress``
+   * - A lane takes words only from its owner, a port owns at most one
+       lane, and it changes lanes only once its earlier halves are taken.
+     - ``qbm_ingress``, ``qbm_ingress_port``
+   * - A port never holds two spare ids, and a word that holds an id is
+       never dropped or cut.
+     - ``qbm_ingress``, ``qbm_ingress_port``
+   * - A link grant answers the port's standing offer, and no port is
+       granted in two consecutive cycles.
+     - ``qbm_ingress``, ``qbm_ingress_port``
+   * - The FIFO's words and the open cells together never pass 12.
+     - ``qbm_ingress_port``
+
+Credit loop
+~~~~~~~~~~~
 
 A partition sends a word only with a credit, and the top returns a credit
-when it removes a word from the port's buffer. The loop, in ``clk_core``
-edges after the partition's output register launches a word, is:
+for every word that leaves the FIFO, whether it is issued, sent to a spill
+lane, dropped or cut, except the first word of an on-chip cell. That credit
+comes back when the cell is released from the port's ring of open cells, so
+the FIFO's words and the open cells together never pass 12, and a port's
+unfinished packets stay as bounded as the epoch fence needs. The loop, in
+``clk_core`` edges after the partition's output register launches a word,
+is:
 
 .. list-table::
    :header-rows: 1
@@ -615,39 +751,74 @@ edges after the partition's output register launches a word, is:
    * - 1
      - spine input register
    * - 2
-     - write into the port's top buffer
+     - write into the port's FIFO
    * - 3
-     - earliest bank grant, removal from the buffer, credit register
+     - earliest issue from the FIFO head, credit register
    * - 4
      - credit pulse registered at the partition's pin
    * - 5
-     - credit counter updated
-   * - 6
      - a word sent on that credit is launched
 
-A word that is dropped or cut at the top instead of written returns its
-credit through a register, one cycle later than a removal does. The loop
-above is that of a removal.
+A credit is therefore back in use 5 cycles after its word left, one cycle
+less than in the earlier buffer, where the credit waited for the bank
+grant. The credit count (``PORT_FIFO_WORDS``, a constant of the partition)
+stays 12, so the FIFO holds 12 words: with the partition idle it holds 12
+credits, and a burst of 12 words must find room whatever banks they need.
+The write slots beside the banks are outside the credit loop.
 
-A credit is therefore back in use 6 cycles after its word left (measured in
-the ``line_rate`` run: a removal in cycle 1809 brings the next word into the
-buffer in cycle 1813, and it can be removed in cycle 1815). The gearbox can
-deliver one word a cycle, so 6 credits would keep a port at full rate only if
-no word ever waited at the banks. The top buffer (``PORT_FIFO_WORDS``) and
-the credit count are 12 words a port. The extra words let the arbiter pick
-any buffered word whose bank is free, so a word blocked by a dequeue claim or
-by another port does not stop the port.
+The bank-write cycle model (``model/arbiter_cycle_model.py --slots``) follows
+this design cycle by cycle: the FIFO, one issue a cycle, the slot at each
+bank, each bank's round-robin pick against a dequeue that streams full cells
+with priority, a slot free for its port two cycles after the pick, one spare
+id a port refilled one port a cycle and given on entry, and one link a cycle
+with at most one every fourth cycle a port. Over two seeds of 20,000 cycles
+it gives:
 
-The depth comes from the bank-write cycle model
-(``model/arbiter_cycle_model.py``), in which 12 words kept every port at line
-rate at 72 and 1,500 bytes, at 11 and 12 banks, and 8 words did not. The
-model paces each packet's beats evenly and starts the ports at random, while
-the testbench sends each packet's beats back to back and starts all eight
-1,500-byte streams together. Under that traffic the fullest partition buffer
-peaks at 12 of its 16 beats, and ready falls at 13, so the margin is one
-beat. Either a full priority pick in the arbiter's early pass or 16 words a
-port brings the peak to 10 beats. The choice is open, because 16 words add
-about a third to the ingress storage.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 20 20 18
+
+   * - Sources
+     - Banks
+     - Bytes
+     - Cycles with the partition full
+     - Fullest partition (words)
+     - Bank writes a cycle
+   * - paced
+     - 12
+     - 72
+     - 0
+     - 3
+     - 4.83
+   * - paced
+     - 12
+     - 1,500
+     - 0
+     - 3
+     - 5.47
+   * - paced
+     - 11
+     - 1,500
+     - 0
+     - 3
+     - 5.47
+   * - back to back
+     - 12
+     - 1,500
+     - 0
+     - 18
+     - 5.48
+   * - back to back
+     - 11
+     - 1,500
+     - 0
+     - 19
+     - 5.48
+
+The partition's buffer holds 32 words (16 beats). Back to back at 1,500 bytes
+the fullest partition reaches 18 words (9 beats), where the earlier buffer
+with its pipelined arbiter reaches 24 words (12 beats) in the same model
+(``--allocators pipelined --loops 6 --burst``).
 
 Scan
 ----
@@ -690,7 +861,7 @@ Floorplan
    * - bank field
      - x 196 to 342 um
      - Four columns of six ``fakeram_256x128`` with their pins facing three
-       logic channels, the bank logic and write muxes.
+       logic channels, the bank logic, the ports' write slots and the write muxes.
    * - east zone
      - x 342 to 382 um
      - Read crossbar, dequeue output and the ``deq_*`` pins.

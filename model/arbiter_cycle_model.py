@@ -334,6 +334,185 @@ def run(num_banks, size, depth, loop, kind, cycles, seed, paced):
     }
 
 
+class SlotPort(Port):
+    """A port with an in-order word FIFO that issues into one write slot a bank."""
+
+    def __init__(self, index, size, depth, rng, paced, num_banks):
+        super().__init__(index, size, depth, rng, paced)
+        self.fifo = deque()
+        self.slot_free_at = [0] * num_banks
+        self.spares = deque()
+        self.refill_count = 0
+        self.open_cell = None
+        self.ring_max = 0
+        self.fifo_max = 0
+        self.link_ready_at = 0
+
+
+def run_slots(num_banks, size, depth, cycles, seed, paced, spare_depth=1, loop=5, urgent=False):
+    """Model a FIFO a port that issues one word a cycle into its slot at the word's bank, each bank writing one slot a cycle."""
+    rng = random.Random(seed)
+    ports = [SlotPort(p, size, depth, rng, paced, num_banks) for p in range(PORTS)]
+    free_ids = deque(i for i in range(16 * 32) if i % 16 < num_banks)
+    released = deque()
+    arriving_spares = []
+    used_seen = []
+    slots = [dict() for _ in range(num_banks)]
+    bank_pointer = [0] * num_banks
+    refill_pointer = 0
+    link_pointer = 0
+    deq_bank = 0
+    deq_beat = 0
+    writes = 0
+    waits = {"slot": 0, "spare": 0}
+    blocked = {}
+
+    for cycle in range(cycles):
+        for port in ports:
+            port.generate(cycle)
+
+        claim = set((deq_bank + 4 * deq_beat + i) % num_banks for i in range(4))
+        deq_beat += 1
+        if deq_beat == 4:
+            deq_beat = 0
+            deq_bank = rng.randrange(num_banks)
+
+        # each bank writes one visible slot round-robin unless the dequeue reads it
+        for bank in range(num_banks):
+            if bank in claim:
+                continue
+            ready = [p for p, entry in slots[bank].items() if entry[0] <= cycle]
+            if not ready:
+                continue
+            if urgent:
+                pressed = [p for p in ready if blocked.get((p, bank), cycles) <= cycle - 2]
+                ready = pressed or ready
+            p = min(ready, key=lambda q: (q - bank_pointer[bank]) % PORTS)
+            bank_pointer[bank] = (p + 1) % PORTS
+            _, cell = slots[bank].pop(p)
+            ports[p].slot_free_at[bank] = cycle + 2
+            writes += 1
+            cell.written += 1
+            if cell.written == cell.words:
+                cell.complete_at = cycle + 3
+
+        # release cells without a request and issue one link request a cycle, a port at most every fourth cycle
+        for port in ports:
+            while port.ring and port.ring[0].requests == 0 and port.ring[0].complete_at is not None and port.ring[0].complete_at <= cycle:
+                released.append((cycle + 64, port.ring.popleft().id))
+                port.credit_returns.append(cycle)
+        for step in range(PORTS):
+            port = ports[(link_pointer + step) % PORTS]
+            head = port.ring[0] if port.ring else None
+            if head and head.requests and head.complete_at is not None and head.complete_at <= cycle and port.link_ready_at <= cycle:
+                head.requests -= 1
+                port.link_ready_at = cycle + 4
+                if head.requests == 0:
+                    port.ring.popleft()
+                    released.append((cycle + 64, head.id))
+                    port.credit_returns.append(cycle + 1)
+                link_pointer = (port.index + 1) % PORTS
+                break
+        while released and released[0][0] <= cycle:
+            free_ids.append(released.popleft()[1])
+
+        # refill spares from a count that sees uses two cycles late
+        for when, p in [item for item in used_seen if item[0] <= cycle]:
+            ports[p].refill_count -= 1
+        used_seen = [item for item in used_seen if item[0] > cycle]
+        for step in range(PORTS):
+            port = ports[(refill_pointer + step) % PORTS]
+            if port.refill_count < spare_depth and free_ids:
+                port.refill_count += 1
+                arriving_spares.append((cycle + 2, port.index, free_ids.popleft()))
+                refill_pointer = (port.index + 1) % PORTS
+                break
+        for item in [a for a in arriving_spares if a[0] <= cycle]:
+            ports[item[1]].spares.append(item[2])
+        arriving_spares = [a for a in arriving_spares if a[0] > cycle]
+
+        # bind the spare to a first word as it lands, if every earlier one holds its id
+        for port in ports:
+            for entry in port.fifo:
+                if entry[0] == cycle and entry[2] == 0:
+                    if port.spares and not any(e[2] == 0 and e[5] is None and e[0] < cycle for e in port.fifo):
+                        entry[5] = port.spares.popleft()
+                        used_seen.append((cycle + 2, port.index))
+
+        # issue the FIFO head into its slot
+        for port in ports:
+            if not port.fifo or port.fifo[0][0] > cycle:
+                continue
+            _, index, word, words, requests, bound = port.fifo[0]
+            if word == 0:
+                if bound is None and not port.spares:
+                    waits["spare"] += 1
+                    continue
+                bank = bank_of(bound if bound is not None else port.spares[0], 0, num_banks)
+                if port.slot_free_at[bank] > cycle or port.index in slots[bank]:
+                    waits["slot"] += 1
+                    blocked.setdefault((port.index, bank), cycle)
+                    continue
+                cell = Cell(words, requests)
+                if bound is None:
+                    cell.id = port.spares.popleft()
+                    used_seen.append((cycle + 2, port.index))
+                else:
+                    cell.id = bound
+                port.ring.append(cell)
+                port.open_cell = cell
+                port.ring_max = max(port.ring_max, len(port.ring))
+            else:
+                cell = port.open_cell
+                bank = bank_of(cell.id, word, num_banks)
+                if port.slot_free_at[bank] > cycle or port.index in slots[bank]:
+                    waits["slot"] += 1
+                    blocked.setdefault((port.index, bank), cycle)
+                    continue
+                port.credit_returns.append(cycle)
+            port.fifo.popleft()
+            blocked.pop((port.index, bank), None)
+            port.slot_free_at[bank] = cycles + 1
+            slots[bank][port.index] = (cycle + 2, cell)
+
+        # return credits and send one word a cycle, a credit returned in cycle c lands a word in c + loop
+        for port in ports:
+            while port.credit_returns and min(port.credit_returns) <= cycle:
+                port.credit_returns.remove(min(port.credit_returns))
+                port.credits += 1
+            if port.partition and port.credits:
+                port.credits -= 1
+                port.fifo.append([cycle + loop - 1, *port.partition.popleft(), None])
+                assert len(port.fifo) <= depth
+                port.fifo_max = max(port.fifo_max, len(port.fifo))
+
+    return {
+        "full": sum(p.full_cycles for p in ports),
+        "partition_max": max(p.partition_max for p in ports),
+        "buffer_max": max(p.fifo_max for p in ports),
+        "ring_max": max(p.ring_max for p in ports),
+        "writes": writes / cycles,
+        "waits": waits,
+    }
+
+
+def main_slots(args):
+    print("%-6s %5s %5s %5s %6s %9s %5s %5s %7s %11s %11s" % ("burst", "banks", "bytes", "depth", "full", "partition", "fifo", "ring", "writes", "slot waits", "spare waits"))
+    for num_banks in (11, 12):
+        for size in [int(x) for x in args.sizes.split(",")]:
+            for depth in [int(x) for x in args.depths.split(",")]:
+                results = [run_slots(num_banks, size, depth, args.cycles, seed, not args.burst, args.spares, args.slot_loop, args.urgent) for seed in range(args.seeds)]
+                print("%-6s %5d %5d %5d %6d %9d %5d %5d %7.3f %11d %11d" % (
+                    "yes" if args.burst else "no", num_banks, size, depth,
+                    sum(r["full"] for r in results),
+                    max(r["partition_max"] for r in results),
+                    max(r["buffer_max"] for r in results),
+                    max(r["ring_max"] for r in results),
+                    min(r["writes"] for r in results),
+                    sum(r["waits"]["slot"] for r in results),
+                    sum(r["waits"]["spare"] for r in results)), flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cycles", type=int, default=20000)
@@ -342,7 +521,15 @@ def main():
     parser.add_argument("--depths", default="6,8,10,12,16")
     parser.add_argument("--loops", default="4,5,6")
     parser.add_argument("--burst", action="store_true", help="send each packet's beats back to back")
+    parser.add_argument("--slots", action="store_true", help="model the FIFO and per-bank write slots instead")
+    parser.add_argument("--sizes", default="72,1500")
+    parser.add_argument("--spares", type=int, default=1, help="spare cell ids a port holds (slots only)")
+    parser.add_argument("--urgent", action="store_true", help="banks serve first a port whose FIFO head waits on them (slots only)")
+    parser.add_argument("--slot-loop", type=int, default=5, help="cycles from a credit return to the word in the FIFO (slots only)")
     args = parser.parse_args()
+    if args.slots:
+        main_slots(args)
+        return
 
     rows = []
     for kind in args.allocators.split(","):

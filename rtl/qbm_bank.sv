@@ -6,34 +6,42 @@ module qbm_bank
   input  logic                                  rst_n,
   input  logic                                  rd_en,
   input  logic [BANK_ADDR_W-1:0]                rd_addr,
-  input  logic                                  wr_en,
-  input  logic [NUM_PORTS-1:0]                  wr_select,
-  input  logic [NUM_PORTS-1:0][BANK_ADDR_W-1:0] wr_addr,
-  input  logic [NUM_PORTS-1:0][WORD_W-1:0]      wr_data,
+  input  logic [NUM_PORTS-1:0]                  issue,
+  input  logic [NUM_PORTS-1:0][BANK_ADDR_W-1:0] issue_addr,
+  input  logic [NUM_PORTS-1:0][WORD_W-1:0]      issue_data,
+  output logic [NUM_PORTS-1:0]                  written,
   output logic [WORD_W-1:0]                     rdata
 );
 
-  logic                   read_q;
-  logic                   write_q;
-  logic [NUM_PORTS-1:0]   select_q;
-  logic [BANK_ADDR_W-1:0] read_addr_q;
-  logic [BANK_ADDR_W-1:0] addr;
-  logic                   upper_q;
-  logic [WORD_W-1:0]      lower_rdata;
-  logic [WORD_W-1:0]      upper_rdata;
-  logic [BANK_ADDR_W-1:0] wr_addr_sel;
-  logic [WORD_W-1:0]      wr_data_sel;
+  logic                                  read_q;
+  logic                                  write_q;
+  logic [NUM_PORTS-1:0]                  select_q;
+  logic [BANK_ADDR_W-1:0]                read_addr_q;
+  logic [BANK_ADDR_W-1:0]                addr;
+  logic                                  upper_q;
+  logic [WORD_W-1:0]                     lower_rdata;
+  logic [WORD_W-1:0]                     upper_rdata;
+  logic [NUM_PORTS-1:0][BANK_ADDR_W-1:0] slot_addr;
+  logic [NUM_PORTS-1:0][WORD_W-1:0]      slot_data;
+  logic [BANK_ADDR_W-1:0]                wr_addr_sel;
+  logic [WORD_W-1:0]                     wr_data_sel;
 
-  // register the slot, a read wins over a write
+  // hold one word of each port for this bank
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (issue[p]) begin
+        slot_addr[p] <= issue_addr[p];
+        slot_data[p] <= issue_data[p];
+      end
+    end
+  end
+
+  // register the read, a read wins over a write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_q   <= 1'b0;
-      write_q  <= 1'b0;
-      select_q <= '0;
+      read_q <= 1'b0;
     end else begin
-      read_q   <= rd_en;
-      write_q  <= wr_en & ~rd_en;
-      select_q <= wr_select;
+      read_q <= rd_en;
     end
   end
 
@@ -43,15 +51,25 @@ module qbm_bank
     end
   end
 
-  // Select the writing port's word, one-hot. The ports register their words
-  // in the spine in the same edge as the slot, so the word comes straight to
-  // the macro pins.
+  qbm_bank_arbiter u_arbiter (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .rd_en    (rd_en),
+    .issue    (issue),
+    .write_q  (write_q),
+    .select_q (select_q)
+  );
+
+  // report each written slot to its port
+  assign written = select_q;
+
+  // select the writing port's slot, one-hot
   always_comb begin
     wr_addr_sel = '0;
     wr_data_sel = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      wr_addr_sel = wr_addr_sel | (select_q[p] ? wr_addr[p] : '0);
-      wr_data_sel = wr_data_sel | (select_q[p] ? wr_data[p] : '0);
+      wr_addr_sel = wr_addr_sel | (select_q[p] ? slot_addr[p] : '0);
+      wr_data_sel = wr_data_sel | (select_q[p] ? slot_data[p] : '0);
     end
   end
 
@@ -84,10 +102,11 @@ module qbm_bank
 
   assign rdata = upper_q ? upper_rdata : lower_rdata;
 
-  // check that the arbiter never writes a bank the dequeue reads
+  // check that a write never meets a read, and that a slot is not refilled before its write
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(rd_en & wr_en));
+      assert (!(read_q & write_q));
+      assert ((issue & select_q) == '0);
     end
   end
 

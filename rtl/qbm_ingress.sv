@@ -1,4 +1,4 @@
-// Ingress: port buffers, bank writes, links and spill lanes
+// Ingress: port buffers, spare ids, links and spill lanes
 module qbm_ingress
   import qbm_pkg::*;
 (
@@ -35,11 +35,10 @@ module qbm_ingress
   output logic [EPOCH_W-1:0]                    link_epoch,
   output logic [2:0]                            link_port,
 
-  input  logic [NUM_BANKS-1:0]                  deq_claim,
-  output logic [NUM_BANKS-1:0]                  bank_wr_en,
-  output logic [NUM_BANKS-1:0][NUM_PORTS-1:0]   bank_wr_select,
-  output logic [NUM_PORTS-1:0][BANK_ADDR_W-1:0] bank_wr_addr,
-  output logic [NUM_PORTS-1:0][WORD_W-1:0]      bank_wr_data,
+  output logic [NUM_PORTS-1:0][NUM_BANKS-1:0]   issue_bank,
+  output logic [NUM_PORTS-1:0][WORD_W-1:0]      issue_data,
+  output logic [NUM_PORTS-1:0][BANK_ADDR_W-1:0] issue_addr,
+  input  logic [NUM_BANKS-1:0][NUM_PORTS-1:0]   written,
 
   output logic [1:0]                            lane_valid,
   output logic [1:0][WORD_W-1:0]                lane_data,
@@ -90,13 +89,11 @@ module qbm_ingress
     return number;
   endfunction
 
-  logic [NUM_PORTS-1:0]                spare_need;
   logic [NUM_PORTS-1:0]                spare_load;
   logic [CELL_ID_W-1:0]                spare_id;
-  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] request;
-  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] start;
-  logic [NUM_PORTS-1:0]                grant_valid;
-  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] grant_bank;
+  logic [NUM_BANKS-1:0]                spare_bank;
+  logic [NUM_PORTS-1:0]                spare_used;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] port_written;
   logic [NUM_PORTS-1:0]                offer_valid;
   logic [NUM_PORTS-1:0]                offer_append;
   logic [NUM_PORTS-1:0][CELL_ID_W-1:0] offer_prev;
@@ -111,8 +108,10 @@ module qbm_ingress
   logic [NUM_PORTS-1:0][1:0]           lane_ok;
   logic [NUM_PORTS-1:0]                lane_grant;
   logic                                lane_grant_lane;
-  logic [NUM_PORTS-1:0]                spill_send;
+  logic [1:0]                          lane_space;
+  logic [NUM_PORTS-1:0]                spill_valid;
   logic [NUM_PORTS-1:0]                spill_lane;
+  logic [NUM_PORTS-1:0][WORD_W-1:0]    spill_data;
   logic [NUM_PORTS-1:0][3:0]           spill_word;
   logic [NUM_PORTS-1:0]                spill_last;
   logic [NUM_PORTS-1:0]                spill_sop;
@@ -122,7 +121,15 @@ module qbm_ingress
   logic [NUM_PORTS-1:0][QUEUE_W-1:0]   spill_queue;
   logic [NUM_PORTS-1:0][EPOCH_W-1:0]   spill_epoch;
   logic [NUM_PORTS-1:0]                port_cell_done;
-  logic [1:0]                          lane_space;
+
+  // turn the banks' write reports around by port
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        port_written[p][b] = written[b][p];
+      end
+    end
+  end
 
   // port buffers
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
@@ -141,16 +148,15 @@ module qbm_ingress
       .word_abort       (word_abort[p]),
       .word_bytes       (word_bytes[p]),
       .credit           (credit[p]),
-      .spare_need       (spare_need[p]),
       .spare_load       (spare_load[p]),
       .spare_id         (spare_id),
+      .spare_bank       (spare_bank),
+      .spare_used       (spare_used[p]),
       .free_empty       (free_empty),
-      .request          (request[p]),
-      .start            (start[p]),
-      .grant_valid      (grant_valid[p]),
-      .grant_bank       (grant_bank[p]),
-      .out_data         (bank_wr_data[p]),
-      .out_addr         (bank_wr_addr[p]),
+      .issue_bank       (issue_bank[p]),
+      .issue_data       (issue_data[p]),
+      .issue_addr       (issue_addr[p]),
+      .written          (port_written[p]),
       .offer_valid      (offer_valid[p]),
       .offer_append     (offer_append[p]),
       .offer_prev       (offer_prev[p]),
@@ -166,8 +172,9 @@ module qbm_ingress
       .lane_grant       (lane_grant[p]),
       .lane_grant_lane  (lane_grant_lane),
       .lane_space       (lane_space),
-      .spill_send       (spill_send[p]),
+      .spill_valid      (spill_valid[p]),
       .spill_lane       (spill_lane[p]),
+      .spill_data       (spill_data[p]),
       .spill_word       (spill_word[p]),
       .spill_last       (spill_last[p]),
       .spill_sop        (spill_sop[p]),
@@ -184,62 +191,78 @@ module qbm_ingress
     );
   end
 
-  // bank write arbiter
-  qbm_bank_arbiter u_arbiter (
-    .clk          (clk),
-    .rst_early_n  (rst_early_n),
-    .claim        (deq_claim),
-    .request      (request),
-    .start        (start),
-    .grant_valid  (grant_valid),
-    .grant_bank   (grant_bank),
-    .bank_wr_en   (bank_wr_en),
-    .bank_wr_select (bank_wr_select)
-  );
-
-  // Hand out one free id a cycle. The id reaches its port a cycle after it
-  // leaves the free list, so a port with an id in flight does not ask again.
+  // Hand out one free id a cycle to a port without one. A port's use clears its
+  // place here a cycle after the port registers it, which keeps the ports' wires
+  // out of the free list's take.
   logic [NUM_PORTS-1:0] refill_pointer;
-  logic [NUM_PORTS-1:0] spare_grant;
+  logic [NUM_PORTS-1:0] refill_grant;
+  logic [NUM_PORTS-1:0] held;
 
-  assign spare_grant = free_valid ? pick_port(spare_need & ~spare_load, refill_pointer) : '0;
-  assign free_take   = spare_grant != '0;
+  assign refill_grant = free_valid ? pick_port(~held, refill_pointer) : '0;
+  assign free_take    = refill_grant != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refill_pointer <= '0;
       spare_load     <= '0;
+      held           <= '0;
     end else begin
-      spare_load <= spare_grant;
+      spare_load <= refill_grant;
+      held       <= (held & ~spare_used) | refill_grant;
       if (free_take) begin
-        refill_pointer <= above(spare_grant);
+        refill_pointer <= above(refill_grant);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (free_take) begin
-      spare_id <= free_id;
+      spare_id   <= free_id;
+      spare_bank <= NUM_BANKS'(1) << free_id[3:0];
     end
   end
 
-  // one chain or append request a cycle into the link manager, from the ports' registered offers
+  // One chain or append request a cycle into the link manager. The pick works on
+  // a registered copy of the ports' offer_valid, and the offer's fields come
+  // straight from the ports' registers, which hold a standing offer unchanged.
+  // A granted port still shows its offer in the copy for two cycles, until its
+  // registered grant has cleared it, so it is passed over in those cycles. The
+  // pass is taken from link_port, because link_gnt is placed by the ports.
   logic [NUM_PORTS-1:0] link_pointer;
   logic                 link_load;
+  logic [NUM_PORTS-1:0] link_pick;
+  logic [NUM_PORTS-1:0] offer_seen;
+  logic [1:0]           link_fresh;
+  logic [2:0]           link_port_last;
+  logic [NUM_PORTS-1:0] link_passed;
 
-  assign link_load = ~link_valid | link_ready;
-  assign link_gnt  = link_load ? pick_port(offer_valid, link_pointer) : '0;
+  assign link_load   = ~link_valid | link_ready;
+  assign link_passed = (link_fresh[0] ? NUM_PORTS'(1) << link_port : '0)
+                     | (link_fresh[1] ? NUM_PORTS'(1) << link_port_last : '0);
+  assign link_pick   = link_load ? pick_port(offer_seen & ~link_passed, link_pointer) : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      link_valid   <= 1'b0;
-      link_pointer <= '0;
-    end else if (link_load) begin
-      link_valid <= link_gnt != '0;
-      if (link_gnt != '0) begin
-        link_pointer <= above(link_gnt);
+      link_valid     <= 1'b0;
+      link_pointer   <= '0;
+      link_gnt       <= '0;
+      link_fresh     <= '0;
+      offer_seen     <= '0;
+    end else begin
+      offer_seen <= offer_valid;
+      link_gnt   <= link_pick;
+      link_fresh <= {link_fresh[0], link_pick != '0};
+      if (link_load) begin
+        link_valid <= link_pick != '0;
+        if (link_pick != '0) begin
+          link_pointer <= above(link_pick);
+        end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    link_port_last <= link_port;
   end
 
   // select the granted offer through one AND-OR
@@ -262,14 +285,14 @@ module qbm_ingress
     chosen_queue  = '0;
     chosen_epoch  = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      chosen_append = chosen_append | (link_gnt[p] & offer_append[p]);
-      chosen_prev   = chosen_prev | (link_gnt[p] ? offer_prev[p] : '0);
-      chosen_id     = chosen_id | (link_gnt[p] ? offer_id[p] : '0);
-      chosen_meta   = chosen_meta | (link_gnt[p] ? offer_meta[p] : '0);
-      chosen_tail   = chosen_tail | (link_gnt[p] ? offer_tail[p] : '0);
-      chosen_cells  = chosen_cells | (link_gnt[p] ? offer_cells[p] : '0);
-      chosen_queue  = chosen_queue | (link_gnt[p] ? offer_queue[p] : '0);
-      chosen_epoch  = chosen_epoch | (link_gnt[p] ? offer_epoch[p] : '0);
+      chosen_append = chosen_append | (link_pick[p] & offer_append[p]);
+      chosen_prev   = chosen_prev | (link_pick[p] ? offer_prev[p] : '0);
+      chosen_id     = chosen_id | (link_pick[p] ? offer_id[p] : '0);
+      chosen_meta   = chosen_meta | (link_pick[p] ? offer_meta[p] : '0);
+      chosen_tail   = chosen_tail | (link_pick[p] ? offer_tail[p] : '0);
+      chosen_cells  = chosen_cells | (link_pick[p] ? offer_cells[p] : '0);
+      chosen_queue  = chosen_queue | (link_pick[p] ? offer_queue[p] : '0);
+      chosen_epoch  = chosen_epoch | (link_pick[p] ? offer_epoch[p] : '0);
     end
   end
 
@@ -283,119 +306,166 @@ module qbm_ingress
       link_cells  <= chosen_cells;
       link_queue  <= chosen_queue;
       link_epoch  <= chosen_epoch;
-      link_port   <= port_number(link_gnt);
+      link_port   <= port_number(link_pick);
     end
   end
 
-  // grant a free spill lane to one port a cycle for a whole cell
-  logic [1:0]           lane_busy;
-  logic [1:0]           sent_valid;
-  logic [1:0][2:0]      sent_port;
-  logic [1:0][QUEUE_W-1:0] sent_queue;
-  logic [1:0][EPOCH_W-1:0] sent_epoch;
-  logic [1:0][3:0]      sent_word;
-  logic [1:0]           sent_last;
-  logic [1:0]           sent_sop;
-  logic [1:0]           sent_eop;
-  logic [1:0]           sent_abort;
-  logic [1:0][7:0]      sent_bytes;
-  logic [1:0][2:0]      lane_owner;
-  logic [1:0][1:0]      lane_halves;
-  logic [NUM_PORTS-1:0] lane_pointer;
-  logic [NUM_PORTS-1:0] lane_askers;
-  logic                 lane_free;
+  // Grant a free spill lane to one port a cycle for a whole cell. A port that
+  // owns a lane is passed over, since its request register lags its grant.
+  logic [1:0]                 lane_busy;
+  logic [1:0][NUM_PORTS-1:0]  lane_owner;
+  logic [1:0][1:0]            lane_halves;
+  logic [NUM_PORTS-1:0]       lane_pointer;
+  logic [NUM_PORTS-1:0]       lane_askers;
+  logic [NUM_PORTS-1:0]       owners;
+  logic [NUM_PORTS-1:0]       lane_pick;
+  logic                       lane_free;
+  logic                       lane_next;
 
-  assign lane_free       = ~lane_busy[0] | ~lane_busy[1];
-  assign lane_grant_lane = lane_busy[0];
+  assign lane_free = ~lane_busy[0] | ~lane_busy[1];
+  assign lane_next = lane_busy[0];
+  assign owners    = (lane_busy[0] ? lane_owner[0] : '0) | (lane_busy[1] ? lane_owner[1] : '0);
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      lane_askers[p] = lane_req[p] & lane_ok[p][lane_grant_lane];
+      lane_askers[p] = lane_req[p] & lane_ok[p][lane_next] & ~owners[p];
     end
   end
 
-  assign lane_grant = lane_free ? pick_port(lane_askers, lane_pointer) : '0;
+  assign lane_pick = lane_free ? pick_port(lane_askers, lane_pointer) : '0;
+
+  // take the owner's word into the lane register through a one-hot select
+  logic [1:0]                lane_take;
+  logic [1:0]                lane_take_last;
+  logic [1:0][WORD_W-1:0]    taken_data;
+  logic [1:0][QUEUE_W-1:0]   taken_queue;
+  logic [1:0][EPOCH_W-1:0]   taken_epoch;
+  logic [1:0][3:0]           taken_word;
+  logic [1:0]                taken_sop;
+  logic [1:0]                taken_eop;
+  logic [1:0]                taken_abort;
+  logic [1:0][7:0]           taken_bytes;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      lane_space[h] = lane_halves[h] != '0;
-    end
-  end
-
-  // move the owner's word into the lane register
-  logic [1:0] lane_send;
-  logic [1:0] lane_half_start;
-
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      lane_send[h] = lane_busy[h] & spill_send[lane_owner[h]] & (spill_lane[lane_owner[h]] == 1'(h));
-      lane_half_start[h] = lane_send[h] & (spill_word[lane_owner[h]][1:0] == 2'd0);
+      lane_take[h]      = 1'b0;
+      lane_take_last[h] = 1'b0;
+      taken_data[h]     = '0;
+      taken_queue[h]    = '0;
+      taken_epoch[h]    = '0;
+      taken_word[h]     = '0;
+      taken_sop[h]      = 1'b0;
+      taken_eop[h]      = 1'b0;
+      taken_abort[h]    = 1'b0;
+      taken_bytes[h]    = '0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (lane_owner[h][p]) begin
+          lane_take[h]      = lane_take[h] | spill_valid[p];
+          lane_take_last[h] = lane_take_last[h] | (spill_valid[p] & spill_last[p]);
+          taken_data[h]     = taken_data[h] | spill_data[p];
+          taken_queue[h]    = taken_queue[h] | spill_queue[p];
+          taken_epoch[h]    = taken_epoch[h] | spill_epoch[p];
+          taken_word[h]     = taken_word[h] | spill_word[p];
+          taken_sop[h]      = taken_sop[h] | spill_sop[p];
+          taken_eop[h]      = taken_eop[h] | spill_eop[p];
+          taken_abort[h]    = taken_abort[h] | spill_abort[p];
+          taken_bytes[h]    = taken_bytes[h] | spill_bytes[p];
+        end
+      end
+      lane_take[h]      = lane_take[h] & lane_busy[h];
+      lane_take_last[h] = lane_take_last[h] & lane_busy[h];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_busy    <= '0;
-      lane_owner   <= '0;
-      lane_halves  <= {2'd2, 2'd2};
-      lane_pointer <= '0;
-      sent_valid   <= '0;
-      lane_valid   <= '0;
+      lane_busy       <= '0;
+      lane_owner      <= '0;
+      lane_pointer    <= '0;
+      lane_grant      <= '0;
+      lane_grant_lane <= 1'b0;
+      lane_valid      <= '0;
     end else begin
-      if (lane_grant != '0) begin
-        lane_busy[lane_grant_lane]  <= 1'b1;
-        lane_owner[lane_grant_lane] <= port_number(lane_grant);
-        lane_pointer                <= above(lane_grant);
-      end
+      lane_grant      <= lane_pick;
+      lane_grant_lane <= lane_next;
       for (int h = 0; h < 2; h++) begin
-        if (lane_send[h] && spill_last[lane_owner[h]]) begin
+        if (lane_take_last[h]) begin
           lane_busy[h] <= 1'b0;
         end
-        lane_halves[h] <= lane_halves[h] + 2'(lane_credit[h]) - 2'(lane_half_start[h]);
       end
-      sent_valid <= lane_send;
-      lane_valid <= sent_valid;
-    end
-  end
-
-  // Take the word a cycle after its send, once the port has registered it.
-  always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
-      if (lane_send[h]) begin
-        sent_port[h]  <= lane_owner[h];
-        sent_queue[h] <= spill_queue[lane_owner[h]];
-        sent_epoch[h] <= spill_epoch[lane_owner[h]];
-        sent_word[h]  <= spill_word[lane_owner[h]];
-        sent_last[h]  <= spill_last[lane_owner[h]];
-        sent_sop[h]   <= spill_sop[lane_owner[h]];
-        sent_eop[h]   <= spill_eop[lane_owner[h]];
-        sent_abort[h] <= spill_abort[lane_owner[h]];
-        sent_bytes[h] <= spill_bytes[lane_owner[h]];
+      if (lane_pick != '0) begin
+        lane_busy[lane_next]  <= 1'b1;
+        lane_owner[lane_next] <= lane_pick;
+        lane_pointer          <= above(lane_pick);
       end
+      lane_valid <= lane_take;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
-      if (sent_valid[h]) begin
-        lane_data[h]  <= bank_wr_data[sent_port[h]];
-        lane_port[h]  <= sent_port[h];
-        lane_queue[h] <= sent_queue[h];
-        lane_epoch[h] <= sent_epoch[h];
-        lane_word[h]  <= sent_word[h];
-        lane_last[h]  <= sent_last[h];
-        lane_sop[h]   <= sent_sop[h];
-        lane_eop[h]   <= sent_eop[h];
-        lane_abort[h] <= sent_abort[h];
-        lane_bytes[h] <= sent_bytes[h];
+      if (lane_take[h]) begin
+        lane_data[h]  <= taken_data[h];
+        lane_port[h]  <= port_number(lane_owner[h]);
+        lane_queue[h] <= taken_queue[h];
+        lane_epoch[h] <= taken_epoch[h];
+        lane_word[h]  <= taken_word[h];
+        lane_last[h]  <= lane_take_last[h];
+        lane_sop[h]   <= taken_sop[h];
+        lane_eop[h]   <= taken_eop[h];
+        lane_abort[h] <= taken_abort[h];
+        lane_bytes[h] <= taken_bytes[h];
+      end
+    end
+  end
+
+  // count each lane's free halves from the lane register
+  logic [1:0][1:0] halves_next;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      halves_next[h] = lane_halves[h] + 2'(lane_credit[h]) - 2'(lane_valid[h] & (lane_word[h][1:0] == 2'd0));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_halves <= {2'd2, 2'd2};
+      lane_space  <= '1;
+    end else begin
+      lane_halves <= halves_next;
+      for (int h = 0; h < 2; h++) begin
+        lane_space[h] <= halves_next[h] != '0;
       end
     end
   end
 
   // route accepted spill cells back to their ports
-  always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      port_cell_done[p] = (cell_done[0] & (cell_done_port[0] == 3'(p))) | (cell_done[1] & (cell_done_port[1] == 3'(p)));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_cell_done <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        port_cell_done[p] <= (cell_done[0] & (cell_done_port[0] == 3'(p))) | (cell_done[1] & (cell_done_port[1] == 3'(p)));
+      end
+    end
+  end
+
+  // check the spare counts, the lane owners and the half counts
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        assert (!(spill_valid[p] && !owners[p]));
+      end
+      assert ((spare_used & ~held) == '0);
+      for (int h = 0; h < 2; h++) begin
+        assert ((lane_owner[h] & (lane_owner[h] - 1'b1)) == '0);
+        assert (!(lane_valid[h] && lane_word[h][1:0] == 2'd0 && lane_halves[h] == '0));
+      end
+      assert ((lane_owner[0] & lane_owner[1] & {NUM_PORTS{lane_busy[0] & lane_busy[1]}}) == '0);
+      assert ((link_pick & link_gnt) == '0);
+      assert ((link_pick & ~offer_valid) == '0);
+      assert (!link_fresh[0] || (NUM_PORTS'(1) << link_port) == link_gnt);
     end
   end
 

@@ -814,10 +814,10 @@ module quillwort_bm
   logic                                  evt_valid;
   logic [QUEUE_W-1:0]                    evt_queue;
   logic [NUM_BANKS-1:0]                  deq_claim;
-  logic [NUM_BANKS-1:0]                  bank_wr_en;
-  logic [NUM_BANKS-1:0][NUM_PORTS-1:0]   bank_wr_select;
-  logic [NUM_PORTS-1:0][BANK_ADDR_W-1:0] bank_wr_addr;
-  logic [NUM_PORTS-1:0][WORD_W-1:0]      bank_wr_data;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]   issue_bank;
+  logic [NUM_PORTS-1:0][BANK_ADDR_W-1:0] issue_addr;
+  logic [NUM_PORTS-1:0][WORD_W-1:0]      issue_data;
+  logic [NUM_BANKS-1:0][NUM_PORTS-1:0]   written;
   logic [1:0]                            lane_valid;
   logic [1:0][WORD_W-1:0]                lane_data;
   logic [1:0][2:0]                       lane_port;
@@ -867,11 +867,10 @@ module quillwort_bm
     .link_queue       (link_queue),
     .link_epoch       (link_epoch),
     .link_port        (link_port),
-    .deq_claim        (deq_claim),
-    .bank_wr_en       (bank_wr_en),
-    .bank_wr_select   (bank_wr_select),
-    .bank_wr_addr     (bank_wr_addr),
-    .bank_wr_data     (bank_wr_data),
+    .issue_bank       (issue_bank),
+    .issue_data       (issue_data),
+    .issue_addr       (issue_addr),
+    .written          (written),
     .lane_valid       (lane_valid),
     .lane_data        (lane_data),
     .lane_port        (lane_port),
@@ -981,16 +980,22 @@ module quillwort_bm
   assign deq_valid     = deq_valid_raw & rst_core_n & deq_out_n;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+    logic [NUM_PORTS-1:0] issue;
+
+    for (genvar p = 0; p < NUM_PORTS; p++) begin : g_issue
+      assign issue[p] = issue_bank[p][b];
+    end
+
     qbm_bank u_bank (
-      .clk       (bank_clk_core),
-      .rst_n     (bank_rst_n),
-      .rd_en     (rd_en[b]),
-      .rd_addr   (rd_addr[b]),
-      .wr_en     (bank_wr_en[b]),
-      .wr_select (bank_wr_select[b]),
-      .wr_addr   (bank_wr_addr),
-      .wr_data   (bank_wr_data),
-      .rdata     (bank_rdata[b])
+      .clk        (bank_clk_core),
+      .rst_n      (bank_rst_n),
+      .rd_en      (rd_en[b]),
+      .rd_addr    (rd_addr[b]),
+      .issue      (issue),
+      .issue_addr (issue_addr),
+      .issue_data (issue_data),
+      .written    (written[b]),
+      .rdata      (bank_rdata[b])
     );
   end
 

@@ -74,3 +74,14 @@ cts-top-9,quillwort_bm,clock tree,4440c16+flow,-923.1,-1109932.0,-276.3,,,,,kept
 repair-top-3,quillwort_bm,repair after the tree,4440c16+flow,-394.3,-1158656.6,,,,,,stopped: setup repair made no step in 7 minutes at u_ingress/u_arbiter/bank_wr_en[6] after repair_design (285 buffers)
 repair-top-4,quillwort_bm,repair after the tree,4440c16+flow,,,-280.4,,,,,stopped: hold repair found 18160 endpoints and printed no progress in 30 minutes; no database
 groute-top-3,quillwort_bm,global route,4440c16+flow,,,,,,,,experiment on cts-top-9 without repair; SDC read before routing; pin access without DRT-0073; still running when recorded
+synth-top-5,quillwort_bm,synthesis,wip,,,,,,26802,185570,51648 flops; write slots beside the banks first version; own synthesis-only STA clk_core +278.8 ps with the partitions as black boxes without arcs
+place-top-19,quillwort_bm,global and detailed placement,wip,-187.5,-21640.3,,,,36633,238213,write slots beside the banks; 720 failing endpoints; worst u_ingress/link_* <- link_gnt
+synth-top-6,quillwort_bm,synthesis,wip,,,,,,26190,169732,52713 flops; one-hot FIFO read pointer and link pass from link_port; synthesis-only clk_core +271.8 ps
+place-top-20,quillwort_bm,global and detailed placement,wip,-138.5,-14299.4,,,,36131,223241,535 failing endpoints; worst u_ingress/link_* <- port offer_valid
+synth-top-7,quillwort_bm,synthesis,wip,,,,,,26246,170715,52725 flops; registered copy of offer_valid; synthesis-only clk_core +278.8 ps
+place-top-21,quillwort_bm,global and detailed placement,wip,-75.3,-5923.3,,,,36296,224305,325 failing endpoints and 7 beyond -44.4: port credit <- fifo_rd; link_cells <- offer_seen; two in the estimator
+synth-top-8,quillwort_bm,synthesis,wip,,,,,,26360,170658,53157 flops; offer fields copied beside the link arbiter (not kept)
+place-top-22,quillwort_bm,global and detailed placement,wip,-300.8,-22877.8,,,,36467,224532,experiment: copied offer fields pulled toward the ports; not kept
+bench-10,quillwort_bm,RTL bench,wip,,,,,,,,12 of 12 in 24.5 s on the bench before bench-9; cells_per_cycle 0.9998; port_gbps 133.14 (135.39 in bench-8); first beat within 8; spill_stall still fails
+bench-11,quillwort_bm,RTL bench,wip,,,,,,,,ingress of place-top-21 with the estimator's reset and sweep-mark copies on the bench of bench-9: 12 of 12 in 26.7 s; cells_per_cycle 0.9998; port_gbps 133.14; four-state passes
+synth-top-9,quillwort_bm,synthesis,wip,,,,,,26258.7,170741,52728 flops; RTL of bench-11; early-top PARTIAL with no failure
