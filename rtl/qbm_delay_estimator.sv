@@ -43,11 +43,14 @@ module qbm_delay_estimator
   output logic [16:0]                       status_rate
 );
 
-  // Copy the reset from the release a cycle ahead, twice, so that the settings
-  // copy and the counters each have their own. The clk_qtr flops take the clock
-  // group's clk_qtr copy.
+  // Copy the reset from the release a cycle ahead, four times, so that the
+  // handshake, the settings copy, the pop counters and the finished counts
+  // each have their own. One copy for all of them missed setup by 56.7 ps at
+  // placement. The clk_qtr flops take the clock group's clk_qtr copy.
   logic rst_n;
   logic rst_settings_n;
+  logic rst_count_n;
+  logic rst_finish_n;
 
   (* keep *)
   always_ff @(posedge clk_core) begin
@@ -57,6 +60,16 @@ module qbm_delay_estimator
   (* keep *)
   always_ff @(posedge clk_core) begin
     rst_settings_n <= rst_early_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    rst_count_n <= rst_early_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    rst_finish_n <= rst_early_n;
   end
 
   localparam int RATE_W  = 17;
@@ -231,7 +244,14 @@ module qbm_delay_estimator
   end
 
   // Mark the clk_core cycle after each clk_qtr edge. The sweep pointer moves
-  // on every clk_qtr edge, so its low bit toggles each time.
+  // on every clk_qtr edge, so its low bit toggles each time. Each group of
+  // eight pop counters has its own copy of the mark, since one copy driving
+  // all 64 counter enables missed setup by 45.9 ps at placement.
+  localparam int GROUPS = NUM_QUEUES / 8;
+
+  (* keep *) logic [GROUPS-1:0] sweep_phase_group;
+  logic [GROUPS-1:0]            sweep_strobe_group;
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       sweep_phase_seen <= 1'b0;
@@ -240,11 +260,20 @@ module qbm_delay_estimator
     end
   end
 
-  assign sweep_strobe = sweep_queue[0] != sweep_phase_seen;
+  always_ff @(posedge clk_core) begin
+    if (!rst_count_n) begin
+      sweep_phase_group <= '0;
+    end else begin
+      sweep_phase_group <= {GROUPS{sweep_queue[0]}};
+    end
+  end
+
+  assign sweep_strobe       = sweep_queue[0] != sweep_phase_seen;
+  assign sweep_strobe_group = {GROUPS{sweep_queue[0]}} ^ sweep_phase_group;
 
   // register the pop events near the counters
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_count_n) begin
       pop_valid <= 1'b0;
       pop_queue <= '0;
     end else begin
@@ -257,7 +286,7 @@ module qbm_delay_estimator
   logic [NUM_QUEUES-1:0] pop_hit;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_count_n) begin
       pop_hit <= '0;
     end else begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
@@ -281,9 +310,9 @@ module qbm_delay_estimator
 
   always_ff @(posedge clk_core) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (!rst_n) begin
+      if (!rst_count_n) begin
         pop_count[q] <= '0;
-      end else if (sweep_strobe && sweep_hit[q]) begin
+      end else if (sweep_strobe_group[q / 8] && sweep_hit[q]) begin
         pop_count[q] <= COUNT_W'(pop_hit[q]);
       end else if (pop_hit[q]) begin
         pop_count[q] <= pop_count_next;
@@ -312,6 +341,9 @@ module qbm_delay_estimator
     if (rst_n) begin
       assert ($onehot0(pop_hit));
     end
+    if (rst_n && rst_count_n) begin
+      assert (sweep_strobe_group == {GROUPS{sweep_strobe}});
+    end
   end
 
   // count finished packets per port and path
@@ -324,7 +356,7 @@ module qbm_delay_estimator
 
   always_ff @(posedge clk_core) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if (!rst_n) begin
+      if (!rst_finish_n) begin
         finished_chip[p]  <= '0;
         finished_spill[p] <= '0;
       end else begin
