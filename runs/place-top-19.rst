@@ -363,3 +363,12 @@ and ``make early-top`` gives PARTIAL with no failure.
 The proof case ``equiv_cut_slot`` (top mutant 103 of the old draw) is
 withdrawn from ``make prove-mutants``, since the line that it mutates left
 with the old ingress; the new RTL gives a new draw of mutants.
+
+Run ``place-top-23`` placed that RTL (commit 9a6706f, ``make place-top
+THREADS=6``, floorplan with the partitions on the track grid) and came out
+at -163.1 ps (-8.4 ns). Its worst endpoints are again the link arbiter's
+``link_*`` registers from ``offer_seen[7]``, which ``place-top-21`` missed by
+59.4 ps on four threads. Setup repair stopped on ``u_ingress/link_meta[6]``
+at -163.8 ps. The link offer's fields still cross the spine in the cycle of
+the pick, and how far depends on where the placer puts the link arbiter, so
+that path must get its own cycle before the top can meet its goal.

@@ -85,3 +85,6 @@ place-top-22,quillwort_bm,global and detailed placement,wip,-300.8,-22877.8,,,,3
 bench-10,quillwort_bm,RTL bench,wip,,,,,,,,12 of 12 in 24.5 s on the bench before bench-9; cells_per_cycle 0.9998; port_gbps 133.14 (135.39 in bench-8); first beat within 8; spill_stall still fails
 bench-11,quillwort_bm,RTL bench,wip,,,,,,,,ingress of place-top-21 with the estimator's reset and sweep-mark copies on the bench of bench-9: 12 of 12 in 26.7 s; cells_per_cycle 0.9998; port_gbps 133.14; four-state passes
 synth-top-9,quillwort_bm,synthesis,wip,,,,,,26258.7,170741,52728 flops; RTL of bench-11; early-top PARTIAL with no failure
+route-port-4,qbm_port,detailed route,4440c16,-42.0,-2438.4,3.0,0,23,5712.4,39994,groute no overflow and SS +1.0 ps; detailed route 10 iterations 1 h 53 min peak 15.6 GB 23 markers; ECO round 1 stopped with DRT-1231 twice (also with neighbours' nets rerouted); views and GDS from the router's database without ECO; utilization 58.3% (make targets-port passes); 4914 hold buffers
+checks-3,qbm_port,scan shift,4440c16,,,,,,,,make scan-shift-port on the routed final.odb of route-port-4: 5 chains (4 clk_half of 1916 flops and 1 clk_core of 180) 0 bits wrong
+place-top-23,quillwort_bm,global and detailed placement,9a6706f,-163.1,-8388.9,,,,36294.7,224171,RTL of bench-11 with THREADS=6: worst u_ingress/link_* <- u_ingress/offer_seen[7] as in place-top-21 (-59.4 ps there at 4 threads); repair stopped on link_meta
