@@ -92,3 +92,29 @@ The routed utilization is 58.5% against the 58% that sizes the outline.
 The 4,914 hold buffers of the repair stage (12% of the cells) are still
 there; they come from the chains' steps between the flops of different
 clock gates (see ``route-port-2``).
+
+Sign-off run
+------------
+
+Run ``signoff-port-2`` is the whole ``signoff run signoff/qbm_port.toml -j 4
+--record`` on those views, in both modes. The checks that had ended when
+this record was written:
+
+.. code-block:: text
+
+   PASS  placement, size, structure, design, crossings, grid, equiv, power, parasitics, corners
+   FAIL  lvs          6 of 7 items passed
+         fail shorts: 9 shorts: VSS to u_admission/_00323_ to u_admission/_02612_, ...
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 401 pins over; worst u_rx/in_data[230]$_DFF_P_/D 0.5105 ns (at most 0.32)
+   FAIL  slack        29 of 30 items passed
+         fail setup/func/SS: -0.042047 ns (at least 0), u_gearbox/data_select[15]$_SDFFE_PN0P_/QN to u_out/word_data[57]$_DFF_P_/D
+
+Sign-off's setup slack equals the flow's own figure after extraction
+(-42.0 ps), and hold passes at every corner. The shorts are the router's
+markers, and the slew and setup misses are what the stopped ECO would have
+repaired. Each is listed in signoff/pending. The machine was shared with
+four other heavy runs, so grid alone took 74 minutes. The drc, routing,
+ir, gatesim, bench, coverage, mutants and record checks were still running
+when the session's runs were ended, so they have no result here and no row
+was written to runs/signoff.csv.

@@ -88,3 +88,5 @@ synth-top-9,quillwort_bm,synthesis,wip,,,,,,26258.7,170741,52728 flops; RTL of b
 route-port-4,qbm_port,detailed route,4440c16,-42.0,-2438.4,3.0,0,23,5712.4,39994,groute no overflow and SS +1.0 ps; detailed route 10 iterations 1 h 53 min peak 15.6 GB 23 markers; ECO round 1 stopped with DRT-1231 twice (also with neighbours' nets rerouted); views and GDS from the router's database without ECO; utilization 58.3% (make targets-port passes); 4914 hold buffers
 checks-3,qbm_port,scan shift,4440c16,,,,,,,,make scan-shift-port on the routed final.odb of route-port-4: 5 chains (4 clk_half of 1916 flops and 1 clk_core of 180) 0 bits wrong
 place-top-23,quillwort_bm,global and detailed placement,9a6706f,-163.1,-8388.9,,,,36294.7,224171,RTL of bench-11 with THREADS=6: worst u_ingress/link_* <- u_ingress/offer_seen[7] as in place-top-21 (-59.4 ps there at 4 threads); repair stopped on link_meta
+mutants-10,quillwort_bm,mutants,9a6706f,,,,,,,,signoff lock design bench mutants -j 6: bench 17 of 17; 29 of 30 and 18 of 20 control caught; survivors 24 (multiplier reset constant; proved by make prove-mutants) 106 and 109 (no test); 1832 s
+signoff-port-2,qbm_port,signoff,4440c16,-42.0,-2425,,,,,,whole run -j 4 on route-port-4 without ECO: lvs 9 shorts; electrical 401 slew pins at SS; slack -42.0 ps; placement size structure design crossings grid equiv power parasitics corners pass; drc routing ir gatesim bench coverage mutants record unfinished when runs were ended
