@@ -566,8 +566,8 @@ The estimator keeps one fence. A new sample replaces the old one, which it
 covers, since counts only grow. Every waiting switch whose drop was written
 before the latest sample is released when that fence is met. A port's
 unfinished packets all have data inside the block (its 16-beat buffer, its
-12 credits' worth of FIFO words and open cells at the top, the spill lanes and
-the next-table write queue), so a port
+12 credits' worth of FIFO words and open cells at the top, the spill lanes,
+the two link request registers and the next-table write queue), so a port
 has well under 32 of them on a path, and 6-bit counters compared modulo 64,
 with a finished count taken as at its fence when it is up to 31 ahead, are
 enough.
@@ -695,12 +695,25 @@ is never lost, because an id sent to a port stays its spare until the next
 cell takes it.
 
 The link request arbiter and the spill lane grant are in the middle of the
-spine. The lane grant answers from the ports' request registers, and the link
-arbiter from a registered copy of the ports' ``offer_valid`` with the offer's
-fields taken straight from the ports' registers, which hold a standing offer
-unchanged. Both register their grant on the way back, so a port sees its
-grant a cycle later, and a port that was just granted is passed over while
-its request registers catch up (one cycle for a lane, two for a link).
+spine. The lane grant answers from the ports' request registers. The link
+arbiter picks from a registered copy of the ports' ``offer_valid`` and
+registers the pick as a one-hot grant. In the next cycle that grant takes the
+granted port's fields from the port's offer registers into the request
+register to the link manager. The offer registers still hold the offer in
+that cycle, because a port clears its offer only after it has seen its grant.
+The pick and the wires that bring the fields along the spine are therefore in
+different cycles, and a link request reaches the link manager two cycles
+after its pick. Both grants are registered on the way back, so a port sees
+its grant a cycle later, and a port that was just granted is passed over
+while its request registers catch up (one cycle for a lane, two for a link).
+
+The control fields of the FIFO's head word (``first``, ``last``, ``sop``,
+``eop``, spill, the start of a spill half, and whether the word holds an id
+and in which bank) are also kept in flops of their own. They are loaded at
+the edge that writes a word into an empty FIFO or that pops the word ahead of
+it, so the choice of what leaves the head, and the credit that follows it,
+start from flops instead of from the FIFO's 12-way read. The copy changes no
+cycle of the FIFO.
 
 The rules that the design relies on are checked every cycle in simulation:
 
@@ -727,6 +740,11 @@ The rules that the design relies on are checked every cycle in simulation:
    * - A link grant answers the port's standing offer, and no port is
        granted in two consecutive cycles.
      - ``qbm_ingress``, ``qbm_ingress_port``
+   * - A link request carries the fields that its port offered when it was
+       picked.
+     - ``qbm_ingress``
+   * - The head's control flops match the FIFO's head word.
+     - ``qbm_ingress_port``
    * - The FIFO's words and the open cells together never pass 12.
      - ``qbm_ingress_port``
 
@@ -751,7 +769,8 @@ is:
    * - 1
      - spine input register
    * - 2
-     - write into the port's FIFO
+     - write into the port's FIFO, and into the head's control flops if the
+       FIFO was empty
    * - 3
      - earliest issue from the FIFO head, credit register
    * - 4

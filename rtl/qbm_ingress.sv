@@ -222,50 +222,49 @@ module qbm_ingress
     end
   end
 
-  // One chain or append request a cycle into the link manager. The pick works on
-  // a registered copy of the ports' offer_valid, and the offer's fields come
-  // straight from the ports' registers, which hold a standing offer unchanged.
-  // A granted port still shows its offer in the copy for two cycles, until its
-  // registered grant has cleared it, so it is passed over in those cycles. The
-  // pass is taken from link_port, because link_gnt is placed by the ports.
+  // Pick one chain or append request a cycle from a registered copy of the
+  // ports' offer_valid. The fields are taken a cycle later through the
+  // registered grant, while the port's offer registers still hold them, so
+  // the pick and the wires along the spine are not on one path.
+  // A granted port shows its offer in the copy for two more cycles and is
+  // passed over in them. The pass is taken from copies beside the arbiter,
+  // because link_gnt is placed by the ports. The pick waits for link_ready,
+  // low only in reset, because a request in flight cannot be held.
   logic [NUM_PORTS-1:0] link_pointer;
-  logic                 link_load;
   logic [NUM_PORTS-1:0] link_pick;
   logic [NUM_PORTS-1:0] offer_seen;
-  logic [1:0]           link_fresh;
-  logic [2:0]           link_port_last;
+  logic                 picked;
+  logic [2:0]           picked_port;
   logic [NUM_PORTS-1:0] link_passed;
 
-  assign link_load   = ~link_valid | link_ready;
-  assign link_passed = (link_fresh[0] ? NUM_PORTS'(1) << link_port : '0)
-                     | (link_fresh[1] ? NUM_PORTS'(1) << link_port_last : '0);
-  assign link_pick   = link_load ? pick_port(offer_seen & ~link_passed, link_pointer) : '0;
+  assign link_passed = (picked ? NUM_PORTS'(1) << picked_port : '0)
+                     | (link_valid ? NUM_PORTS'(1) << link_port : '0);
+  assign link_pick   = link_ready ? pick_port(offer_seen & ~link_passed, link_pointer) : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      link_valid     <= 1'b0;
-      link_pointer   <= '0;
-      link_gnt       <= '0;
-      link_fresh     <= '0;
-      offer_seen     <= '0;
+      link_pointer <= '0;
+      link_gnt     <= '0;
+      offer_seen   <= '0;
+      picked       <= 1'b0;
+      link_valid   <= 1'b0;
     end else begin
       offer_seen <= offer_valid;
       link_gnt   <= link_pick;
-      link_fresh <= {link_fresh[0], link_pick != '0};
-      if (link_load) begin
-        link_valid <= link_pick != '0;
-        if (link_pick != '0) begin
-          link_pointer <= above(link_pick);
-        end
+      picked     <= link_pick != '0;
+      link_valid <= picked;
+      if (link_pick != '0) begin
+        link_pointer <= above(link_pick);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    link_port_last <= link_port;
+    picked_port <= port_number(link_pick);
+    link_port   <= picked_port;
   end
 
-  // select the granted offer through one AND-OR
+  // take the granted port's fields through one AND-OR
   logic                 chosen_append;
   logic [CELL_ID_W-1:0] chosen_prev;
   logic [CELL_ID_W-1:0] chosen_id;
@@ -285,29 +284,48 @@ module qbm_ingress
     chosen_queue  = '0;
     chosen_epoch  = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      chosen_append = chosen_append | (link_pick[p] & offer_append[p]);
-      chosen_prev   = chosen_prev | (link_pick[p] ? offer_prev[p] : '0);
-      chosen_id     = chosen_id | (link_pick[p] ? offer_id[p] : '0);
-      chosen_meta   = chosen_meta | (link_pick[p] ? offer_meta[p] : '0);
-      chosen_tail   = chosen_tail | (link_pick[p] ? offer_tail[p] : '0);
-      chosen_cells  = chosen_cells | (link_pick[p] ? offer_cells[p] : '0);
-      chosen_queue  = chosen_queue | (link_pick[p] ? offer_queue[p] : '0);
-      chosen_epoch  = chosen_epoch | (link_pick[p] ? offer_epoch[p] : '0);
+      chosen_append = chosen_append | (link_gnt[p] & offer_append[p]);
+      chosen_prev   = chosen_prev | (link_gnt[p] ? offer_prev[p] : '0);
+      chosen_id     = chosen_id | (link_gnt[p] ? offer_id[p] : '0);
+      chosen_meta   = chosen_meta | (link_gnt[p] ? offer_meta[p] : '0);
+      chosen_tail   = chosen_tail | (link_gnt[p] ? offer_tail[p] : '0);
+      chosen_cells  = chosen_cells | (link_gnt[p] ? offer_cells[p] : '0);
+      chosen_queue  = chosen_queue | (link_gnt[p] ? offer_queue[p] : '0);
+      chosen_epoch  = chosen_epoch | (link_gnt[p] ? offer_epoch[p] : '0);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (link_load) begin
-      link_append <= chosen_append;
-      link_prev   <= chosen_prev;
-      link_id     <= chosen_id;
-      link_meta   <= chosen_meta;
-      link_tail   <= chosen_tail;
-      link_cells  <= chosen_cells;
-      link_queue  <= chosen_queue;
-      link_epoch  <= chosen_epoch;
-      link_port   <= port_number(link_pick);
+    link_append <= chosen_append;
+    link_prev   <= chosen_prev;
+    link_id     <= chosen_id;
+    link_meta   <= chosen_meta;
+    link_tail   <= chosen_tail;
+    link_cells  <= chosen_cells;
+    link_queue  <= chosen_queue;
+    link_epoch  <= chosen_epoch;
+  end
+
+  // keep the fields that stood at each pick for the check below
+  localparam int OFFER_W = 1 + 3 * CELL_ID_W + META_W + 6 + QUEUE_W + EPOCH_W;
+
+  logic [OFFER_W-1:0] offer_at_pick;
+  logic [OFFER_W-1:0] offer_picked;
+  logic [OFFER_W-1:0] offer_sent;
+
+  always_comb begin
+    offer_at_pick = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (link_pick[p]) begin
+        offer_at_pick = {offer_append[p], offer_append[p] ? CELL_ID_W'(0) : offer_prev[p], offer_id[p], offer_meta[p],
+                         offer_tail[p], offer_cells[p], offer_queue[p], offer_epoch[p]};
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_picked <= offer_at_pick;
+    offer_sent   <= offer_picked;
   end
 
   // Grant a free spill lane to one port a cycle for a whole cell. A port that
@@ -451,7 +469,7 @@ module qbm_ingress
     end
   end
 
-  // check the spare counts, the lane owners and the half counts
+  // check the spare counts, the lanes and the link requests
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -465,7 +483,12 @@ module qbm_ingress
       assert ((lane_owner[0] & lane_owner[1] & {NUM_PORTS{lane_busy[0] & lane_busy[1]}}) == '0);
       assert ((link_pick & link_gnt) == '0);
       assert ((link_pick & ~offer_valid) == '0);
-      assert (!link_fresh[0] || (NUM_PORTS'(1) << link_port) == link_gnt);
+      assert (!picked || (NUM_PORTS'(1) << picked_port) == link_gnt);
+      assert (!link_valid || link_ready);
+      if (link_valid) begin
+        assert ({link_append, link_append ? CELL_ID_W'(0) : link_prev, link_id, link_meta, link_tail, link_cells,
+                 link_queue, link_epoch} == offer_sent);
+      end
     end
   end
 

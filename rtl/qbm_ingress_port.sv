@@ -197,6 +197,73 @@ module qbm_ingress_port
     end
   end
 
+  // Keep the head word's control fields in flops, loaded with the word that
+  // becomes the head, so the decision at the head and the credit start from
+  // flops instead of from the 12-way read. The word written at this edge
+  // becomes the head when the FIFO is left empty, otherwise the next one does.
+  typedef struct packed {
+    logic                 first;
+    logic                 last;
+    logic                 sop;
+    logic                 eop;
+    logic                 spill;
+    logic                 half_start;
+    logic                 bound;
+    logic [NUM_BANKS-1:0] bound_bank;
+  } front_t;
+
+  logic                 front_valid;
+  front_t               front;
+  front_t               front_in;
+  front_t               front_second;
+  logic   [DEPTH-1:0]   second_rd;
+  logic   [3:0]         second_r;
+
+  assign second_rd = {fifo_rd[DEPTH-2:0], fifo_rd[DEPTH-1]};
+
+  always_comb begin
+    front_second = '0;
+    second_r     = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      front_second.first      = front_second.first | (second_rd[i] & fifo[i].first);
+      front_second.last       = front_second.last | (second_rd[i] & fifo[i].last);
+      front_second.sop        = front_second.sop | (second_rd[i] & fifo[i].sop);
+      front_second.eop        = front_second.eop | (second_rd[i] & fifo[i].eop);
+      front_second.spill      = front_second.spill | (second_rd[i] & fifo[i].spill);
+      front_second.half_start = front_second.half_start | (second_rd[i] & (fifo[i].word[1:0] == 2'd0));
+      front_second.bound      = front_second.bound | (second_rd[i] & fifo_bound[i]);
+      second_r                = second_r | (second_rd[i] ? fifo_id[i][3:0] : 4'd0);
+    end
+    front_second.bound_bank = NUM_BANKS'(1) << second_r;
+  end
+
+  always_comb begin
+    front_in.first      = in_entry.first;
+    front_in.last       = in_entry.last;
+    front_in.sop        = in_entry.sop;
+    front_in.eop        = in_entry.eop;
+    front_in.spill      = in_entry.spill;
+    front_in.half_start = in_entry.word[1:0] == 2'd0;
+    front_in.bound      = bind_now;
+    front_in.bound_bank = spare_bank_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      front_valid <= 1'b0;
+    end else begin
+      front_valid <= in_valid | (fifo_count > (PW+1)'(1)) | ((fifo_count == (PW+1)'(1)) & ~pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop ? fifo_count == (PW+1)'(1) : fifo_count == '0) begin
+      front <= front_in;
+    end else if (pop) begin
+      front <= front_second;
+    end
+  end
+
   // open cell
   logic [4:0]           open_k;
   logic [NUM_BANKS-1:0] open_bank;
@@ -268,30 +335,30 @@ module qbm_ingress_port
   logic                 new_cell;
   logic                 pop_return;
 
-  assign drop_head  = head_valid & dropping_q & ~(head.first & head.sop);
-  assign chip_head  = head_valid & ~drop_head & ~head.spill;
-  assign spill_head = head_valid & ~drop_head & head.spill;
+  assign drop_head  = front_valid & dropping_q & ~(front.first & front.sop);
+  assign chip_head  = front_valid & ~drop_head & ~front.spill;
+  assign spill_head = front_valid & ~drop_head & front.spill;
 
-  assign head_id     = head_bound ? head_bound_id : spare_q;
-  assign target_bank = ~head.first ? open_bank : head_bound ? NUM_BANKS'(1) << head_id[3:0] : spare_bank_q;
+  assign head_id     = front.bound ? head_bound_id : spare_q;
+  assign target_bank = ~front.first ? open_bank : front.bound ? front.bound_bank : spare_bank_q;
 
-  assign issue_ready = chip_head & (~head.first | head_bound | spare_valid);
+  assign issue_ready = chip_head & (~front.first | front.bound | spare_valid);
   assign issue_slot  = target_bank & slot_free;
   assign issue_now   = issue_ready & (issue_slot != '0);
-  assign cut_head    = chip_head & head.first & ~head_bound & ~spare_valid & empty_seen;
-  assign discard_now = cut_head & head.sop;
-  assign cut_now     = cut_head & ~head.sop;
-  assign spill_now   = spill_head & own_valid & ((head.word[1:0] != 2'd0) | space_seen[own_lane]);
+  assign cut_head    = chip_head & front.first & ~front.bound & ~spare_valid & empty_seen;
+  assign discard_now = cut_head & front.sop;
+  assign cut_now     = cut_head & ~front.sop;
+  assign spill_now   = spill_head & own_valid & (~front.half_start | space_seen[own_lane]);
 
   assign pop        = issue_now | cut_head | spill_now | drop_head;
-  assign new_cell   = (issue_now & head.first) | cut_now;
+  assign new_cell   = (issue_now & front.first) | cut_now;
   assign pop_return = pop & ~new_cell;
 
   // drop the rest of a packet that was cut or discarded
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dropping_q <= 1'b0;
-    end else if (pop && head.last && head.eop) begin
+    end else if (pop && front.last && front.eop) begin
       dropping_q <= 1'b0;
     end else if (cut_head) begin
       dropping_q <= 1'b1;
@@ -313,14 +380,14 @@ module qbm_ingress_port
   always_ff @(posedge clk) begin
     if (issue_now) begin
       issue_data <= head.data;
-      issue_addr <= {head.first ? head_id[8:4] : open_k, head.word};
+      issue_addr <= {front.first ? head_id[8:4] : open_k, head.word};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (issue_now && target_bank[b]) begin
-        slot_cell[b] <= head.first ? tail_q : open_cell;
+        slot_cell[b] <= front.first ? tail_q : open_cell;
       end
     end
   end
@@ -329,7 +396,7 @@ module qbm_ingress_port
   always_ff @(posedge clk) begin
     if (issue_now) begin
       open_bank <= {target_bank[NUM_BANKS-2:0], target_bank[NUM_BANKS-1]};
-      if (head.first) begin
+      if (front.first) begin
         open_k    <= head_id[8:4];
         open_cell <= tail_q;
       end
@@ -341,9 +408,9 @@ module qbm_ingress_port
   logic unbound_in;
   logic unbound_out;
 
-  assign spare_take  = (issue_now & head.first & ~head_bound) | bind_now;
+  assign spare_take  = (issue_now & front.first & ~front.bound) | bind_now;
   assign unbound_in  = in_valid & in_entry.first & ~in_entry.spill & ~bind_now;
-  assign unbound_out = pop & head.first & ~head.spill & ~head_bound;
+  assign unbound_out = pop & front.first & ~front.spill & ~front.bound;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -379,12 +446,12 @@ module qbm_ingress_port
       spill_lane  <= own_lane;
       spill_data  <= head.data;
       spill_word  <= head.word;
-      spill_last  <= head.last;
-      spill_eop   <= head.eop;
+      spill_last  <= front.last;
+      spill_eop   <= front.eop;
       spill_abort <= head.aborted;
       spill_bytes <= head.bytes;
-      if (head.first) begin
-        spill_sop   <= head.sop;
+      if (front.first) begin
+        spill_sop   <= front.sop;
         spill_queue <= head.queue_number;
         spill_epoch <= head.epoch;
       end
@@ -405,11 +472,11 @@ module qbm_ingress_port
         own_valid <= 1'b1;
         own_lane  <= lane_grant_lane;
         last_lane <= lane_grant_lane;
-      end else if (spill_now && head.last) begin
+      end else if (spill_now && front.last) begin
         own_valid <= 1'b0;
       end
-      outstanding <= outstanding + 3'(spill_now & head.first) - 3'(cell_done);
-      lane_req    <= spill_head & head.first & ~own_valid & ~lane_grant;
+      outstanding <= outstanding + 3'(spill_now & front.first) - 3'(cell_done);
+      lane_req    <= spill_head & front.first & ~own_valid & ~lane_grant;
       lane_ok[0]  <= (outstanding == '0) | ~last_lane;
       lane_ok[1]  <= (outstanding == '0) | last_lane;
     end
@@ -613,18 +680,18 @@ module qbm_ingress_port
 
   always_ff @(posedge clk) begin
     if (new_cell) begin
-      cell_sop[tail_q]   <= head.sop;
+      cell_sop[tail_q]   <= front.sop;
       cell_cut[tail_q]   <= cut_now;
       cell_id[tail_q]    <= head_id;
       cell_queue[tail_q] <= head.queue_number;
       cell_epoch[tail_q] <= head.epoch;
       cell_ended[tail_q] <= 1'b0;
     end
-    if (issue_now && head.last) begin
-      cell_ended[head.first ? tail_q : open_cell] <= 1'b1;
-      cell_eop[head.first ? tail_q : open_cell]   <= head.eop;
-      cell_abort[head.first ? tail_q : open_cell] <= head.aborted;
-      cell_bytes[head.first ? tail_q : open_cell] <= head.bytes;
+    if (issue_now && front.last) begin
+      cell_ended[front.first ? tail_q : open_cell] <= 1'b1;
+      cell_eop[front.first ? tail_q : open_cell]   <= front.eop;
+      cell_abort[front.first ? tail_q : open_cell] <= head.aborted;
+      cell_bytes[front.first ? tail_q : open_cell] <= head.bytes;
     end
   end
 
@@ -682,7 +749,7 @@ module qbm_ingress_port
       written_next[tail_q] = '0;
     end
     if (issue_now) begin
-      issued_next[head.first ? tail_q : open_cell] = issued_next[head.first ? tail_q : open_cell] + 5'd1;
+      issued_next[front.first ? tail_q : open_cell] = issued_next[front.first ? tail_q : open_cell] + 5'd1;
     end
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (freed[b]) begin
@@ -703,13 +770,19 @@ module qbm_ingress_port
         assert (cell_ended[head_q] && check_issued[head_q] == check_written[head_q]);
       end
       assert (!(in_valid && fifo_count == (PW+1)'(DEPTH) && !pop));
-      assert (!(pop && head_bound && !issue_now));
+      assert (!(pop && front.bound && !issue_now));
+      assert (front_valid == head_valid);
+      if (head_valid) begin
+        assert (front.first == head.first && front.last == head.last && front.sop == head.sop && front.eop == head.eop);
+        assert (front.spill == head.spill && front.half_start == (head.word[1:0] == 2'd0) && front.bound == head_bound);
+        assert (!front.bound || front.bound_bank == NUM_BANKS'(1) << head_bound_id[3:0]);
+      end
       assert (fifo_count + count_q <= (PW+1)'(DEPTH));
       assert (!(new_cell && count_q == (PW+1)'(DEPTH) && !head_release));
       assert ((freed & ~busy) == '0);
       assert (!issue_now || (target_bank & (target_bank - 1'b1)) == '0);
       assert (!(spare_load && spare_valid && !spare_take));
-      assert (!(spill_now && !head.first && !own_valid));
+      assert (!(spill_now && !front.first && !own_valid));
       assert (!(lane_grant && own_valid));
       assert (!(lane_grant && outstanding != '0 && lane_grant_lane != last_lane));
       if (link_gnt) begin

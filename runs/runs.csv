@@ -90,3 +90,6 @@ checks-3,qbm_port,scan shift,4440c16,,,,,,,,make scan-shift-port on the routed f
 place-top-23,quillwort_bm,global and detailed placement,9a6706f,-163.1,-8388.9,,,,36294.7,224171,RTL of bench-11 with THREADS=6: worst u_ingress/link_* <- u_ingress/offer_seen[7] as in place-top-21 (-59.4 ps there at 4 threads); repair stopped on link_meta
 mutants-10,quillwort_bm,mutants,9a6706f,,,,,,,,signoff lock design bench mutants -j 6: bench 17 of 17; 29 of 30 and 18 of 20 control caught; survivors 24 (multiplier reset constant; proved by make prove-mutants) 106 and 109 (no test); 1832 s
 signoff-port-2,qbm_port,signoff,4440c16,-42.0,-2425,,,,,,whole run -j 4 on route-port-4 without ECO: lvs 9 shorts; electrical 401 slew pins at SS; slack -42.0 ps; placement size structure design crossings grid equiv power parasitics corners pass; drc routing ir gatesim bench coverage mutants record unfinished when runs were ended
+synth-top-10,quillwort_bm,synthesis,wip,,,,,,26359.7,170900,52887 flops; link fields taken a cycle after the pick and the FIFO head's control fields in flops; early-top PARTIAL with no failure
+bench-12,quillwort_bm,RTL bench,wip,,,,,,,,RTL of place-top-24: 12 of 12 in 22.1 s; cells_per_cycle 0.9998; port_gbps 133.14; first beat within 8; four-state passes
+place-top-24,quillwort_bm,global and detailed placement,wip,-20.2,-156.0,,,,36374.3,224533,44 failing endpoints and none beyond -44.4; worst u_link/stat_count <- u_apb_bridge/stat_addr; link_* +51.4 ps and credit +40.8 ps

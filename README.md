@@ -19,29 +19,30 @@ what is seen at the pins and registers is in doc/interface.rst.
 
 The design is not signed off. Figures come from the runs named, recorded in
 runs/, at the commits that runs/runs.csv gives. The RTL figures are those of
-commit 9a6706f.
+commit 9a6706f, except those of bench-12, synth-top-10 and place-top-24,
+which were made on the ingress that runs/place-top-24.rst describes.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels | partition: lvs (9 shorts), electrical (slew) and slack (-42.0 ps) fail, ten checks pass, the rest did not finish in the session; top: not run whole; lock, design, bench and mutants pass in CI | signoff-port-2, CI |
-| bench runs | 12 of 12 pass, under 40 s | 12 of 12, 26.7 s | bench-11 |
+| bench runs | 12 of 12 pass, under 40 s | 12 of 12, 22.1 s | bench-12 |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 90% | mutants-10 |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 95% | mutants-7 |
 | RTL coverage, lines and branches | 90% | top 99.86%, 98.94% and partition 99.57%, 98.89% on the ingress before 797c2c6; not measured since | coverage-top-2, coverage-port-3 |
-| `cells_per_cycle` | at least 1.0 | 0.9998 in the 4,096-cycle window | bench-11 |
-| `port_gbps` | at least 100 | 133.14 | bench-11 |
+| `cells_per_cycle` | at least 1.0 | 0.9998 in the 4,096-cycle window | bench-12 |
+| `port_gbps` | at least 100 | 133.14 | bench-12 |
 | line rate, paced sources, 72 to 9,216 bytes | ready never falls | never falls | bench-10, line_rate and line_rate_long |
 | ready while the spill port stalls | ready never falls | falls for about 2,550 clk_half cycles | bench-10, spill_stall |
-| first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-11 |
+| first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-12 |
 | partition cells | 21,000 planned, 63,000 size bar | 31,201 synthesized; 39,994 routed | synth-port-2, route-port-4 |
-| top cells | 19,000 planned, 57,000 size bar | 170,741 | synth-top-9 |
+| top cells | 19,000 planned, 57,000 size bar | 170,900 | synth-top-10 |
 | partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +10.4 ps placed; -42.0 ps routed, no ECO | place-port-3, route-port-4 |
 | partition utilization | 58% | 58.3% routed | route-port-4 (make targets-port) |
-| top setup at placement, SS | within 5% of 889 ps (-44.4 ps) | -75.3 ps | place-top-21 |
+| top setup at placement, SS | within 5% of 889 ps (-44.4 ps) | -20.2 ps | place-top-24 |
 | channels between partitions | at most 10 um | 9.984 um, on the M4 track grid | place-top-18 |
 | SLVT share | at most 35% of cells | top 19.5%; the partition uses none | checks-1, route-port-4 |
 | scan shift through every chain | no bit wrong | 0 wrong: 5 partition chains on the routed netlist, 72 top chains at placement | checks-3, checks-1 |
-| four-state reset simulation | no unknown control output, aligned divided clocks | passes | bench-11, CI |
+| four-state reset simulation | no unknown control output, aligned divided clocks | passes | bench-12, CI |
 | clock insertion, skew | 715 ps, 100 ps | partition trees 354 ps at SS; top clk_core registers 673.4 ps mean, 895.1 ps max, related skew up to 256 ps | route-port-4, cts-top-9 |
 | static IR drop | 0.5% partition, 2.5% top | partition 0.81% VDD on the earlier outline; not measured on route-port-4 | signoff-port-1 |
 
@@ -53,22 +54,16 @@ checks of the link pipeline and the epoch rule (`make model`), mutants above
 their bars at both levels, the constraints of both levels and both modes
 (the multicycle on `scan_en` and `test_mode` is held by testbench
 assertions), synthesis of both levels with clock gates, both levels through
-placement with scan chains, the partition through detailed routing to GDS
+placement with scan chains, the top's setup goal at placement
+(place-top-24, at 4 threads), the partition through detailed routing to GDS
 and timing views, and the project's four-state, scan shift and target
 scripts. `NUM_BANKS` is set to 12 (doc/specification.rst, bank count).
 
 Open, each listed in signoff/pending or in doc/design_review.rst:
 
-- The top's placed timing is 30.9 ps short of the 5% goal on clk_core
-  (place-top-21). The ingress now keeps a 12-word FIFO a port and one write
-  slot a port beside every bank, which took the top from -277.8 ps to
-  -75.3 ps. The seven endpoints beyond the goal are a port's credit register
-  (14 gates of its own logic), the link arbiter's offer fields, and two
-  estimator paths that 9a6706f splits; no placement of 9a6706f was finished
-  when this was written.
 - `portP_ready` falls while the spill port stalls (`spill_stall`, not a
   listed run).
-- The top is 170,741 cells against its size bar of 57,000, mostly flops
+- The top is 170,900 cells against its size bar of 57,000, mostly flops
   with their inverters and the write slots beside the banks
   (doc/specification.rst, cell counts).
 - The partition's timing ECO after routing stops with DRT-1231 (a pin with
