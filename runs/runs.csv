@@ -93,3 +93,9 @@ signoff-port-2,qbm_port,signoff,4440c16,-42.0,-2425,,,,,,whole run -j 4 on route
 synth-top-10,quillwort_bm,synthesis,wip,,,,,,26359.7,170900,52887 flops; link fields taken a cycle after the pick and the FIFO head's control fields in flops; early-top PARTIAL with no failure
 bench-12,quillwort_bm,RTL bench,wip,,,,,,,,RTL of place-top-24: 12 of 12 in 22.1 s; cells_per_cycle 0.9998; port_gbps 133.14; first beat within 8; four-state passes
 place-top-24,quillwort_bm,global and detailed placement,wip,-20.2,-156.0,,,,36374.3,224533,44 failing endpoints and none beyond -44.4; worst u_link/stat_count <- u_apb_bridge/stat_addr; link_* +51.4 ps and credit +40.8 ps
+bench-13,quillwort_bm,RTL bench,wip,,,,,,,,12 of 12 runs pass in 21.4 s (make sim THREADS=3; 26.7 s on 35a9a65); reset_alone drops into every queue after its core reset and checks all 512 DROP_PACKETS against the model; reset_phase holds rst_apb_n over part of a sweep and needs class 5 to keep spilling; cells_per_cycle 0.9998; port_gbps 133.14
+mutants-11,quillwort_bm,mutant netlist runs of 106 109 28 91,wip,,,,,,,,netlist of mutants-10 with the bench of bench-13: 106 caught by reset_alone and 109 by reset_phase; 28 and 91 still caught by reset_alone; both runs pass with no mutant
+coverage-top-3,quillwort_bm,RTL coverage,wip,,,,,,,,signoff coverage passes on the bench of bench-13: lines 99.85% (1943 of 1946) and branches 99.03% (711 of 718); the spill threshold from SPILL_DELAY times the rate is never above its floor; 938 s
+coverage-port-4,qbm_port,RTL coverage,wip,,,,,,,,signoff coverage passes on the bench of bench-13: lines 99.57% (231 of 232) and branches 98.89% (89 of 90); 1048 s
+mutants-12,quillwort_bm,mutants,wip,,,,,,,,signoff lock design bench mutants -j 3 on the bench of bench-13: bench 17 of 17 with 23.2 s of simulation; 29 of 30 and 20 of 20 control caught; draw of mutants-10; survivor 24 (proved by make prove-mutants; not run again); 2526 s
+mutants-13,qbm_port,mutants,wip,,,,,,,,signoff lock design bench mutants -j 3 on the bench of bench-13: bench 16 of 16 with 18.8 s of simulation; 28 of 30 and 18 of 20 control caught; survivors 7 25 93 (proved as in mutants-7) and 91 (truncation at buffer entry 4; caught by spill in mutants-7; survives the bench of 35a9a65 as well; no test); 2222 s

@@ -2832,31 +2832,6 @@ module qbm_tb;
     return 1;
   endfunction
 
-  // After a core reset every dropped-packet counter reads 0, except where the new traffic drops.
-  task automatic expect_counters_clear();
-    logic [31:0] value;
-    int reads = 0;
-    int stale = 0;
-    note("reading every DROP_PACKETS counter after the core reset");
-    for (int p = 0; p < NUM_PORTS; p++)
-      for (int q = 0; q < NUM_QUEUES; q++) begin
-        bit streamed = 0;
-        foreach (stream_queues[p][i])
-          if (stream_on[p] && stream_queues[p][i] == q)
-            streamed = 1;
-        if (streamed || model.used(p, q))
-          continue;
-        core_value(reg_drop_packets(p, q), value);
-        reads++;
-        if (value != 0) begin
-          stale++;
-          if (stale <= 8)
-            fail($sformatf("DROP_PACKETS of port %0d queue %0d reads %0d after the core reset", p, q, value));
-        end
-      end
-    note($sformatf("%0d counters read, %0d not cleared", reads, stale));
-  endtask
-
   task automatic run_reset_alone();
     int queues[$];
     logic [31:0] data;
@@ -2867,7 +2842,9 @@ module qbm_tb;
     bit ok;
     int must_drop = 0;
     int count_probes[$] = '{0, 44, 63};
+    int all_queues[$];
     void'(queue_list(0, 8, 1, queues));
+    void'(queue_list(0, NUM_QUEUES, 1, all_queues));
     egress(queues);
     for (int p = 0; p < 4; p++) begin
       stream_min[p] = 64;
@@ -2921,11 +2898,22 @@ module qbm_tb;
     core_read(REG_FREE_COUNT, value, ok);
     note($sformatf("core read right after the release %s", ok ? "returned a value" : "ended with pslverr"));
     wait_release(100);
-    expect_counters_clear();
     expect_reg(REG_BUF_LOW, 1023);
     expect_reg(REG_CONTROL, 4);
     expect_reg(REG_SPILL_LOW, 32'h3F);
     wait_cycles(settings_grace + 600);
+
+    // The final counter check reads every DROP_PACKETS counter that the model expects to count, so after
+    // this second drop into every queue all 512 must match the model. A counter that the reset did not
+    // clear reads one too many, and one that no longer counts reads 0.
+    note("every port drops a one-beat packet to each of the 64 queues again");
+    fate_of(all_queues, core_cycle, FATE_DROP);
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int q = 0; q < NUM_QUEUES; q++)
+        send(p, q, 20);
+    for (int i = 0; i < 2000 && !jobs_done(); i++)
+      tick();
+    wait_cycles(100);
 
     note("rst_apb_n alone in mid-traffic, with a read on the bus during it");
     fork
@@ -3203,6 +3191,87 @@ module qbm_tb;
       reg_write(reg_drop_floor(c), 16'hFFFF);
   endtask
 
+  // Settings copy across rst_apb_n. Sweep k after a release starts 256k cycles after the release edge and
+  // takes its snapshot within 8 pclk cycles (90 clk_core cycles), so rst_apb_n held from cycle 110 to 240 of
+  // a sweep must not reach the spill floors that the clk_core family uses before the next sweep. Queues 37,
+  // 45 and 53 of class 5 are visited in that time and must keep spilling until their next visits. The
+  // visit times come from PHASE_FIRST_DROP, which was measured on the RTL.
+  localparam int COPY_ASSERT = 110;
+  localparam int COPY_RELEASE = 240;
+  int copy_queues[$] = '{37, 45, 53};
+  int copy_seq [3];
+
+  function automatic longint visit_at(longint sweep_start, int queue);
+    return sweep_start + PHASE_FIRST_DROP - 4 * (PHASE_QUEUE - queue);
+  endfunction
+
+  task automatic settings_copy_case();
+    longint sweep_start;
+    longint asserted;
+    longint released;
+    note("settings copy: class 5 spills from one cell, queues 37, 45 and 53 take one cell each");
+    reg_write(REG_SPILL_LOW, 32'hFF);
+    reg_write(reg_spill_floor(5), 0);
+    wait_cycles(settings_grace);
+    spill_allow(copy_queues);
+    fate_of(copy_queues, core_cycle, FATE_ANY);
+    foreach (copy_queues[i])
+      send(5 + i, copy_queues[i], 64);
+    wait_sources(400);
+    foreach (copy_queues[i])
+      wait_state(copy_queues[i], STATE_SPILL, 3 * SWEEP_CYCLES + 200);
+
+    // queue a one-beat packet a queue for just after its visit in the next whole sweep
+    sweep_start = release_cycle + SWEEP_CYCLES * ((core_cycle + 20 - release_cycle) / SWEEP_CYCLES + 1);
+    foreach (copy_queues[i]) begin
+      int port = 5 + i;
+      int queue = copy_queues[i];
+      job_t job = make_job(queue, 16);
+      job.not_before = visit_at(sweep_start, queue) + 8;
+      copy_seq[i] = next_seq[port];
+      jobs[port].push_back(job);
+      model.set_fate(queue, visit_at(sweep_start, queue) + 4, FATE_SPILL);
+      model.set_fate(queue, visit_at(sweep_start + SWEEP_CYCLES, queue) - 4, FATE_ANY);
+    end
+
+    // assert and release clear of the APB master's drive and sample points
+    while (core_cycle < sweep_start + COPY_ASSERT)
+      tick();
+    @(posedge pclk);
+    #(5.0);
+    rst_apb_n = 0;
+    asserted = core_cycle - sweep_start;
+    while (core_cycle < sweep_start + COPY_RELEASE)
+      tick();
+    @(posedge pclk);
+    #(5.0);
+    rst_apb_n = 1;
+    apb_release_time = $realtime;
+    released = core_cycle - sweep_start;
+    note($sformatf("settings copy: rst_apb_n low from cycle %0d to %0d of the sweep that starts at %0d", asserted,
+                   released, sweep_start));
+    wait_sources(600);
+    expect_reg(reg_spill_floor(5), 32'hFFFF);
+  endtask
+
+  // After the drain: each of the three packets was spilled whole.
+  function automatic void check_settings_copy();
+    string outcome = "";
+    foreach (copy_queues[i]) begin
+      qbm_packet packet;
+      if (!model.by_seq[5 + i].exists(copy_seq[i])) begin
+        fail($sformatf("settings copy: the packet to queue %0d was never sent", copy_queues[i]));
+        continue;
+      end
+      packet = model.by_seq[5 + i][copy_seq[i]];
+      outcome = {outcome, $sformatf(" queue %0d %s,", copy_queues[i], packet.seen ? model.path_name(packet.path) :
+                                    "dropped")};
+      if (!packet.seen || packet.path != PATH_SPILL)
+        fail($sformatf("settings copy: queue %0d left spill in the sweep of rst_apb_n", copy_queues[i]));
+    end
+    note($sformatf("settings copy:%s", outcome));
+  endfunction
+
   task automatic run_reset_phase();
     int onchip[$] = '{0, 2, 3, 4, 5, 6};
     note("class 1 spills once occupied, ports 6 and 7 feed queues 17 and 25");
@@ -3238,8 +3307,10 @@ module qbm_tb;
     sweep_phase_case(17);
     reg_write(reg_drop_floor(7), 16'hFFFF);
     table_reset_case();
+    settings_copy_case();
     drain(20000);
     check_counters();
+    check_settings_copy();
   endtask
 
   // Run: spill_stall, the stall rounds of spill with ready watched, kept out of the listed runs because
