@@ -99,3 +99,7 @@ coverage-top-3,quillwort_bm,RTL coverage,wip,,,,,,,,signoff coverage passes on t
 coverage-port-4,qbm_port,RTL coverage,wip,,,,,,,,signoff coverage passes on the bench of bench-13: lines 99.57% (231 of 232) and branches 98.89% (89 of 90); 1048 s
 mutants-12,quillwort_bm,mutants,wip,,,,,,,,signoff lock design bench mutants -j 3 on the bench of bench-13: bench 17 of 17 with 23.2 s of simulation; 29 of 30 and 20 of 20 control caught; draw of mutants-10; survivor 24 (proved by make prove-mutants; not run again); 2526 s
 mutants-13,qbm_port,mutants,wip,,,,,,,,signoff lock design bench mutants -j 3 on the bench of bench-13: bench 16 of 16 with 18.8 s of simulation; 28 of 30 and 18 of 20 control caught; survivors 7 25 93 (proved as in mutants-7) and 91 (truncation at buffer entry 4; caught by spill in mutants-7; survives the bench of 35a9a65 as well; no test); 2222 s
+bench-14,quillwort_bm,RTL bench,87be952,,,,,,,,RTL of c7f56df with the bench of 87be952: 12 of 12 in 18.8 s (make sim THREADS=4); cells_per_cycle 0.9998; port_gbps 133.14; first beat within 8; make fourstate passes
+mutants-14,quillwort_bm,mutants,87be952,,,,,,,,signoff lock design bench mutants -j 4 --record: bench 17 of 17; 29 of 30 and 20 of 20 control caught; survivor 24 (proved by make prove-mutants on the earlier RTL); 2207 s
+mutants-15,qbm_port,mutants,87be952,,,,,,,,signoff lock design bench mutants -j 3 --record: bench 16 of 16; 28 of 30 and 18 of 20 control caught; survivors 7 25 93 (proved) and 91 (no test: a truncated packet at buffer entry 4 without its end mark); 1925 s
+signoff-port-3,qbm_port,signoff,35a9a65,-42.0,-2425,3.0,,19,5712.4,39994,whole run -j 3 --record on route-port-4 without ECO: SIGNOFF FAIL; failed gatesim (bench judges the forwarded clocks before the first reset) routing (11 shorts) drc (2 M4.AUX.3); open lvs slack electrical; 20 pass; IR 0.347%; 2.758 mW; 2 h 21 min
