@@ -73,7 +73,7 @@ $(eval $(call content_stamp,floorplan-port,flow/scripts/port_floorplan.tcl flow/
 $(eval $(call content_stamp,pdn-port,flow/scripts/port_pdn.tcl $(LOAD_SCRIPTS)))
 $(eval $(call content_stamp,scan-port,flow/scripts/scan.tcl $(PORT_STAGE)))
 $(eval $(call content_stamp,place-port,flow/scripts/place.tcl $(PORT_STAGE)))
-$(eval $(call content_stamp,cts-port,flow/scripts/cts.tcl $(PORT_STAGE)))
+$(eval $(call content_stamp,cts-port,flow/scripts/cts.tcl flow/scripts/scan_reorder.tcl $(PORT_STAGE)))
 $(eval $(call content_stamp,repair-port,flow/scripts/repair.tcl flow/scripts/timing_report.tcl $(PORT_STAGE)))
 $(eval $(call content_stamp,groute-port,flow/scripts/global_route.tcl flow/scripts/timing_report.tcl $(PORT_STAGE)))
 $(eval $(call content_stamp,droute-port,flow/scripts/detailed_route.tcl $(PORT_STAGE)))

@@ -103,3 +103,8 @@ bench-14,quillwort_bm,RTL bench,87be952,,,,,,,,RTL of c7f56df with the bench of 
 mutants-14,quillwort_bm,mutants,87be952,,,,,,,,signoff lock design bench mutants -j 4 --record: bench 17 of 17; 29 of 30 and 20 of 20 control caught; survivor 24 (proved by make prove-mutants on the earlier RTL); 2207 s
 mutants-15,qbm_port,mutants,87be952,,,,,,,,signoff lock design bench mutants -j 3 --record: bench 16 of 16; 28 of 30 and 18 of 20 control caught; survivors 7 25 93 (proved) and 91 (no test: a truncated packet at buffer entry 4 without its end mark); 1925 s
 signoff-port-3,qbm_port,signoff,35a9a65,-42.0,-2425,3.0,,19,5712.4,39994,whole run -j 3 --record on route-port-4 without ECO: SIGNOFF FAIL; failed gatesim (bench judges the forwarded clocks before the first reset) routing (11 shorts) drc (2 M4.AUX.3); open lvs slack electrical; 20 pass; IR 0.347%; 2.758 mW; 2 h 21 min
+cts-port-5,qbm_port,tree and repair,wip,3.1,0.0,10.6,,,,,experiment on route-port-4's placement: 75 delay buffers ahead of early clock gates (gated means -7.2 to +17.8 ps from the free registers'); hold buffers 5518 against 4914; not kept
+cts-port-6,qbm_port,tree and repair,wip,,,,,,,,experiment: chains reordered after the tree with the leaves in the median order of their registers; 1627 hold buffers; not routed; not kept
+cts-port-7,qbm_port,tree repair and global route,wip,,,,95,,,,experiment: leaves and their parents in median order; 709 hold buffers; chains 49886 um against 25124; global route overflow 95 (GRT-0116); not kept
+cts-port-8,qbm_port,tree repair and global route,wip,3.8,0.0,9.2,13,,,,experiment: parents in median order and leaves by nearest neighbour; 877 hold buffers; chains 40165 um; global route overflow 13 at x = 44.5 um (GRT-0116); not kept
+route-port-5,qbm_port,tree repair and global route,wip,-35.4,-1676.7,,0,,,36624,chains reordered leaf by leaf by nearest neighbour with run reversal: 2156 hold buffers against 4914; chains 31736 um against 25124; first global route 0 overflow at 42.73%; the incremental pass after repair did not end in 40 minutes twice (margins 40 ps and 10 ps) and was stopped; kept as the option scan_leaf_order, off

@@ -141,7 +141,22 @@ if {$rerouted == 0} {
   # previous run left, so it gets its own iteration limit.
   global_route -end_incremental -congestion_report_file $level_build/reports/congestion_eco_$round.rpt
   set route_options [expr {[info exists eco_route_end_iteration] ? [list -droute_end_iter $eco_route_end_iteration] : {}}]
-  detailed_route -output_drc $drc_report {*}$route_options -verbose 1
+  # The router can stop with DRT-1231 on a pin whose net kept its wires
+  # (route-port-4, twice). Then every signal and clock wire is destroyed and
+  # the whole partition is routed again on its guides.
+  if {[catch {detailed_route -output_drc $drc_report {*}$route_options -verbose 1} message]} {
+    if {![string match {*DRT-1231*} $message]} { error $message }
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+    puts "eco: the router stopped with DRT-1231, $destroyed nets routed again on their guides"
+    detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+  }
 }
 puts "eco: [count_markers $drc_report] violations left by the router"
 
