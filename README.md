@@ -18,22 +18,24 @@ what is seen at the pins and registers is in doc/interface.rst.
 ## Targets and results
 
 The design is not signed off. Figures come from the runs named, recorded in
-runs/, at the commits that runs/runs.csv gives. The RTL figures are those of
-commit 9a6706f, except those of bench-12, synth-top-10 and place-top-24,
-which were made on the ingress that runs/place-top-24.rst describes.
+runs/, at the commits that runs/runs.csv gives. The RTL and bench figures
+are those of commit 87be952 (bench-14, mutants-14 and mutants-15), except
+where a row names an earlier run. The partition's layout figures come from
+route-port-4 and its whole sign-off run signoff-port-3. runs/signoff.csv is
+written by `signoff run --record`, which later runs compare with.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | partition: lvs (9 shorts), electrical (slew) and slack (-42.0 ps) fail, ten checks pass, the rest did not finish in the session; top: not run whole; lock, design, bench and mutants pass in CI | signoff-port-2, CI |
-| bench runs | 12 of 12 pass, under 40 s | 12 of 12, 22.1 s | bench-12 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 90% | mutants-10 |
-| mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 95% | mutants-7 |
-| RTL coverage, lines and branches | 90% | top 99.86%, 98.94% and partition 99.57%, 98.89% on the ingress before 797c2c6; not measured since | coverage-top-2, coverage-port-3 |
-| `cells_per_cycle` | at least 1.0 | 0.9998 in the 4,096-cycle window | bench-12 |
-| `port_gbps` | at least 100 | 133.14 | bench-12 |
+| sign-off | SIGNOFF PASS at both levels | partition, whole run: 20 checks pass; gatesim, routing and drc fail; lvs (9 shorts), slack (-42.0 ps) and electrical (slew) are pending; top: not run whole; lock, design, bench and mutants pass | signoff-port-3, mutants-14 |
+| bench runs | 12 of 12 pass, under 40 s | 12 of 12, 18.8 s | bench-14 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 100% | mutants-14 |
+| mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 90% | mutants-15 |
+| RTL coverage, lines and branches | 90% | top 99.85%, 99.03% and partition 99.57%, 98.89%, on the RTL before c7f56df | coverage-top-3, coverage-port-4 |
+| `cells_per_cycle` | at least 1.0 | 0.9998 in the 4,096-cycle window | bench-14 |
+| `port_gbps` | at least 100 | 133.14 | bench-14 |
 | line rate, paced sources, 72 to 9,216 bytes | ready never falls | never falls | bench-10, line_rate and line_rate_long |
 | ready while the spill port stalls | ready never falls | falls for about 2,550 clk_half cycles | bench-10, spill_stall |
-| first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-12 |
+| first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-14 |
 | partition cells | 21,000 planned, 63,000 size bar | 31,201 synthesized; 39,994 routed | synth-port-2, route-port-4 |
 | top cells | 19,000 planned, 57,000 size bar | 170,900 | synth-top-10 |
 | partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +10.4 ps placed; -42.0 ps routed, no ECO | place-port-3, route-port-4 |
@@ -42,9 +44,9 @@ which were made on the ingress that runs/place-top-24.rst describes.
 | channels between partitions | at most 10 um | 9.984 um, on the M4 track grid | place-top-18 |
 | SLVT share | at most 35% of cells | top 19.5%; the partition uses none | checks-1, route-port-4 |
 | scan shift through every chain | no bit wrong | 0 wrong: 5 partition chains on the routed netlist, 72 top chains at placement | checks-3, checks-1 |
-| four-state reset simulation | no unknown control output, aligned divided clocks | passes | bench-12, CI |
+| four-state reset simulation | no unknown control output, aligned divided clocks | passes | bench-14, CI |
 | clock insertion, skew | 715 ps, 100 ps | partition trees 354 ps at SS; top clk_core registers 673.4 ps mean, 895.1 ps max, related skew up to 256 ps | route-port-4, cts-top-9 |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.81% VDD on the earlier outline; not measured on route-port-4 | signoff-port-1 |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.347% (VSS); top not measured | signoff-port-3 |
 
 ## What is closed and what is open
 
@@ -66,13 +68,22 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
 - The top is 170,900 cells against its size bar of 57,000, mostly flops
   with their inverters and the write slots beside the banks
   (doc/specification.rst, cell counts).
-- The partition's timing ECO after routing stops with DRT-1231 (a pin with
-  no access point) in the router's rerun, so `make views-port` does not run
-  through. The views and the sign-off run signoff-port-2 come from the
-  router's database without the ECO, with 23 router markers and setup 42 ps
-  short at SS; repair still adds 4,914 hold buffers on the scan chains
-  (runs/route-port-4.rst).
-- The top's back end. The partitions now sit on the top's track grid, global
+- The partition's timing ECO after routing stopped with DRT-1231 (a pin
+  with no access point) in the router's rerun on route-port-4. The ECO
+  stage now routes the whole partition again on its guides when that
+  happens, which has not yet run, so `make views-port` has not run through.
+  The views and the sign-off run signoff-port-3 come from the router's
+  database without the ECO, with 19 router markers (routing, drc and lvs
+  fail there) and setup 42 ps short at SS.
+- Repair adds 4,914 hold buffers on the partition's scan chains, whose
+  steps cross leaves of the clock tree. Ordering the chains leaf by leaf
+  after the tree cuts them to 2,156, but global route's pass after repair
+  then did not end (runs/route-port-5.rst); the ordering is an option that
+  is off.
+- The gate-level runs of sign-off stop at once: the bench judges the
+  spacing of the forwarded clocks from time 0, before any reset has acted
+  (signoff-port-3).
+- The top's back end. The partitions sit on the top's track grid, global
   route reads the SDC first, and the split clock gates bring clk_core
   insertion to 673.4 ps mean, but the latest registers reach 895.1 ps
   against 715 and related skew 256 ps against 100; hold repair after the
@@ -82,11 +93,15 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
 - The flat timing script (`make flat-timing`) waits for the top's final
   netlist and parasitics. It was run on the placed levels without clock
   trees, where it fails as it must.
-- Mutant survivors with no test: top 106 (the reset of one partition's
-  clock group stuck in the admission table's clear) and 109 (the settings
-  copy's acknowledge condition inverted) of the new draw (mutants-10); top
-  24 is proved equivalent by `make prove-mutants`. Top 4 and 92 of the old
-  draw were never caught (runs/bench-4.rst).
+- Mutant survivors: partition 91 (a truncated packet at buffer entry 4
+  without its end mark) has no test; partition 7, 25 and 93 and top 24 are
+  proved equivalent by `make prove-mutants` on earlier RTL, which was not
+  run again on c7f56df. Top 4 and 92 of an older draw were never caught
+  (runs/bench-4.rst).
+- The top's placed goal holds at 4 threads (place-top-24); at 6 threads
+  the tail lookup, a scan output and the next table's address were beyond
+  it. Coverage, gate-level runs and the unlisted runs (`spill_stall`,
+  `line_rate_long`) were not run on c7f56df.
 
 ## Tools
 
@@ -104,7 +119,7 @@ and rumur for `make model`.
 | `make check-function`, `make check-function-port` | `signoff run` of lock, design and bench on each level |
 | `make prove-mutants` | the equivalence proofs of mutants that no output can show |
 | `make synth-port`, `make place-port` | the partition through synthesis or placement |
-| `make cts-port`, `make route-port`, `make eco-port`, `make final-port`, `make views-port` | the partition's tree, routing, post-route ECO (stops with DRT-1231 at present), final database and its LEF, Liberty (one session a corner), netlist and GDS |
+| `make cts-port`, `make route-port`, `make eco-port`, `make final-port`, `make views-port` | the partition's tree, routing, post-route ECO (on DRT-1231 it routes the whole partition again; not yet run), final database and its LEF, Liberty (one session a corner), netlist and GDS |
 | `make synth-top`, `make floorplan-top`, `make place-top` | the top through synthesis, floorplan or placement |
 | `make cts-top`, `make repair-top`, `make groute-top`, `make route-top`, `make final-top` | the top's tree, repair and routing stages (detailed routing does not run through yet) |
 | `make clock-report-top` | insertion and skew per clock domain on the top's tree |
