@@ -86,9 +86,10 @@ $(eval $(call content_stamp,floorplan-top,flow/scripts/top_floorplan.tcl flow/qu
 $(eval $(call content_stamp,pdn-top,flow/scripts/top_pdn.tcl $(LOAD_SCRIPTS)))
 $(eval $(call content_stamp,scan-top,flow/scripts/scan.tcl $(TOP_STAGE)))
 $(eval $(call content_stamp,place-top,flow/scripts/place.tcl $(TOP_STAGE)))
-$(eval $(call content_stamp,cts-top,flow/scripts/top_cts.tcl flow/quillwort_bm/settings.tcl $(TOP_TREE) $(TOP_STAGE)))
-$(eval $(call content_stamp,repair-top,flow/scripts/top_repair.tcl flow/scripts/timing_report.tcl flow/quillwort_bm/settings.tcl $(TOP_ROUTE) $(TOP_STAGE)))
-$(eval $(call content_stamp,groute-top,flow/scripts/top_global_route.tcl flow/scripts/timing_report.tcl flow/quillwort_bm/settings.tcl $(TOP_ROUTE) $(TOP_STAGE)))
+$(eval $(call content_stamp,cts-top,flow/scripts/top_cts.tcl flow/scripts/top_clock_edit.tcl flow/quillwort_bm/settings.tcl $(TOP_TREE) $(TOP_STAGE)))
+$(eval $(call content_stamp,cts-balance-top,flow/scripts/top_cts_balance.tcl flow/scripts/top_clock_edit.tcl flow/quillwort_bm/settings.tcl $(TOP_TREE) $(TOP_STAGE)))
+$(eval $(call content_stamp,repair-top,flow/scripts/top_repair.tcl flow/scripts/timing_report.tcl flow/scripts/top_timing.tcl flow/quillwort_bm/settings.tcl $(TOP_ROUTE) $(TOP_STAGE)))
+$(eval $(call content_stamp,groute-top,flow/scripts/top_global_route.tcl flow/scripts/timing_report.tcl flow/scripts/top_timing.tcl flow/quillwort_bm/settings.tcl $(TOP_ROUTE) $(TOP_STAGE)))
 $(eval $(call content_stamp,droute-top,flow/scripts/top_detailed_route.tcl flow/quillwort_bm/settings.tcl $(TOP_ROUTE) $(TOP_STAGE)))
 $(eval $(call content_stamp,antenna-top,flow/scripts/top_antenna.tcl flow/quillwort_bm/settings.tcl $(TOP_ROUTE) $(TOP_STAGE)))
 $(eval $(call content_stamp,fill-top,flow/scripts/top_fill.tcl flow/quillwort_bm/settings.tcl $(TOP_ROUTE) $(TOP_STAGE)))
@@ -236,7 +237,16 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb $(call stamp,place-top)
 	$(call run_stage,quillwort_bm,place,$(TOP_BLOCKS))
 
 # top back end
+
+# The back end reads the partition's routed abstract and GDS from
+# PORT_VIEWS, by default where the partition's final and views stages write
+# them, and one of its timing views a session.
 TOP_OUT := $(BUILD)/quillwort_bm
+PORT_VIEWS ?= $(PORT_OUT)
+top_views = BLOCK_LEFS=$(abspath $(PORT_VIEWS)/qbm_port.lef) BLOCK_LIBS=$(abspath $(PORT_VIEWS)/qbm_port_$(1).lib) CORNER=$(1)
+
+# A stage that runs past its limit is stopped and fails.
+TOP_HOLD_LIMIT ?= 60m
 
 .PHONY: cts-top repair-top groute-top route-top final-top clock-report-top clock-report-top-bad
 cts-top: $(TOP_BUILD)/6_cts.odb
@@ -245,39 +255,55 @@ groute-top: $(TOP_BUILD)/8_groute.odb
 route-top: $(TOP_BUILD)/10_antenna.odb
 final-top: $(TOP_OUT)/final.gds
 
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(call stamp,cts-top)
-	$(call run_stage,quillwort_bm,top_cts,$(TOP_BLOCKS))
+# The tree stage builds the trunk and the local trees, then balances them
+# in a session of its own, which reads the trees' clock arrivals afresh.
+$(TOP_BUILD)/6_1_trees.odb: $(TOP_BUILD)/5_place.odb $(call stamp,cts-top)
+	$(call run_stage,quillwort_bm,top_cts,$(call top_views,SS))
 
-$(TOP_BUILD)/7_repair.odb: $(TOP_BUILD)/6_cts.odb $(call stamp,repair-top)
-	$(call run_stage,quillwort_bm,top_repair,$(TOP_BLOCKS))
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_1_trees.odb $(call stamp,cts-balance-top)
+	$(call run_stage,quillwort_bm,top_cts_balance,$(call top_views,SS))
+
+# Repair runs in three sessions of one corner each, every one with its own
+# database: wires, slew and capacitance at SS, hold at FF, then the SS
+# check.
+$(TOP_BUILD)/7_1_design.odb: $(TOP_BUILD)/6_cts.odb $(call stamp,repair-top)
+	$(call run_stage,quillwort_bm,top_repair,$(call top_views,SS) REPAIR_STEP=design,_design)
+
+$(TOP_BUILD)/7_2_hold.odb: $(TOP_BUILD)/7_1_design.odb $(call stamp,repair-top)
+	$(call run_stage,quillwort_bm,top_repair,$(call top_views,FF) REPAIR_STEP=hold timeout $(TOP_HOLD_LIMIT),_hold)
+
+$(TOP_BUILD)/7_repair.odb: $(TOP_BUILD)/7_2_hold.odb $(call stamp,repair-top)
+	$(call run_stage,quillwort_bm,top_repair,$(call top_views,SS) REPAIR_STEP=check,_check)
 
 $(TOP_BUILD)/8_groute.odb: $(TOP_BUILD)/7_repair.odb $(call stamp,groute-top)
-	$(call run_stage,quillwort_bm,top_global_route,$(TOP_BLOCKS))
+	$(call run_stage,quillwort_bm,top_global_route,$(call top_views,SS))
 
 $(TOP_BUILD)/9_route.odb $(TOP_BUILD)/9_route.spef &: $(TOP_BUILD)/8_groute.odb $(call stamp,droute-top)
-	$(call run_stage,quillwort_bm,top_detailed_route,$(TOP_BLOCKS))
+	$(call run_stage,quillwort_bm,top_detailed_route,$(call top_views,SS))
 
 $(TOP_BUILD)/10_antenna.odb: $(TOP_BUILD)/9_route.odb $(call stamp,antenna-top)
-	$(call run_stage,quillwort_bm,top_antenna,$(TOP_BLOCKS))
+	$(call run_stage,quillwort_bm,top_antenna,$(call top_views,SS))
 
 $(TOP_BUILD)/11_fill.odb: $(TOP_BUILD)/10_antenna.odb $(call stamp,fill-top)
-	$(call run_stage,quillwort_bm,top_fill,$(TOP_BLOCKS))
+	$(call run_stage,quillwort_bm,top_fill,$(call top_views,SS))
 
-# The final stage writes sign-off's database, netlist and DEF. The GDS
-# merges the cells' and the partition's GDS into the DEF. The fake macros
-# have no layout, so their cells stay empty in it.
+# The final stage writes sign-off's database, netlist and DEF and times
+# them at SS, and a second session times them at FF. The GDS merges the
+# cells' and the partition's GDS into the DEF. The fake macros have no
+# layout, so their cells stay empty in it.
 $(TOP_OUT)/final.odb $(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TOP_OUT)/final.spef &: $(TOP_BUILD)/11_fill.odb $(call stamp,final-top)
 	mkdir -p $(TOP_OUT)
-	$(call run_stage,quillwort_bm,top_final,$(TOP_BLOCKS) FINAL_DIR=$(abspath $(TOP_OUT)))
+	$(call run_stage,quillwort_bm,top_final,$(call top_views,SS) FINAL_DIR=$(abspath $(TOP_OUT)),_SS)
+	$(call run_stage,quillwort_bm,top_final,$(call top_views,FF) FINAL_DIR=$(abspath $(TOP_OUT)),_FF)
 
-$(TOP_OUT)/final.gds: $(TOP_OUT)/final.def $(PORT_OUT)/final.gds
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.def $(PORT_VIEWS)/final.gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(TOP_OUT)/klayout.lyt --reference-dir $(TOP_OUT) \
 		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 		$(foreach tag,$(call vt_tags,quillwort_bm),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
-		$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(abspath $(PORT_BUILD)/qbm_port.lef)
+		$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(abspath $(PORT_VIEWS)/qbm_port.lef)
 	set -o pipefail; klayout -zz -rd design_name=quillwort_bm -rd in_def=$(TOP_OUT)/final.def \
-		-rd in_files="$(foreach tag,$(call vt_tags,quillwort_bm),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(abspath $(PORT_OUT)/final.gds)" \
+		-rd in_files="$(foreach tag,$(call vt_tags,quillwort_bm),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(abspath $(PORT_VIEWS)/final.gds)" \
 		-rd seal_file= -rd out_file=$(TOP_OUT)/final.new.gds -rd tech_file=$(TOP_OUT)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/logs/gds.log
 	mv $(TOP_OUT)/final.new.gds $@
@@ -297,10 +323,10 @@ image-top:
 	rm -f $(IMAGE_FILE)
 	set -o pipefail; IMAGE_DB=$(abspath $(IMAGE_DB)) IMAGE_DEF=$(abspath $(TOP_BUILD))/image.def \
 		LEVEL=quillwort_bm VT_LIST='$(call vt_list,quillwort_bm)' PROJECT_ROOT=$(CURDIR) \
-		FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_HOME=$(FLOW_HOME) $(TOP_BLOCKS) \
+		FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_HOME=$(FLOW_HOME) $(call top_views,SS) \
 		$(OPENROAD) flow/scripts/top_image.tcl 2>&1 | tee $(TOP_BUILD)/logs/top_image.log
 	set -o pipefail; klayout -zz -r scripts/layout_png.py -rd def=$(abspath $(TOP_BUILD))/image.def -rd png=$(IMAGE_FILE) \
-		-rd lefs=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef,$(subst $(space),$(comma),$(foreach tag,$(call vt_tags,quillwort_bm),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)),$(PLATFORM_DIR)/lef/fakeram_256x128.lef,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,$(abspath $(PORT_BUILD)/qbm_port.lef) \
+		-rd lefs=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef,$(subst $(space),$(comma),$(foreach tag,$(call vt_tags,quillwort_bm),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)),$(PLATFORM_DIR)/lef/fakeram_256x128.lef,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,$(abspath $(PORT_VIEWS)/qbm_port.lef) \
 		2>&1 | tee -a $(TOP_BUILD)/logs/top_image.log
 	test -s $(IMAGE_FILE)
 
@@ -311,7 +337,7 @@ image-top:
 CLOCK_REPORT_DB ?= $(TOP_BUILD)/6_cts.odb
 CLOCK_REPORT_SPEF ?=
 CLOCK_REPORT = LEVEL=quillwort_bm VT_LIST='$(call vt_list,quillwort_bm)' PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
-	$(TOP_BLOCKS) $(OPENROAD) scripts/clock_report.tcl
+	$(call top_views,SS) $(OPENROAD) scripts/clock_report.tcl
 
 clock-report-top:
 	mkdir -p $(TOP_BUILD)/reports

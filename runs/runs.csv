@@ -108,3 +108,14 @@ cts-port-6,qbm_port,tree and repair,wip,,,,,,,,experiment: chains reordered afte
 cts-port-7,qbm_port,tree repair and global route,wip,,,,95,,,,experiment: leaves and their parents in median order; 709 hold buffers; chains 49886 um against 25124; global route overflow 95 (GRT-0116); not kept
 cts-port-8,qbm_port,tree repair and global route,wip,3.8,0.0,9.2,13,,,,experiment: parents in median order and leaves by nearest neighbour; 877 hold buffers; chains 40165 um; global route overflow 13 at x = 44.5 um (GRT-0116); not kept
 route-port-5,qbm_port,tree repair and global route,wip,-35.4,-1676.7,,0,,,36624,chains reordered leaf by leaf by nearest neighbour with run reversal: 2156 hold buffers against 4914; chains 31736 um against 25124; first global route 0 overflow at 42.73%; the incremental pass after repair did not end in 40 minutes twice (margins 40 ps and 10 ps) and was stopped; kept as the option scan_leaf_order, off
+cts-top-10,quillwort_bm,clock tree,wip,,,,,,,,routed partition LEF and SS view; synthesized gates split and drive buffers; stopped in legalization with DPL-0036; one bank slice of 13379 registers; 29 min 3.6 GB
+cts-top-11,quillwort_bm,clock tree,wip,,,,,,,,tree and balance in two sessions; slices by register weight; stopped on a report lookup; balance read port1_late 173.6 ps after edits against 287.0 ps on loading; north core gate 380 um from its tree (1315 ps slew)
+cts-top-12,quillwort_bm,clock tree,wip,,,,,,,,slices by centres with the gate moved; band nodes; south and spine half split; one-step padding from the arrivals on loading; complete; database deleted
+cts-top-13,quillwort_bm,clock tree,wip,,,,,,,,west strip root; BUFx24 trunk nodes; stopped by a tree builder assertion with -macro_clustering_size 16
+cts-top-14,quillwort_bm,clock tree,wip,,,,,,,,macro clusters of 8; clk_core mean 702.3 max 879.8 ps; clk_qtr max 754.6; partition clk_half pins 471.8 to 490.1 ps; related skew 228.4 ps; kept as 6_cts_run14.odb
+cts-top-15,quillwort_bm,clock tree,wip,-1038.1,-130982.8,-278.7,,,,,kept; partition pins on drive buffers: clk_half 417.7 to 437.6 ps and clk_core 409.1 to 428.9 ps; clk_core mean 702.4 max 879.8 ps; clk_qtr max 754.6; related skew 228.4 ps; SS figures from the repair stage's start; 24 min 3.1 GB
+cts-top-16,quillwort_bm,clock tree,wip,-1035.7,-153829.6,-209.0,,,38024.6,210339,kept; register taps padded to the partitions' registers (767.1 ps) with a 900 ps cap; clk_core mean 753.1 max 879.9 ps; clk_half max 764.6; clk_qtr max 820.3; related skew 118.8 ps; port register spread 30.7 ps; SS figures from the repair stage's start; 7 + 21 min 3.1 GB; area and cells without taps
+repair-top-5,quillwort_bm,repair after the tree,wip,-967.0,-110305.4,-166.7,,,,,tree of cts-top-15; one corner a session; repair_design 719 buffers; FF hold 13711 endpoints: 8347 clk_core D from the ingress into the bank write slots; hold repair stopped after its first line to fix the tree
+repair-top-6,quillwort_bm,repair after the tree,wip,-1033.4,-142207.0,-126.2,,,,,tree of cts-top-16; FF hold 8501 endpoints (18404 in the 10 ps margin); hold repair stopped with RSZ-0060 at 3% (7133 buffers) after about 10 min; no database; worst setup scan_in[0] into u_port0
+repair-top-7,quillwort_bm,repair after the tree,wip,-1032.4,-157882.0,-111.0,,,39718.1,231989,tree of cts-top-16; hold at FF alone with at most 8%: 12522 buffers in 17 min and RSZ-0064; FF hold endpoints 8501 to 1917 (worst -126.2 to -111.0); SS hold -146.5; setup outside the ingress up to -291.8 (u_cg_north) and -217.5 (u_link); 32 min 3.5 GB; area and cells without taps
+groute-top-4,quillwort_bm,global route,wip,,,,not known,,,,database of repair-top-7 with the SDC read first and pin_access left to the detailed router; 10184 clock nets; overflow after the first routing; stopped in extra iteration 5 of 50 after 26 min (about 4 min each) at 7.1 GB; no database

@@ -67,9 +67,18 @@ foreach port {clk_core clk_half clk_qtr clk_thru pclk} {
 set domains {clk_core clk_half clk_qtr clk_thru pclk}
 foreach clock $domains { set late($clock) {} }
 set sram_arrivals {}
+set partition_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $macro_names} { lappend partition_cells [[$inst getMaster] getName] }
+}
 foreach pin [all_registers -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
-  set macro [expr {[get_property [get_cells -of_objects $pin] ref_name] in $macro_names}]
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  set macro [expr {$cell in $macro_names}]
+
+  # The partitions read as timing views count as registers here, but they
+  # are reported from their clock pins below.
+  if {$cell in $partition_cells} continue
   foreach clock [get_property $pin clocks] {
     set name [get_name $clock]
     if {$name ni $domains} continue

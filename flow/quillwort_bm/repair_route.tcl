@@ -9,7 +9,15 @@ set setup_margin 10
 set hold_margin 10
 set repair_checks {hold}
 set repair_setup_options {-repair_tns 0}
-set repair_hold_options {}
+
+# Bound the hold buffers at 8% of the instances (about 18,000) and the
+# passes. The repair stops with RSZ-0060 at the bound, which fails the
+# step. At 3% it stopped there after 7,133 buffers on the tree of
+# cts-top-16, with 18,404 endpoints inside the margin at its start.
+set repair_hold_options {-max_buffer_percent 8 -max_passes 4}
+
+# hold paths read by clock pair before and after the repair
+set hold_group_paths 25000
 
 # routing
 

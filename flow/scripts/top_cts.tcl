@@ -2,41 +2,14 @@
 
 set start $::env(FLOW_BUILD)/$::env(LEVEL)/5_place.odb
 set read_constraints 1
+set corners [list $::env(CORNER)]
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $clock_routing_layers
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
-proc um {value} {
-  global dbu
-  return [expr {int(round($value * $dbu))}]
-}
-
-proc center {inst} {
-  global dbu
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-proc is_register {inst} {
-  set name [[$inst getMaster] getName]
-  return [expr {[string match *DFF* $name] || [string match SDF* $name]}]
-}
-
-# Put a buffer at a point, driven by a net, and return its new output net.
-# The trunk is built by hand so that the tree builder never sees it.
-proc add_buffer {name master_name x y input} {
-  global block db
-  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
-  $inst setLocation [um $x] [um $y]
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  return $output
-}
+source $::env(PROJECT_ROOT)/flow/scripts/top_clock_edit.tcl
 
 # Place a trunk node. Its x in the settings counts from the spine's west
 # edge, which follows the partition's width.
@@ -53,56 +26,6 @@ proc trunk_point {node} {
     if {$name eq $node} { return [list [expr {$spine_edge + $x}] $y] }
   }
   error "cts: no trunk node $node"
-}
-
-# Put buffers in series ahead of one input pin, at its cell.
-set pad_count 0
-proc pad_input {iterm count} {
-  global clock_delay_buffer pad_count
-  lassign [center [$iterm getInst]] x y
-  for {set step 0} {$step < $count} {incr step} {
-    set net [$iterm getNet]
-    $iterm disconnect
-    set output [add_buffer clk_pad_$pad_count $clock_delay_buffer [expr {$x - 1.0}] $y $net]
-    $iterm connect $output
-    incr pad_count
-  }
-}
-
-proc worst_arrival {pins} {
-  set worst -1e30
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || $arrival < -1e20} { error "cts: no clock arrival at [get_full_name $pin]" }
-    set worst [expr {max($worst, $arrival)}]
-  }
-  return $worst
-}
-
-proc pin_of {iterm} {
-  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-# Find the register and macro clock pins below a clock net, through
-# buffers and clock gates.
-proc register_iterms {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set cell [$master getName]
-    set output NULL
-    if {[string match ICG* $cell]} {
-      set output [[$inst findITerm GCLK] getNet]
-    } elseif {[string match BUF* $cell]} {
-      set output [[$inst findITerm Y] getNet]
-    } elseif {[is_register $inst] || [$master isBlock]} {
-      lappend found $iterm
-    }
-    if {$output ne "NULL"} { lappend found {*}[register_iterms $output] }
-  }
-  return $found
 }
 
 # Move the groups whose registers the placer spread away from the group's
@@ -148,17 +71,94 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
 
-# Split the gates whose registers spread over the spine or the bank field.
-# Each gate is copied once for every slice of its loads, cut by height with
-# equal counts, and every copy takes the original's enable and test pins.
-# A copy sits at the middle of its slice and gets a tap of its own, so that
-# the tree below each copy spans about one partition's height.
+# Split the synthesized gates whose registers the placer spread. Each gate
+# gets a copy for every span of its loads along the longer side, with equal
+# counts, at the middle of those loads. Unsplit, a gate of about 150
+# registers over 100 to 300 um built a tree of its own, and the group's
+# tree then delayed every other branch to meet it.
+set synthesized_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_cg_* [$inst getName]]} {
+    lappend synthesized_gates $inst
+  }
+}
+set split_count 0
+set copy_count 0
+foreach gate $synthesized_gates {
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [center [$iterm getInst]] x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {[llength $loads] < 2} continue
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [expr {int(ceil(max($span_x, $span_y) / $clock_gate_span))}]
+  set count [expr {min($count, [llength $loads] / $clock_gate_min_loads)}]
+  if {$count < 2} continue
+  set loads [lsort -real -index [expr {$span_y >= $span_x ? 2 : 1}] $loads]
+  for {set index 0} {$index < $count} {incr index} {
+    set slice [lrange $loads [expr {$index * [llength $loads] / $count}] [expr {($index + 1) * [llength $loads] / $count - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $slice {lindex $load 1}]] / [llength $slice]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $slice {lindex $load 2}]] / [llength $slice]}]
+    if {$index == 0} {
+      $gate setLocation [um $x] [um $y]
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_part$index]
+    $copy setLocation [um $x] [um $y]
+    $copy setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+    set copy_net [odb::dbNet_create $block [$output getName]_part$index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach load $slice {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $copy_net
+    }
+    incr copy_count
+  }
+  incr split_count
+}
+puts "cts: $split_count of [llength $synthesized_gates] synthesized gates split by [format %.0f $clock_gate_span] um, $copy_count copies"
+
+# Split the gates whose registers spread over the spine, the bank field or
+# the whole die. The loads of each gate are grouped around as many centres
+# as it has copies, each load weighted by the registers below it, starting
+# from slices of equal weight by height, and every copy takes the
+# original's enable and test pins. Each copy, the original included, sits
+# at the middle of its loads and gets a tap of its own. Slices by height
+# alone ran across the die's width where the placer had spread the
+# estimator, and the original gate stayed at its group, 380 um from some
+# of its loads.
 set core_term [$block findBTerm clk_core]
 set core_net [$core_term getNet]
 set slice_taps {}
 set slice_parents [dict create]
 set slice_loads [dict create]
 set split_nets [dict create]
+
+proc load_middles {slices} {
+  set middles {}
+  foreach slice $slices {
+    set sum_x 0.0
+    set sum_y 0.0
+    set weights 0
+    foreach load $slice {
+      set sum_x [expr {$sum_x + [lindex $load 1] * [lindex $load 3]}]
+      set sum_y [expr {$sum_y + [lindex $load 2] * [lindex $load 3]}]
+      incr weights [lindex $load 3]
+    }
+    lappend middles [list [expr {$sum_x / $weights}] [expr {$sum_y / $weights}]]
+  }
+  return $middles
+}
+
 foreach {label gate_name count parents} $clock_gate_splits {
   set gate [$block findInst $gate_name]
   if {$gate eq "NULL"} { error "cts: no gate $gate_name to split" }
@@ -167,38 +167,50 @@ foreach {label gate_name count parents} $clock_gate_splits {
   foreach iterm [$output getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [center [$iterm getInst]] x y
-    lappend loads [list $iterm $x $y]
+    set weight 1
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set weight [llength [register_iterms [[[$iterm getInst] findITerm GCLK] getNet]]]
+    }
+    lappend loads [list $iterm $x $y $weight]
   }
   set loads [lsort -real -index 2 $loads]
-  set slices {}
-  for {set index 0} {$index < $count} {incr index} {
-    set first [expr {$index * [llength $loads] / $count}]
-    set last [expr {($index + 1) * [llength $loads] / $count - 1}]
-    lappend slices [lrange $loads $first $last]
+  set total [tcl::mathop::+ {*}[lmap load $loads {lindex $load 3}]]
+  set slices [lrepeat $count {}]
+  set below 0
+  foreach load $loads {
+    set index [expr {min($count - 1, int($below * $count / $total))}]
+    lset slices $index [concat [lindex $slices $index] [list $load]]
+    incr below [lindex $load 3]
   }
-  lassign [center $gate] gate_x gate_y
+
+  # move each load to its nearest middle until the groups settle
+  for {set pass 0} {$pass < $clock_split_passes} {incr pass} {
+    set middles [load_middles $slices]
+    set groups [lrepeat $count {}]
+    foreach load $loads {
+      set best 0
+      set best_distance 1e30
+      for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $middles $index] x y
+        set distance [expr {abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $load]]
+    }
+    if {[lsearch -exact [lmap group $groups {llength $group}] 0] >= 0} break
+    set slices $groups
+  }
+  set middles [load_middles $slices]
   set kept 0
-  set kept_distance 1e30
-  set middles {}
-  foreach slice $slices {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load $slice {
-      set sum_x [expr {$sum_x + [lindex $load 1]}]
-      set sum_y [expr {$sum_y + [lindex $load 2]}]
-    }
-    set middle [list [expr {$sum_x / [llength $slice]}] [expr {$sum_y / [llength $slice]}]]
-    set distance [expr {abs([lindex $middle 0] - $gate_x) + abs([lindex $middle 1] - $gate_y)}]
-    if {$distance < $kept_distance} {
-      set kept [llength $middles]
-      set kept_distance $distance
-    }
-    lappend middles $middle
-  }
   for {set index 0} {$index < $count} {incr index} {
     lassign [lindex $middles $index] x y
     if {$index == $kept} {
       set copy $gate
+      $gate setPlacementStatus PLACED
+      $gate setLocation [um $x] [um $y]
     } else {
       set copy [odb::dbInst_create $block [$gate getMaster] ${gate_name}_$index]
       $copy setLocation [um $x] [um $y]
@@ -292,6 +304,7 @@ foreach tap $clock_matched_taps {
 set pin_box [$core_term getBBox]
 set pin_y [expr {[$pin_box yCenter] / double($dbu)}]
 foreach iterm [$core_net getITerms] { $iterm disconnect }
+set node_net(pin) $core_net
 set node_net(root) [add_buffer clk_root $clock_root_buffer 3.0 $pin_y $core_net]
 foreach {node parent x y cell} $clock_trunk {
   lassign [trunk_point $node] x y
@@ -315,6 +328,27 @@ dict for {tap loads} $tap_loads {
   dict set tap_pins $tap [get_pins -of_objects [get_nets clk_tap_${tap}_net] -filter "direction == input"]
 }
 puts "cts: [dict size $tap_loads] taps, [llength $slice_taps] of them on split gates, [llength [lsearch -all [dict keys $tap_loads] *_late]] late"
+
+# Drive each partition clock pin from a buffer beside its gate. The
+# partition's clk_half pin takes 18.3 fF, and an ICGx1 alone brought it to
+# 472 to 490 ps against 354 to 372 ps at the clk_core pins (cts-top-14).
+set port_drives 0
+foreach inst [$block getInsts] {
+  if {![string match u_cg_port* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  lassign [center $inst] x y
+  set drive [add_buffer clk_port_drive_$port_drives $clock_drive_buffer [expr {$x + 1.5}] $y $output]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $drive
+  }
+  incr port_drives
+}
+puts "cts: $port_drives partition clock pins driven by buffers"
 
 # Pad the given taps at SS until each is within the tolerance of the
 # reference tap, or of the latest tap without one. Each early tap gets
@@ -350,76 +384,6 @@ proc balance_taps {label taps measure {reference ""}} {
     set pad_delay [expr {max(5.0, $gained / $buffers)}]
   }
   return $arrivals
-}
-
-# Pad each tap at SS towards its own target, with the same rounds as above.
-# The delay buffers go ahead of the instance that the pattern names. Once
-# the tree builder has run, the timer reads the register taps up to 250 ps
-# early until new cells join the clock nets, and neither estimate_parasitics,
-# reading the constraints again nor touching the nets helped. Every tap
-# therefore first gets one buffer, which is taken off again where the tap
-# then reads late.
-proc pad_to_targets {label targets measure {pattern clk_tap_%s}} {
-  global block pad_delay clock_balance_tolerance
-  dict for {tap target} $targets {
-    pad_input [[$block findInst [format $pattern $tap]] findITerm A] 1
-  }
-  estimate_parasitics -placement
-  set removed 0
-  dict for {tap target} $targets {
-    if {[$measure $tap] - $target > $clock_balance_tolerance} {
-      unpad_input [[$block findInst [format $pattern $tap]] findITerm A]
-      incr removed
-    }
-  }
-  if {$removed} { estimate_parasitics -placement }
-  puts [format "cts: %s, %d of %d taps kept their first buffer" $label [expr {[dict size $targets] - $removed}] [dict size $targets]]
-  for {set round 0} {$round < 8} {incr round} {
-    puts [format "cts: %s round %d" $label $round]
-    set padded {}
-    dict for {tap target} $targets {
-      set arrival [$measure $tap]
-      puts [format "cts:   %-16s %6.1f ps, target %6.1f ps" $tap $arrival $target]
-      set count [expr {int(($target - $arrival + $clock_balance_tolerance) / $pad_delay)}]
-      if {$target - $arrival <= $clock_balance_tolerance || $count < 1} continue
-      pad_input [[$block findInst [format $pattern $tap]] findITerm A] $count
-      lappend padded $tap $count $arrival
-    }
-    if {![llength $padded]} break
-    estimate_parasitics -placement
-    set gained 0.0
-    set buffers 0
-    foreach {tap count before} $padded {
-      set gained [expr {$gained + [$measure $tap] - $before}]
-      incr buffers $count
-    }
-    set pad_delay [expr {max(5.0, $gained / $buffers)}]
-    puts [format "cts: %s round %d, %d delay buffers, %.1f ps each" $label $round $buffers $pad_delay]
-  }
-}
-
-# Take the last delay buffer off ahead of one input pin.
-proc unpad_input {iterm} {
-  set net [$iterm getNet]
-  set pad NULL
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} { set pad [$other getInst] }
-  }
-  if {$pad eq "NULL" || ![string match clk_pad_* [$pad getName]]} { error "cts: no delay buffer ahead of [[$iterm getInst] getName]" }
-  set input [[$pad findITerm A] getNet]
-  $iterm disconnect
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $net
-  $iterm connect $input
-}
-
-# Bring the timer up to date after the tree builder, with the constraints
-# read again.
-proc update_clocks {} {
-  global sdc_file
-  read_sdc $::env(PROJECT_ROOT)/$sdc_file
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
 }
 
 # Balance the taps of the partitions and the forwarded half clock at their
@@ -459,230 +423,72 @@ proc gated_nets {net} {
   return $nets
 }
 set local_nets {}
+set drive_nets [dict create]
+set group_gates {}
 foreach inst [$block getInsts] {
-  if {![string match u_cg_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[string match u_cg_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} { lappend group_gates $inst }
+}
+foreach inst $group_gates {
   set output [[$inst findITerm GCLK] getNet]
-  if {$output eq "NULL" || [llength [$output getBTerms]]} continue
-  set partition 0
+  if {$output eq "NULL" || [llength [$output getBTerms]] || [string match u_cg_port* [$inst getName]]} continue
+
+  # Drive the local tree from a buffer beside the gate. The ICGx1 alone
+  # drove its wire to the tree's first buffers with 156 to 256 ps of slew.
+  lassign [center $inst] x y
+  set loads {}
   foreach iterm [$output getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} { set partition 1 }
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
   }
-  if {!$partition} { lappend local_nets {*}[gated_nets $output] }
+  set drive [add_buffer clk_drive_[llength [dict keys $drive_nets]] $clock_drive_buffer [expr {$x + 1.5}] $y $output]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $drive
+  }
+  dict set drive_nets [$output getName] $drive
+  lappend local_nets {*}[gated_nets $drive]
 }
 foreach port {pclk clk_thru} {
   lappend local_nets [[[$block findBTerm $port] getNet] getName]
 }
 puts "cts: local trees on [llength $local_nets] nets"
 clock_tree_synthesis -clk_nets [join $local_nets] -root_buf [lindex $clock_buffers 0] -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels -apply_ndr none
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+  -sink_clustering_enable -balance_levels -apply_ndr none {*}$clock_tree_options
 
-# Hang each SRAM clock pin on its own register tree: a buffer beside the
-# pin takes the input of the leaf buffer that has a register nearest to
-# the pin, so that the macro clocks at the level of the registers. A macro
-# pin on the leaf net itself took over 500 ps more than its registers.
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  error "cts: net [$net getName] has no driver"
-}
+# Hang each SRAM clock pin on the local tree that was built for its gate:
+# a buffer beside the pin, driven by the drive buffer of the nearest copy
+# of that gate, is later padded to the mean arrival of that tree's
+# registers. A buffer on the leaf net nearest the pin reached northern
+# banks from bank registers up to 101 um away.
 
-proc leaf_nets {net} {
-  set leaves {}
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} { lappend leaves {*}[leaf_nets $output] }
-    } elseif {[is_register $inst]} {
-      set registers 1
-    }
-  }
-  if {$registers} { lappend leaves $net }
-  return $leaves
-}
-set sram_buffers 0
+set sram_index 0
 foreach pair $sram_clocks {
   lassign $pair iterm net
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set gate_nets [list [$net getName]]
+  if {[dict exists $split_nets [$net getName]]} {
+    lappend gate_nets {*}[lmap copy [dict get $split_nets [$net getName]] {$copy getName}]
+  }
   set best NULL
   set best_distance 1e30
-  set nets [list $net]
-  if {[dict exists $split_nets [$net getName]]} { lappend nets {*}[dict get $split_nets [$net getName]] }
-  foreach leaf [concat {*}[lmap tree $nets {leaf_nets $tree}]] {
-    foreach load [$leaf getITerms] {
-      if {![$load isInputSignal]} continue
-      lassign [center [$load getInst]] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
+  foreach name $gate_nets {
+    if {![dict exists $drive_nets $name]} { error "cts: SRAM clock net $name has no local tree" }
+    set drive [dict get $drive_nets $name]
+    lassign [center [[driver $drive] getInst]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $drive
+      set best_distance $distance
     }
   }
-  if {$best eq "NULL"} { error "cts: no register leaf below [$net getName] for [[$iterm getInst] getName]" }
-  set leaf_driver [[driver $best] getInst]
-  if {[string match BUF* [[$leaf_driver getMaster] getName]]} {
-    set parent [[$leaf_driver findITerm A] getNet]
-    set side [expr {[[$iterm getInst] getOrient] eq "MY" ? 1.5 : -1.5}]
-    set output [add_buffer clk_sram_$sram_buffers $clock_tap_buffer [expr {$pin_x + $side}] $pin_y $parent]
-    $iterm connect $output
-    incr sram_buffers
-    set way "a buffer on [$parent getName]"
-  } else {
-    $iterm connect $best
-    set way [$best getName]
-  }
-  puts [format "cts: %s/%s on %s, leaf register %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    $way $best_distance]
-}
-estimate_parasitics -placement
-
-update_clocks
-foreach tap $clock_matched_taps {
-  set drift [expr {[tap_arrival $tap] - [dict get $trunk_arrivals $tap]}]
-  if {abs($drift) > 10.0} {
-    error [format "cts: tap %s reads %.1f ps off its arrival before the local trees, the timer is stale" $tap $drift]
-  }
-}
-
-# Pad every tap that is not matched at its gate until the mean arrival of
-# its registers meets the partitions' registers, estimated as their clock
-# pins plus the partition's own insertion. A tap whose latest register would
-# then pass the limit is held that far below it, and a tap that is already
-# later keeps its arrival.
-set partition_registers 0.0
-set partition_core_pins [get_pins u_port*/clk_core]
-foreach pin $partition_core_pins {
-  set partition_registers [expr {$partition_registers + [get_property $pin arrival_max_rise]}]
-}
-set partition_registers [expr {$partition_registers / [llength $partition_core_pins] + $partition_clock_insertion}]
-set register_taps {}
-set group_pins [dict create]
-foreach tap [lsort [dict keys $tap_loads]] {
-  if {$tap in $clock_matched_taps || $tap in $clock_unpadded_taps} continue
-  set pins [lmap iterm [register_iterms [$block findNet clk_tap_${tap}_net]] {pin_of $iterm}]
-  if {![llength $pins]} continue
-  lappend register_taps $tap
-  dict set group_pins $tap $pins
-}
-proc group_arrival {tap} {
-  global group_pins
-  set total 0.0
-  set pins [dict get $group_pins $tap]
-  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
-  return [expr {$total / [llength $pins]}]
-}
-proc group_latest {tap} {
-  global group_pins
-  return [worst_arrival [dict get $group_pins $tap]]
-}
-set targets [dict create]
-foreach tap $register_taps {
-  set spread [expr {[group_latest $tap] - [group_arrival $tap]}]
-  dict set targets $tap [expr {min($partition_registers, $clock_register_limit - $spread)}]
-}
-set line [format "cts: partition registers estimated at %.1f ps, register limit %.1f ps" $partition_registers $clock_register_limit]
-puts $line
-puts $report $line
-pad_to_targets registers $targets group_arrival
-foreach tap $register_taps {
-  set tap_input [get_property [get_pins clk_tap_$tap/A] arrival_max_rise]
-  if {[group_arrival $tap] < $tap_input} {
-    error [format "cts: registers of %s read %.1f ps, before their tap's input at %.1f ps" $tap [group_arrival $tap] $tap_input]
-  }
-  set line [format "cts: group %-16s %5d registers, mean %6.1f ps, latest %6.1f ps, target %6.1f ps" $tap \
-    [llength [dict get $group_pins $tap]] [group_arrival $tap] [group_latest $tap] [dict get $targets $tap]]
-  puts $line
-  puts $report $line
-}
-
-# Match each forwarded clock to the mean arrival at its port registers, by
-# delay buffers between its gate and its pin. The half clock's registers are
-# inside the partitions, so its target is the mean arrival at their
-# clk_half pins plus the partition's own insertion. The quarter clock's are
-# the spill registers behind the spill pins.
-set partition_pins [get_pins u_port*/clk_half]
-set total 0.0
-foreach pin $partition_pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
-set half_target [expr {$total / [llength $partition_pins] + $partition_clock_insertion}]
-set spill_outputs [get_ports -filter "direction == output" spill_*]
-set spill_registers {}
-foreach pin [get_pins -of_objects [get_fanin -to $spill_outputs -flat -startpoints_only -only_cells]] {
-  if {[get_property $pin lib_pin_name] eq "CLK" && [get_property $pin direction] eq "input"} { lappend spill_registers $pin }
-}
-if {![llength $spill_registers]} { error "cts: no register drives the spill pins" }
-set total 0.0
-foreach pin $spill_registers { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
-set qtr_target [expr {$total / [llength $spill_registers]}]
-
-set forward_targets [dict create clk_half_out $half_target clk_qtr_out $qtr_target]
-dict for {port target} $forward_targets {
-  set port_net [[$block findBTerm $port] getNet]
-  set driver [driver $port_net]
-  set gate_net [odb::dbNet_create $block ${port}_gate_net]
-  $gate_net setSigType CLOCK
-  $driver disconnect
-  $driver connect $gate_net
-  lassign [center [$driver getInst]] x y
-  set inst [odb::dbInst_create $block [$db findMaster $clock_delay_buffer] ${port}_pad]
-  $inst setLocation [um [expr {$x + 1.0}]] [um $y]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $gate_net
-  [$inst findITerm Y] connect $port_net
-}
-update_clocks
-proc forward_arrival {port} {
-  return [get_property [get_pins ${port}_pad/Y] arrival_max_rise]
-}
-set first_pad $pad_count
-pad_to_targets forwarded $forward_targets forward_arrival %s_pad
-dict for {port target} $forward_targets {
-  set line [format "cts: %s %.1f ps at its pin against %.1f ps at its port registers" $port [forward_arrival $port] $target]
-  puts $line
-  puts $report $line
-}
-puts "cts: [expr {$pad_count - $first_pad}] delay buffers on the forwarded clocks"
-
-# legalize the trunk and the trees
-detailed_placement
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-
-# Report the partitions' clock pins and the mean arrival of every clock at
-# SS, with the SDC read again so that the port budgets follow the tree.
-read_sdc $::env(PROJECT_ROOT)/$sdc_file
-foreach clock {clk_core clk_half} {
-  set arrivals {}
-  foreach pin [get_pins u_port*/$clock] { lappend arrivals [get_property $pin arrival_max_rise] }
-  set line [format "cts: partition %s pins from %.1f to %.1f ps" $clock [tcl::mathfunc::min {*}$arrivals] \
-    [tcl::mathfunc::max {*}$arrivals]]
-  puts $line
-  puts $report $line
-}
-foreach clock {clk_core clk_half clk_qtr clk_thru pclk} {
-  set line [format "cts: %s mean register arrival %.1f ps" $clock [mean_clock_arrival $clock]]
-  puts $line
-  puts $report $line
+  set side [expr {[[$iterm getInst] getOrient] eq "MY" ? 1.5 : -1.5}]
+  set output [add_buffer clk_sram_$sram_index $clock_tap_buffer [expr {$pin_x + $side}] $pin_y $best]
+  $iterm connect $output
+  puts [format "cts: %s/%s on %s, %.1f um from its drive buffer" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] $best_distance]
+  incr sram_index
 }
 close $report
-report_clock_skew >> $level_build/reports/cts.rpt
-report_checks -path_delay max -group_path_count 5 > $level_build/reports/cts_paths.rpt
-report_checks -path_delay min -group_path_count 5 >> $level_build/reports/cts_paths.rpt
-set line [format "cts: setup worst %.1f ps, total %.1f ps; hold worst %.1f ps at SS" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-puts $line
-set handle [open $level_build/reports/cts.rpt a]
-puts $handle $line
-close $handle
 
-write_db $level_build/6_cts.odb
+write_db $level_build/6_1_trees.odb

@@ -45,7 +45,7 @@ written by `signoff run --record`, which later runs compare with.
 | SLVT share | at most 35% of cells | top 19.5%; the partition uses none | checks-1, route-port-4 |
 | scan shift through every chain | no bit wrong | 0 wrong: 5 partition chains on the routed netlist, 72 top chains at placement | checks-3, checks-1 |
 | four-state reset simulation | no unknown control output, aligned divided clocks | passes | bench-14, CI |
-| clock insertion, skew | 715 ps, 100 ps | partition trees 354 ps at SS; top clk_core registers 673.4 ps mean, 895.1 ps max, related skew up to 256 ps | route-port-4, cts-top-9 |
+| clock insertion, skew | 715 ps, 100 ps | partition registers 359.1 ps below the clk_half pin at SS; top clk_core registers 753.1 ps mean, 879.9 ps max, related skew up to 118.8 ps, partitions and top port registers within 30.7 ps | route-port-4, cts-top-16 |
 | static IR drop | 0.5% partition, 2.5% top | partition 0.347% (VSS); top not measured | signoff-port-3 |
 
 ## What is closed and what is open
@@ -83,13 +83,21 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
 - The gate-level runs of sign-off stop at once: the bench judges the
   spacing of the forwarded clocks from time 0, before any reset has acted
   (signoff-port-3).
-- The top's back end. The partitions sit on the top's track grid, global
-  route reads the SDC first, and the split clock gates bring clk_core
-  insertion to 673.4 ps mean, but the latest registers reach 895.1 ps
-  against 715 and related skew 256 ps against 100; hold repair after the
-  tree did not converge in 30 minutes, and no top route, GDS or whole top
-  sign-off exists (runs/route-top-2.rst). No RTL freeze is declared, and
-  `make signoff`, written, has not yet run through.
+- The top's back end. The tree stage now reads the partition's routed
+  abstract and its timing views, one corner a session, and pads every
+  register group to the partitions' registers. The latest registers still
+  reach 879.9 ps against 715 and related skew 118.8 ps against 100, because
+  the trunk reaches the bank field and the partitions 100 to 150 ps later
+  than planned (cts-top-16). Hold repair runs at FF alone after the tree,
+  with a bounded buffer count and a time limit; it ran through with 12,522
+  buffers and left 1,917 endpoints, worst -111.0 ps, mostly scan inputs
+  (repair-top-7). Setup misses outside the ingress (up to -291.8 ps in the
+  north group and -217.5 ps in the link manager, and -1,032.4 ps on the
+  partitions' scan inputs), and global route overflowed (groute-top-4), so
+  no detailed route was started, and no top GDS or whole top sign-off
+  exists (runs/cts-top-10.rst, runs/route-top-3.rst). These runs placed the
+  RTL before c7f56df. No RTL freeze is declared, and `make signoff`,
+  written, has not yet run through.
 - The flat timing script (`make flat-timing`) waits for the top's final
   netlist and parasitics. It was run on the placed levels without clock
   trees, where it fails as it must.
@@ -121,7 +129,7 @@ and rumur for `make model`.
 | `make synth-port`, `make place-port` | the partition through synthesis or placement |
 | `make cts-port`, `make route-port`, `make eco-port`, `make final-port`, `make views-port` | the partition's tree, routing, post-route ECO (on DRT-1231 it routes the whole partition again; not yet run), final database and its LEF, Liberty (one session a corner), netlist and GDS |
 | `make synth-top`, `make floorplan-top`, `make place-top` | the top through synthesis, floorplan or placement |
-| `make cts-top`, `make repair-top`, `make groute-top`, `make route-top`, `make final-top` | the top's tree, repair and routing stages (detailed routing does not run through yet) |
+| `make cts-top`, `make repair-top`, `make groute-top`, `make route-top`, `make final-top` | the top's tree, repair and routing stages (detailed routing does not run through yet); `PORT_VIEWS` names the folder of the partition's routed abstract, GDS and timing views, by default the partition's own final output |
 | `make clock-report-top` | insertion and skew per clock domain on the top's tree |
 | `make check-floorplan-port`, `make check-modes-top` | floorplan and scan targets on the placed partition; every register clocked in both modes of the placed top |
 | `make early-port`, `make early-top` | signoff's early checks of both levels |
