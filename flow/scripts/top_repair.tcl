@@ -45,6 +45,14 @@ proc legalize {} {
 
 switch $step {
   design {
+    # Order the chains by clock leaf on the built tree, so that fewer of
+    # their steps cross leaves and need hold buffers.
+    if {[info exists scan_leaf_order] && $scan_leaf_order} {
+      source $::env(PROJECT_ROOT)/flow/scripts/scan_reorder.tcl
+      reorder_scan_chains $block
+      estimate_parasitics -placement
+    }
+
     # repair slew, capacitance and long wires at SS
     report_corners cts
     repair_design {*}$place_design_options
