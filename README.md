@@ -78,8 +78,8 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
 - Repair adds 4,914 hold buffers on the partition's scan chains, whose
   steps cross leaves of the clock tree. Ordering the chains leaf by leaf
   after the tree cuts them to 2,156, but global route's pass after repair
-  then did not end (runs/route-port-5.rst); the ordering is an option that
-  is off.
+  then did not end (runs/route-port-5.rst), so the partition leaves that
+  option off. The top uses it.
 - The gate-level runs of sign-off stop at once: the bench judges the
   spacing of the forwarded clocks from time 0, before any reset has acted
   (signoff-port-3).
@@ -89,9 +89,10 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   reach 879.9 ps against 715 and related skew 118.8 ps against 100, because
   the trunk reaches the bank field and the partitions 100 to 150 ps later
   than planned (cts-top-16). Hold repair runs at FF alone after the tree,
-  with a bounded buffer count and a time limit; it ran through with 12,522
-  buffers and left 1,917 endpoints, worst -111.0 ps, mostly scan inputs
-  (repair-top-7). Setup misses outside the ingress (up to -291.8 ps in the
+  with a bounded buffer count and a time limit, once the scan chains are
+  ordered leaf by leaf; it ran through with 8,682 buffers and left 1,140
+  endpoints, worst -148.3 ps, mostly scan steps and the `thru_in` inputs
+  (repair-top-8). Setup misses outside the ingress (up to -291.8 ps in the
   north group and -217.5 ps in the link manager, and -1,032.4 ps on the
   partitions' scan inputs), and global route overflowed (groute-top-4), so
   no detailed route was started, and no top GDS or whole top sign-off
