@@ -47,5 +47,7 @@ at the top, and each run keeps its ends.
 Both runs stopped at RSZ-0064 with misses left. Of the 1,140 endpoints
 left, 320 are the ``thru_in`` input ports (clk_thru, minimum input delay
 0), 135 are clk_core to clk_qtr data paths and 484 are clk_core scan steps,
-the worst of which was not read further. The setup check step and global
-route were not run on this database.
+the worst of which was not read further. The check step at SS read setup
+-1,032.7 ps (-1,032.4 ps in ``repair-top-7``) and hold -188.2 ps, total
+-18.0 ns (-146.5 ps worst before). Global route was not run on this
+database.

@@ -119,4 +119,4 @@ repair-top-5,quillwort_bm,repair after the tree,wip,-967.0,-110305.4,-166.7,,,,,
 repair-top-6,quillwort_bm,repair after the tree,wip,-1033.4,-142207.0,-126.2,,,,,tree of cts-top-16; FF hold 8501 endpoints (18404 in the 10 ps margin); hold repair stopped with RSZ-0060 at 3% (7133 buffers) after about 10 min; no database; worst setup scan_in[0] into u_port0
 repair-top-7,quillwort_bm,repair after the tree,wip,-1032.4,-157882.0,-111.0,,,39718.1,231989,tree of cts-top-16; hold at FF alone with at most 8%: 12522 buffers in 17 min and RSZ-0064; FF hold endpoints 8501 to 1917 (worst -126.2 to -111.0); SS hold -146.5; setup outside the ingress up to -291.8 (u_cg_north) and -217.5 (u_link); 32 min 3.5 GB; area and cells without taps
 groute-top-4,quillwort_bm,global route,wip,,,,not known,,,,database of repair-top-7 with the SDC read first and pin_access left to the detailed router; 10184 clock nets; overflow after the first routing; stopped in extra iteration 5 of 50 after 26 min (about 4 min each) at 7.1 GB; no database
-repair-top-8,quillwort_bm,repair after the tree,wip,,,-148.3,,,,,tree of cts-top-16; scan chains ordered leaf by leaf before repair (steps between leaves 28933 -> 8986; chains 246 -> 166 mm); FF hold endpoints 8501 -> 6487 before repair; 8682 hold buffers against 12522; 1140 endpoints left against 1917 (TNS -28.6 ns against -38.8 ns); check step not run
+repair-top-8,quillwort_bm,repair after the tree,wip,-1032.7,-162634.5,-148.3,,,,,tree of cts-top-16; scan chains ordered leaf by leaf before repair (steps between leaves 28933 -> 8986; chains 246 -> 166 mm); FF hold endpoints 8501 -> 6487 before repair; 8682 hold buffers against 12522; 1140 endpoints left against 1917 (TNS -28.6 ns against -38.8 ns); SS check: setup -1032.7 ps, hold -188.2 ps
