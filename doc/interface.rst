@@ -58,7 +58,9 @@ edge of ``clk_half_out``. The forwarded clocks are made by clock gates on
 rising edge is to be used. Each forwarded clock reaches its pin within 30 ps
 of the mean clock arrival at the port registers that it serves, so you can
 time the port streams and the spill port against the pin as if it were the
-register clock.
+register clock. At power-up ``clk_half_out`` and ``clk_qtr_out`` are undefined
+until the first core reset has acted, and the edge rules above hold from
+their restart after it (Resets, Core reset).
 
 The block has two modes. In functional mode ``test_mode`` and ``scan_en``
 are held low. In scan shift mode ``test_mode`` is high, every clock runs at

@@ -120,3 +120,17 @@ repair-top-6,quillwort_bm,repair after the tree,wip,-1033.4,-142207.0,-126.2,,,,
 repair-top-7,quillwort_bm,repair after the tree,wip,-1032.4,-157882.0,-111.0,,,39718.1,231989,tree of cts-top-16; hold at FF alone with at most 8%: 12522 buffers in 17 min and RSZ-0064; FF hold endpoints 8501 to 1917 (worst -126.2 to -111.0); SS hold -146.5; setup outside the ingress up to -291.8 (u_cg_north) and -217.5 (u_link); 32 min 3.5 GB; area and cells without taps
 groute-top-4,quillwort_bm,global route,wip,,,,not known,,,,database of repair-top-7 with the SDC read first and pin_access left to the detailed router; 10184 clock nets; overflow after the first routing; stopped in extra iteration 5 of 50 after 26 min (about 4 min each) at 7.1 GB; no database
 repair-top-8,quillwort_bm,repair after the tree,wip,-1032.7,-162634.5,-148.3,,,,,tree of cts-top-16; scan chains ordered leaf by leaf before repair (steps between leaves 28933 -> 8986; chains 246 -> 166 mm); FF hold endpoints 8501 -> 6487 before repair; 8682 hold buffers against 12522; 1140 endpoints left against 1917 (TNS -28.6 ns against -38.8 ns); SS check: setup -1032.7 ps, hold -188.2 ps
+bench-15,quillwort_bm,RTL bench,9144904+tb,,,,,,,,forwarded clock checks from the first restart and stalled spill rounds aimed at every buffer entry: 12 of 12 in 27.8 s (make sim THREADS=3); spill 60127 cycles; cells_per_cycle 0.9998; port_gbps 133.14
+bench-16,quillwort_bm,RTL bench on a damaged clock generator,9144904+tb,,,,,,,,bench of bench-15 on a copy that opens the clk_qtr gate once without clk_half after each restart: hazards fails with clk_qtr_out rose without clk_half_out at cycle 45 just after the first restart; reset_min and reset_phase fail after every reset
+bench-17,quillwort_bm,RTL bench timing,9144904+tb,,,,,,,,binaries of bench-14 and bench-15 run for run at one load in two passes: 26.3 and 27.2 s against 29.8 and 28.6 s; spill 4.7 and 4.5 s against 7.0 and 7.7 s
+mutants-16,qbm_port,mutants,9144904+tb,,,,,,,,signoff --only mutants -j 3 on the bench of bench-15: 28 of 30 and 19 of 20 control caught; draw of mutants-15; 91 caught by spill; survivors 7 25 93; mutants run from all ones; 1428 s
+mutants-17,quillwort_bm,mutants,9144904+tb,,,,,,,,signoff --only mutants -j 3 on the bench of bench-15: 28 of 30 and 20 of 20 control caught; draw of mutants-14; survivors 24 and 28 (a drop counter write of port 3 on the queue 16 above; caught from zeros in mutants-14 and not from the all-ones start used here); 1774 s
+gatesim-port-1,qbm_port,gate simulation,9144904+tb,,,,,,,,signoff --only gatesim -j 3 on the netlists of signoff-port-3 with the bench of bench-15: 24 of 25 items; every run passes on both netlists from all ones and three random starts; the pending row qbm_port:gatesim fails as nothing fails under it; 2717 s
+proofs-1,both,mutant equivalence proofs,9144904+tb,,,,,,,,make prove-mutants: 4 of 4 proofs pass (top 24 and partition 7 25 93) and both broken cases give a counterexample; 737 s
+bench-18,quillwort_bm,RTL bench,9144904+tb,,,,,,,,bench of bench-15 with reset_alone dropping into every queue in rising and falling order after its core reset: 12 of 12 in 25.1 s (make sim THREADS=3 beside gatesim-port-1); reset_alone 44278 cycles; cells_per_cycle 0.9998; port_gbps 133.14
+bench-19,qbm_port,gate bench random starts,9144904+tb,,,,,,,,hazards on the synthesized netlist from random starts 4 to 15: gate bench of gatesim-port-1 12 of 12 pass; gate bench of signoff-port-3 6 of 12 fail within the first 3 cycles
+mutants-18,quillwort_bm,mutants,9144904+tb,,,,,,,,signoff --only mutants -j 3 on the bench of bench-18: 28 of 30 and 20 of 20 control caught; draw of mutants-14; survivors 24 and 28 (the falling-order drops do not reach a counter that keeps its value through reset); 1899 s
+mutants-19,quillwort_bm,mutants,9144904+tb,,,,,,,,signoff --only mutants -j 3 on the final bench (reset_alone drops twice into every queue before its core reset): 29 of 30 and 20 of 20 control caught; draw of mutants-14; 28 caught by reset_alone from all ones; survivor 24 (proved by proofs-1); 1871 s
+bench-20,quillwort_bm,RTL bench,9144904+tb,,,,,,,,final bench (reset_alone drops twice into every queue before its core reset): 12 of 12 in 29.7 s (make sim THREADS=3 beside coverage-port-5 on the same threads); reset_alone 44211 cycles; spill 60127; cells_per_cycle 0.9998; port_gbps 133.14
+coverage-port-5,qbm_port,RTL coverage,9144904+tb,,,,,,,,signoff --only coverage -j 3 on the final bench: lines 99.57% (231 of 232) and branches 98.89% (89 of 90); not qbm_port_admission.sv:165 (default of the statistics case); 1144 s
+coverage-top-4,quillwort_bm,RTL coverage,9144904+tb,,,,,,,,signoff --only coverage -j 3 on the final bench: lines 99.85% (1991 of 1994) and branches 99.45% (721 of 725); not qbm_ingress_port.sv:540-541 or qbm_port_admission.sv:165; the spill threshold from SPILL_DELAY times the rate is still never above its floor; 1234 s

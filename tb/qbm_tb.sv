@@ -343,9 +343,11 @@ module qbm_tb;
       fail(text);
   endfunction
 
-  // Spacing holds from the edge before a reset until the clocks stop, and again from the restart.
+  // Spacing holds from the edge before a reset until the clocks stop, and again from the restart. It is
+  // judged only once the clocks have restarted after a reset, because the divider starts from any state at
+  // power-up and can give edges one cycle apart before the power-up reset reaches it.
   function automatic bit regular_since(longint previous);
-    return previous >= 0 && (awaiting_restart || previous >= restart_cycle);
+    return restart_cycle >= 0 && previous >= 0 && (awaiting_restart || previous >= restart_cycle);
   endfunction
 
   function automatic void check_clocks(longint cycle);
@@ -359,7 +361,9 @@ module qbm_tb;
       clock_fault($sformatf("clk_half_out rose at %t, off the clk_core edge at %t", half_rise_time, core_edge_time));
     if (qtr_now && qtr_rise_time != core_edge_time)
       clock_fault($sformatf("clk_qtr_out rose at %t, off the clk_core edge at %t", qtr_rise_time, core_edge_time));
-    if (qtr_now && !half_now)
+    // Judge the phase of the two gates only after the first restart, since the power-up reset reaches
+    // their enable registers a few cycles after the first clk_core edges.
+    if (qtr_now && !half_now && restart_cycle >= 0)
       clock_fault("clk_qtr_out rose without clk_half_out");
     if (!rst_core_n && cycle > core_assert_cycle + 4 && (half_now || qtr_now))
       clock_fault("forwarded clock still running 4 cycles into rst_core_n");
@@ -2184,46 +2188,114 @@ module qbm_tb;
 
   // With spill_ready low, a 1,500-byte spill packet fills the port's top buffer and is truncated once its
   // partition buffer holds 12 beats. One-beat on-chip packets behind it then fill the partition buffer to
-  // all 16 entries, which stay unread until spill_ready rises. The one-beat packets before the spill packet
-  // move the buffer pointers by one entry a packet, so the truncation and the full buffer fall on other
-  // entries in each round. Every packet must come out whole or truncated on a beat, and every beat unchanged.
-  localparam int STALL_ROUNDS = 8;
+  // all 16 entries, which stay unread until spill_ready rises. Every packet must come out whole or
+  // truncated on a beat, and every beat unchanged.
+  //
+  // The end mark of a truncated packet goes on the buffer entry of its last stored beat. The pins give that
+  // entry only up to a fixed offset a port, as the count of beats stored since the first round, so each
+  // round sends the one-beat packets that put the next truncation on an entry not yet used, assuming the
+  // prefix length of the round before. Rounds go on until every port has truncated on all 16 entries.
+  localparam int STALL_ROUNDS = 24;
+  localparam int STALL_PORTS = 4;
+  localparam int STALL_FILL = 20;
   int filler_queues[$] = '{42, 43, 44, 45};
 
   task automatic stalled_buffer_rounds();
     int truncated = 0;
+    int rounds = STALL_ROUNDS;
+    int rounds_run = 0;
+    int stored [STALL_PORTS];
+    int prefix [STALL_PORTS];
+    int lead [STALL_PORTS];
+    int first_packet [STALL_PORTS];
+    bit [15:0] entries_hit [STALL_PORTS];
+    string entries;
+    void'($value$plusargs("stall_rounds=%d", rounds));
     note("stalled spill port: SPILL_LOW open limit raised, egress drains queues 42 to 45");
     reg_write(REG_SPILL_LOW, 32'hFF);
     wait_cycles(settings_grace);
     egress(filler_queues);
     ready_watch = test_name == "spill_stall";
-    for (int round = 0; round < STALL_ROUNDS; round++) begin
-      for (int p = 0; p < 4; p++)
-        for (int i = 0; i < (2 * round + 5 * p) % 16; i++)
+    for (int p = 0; p < STALL_PORTS; p++) begin
+      stored[p] = 0;
+      prefix[p] = 0;
+      entries_hit[p] = '0;
+    end
+
+    for (int round = 0; round < rounds; round++) begin
+      bit all_hit;
+      all_hit = 1;
+      for (int p = 0; p < STALL_PORTS; p++)
+        all_hit &= entries_hit[p] == '1;
+      if (all_hit)
+        break;
+      rounds_run++;
+
+      // aim each port at its next free entry
+      for (int p = 0; p < STALL_PORTS; p++) begin
+        int target;
+        target = 0;
+        while (entries_hit[p][(target + 5 * p + 7 * round) % 16] && target < 15)
+          target++;
+        target = (target + 5 * p + 7 * round) % 16;
+        lead[p] = ((target - stored[p] - prefix[p] + 1) % 16 + 16) % 16;
+        first_packet[p] = model.packets[p].size();
+        for (int i = 0; i < lead[p]; i++)
           send(p, filler_queues[p], 16);
+      end
       wait_sources(400);
       wait_cycles(40);
+
+      // stall the spill port under a long spill packet
       spill_hold_from = $realtime;
       spill_hold_to = $realtime + 600.0;
-      for (int p = 0; p < 4; p++) begin
+      for (int p = 0; p < STALL_PORTS; p++) begin
         send(p, class1[p], 1500);
-        for (int i = 0; i < 20; i++)
+        for (int i = 0; i < STALL_FILL; i++)
           send(p, filler_queues[p], 16);
       end
       wait_sources(3000);
       wait_cycles(100);
+
+      // place the truncation and count the stored beats
+      for (int p = 0; p < STALL_PORTS; p++) begin
+        qbm_packet packet;
+        if (model.packets[p].size() <= first_packet[p] + lead[p]) begin
+          fail($sformatf("stalled spill port: port %0d took only %0d packets in round %0d", p,
+                         model.packets[p].size() - first_packet[p], round));
+          continue;
+        end
+        packet = model.packets[p][first_packet[p] + lead[p]];
+        if (packet.queue != class1[p] || packet.path != PATH_SPILL || !packet.aborted) begin
+          stored[p] += lead[p] + (packet.seen ? (packet.delivered + 31) / 32 : 0) + STALL_FILL;
+          continue;
+        end
+        prefix[p] = packet.delivered / 32;
+        entries_hit[p][(stored[p] + lead[p] + prefix[p] - 1) % 16] = 1;
+        stored[p] += lead[p] + prefix[p] + STALL_FILL;
+      end
     end
     ready_watch = 0;
     wait_cycles(300);
     egress_pause();
     wait_responses(200);
-    for (int p = 0; p < 4; p++)
+
+    // every port truncated on every entry
+    for (int p = 0; p < STALL_PORTS; p++)
       foreach (model.packets[p][i])
         if (model.packets[p][i].aborted && model.packets[p][i].path == PATH_SPILL)
           truncated++;
-    note($sformatf("stalled spill port: %0d rounds, %0d spill packets truncated", STALL_ROUNDS, truncated));
-    if (truncated < 2 * STALL_ROUNDS)
+    entries = "";
+    for (int p = 0; p < STALL_PORTS; p++)
+      entries = {entries, $sformatf(" %0d", $countones(entries_hit[p]))};
+    note($sformatf("stalled spill port: %0d rounds, %0d spill packets truncated, entries truncated on by port:%s",
+                   rounds_run, truncated, entries));
+    if (truncated < 2 * rounds_run)
       fail($sformatf("stalled spill port: only %0d spill packets were truncated", truncated));
+    for (int p = 0; p < STALL_PORTS; p++)
+      if (entries_hit[p] != '1)
+        fail($sformatf("stalled spill port: port %0d truncated on only %0d of the 16 buffer entries (%b)", p,
+                       $countones(entries_hit[p]), entries_hit[p]));
     reg_write(REG_SPILL_LOW, 32'h48);
     wait_cycles(settings_grace);
   endtask
@@ -2861,22 +2933,26 @@ module qbm_tb;
     fate_of(queues, core_cycle + settings_grace, FATE_DROP);
     wait_cycles(settings_grace + 300);
 
-    note("every port drops a one-beat packet to each of the 64 queues");
-    for (int p = 0; p < NUM_PORTS; p++)
-      for (int q = 0; q < NUM_QUEUES; q++)
-        send(p, q, 20);
-    for (int i = 0; i < 2000 && !jobs_done(); i++)
+    // Drop twice into each queue before the core reset. A counter that the reset leaves alone then holds
+    // a value other than 0 from a start of zeros and from a start of all ones, where one drop would wrap
+    // it to 0, so the final check sees it.
+    note("every port drops two one-beat packets to each of the 64 queues");
+    for (int round = 0; round < 2; round++)
+      for (int p = 0; p < NUM_PORTS; p++)
+        for (int q = 0; q < NUM_QUEUES; q++)
+          send(p, q, 20);
+    for (int i = 0; i < 4000 && !jobs_done(); i++)
       tick();
     wait_cycles(100);
 
     // Ports 4 to 7 sent nothing before and dropped their packets on consecutive clk_half edges, so each
-    // drop's counter write meets the next queue's read. Every counter must still hold exactly one.
-    note("DROP_PACKETS of ports 4 to 7 after one back-to-back drop into each queue");
+    // drop's counter write meets the next queue's read. Every counter must still hold exactly two.
+    note("DROP_PACKETS of ports 4 to 7 after two back-to-back drops into each queue");
     for (int p = 4; p < NUM_PORTS; p++)
       foreach (count_probes[i]) begin
         core_value(reg_drop_packets(p, count_probes[i]), value);
-        if (value != 1)
-          fail($sformatf("DROP_PACKETS of port %0d queue %0d reads %0d after one drop, expected 1", p,
+        if (value != 2)
+          fail($sformatf("DROP_PACKETS of port %0d queue %0d reads %0d after two drops, expected 2", p,
                          count_probes[i], value));
       end
 
