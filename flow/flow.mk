@@ -57,6 +57,9 @@ FORCE:
 
 LOAD_SCRIPTS := flow/scripts/load.tcl flow/scripts/platform.tcl
 
+# rounds of the partition's timing ECO after routing (1 or 2)
+ECO_ROUNDS ?= 2
+
 # The top's settings for the tree, and for repair and routing, which the
 # stages before them do not use.
 TOP_TREE := flow/quillwort_bm/back_end.tcl flow/quillwort_bm/clock_tree.tcl
@@ -78,7 +81,7 @@ $(eval $(call content_stamp,repair-port,flow/scripts/repair.tcl flow/scripts/tim
 $(eval $(call content_stamp,groute-port,flow/scripts/global_route.tcl flow/scripts/timing_report.tcl $(PORT_STAGE)))
 $(eval $(call content_stamp,droute-port,flow/scripts/detailed_route.tcl $(PORT_STAGE)))
 $(eval $(call content_stamp,eco-port,flow/scripts/eco.tcl flow/scripts/timing_report.tcl flow/qbm_port/settings.tcl $(PORT_STAGE)))
-$(eval $(call content_stamp,antenna-port,flow/scripts/antenna.tcl $(PORT_STAGE)))
+$(eval $(call content_stamp,antenna-port,flow/scripts/antenna.tcl $(PORT_STAGE),$(ECO_ROUNDS)))
 $(eval $(call content_stamp,fill-port,flow/scripts/fill.tcl $(PORT_STAGE)))
 $(eval $(call content_stamp,final-port,flow/scripts/final.tcl flow/scripts/timing_report.tcl $(PORT_STAGE)))
 $(eval $(call content_stamp,views-port,flow/scripts/views.tcl $(PORT_STAGE)))
@@ -147,7 +150,7 @@ $(PORT_BUILD)/5_place.odb $(PORT_BUILD)/qbm_port.lef &: $(PORT_BUILD)/4_scan.odb
 
 # partition back end
 cts-port: $(PORT_BUILD)/7_repair.odb
-eco-port: $(PORT_BUILD)/9_2_eco.odb
+eco-port: $(PORT_BUILD)/9_$(ECO_ROUNDS)_eco.odb
 route-port: $(PORT_BUILD)/10_antenna.odb
 final-port: $(PORT_OUT)/final.gds
 views-port: $(PORT_OUT)/final.gds $(PORT_OUT)/qbm_port_SS.lib $(PORT_OUT)/qbm_port_TT.lib $(PORT_OUT)/qbm_port_FF.lib
@@ -165,16 +168,19 @@ $(PORT_BUILD)/9_route.odb $(PORT_BUILD)/9_route.spef &: $(PORT_BUILD)/8_groute.o
 	$(call run_stage,qbm_port,detailed_route)
 
 # The timing ECO runs on the routed database with its parasitics, in two
-# rounds. A round's router run also clears the markers that the previous run
-# left, and a round that changes nothing keeps the routing.
+# rounds, or one with ECO_ROUNDS=1. A round's router run also clears the
+# markers that the previous run left, and a round that changes nothing keeps
+# the routing. Each round's router run takes over an hour on the partition.
+ECO_ROUNDS ?= 2
+
 $(PORT_BUILD)/9_1_eco.odb $(PORT_BUILD)/9_1_eco.spef &: $(PORT_BUILD)/9_route.odb $(PORT_BUILD)/9_route.spef $(call stamp,eco-port)
 	$(call run_stage,qbm_port,eco,ECO_ROUND=1,_1)
 
 $(PORT_BUILD)/9_2_eco.odb $(PORT_BUILD)/9_2_eco.spef &: $(PORT_BUILD)/9_1_eco.odb $(PORT_BUILD)/9_1_eco.spef $(call stamp,eco-port)
 	$(call run_stage,qbm_port,eco,ECO_ROUND=2,_2)
 
-$(PORT_BUILD)/10_antenna.odb: $(PORT_BUILD)/9_2_eco.odb $(call stamp,antenna-port)
-	$(call run_stage,qbm_port,antenna)
+$(PORT_BUILD)/10_antenna.odb: $(PORT_BUILD)/9_$(ECO_ROUNDS)_eco.odb $(call stamp,antenna-port)
+	$(call run_stage,qbm_port,antenna,ECO_ROUNDS=$(ECO_ROUNDS))
 
 $(PORT_BUILD)/11_fill.odb: $(PORT_BUILD)/10_antenna.odb $(call stamp,fill-port)
 	$(call run_stage,qbm_port,fill)

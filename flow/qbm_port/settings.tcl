@@ -22,6 +22,10 @@ set supply_pin_layer M5
 set supply_strap_pitch 10.8
 set supply_top_layer M5
 
+# Keep-out beside each strap pair, in um (see port_pdn.tcl). With the straps'
+# 0.312 um, it takes 0.512 um of every 10.8, 4.7% of the rows.
+set strap_keepout 0.10
+
 # scan
 set scan_enable_port scan_en
 set scan_in_port scan_in
@@ -34,12 +38,13 @@ set scan_port_side east
 
 # Placement. The global placer packs the cells to the target density and
 # leaves the rest empty, so the density is set just above the placed
-# utilization of about 50% to spread them over the outline. The cells of
+# utilization of about 50% to spread them over the outline, which the strap
+# keep-out raises to about 52.5% of the rows left. The cells of
 # u_admission get one site of padding on each side, which only legalization
 # reads, since their pins are the densest of the partition.
 set placement_padding {u_admission/* 1 1}
 set place_modes {-timing_driven -routability_driven}
-set place_density 0.53
+set place_density 0.56
 set place_utilization_limit 0.70
 set max_fanout 24
 set place_max_displacement {27 27}
@@ -52,6 +57,12 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 10
+
+# Order the scan chains leaf by leaf on the built tree (scan_reorder.tcl).
+# In route-port-5 this cut the hold buffers from 4,914 to 2,156, and global
+# route's pass after repair then did not end, at the strap column that the
+# keep-out now clears.
+set scan_leaf_order 1
 
 # Stand the delay buffers 1.08 um apart down a column, and route the gated
 # branches of at most 64 registers without the tree's wide spacing.

@@ -1,6 +1,6 @@
 # Antenna check and repair
 
-set start $::env(FLOW_BUILD)/$::env(LEVEL)/9_2_eco.odb
+set start $::env(FLOW_BUILD)/$::env(LEVEL)/9_$::env(ECO_ROUNDS)_eco.odb
 set read_constraints 0
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $clock_routing_layers
