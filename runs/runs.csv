@@ -134,3 +134,5 @@ mutants-19,quillwort_bm,mutants,9144904+tb,,,,,,,,signoff --only mutants -j 3 on
 bench-20,quillwort_bm,RTL bench,9144904+tb,,,,,,,,final bench (reset_alone drops twice into every queue before its core reset): 12 of 12 in 29.7 s (make sim THREADS=3 beside coverage-port-5 on the same threads); reset_alone 44211 cycles; spill 60127; cells_per_cycle 0.9998; port_gbps 133.14
 coverage-port-5,qbm_port,RTL coverage,9144904+tb,,,,,,,,signoff --only coverage -j 3 on the final bench: lines 99.57% (231 of 232) and branches 98.89% (89 of 90); not qbm_port_admission.sv:165 (default of the statistics case); 1144 s
 coverage-top-4,quillwort_bm,RTL coverage,9144904+tb,,,,,,,,signoff --only coverage -j 3 on the final bench: lines 99.85% (1991 of 1994) and branches 99.45% (721 of 725); not qbm_ingress_port.sv:540-541 or qbm_port_admission.sv:165; the spill threshold from SPILL_DELAY times the rate is still never above its floor; 1234 s
+cts-port-9,qbm_port,tree repair and global route,b76a864,-2.0,-2.0,10.0,0,,5701.5,40579,M5 straps kept clear (0.1 um each side); chains in the scan stage's order; 4477 and 447 hold buffers; global route 42.49% and no overflow; not routed
+route-port-6,qbm_port,detailed route,b76a864,-68.7,-2796.5,5.1,0,21,5506.3,37873,M5 straps kept clear and chains ordered by clock leaf; 2005 and 207 hold buffers; detailed route 10 iterations 1 h 36 min 21 markers all inside u_admission; ECO round 1 stopped with DRT-1231 and its full reroute had not finished
