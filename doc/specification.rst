@@ -1034,3 +1034,12 @@ For IR analysis each ``fakeram_256x128`` draws 4 mW and each
 
 The logic's power comes from the activity of the bench's workload run, which
 has not been run yet.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c7f56df, the RTL of the top placement
+place-top-24 and of the partition routes that follow it. A later change to
+``rtl/`` must have a reason from a timing or sign-off report, a design review
+finding or a failing test, and its commit message names that reason.

@@ -13,24 +13,26 @@ what is seen at the pins and registers is in doc/interface.rst.
 
 ![qbm_port after routing](doc/images/qbm_port_route.png)
 
-*qbm_port after detailed routing (run route-port-4), 175.50 x 56.16 um.*
+*qbm_port after detailed routing, before the ECO (run route-port-6), 175.50 x 56.16 um, with the placement blockages over the M5 straps.*
 
 ## Targets and results
 
 The design is not signed off. Figures come from the runs named, recorded in
-runs/, at the commits that runs/runs.csv gives. The RTL and bench figures
-are those of commit 87be952 (bench-14, mutants-14 and mutants-15), except
-where a row names an earlier run. The partition's layout figures come from
-route-port-4 and its whole sign-off run signoff-port-3. runs/signoff.csv is
-written by `signoff run --record`, which later runs compare with.
+runs/, at the commits that runs/runs.csv gives. The RTL is frozen at commit
+c7f56df (doc/specification.rst, RTL freeze). The bench figures are those of
+commit dc0b095 (bench-20, mutants-16 and mutants-19), except where a row
+names an earlier run. The partition's sign-off figures come from route-port-4
+and its whole sign-off run signoff-port-3, and its latest route is
+route-port-6. runs/signoff.csv is written by `signoff run --record`, which
+later runs compare with.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | partition, whole run: 20 checks pass; gatesim, routing and drc fail; lvs (9 shorts), slack (-42.0 ps) and electrical (slew) are pending; top: not run whole; lock, design, bench and mutants pass | signoff-port-3, mutants-14 |
-| bench runs | 12 of 12 pass, under 40 s | 12 of 12, 18.8 s | bench-14 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 100% | mutants-14 |
-| mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 90% | mutants-15 |
-| RTL coverage, lines and branches | 90% | top 99.85%, 99.03% and partition 99.57%, 98.89%, on the RTL before c7f56df | coverage-top-3, coverage-port-4 |
+| sign-off | SIGNOFF PASS at both levels | partition, whole run: 20 checks pass; routing and drc fail; lvs (9 shorts), slack (-42.0 ps) and electrical (slew) are pending; gatesim passes all 24 runs on the new bench; top: not run whole; lock, design, bench and mutants pass | signoff-port-3, gatesim-port-1, mutants-19 |
+| bench runs | 12 of 12 pass, under 40 s | 12 of 12, 29.7 s beside other jobs (18.8 s alone on the bench of bench-14) | bench-20, bench-17 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 100% | mutants-19 |
+| mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 95% | mutants-16 |
+| RTL coverage, lines and branches | 90% | top 99.85%, 99.45% and partition 99.57%, 98.89% | coverage-top-4, coverage-port-5 |
 | `cells_per_cycle` | at least 1.0 | 0.9998 in the 4,096-cycle window | bench-14 |
 | `port_gbps` | at least 100 | 133.14 | bench-14 |
 | line rate, paced sources, 72 to 9,216 bytes | ready never falls | never falls | bench-10, line_rate and line_rate_long |
@@ -38,7 +40,7 @@ written by `signoff run --record`, which later runs compare with.
 | first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-14 |
 | partition cells | 21,000 planned, 63,000 size bar | 31,201 synthesized; 39,994 routed | synth-port-2, route-port-4 |
 | top cells | 19,000 planned, 57,000 size bar | 170,900 | synth-top-10 |
-| partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +10.4 ps placed; -42.0 ps routed, no ECO | place-port-3, route-port-4 |
+| partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +4.5 ps placed; -68.7 ps routed before the ECO (-42.0 ps on route-port-4) | route-port-6, route-port-4 |
 | partition utilization | 58% | 58.3% routed | route-port-4 (make targets-port) |
 | top setup at placement, SS | within 5% of 889 ps (-44.4 ps) | -20.2 ps | place-top-24 |
 | channels between partitions | at most 10 um | 9.984 um, on the M4 track grid | place-top-18 |
@@ -68,21 +70,16 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
 - The top is 170,900 cells against its size bar of 57,000, mostly flops
   with their inverters and the write slots beside the banks
   (doc/specification.rst, cell counts).
-- The partition's timing ECO after routing stopped with DRT-1231 (a pin
-  with no access point) in the router's rerun on route-port-4. The ECO
-  stage now routes the whole partition again on its guides when that
-  happens, which has not yet run, so `make views-port` has not run through.
-  The views and the sign-off run signoff-port-3 come from the router's
-  database without the ECO, with 19 router markers (routing, drc and lvs
-  fail there) and setup 42 ps short at SS.
-- Repair adds 4,914 hold buffers on the partition's scan chains, whose
-  steps cross leaves of the clock tree. Ordering the chains leaf by leaf
-  after the tree cuts them to 2,156, but global route's pass after repair
-  then did not end (runs/route-port-5.rst), so the partition leaves that
-  option off. The top uses it.
-- The gate-level runs of sign-off stop at once: the bench judges the
-  spacing of the forwarded clocks from time 0, before any reset has acted
-  (signoff-port-3).
+- The partition's route. The placers now keep off the M5 straps, whose via
+  stacks held every marker of route-port-4, and the scan chains are ordered
+  leaf by leaf after the tree (2,005 hold buffers against 4,477). The
+  detailed router then left 21 markers, all inside the densest part of
+  `u_admission`, and SS setup is -68.7 ps before the ECO (route-port-6).
+  The ECO's router stopped with DRT-1231 (a pin with no access point) again,
+  on a flop beside its new cells, so `make views-port` has not run through.
+  The views and the sign-off run signoff-port-3 come from route-port-4's
+  router database without the ECO, with 19 router markers (routing, drc
+  and lvs fail there) and setup 42 ps short at SS.
 - The top's back end. The tree stage now reads the partition's routed
   abstract and its timing views, one corner a session, and pads every
   register group to the partitions' registers. The latest registers still
@@ -97,20 +94,24 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   partitions' scan inputs), and global route overflowed (groute-top-4), so
   no detailed route was started, and no top GDS or whole top sign-off
   exists (runs/cts-top-10.rst, runs/route-top-3.rst). These runs placed the
-  RTL before c7f56df. No RTL freeze is declared, and `make signoff`,
-  written, has not yet run through.
+  RTL before c7f56df. `make signoff`, written, has not yet run through.
 - The flat timing script (`make flat-timing`) waits for the top's final
   netlist and parasitics. It was run on the placed levels without clock
   trees, where it fails as it must.
-- Mutant survivors: partition 91 (a truncated packet at buffer entry 4
-  without its end mark) has no test; partition 7, 25 and 93 and top 24 are
-  proved equivalent by `make prove-mutants` on earlier RTL, which was not
-  run again on c7f56df. Top 4 and 92 of an older draw were never caught
-  (runs/bench-4.rst).
+- Mutant survivors: partition 7, 25 and 93 and top 24 are proved
+  equivalent by `make prove-mutants` on c7f56df (proofs-1). Top 4 and 92
+  of an older draw were never caught (runs/bench-4.rst). The partition's
+  mutants and gate runs used the bench one change before the last (the
+  drops of `reset_alone`).
+- The bench took 29.7 s against its limit of 40 s beside other jobs, and
+  the new stalled spill rounds add 2 to 3 s (runs/bench-6.rst).
+- Coverage misses `qbm_delay_estimator.sv:517` (the spill threshold from
+  `SPILL_DELAY` above its floor) and the `packet_dead` release of
+  `qbm_ingress_port.sv` (coverage-top-4).
 - The top's placed goal holds at 4 threads (place-top-24); at 6 threads
   the tail lookup, a scan output and the next table's address were beyond
-  it. Coverage, gate-level runs and the unlisted runs (`spill_stall`,
-  `line_rate_long`) were not run on c7f56df.
+  it. The unlisted runs (`spill_stall`, `line_rate_long`) were not run on
+  c7f56df.
 
 ## Tools
 
