@@ -60,7 +60,7 @@ repair-top-1,quillwort_bm,repair after the tree,wip,-435.5,-1291513.5,,,,,,stopp
 repair-top-2,quillwort_bm,repair after the tree,wip,-435.2,-1269743.7,-422.6,,,,,slew capacitance and long wires only; no setup or hold repair; SS hold -731.1; FF setup -29.5; 303 electrical violations left (scan_in port nets up to 2921 ps slew)
 groute-top-1,quillwort_bm,global route,wip,,,,,,,,stopped in pin_access with DRT-0073: partitions placed off the M4 track grid (y 25.36 um and a 66.16 um step against a 0.048 um pitch)
 groute-top-2,quillwort_bm,global route,wip,,,,,,,,without pin_access; still in the router's extra iterations against overflow when recorded; clock nets routed as signals (SDC read after routing)
-place-top-17,quillwort_bm,global and detailed placement,wip,-216.3,-369207.1,,,,36644,254099,experiment: ingress retimed with a cycle for each long wire (working tree on fb90dc4); line_rate and free_low fail on it, so not kept
+place-top-17,quillwort_bm,global and detailed placement,wip,-216.3,-369207.1,,,,36644,254099,"experiment: ingress retimed with a cycle for each long wire (working tree on fb90dc4); line_rate and free_low fail on it, so not kept"
 coverage-top-2,quillwort_bm,RTL coverage,7992f7f,,,,,,,,signoff coverage passes on the bench of bench-8: lines 99.86% (2098 of 2101) and branches 98.94%
 coverage-port-3,qbm_port,RTL coverage,7992f7f,,,,,,,,signoff coverage passes on the bench of bench-8: lines 99.57% (231 of 232) and branches 98.89%
 bench-9,quillwort_bm,RTL bench,4440c16+tb,,,,,,,,12 of 12 runs pass in 32.2 s (make sim THREADS=2; 27.4 s before); scan_en and test_mode held at 0 in every run; workload spills from every port with 5760 of 6144 bank addresses live; cells_per_cycle 0.9990; port_gbps 135.39; signoff lock design bench pass at both levels
@@ -107,7 +107,7 @@ cts-port-5,qbm_port,tree and repair,wip,3.1,0.0,10.6,,,,,experiment on route-por
 cts-port-6,qbm_port,tree and repair,wip,,,,,,,,experiment: chains reordered after the tree with the leaves in the median order of their registers; 1627 hold buffers; not routed; not kept
 cts-port-7,qbm_port,tree repair and global route,wip,,,,95,,,,experiment: leaves and their parents in median order; 709 hold buffers; chains 49886 um against 25124; global route overflow 95 (GRT-0116); not kept
 cts-port-8,qbm_port,tree repair and global route,wip,3.8,0.0,9.2,13,,,,experiment: parents in median order and leaves by nearest neighbour; 877 hold buffers; chains 40165 um; global route overflow 13 at x = 44.5 um (GRT-0116); not kept
-route-port-5,qbm_port,tree repair and global route,wip,-35.4,-1676.7,,0,,,36624,chains reordered leaf by leaf by nearest neighbour with run reversal: 2156 hold buffers against 4914; chains 31736 um against 25124; first global route 0 overflow at 42.73%; the incremental pass after repair did not end in 40 minutes twice (margins 40 ps and 10 ps) and was stopped; kept as the option scan_leaf_order, off
+route-port-5,qbm_port,tree repair and global route,wip,-35.4,-1676.7,,0,,,36624,"chains reordered leaf by leaf by nearest neighbour with run reversal: 2156 hold buffers against 4914; chains 31736 um against 25124; first global route 0 overflow at 42.73%; the incremental pass after repair did not end in 40 minutes twice (margins 40 ps and 10 ps) and was stopped; kept as the option scan_leaf_order, off"
 cts-top-10,quillwort_bm,clock tree,wip,,,,,,,,routed partition LEF and SS view; synthesized gates split and drive buffers; stopped in legalization with DPL-0036; one bank slice of 13379 registers; 29 min 3.6 GB
 cts-top-11,quillwort_bm,clock tree,wip,,,,,,,,tree and balance in two sessions; slices by register weight; stopped on a report lookup; balance read port1_late 173.6 ps after edits against 287.0 ps on loading; north core gate 380 um from its tree (1315 ps slew)
 cts-top-12,quillwort_bm,clock tree,wip,,,,,,,,slices by centres with the gate moved; band nodes; south and spine half split; one-step padding from the arrivals on loading; complete; database deleted
@@ -119,7 +119,7 @@ repair-top-5,quillwort_bm,repair after the tree,wip,-967.0,-110305.4,-166.7,,,,,
 repair-top-6,quillwort_bm,repair after the tree,wip,-1033.4,-142207.0,-126.2,,,,,tree of cts-top-16; FF hold 8501 endpoints (18404 in the 10 ps margin); hold repair stopped with RSZ-0060 at 3% (7133 buffers) after about 10 min; no database; worst setup scan_in[0] into u_port0
 repair-top-7,quillwort_bm,repair after the tree,wip,-1032.4,-157882.0,-111.0,,,39718.1,231989,tree of cts-top-16; hold at FF alone with at most 8%: 12522 buffers in 17 min and RSZ-0064; FF hold endpoints 8501 to 1917 (worst -126.2 to -111.0); SS hold -146.5; setup outside the ingress up to -291.8 (u_cg_north) and -217.5 (u_link); 32 min 3.5 GB; area and cells without taps
 groute-top-4,quillwort_bm,global route,wip,,,,not known,,,,database of repair-top-7 with the SDC read first and pin_access left to the detailed router; 10184 clock nets; overflow after the first routing; stopped in extra iteration 5 of 50 after 26 min (about 4 min each) at 7.1 GB; no database
-repair-top-8,quillwort_bm,repair after the tree,wip,-1032.7,-162634.5,-148.3,,,,,tree of cts-top-16; scan chains ordered leaf by leaf before repair (steps between leaves 28933 -> 8986; chains 246 -> 166 mm); FF hold endpoints 8501 -> 6487 before repair; 8682 hold buffers against 12522; 1140 endpoints left against 1917 (TNS -28.6 ns against -38.8 ns); SS check: setup -1032.7 ps, hold -188.2 ps
+repair-top-8,quillwort_bm,repair after the tree,wip,-1032.7,-162634.5,-148.3,,,,,"tree of cts-top-16; scan chains ordered leaf by leaf before repair (steps between leaves 28933 -> 8986; chains 246 -> 166 mm); FF hold endpoints 8501 -> 6487 before repair; 8682 hold buffers against 12522; 1140 endpoints left against 1917 (TNS -28.6 ns against -38.8 ns); SS check: setup -1032.7 ps, hold -188.2 ps"
 bench-15,quillwort_bm,RTL bench,9144904+tb,,,,,,,,forwarded clock checks from the first restart and stalled spill rounds aimed at every buffer entry: 12 of 12 in 27.8 s (make sim THREADS=3); spill 60127 cycles; cells_per_cycle 0.9998; port_gbps 133.14
 bench-16,quillwort_bm,RTL bench on a damaged clock generator,9144904+tb,,,,,,,,bench of bench-15 on a copy that opens the clk_qtr gate once without clk_half after each restart: hazards fails with clk_qtr_out rose without clk_half_out at cycle 45 just after the first restart; reset_min and reset_phase fail after every reset
 bench-17,quillwort_bm,RTL bench timing,9144904+tb,,,,,,,,binaries of bench-14 and bench-15 run for run at one load in two passes: 26.3 and 27.2 s against 29.8 and 28.6 s; spill 4.7 and 4.5 s against 7.0 and 7.7 s
@@ -136,3 +136,7 @@ coverage-port-5,qbm_port,RTL coverage,9144904+tb,,,,,,,,signoff --only coverage 
 coverage-top-4,quillwort_bm,RTL coverage,9144904+tb,,,,,,,,signoff --only coverage -j 3 on the final bench: lines 99.85% (1991 of 1994) and branches 99.45% (721 of 725); not qbm_ingress_port.sv:540-541 or qbm_port_admission.sv:165; the spill threshold from SPILL_DELAY times the rate is still never above its floor; 1234 s
 cts-port-9,qbm_port,tree repair and global route,b76a864,-2.0,-2.0,10.0,0,,5701.5,40579,M5 straps kept clear (0.1 um each side); chains in the scan stage's order; 4477 and 447 hold buffers; global route 42.49% and no overflow; not routed
 route-port-6,qbm_port,detailed route,b76a864,-68.7,-2796.5,5.1,0,21,5506.3,37873,M5 straps kept clear and chains ordered by clock leaf; 2005 and 207 hold buffers; detailed route 10 iterations 1 h 36 min 21 markers all inside u_admission; ECO round 1 stopped with DRT-1231 and its full reroute had not finished
+cts-top-17,quillwort_bm,clock tree,wip,-1028.8,-65569.2,-214.8,,,38062.2,210630,placement of place-top-24 with the tree settings of cts-top-16 at 5 threads; clk_core mean 754.1 max 855.2 ps; clk_qtr max 987.4 ps (north quarter slices at 926.3 and 989.1 mean); related skew 209.0 ps (clk_qtr to clk_core); port register spread 25.3 ps; SS figures from the repair stage's start; 4 + 9 min; area and cells without taps
+repair-top-9,quillwort_bm,repair after the tree,wip,-285.6,-5286.7,-99.4,,,39235.1,224679,tree of cts-top-17; 80 partition scan port buffers returned to their pins (up to 677 um away) before repair_design: SS setup -1028.8 to -244.6 ps; setup repair at SS on 1097 endpoints: -124.0 ps and TNS -2571.5 ps; 6754 hold buffers: FF hold endpoints 5058 to 1073 (worst -120.8 to -99.4 ps); SS check setup -285.6 ps (hold buffers on g_bank[6] read_q) and hold -167.1 ps; 36 + 18 min; area and cells without taps
+groute-top-5,quillwort_bm,global route,wip,-665.3,-259473.7,-653.5,80413,,39241.9,224704,database of repair-top-9; setup repair at SS before routing keeping hold buffers (-285.6 to -109.6 ps and TNS -884.3 ps); 10 rounds against overflow in 79 min at 7.5 GB; overflow M6 30877 M4 27055 M5 6634 M3 6500 M2 5669 M7 3678 and 98% of it in the bank field; timing with the routes' parasitics (clock nets detour: u_dequeue clocks at 1339 ps)
+route-top-4,quillwort_bm,detailed route (stopped),wip,,,,80413,,,,database of groute-top-5 with its overflow; router bounded to its first iteration; pin access 71 min and track assignment 8 min; 66 DRT-0255 (no path) on bank macro pin nets at x 255 to 259 um in the first iteration; ended with its session without a database; no GDS or sign-off

@@ -1,10 +1,10 @@
 # quillwort_bm repair and routing settings
 
-# Timing repair after the tree: hold at FF only. Setup repair works on the
-# worst endpoint first, which is an ingress path that misses by its logic
-# and wire in one cycle. On the tree of cts-top-9 it made no step in 7
-# minutes at u_ingress/u_arbiter/bank_wr_en[6] (-394.3 ps), as it made none
-# in 20 minutes in repair-top-1, so it is left out until the new ingress.
+# Timing repair after the tree: setup at SS, then hold at FF. Setup repair
+# was left out while the ingress missed by its logic (no step in 20 minutes
+# in repair-top-1), which place-top-24 no longer does. The design step has
+# no time limit of its own, and -max_iterations did not bound it: setup
+# repair ran about 2,500 iterations in 25 minutes in repair-top-9.
 set setup_margin 10
 set hold_margin 10
 
@@ -12,8 +12,12 @@ set hold_margin 10
 # this cut the steps between clock leaves from 28,933 to 8,986 and the
 # chains' length from 246 to 166 mm.
 set scan_leaf_order 1
-set repair_checks {hold}
-set repair_setup_options {-repair_tns 0}
+set repair_checks {setup hold}
+set repair_setup_options {-repair_tns 100 -max_iterations 1500 -verbose}
+
+# A port buffer further than this from its pin is moved back to it before
+# repair (um).
+set port_buffer_reach 20.0
 
 # Bound the hold buffers at 8% of the instances (about 18,000) and the
 # passes. The repair stops with RSZ-0060 at the bound, which fails the
@@ -29,3 +33,19 @@ set hold_group_paths 25000
 # Take 45% of M2 out of the global router's capacity, as in the partition,
 # where the guides otherwise asked for more M2 than the cells' pins leave.
 set route_layer_adjustments {M2 0.45}
+
+# Bound the global router's rounds against overflow and keep what is left,
+# so that the top reaches detailed routing and its markers show where the
+# overflow was. The congestion report names every gcell over capacity.
+set route_congestion_iterations 10
+set route_congestion_allowed 1
+
+# Stop the detailed router after its first iteration. At the partition's
+# density one iteration took 14 to 23 minutes at 40,000 cells and 8
+# threads, and the top has six times as many cells, so later iterations
+# were left out to reach a routed database in one session.
+set route_end_iteration 1
+
+# Keep the routed database with the nets that jumpers did not repair, for
+# sign-off's antenna check to judge.
+set antenna_violations_allowed 1

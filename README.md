@@ -47,12 +47,13 @@ later runs compare with.
 | SLVT share | at most 35% of cells | top 19.5%; the partition uses none | checks-1, route-port-4 |
 | scan shift through every chain | no bit wrong | 0 wrong: 5 partition chains on the routed netlist, 72 top chains at placement | checks-3, checks-1 |
 | four-state reset simulation | no unknown control output, aligned divided clocks | passes | bench-14, CI |
-| clock insertion, skew | 715 ps, 100 ps | partition registers 359.1 ps below the clk_half pin at SS; top clk_core registers 753.1 ps mean, 879.9 ps max, related skew up to 118.8 ps, partitions and top port registers within 30.7 ps | route-port-4, cts-top-16 |
+| clock insertion, skew | 715 ps, 100 ps | partition registers 359.1 ps below the clk_half pin at SS; top clk_core registers 754.1 ps mean, 855.2 ps max, clk_qtr 987.4 ps max, related skew up to 209.0 ps, port registers within 25.3 ps | route-port-4, cts-top-17 |
 | static IR drop | 0.5% partition, 2.5% top | partition 0.347% (VSS); top not measured | signoff-port-3 |
 
 ## What is closed and what is open
 
-Closed: the RTL of every unit at full size, the specification and interface
+Closed: the RTL of every unit at full size, frozen at c7f56df, the
+specification and interface
 document, the reference model and the self-checking testbench, the model
 checks of the link pipeline and the epoch rule (`make model`), mutants above
 their bars at both levels, the constraints of both levels and both modes
@@ -60,8 +61,8 @@ their bars at both levels, the constraints of both levels and both modes
 assertions), synthesis of both levels with clock gates, both levels through
 placement with scan chains, the top's setup goal at placement
 (place-top-24, at 4 threads), the partition through detailed routing to GDS
-and timing views, and the project's four-state, scan shift and target
-scripts. `NUM_BANKS` is set to 12 (doc/specification.rst, bank count).
+and timing views, the partition's gate-level runs (gatesim-port-1), and the
+project's four-state, scan shift and target scripts. `NUM_BANKS` is set to 12 (doc/specification.rst, bank count).
 
 Open, each listed in signoff/pending or in doc/design_review.rst:
 
@@ -80,21 +81,24 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   The views and the sign-off run signoff-port-3 come from route-port-4's
   router database without the ECO, with 19 router markers (routing, drc
   and lvs fail there) and setup 42 ps short at SS.
-- The top's back end. The tree stage now reads the partition's routed
-  abstract and its timing views, one corner a session, and pads every
-  register group to the partitions' registers. The latest registers still
-  reach 879.9 ps against 715 and related skew 118.8 ps against 100, because
-  the trunk reaches the bank field and the partitions 100 to 150 ps later
-  than planned (cts-top-16). Hold repair runs at FF alone after the tree,
-  with a bounded buffer count and a time limit, once the scan chains are
-  ordered leaf by leaf; it ran through with 8,682 buffers and left 1,140
-  endpoints, worst -148.3 ps, mostly scan steps and the `thru_in` inputs
-  (repair-top-8). Setup misses outside the ingress (up to -291.8 ps in the
-  north group and -217.5 ps in the link manager, and -1,032.4 ps on the
-  partitions' scan inputs), and global route overflowed (groute-top-4), so
-  no detailed route was started, and no top GDS or whole top sign-off
-  exists (runs/cts-top-10.rst, runs/route-top-3.rst). These runs placed the
-  RTL before c7f56df. `make signoff`, written, has not yet run through.
+- The top's back end, on the placement of c7f56df (place-top-24). The
+  tree reaches clk_core registers at 855.2 ps and clk_qtr registers at
+  987.4 ps against 715, with related skew 209.0 ps against 100, because two
+  copies of the north quarter gate stand where the placer spread the
+  estimator's registers (cts-top-17). Repair now moves the partitions' scan
+  port buffers back to their pins and repairs setup: SS setup -124.0 ps
+  after it, 6,754 hold buffers, 1,073 FF hold endpoints left, worst
+  -99.4 ps, mostly scan steps, clk_core to clk_qtr and the `thru_in` inputs
+  (repair-top-9). Global route ran through but left an overflow of 80,413,
+  98% of it in the bank field, where M6 is the only horizontal layer over
+  the macros (groute-top-5). A detailed route with that overflow, bounded
+  to one iteration, met 66 unroutable nets at a bank column's pins and
+  ended with its session (route-top-4). The top has no routed database,
+  GDS or whole sign-off run. Its routing settings are those of that first
+  pass: global route keeps its overflow after ten rounds, the detailed
+  router stops after one iteration, and the antenna stage keeps what it
+  cannot repair (runs/repair-top-9.rst, runs/groute-top-5.rst,
+  runs/route-top-4.rst). `make signoff`, written, has not yet run through.
 - The flat timing script (`make flat-timing`) waits for the top's final
   netlist and parasitics. It was run on the placed levels without clock
   trees, where it fails as it must.
