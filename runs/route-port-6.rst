@@ -103,9 +103,15 @@ So the keep-out does not cure DRT-1231. The new cells are legalized against
 locked neighbours with no gap, and a flop beside a new cell can lose every
 access point of a pin that it had. The stage's fallback, which destroys
 every signal and clock wire and routes the partition again on its guides,
-ran for the first time here. It had not finished when this record was
-written, so the ECO's result, the antenna, fill and final stages, the
-views and a sign-off run on this route are not known.
+ran for the first time here. Its router left 29,062 and 14,345 markers
+after its first two iterations, about 25 minutes each beside other jobs,
+and was stopped in its third to end the session's runs. So the ECO's
+result, the antenna, fill and final stages, the views and a sign-off run on
+this route are not known.
+
+A fix not yet run keeps a free site on each side of every new or resized
+cell when the ECO legalizes them, so that no routed flop gets a new cell
+abutted to it.
 
 Not run or not met
 ------------------

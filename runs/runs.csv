@@ -135,7 +135,7 @@ bench-20,quillwort_bm,RTL bench,9144904+tb,,,,,,,,final bench (reset_alone drops
 coverage-port-5,qbm_port,RTL coverage,9144904+tb,,,,,,,,signoff --only coverage -j 3 on the final bench: lines 99.57% (231 of 232) and branches 98.89% (89 of 90); not qbm_port_admission.sv:165 (default of the statistics case); 1144 s
 coverage-top-4,quillwort_bm,RTL coverage,9144904+tb,,,,,,,,signoff --only coverage -j 3 on the final bench: lines 99.85% (1991 of 1994) and branches 99.45% (721 of 725); not qbm_ingress_port.sv:540-541 or qbm_port_admission.sv:165; the spill threshold from SPILL_DELAY times the rate is still never above its floor; 1234 s
 cts-port-9,qbm_port,tree repair and global route,b76a864,-2.0,-2.0,10.0,0,,5701.5,40579,M5 straps kept clear (0.1 um each side); chains in the scan stage's order; 4477 and 447 hold buffers; global route 42.49% and no overflow; not routed
-route-port-6,qbm_port,detailed route,b76a864,-68.7,-2796.5,5.1,0,21,5506.3,37873,M5 straps kept clear and chains ordered by clock leaf; 2005 and 207 hold buffers; detailed route 10 iterations 1 h 36 min 21 markers all inside u_admission; ECO round 1 stopped with DRT-1231 and its full reroute had not finished
+route-port-6,qbm_port,detailed route,b76a864,-68.7,-2796.5,5.1,0,21,5506.3,37873,M5 straps kept clear and chains ordered by clock leaf; 2005 and 207 hold buffers; detailed route 10 iterations 1 h 36 min 21 markers all inside u_admission; ECO round 1 stopped with DRT-1231; its full reroute was stopped in its third iteration at the session's end
 cts-top-17,quillwort_bm,clock tree,wip,-1028.8,-65569.2,-214.8,,,38062.2,210630,placement of place-top-24 with the tree settings of cts-top-16 at 5 threads; clk_core mean 754.1 max 855.2 ps; clk_qtr max 987.4 ps (north quarter slices at 926.3 and 989.1 mean); related skew 209.0 ps (clk_qtr to clk_core); port register spread 25.3 ps; SS figures from the repair stage's start; 4 + 9 min; area and cells without taps
 repair-top-9,quillwort_bm,repair after the tree,wip,-285.6,-5286.7,-99.4,,,39235.1,224679,tree of cts-top-17; 80 partition scan port buffers returned to their pins (up to 677 um away) before repair_design: SS setup -1028.8 to -244.6 ps; setup repair at SS on 1097 endpoints: -124.0 ps and TNS -2571.5 ps; 6754 hold buffers: FF hold endpoints 5058 to 1073 (worst -120.8 to -99.4 ps); SS check setup -285.6 ps (hold buffers on g_bank[6] read_q) and hold -167.1 ps; 36 + 18 min; area and cells without taps
 groute-top-5,quillwort_bm,global route,wip,-665.3,-259473.7,-653.5,80413,,39241.9,224704,database of repair-top-9; setup repair at SS before routing keeping hold buffers (-285.6 to -109.6 ps and TNS -884.3 ps); 10 rounds against overflow in 79 min at 7.5 GB; overflow M6 30877 M4 27055 M5 6634 M3 6500 M2 5669 M7 3678 and 98% of it in the bank field; timing with the routes' parasitics (clock nets detour: u_dequeue clocks at 1339 ps)
