@@ -122,8 +122,9 @@ $(PORT_BUILD)/reports/cell_counts.rpt: $(PORT_BUILD)/1_synth.v $(call stamp,coun
 $(TOP_BUILD)/1_synth.v: $(call stamp,synth-top)
 	rm -rf $(ORFS_WORK)/*/asap7/quillwort_bm
 	$(ORFS) DESIGN_CONFIG=$(abspath flow/quillwort_bm/config.mk) $(ORFS_WORK)/results/asap7/quillwort_bm/base/1_2_yosys.v
-	mkdir -p $(@D)
+	mkdir -p $(@D) $(BUILD)/quillwort_bm
 	cp $(ORFS_WORK)/results/asap7/quillwort_bm/base/1_2_yosys.v $@
+	cp $@ $(BUILD)/quillwort_bm/synth.v
 
 # The top's count links the partitions through the abstract that place-port
 # writes.
