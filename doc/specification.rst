@@ -963,8 +963,11 @@ route, with 10 ps of margin each. The hold margin covers the 4 to 6 ps by
 which hold inside a partition reads worse in flat timing. Signals route on
 M2 to M5, and the global router counts 55% of M2, since the cells' pins take
 the rest. The post-route ECO stage repairs what the extracted parasitics
-still show, legalizes only the new and resized cells, and routes again the
-nets that changed. A round that changes nothing keeps the routing.
+still show on the global route's database, legalizes only the new and
+resized cells, and routes the partition again from its guides. A round that
+changes nothing keeps the last route. The router is not run incrementally on
+the routed database, because it stopped there with DRT-1231 (a pin without
+an access point) in each of four runs.
 
 Stack and channels
 ~~~~~~~~~~~~~~~~~~

@@ -58,7 +58,7 @@ FORCE:
 LOAD_SCRIPTS := flow/scripts/load.tcl flow/scripts/platform.tcl
 
 # rounds of the partition's timing ECO after routing (1 or 2)
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 1
 
 # The top's settings for the tree, and for repair and routing, which the
 # stages before them do not use.
@@ -168,11 +168,11 @@ $(PORT_BUILD)/8_groute.odb: $(PORT_BUILD)/7_repair.odb $(call stamp,groute-port)
 $(PORT_BUILD)/9_route.odb $(PORT_BUILD)/9_route.spef &: $(PORT_BUILD)/8_groute.odb $(call stamp,droute-port)
 	$(call run_stage,qbm_port,detailed_route)
 
-# The timing ECO runs on the routed database with its parasitics, in two
-# rounds, or one with ECO_ROUNDS=1. A round's router run also clears the
-# markers that the previous run left, and a round that changes nothing keeps
-# the routing. Each round's router run takes over an hour on the partition.
-ECO_ROUNDS ?= 2
+# The timing ECO repairs the global route's database with the parasitics of
+# the last detailed route and routes the partition again, in one round, or
+# two with ECO_ROUNDS=2. A round that changes nothing keeps the last route.
+# Each round's router run takes about an hour and a half.
+ECO_ROUNDS ?= 1
 
 $(PORT_BUILD)/9_1_eco.odb $(PORT_BUILD)/9_1_eco.spef &: $(PORT_BUILD)/9_route.odb $(PORT_BUILD)/9_route.spef $(call stamp,eco-port)
 	$(call run_stage,qbm_port,eco,ECO_ROUND=1,_1)

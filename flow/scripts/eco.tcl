@@ -1,10 +1,14 @@
 # Timing ECO on the routed partition
 
-# Round 1 starts from the router's database, round 2 from round 1's.
+# A round repairs the global route's database with the parasitics of the last
+# detailed route, and routes the partition again from scratch. The router
+# stopped with DRT-1231 (a pin without an access point) in each of four
+# incremental runs on the routed database (route-port-4, route-port-6), and
+# never in a run from the global route's guides, which takes about as long.
 set round $::env(ECO_ROUND)
 set previous [expr {$round == 1 ? "9_route" : "9_[expr {$round - 1}]_eco"}]
 set previous_drc [expr {$round == 1 ? "route_drc" : "eco_[expr {$round - 1}]_drc"}]
-set start $::env(FLOW_BUILD)/$::env(LEVEL)/$previous.odb
+set start $::env(FLOW_BUILD)/$::env(LEVEL)/[expr {$round == 1 ? "8_groute" : "8_[expr {$round - 1}]_eco"}].odb
 set read_constraints 0
 set corners {SS FF}
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
@@ -62,7 +66,7 @@ repair_timing -setup -setup_margin [lindex $eco_setup_margins [expr {$round - 1}
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize the new and resized cells alone. The others are locked so that
-# their routes stay valid.
+# the placement that the parasitics were extracted on stays.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -80,8 +84,7 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Destroy the wires of every signal and clock net whose pins changed or
-# moved, to route them again.
+# Find what the repair changed.
 set places_after [cell_places $block]
 set pins_after [net_pins $block]
 set moved {}
@@ -90,76 +93,28 @@ dict for {name place} $places_after {
     dict set moved $name 1
   }
 }
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  set name [$net getName]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {!$changed} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr rerouted
+set changed_nets 0
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { incr changed_nets }
 }
-puts "eco: [expr {[dict size $places_after] - [dict size $places_before]}] cells added, [dict size $moved] new or moved, $rerouted nets to route again"
+puts "eco: [expr {[dict size $places_after] - [dict size $places_before]}] cells added, [dict size $moved] new or moved, $changed_nets nets changed"
+global_route -end_incremental -congestion_report_file $level_build/reports/congestion_eco_$round.rpt
+write_db $level_build/8_${round}_eco.odb
 
-# Keep the routing when the repair changed nothing. A router run on the
-# routed partition starts its schedule from iteration 0 over the whole block,
-# however small the change, and takes 20 minutes or more, so the markers
-# that the previous run left are carried over to its report.
+# Keep the last route when the repair changed nothing.
 set drc_report $level_build/reports/eco_${round}_drc.rpt
 file delete -force $drc_report
-if {$rerouted == 0} {
-  global_route -end_incremental -congestion_report_file $level_build/reports/congestion_eco_$round.rpt
-  file copy $level_build/reports/$previous_drc.rpt $drc_report
-  puts "eco: nothing changed, routing kept"
-} else {
-  # Route every net on a scan enable pin again from the guides. On the
-  # routed database the router stopped twice on such a pin with DRT-1231 (no
-  # access point), each time a quarter of an hour in.
-  set enables 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] ne "SE"} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      incr enables
-      break
-    }
-  }
-  puts "eco: $enables scan enable nets routed again"
-
-  # Route the changed nets. The router also works on the markers that the
-  # previous run left, so it gets its own iteration limit.
-  global_route -end_incremental -congestion_report_file $level_build/reports/congestion_eco_$round.rpt
-  set route_options [expr {[info exists eco_route_end_iteration] ? [list -droute_end_iter $eco_route_end_iteration] : {}}]
-  # The router can stop with DRT-1231 on a pin whose net kept its wires
-  # (route-port-4, twice). Then every signal and clock wire is destroyed and
-  # the whole partition is routed again on its guides.
-  if {[catch {detailed_route -output_drc $drc_report {*}$route_options -verbose 1} message]} {
-    if {![string match {*DRT-1231*} $message]} { error $message }
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-      set wire [$net getWire]
-      if {$wire eq "NULL"} continue
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-    puts "eco: the router stopped with DRT-1231, $destroyed nets routed again on their guides"
-    detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
-  }
+if {[dict size $moved] == 0 && $changed_nets == 0} {
+  file copy -force $level_build/reports/$previous_drc.rpt $drc_report
+  file copy -force $level_build/$previous.odb $level_build/9_${round}_eco.odb
+  file copy -force $level_build/$previous.spef $level_build/9_${round}_eco.spef
+  puts "eco: nothing changed, the last route kept"
+  exit
 }
-puts "eco: [count_markers $drc_report] violations left by the router"
 
+# route the whole partition on the new guides
+detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+puts "eco: [count_markers $drc_report] violations left by the router"
 write_db $level_build/9_${round}_eco.odb
 
 # Extract the parasitics for the next round. The database is written first,
