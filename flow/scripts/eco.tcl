@@ -15,7 +15,11 @@ source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/timing_report.tcl
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $clock_routing_layers
 
-# time with the parasitics extracted after the route
+# Time with the parasitics extracted after the route. The global route's
+# estimate stands under them for the nets that the repair adds or changes,
+# which otherwise have no wire at all: a hold buffer that the repair of
+# route-port-7 put 63 um from its load read 215 ps at SS once routed.
+estimate_parasitics -global_routing
 foreach corner $corners {
   read_spef -corner $corner $level_build/$previous.spef
 }
@@ -83,6 +87,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
+report_corners eco_${round}_repaired
 
 # Find what the repair changed.
 set places_after [cell_places $block]
