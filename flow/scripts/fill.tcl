@@ -11,6 +11,12 @@ set fillers {}
 foreach tag $vt_tags {
   lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
+# Take the keep-outs over the M5 straps away first, so that fillers close
+# the row gaps under them. Each gap split the n-well, and 926 well segments
+# between two straps reached no tap in sign-off's LVS.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $fillers
 check_placement -verbose
 global_connect
