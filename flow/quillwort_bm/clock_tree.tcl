@@ -27,7 +27,9 @@ set clock_moved_groups {u_cg_north u_cg_south}
 # root runs up and down the west strip to the west ends of the bands, where
 # the placer left estimator registers. The wires are estimated at
 # 19 ohm/um, so a node drives no more than about 150 um of wire, and the
-# nodes with several long branches are BUFx24.
+# nodes with several long branches are BUFx24. The field nodes stand at
+# the west edge of the east logic channel, the rows nearest the middle of
+# the field, since the back channel has none.
 set clock_trunk {
   hub_ports       root             4.4 285.0 BUFx24_ASAP7_75t_L
   hub_east        root             6.4 287.0 BUFx24_ASAP7_75t_L
@@ -36,9 +38,9 @@ set clock_trunk {
   spine_north     hub_east        40.0 420.0 BUFx24_ASAP7_75t_L
   spine_south     hub_east        40.0 150.0 BUFx24_ASAP7_75t_L
   east            hub_east        44.4 285.0 BUFx24_ASAP7_75t_L
-  field           east           139.4 292.0 BUFx24_ASAP7_75t_L
-  field_north     field          139.4 400.0 BUFx16f_ASAP7_75t_L
-  field_south     field          139.4 180.0 BUFx16f_ASAP7_75t_L
+  field           east           147.0 292.0 BUFx24_ASAP7_75t_L
+  field_north     field          147.0 400.0 BUFx16f_ASAP7_75t_L
+  field_south     field          147.0 180.0 BUFx16f_ASAP7_75t_L
   fall_1          hub_east        45.4 175.0 BUFx16f_ASAP7_75t_L
   fall_2          fall_1          76.4  75.0 BUFx12_ASAP7_75t_L
   band_south      spine_south      0.0  14.0 BUFx16f_ASAP7_75t_L

@@ -23,14 +23,24 @@ set north_units {u_estimator u_apb u_adm_broadcast u_cg_north}
 set south_units {u_spill u_cg_south}
 set east_min_width 10.0
 
-# A logic channel holds six banks' input registers and write muxes and about
-# five hold buffers on each macro input, some 1,700 um2 or 6 um of rows over
-# the field. The rest of its 18 um reaches the 270 pins on each macro edge.
-# The back channel is the two halos and a few rows for read-data repeaters.
+# A logic channel holds six banks with their write slots, about 3,700 um2
+# placed, the east one also most of the dequeue (1,900 um2), and the hold
+# buffers on the macro inputs. At 18 um the west channel's rows were 72%
+# full, and every odd bank put some 700 cells in the back channel behind
+# its macros (place-top-24). At 30 um a channel has 14,973 um2 of rows,
+# the band rows included.
 set bank_columns 4
 set bank_rows 6
-set bank_channel 18.0
-set back_channel 8.0
+set bank_channel 30.0
+
+# The write words and addresses that every bank's slots take are split into
+# one net for each channel.
+set field_split_nets {issue_data* issue_addr*}
+set field_buffer BUFx4_ASAP7_75t_L
+
+# The back channel is the two halos alone and has no rows, so that no bank
+# logic is placed behind its macros.
+set back_channel 4.0
 
 set tap_distance 25
 set port_buffer BUFx4_ASAP7_75t_L
@@ -57,7 +67,11 @@ set scan_group_span 4.0
 set scan_port_side west
 
 # placement
-set place_modes {-timing_driven}
+
+# Spread the cells where the router's estimate crowds them, as in the
+# partition. On the wider channels of place-top-25 and place-top-26 it
+# found nothing to spread.
+set place_modes {-timing_driven -routability_driven}
 set place_density 0.66
 set place_utilization_limit 0.70
 set max_fanout 24

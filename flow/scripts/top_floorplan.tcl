@@ -75,6 +75,7 @@ set south_area [zone_area $south_units]
 
 set spine_x [expr {$strip_width + $port_width}]
 set field_x [expr {$spine_x + $spine_width}]
+if {$back_channel < 2 * $macro_halo} { error "floorplan: the back channel of $back_channel um is narrower than two halos" }
 set pair_width [expr {2 * $ram_width + $bank_channel}]
 set field_width [expr {2 * $pair_width + $back_channel}]
 set east_x [expr {$field_x + $field_width}]
@@ -431,6 +432,35 @@ foreach term [$block getBTerms] {
 }
 puts "floorplan: $strip_buffers ports to partition pins buffered"
 
+# Give each channel its own copy of the write words. A port's word goes to
+# the slots of all twelve banks, and a single net's Steiner tree crossed the
+# field once for every bank row, which the buffers of the place stage then
+# split into many nets (place-top-24). A buffer for each channel takes that
+# channel's loads, so a word crosses to the east channel once.
+set split_nets 0
+foreach pattern $field_split_nets {
+  set nets [get_nets $pattern]
+  if {![llength $nets]} { error "floorplan: no net matches $pattern of field_split_nets" }
+  foreach net $nets {
+    set name [get_full_name $net]
+    set loads [dict create west {} east {}]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if {![regexp {^g_bank\\?\[(\d+)\\?\]} [get_full_name $pin] -> index]} {
+        error "floorplan: $name drives [get_full_name $pin], outside the banks"
+      }
+      dict lappend loads [expr {$index % 2 ? "east" : "west"}] $pin
+    }
+    foreach side {west east} x [list [lindex $channel_x 0] [lindex $channel_x 1]] {
+      if {![llength [dict get $loads $side]]} { error "floorplan: $name has no loads in the $side channel" }
+      set base [regsub -all {[][]} $name _]
+      insert_buffer -net $net -load_pins [dict get $loads $side] -buffer_cell $field_buffer \
+        -location [list $x [expr {$die_height / 2.0}]] -buffer_name ${base}_${side}_buffer -net_name ${base}_${side}
+    }
+    incr split_nets
+  }
+}
+puts "floorplan: $split_nets write nets split between the channels"
+
 # taps and end caps, the west strip included
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
@@ -634,6 +664,19 @@ puts [format "floorplan: free rows %.1f um2, cells with scan flops %.1f um2, %.1
   $free_area $cell_area [expr {100 * $cell_area / $free_area}] [expr {100 * $cell_area * (1 + $growth_allowance) / $free_area}] \
   [expr {100 * $growth_allowance}]]
 set band_rows [expr {$die_width * ($band_height - $row_height)}]
+set channel_rows [dict create west 0.0 back 0.0 east 0.0]
+set channel_edges [list west [expr {[lindex $pair_x 0] + $ram_width}] [expr {[lindex $pair_x 0] + $ram_width + $bank_channel}] \
+  back [expr {[lindex $pair_x 0] + $pair_width}] [lindex $pair_x 1] \
+  east [expr {[lindex $pair_x 1] + $ram_width}] [expr {[lindex $pair_x 1] + $ram_width + $bank_channel}]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach {name x0 x1} $channel_edges {
+    set overlap [expr {min([$box xMax] / 1e3, $x1) - max([$box xMin] / 1e3, $x0)}]
+    if {$overlap > 0} { dict set channel_rows $name [expr {[dict get $channel_rows $name] + $overlap * [$box dy] / 1e3}] }
+  }
+}
+puts [format "floorplan: channel rows west %.1f um2, back %.1f um2, east %.1f um2" \
+  [dict get $channel_rows west] [dict get $channel_rows back] [dict get $channel_rows east]]
 foreach {zone area room} [list \
     spine $spine_area [expr {$spine_width * $field_height - $file_area}] \
     east $east_area [expr {$east_width * $field_height}] \
