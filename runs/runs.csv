@@ -140,3 +140,11 @@ cts-top-17,quillwort_bm,clock tree,wip,-1028.8,-65569.2,-214.8,,,38062.2,210630,
 repair-top-9,quillwort_bm,repair after the tree,wip,-285.6,-5286.7,-99.4,,,39235.1,224679,tree of cts-top-17; 80 partition scan port buffers returned to their pins (up to 677 um away) before repair_design: SS setup -1028.8 to -244.6 ps; setup repair at SS on 1097 endpoints: -124.0 ps and TNS -2571.5 ps; 6754 hold buffers: FF hold endpoints 5058 to 1073 (worst -120.8 to -99.4 ps); SS check setup -285.6 ps (hold buffers on g_bank[6] read_q) and hold -167.1 ps; 36 + 18 min; area and cells without taps
 groute-top-5,quillwort_bm,global route,wip,-665.3,-259473.7,-653.5,80413,,39241.9,224704,database of repair-top-9; setup repair at SS before routing keeping hold buffers (-285.6 to -109.6 ps and TNS -884.3 ps); 10 rounds against overflow in 79 min at 7.5 GB; overflow M6 30877 M4 27055 M5 6634 M3 6500 M2 5669 M7 3678 and 98% of it in the bank field; timing with the routes' parasitics (clock nets detour: u_dequeue clocks at 1339 ps)
 route-top-4,quillwort_bm,detailed route (stopped),wip,,,,80413,,,,database of groute-top-5 with its overflow; router bounded to its first iteration; pin access 71 min and track assignment 8 min; 66 DRT-0255 (no path) on bank macro pin nets at x 255 to 259 um in the first iteration; ended with its session without a database; no GDS or sign-off
+route-port-7,qbm_port,ECO and detailed route to GDS,1a398dd,-98.9,-2820.6,7.6,0,0,5494.8,36966,ECO repaired on the global route database with route-port-6 parasitics (233 cells) then routed from its guides: 10 iterations 1 h 48 min 0 markers; 0 antenna nets; 16 slew pins at SS; setup worse than before the ECO since the new nets had no parasitics during repair (b395a0e adds the estimate: -19.0 ps repaired; not routed)
+place-top-25,quillwort_bm,global and detailed placement,b123778,-24.9,-290.4,,41,,36100.7,222369,netlist of synth-top-10 at 6 threads; logic channels 30 um instead of 18 and a 4 um back channel without rows (die 383.40 um wide); routability-driven global placement; nets across the macro columns 2691 3606 3427 694 (place-top-24: 2987 4987 4365 738); overflow from a three-round trial global route before the tree (top_congestion.tcl): 41 against 2960 on place-top-24; 20 min at 4.9 GB
+place-top-26,quillwort_bm,global and detailed placement,b123778,-33.0,-346.7,,0,,35872.8,225858,floorplan of place-top-25 with the 1096 write word and address nets split into one BUFx4 net for each logic channel; nets across the macro columns 2588 2866 2685 694; three-round trial global route before the tree: no overflow and M6 demand 446749 (place-top-24: 745728); 24 min at 5.0 GB
+cts-top-18,quillwort_bm,clock tree,b123778,-1041.6,-71842.5,-144.0,,,37625.4,213590,placement of place-top-26 at 6 threads with the tree settings of cts-top-17 and the field's trunk nodes at 147.0 um from the spine; 537 delay buffers; clk_core mean 764.4 max 857.7 ps; clk_qtr max 819.2 ps; related skew 92.6 ps; port register spread 20.0 ps; bank group slice 0 at 831.8 ps mean against 767.1; SS figures from the repair stage's start; 4 + 4 min; area and cells without taps
+repair-top-10,quillwort_bm,repair after the tree,b123778,-110.2,-1945.4,-104.4,,,39009.8,229931,tree of cts-top-18; 80 partition scan port buffers returned to their pins; repair_design 1060 buffers; setup repair at SS on 1016 endpoints: -110.5 ps and TNS -1711.8 ps; 15205 hold buffers: FF hold endpoints 6990 to 1262 (worst -104.4 ps; 686 scan inputs and 320 pass-through second stages); SS check setup -110.2 ps and hold -120.2 ps; 26 + 25 min; area and cells without taps
+groute-top-6,quillwort_bm,global route,b123778,-128.4,-2592.3,-119.6,635,,39011.6,229933,database of repair-top-10; setup repair at SS before routing (-110.2 to -79.1 ps); 10 rounds in 15 min 42 s; overflow M5 335 M6 294 M4 3 and 1 each on M2 M3 M7 (groute-top-5: 80413); congestion report 22 gcells with 26 units; timing with the routes' parasitics: scan inputs of u_port0 worst; clk_core setup skew 494.2 ps; whole chain 1 h 27 min at 7.3 GB
+route-top-5,quillwort_bm,detailed route (stopped),b123778,,,,635,,,,database of groute-top-6 with the router bounded to its first iteration; pin access 50 min and track assignment 5 min; first iteration 9 violations at 10% and 19602 at 20%; then stopped with DRT-0255 on 66 nets of the first macro column's pins in the same 66 worker boxes (x 255.36 to 259.35 um) as route-top-4; reduced trials with two macros (top_macro_route_trial.tcl) fail the same way on the first column whatever the gcell grid or the macro offset or the power grid; 1 h 19 min at 23.0 GB; no database
+signoff-port-4,qbm_port,signoff,1a398dd,-99.0,-2825,7.6,,0,5494.8,36966,whole run -j 7 --record on route-port-7: SIGNOFF FAIL; routing drc lvs fail only on stale pending rows (removed); open slack -99.0 ps and electrical 23 slew pins at SS; gatesim 24 of 24; mutants 93.3% and 95%; IR 0.24% and 0.31%; 21 checks pass; 1 h 18 min

@@ -13,7 +13,7 @@ what is seen at the pins and registers is in doc/interface.rst.
 
 ![qbm_port after routing](doc/images/qbm_port_route.png)
 
-*qbm_port after detailed routing, before the ECO (run route-port-6), 175.50 x 56.16 um, with the placement blockages over the M5 straps.*
+*qbm_port after the ECO, routing and fill (run route-port-7), 175.50 x 56.16 um.*
 
 ## Targets and results
 
@@ -21,14 +21,13 @@ The design is not signed off. Figures come from the runs named, recorded in
 runs/, at the commits that runs/runs.csv gives. The RTL is frozen at commit
 c7f56df (doc/specification.rst, RTL freeze). The bench figures are those of
 commit dc0b095 (bench-20, mutants-16 and mutants-19), except where a row
-names an earlier run. The partition's sign-off figures come from route-port-4
-and its whole sign-off run signoff-port-3, and its latest route is
-route-port-6. runs/signoff.csv is written by `signoff run --record`, which
+names an earlier run. The partition's figures come from route-port-7 and
+its whole sign-off run signoff-port-4. runs/signoff.csv is written by `signoff run --record`, which
 later runs compare with.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | partition, whole run: 20 checks pass; routing and drc fail; lvs (9 shorts), slack (-42.0 ps) and electrical (slew) are pending; gatesim passes all 24 runs on the new bench; top: not run whole; lock, design, bench and mutants pass | signoff-port-3, gatesim-port-1, mutants-19 |
+| sign-off | SIGNOFF PASS at both levels | partition, whole run: 21 checks pass, no router marker, short or rule miss, gatesim 24 of 24; slack (-99.0 ps) and electrical (23 slew pins) are pending; routing, drc and lvs failed only on pending rows that no longer matched, now removed; top: not run whole; lock, design, bench and mutants pass | signoff-port-4, mutants-19 |
 | bench runs | 12 of 12 pass, under 40 s | 12 of 12, 29.7 s beside other jobs (18.8 s alone on the bench of bench-14) | bench-20, bench-17 |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 100% | mutants-19 |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 95% | mutants-16 |
@@ -38,17 +37,17 @@ later runs compare with.
 | line rate, paced sources, 72 to 9,216 bytes | ready never falls | never falls | bench-10, line_rate and line_rate_long |
 | ready while the spill port stalls | ready never falls | falls for about 2,550 clk_half cycles | bench-10, spill_stall |
 | first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-14 |
-| partition cells | 21,000 planned, 63,000 size bar | 31,201 synthesized; 39,994 routed | synth-port-2, route-port-4 |
+| partition cells | 21,000 planned, 63,000 size bar | 31,201 synthesized; 36,966 routed | synth-port-2, route-port-7 |
 | top cells | 19,000 planned, 57,000 size bar | 170,900 | synth-top-10 |
-| partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +4.5 ps placed; -68.7 ps routed before the ECO (-42.0 ps on route-port-4) | route-port-6, route-port-4 |
-| partition utilization | 58% | 58.3% routed | route-port-4 (make targets-port) |
-| top setup at placement, SS | within 5% of 889 ps (-44.4 ps) | -20.2 ps | place-top-24 |
+| partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +4.5 ps placed; -68.7 ps routed before the ECO; -98.9 ps after it (sign-off -99.0 ps) | route-port-6, route-port-7, signoff-port-4 |
+| partition utilization | 58% | 56.3% routed (final stage); 58.3% on route-port-4 by `make targets-port` | route-port-7, route-port-4 |
+| top setup at placement, SS | within 5% of 889 ps (-44.4 ps) | -33.0 ps on the 30 um channels (-20.2 ps on place-top-24) | place-top-26 |
 | channels between partitions | at most 10 um | 9.984 um, on the M4 track grid | place-top-18 |
 | SLVT share | at most 35% of cells | top 19.5%; the partition uses none | checks-1, route-port-4 |
 | scan shift through every chain | no bit wrong | 0 wrong: 5 partition chains on the routed netlist, 72 top chains at placement | checks-3, checks-1 |
 | four-state reset simulation | no unknown control output, aligned divided clocks | passes | bench-14, CI |
-| clock insertion, skew | 715 ps, 100 ps | partition registers 359.1 ps below the clk_half pin at SS; top clk_core registers 754.1 ps mean, 855.2 ps max, clk_qtr 987.4 ps max, related skew up to 209.0 ps, port registers within 25.3 ps | route-port-4, cts-top-17 |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.347% (VSS); top not measured | signoff-port-3 |
+| clock insertion, skew | 715 ps, 100 ps | partition registers 359.1 ps below the clk_half pin at SS; top clk_core registers up to 857.7 ps, clk_qtr up to 819.2 ps, related skew 92.6 ps (209.0 ps on cts-top-17) | route-port-4, cts-top-18 |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.31% (VSS); top not measured | signoff-port-4 |
 
 ## What is closed and what is open
 
@@ -71,34 +70,31 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
 - The top is 170,900 cells against its size bar of 57,000, mostly flops
   with their inverters and the write slots beside the banks
   (doc/specification.rst, cell counts).
-- The partition's route. The placers now keep off the M5 straps, whose via
-  stacks held every marker of route-port-4, and the scan chains are ordered
-  leaf by leaf after the tree (2,005 hold buffers against 4,477). The
-  detailed router then left 21 markers, all inside the densest part of
-  `u_admission`, and SS setup is -68.7 ps before the ECO (route-port-6).
-  The ECO's router stopped with DRT-1231 (a pin with no access point) again,
-  on a flop beside its new cells, so `make views-port` has not run through.
-  The views and the sign-off run signoff-port-3 come from route-port-4's
-  router database without the ECO, with 19 router markers (routing, drc
-  and lvs fail there) and setup 42 ps short at SS.
-- The top's back end, on the placement of c7f56df (place-top-24). The
-  tree reaches clk_core registers at 855.2 ps and clk_qtr registers at
-  987.4 ps against 715, with related skew 209.0 ps against 100, because two
-  copies of the north quarter gate stand where the placer spread the
-  estimator's registers (cts-top-17). Repair now moves the partitions' scan
-  port buffers back to their pins and repairs setup: SS setup -124.0 ps
-  after it, 6,754 hold buffers, 1,073 FF hold endpoints left, worst
-  -99.4 ps, mostly scan steps, clk_core to clk_qtr and the `thru_in` inputs
-  (repair-top-9). Global route ran through but left an overflow of 80,413,
-  98% of it in the bank field, where M6 is the only horizontal layer over
-  the macros (groute-top-5). A detailed route with that overflow, bounded
-  to one iteration, met 66 unroutable nets at a bank column's pins and
-  ended with its session (route-top-4). The top has no routed database,
-  GDS or whole sign-off run. Its routing settings are those of that first
-  pass: global route keeps its overflow after ten rounds, the detailed
-  router stops after one iteration, and the antenna stage keeps what it
-  cannot repair (runs/repair-top-9.rst, runs/groute-top-5.rst,
-  runs/route-top-4.rst). `make signoff`, written, has not yet run through.
+- The partition's setup at SS. The ECO repairs the global route's database
+  with the routed parasitics and routes the partition again from its
+  guides, since the router stopped with DRT-1231 in every incremental run
+  on the routed database. That route left no marker (route-port-7), but the
+  repair had seen no wire on the nets that it made, so setup went from
+  -68.7 to -98.9 ps, through a hold buffer on an `adm_queue` input. The
+  ECO now estimates those nets from the global route, and its repair then
+  reads -19.0 ps. That version was not routed yet. What stays is
+  `rst_core_n` into the clock gate enables of `u_admission`.
+- The top's back end. The logic channels are now 30 um and every write word
+  has its own buffer for each channel, which took the global route's
+  overflow from 80,413 to 635 (place-top-26, groute-top-6). The tree
+  still reaches clk_core registers at 857.7 ps and clk_qtr registers at
+  819.2 ps against 715, with related skew 92.6 ps (cts-top-18). Repair
+  left SS setup at -110.2 ps and 1,262 FF hold endpoints, worst -104.4 ps,
+  mostly scan inputs and the pass-through (repair-top-10). The detailed
+  router stops in its first iteration with DRT-0255 on 66 nets at the pins
+  of the first macro column (x = 258.7 um), the lower macros of the even
+  banks. A route of two banks' macros alone repeats it, and moving the
+  macro, the router's grid or the power wires does not clear it
+  (route-top-5). The top has no routed database, GDS or whole sign-off run.
+  Its routing settings are those of a first pass: global route keeps its
+  overflow after ten rounds, the detailed router stops after one
+  iteration, and the antenna stage keeps what it cannot repair.
+  `make signoff`, written, has not yet run through.
 - The flat timing script (`make flat-timing`) waits for the top's final
   netlist and parasitics. It was run on the placed levels without clock
   trees, where it fails as it must.
@@ -133,7 +129,7 @@ and rumur for `make model`.
 | `make check-function`, `make check-function-port` | `signoff run` of lock, design and bench on each level |
 | `make prove-mutants` | the equivalence proofs of mutants that no output can show |
 | `make synth-port`, `make place-port` | the partition through synthesis or placement |
-| `make cts-port`, `make route-port`, `make eco-port`, `make final-port`, `make views-port` | the partition's tree, routing, post-route ECO (on DRT-1231 it routes the whole partition again; not yet run), final database and its LEF, Liberty (one session a corner), netlist and GDS |
+| `make cts-port`, `make route-port`, `make eco-port`, `make final-port`, `make views-port` | the partition's tree, routing, post-route ECO (repair with the routed parasitics, then a new route from the guides; `ECO_ROUNDS`, 1 by default), final database and its LEF, Liberty (one session a corner), netlist and GDS |
 | `make synth-top`, `make floorplan-top`, `make place-top` | the top through synthesis, floorplan or placement |
 | `make cts-top`, `make repair-top`, `make groute-top`, `make route-top`, `make final-top` | the top's tree, repair and routing stages (detailed routing does not run through yet); `PORT_VIEWS` names the folder of the partition's routed abstract, GDS and timing views, by default the partition's own final output |
 | `make clock-report-top` | insertion and skew per clock domain on the top's tree |
@@ -151,7 +147,7 @@ matches nothing, an illegal macro or an unconnected supply; the floorplan
 and scan check on the placed partition and on a damaged copy that it must
 fail; synthesis of the top; and `signoff run --early` on both levels.
 
-`make signoff` has not run through yet: the partition's ECO stage stops and
-the top does not route, so no run has rebuilt every level to GDS.
+`make signoff` has not run through yet: the top does not route, so no run
+has rebuilt every level to GDS.
 
 Build output goes to build/, which can be a link to a folder elsewhere.
