@@ -247,6 +247,23 @@ foreach name [lsort [dict keys $files]] y $file_rows {
   place_macro [dict get $files $name] $file_x $y R0
 }
 
+# Move each memory by less than a pitch so that its pins lie on the tracks
+# (see macro_snap.tcl), and stop if any pin is still off them.
+source $::env(PROJECT_ROOT)/flow/scripts/macro_snap.tcl
+set memories_off {}
+set memories_snapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_names} continue
+  set off [snap_macro_pins $inst]
+  incr memories_snapped
+  if {$off} { lappend memories_off "[$inst getName] ($off pins)" }
+}
+puts "floorplan: $memories_snapped memories put on the tracks, [llength $memories_off] with pins still off them"
+if {$memories_snapped != $bank_columns * $bank_rows + 2} {
+  error "floorplan: $memories_snapped memories snapped, [expr {$bank_columns * $bank_rows + 2}] expected"
+}
+if {[llength $memories_off]} { error "floorplan: memory pins off the tracks: [lrange $memories_off 0 4]" }
+
 # Keep cells out of the partition channels and away from every macro edge.
 set keep_outs 0
 for {set index 0} {$index < $port_count - 1} {incr index} {

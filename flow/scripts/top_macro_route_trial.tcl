@@ -64,6 +64,17 @@ if {[info exists ::env(TRIAL_MOVE)]} {
   puts "trial: [$macro getName] moved to [$macro getLocation]"
 }
 
+# put the kept macros' pins on the tracks
+if {[info exists ::env(TRIAL_SNAP)] && $::env(TRIAL_SNAP)} {
+  source $::env(PROJECT_ROOT)/flow/scripts/macro_snap.tcl
+  foreach macro $macros {
+    set before [$macro getLocation]
+    set off [snap_macro_pins $macro]
+    puts "trial: [$macro getName] moved from $before to [$macro getLocation], $off signal pins off the tracks"
+    if {$off} { error "trial: [$macro getName] has $off signal pins off the tracks" }
+  }
+}
+
 # remove the supply wires
 if {[info exists ::env(TRIAL_NO_PDN)] && $::env(TRIAL_NO_PDN)} {
   foreach net [$block getNets] {
