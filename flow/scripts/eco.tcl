@@ -66,7 +66,25 @@ puts "eco: $markers_before violations left by the previous router run"
 # repair slew and capacitance, setup at SS and hold at FF
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin [lindex $eco_setup_margins [expr {$round - 1}]]
+
+# The clock gates are kept out of repair, and the reset reaches the admission
+# unit's gate enables through their enable logic. A gate whose enable misses
+# the setup margin at SS takes the level's fastest threshold voltage. In a
+# repair-only trial on route-port-6's databases an RVT ICGx1 needed 87.8 ps
+# of setup at SS, and the LVT twin lifted the worst enable by 28 ps.
+set setup_margin [lindex $eco_setup_margins [expr {$round - 1}]]
+set fastest_vt [expr {"SL" in $vt_tags ? "SL" : "L"}]
+set gates_swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(ICG.*_ASAP7_75t_)([A-Z]+)$} $master -> stem vt] || $vt eq $fastest_vt} continue
+  set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+  if {$slack eq "" || $slack >= $setup_margin} continue
+  replace_cell [$inst getName] $stem$fastest_vt
+  incr gates_swapped
+}
+puts "eco: $gates_swapped clock gates moved to the ${fastest_vt}VT cells"
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize the new and resized cells alone. The others are locked so that
