@@ -964,7 +964,11 @@ which hold inside a partition reads worse in flat timing. Signals route on
 M2 to M5, and the global router counts 55% of M2, since the cells' pins take
 the rest. The post-route ECO stage repairs what the extracted parasitics
 still show on the global route's database, legalizes only the new and
-resized cells, and routes the partition again from its guides. A round that
+resized cells, and routes the partition again from its guides. Repair
+leaves the clock gates alone, so before it the ECO moves every gate whose
+enable misses the setup margin at SS to the LVT cell, which needs less
+setup time (``rst_core_n`` reaches the enables of ``u_admission`` through
+their enable logic). A round that
 changes nothing keeps the last route. The router is not run incrementally on
 the routed database, because it stopped there with DRT-1231 (a pin without
 an access point) in each of four runs.
@@ -991,6 +995,12 @@ which fits in the 520 um between the bands. Four columns take 66.88 um of the
 field's 146 um, which leaves 79.12 um for the three logic channels and the
 macro halos. The two ``fakeregfile_128x64`` (8.36 x 33.6 um) sit in the
 spine beside the queue-state flops.
+
+The memories' pins are 24 nm squares on M4 at a 48 nm pitch. The floorplan
+moves each memory by less than a pitch so that every pin is centred on an
+M4 track and on an M5 track, and stops if any pin is still off them. With
+the pins off the tracks the detailed router found no way out of some of
+them and stopped in its first iteration (DRT-0255, run ``route-top-5``).
 
 Pins and routing
 ~~~~~~~~~~~~~~~~

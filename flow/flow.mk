@@ -387,6 +387,12 @@ check-floorplan-damaged: $(PORT_BUILD)/5_place.odb
 		echo "check-floorplan-damaged: the check passed a damaged floorplan"; exit 1; \
 	else echo "check-floorplan-damaged: the check failed as it must"; fi
 
+# The memory pin track check must count the pins of a memory placed off the
+# tracks, and find none once the floorplan's snap has moved it.
+.PHONY: check-macro-snap
+check-macro-snap:
+	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) tests/cases/macro_snap_check.tcl
+
 # Sign-off's two modes on the placed top: every register reached by a clock
 # edge (finding R10), and setup slack by clock. The check must fail on the
 # top's SDC with both test pins held at 1.

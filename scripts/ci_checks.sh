@@ -46,6 +46,7 @@ check place_checks_bad_sdc make --no-print-directory check-place-port-bad-sdc
 # floorplan and scan targets on the placed partition, and once on a bad input
 check floorplan_port make --no-print-directory check-floorplan-port
 check floorplan_damaged_input make --no-print-directory check-floorplan-damaged
+check macro_snap make --no-print-directory check-macro-snap
 
 # constraints of both levels before routing
 check early_port make --no-print-directory early-port

@@ -43,6 +43,23 @@ proc snap_pin_centres {inst} {
   return $centres
 }
 
+# count a macro's signal pins that lie off the tracks
+proc macro_pins_off {inst} {
+  set block [$inst getBlock]
+  set off 0
+  foreach centre [snap_pin_centres $inst] {
+    lassign $centre layer x y
+    lassign [snap_pin_layers $block $layer] own upper horizontal
+    if {$horizontal} {
+      set miss [expr {[snap_track_delta $own 1 $y] != 0 || [snap_track_delta $upper 0 $x] != 0}]
+    } else {
+      set miss [expr {[snap_track_delta $own 0 $x] != 0 || [snap_track_delta $upper 1 $y] != 0}]
+    }
+    if {$miss} { incr off }
+  }
+  return $off
+}
+
 proc snap_macro_pins {inst} {
   set block [$inst getBlock]
   lassign [lindex [snap_pin_centres $inst] 0] layer x y
@@ -59,16 +76,5 @@ proc snap_macro_pins {inst} {
   lassign [$inst getLocation] origin_x origin_y
   $inst setLocation [expr {$origin_x + $dx}] [expr {$origin_y + $dy}]
   $inst setPlacementStatus $status
-  set off 0
-  foreach centre [snap_pin_centres $inst] {
-    lassign $centre layer x y
-    lassign [snap_pin_layers $block $layer] own upper horizontal
-    if {$horizontal} {
-      set miss [expr {[snap_track_delta $own 1 $y] != 0 || [snap_track_delta $upper 0 $x] != 0}]
-    } else {
-      set miss [expr {[snap_track_delta $own 0 $x] != 0 || [snap_track_delta $upper 1 $y] != 0}]
-    }
-    if {$miss} { incr off }
-  }
-  return $off
+  return [macro_pins_off $inst]
 }
