@@ -85,7 +85,7 @@ $(eval $(call content_stamp,antenna-port,flow/scripts/antenna.tcl $(PORT_STAGE),
 $(eval $(call content_stamp,fill-port,flow/scripts/fill.tcl $(PORT_STAGE)))
 $(eval $(call content_stamp,final-port,flow/scripts/final.tcl flow/scripts/timing_report.tcl $(PORT_STAGE)))
 $(eval $(call content_stamp,views-port,flow/scripts/views.tcl $(PORT_STAGE)))
-$(eval $(call content_stamp,floorplan-top,flow/scripts/top_floorplan.tcl flow/quillwort_bm/settings.tcl $(LOAD_SCRIPTS)))
+$(eval $(call content_stamp,floorplan-top,flow/scripts/top_floorplan.tcl flow/scripts/macro_snap.tcl flow/quillwort_bm/settings.tcl $(LOAD_SCRIPTS)))
 $(eval $(call content_stamp,pdn-top,flow/scripts/top_pdn.tcl $(LOAD_SCRIPTS)))
 $(eval $(call content_stamp,scan-top,flow/scripts/scan.tcl $(TOP_STAGE)))
 $(eval $(call content_stamp,place-top,flow/scripts/place.tcl $(TOP_STAGE)))
