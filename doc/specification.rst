@@ -948,8 +948,11 @@ run ``route-port-1`` lay over them, so they are padded by one site on each
 side. The global placer does not see the padding, which separates the cells
 when they are legalized.
 
-Each clock has a tree of ``BUFx12_ASAP7_75t_L``, with its wires estimated
-on M5. The ``clk_core`` tree reaches 180 flops and ``clk_half`` more than
+Each clock enters through a buffer beside its pin and has a tree of
+``BUFx16f_ASAP7_75t_L``, with its wires estimated on M5. The clock gates
+are LVT, and the tree builder's root buffer under each gate is taken out,
+so that the gate, sized to ``ICGx4_ASAP7_75t_L``, drives its first branches
+(run ``cts-port-10``). The ``clk_core`` tree reaches 180 flops and ``clk_half`` more than
 7,600, so ``clk_core`` gets delay buffers at its pin until the two mean
 arrivals at SS meet within 10 ps. The delay buffers stand in a column, one
 every 1.08 um, so that they draw from different rail segments. The tree

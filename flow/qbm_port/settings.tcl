@@ -53,8 +53,14 @@ set place_max_displacement {27 27}
 # platform's figure of 51 ohm/um fits M2, and M5 has 19.
 set clock_wire_layer M5
 set clock_routing_layers M4-M5
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx12_ASAP7_75t_L}
+
+# BUFx16f is 5 to 10 ps faster a stage than BUFx12 at the tree's loads of 5
+# to 50 fF. The gates are LVT, and ICGx4 where a gate drives its tree's
+# first branches (cts-port-10).
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx16f_ASAP7_75t_L}
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set clock_gate_drive_cell ICGx4_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 10
 

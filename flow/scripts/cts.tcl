@@ -5,12 +5,64 @@ set read_constraints 1
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $clock_routing_layers
 
+# Move the clock gates to LVT. Synthesis leaves every gate ICGx1 RVT, and
+# repair never sizes them, since ICG* is kept out of it.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    replace_cell [$inst getName] $clock_gate_cell
+  }
+}
+
 # build the trees
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf $clock_root_buffer -buf_list $clock_buffers
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+
+# Let each clock gate drive the first branches of its own tree. The tree
+# builder puts a root buffer under every gate that only feeds two to four
+# branch buffers, 28 to 35 ps on each gated register (cts-port-10), so the
+# root is taken out and the gate is sized up to carry its load. Estimate the
+# parasitics again after these edits, since insert_buffer stops with EST-0104
+# on a netlist changed in the database.
+set collapsed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} continue
+  set root [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$root getMaster] getName]]} continue
+  set below [[$root findITerm Y] getNet]
+  foreach iterm [$below getITerms] {
+    if {[$iterm getInst] eq $root} continue
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $below
+  replace_cell [$inst getName] $clock_gate_drive_cell
+  incr collapsed
+}
+puts "cts: $collapsed clock gates drive their first branches"
+estimate_parasitics -placement
+
+# Buffer each clock pin where it enters. The tree's own roots stand at the
+# middle of their sinks, about 100 um from the east pins, and the top's
+# driver on that wire took 44 to 64 ps to the first buffer, which lost 20 ps
+# more to its input slew of 105 ps (cts-port-10).
+foreach clock {clk_core clk_half} {
+  set term [$block findBTerm $clock]
+  set location [list [expr {[[$term getBBox] xCenter] / 1000.0 - 1.0}] \
+    [expr {[[$term getBBox] yCenter] / 1000.0}]]
+  insert_buffer -net [get_nets [[$term getNet] getName]] -buffer_cell $clock_root_buffer \
+    -location $location -buffer_name ${clock}_pin_buffer -net_name ${clock}_pin_net
+}
 estimate_parasitics -placement
 
 # Balance the two trees at SS. The gearbox crosses between clk_half and
@@ -107,10 +159,17 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
-# report both trees at SS
+# Report both trees at SS, with the range over the registers of the
+# per-register arrivals that mean_clock_arrival averages.
 set report [open $level_build/reports/cts.rpt w]
 foreach clock {clk_core clk_half} {
-  set line [format "cts: %s mean arrival %.1f ps" $clock [mean_clock_arrival $clock]]
+  lassign [::clock_arrival::measure $clock] name pins means
+  set arrivals {}
+  dict for {pin corners} $pins {
+    lappend arrivals [sta::time_sta_ui [lindex [dict values $corners] 0]]
+  }
+  set line [format "cts: %s mean arrival %.1f ps, registers %.1f to %.1f ps" $clock \
+    [mean_clock_arrival $clock] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   puts $line
   puts $report $line
 }
