@@ -149,4 +149,4 @@ groute-top-6,quillwort_bm,global route,b123778,-128.4,-2592.3,-119.6,635,,39011.
 route-top-5,quillwort_bm,detailed route (stopped),b123778,,,,635,,,,database of groute-top-6 with the router bounded to its first iteration; pin access 50 min and track assignment 5 min; first iteration 9 violations at 10% and 19602 at 20%; then stopped with DRT-0255 on 66 nets of the first macro column's pins in the same 66 worker boxes (x 255.36 to 259.35 um) as route-top-4; reduced trials with two macros (top_macro_route_trial.tcl) fail the same way on the first column whatever the gcell grid or the macro offset or the power grid; 1 h 19 min at 23.0 GB; no database
 signoff-port-4,qbm_port,signoff,1a398dd,-99.0,-2825,7.6,,0,5494.8,36966,whole run -j 7 --record on route-port-7: SIGNOFF FAIL; routing drc lvs fail only on stale pending rows (removed); open slack -99.0 ps and electrical 23 slew pins at SS; gatesim 24 of 24; mutants 93.3% and 95%; IR 0.24% and 0.31%; 21 checks pass; 1 h 18 min
 route-top-6,quillwort_bm,detailed route (stopped),f396400,,,,635,,,,database of groute-top-6 with every memory moved onto the M4 and M5 tracks (macro_snap.tcl) after global route; no DRT-0419 or DRT-0255; pin access 68 min beside two routing jobs; first iteration 9 violations at 10% and 19118 at 20%; stopped by hand at 20% after 1 h 51 min; two-macro trial with TRIAL_SNAP=1 routed with 0 violations; no database
-cts-port-10,qbm_port,clock tree,9bd4a4d,-130.5,-21773.4,-38.4,,,,,cts stage alone at 2 threads on the placement of the current flow; pin buffers, BUFx16f tree, LVT gates, root under each gate removed and gate sized to ICGx4; clk_core mean 346.3 to 292.8 ps, clk_half 344.8 to 288.4 ps (late max 401.3 to 341.3 ps); 9 to 7 delay buffers; SS and FF slack before repair; not routed
+cts-port-10,qbm_port,clock tree,wip,-130.5,-21773.4,-38.4,,,,,cts stage alone at 2 threads on the placement of the current flow; pin buffers, BUFx16f tree, LVT gates, root under each gate removed and gate sized to ICGx4; clk_core mean 346.3 to 292.8 ps, clk_half 344.8 to 288.4 ps (late max 401.3 to 341.3 ps); 9 to 7 delay buffers; SS and FF slack before repair; not routed
