@@ -87,8 +87,8 @@ set place_design_options {-max_wire_length 150}
 # and a full repair ran 30 minutes for 1,200 moves where this one takes 8.
 set place_repair_options {-repair_tns 0}
 
-# Clock nets are estimated with M5's figures, since the platform's 51 ohm/um
-# fits M2.
+# Clock nets are estimated with M5's figures until the tree is built, since
+# the platform's 51 ohm/um fits M2. The tree's settings move them to M6.
 set clock_wire_layer M5
 
 # routing layers

@@ -245,6 +245,14 @@ foreach {label gate_name count parents} $clock_gate_splits {
   }
 }
 
+# Legalize the moved groups and the gate copies before the taps and drive
+# buffers are hung beside them. Left to the legalizer at the end, with the
+# cells of each moved group still at one point, a gate's tap and drive
+# buffer ended up to 69 um apart (cts-top-18).
+pad_cells
+detailed_placement -max_displacement $place_max_displacement
+puts "cts: gates legalized before the taps are hung"
+
 # Sort the loads of the clk_core pin's net into the taps. Every load that is
 # not a split gate must belong to exactly one tap. The flops of each group
 # and of the clock generator go to a late tap of their own: they feed the
@@ -311,9 +319,17 @@ foreach {node parent x y cell} $clock_trunk {
   set node_net($node) [add_buffer clk_trunk_$node $cell $x $y $node_net($parent)]
 }
 
-# hang each tap at the middle of its loads
+# Hang each tap at the middle of its loads. The loads of a direct tap go
+# on the trunk node's net themselves and are padded one by one.
 set tap_pins [dict create]
+set direct_loads [dict create]
 dict for {tap loads} $tap_loads {
+  if {$tap in $clock_direct_taps} {
+    foreach iterm $loads { $iterm connect $node_net([dict get $tap_parents $tap]) }
+    dict set direct_loads $tap $loads
+    dict set tap_pins $tap [lmap iterm $loads {pin_of $iterm}]
+    continue
+  }
   set sum_x 0.0
   set sum_y 0.0
   foreach iterm $loads {
@@ -327,7 +343,7 @@ dict for {tap loads} $tap_loads {
   foreach iterm $loads { $iterm connect $output }
   dict set tap_pins $tap [get_pins -of_objects [get_nets clk_tap_${tap}_net] -filter "direction == input"]
 }
-puts "cts: [dict size $tap_loads] taps, [llength $slice_taps] of them on split gates, [llength [lsearch -all [dict keys $tap_loads] *_late]] late"
+puts "cts: [dict size $tap_loads] taps, [llength $slice_taps] of them on split gates, [llength [lsearch -all [dict keys $tap_loads] *_late]] late, [dict size $direct_loads] direct"
 
 # Drive each partition clock pin from a buffer beside its gate. The
 # partition's clk_half pin takes 18.3 fF, and an ICGx1 alone brought it to
@@ -353,24 +369,32 @@ puts "cts: $port_drives partition clock pins driven by buffers"
 # Pad the given taps at SS until each is within the tolerance of the
 # reference tap, or of the latest tap without one. Each early tap gets
 # delay buffers ahead of it, as many as fit in its gap and the tolerance at
-# the last measured delay of one buffer. A pad never passes the target by
-# more than the tolerance, since the latest tap sets the target of the next
-# round, so the taps end within one buffer's delay. A tap later than the
-# reference keeps its arrival.
-set pad_delay 24.0
+# the last measured delay of one buffer, so the taps end within one
+# buffer's delay. A tap later than the reference keeps its arrival.
+# The target is fixed in the first round. Taken afresh each round, it
+# followed the forwarded half clock's tap, which its eight pads had taken
+# 14 ps past the latest partition, and six of the eight partitions were
+# padded after it (cts-top-20).
+set pad_delay $clock_pad_delay
 proc balance_taps {label taps measure {reference ""}} {
-  global block pad_delay clock_balance_tolerance
+  global block pad_delay clock_balance_tolerance direct_loads
   for {set round 0} {$round < 8} {incr round} {
     set arrivals [dict create]
     foreach tap $taps { dict set arrivals $tap [$measure $tap] }
-    set target [expr {$reference eq "" ? [tcl::mathfunc::max {*}[dict values $arrivals]] : [dict get $arrivals $reference]}]
+    if {$round == 0} {
+      set target [expr {$reference eq "" ? [tcl::mathfunc::max {*}[dict values $arrivals]] : [dict get $arrivals $reference]}]
+    }
     puts [format "cts: %s round %d, target %.1f ps" $label $round $target]
     dict for {tap arrival} $arrivals { puts [format "cts:   %-10s %6.1f ps" $tap $arrival] }
     set padded {}
     dict for {tap arrival} $arrivals {
       set count [expr {int(($target - $arrival + $clock_balance_tolerance) / $pad_delay)}]
       if {$target - $arrival <= $clock_balance_tolerance || $count < 1} continue
-      pad_input [[$block findInst clk_tap_$tap] findITerm A] $count
+      if {[dict exists $direct_loads $tap]} {
+        foreach iterm [dict get $direct_loads $tap] { pad_input $iterm $count }
+      } else {
+        pad_input [[$block findInst clk_tap_$tap] findITerm A] $count
+      }
       lappend padded $tap $count $arrival
     }
     if {![llength $padded]} break
@@ -451,6 +475,23 @@ foreach port {pclk clk_thru} {
   lappend local_nets [[[$block findBTerm $port] getNet] getName]
 }
 puts "cts: local trees on [llength $local_nets] nets"
+
+# Legalize the trunk, taps, gates and drive buffers, and hold them where
+# they land, so that the pads and the tree buffers are legalized around
+# them. They stay FIRM in the stage's database.
+pad_cells
+detailed_placement -max_displacement $place_max_displacement
+set held 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^clk_(root|trunk_|tap_|drive_|port_drive_)} $name]
+      || ([string match u_cg_* $name] && [string match ICG* [[$inst getMaster] getName]])} {
+    $inst setPlacementStatus FIRM
+    incr held
+  }
+}
+puts "cts: $held trunk, tap, gate and drive cells held in place"
+
 clock_tree_synthesis -clk_nets [join $local_nets] -root_buf [lindex $clock_buffers 0] -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels -apply_ndr none {*}$clock_tree_options
 
