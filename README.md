@@ -21,13 +21,13 @@ The design is not signed off. Figures come from the runs named, recorded in
 runs/, at the commits that runs/runs.csv gives. The RTL is frozen at commit
 c7f56df (doc/specification.rst, RTL freeze). The bench figures are those of
 commit dc0b095 (bench-20, mutants-16 and mutants-19), except where a row
-names an earlier run. The partition's figures come from route-port-7 and
-its whole sign-off run signoff-port-4. runs/signoff.csv is written by `signoff run --record`, which
+names an earlier run. The partition's figures come from route-port-8 and
+its whole sign-off run signoff-port-5. runs/signoff.csv is written by `signoff run --record`, which
 later runs compare with.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | partition, whole run: 21 checks pass, no router marker, short or rule miss, gatesim 24 of 24; slack (-99.0 ps) and electrical (23 slew pins) are pending; routing, drc and lvs failed only on pending rows that no longer matched, now removed; top: not run whole; lock, design, bench and mutants pass | signoff-port-4, mutants-19 |
+| sign-off | SIGNOFF PASS at both levels | partition, whole run: SIGNOFF OPEN, 24 checks pass, no router marker, short or rule miss, gatesim 24 of 24; slack (-22.5 ps) and electrical (10 slew pins) are pending; top: not run whole; lock, design, bench and mutants pass | signoff-port-5, mutants-19 |
 | bench runs | 12 of 12 pass, under 40 s | 12 of 12, 29.7 s beside other jobs (18.8 s alone on the bench of bench-14) | bench-20, bench-17 |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 100% | mutants-19 |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 95% | mutants-16 |
@@ -37,17 +37,17 @@ later runs compare with.
 | line rate, paced sources, 72 to 9,216 bytes | ready never falls | never falls | bench-10, line_rate and line_rate_long |
 | ready while the spill port stalls | ready never falls | falls for about 2,550 clk_half cycles | bench-10, spill_stall |
 | first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-14 |
-| partition cells | 21,000 planned, 63,000 size bar | 31,201 synthesized; 36,966 routed | synth-port-2, route-port-7 |
+| partition cells | 21,000 planned, 63,000 size bar | 31,201 synthesized; 36,936 routed | synth-port-2, route-port-8 |
 | top cells | 19,000 planned, 57,000 size bar | 170,900 | synth-top-10 |
-| partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +4.5 ps placed; -68.7 ps routed before the ECO; -98.9 ps after it (sign-off -99.0 ps) | route-port-6, route-port-7, signoff-port-4 |
-| partition utilization | 58% | 56.3% routed (final stage); 58.3% on route-port-4 by `make targets-port` | route-port-7, route-port-4 |
+| partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +4.5 ps placed; -68.7 ps routed before the ECO; -22.5 ps after it (sign-off -22.5 ps) | route-port-6, route-port-8, signoff-port-5 |
+| partition utilization | 58% | 56.4% routed (final stage); 58.3% on route-port-4 by `make targets-port` | route-port-8, route-port-4 |
 | top setup at placement, SS | within 5% of 889 ps (-44.4 ps) | -33.0 ps on the 30 um channels (-20.2 ps on place-top-24) | place-top-26 |
 | channels between partitions | at most 10 um | 9.984 um, on the M4 track grid | place-top-18 |
 | SLVT share | at most 35% of cells | top 19.5%; the partition uses none | checks-1, route-port-4 |
 | scan shift through every chain | no bit wrong | 0 wrong: 5 partition chains on the routed netlist, 72 top chains at placement | checks-3, checks-1 |
 | four-state reset simulation | no unknown control output, aligned divided clocks | passes | bench-14, CI |
-| clock insertion, skew | 715 ps, 100 ps | partition registers 359.1 ps below the clk_half pin at SS; top clk_core registers up to 857.7 ps, clk_qtr up to 819.2 ps, related skew 92.6 ps (209.0 ps on cts-top-17) | route-port-4, cts-top-18 |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.31% (VSS); top not measured | signoff-port-4 |
+| clock insertion, skew | 715 ps, 100 ps | partition registers 359.1 ps below the clk_half pin at SS (route-port-4), 292.8 and 288.4 ps mean at the tree stage (cts-port-10); top clk_core registers up to 857.7 ps, clk_qtr up to 819.2 ps, related skew 92.6 ps (cts-top-18); with the shorter trunk, placement estimates only, up to 756.6 ps with the partition at 359 ps and 698.9 ps at 280 ps, related skew 89.5 and 96.1 ps | route-port-4, cts-port-10, cts-top-18, cts-top-24, cts-top-25 |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.31% (VSS); top not measured | signoff-port-5 |
 
 ## What is closed and what is open
 
@@ -71,26 +71,36 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   with their inverters and the write slots beside the banks
   (doc/specification.rst, cell counts).
 - The partition's setup at SS. The ECO repairs the global route's database
-  with the routed parasitics and routes the partition again from its
-  guides, since the router stopped with DRT-1231 in every incremental run
-  on the routed database. That route left no marker (route-port-7), but the
-  repair had seen no wire on the nets that it made, so setup went from
-  -68.7 to -98.9 ps, through a hold buffer on an `adm_queue` input. The
-  ECO now estimates those nets from the global route, and its repair then
-  reads -19.0 ps. That version was not routed yet. What stays is
+  with the routed parasitics and the global route's estimate for the nets
+  that it makes, moves the clock gates whose enables miss setup to LVT, and
+  routes the partition again from its guides (the router stopped with
+  DRT-1231 in every incremental run on the routed database). Its repair
+  read -0.4 ps, and the route left -22.5 ps (route-port-8), every miss on
   `rst_core_n` into the clock gate enables of `u_admission`.
+- The partition's clock trees reach their registers at 359 ps against the
+  280 ps budget (route-port-4). Pin buffers, a BUFx16f tree and LVT gates
+  that drive their first branches bring the mean to 292.8 ps and 288.4 ps at
+  the tree stage (cts-port-10, committed after route-port-8 and not yet
+  routed).
 - The top's back end. The logic channels are now 30 um and every write word
   has its own buffer for each channel, which took the global route's
   overflow from 80,413 to 635 (place-top-26, groute-top-6). The tree
-  still reaches clk_core registers at 857.7 ps and clk_qtr registers at
-  819.2 ps against 715, with related skew 92.6 ps (cts-top-18). Repair
+  reached clk_core registers at 857.7 ps and clk_qtr registers at
+  819.2 ps against 715, with related skew 92.6 ps (cts-top-18). The
+  committed trunk (clock nets on M6 and M7, four nodes fewer, partition
+  gates straight on their columns) brings the partition pins from about
+  400 ps to 304 to 331 ps and the latest register to 756.6 ps, or 698.9 ps
+  once the partition's tree is at 280 ps (cts-top-24, cts-top-25, tree
+  stages only, not yet repaired or routed). Repair
   left SS setup at -110.2 ps and 1,262 FF hold endpoints, worst -104.4 ps,
   mostly scan inputs and the pass-through (repair-top-10). The detailed
-  router stops in its first iteration with DRT-0255 on 66 nets at the pins
-  of the first macro column (x = 258.7 um), the lower macros of the even
-  banks. A route of two banks' macros alone repeats it, and moving the
-  macro, the router's grid or the power wires does not clear it
-  (route-top-5). The top has no routed database, GDS or whole sign-off run.
+  router stopped in its first iteration with DRT-0255 at the pins of the
+  first memory column (route-top-5). The memories' pins lay off the M4 and
+  M5 tracks, and the floorplan now puts them on the tracks: the top's router
+  then passed 20% of its first iteration with no DRT-0255 and was stopped
+  there by hand (route-top-6). A flow run from the floorplan with the
+  memories on the tracks is routing. The top has no routed database, GDS or
+  whole sign-off run.
   Its routing settings are those of a first pass: global route keeps its
   overflow after ten rounds, the detailed router stops after one
   iteration, and the antenna stage keeps what it cannot repair.
