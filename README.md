@@ -141,9 +141,10 @@ and rumur for `make model`.
 | `make synth-port`, `make place-port` | the partition through synthesis or placement |
 | `make cts-port`, `make route-port`, `make eco-port`, `make final-port`, `make views-port` | the partition's tree, routing, post-route ECO (repair with the routed parasitics, then a new route from the guides; `ECO_ROUNDS`, 1 by default), final database and its LEF, Liberty (one session a corner), netlist and GDS |
 | `make synth-top`, `make floorplan-top`, `make place-top` | the top through synthesis, floorplan or placement |
-| `make cts-top`, `make repair-top`, `make groute-top`, `make route-top`, `make final-top` | the top's tree, repair and routing stages (detailed routing does not run through yet); `PORT_VIEWS` names the folder of the partition's routed abstract, GDS and timing views, by default the partition's own final output |
+| `make cts-top`, `make repair-top`, `make groute-top`, `make route-top`, `make final-top` | the top's tree, repair and routing stages (detailed routing has not yet run through); `PORT_VIEWS` names the folder of the partition's routed abstract, GDS and timing views, by default the partition's own final output |
 | `make clock-report-top` | insertion and skew per clock domain on the top's tree |
 | `make check-floorplan-port`, `make check-modes-top` | floorplan and scan targets on the placed partition; every register clocked in both modes of the placed top |
+| `make check-macro-snap` | the memory pin track check on a memory placed off the tracks, before and after the floorplan's snap |
 | `make early-port`, `make early-top` | signoff's early checks of both levels |
 | `make fourstate`, `make scan-shift-port`, `make scan-shift-top`, `make targets-port`, `make targets-top` | the project's own checks: four-state reset simulation, scan shift through every chain, and the targets that sign-off does not measure; `make checks-broken` shows each failing on a damaged input |
 | `make flat-timing` | flat timing of both levels' final netlists at SS and FF |
@@ -155,9 +156,10 @@ on both levels; the four-state reset simulation; the partition through
 placement, which stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply; the floorplan
 and scan check on the placed partition and on a damaged copy that it must
-fail; synthesis of the top; and `signoff run --early` on both levels.
+fail; the memory pin track check; synthesis of the top; and `signoff run
+--early` on both levels.
 
-`make signoff` has not run through yet: the top does not route, so no run
-has rebuilt every level to GDS.
+`make signoff` has not run through yet: the top has not been routed to a
+database, so no run has rebuilt every level to GDS.
 
 Build output goes to build/, which can be a link to a folder elsewhere.
