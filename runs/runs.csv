@@ -154,3 +154,6 @@ route-port-8,qbm_port,ECO and detailed route to GDS,9bd4a4d,-22.5,-574.0,8.4,0,0
 cts-top-24,quillwort_bm,clock tree,wip,,,,,,,,tree stages alone at 2 threads on the placement of place-top-26 (runs cts-top-19 to 25 in runs/cts-top-19.rst); clock nets on M6-M7 estimated at M6; trunk without east, field_north, field_south and fall_1; clock cells legalized and held before the tree builder; fixed matching target; partition gates on their column without tap buffers; partition pins 304.2 to 331.4 ps (388.2 to 416.8); clk_core mean 673.9 max 756.6 ps; clk_qtr max 731.0 ps; related skew 89.5 ps; port register spread 16.6 ps; not repaired or routed
 cts-top-25,quillwort_bm,clock tree balance,wip,,,,,,,,balance step of cts-top-24's trees with the partition insertion at the planned 280 ps; clk_core max 698.9 ps; clk_qtr max 652.9 ps; SRAM pins up to 709.5 ps; related skew 96.1 ps; port register spread 16.6 ps
 signoff-port-5,qbm_port,signoff,9bd4a4d,-22.5,-579,8.4,,0,5506.6,36936,whole run -j 7 --record on route-port-8: SIGNOFF OPEN; open slack -22.5 ps (rst_core_n to u_admission clock gate enables) and electrical 10 slew pins at SS; 24 checks pass; gatesim 24 of 24; mutants 93.3% and 95%; IR 0.25% and 0.31%; power 2.738 mW; 1 h 34 min
+place-top-27,quillwort_bm,placement,f396400,-41.9,-386.2,,,,35876.0,225860,floorplan with the 26 memories snapped onto the M4 and M5 tracks; 8 threads; utilization 68.2%
+groute-top-7,quillwort_bm,global route,f396400,-133.9,-4324.2,-143.3,571,,,,tree of place-top-27 with 546 delay buffers; 15231 hold buffers (FF hold endpoints 7079 to 1385 worst -105.5 ps); repair check SS setup -150.3 ps; overflow M5 398 M6 172 M4 1
+route-top-7,quillwort_bm,detailed route (stopped),f396400,,,,571,367196,,,database of groute-top-7; pin access 40 min; first iteration 1 h 51 min at 23.7 GB with no DRT-0255 or DRT-0419: 367196 violations (shorts 111k and eol keep-outs 145k mostly M2 to M4); second iteration stopped with the session; no database
