@@ -12,8 +12,7 @@ tracks:
    floorplan: 26 memories put on the tracks, 0 with pins still off them
 
 The stages before routing ran with the settings of ``groute-top-6``. Their
-results (``place-top-27``, ``repair-top-11``, ``groute-top-7`` in
-runs.csv):
+results (``place-top-27`` and ``groute-top-7`` in runs.csv):
 
 .. list-table::
    :header-rows: 1

@@ -99,11 +99,14 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   M5 tracks, and the floorplan now puts them on the tracks: the top's router
   then passed 20% of its first iteration with no DRT-0255 and was stopped
   there by hand (route-top-6). A flow run from the floorplan with the
-  memories on the tracks is routing. The top has no routed database, GDS or
-  whole sign-off run.
+  memories on the tracks finished the router's first iteration with no
+  DRT-0255 and 367,196 violations, three times the partition's count per
+  cell, and was stopped in its second (route-top-7). The top has no routed
+  database, GDS or whole sign-off run.
   Its routing settings are those of a first pass: global route keeps its
-  overflow after ten rounds, the detailed router stops after one
-  iteration, and the antenna stage keeps what it cannot repair.
+  overflow after ten rounds, the detailed router stops after its second
+  iteration (route_end_iteration 1), and the antenna stage keeps what it
+  cannot repair.
   `make signoff`, written, has not yet run through.
 - The flat timing script (`make flat-timing`) waits for the top's final
   netlist and parasitics. It was run on the placed levels without clock
