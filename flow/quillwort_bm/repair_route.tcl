@@ -40,10 +40,9 @@ set route_layer_adjustments {M2 0.45}
 set route_congestion_iterations 10
 set route_congestion_allowed 1
 
-# Stop the detailed router after its first iteration. At the partition's
-# density one iteration took 14 to 23 minutes at 40,000 cells and 8
-# threads, and the top has six times as many cells, so later iterations
-# were left out to reach a routed database in one session.
+# Stop the detailed router early. Its iterations count from 0, so this
+# ends it after the second. The top's first iteration took 1 h 51 min at 8
+# threads and left 367,196 violations (route-top-7).
 set route_end_iteration 1
 
 # Keep the routed database with the nets that jumpers did not repair, for
