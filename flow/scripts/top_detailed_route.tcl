@@ -5,9 +5,11 @@ set read_constraints 0
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $clock_routing_layers
 
+# Write the markers after every iteration, since the router writes its
+# report only at its end, and the top's first iteration takes two hours.
 set route_options [expr {[info exists route_end_iteration] ? [list -droute_end_iter $route_end_iteration] : {}}]
 detailed_route -output_drc $level_build/reports/route_drc.rpt -output_maze $level_build/reports/route_maze.log \
-  {*}$route_options -verbose 1
+  -drc_report_iter_step 1 {*}$route_options -verbose 1
 
 # count what the router left
 set markers 0
