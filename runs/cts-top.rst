@@ -14,7 +14,7 @@ fb90dc4, 4 threads, pinned. The placed database reported:
 How the tree is built
 ---------------------
 
-The stage builds the ``clk_core`` trunk by hand, so that the tree builder
+The stage builds the ``clk_core`` trunk itself, so that the tree builder
 never sees it. A root buffer beside the pin drives two hubs at the spine's
 west edge. One hub feeds two columns beside the stack, which carry the taps
 of ``u_cg_port0`` to ``u_cg_port7``. The other feeds the spine, the bank

@@ -78,7 +78,7 @@ setup at SS stays 42.0 ps short after routing.
 
 The views, GDS and sign-off run of ``signoff-port-2`` were therefore made
 from the router's database without the ECO: the antenna, fill and final
-stages and the three timing views were run by hand in their order on a copy
+stages and the three timing views were run one at a time in their order on a copy
 of ``9_route.odb`` taken as the ECO's output, with the stages' own scripts.
 
 .. code-block:: text

@@ -43,7 +43,7 @@ Trials
      - ``8_groute.odb`` of ``groute-top-6`` with the 26 memories moved after
        global route
      - no DRT-0419 and no DRT-0255 up to 20% of the first iteration;
-       stopped by hand there
+       stopped there
 
 .. code-block:: text
 

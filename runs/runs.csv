@@ -148,7 +148,7 @@ repair-top-10,quillwort_bm,repair after the tree,b123778,-110.2,-1945.4,-104.4,,
 groute-top-6,quillwort_bm,global route,b123778,-128.4,-2592.3,-119.6,635,,39011.6,229933,database of repair-top-10; setup repair at SS before routing (-110.2 to -79.1 ps); 10 rounds in 15 min 42 s; overflow M5 335 M6 294 M4 3 and 1 each on M2 M3 M7 (groute-top-5: 80413); congestion report 22 gcells with 26 units; timing with the routes' parasitics: scan inputs of u_port0 worst; clk_core setup skew 494.2 ps; whole chain 1 h 27 min at 7.3 GB
 route-top-5,quillwort_bm,detailed route (stopped),b123778,,,,635,,,,database of groute-top-6 with the router bounded to its first iteration; pin access 50 min and track assignment 5 min; first iteration 9 violations at 10% and 19602 at 20%; then stopped with DRT-0255 on 66 nets of the first macro column's pins in the same 66 worker boxes (x 255.36 to 259.35 um) as route-top-4; reduced trials with two macros (top_macro_route_trial.tcl) fail the same way on the first column whatever the gcell grid or the macro offset or the power grid; 1 h 19 min at 23.0 GB; no database
 signoff-port-4,qbm_port,signoff,1a398dd,-99.0,-2825,7.6,,0,5494.8,36966,whole run -j 7 --record on route-port-7: SIGNOFF FAIL; routing drc lvs fail only on stale pending rows (removed); open slack -99.0 ps and electrical 23 slew pins at SS; gatesim 24 of 24; mutants 93.3% and 95%; IR 0.24% and 0.31%; 21 checks pass; 1 h 18 min
-route-top-6,quillwort_bm,detailed route (stopped),f396400,,,,635,,,,database of groute-top-6 with every memory moved onto the M4 and M5 tracks (macro_snap.tcl) after global route; no DRT-0419 or DRT-0255; pin access 68 min beside two routing jobs; first iteration 9 violations at 10% and 19118 at 20%; stopped by hand at 20% after 1 h 51 min; two-macro trial with TRIAL_SNAP=1 routed with 0 violations; no database
+route-top-6,quillwort_bm,detailed route (stopped),f396400,,,,635,,,,database of groute-top-6 with every memory moved onto the M4 and M5 tracks (macro_snap.tcl) after global route; no DRT-0419 or DRT-0255; pin access 68 min beside two routing jobs; first iteration 9 violations at 10% and 19118 at 20%; stopped at 20% after 1 h 51 min; two-macro trial with TRIAL_SNAP=1 routed with 0 violations; no database
 cts-port-10,qbm_port,clock tree,wip,-130.5,-21773.4,-38.4,,,,,cts stage alone at 2 threads on the placement of the current flow; pin buffers, BUFx16f tree, LVT gates, root under each gate removed and gate sized to ICGx4; clk_core mean 346.3 to 292.8 ps, clk_half 344.8 to 288.4 ps (late max 401.3 to 341.3 ps); 9 to 7 delay buffers; SS and FF slack before repair; not routed
 route-port-8,qbm_port,ECO and detailed route to GDS,9bd4a4d,-22.5,-574.0,8.4,0,0,5506.6,36936,ECO on the global route database with route-port-6 parasitics and the global route estimate on new nets; 111 clock gates to LVT; 203 cells added; repaired -0.4 ps; routed from its guides: 9 iterations 2 h 12 min 0 markers beside the top run; 0 antenna nets; 10 slew pins at SS; worst setup rst_core_n to u_admission clock gate enables
 cts-top-24,quillwort_bm,clock tree,wip,,,,,,,,tree stages alone at 2 threads on the placement of place-top-26 (runs cts-top-19 to 25 in runs/cts-top-19.rst); clock nets on M6-M7 estimated at M6; trunk without east, field_north, field_south and fall_1; clock cells legalized and held before the tree builder; fixed matching target; partition gates on their column without tap buffers; partition pins 304.2 to 331.4 ps (388.2 to 416.8); clk_core mean 673.9 max 756.6 ps; clk_qtr max 731.0 ps; related skew 89.5 ps; port register spread 16.6 ps; not repaired or routed

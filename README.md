@@ -98,7 +98,7 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   first memory column (route-top-5). The memories' pins lay off the M4 and
   M5 tracks, and the floorplan now puts them on the tracks: the top's router
   then passed 20% of its first iteration with no DRT-0255 and was stopped
-  there by hand (route-top-6). A flow run from the floorplan with the
+  there (route-top-6). A flow run from the floorplan with the
   memories on the tracks finished the router's first iteration with no
   DRT-0255 and 367,196 violations, three times the partition's count per
   cell, and was stopped in its second (route-top-7). The top has no routed
