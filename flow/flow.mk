@@ -93,7 +93,10 @@ $(eval $(call content_stamp,cts-top,flow/scripts/top_cts.tcl flow/scripts/top_cl
 $(eval $(call content_stamp,cts-balance-top,flow/scripts/top_cts_balance.tcl flow/scripts/top_clock_edit.tcl flow/quillwort_bm/settings.tcl $(TOP_TREE) $(TOP_STAGE)))
 $(eval $(call content_stamp,repair-top,flow/scripts/top_repair.tcl flow/scripts/scan_reorder.tcl flow/scripts/timing_report.tcl flow/scripts/top_timing.tcl flow/quillwort_bm/settings.tcl $(TOP_ROUTE) $(TOP_STAGE)))
 $(eval $(call content_stamp,groute-top,flow/scripts/top_global_route.tcl flow/scripts/timing_report.tcl flow/scripts/top_timing.tcl flow/quillwort_bm/settings.tcl $(TOP_ROUTE) $(TOP_STAGE)))
-$(eval $(call content_stamp,droute-top,flow/scripts/top_detailed_route.tcl flow/quillwort_bm/settings.tcl $(TOP_ROUTE) $(TOP_STAGE)))
+# ROUTE_END_ITERATION bounds the top's detailed router below its settings'
+# figure; the stamp holds it, so a change routes again.
+ROUTE_END_ITERATION ?=
+$(eval $(call content_stamp,droute-top,flow/scripts/top_detailed_route.tcl flow/quillwort_bm/settings.tcl $(TOP_ROUTE) $(TOP_STAGE),$(ROUTE_END_ITERATION)))
 $(eval $(call content_stamp,antenna-top,flow/scripts/top_antenna.tcl flow/quillwort_bm/settings.tcl $(TOP_ROUTE) $(TOP_STAGE)))
 $(eval $(call content_stamp,fill-top,flow/scripts/top_fill.tcl flow/quillwort_bm/settings.tcl $(TOP_ROUTE) $(TOP_STAGE)))
 $(eval $(call content_stamp,final-top,flow/scripts/top_final.tcl flow/scripts/timing_report.tcl flow/quillwort_bm/settings.tcl $(TOP_ROUTE) $(TOP_STAGE)))
@@ -286,7 +289,7 @@ $(TOP_BUILD)/8_groute.odb: $(TOP_BUILD)/7_repair.odb $(call stamp,groute-top)
 	$(call run_stage,quillwort_bm,top_global_route,$(call top_views,SS))
 
 $(TOP_BUILD)/9_route.odb $(TOP_BUILD)/9_route.spef &: $(TOP_BUILD)/8_groute.odb $(call stamp,droute-top)
-	$(call run_stage,quillwort_bm,top_detailed_route,$(call top_views,SS))
+	$(call run_stage,quillwort_bm,top_detailed_route,$(call top_views,SS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION))
 
 $(TOP_BUILD)/10_antenna.odb: $(TOP_BUILD)/9_route.odb $(call stamp,antenna-top)
 	$(call run_stage,quillwort_bm,top_antenna,$(call top_views,SS))

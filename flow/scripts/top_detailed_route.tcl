@@ -7,6 +7,12 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $clo
 
 # Write the markers after every iteration, since the router writes its
 # report only at its end, and the top's first iteration takes two hours.
+# A run may bound the router's iterations below the settings' figure with
+# ROUTE_END_ITERATION, to reach a dirty layout for sign-off sooner.
+if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""} {
+  set route_end_iteration $::env(ROUTE_END_ITERATION)
+  puts "route: iterations end after $route_end_iteration (ROUTE_END_ITERATION)"
+}
 set route_options [expr {[info exists route_end_iteration] ? [list -droute_end_iter $route_end_iteration] : {}}]
 detailed_route -output_drc $level_build/reports/route_drc.rpt -output_maze $level_build/reports/route_maze.log \
   -drc_report_iter_step 1 {*}$route_options -verbose 1
