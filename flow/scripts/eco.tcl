@@ -65,7 +65,12 @@ puts "eco: $markers_before violations left by the previous router run"
 
 # repair slew and capacitance, setup at SS and hold at FF
 global_route -start_incremental
-repair_design
+# The round's router run moves every wire, so slews after it differ from
+# those repaired here: on route-port-8 ten pins that this repair saw within
+# the 320 ps limit came out at up to 355 ps (u_rx/in_data[235] D, 11% over),
+# the same in the final stage's report and in sign-off's. The margin repairs
+# each pin to 15% under its limit.
+repair_design -slew_margin 15
 
 # The clock gates are kept out of repair, and the reset reaches the admission
 # unit's gate enables through their enable logic. A gate whose enable misses
