@@ -88,6 +88,41 @@ foreach {name x0 x1} $zones {
   puts [format "congestion: zone %-12s x %7.2f to %7.2f, cells %8.1f um2 in rows of %8.1f um2, %5.1f%%" \
     $name $x0 $x1 $cells $rows [expr {$rows > 0 ? 100 * $cells / $rows : 0}]]
 }
+# The same by band of one partition's height from the south edge, since
+# the cells crowd beside the banks: on groute-top-7 the channels held 88 to
+# 92% in their middle bands and under 8% in the outer ones.
+set bands 8
+set band_height [expr {[[$block getDieArea] yMax] / 1e3 / $bands}]
+set band_cells [dict create]
+set band_rows [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  set key "[zone_of [expr {([$box xMin] + [$box xMax]) / 2e3}]] [expr {min($bands - 1, int(([$box yMin] + [$box yMax]) / 2e3 / $band_height))}]"
+  dict set band_cells $key [expr {([dict exists $band_cells $key] ? [dict get $band_cells $key] : 0.0) + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set band [expr {min($bands - 1, int(([$box yMin] + [$box yMax]) / 2e3 / $band_height))}]
+  foreach {name x0 x1} $zones {
+    set overlap [expr {min([$box xMax] / 1e3, $x1) - max([$box xMin] / 1e3, $x0)}]
+    if {$overlap <= 0} continue
+    dict set band_rows "$name $band" [expr {([dict exists $band_rows "$name $band"] ? [dict get $band_rows "$name $band"] : 0.0) + $overlap * [$box dy] / 1e3}]
+  }
+}
+puts [format "congestion: utilization by band of %.2f um from the south edge, in %%" $band_height]
+foreach {name x0 x1} $zones {
+  if {$name eq "stack" || [string match column* $name]} continue
+  set line [format "congestion: band %-12s" $name]
+  for {set band 0} {$band < $bands} {incr band} {
+    set cells [expr {[dict exists $band_cells "$name $band"] ? [dict get $band_cells "$name $band"] : 0.0}]
+    set rows [expr {[dict exists $band_rows "$name $band"] ? [dict get $band_rows "$name $band"] : 0.0}]
+    append line [format " %5.1f" [expr {$rows > 0 ? 100 * $cells / $rows : 0}]]
+  }
+  puts $line
+}
+
 foreach key [lsort [dict keys $unit_area]] {
   set area [dict get $unit_area $key]
   if {$area >= 50} { puts [format "congestion: %-30s %8.1f um2" $key $area] }
