@@ -157,3 +157,5 @@ signoff-port-5,qbm_port,signoff,9bd4a4d,-22.5,-579,8.4,,0,5506.6,36936,whole run
 place-top-27,quillwort_bm,placement,f396400,-41.9,-386.2,,,,35876.0,225860,floorplan with the 26 memories snapped onto the M4 and M5 tracks; 8 threads; utilization 68.2%
 groute-top-7,quillwort_bm,global route,f396400,-133.9,-4324.2,-143.3,571,,,,tree of place-top-27 with 546 delay buffers; 15231 hold buffers (FF hold endpoints 7079 to 1385 worst -105.5 ps); repair check SS setup -150.3 ps; overflow M5 398 M6 172 M4 1
 route-top-7,quillwort_bm,detailed route (stopped),f396400,,,,571,367196,,,database of groute-top-7; pin access 40 min; first iteration 1 h 51 min at 23.7 GB with no DRT-0255 or DRT-0419: 367196 violations (shorts 111k and eol keep-outs 145k mostly M2 to M4); second iteration stopped with the session; no database
+place-top-28,quillwort_bm,placement,6eb41da+wip,-62.5,-2625.1,,,,36182.7,227253,power grid of place-top-27 with the global placer at density 0.55 and 5% overflow at 3 threads; worst band after placement spine 61.4% west channel 74.3% east channel 71.1% (place-top-27: 71.9 82.0 79.8); not taken further
+place-top-29,quillwort_bm,placement,6eb41da+wip,-53.1,-2708.6,,,,36555.6,228816,as place-top-28 at density 0.50; worst band spine 56.5% west channel 69.8% east channel 67.1%; the settings take it; not taken further

@@ -71,8 +71,16 @@ set scan_port_side west
 # Spread the cells where the router's estimate crowds them, as in the
 # partition. On the wider channels of place-top-25 and place-top-26 it
 # found nothing to spread.
-set place_modes {-timing_driven -routability_driven}
-set place_density 0.66
+#
+# The density target is set for the cells that come after global placement.
+# At 0.66, with the placer stopping at 10% overflow, the channels' middle
+# bands held 80 to 82% of their rows after placement and 88 to 92% after
+# repair (place-top-27, groute-top-7), and the router's first iteration left
+# 367,196 markers (route-top-7). At 0.50 and 5% overflow the worst band was
+# 56.5% in the spine and 69.8% in the west channel after placement
+# (place-top-29).
+set place_modes {-timing_driven -routability_driven -overflow 0.05}
+set place_density 0.50
 set place_utilization_limit 0.70
 set max_fanout 24
 set place_max_displacement {110 110}
