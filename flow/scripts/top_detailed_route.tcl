@@ -17,14 +17,26 @@ set route_options [expr {[info exists route_end_iteration] ? [list -droute_end_i
 detailed_route -output_drc $level_build/reports/route_drc.rpt -output_maze $level_build/reports/route_maze.log \
   -drc_report_iter_step 1 {*}$route_options -verbose 1
 
-# count what the router left
+# Count what the router left. Its report keeps at most 10,000 markers of a
+# type (route-top-8 left 367,196 and listed 66,225), so a full type makes
+# the count a lower bound; the router's own total is in the log
+# (DRT-0199).
 set markers 0
+set by_type [dict create]
 set handle [open $level_build/reports/route_drc.rpt]
 foreach line [split [read $handle] "\n"] {
-  if {[string match {violation type:*} [string trim $line]]} { incr markers }
+  if {[regexp {^violation type: (.*)$} [string trim $line] -> type]} {
+    incr markers
+    dict incr by_type $type
+  }
 }
 close $handle
-puts "route: $markers violations left by the router"
+set capped [dict keys [dict filter $by_type value 10000]]
+if {[llength $capped] > 0} {
+  puts "route: at least $markers violations left by the router; the report stops at 10,000 of [join $capped {, }]"
+} else {
+  puts "route: $markers violations left by the router"
+}
 
 write_db $level_build/9_route.odb
 
