@@ -300,7 +300,9 @@ $(TOP_BUILD)/11_fill.odb: $(TOP_BUILD)/10_antenna.odb $(call stamp,fill-top)
 # The final stage writes sign-off's database, netlist and DEF and times
 # them at SS, and a second session times them at FF. The GDS merges the
 # cells' and the partition's GDS into the DEF. The fake macros have no
-# layout, so their cells stay empty in it.
+# layout, so their cells stay empty in it: the merge counts a LEF cell
+# without GDS as an error unless GDS_ALLOW_EMPTY names it, and stopped so on
+# route-top-8.
 $(TOP_OUT)/final.odb $(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TOP_OUT)/final.spef &: $(TOP_BUILD)/11_fill.odb $(call stamp,final-top)
 	mkdir -p $(TOP_OUT)
 	$(call run_stage,quillwort_bm,top_final,$(call top_views,SS) FINAL_DIR=$(abspath $(TOP_OUT)),_SS)
@@ -312,7 +314,8 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/final.def $(PORT_VIEWS)/final.gds
 		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 		$(foreach tag,$(call vt_tags,quillwort_bm),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 		$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(abspath $(PORT_VIEWS)/qbm_port.lef)
-	set -o pipefail; klayout -zz -rd design_name=quillwort_bm -rd in_def=$(TOP_OUT)/final.def \
+	set -o pipefail; GDS_ALLOW_EMPTY='^(fakeram_256x128|fakeregfile_128x64)$$' \
+		klayout -zz -rd design_name=quillwort_bm -rd in_def=$(TOP_OUT)/final.def \
 		-rd in_files="$(foreach tag,$(call vt_tags,quillwort_bm),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(abspath $(PORT_VIEWS)/final.gds)" \
 		-rd seal_file= -rd out_file=$(TOP_OUT)/final.new.gds -rd tech_file=$(TOP_OUT)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/logs/gds.log
