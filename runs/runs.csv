@@ -159,3 +159,4 @@ groute-top-7,quillwort_bm,global route,f396400,-133.9,-4324.2,-143.3,571,,,,tree
 route-top-7,quillwort_bm,detailed route (stopped),f396400,,,,571,367196,,,database of groute-top-7; pin access 40 min; first iteration 1 h 51 min at 23.7 GB with no DRT-0255 or DRT-0419: 367196 violations (shorts 111k and eol keep-outs 145k mostly M2 to M4); second iteration stopped with the session; no database
 place-top-28,quillwort_bm,placement,6eb41da+wip,-62.5,-2625.1,,,,36182.7,227253,power grid of place-top-27 with the global placer at density 0.55 and 5% overflow at 3 threads; worst band after placement spine 61.4% west channel 74.3% east channel 71.1% (place-top-27: 71.9 82.0 79.8); not taken further
 place-top-29,quillwort_bm,placement,6eb41da+wip,-53.1,-2708.6,,,,36555.6,228816,as place-top-28 at density 0.50; worst band spine 56.5% west channel 69.8% east channel 67.1%; the settings take it; not taken further
+route-top-8,quillwort_bm,detailed route to GDS,6eb41da,-267.4,-91567.9,-182.5,571,367196,39010.5,229958,database of groute-top-7 with ROUTE_END_ITERATION=0 at 7 threads: pin access 41 min; first iteration 1 h 37 min at 23.6 GB; 367196 violations (report capped at 10000 a type); antenna check 0 nets; 1412352 fillers; final SS setup -267.4 ps hold -182.5 ps; FF setup +53.2 ps hold -126.5 ps; GDS with the fake memories empty and route-port-8's partition GDS; old trunk; not for release
