@@ -89,3 +89,11 @@ name = "qbm_port"
 lef = "build/qbm_port/qbm_port.lef"
 gds = "build/qbm_port/final.gds"
 lib = { slow = "build/qbm_port/qbm_port_SS.lib", typical = "build/qbm_port/qbm_port_TT.lib", fast = "build/qbm_port/qbm_port_FF.lib" }
+
+# APB registers are at most 16 bits wide, and the reserved bits ignore
+# writes (interface, Registers), so synthesis reads no write-data bit
+# above 15.
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "reserved write-data bits: every APB register is 16 bits or narrower and its reserved bits ignore writes"
