@@ -140,8 +140,14 @@ if {[dict size $moved] == 0 && $changed_nets == 0} {
   exit
 }
 
-# route the whole partition on the new guides
-detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+# Route the whole partition on the new guides. The router stops once no
+# marker is left; on route-port-9 it was still at 11 after its iteration
+# 10, the settings' bound (73 after iteration 9), and its iterations past
+# the sixth took 2 to 4 minutes each, so the ECO allows twenty. A later
+# incremental run on the routed database, with the marked nets' wires
+# destroyed, stopped on DRT-1231 at a scan-enable pin.
+set eco_end_iteration [expr {max($route_end_iteration, 20)}]
+detailed_route -output_drc $drc_report -droute_end_iter $eco_end_iteration -verbose 1
 puts "eco: [count_markers $drc_report] violations left by the router"
 write_db $level_build/9_${round}_eco.odb
 
