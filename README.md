@@ -13,7 +13,7 @@ what is seen at the pins and registers is in doc/interface.rst.
 
 ![qbm_port after routing](doc/images/qbm_port_route.png)
 
-*qbm_port after the ECO, routing and fill (run route-port-8), 175.50 x 56.16 um.*
+*qbm_port after the ECO, routing and fill (run route-port-9), 175.50 x 56.16 um.*
 
 ## Targets and results
 
