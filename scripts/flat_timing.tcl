@@ -80,14 +80,17 @@ line "\n$check_name by capturing clock"
 foreach clock {clk_core clk_half clk_qtr clk_thru pclk clk_half_out clk_qtr_out} {
   set paths [find_timing_paths -to [get_clocks $clock] -path_delay $delay_type -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 0]
+  # One path a group comes back, and the groups in no order of slack: on
+  # route-top-8 the first of them read +510.3 ps for clk_core beside 1,862
+  # failing endpoints. The worst is the least over all of them.
   set worst [find_timing_paths -to [get_clocks $clock] -path_delay $delay_type -group_path_count 1]
   if {![llength $worst]} {
     line [format "  %-13s no path" $clock]
     continue
   }
-  set slack [get_property [lindex $worst 0] slack]
+  set slack [tcl::mathfunc::min {*}[lmap path $worst { get_property $path slack }]]
   line [format "  %-13s worst %9.1f ps, %6d failing endpoints" $clock $slack [llength $paths]]
-  if {$slack < 0} { lappend failures "$check_name $clock" }
+  if {$slack < 0 || [llength $paths] > 0} { lappend failures "$check_name $clock" }
 }
 
 # Find a register's clock pin from a pin of it. The path property
