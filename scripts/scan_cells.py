@@ -113,6 +113,14 @@ def main():
     else:
         primitives, modules = verilator_models(arguments.platform, arguments.vt, arguments.clock_gate)
 
+    # Every clock gate of the kit has the pins and function of ICGx1 (CLK,
+    # ENA, SE, GCLK); a netlist may hold other drives and thresholds, such as
+    # the LVT gates that the partition's tree and ECO choose.
+    gate = "ICGx1_ASAP7_75t_R"
+    for cell in used:
+        if cell not in modules and gate in modules and re.fullmatch(r"ICGx[0-9a-zA-Z]*_ASAP7_75t_(R|L|SL)", cell):
+            modules[cell] = modules[gate].replace(gate, cell, 1)
+
     # Fill, decap and tap cells have no pins and get an empty module. Any
     # other cell without a model stops the check.
     missing = [cell for cell, has_pins in sorted(used.items()) if cell not in modules and has_pins]
