@@ -162,3 +162,4 @@ place-top-29,quillwort_bm,placement,6eb41da+wip,-53.1,-2708.6,,,,36555.6,228816,
 route-top-8,quillwort_bm,detailed route to GDS,6eb41da,-267.4,-91567.9,-182.5,571,367196,39010.5,229958,database of groute-top-7 with ROUTE_END_ITERATION=0 at 7 threads: pin access 41 min; first iteration 1 h 37 min at 23.6 GB; 367196 violations (report capped at 10000 a type); antenna check 0 nets; 1412352 fillers; final SS setup -267.4 ps hold -182.5 ps; FF setup +53.2 ps hold -126.5 ps; GDS with the fake memories empty and route-port-8's partition GDS; old trunk; not for release
 route-port-9,qbm_port,ECO and detailed route to GDS,7a983ab,-8.6,-25.2,2.5,0,11,5473.0,35880,tree of cts-port-10 (stages to global route at 576b6d1); first route 11 iterations 1 h 24 min 18 markers; ECO with slews repaired to 15% under the limit (244 buffers) and 75 setup endpoints; ECO router 1 h 26 min stopped at its iteration 10 with 11 markers (9 in u_admission on M2); no slew violation in the final report; worst setup adm_queue[3] into u_admission clock gate enables
 flat-1,quillwort_bm,flat timing,0d7cc9b,-267.4,,-126.5,,,,,make flat-timing on route-top-8 with route-port-8's netlist and parasitics in each copy; SS setup clk_core -267.4 ps (1862 endpoints); FF hold clk_core -126.5 ps (1282); insertion at SS clk_core max 888.6 clk_half 781.5 clk_qtr 814.2 ps (limit 715); related skew up to 281.5 ps; clk_half_out -57.3 ps at SS; fails both corners; the SS run before 0d7cc9b read the first path group only
+signoff-port-6,qbm_port,signoff,7a983ab,-9.9,-29,2.5,,11,5473.0,35880,whole run -j 6 --record on route-port-9: SIGNOFF FAIL; routing drc lvs fail on the 11 router markers and electrical on its stale pending row (removed; no slew pin over); open slack -9.9 ps (6 endpoints); gatesim 24 of 24; mutants 93.3% and 95%; IR 0.28% and 0.35%; power 2.834 mW; 1 h 27 min
