@@ -45,7 +45,11 @@ placement was densest (``place-top-28.rst``):
    marker_map: east_channel       11      28    2645    3805    3880    1779      10       1
 
 Band 4 of the west channel, at 91.9% of its rows after repair, holds
-13,056 of the 66,225.
+13,056 of the 66,225. The map of the sample, each 4 um tile a square of 2 x 2 pixels, with the
+zone edges in grey, is ``doc/images/quillwort_bm_route8_markers.png``; the
+routed database (before fill) is drawn in
+``doc/images/quillwort_bm_route.png`` (``make image-top`` with
+``IMAGE_DB`` set to ``10_antenna.odb``).
 
 After the router
 ----------------

@@ -163,3 +163,5 @@ route-top-8,quillwort_bm,detailed route to GDS,6eb41da,-267.4,-91567.9,-182.5,57
 route-port-9,qbm_port,ECO and detailed route to GDS,7a983ab,-8.6,-25.2,2.5,0,11,5473.0,35880,tree of cts-port-10 (stages to global route at 576b6d1); first route 11 iterations 1 h 24 min 18 markers; ECO with slews repaired to 15% under the limit (244 buffers) and 75 setup endpoints; ECO router 1 h 26 min stopped at its iteration 10 with 11 markers (9 in u_admission on M2); no slew violation in the final report; worst setup adm_queue[3] into u_admission clock gate enables
 flat-1,quillwort_bm,flat timing,0d7cc9b,-267.4,,-126.5,,,,,make flat-timing on route-top-8 with route-port-8's netlist and parasitics in each copy; SS setup clk_core -267.4 ps (1862 endpoints); FF hold clk_core -126.5 ps (1282); insertion at SS clk_core max 888.6 clk_half 781.5 clk_qtr 814.2 ps (limit 715); related skew up to 281.5 ps; clk_half_out -57.3 ps at SS; fails both corners; the SS run before 0d7cc9b read the first path group only
 signoff-port-6,qbm_port,signoff,7a983ab,-9.9,-29,2.5,,11,5473.0,35880,whole run -j 6 --record on route-port-9: SIGNOFF FAIL; routing drc lvs fail on the 11 router markers and electrical on its stale pending row (removed; no slew pin over); open slack -9.9 ps (6 endpoints); gatesim 24 of 24; mutants 93.3% and 95%; IR 0.28% and 0.35%; power 2.834 mW; 1 h 27 min
+groute-top-8,quillwort_bm,global route,520ad85,-132.9,-5467.1,-157.7,0,,,230285,floorplan to global route with density 0.50 (place-top-29 settings) the trunk of cts-top-24 and route-port-9's views; tree clk_core max 795.4 ps clk_qtr 781.6 ps related skew 118.1 ps (estimator spread into the stack's channels); 11764 hold buffers (1631 FF endpoints left); repair SS -276.7 ps; no overflow (groute-top-7: 571); hold figure at SS; not routed
+signoff-top-1,quillwort_bm,signoff,9350ff4,-267.4,-85640,-182.5,,,,,whole run -j 6 --record on route-top-8 with route-port-8's partition files and signoff-port-5; after 2 h 45 min: bench coverage equiv gatesim mutants rtl corners grid parasitics pass; size open; structure fails on apb_pwdata[31:16] (since listed); slack SS setup -267.4 ps (1731 endpoints) hold -182.5 ps; electrical 4416 slew pins at SS; no verdict at this record

@@ -15,19 +15,23 @@ what is seen at the pins and registers is in doc/interface.rst.
 
 *qbm_port after the ECO, routing and fill (run route-port-9), 175.50 x 56.16 um.*
 
+![quillwort_bm after one router iteration](doc/images/quillwort_bm_route.png)
+
+*quillwort_bm after one detailed-route iteration, before fill (run route-top-8, not clean), 383.40 x 570.00 um.*
+
 ## Targets and results
 
 The design is not signed off. Figures come from the runs named, recorded in
 runs/, at the commits that runs/runs.csv gives. The RTL is frozen at commit
 c7f56df (doc/specification.rst, RTL freeze). The bench figures are those of
 commit dc0b095 (bench-20, mutants-16 and mutants-19), except where a row
-names an earlier run. The partition's figures come from route-port-8 and
-its whole sign-off run signoff-port-5. runs/signoff.csv is written by `signoff run --record`, which
+names an earlier run. The partition's figures come from route-port-9 and
+its whole sign-off run signoff-port-6. runs/signoff.csv is written by `signoff run --record`, which
 later runs compare with.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | partition, whole run: SIGNOFF OPEN, 24 checks pass, no router marker, short or rule miss, gatesim 24 of 24; slack (-22.5 ps) and electrical (10 slew pins) are pending; top: not run whole; lock, design, bench and mutants pass | signoff-port-5, mutants-19 |
+| sign-off | SIGNOFF PASS at both levels | partition, whole run on route-port-9: SIGNOFF FAIL, 21 checks pass, gatesim 24 of 24, no slew pin over; routing, LVS and DRC fail on 11 router markers and slack (-9.9 ps) is open, all now pending; top, whole run on route-top-8: bench, coverage, mutants, gatesim, equiv and rtl pass, structure, slack and electrical fail, the rest not finished at this record | signoff-port-6, signoff-top-1 |
 | bench runs | 12 of 12 pass, under 40 s | 12 of 12, 29.7 s beside other jobs (18.8 s alone on the bench of bench-14) | bench-20, bench-17 |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 100% | mutants-19 |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 95% | mutants-16 |
@@ -37,17 +41,17 @@ later runs compare with.
 | line rate, paced sources, 72 to 9,216 bytes | ready never falls | never falls | bench-10, line_rate and line_rate_long |
 | ready while the spill port stalls | ready never falls | falls for about 2,550 clk_half cycles | bench-10, spill_stall |
 | first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-14 |
-| partition cells | 21,000 planned, 63,000 size bar | 31,201 synthesized; 36,936 routed | synth-port-2, route-port-8 |
+| partition cells | 21,000 planned, 63,000 size bar | 31,201 synthesized; 35,880 routed | synth-port-2, route-port-9 |
 | top cells | 19,000 planned, 57,000 size bar | 170,900 | synth-top-10 |
-| partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +4.5 ps placed; -68.7 ps routed before the ECO; -22.5 ps after it (sign-off -22.5 ps) | route-port-6, route-port-8, signoff-port-5 |
-| partition utilization | 58% | 56.4% routed (final stage); 58.3% on route-port-4 by `make targets-port` | route-port-8, route-port-4 |
+| partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +4.5 ps placed; with the trees of cts-port-10, -45.1 ps routed before the ECO and -8.6 ps after it (sign-off -9.9 ps, 6 endpoints) | route-port-6, route-port-9, signoff-port-6 |
+| partition utilization | 58% | 56.1% routed (final stage); 58.3% on route-port-4 by `make targets-port` | route-port-9, route-port-4 |
 | top setup at placement, SS | within 5% of 889 ps (-44.4 ps) | -33.0 ps on the 30 um channels (-20.2 ps on place-top-24) | place-top-26 |
 | channels between partitions | at most 10 um | 9.984 um, on the M4 track grid | place-top-18 |
-| SLVT share | at most 35% of cells | top 19.5%; the partition uses none | checks-1, route-port-4 |
+| SLVT share | at most 35% of cells | top 13.4% on its routed database (19.5% placed); the partition uses none | route-top-8 (`make targets-top`), checks-1, route-port-4 |
 | scan shift through every chain | no bit wrong | 0 wrong: 5 partition chains on the routed netlist, 72 top chains at placement | checks-3, checks-1 |
 | four-state reset simulation | no unknown control output, aligned divided clocks | passes | bench-14, CI |
-| clock insertion, skew | 715 ps, 100 ps | partition registers 359.1 ps below the clk_half pin at SS (route-port-4), 292.8 and 288.4 ps mean at the tree stage (cts-port-10); top clk_core registers up to 857.7 ps, clk_qtr up to 819.2 ps, related skew 92.6 ps (cts-top-18); with the shorter trunk, placement estimates only, up to 756.6 ps with the partition at 359 ps and 698.9 ps at 280 ps, related skew 89.5 and 96.1 ps | route-port-4, cts-port-10, cts-top-18, cts-top-24, cts-top-25 |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.31% (VSS); top not measured | signoff-port-5 |
+| clock insertion, skew | 715 ps, 100 ps | flat, on route-top-8 with route-port-8: at SS clk_core up to 888.6 ps, clk_half 781.5 ps, clk_qtr 814.2 ps, related skew up to 281.5 ps (flat-1); partition registers 359.1 ps below the clk_half pin at SS (route-port-4), 292.8 and 288.4 ps mean at the tree stage (cts-port-10); top clk_core registers up to 857.7 ps, clk_qtr up to 819.2 ps, related skew 92.6 ps (cts-top-18); with the shorter trunk, placement estimates only, up to 756.6 ps with the partition at 359 ps and 698.9 ps at 280 ps, related skew 89.5 and 96.1 ps | route-port-4, cts-port-10, cts-top-18, cts-top-24, cts-top-25, flat-1 |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.35% (VSS); top not yet read (signoff-top-1 running) | signoff-port-6, signoff-top-1 |
 
 ## What is closed and what is open
 
@@ -70,47 +74,51 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
 - The top is 170,900 cells against its size bar of 57,000, mostly flops
   with their inverters and the write slots beside the banks
   (doc/specification.rst, cell counts).
-- The partition's setup at SS. The ECO repairs the global route's database
-  with the routed parasitics and the global route's estimate for the nets
-  that it makes, moves the clock gates whose enables miss setup to LVT, and
-  routes the partition again from its guides (the router stopped with
-  DRT-1231 in every incremental run on the routed database). Its repair
-  read -0.4 ps, and the route left -22.5 ps (route-port-8), every miss on
-  `rst_core_n` into the clock gate enables of `u_admission`.
-- The partition's clock trees reach their registers at 359 ps against the
-  280 ps budget (route-port-4). Pin buffers, a BUFx16f tree and LVT gates
-  that drive their first branches bring the mean to 292.8 ps and 288.4 ps at
-  the tree stage (cts-port-10, committed after route-port-8 and not yet
-  routed).
-- The top's back end. The logic channels are now 30 um and every write word
-  has its own buffer for each channel, which took the global route's
-  overflow from 80,413 to 635 (place-top-26, groute-top-6). The tree
-  reached clk_core registers at 857.7 ps and clk_qtr registers at
-  819.2 ps against 715, with related skew 92.6 ps (cts-top-18). The
-  committed trunk (clock nets on M6 and M7, four nodes fewer, partition
-  gates straight on their columns) brings the partition pins from about
-  400 ps to 304 to 331 ps and the latest register to 756.6 ps, or 698.9 ps
-  once the partition's tree is at 280 ps (cts-top-24, cts-top-25, tree
-  stages only, not yet repaired or routed). Repair
-  left SS setup at -110.2 ps and 1,262 FF hold endpoints, worst -104.4 ps,
-  mostly scan inputs and the pass-through (repair-top-10). The detailed
-  router stopped in its first iteration with DRT-0255 at the pins of the
-  first memory column (route-top-5). The memories' pins lay off the M4 and
-  M5 tracks, and the floorplan now puts them on the tracks: the top's router
-  then passed 20% of its first iteration with no DRT-0255 and was stopped
-  there (route-top-6). A flow run from the floorplan with the
-  memories on the tracks finished the router's first iteration with no
-  DRT-0255 and 367,196 violations, three times the partition's count per
-  cell, and was stopped in its second (route-top-7). The top has no routed
-  database, GDS or whole sign-off run.
+- The partition's routing (route-port-9, with the trees of cts-port-10).
+  The ECO's router stopped at its tenth iteration with 11 markers, 9 of
+  them on M2 inside `u_admission`, which sign-off reads as 8 shorts (LVS 5)
+  and two M4 bends (DRC). The ECO now lets its router run up to twenty
+  iterations (not yet run); a repair on the routed database stopped on
+  DRT-1231. Setup at SS is -9.9 ps at sign-off on 6 endpoints,
+  `adm_queue[3]` and `rst_core_n` into the clock gate enables of
+  `u_admission`; no pin is over the slew limit now that the ECO repairs
+  slews to 15% under it (signoff-port-6).
+- The partition's clock trees reach their registers at 292.8 ps (clk_core)
+  and 288.4 ps (clk_half) mean at the tree stage against the 280 ps budget
+  (cts-port-10).
+- The top's back end. The top has a routed database and a GDS
+  (route-top-8), built to reach a whole sign-off run however dirty: the
+  trunk of cts-top-18, the density of place-top-27 and one router iteration,
+  which left 367,196 violations, most of them (in the router's capped
+  sample) where the channels held 88 to 92% of their rows after repair.
+  Its final timing is -267.4 ps setup at SS and -126.5 ps hold at FF, and
+  the flat timing across both levels fails both corners: insertion up to
+  888.6 ps at SS against 715, related skew up to 281.5 ps, `clk_half_out`
+  57.3 ps off its registers (flat-1). The top now places at density 0.50
+  with 5% overflow, which takes the channels' worst band from 82.0% to
+  69.8% after placement (place-top-28, place-top-29), but spreads the
+  estimator's registers into the channels between partitions: the tree's
+  balance step expects clk_qtr registers at up to 865 ps, the clock report
+  reads clk_core up to 795.4 ps and related skew 118.1 ps. A full run at
+  these settings, with the
+  committed trunk (clock nets on M6 and M7, partition gates straight on
+  their columns) and the partition's new views, reached global route with
+  no overflow (571 before), 11,764 hold buffers (15,231 before) and
+  -132.9 ps setup at SS (groute-top-8); it is not routed.
+  The top's first whole sign-off run (signoff-top-1, on route-top-8) passes
+  bench, coverage, mutants, gate-level runs, equivalence and the RTL match
+  on the final netlist, and fails structure (reserved APB bits, now listed),
+  slack and electrical; its other checks had not finished at this record.
   Its routing settings are those of a first pass: global route keeps its
   overflow after ten rounds, the detailed router stops after its second
-  iteration (route_end_iteration 1), and the antenna stage keeps what it
-  cannot repair.
-  `make signoff`, written, has not yet run through.
-- The flat timing script (`make flat-timing`) waits for the top's final
-  netlist and parasitics. It was run on the placed levels without clock
-  trees, where it fails as it must.
+  iteration (`ROUTE_END_ITERATION` bounds it lower), and the antenna stage
+  keeps what it cannot repair. `make signoff`, written, has not yet run
+  through.
+- The flat timing script (`make flat-timing`) ran on route-top-8 (flat-1)
+  and fails both corners. Its first run took the worst setup slack from one
+  path group only and passed clk_core with 1,862 failing endpoints; it now
+  takes the least over all groups and fails any clock with a failing
+  endpoint.
 - Mutant survivors: partition 7, 25 and 93 and top 24 are proved
   equivalent by `make prove-mutants` on c7f56df (proofs-1). Top 4 and 92
   of an older draw were never caught (runs/bench-4.rst). The partition's
@@ -144,7 +152,7 @@ and rumur for `make model`.
 | `make synth-port`, `make place-port` | the partition through synthesis or placement |
 | `make cts-port`, `make route-port`, `make eco-port`, `make final-port`, `make views-port` | the partition's tree, routing, post-route ECO (repair with the routed parasitics, then a new route from the guides; `ECO_ROUNDS`, 1 by default), final database and its LEF, Liberty (one session a corner), netlist and GDS |
 | `make synth-top`, `make floorplan-top`, `make place-top` | the top through synthesis, floorplan or placement |
-| `make cts-top`, `make repair-top`, `make groute-top`, `make route-top`, `make final-top` | the top's tree, repair and routing stages (detailed routing has not yet run through); `PORT_VIEWS` names the folder of the partition's routed abstract, GDS and timing views, by default the partition's own final output |
+| `make cts-top`, `make repair-top`, `make groute-top`, `make route-top`, `make final-top` | the top's tree, repair and routing stages (the detailed router stops after its second iteration, or after `ROUTE_END_ITERATION`); `PORT_VIEWS` names the folder of the partition's routed abstract, GDS and timing views, by default the partition's own final output |
 | `make clock-report-top` | insertion and skew per clock domain on the top's tree |
 | `make check-floorplan-port`, `make check-modes-top` | floorplan and scan targets on the placed partition; every register clocked in both modes of the placed top |
 | `make check-macro-snap` | the memory pin track check on a memory placed off the tracks, before and after the floorplan's snap |
@@ -162,7 +170,8 @@ and scan check on the placed partition and on a damaged copy that it must
 fail; the memory pin track check; synthesis of the top; and `signoff run
 --early` on both levels.
 
-`make signoff` has not run through yet: the top has not been routed to a
-database, so no run has rebuilt every level to GDS.
+`make signoff` has not run through yet: the top reached a routed database
+and a GDS only stage by stage (route-top-8), so no run has rebuilt every
+level to GDS in one go.
 
 Build output goes to build/, which can be a link to a folder elsewhere.
