@@ -48,5 +48,11 @@ electrical fail as ``route-top-8``'s own final stage and ``flat-1`` said
 they would, on a layout with one router iteration: 4,416 slew pins at SS,
 the worst the ``clk_thru`` root buffer's input at 1.178 ns.
 
-The run has no verdict yet in this record. The levels check will not pass:
-the partition's whole run under ``build/signoff/qbm_port`` says OPEN.
+At 19:13, after 3 h 53 min, no further check had finished: the DRC deck
+was still working through the GDS's windows, and the SS timing audit, the
+power and the LVS trace were running. The run ends with the session, so
+the top has no verdict and no figures in runs/signoff.csv; drc, lvs,
+routing, placement, macros, power, ir, clocks, sdc, constrained,
+exceptions, crossings, levels, goals and record were not read. The levels
+check could not have passed: the partition's whole run under
+``build/signoff/qbm_port`` says OPEN.
