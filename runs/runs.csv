@@ -165,3 +165,5 @@ flat-1,quillwort_bm,flat timing,0d7cc9b,-267.4,,-126.5,,,,,make flat-timing on r
 signoff-port-6,qbm_port,signoff,7a983ab,-9.9,-29,2.5,,11,5473.0,35880,whole run -j 6 --record on route-port-9: SIGNOFF FAIL; routing drc lvs fail on the 11 router markers and electrical on its stale pending row (removed; no slew pin over); open slack -9.9 ps (6 endpoints); gatesim 24 of 24; mutants 93.3% and 95%; IR 0.28% and 0.35%; power 2.834 mW; 1 h 27 min
 groute-top-8,quillwort_bm,global route,520ad85,-132.9,-5467.1,-157.7,0,,,230285,floorplan to global route with density 0.50 (place-top-29 settings) the trunk of cts-top-24 and route-port-9's views; tree clk_core max 795.4 ps clk_qtr 781.6 ps related skew 118.1 ps (estimator spread into the stack's channels); 11764 hold buffers (1631 FF endpoints left); repair SS -276.7 ps; no overflow (groute-top-7: 571); hold figure at SS; not routed
 signoff-top-1,quillwort_bm,signoff,9350ff4,-267.4,-85640,-182.5,,,,,whole run -j 6 --record on route-top-8 with route-port-8's partition files and signoff-port-5; after 2 h 45 min: bench coverage equiv gatesim mutants rtl corners grid parasitics pass; size open; structure fails on apb_pwdata[31:16] (since listed); slack SS setup -267.4 ps (1731 endpoints) hold -182.5 ps; electrical 4416 slew pins at SS; no verdict at this record
+route-port-10,qbm_port,synthesis to GDS and views,769c5f8,-8.6,-24.9,2.4,0,0,5473.0,35880,rebuilt from the netlist on an empty build folder at 8 threads (2 h 4 min); every figure to the ECO's repair equals route-port-9; first route 11 iterations 48 min 18 markers; ECO router to its iteration 13 with 0 markers (52 min); antenna 0; no slew capacitance or fanout violation
+signoff-port-7,qbm_port,signoff,769c5f8,-10.0,-29.1,2.4,,0,5473.0,35880,whole run -j 6 --record on route-port-10: SIGNOFF FAIL only on the pending rows of routing lvs and drc with nothing left under them (removed); open slack -10.0 ps (6 endpoints); 22 checks pass; gatesim 24 of 24; mutants 93.3% and 95%; IR 0.28% and 0.35%; power 2.834 mW; 1 h 1 min

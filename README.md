@@ -13,7 +13,7 @@ what is seen at the pins and registers is in doc/interface.rst.
 
 ![qbm_port after routing](doc/images/qbm_port_route.png)
 
-*qbm_port after the ECO, routing and fill (run route-port-9), 175.50 x 56.16 um.*
+*qbm_port after the ECO, routing and fill (run route-port-10), 175.50 x 56.16 um.*
 
 ![quillwort_bm after one router iteration](doc/images/quillwort_bm_route.png)
 
@@ -25,13 +25,13 @@ The design is not signed off. Figures come from the runs named, recorded in
 runs/, at the commits that runs/runs.csv gives. The RTL is frozen at commit
 c7f56df (doc/specification.rst, RTL freeze). The bench figures are those of
 commit dc0b095 (bench-20, mutants-16 and mutants-19), except where a row
-names an earlier run. The partition's figures come from route-port-9 and
-its whole sign-off run signoff-port-6. runs/signoff.csv is written by `signoff run --record`, which
+names an earlier run. The partition's figures come from route-port-10 and
+its whole sign-off run signoff-port-7. runs/signoff.csv is written by `signoff run --record`, which
 later runs compare with.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | partition, whole run on route-port-9: SIGNOFF FAIL, 21 checks pass, gatesim 24 of 24, no slew pin over; routing, LVS and DRC fail on 11 router markers and slack (-9.9 ps) is open, all now pending; top, whole run on route-top-8: bench, coverage, mutants, gatesim, equiv and rtl pass, structure, slack and electrical fail, the rest not finished at this record | signoff-port-6, signoff-top-1 |
+| sign-off | SIGNOFF PASS at both levels | partition, whole run on route-port-10: SIGNOFF FAIL only on three pending rows with nothing left under them (routing, LVS, DRC: no router marker, now removed), 22 checks pass, gatesim 24 of 24; slack (-10.0 ps, 6 endpoints) is open and pending; top, whole run on route-top-8: bench, coverage, mutants, gatesim, equiv and rtl pass, structure, slack and electrical fail, the rest not finished at this record | signoff-port-7, signoff-top-1 |
 | bench runs | 12 of 12 pass, under 40 s | 12 of 12, 29.7 s beside other jobs (18.8 s alone on the bench of bench-14) | bench-20, bench-17 |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 100% | mutants-19 |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 95% | mutants-16 |
@@ -41,17 +41,17 @@ later runs compare with.
 | line rate, paced sources, 72 to 9,216 bytes | ready never falls | never falls | bench-10, line_rate and line_rate_long |
 | ready while the spill port stalls | ready never falls | falls for about 2,550 clk_half cycles | bench-10, spill_stall |
 | first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-14 |
-| partition cells | 21,000 planned, 63,000 size bar | 31,201 synthesized; 35,880 routed | synth-port-2, route-port-9 |
+| partition cells | 21,000 planned, 63,000 size bar | 31,201 synthesized; 35,880 routed | synth-port-2, route-port-10 |
 | top cells | 19,000 planned, 57,000 size bar | 170,900 | synth-top-10 |
-| partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +4.5 ps placed; with the trees of cts-port-10, -45.1 ps routed before the ECO and -8.6 ps after it (sign-off -9.9 ps, 6 endpoints) | route-port-6, route-port-9, signoff-port-6 |
-| partition utilization | 58% | 56.1% routed (final stage); 58.3% on route-port-4 by `make targets-port` | route-port-9, route-port-4 |
+| partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +4.5 ps placed; with the trees of cts-port-10, -45.1 ps routed before the ECO and -8.6 ps after it (sign-off -10.0 ps, 6 endpoints) | route-port-6, route-port-10, signoff-port-7 |
+| partition utilization | 58% | 56.1% routed (final stage); 58.3% on route-port-4 by `make targets-port` | route-port-10, route-port-4 |
 | top setup at placement, SS | within 5% of 889 ps (-44.4 ps) | -33.0 ps on the 30 um channels (-20.2 ps on place-top-24) | place-top-26 |
 | channels between partitions | at most 10 um | 9.984 um, on the M4 track grid | place-top-18 |
 | SLVT share | at most 35% of cells | top 13.4% on its routed database (19.5% placed); the partition uses none | route-top-8 (`make targets-top`), checks-1, route-port-4 |
 | scan shift through every chain | no bit wrong | 0 wrong: 5 partition chains on the routed netlist, 72 top chains at placement | checks-3, checks-1 |
 | four-state reset simulation | no unknown control output, aligned divided clocks | passes | bench-14, CI |
 | clock insertion, skew | 715 ps, 100 ps | flat, on route-top-8 with route-port-8: at SS clk_core up to 888.6 ps, clk_half 781.5 ps, clk_qtr 814.2 ps, related skew up to 281.5 ps (flat-1); partition registers 359.1 ps below the clk_half pin at SS (route-port-4), 292.8 and 288.4 ps mean at the tree stage (cts-port-10); top clk_core registers up to 857.7 ps, clk_qtr up to 819.2 ps, related skew 92.6 ps (cts-top-18); with the shorter trunk, placement estimates only, up to 756.6 ps with the partition at 359 ps and 698.9 ps at 280 ps, related skew 89.5 and 96.1 ps | route-port-4, cts-port-10, cts-top-18, cts-top-24, cts-top-25, flat-1 |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.35% (VSS); top not yet read (signoff-top-1 running) | signoff-port-6, signoff-top-1 |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.35% (VSS); top not read (signoff-top-1 stopped before its IR check) | signoff-port-7, signoff-top-1 |
 
 ## What is closed and what is open
 
@@ -74,15 +74,11 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
 - The top is 170,900 cells against its size bar of 57,000, mostly flops
   with their inverters and the write slots beside the banks
   (doc/specification.rst, cell counts).
-- The partition's routing (route-port-9, with the trees of cts-port-10).
-  The ECO's router stopped at its tenth iteration with 11 markers, 9 of
-  them on M2 inside `u_admission`, which sign-off reads as 8 shorts (LVS 5)
-  and two M4 bends (DRC). The ECO now lets its router run up to twenty
-  iterations (not yet run); a repair on the routed database stopped on
-  DRT-1231. Setup at SS is -9.9 ps at sign-off on 6 endpoints,
+- The partition's setup at SS: -10.0 ps at sign-off on 6 endpoints,
   `adm_queue[3]` and `rst_core_n` into the clock gate enables of
-  `u_admission`; no pin is over the slew limit now that the ECO repairs
-  slews to 15% under it (signoff-port-6).
+  `u_admission` (signoff-port-7). Its routing is clean: the ECO's router,
+  now allowed twenty iterations, ended at its thirteenth with no marker,
+  and no pin is over the slew limit (route-port-10).
 - The partition's clock trees reach their registers at 292.8 ps (clk_core)
   and 288.4 ps (clk_half) mean at the tree stage against the 280 ps budget
   (cts-port-10).
