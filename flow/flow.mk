@@ -87,7 +87,7 @@ $(eval $(call content_stamp,final-port,flow/scripts/final.tcl flow/scripts/timin
 $(eval $(call content_stamp,views-port,flow/scripts/views.tcl $(PORT_STAGE)))
 $(eval $(call content_stamp,floorplan-top,flow/scripts/top_floorplan.tcl flow/scripts/macro_snap.tcl flow/quillwort_bm/settings.tcl $(LOAD_SCRIPTS)))
 $(eval $(call content_stamp,pdn-top,flow/scripts/top_pdn.tcl $(LOAD_SCRIPTS)))
-$(eval $(call content_stamp,scan-top,flow/scripts/scan.tcl $(TOP_STAGE)))
+$(eval $(call content_stamp,scan-top,flow/scripts/scan.tcl flow/scripts/band_fence.tcl $(TOP_STAGE)))
 $(eval $(call content_stamp,place-top,flow/scripts/place.tcl $(TOP_STAGE)))
 $(eval $(call content_stamp,cts-top,flow/scripts/top_cts.tcl flow/scripts/top_clock_edit.tcl flow/quillwort_bm/settings.tcl $(TOP_TREE) $(TOP_STAGE)))
 $(eval $(call content_stamp,cts-balance-top,flow/scripts/top_cts_balance.tcl flow/scripts/top_clock_edit.tcl flow/quillwort_bm/settings.tcl $(TOP_TREE) $(TOP_STAGE)))
@@ -225,6 +225,18 @@ check-modes-port: $(PORT_BUILD)/5_place.odb
 # several corners loaded every view takes the slow clock-to-output.
 $(PORT_OUT)/qbm_port_%.lib: $(PORT_OUT)/final.odb $(call stamp,views-port)
 	$(call run_stage,qbm_port,views,FINAL_DIR=$(abspath $(PORT_OUT)) CORNER=$*,_$*)
+
+# Early views of the partition, for trials of the top before the partition
+# is routed: its placed abstract and a timing view for each corner from the
+# global route's database, in $(BUILD)/qbm_port_early. Pass that folder to
+# the top's back end as PORT_VIEWS.
+PORT_EARLY := $(BUILD)/qbm_port_early
+.PHONY: early-views-port
+early-views-port: $(PORT_EARLY)/qbm_port_SS.lib $(PORT_EARLY)/qbm_port_TT.lib $(PORT_EARLY)/qbm_port_FF.lib
+$(PORT_EARLY)/qbm_port_%.lib: $(PORT_BUILD)/8_groute.odb $(PORT_BUILD)/qbm_port.lef flow/scripts/early_views.tcl
+	mkdir -p $(PORT_EARLY)
+	cp $(PORT_BUILD)/qbm_port.lef $(PORT_EARLY)/qbm_port.lef
+	$(call run_stage,qbm_port,early_views,EARLY_DIR=$(abspath $(PORT_EARLY)) CORNER=$*,_$*)
 
 # top stages, with the partition read as its abstract
 TOP_BLOCKS := BLOCK_LEFS=$(abspath $(PORT_BUILD)/qbm_port.lef)

@@ -80,6 +80,18 @@ set scan_port_side west
 # 56.5% in the spine and 69.8% in the west channel after placement
 # (place-top-29).
 set place_modes {-timing_driven -routability_driven -overflow 0.05}
+
+# The plan puts the spill gearbox in the south band, and the APB and the
+# delay estimator in the north band, but at density 0.50 the global placer
+# spreads them over the die (groute-top-8). place_fences names units that
+# band_fence.tcl puts in their band after global placement, before the rest
+# is placed again. No unit is fenced: with the north and south units fenced
+# global route overflowed by 378,270 in the north band, 25 um high
+# (groute-top-10), and with the south units alone by 14,913 in the south
+# band under the west bank pair, where the fence left the spill gearbox at
+# the x of its first placement (groute-top-11); without a fence it ends
+# with none (groute-top-9).
+set place_fences {}
 set place_density 0.50
 set place_utilization_limit 0.70
 set max_fanout 24

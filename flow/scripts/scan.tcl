@@ -173,6 +173,8 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer}
 pad_cells
 global_placement {*}$place_modes -density $place_density -skip_io
 
+source $::env(PROJECT_ROOT)/flow/scripts/band_fence.tcl
+
 # Cut each domain into bands from north to south, one a chain. A chain runs
 # away from the side of the scan ports (scan_port_side) along the upper half
 # of its band and back along the lower half, so it starts and ends on that
