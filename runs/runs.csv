@@ -167,3 +167,9 @@ groute-top-8,quillwort_bm,global route,520ad85,-132.9,-5467.1,-157.7,0,,,230285,
 signoff-top-1,quillwort_bm,signoff,9350ff4,-267.4,-85640,-182.5,,,,,whole run -j 6 --record on route-top-8 with route-port-8's partition files and signoff-port-5; after 2 h 45 min: bench coverage equiv gatesim mutants rtl corners grid parasitics pass; size open; structure fails on apb_pwdata[31:16] (since listed); slack SS setup -267.4 ps (1731 endpoints) hold -182.5 ps; electrical 4416 slew pins at SS; no verdict at this record
 route-port-10,qbm_port,synthesis to GDS and views,769c5f8,-8.6,-24.9,2.4,0,0,5473.0,35880,rebuilt from the netlist on an empty build folder at 8 threads (2 h 4 min); every figure to the ECO's repair equals route-port-9; first route 11 iterations 48 min 18 markers; ECO router to its iteration 13 with 0 markers (52 min); antenna 0; no slew capacitance or fanout violation
 signoff-port-7,qbm_port,signoff,769c5f8,-10.0,-29.1,2.4,,0,5473.0,35880,whole run -j 6 --record on route-port-10: SIGNOFF FAIL only on the pending rows of routing lvs and drc with nothing left under them (removed); open slack -10.0 ps (6 endpoints); 22 checks pass; gatesim 24 of 24; mutants 93.3% and 95%; IR 0.28% and 0.35%; power 2.834 mW; 1 h 1 min
+place-top-30,quillwort_bm,placement,769c5f8,-53.1,-2708.3,,,,36555.6,228816,committed settings on a new machine from an empty build folder at 4 threads; equals place-top-29; estimator half in the bands and the rest in the west strip and spine; spill gearbox mostly in the west channel
+groute-top-9,quillwort_bm,global route,769c5f8,-164.1,-4066.9,-159.5,0,,,,place-top-30 through tree repair and global route at 4 threads on early partition views (make early-views-port); 7638 hold buffers; north band clk_qtr group up to 865.4 ps at the balance step; clock report clk_core max 795.8 clk_qtr max 781.8 related skew 169.0 ps
+place-top-31,quillwort_bm,placement,769c5f8+wip,-104.8,-6393.7,,,,35591.9,225882,north units (estimator apb cg_north) and south units (spill cg_south) put in their bands by band_fence.tcl and the rest placed again; worst band spine 61.0 west 64.0 east 66.4%; spill done signals to the estimator cross the die
+groute-top-10,quillwort_bm,global route,769c5f8+wip,-3467.1,-3975060.8,-495.0,378270,,,,place-top-31 on early views; 12772 hold buffers; north band clk_qtr up to 772.1 ps; overflow all in the north band on estimator and apb nets; not taken further
+place-top-32,quillwort_bm,placement,769c5f8+wip,-167.3,-8567.0,,,,35592.3,225948,south units alone fenced; worst band spine 55.2 west 66.5 east 67.7%
+groute-top-11,quillwort_bm,global route,769c5f8+wip,-813.6,-364518.5,-236.6,14913,,,,place-top-32 on early views; 14328 hold buffers; north band clk_qtr groups 661 to 687 ps; clock report clk_core max 772.9 clk_qtr max 717.2 related 136.3 ps; overflow in the south band under the west bank pair on spill nets; fence settings not kept
