@@ -93,9 +93,15 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   57.3 ps off its registers (flat-1). The top now places at density 0.50
   with 5% overflow, which takes the channels' worst band from 82.0% to
   69.8% after placement (place-top-28, place-top-29), but spreads the
-  estimator's registers into the channels between partitions: the tree's
-  balance step expects clk_qtr registers at up to 865 ps, the clock report
-  reads clk_core up to 795.4 ps and related skew 118.1 ps. A full run at
+  estimator and the spill gearbox over the die, out of the bands that the
+  plan gives them: the tree's balance step expects clk_qtr registers at up
+  to 865 ps, the clock report reads clk_core up to 795.4 ps and related
+  skew 118.1 ps. Putting those units in their bands after global placement
+  (`flow/scripts/band_fence.tcl`) brought the north band's clk_qtr groups
+  to 772 ps (north and south fenced) or 687 ps (south alone), but global
+  route then overflowed in the bands, by 378,270 and 14,913, so no unit
+  is fenced in the committed settings (groute-top-9 to groute-top-11, on
+  early partition views from `make early-views-port`). A full run at
   these settings, with the
   committed trunk (clock nets on M6 and M7, partition gates straight on
   their columns) and the partition's new views, reached global route with
@@ -150,6 +156,7 @@ and rumur for `make model`.
 | `make synth-top`, `make floorplan-top`, `make place-top` | the top through synthesis, floorplan or placement |
 | `make cts-top`, `make repair-top`, `make groute-top`, `make route-top`, `make final-top` | the top's tree, repair and routing stages (the detailed router stops after its second iteration, or after `ROUTE_END_ITERATION`); `PORT_VIEWS` names the folder of the partition's routed abstract, GDS and timing views, by default the partition's own final output |
 | `make clock-report-top` | insertion and skew per clock domain on the top's tree |
+| `make early-views-port` | the partition's placed abstract and a timing view for each corner from its global route, for trials of the top (`PORT_VIEWS=build/qbm_port_early`) before the partition is routed |
 | `make check-floorplan-port`, `make check-modes-top` | floorplan and scan targets on the placed partition; every register clocked in both modes of the placed top |
 | `make check-macro-snap` | the memory pin track check on a memory placed off the tracks, before and after the floorplan's snap |
 | `make early-port`, `make early-top` | signoff's early checks of both levels |
