@@ -57,8 +57,9 @@ FORCE:
 
 LOAD_SCRIPTS := flow/scripts/load.tcl flow/scripts/platform.tcl
 
-# rounds of the partition's timing ECO after routing (1 or 2)
-ECO_ROUNDS ?= 1
+# rounds of the partition's timing ECO after routing (1 or 2); the second
+# took setup at SS from -8.6 to -0.4 ps (route-port-11)
+ECO_ROUNDS ?= 2
 
 # The top's settings for the tree, and for repair and routing, which the
 # stages before them do not use.
@@ -173,9 +174,9 @@ $(PORT_BUILD)/9_route.odb $(PORT_BUILD)/9_route.spef &: $(PORT_BUILD)/8_groute.o
 
 # The timing ECO repairs the global route's database with the parasitics of
 # the last detailed route and routes the partition again, in one round, or
-# two with ECO_ROUNDS=2. A round that changes nothing keeps the last route.
-# Each round's router run takes about an hour and a half.
-ECO_ROUNDS ?= 1
+# two, the default. A round that changes nothing keeps the last route.
+# Each round's router run took 50 to 90 minutes at 8 threads.
+ECO_ROUNDS ?= 2
 
 $(PORT_BUILD)/9_1_eco.odb $(PORT_BUILD)/9_1_eco.spef &: $(PORT_BUILD)/9_route.odb $(PORT_BUILD)/9_route.spef $(call stamp,eco-port)
 	$(call run_stage,qbm_port,eco,ECO_ROUND=1,_1)

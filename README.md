@@ -152,7 +152,7 @@ and rumur for `make model`.
 | `make check-function`, `make check-function-port` | `signoff run` of lock, design and bench on each level |
 | `make prove-mutants` | the equivalence proofs of mutants that no output can show |
 | `make synth-port`, `make place-port` | the partition through synthesis or placement |
-| `make cts-port`, `make route-port`, `make eco-port`, `make final-port`, `make views-port` | the partition's tree, routing, post-route ECO (repair with the routed parasitics, then a new route from the guides; `ECO_ROUNDS`, 1 by default), final database and its LEF, Liberty (one session a corner), netlist and GDS |
+| `make cts-port`, `make route-port`, `make eco-port`, `make final-port`, `make views-port` | the partition's tree, routing, post-route ECO (repair with the routed parasitics, then a new route from the guides; `ECO_ROUNDS`, 2 by default), final database and its LEF, Liberty (one session a corner), netlist and GDS |
 | `make synth-top`, `make floorplan-top`, `make place-top` | the top through synthesis, floorplan or placement |
 | `make cts-top`, `make repair-top`, `make groute-top`, `make route-top`, `make final-top` | the top's tree, repair and routing stages (the detailed router stops after its second iteration, or after `ROUTE_END_ITERATION`); `PORT_VIEWS` names the folder of the partition's routed abstract, GDS and timing views, by default the partition's own final output |
 | `make clock-report-top` | insertion and skew per clock domain on the top's tree |
