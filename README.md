@@ -41,9 +41,9 @@ later runs compare with.
 | line rate, paced sources, 72 to 9,216 bytes | ready never falls | never falls | bench-10, line_rate and line_rate_long |
 | ready while the spill port stalls | ready never falls | falls for about 2,550 clk_half cycles | bench-10, spill_stall |
 | first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-14 |
-| partition cells | 21,000 planned, 63,000 size bar | 31,201 synthesized; 35,880 routed | synth-port-2, route-port-10 |
+| partition cells | 21,000 planned, 63,000 size bar | 31,201 synthesized; 35,935 routed | synth-port-2, route-port-11 |
 | top cells | 19,000 planned, 57,000 size bar | 170,900 | synth-top-10 |
-| partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +4.5 ps placed; with the trees of cts-port-10, -45.1 ps routed before the ECO and -8.6 ps after it (sign-off -10.0 ps, 6 endpoints) | route-port-6, route-port-10, signoff-port-7 |
+| partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +4.5 ps placed; with the trees of cts-port-10, -45.1 ps routed before the ECO, -8.6 ps after its first round (sign-off -10.0 ps, 6 endpoints) and -0.4 ps after its second (sign-off's slack check alone: -0.3 ps, 1 endpoint) | route-port-6, route-port-10, signoff-port-7, route-port-11 |
 | partition utilization | 58% | 56.1% routed (final stage); 58.3% on route-port-4 by `make targets-port` | route-port-10, route-port-4 |
 | top setup at placement, SS | within 5% of 889 ps (-44.4 ps) | -33.0 ps on the 30 um channels (-20.2 ps on place-top-24) | place-top-26 |
 | channels between partitions | at most 10 um | 9.984 um, on the M4 track grid | place-top-18 |
@@ -74,11 +74,13 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
 - The top is 170,900 cells against its size bar of 57,000, mostly flops
   with their inverters and the write slots beside the banks
   (doc/specification.rst, cell counts).
-- The partition's setup at SS: -10.0 ps at sign-off on 6 endpoints,
-  `adm_queue[3]` and `rst_core_n` into the clock gate enables of
-  `u_admission` (signoff-port-7). Its routing is clean: the ECO's router,
-  now allowed twenty iterations, ended at its thirteenth with no marker,
-  and no pin is over the slew limit (route-port-10).
+- The partition's setup at SS: -0.3 ps on one endpoint by sign-off's
+  slack check, `rst_core_n` into the enable of a clock gate of
+  `u_admission`, after the ECO's second round (route-port-11; -10.0 ps on
+  6 endpoints after one round, signoff-port-7). Its routing is clean: the
+  ECO's router, now allowed twenty iterations, ended with no marker in both
+  rounds, and no pin is over the slew limit (route-port-10, route-port-11).
+  The whole sign-off run on route-port-11 has not finished at this record.
 - The partition's clock trees reach their registers at 292.8 ps (clk_core)
   and 288.4 ps (clk_half) mean at the tree stage against the 280 ps budget
   (cts-port-10).
