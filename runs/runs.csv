@@ -174,3 +174,4 @@ groute-top-10,quillwort_bm,global route,769c5f8+wip,-3467.1,-3975060.8,-495.0,37
 place-top-32,quillwort_bm,placement,769c5f8+wip,-167.3,-8567.0,,,,35592.3,225948,south units alone fenced; worst band spine 55.2 west 66.5 east 67.7%
 groute-top-11,quillwort_bm,global route,769c5f8+wip,-813.6,-364518.5,-236.6,14913,,,,place-top-32 on early views; 14328 hold buffers; north band clk_qtr groups 661 to 687 ps; clock report clk_core max 772.9 clk_qtr max 717.2 related 136.3 ps; overflow in the south band under the west bank pair on spill nets; fence settings not kept
 route-port-11,qbm_port,second ECO round to GDS and views,3b4c5bd,-0.4,-0.4,7.3,0,0,5479.1,35935,make views-port ECO_ROUNDS=2 on route-port-10: repair with its routed parasitics at a 25 ps margin (55 cells; +16.9 ps estimated) then a new route from the guides to iteration 15 with 0 markers (1 h 24 min); sign-off slack check alone -0.3 ps on 1 endpoint (rst_core_n into a u_admission clock gate enable); electrical pass
+signoff-port-8,qbm_port,signoff,3b4c5bd,-0.3,-0.3,7.3,,0,5479.1,35935,whole run -j 7 --record on route-port-11: SIGNOFF OPEN; 25 checks pass; open slack -0.3 ps (1 endpoint rst_core_n into a u_admission clock gate enable); gatesim 24 of 24; mutants 93.3% and 95%; IR 0.28% and 0.34%; power 2.835 mW; 1 h 10 min

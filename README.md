@@ -25,13 +25,13 @@ The design is not signed off. Figures come from the runs named, recorded in
 runs/, at the commits that runs/runs.csv gives. The RTL is frozen at commit
 c7f56df (doc/specification.rst, RTL freeze). The bench figures are those of
 commit dc0b095 (bench-20, mutants-16 and mutants-19), except where a row
-names an earlier run. The partition's figures come from route-port-10 and
-its whole sign-off run signoff-port-7. runs/signoff.csv is written by `signoff run --record`, which
+names an earlier run. The partition's figures come from route-port-11 and
+its whole sign-off run signoff-port-8. runs/signoff.csv is written by `signoff run --record`, which
 later runs compare with.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | partition, whole run on route-port-10: SIGNOFF FAIL only on three pending rows with nothing left under them (routing, LVS, DRC: no router marker, now removed), 22 checks pass, gatesim 24 of 24; slack (-10.0 ps, 6 endpoints) is open and pending; top, whole run on route-top-8: bench, coverage, mutants, gatesim, equiv and rtl pass, structure, slack and electrical fail, the rest not finished at this record | signoff-port-7, signoff-top-1 |
+| sign-off | SIGNOFF PASS at both levels | partition, whole run on route-port-11: SIGNOFF OPEN, 25 checks pass (routing, LVS and DRC clean, gatesim 24 of 24), slack -0.3 ps on one endpoint open and pending; top, whole run on route-top-8: bench, coverage, mutants, gatesim, equiv and rtl pass, structure, slack and electrical fail, the rest not finished at this record | signoff-port-8, signoff-top-1 |
 | bench runs | 12 of 12 pass, under 40 s | 12 of 12, 29.7 s beside other jobs (18.8 s alone on the bench of bench-14) | bench-20, bench-17 |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 100% | mutants-19 |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 95% | mutants-16 |
@@ -51,7 +51,7 @@ later runs compare with.
 | scan shift through every chain | no bit wrong | 0 wrong: 5 partition chains on the routed netlist, 72 top chains at placement | checks-3, checks-1 |
 | four-state reset simulation | no unknown control output, aligned divided clocks | passes | bench-14, CI |
 | clock insertion, skew | 715 ps, 100 ps | flat, on route-top-8 with route-port-8: at SS clk_core up to 888.6 ps, clk_half 781.5 ps, clk_qtr 814.2 ps, related skew up to 281.5 ps (flat-1); partition registers 359.1 ps below the clk_half pin at SS (route-port-4), 292.8 and 288.4 ps mean at the tree stage (cts-port-10); top clk_core registers up to 857.7 ps, clk_qtr up to 819.2 ps, related skew 92.6 ps (cts-top-18); with the shorter trunk, placement estimates only, up to 756.6 ps with the partition at 359 ps and 698.9 ps at 280 ps, related skew 89.5 and 96.1 ps | route-port-4, cts-port-10, cts-top-18, cts-top-24, cts-top-25, flat-1 |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.35% (VSS); top not read (signoff-top-1 stopped before its IR check) | signoff-port-7, signoff-top-1 |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.35% (VSS); top not read (signoff-top-1 stopped before its IR check) | signoff-port-8, signoff-top-1 |
 
 ## What is closed and what is open
 
@@ -80,7 +80,8 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   6 endpoints after one round, signoff-port-7). Its routing is clean: the
   ECO's router, now allowed twenty iterations, ended with no marker in both
   rounds, and no pin is over the slew limit (route-port-10, route-port-11).
-  The whole sign-off run on route-port-11 has not finished at this record.
+  Its whole sign-off run is OPEN on that row alone, 25 checks passing
+  (signoff-port-8).
 - The partition's clock trees reach their registers at 292.8 ps (clk_core)
   and 288.4 ps (clk_half) mean at the tree stage against the 280 ps budget
   (cts-port-10).
