@@ -269,7 +269,7 @@ Settings across the resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``clk_core`` family never keeps settings of its own that software cannot
-read. It pulls a snapshot of the APB settings at the start of each sweep and
+read. It requests a snapshot of the APB settings as each sweep starts and
 after its own reset, through a handshake with held data. A reset of either
 side alone is therefore followed within one sweep by settings that match
 what APB reads back, and ``apb_pready`` never waits on the ``clk_core``

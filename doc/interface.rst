@@ -605,9 +605,9 @@ drain rate.
 Latency
 ~~~~~~~
 
-When no earlier request is still returning beats, the first beat of a request
-taken at ``clk_core`` edge t is on the port for the edge t + n, with n at
-most 8. This holds for empty beats too, and under any port traffic, because
+When every beat of the earlier requests is on the port at or before edge t,
+the first beat of a request taken at ``clk_core`` edge t is on the port for
+the edge t + n, with n at most 8. This holds for empty beats too, and under any port traffic, because
 dequeue reads have priority at every bank. A request that waits behind
 earlier ones returns its first beat after theirs.
 
@@ -785,8 +785,8 @@ b. for a switch to on-chip, the queue's on-chip list is empty.
 
 Every update of a queue reaches all eight ports in the same ``clk_half``
 cycle, and a start beat in that cycle still sees the old state and epoch. The
-block may make a switch one visit later than the first visit at which both
-conditions hold, but never before they hold. While a switch waits, new
+block may make a switch one visit later than the first visit that wants the
+other path while both conditions hold, but never before they hold. While a switch waits, new
 packets of the queue are dropped and counted as drops, for about as long as
 the queue's last admitted packet takes to finish. At 100 Gb/s a 9,216-byte
 packet takes under 800 ns, so a switch normally waits one sweep.
@@ -824,7 +824,8 @@ not returned within 64 ``pclk`` cycles of the start of the access phase, or
 while the ``clk_core`` family is in reset, the read ends with
 ``apb_pslverr`` high and ``apb_prdata`` 0. While the ``clk_core`` family
 runs, a read never reaches that limit. A late answer to a read that has
-already ended is discarded and never completes a later read.
+already ended is discarded and never completes a later read. A core read
+returns the value that the register held at one moment of its access phase.
 
 .. list-table::
    :header-rows: 1
@@ -948,8 +949,11 @@ Settings
 
 The ``clk_core`` family works on its own copy of the settings (``CONTROL``,
 ``BUF_LOW``, ``SPILL_LOW`` and the class registers). It takes a snapshot of
-all of them at once at the start of every sweep and after its own reset, so
-a write or an ``rst_apb_n`` never waits on the ``clk_core`` family. A new
+all of them at once in every sweep and after its own reset, so a write or an
+``rst_apb_n`` never waits on the ``clk_core`` family. The snapshot is
+requested as the sweep starts and is in use from the visit to queue 9 on, so
+the first visits of a sweep use the previous one, and a visit at the
+boundary can take its delays and its floors from different snapshots. A new
 setting is in use within one sweep plus 8 ``pclk`` cycles of the end of its
 write, and the admission states computed from it reach the ports at each
 queue's next visit, within two sweeps plus 8 ``pclk`` cycles. Between the
@@ -962,7 +966,8 @@ Resets
 
 Each reset is asserted asynchronously and released through a synchronizer
 of its own clock. The clock of a domain must run while its reset is asserted
-and during the release.
+and during the release. ``pclk`` may stop outside ``rst_apb_n``. The
+``clk_core`` family then keeps its last snapshot.
 
 .. list-table::
    :header-rows: 1
@@ -1005,9 +1010,9 @@ After ``rst_core_n`` rises the block releases its domains in a fixed order:
 #. The forwarded clocks start again. ``clk_half_out`` may give a first
    edge before ``clk_qtr_out`` does, and from the first ``clk_qtr_out`` edge
    on every ``clk_qtr_out`` edge is a ``clk_half_out`` edge.
-#. At least two ``clk_qtr_out`` rising edges later, all three domains leave
-   reset together on one ``clk_qtr`` rising edge, the release edge. It comes
-   no later than 24 ``clk_core`` cycles after ``rst_core_n`` rises.
+#. All three domains leave reset together on the third ``clk_qtr_out``
+   rising edge after the restart, the release edge. It comes no later than
+   24 ``clk_core`` cycles after ``rst_core_n`` rises.
 #. ``portP_ready`` and ``deq_req_ready`` are loaded high at the release
    edge. A beat offered for the first ``clk_half`` edge after the release
    edge, and a request offered for the first ``clk_core`` edge after it, are
@@ -1125,7 +1130,7 @@ order is free, the table says so.
    * - ``spill_ready`` low for a long time
      - ``spill_low`` rises and new spill packets are dropped. Open spill
        packets are cut short with ``spill_abort`` once their port buffer
-       holds 12 of their beats. ``portP_ready`` stays high.
+       holds 12 of its 16 beats. ``portP_ready`` stays high.
    * - Spill packets open at the top reach ``open_limit``
      - ``spill_low`` rises and new spill packets are dropped until one of
        them finishes.
@@ -1139,8 +1144,7 @@ order is free, the table says so.
        packet of the old epoch finishes before the first packet of the new
        epoch is admitted.
    * - Settings write during a sweep
-     - The sweep keeps its snapshot. The write is used from the next
-       snapshot on.
+     - The write is used from the next snapshot on.
    * - Protocol errors on a port stream
      - Repaired and counted as given under the port streams.
    * - APB access during and just after each reset

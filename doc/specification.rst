@@ -532,8 +532,8 @@ Between two visits of a queue the eight ports can store up to 128 cells
 compared every ``clk_core`` cycle, makes the partitions drop new on-chip
 packets before the estimator sees a full buffer.
 
-The estimator works from a snapshot of the APB settings, pulled at the
-start of each sweep and after its own reset. Either reset alone therefore
+The estimator works from a snapshot of the APB settings, requested as each
+sweep starts and after its own reset. Either reset alone therefore
 takes effect within one sweep, and ``apb_pready`` never waits on the
 ``clk_core`` family.
 
