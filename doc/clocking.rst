@@ -260,10 +260,19 @@ Minimum lengths
 The release sequence itself holds every domain in reset for two ``clk_qtr``
 cycles with its clock running, and it includes the time for the pipelines
 to clear. The assertion only has to reach the reset registers of the clock
-groups through the synchronizer and their retiming registers, which takes
-fewer than 4 ``clk_core`` cycles. The ``pclk`` side needs its two
-synchronizer flops. The minimum lengths given in the interface chapter
-(4 ``clk_core`` cycles and 2 ``pclk`` cycles) follow from this.
+groups. The pin may take one ``clk_core`` cycle to reach the synchronizer
+(its ``set_max_delay`` bound), and the group copies that gate the ready and
+valid outputs fall two ``clk_core`` edges later. A pulse of 4 ``clk_core``
+cycles therefore ends after they are low, and a shorter one could let these
+outputs rise again with the pin while the block is not yet in reset.
+
+The ``pclk`` side adds nothing to the length of ``rst_core_n``.
+``rst_apb_n`` and the ``pclk`` copy of ``rst_core_n`` each pass through a
+synchronizer that clears at once on any pulse and releases two ``pclk``
+edges after the pin rises, and the flops behind it take the reset at the
+next ``pclk`` edge. The interface chapter gives 4 ``clk_core`` cycles for
+``rst_core_n`` and 2 ``pclk`` cycles for ``rst_apb_n``, the length at which
+the testbench applies it.
 
 Settings across the resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,3 +284,48 @@ side alone is therefore followed within one sweep by settings that match
 what APB reads back, and ``apb_pready`` never waits on the ``clk_core``
 family for a settings access. Status and counter reads do wait for the
 ``clk_core`` family, with the 64-cycle limit given in the interface chapter.
+
+Handshakes across the resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The status read and the settings snapshot each cross between ``pclk`` and
+the ``clk_core`` family as a pair of toggles with held data. For a read, the
+APB side toggles ``rd_req`` with the address held beside it, and the bridge
+answers on ``clk_half`` by toggling ``rd_ack`` with the value held in
+``rd_data``. For a snapshot, the estimator toggles ``snap_req`` on
+``clk_core``, and the APB side answers by copying the settings and toggling
+``snap_ack``. Each side sees the other's toggle through a two-flop
+synchronizer and sends a new request only when the two toggles are equal.
+
+The core reset clears both ends of both pairs. The ``clk_core`` family
+clears its own ends in its reset. The APB side clears ``rd_req``, the read
+address, ``snap_ack`` and the held copy while its synchronized copy of
+``rst_core_n`` is low, and in that time it answers no snapshot and ends a
+waiting core read with the error response. ``rst_apb_n`` clears neither
+pair. A read cut short by it is still answered, and the next core read
+waits for that answer before it sends its own request, so a late answer
+never completes a later read.
+
+``clk_half`` and ``clk_qtr`` stop during the core reset, and ``pclk`` may
+run or be stopped. Three rules keep the pairs in step at the release:
+
+* The APB side's core-reset synchronizer has as many stages as the
+  handshake synchronizers, so these hold current values when it releases,
+  also after ``pclk`` was stopped.
+* The bridge serves a request only after it has seen ``rd_req`` equal to
+  ``rd_ack`` once after its reset. With ``pclk`` stopped through the reset,
+  the APB side still holds its old request at the release and clears it at
+  its first edge after the restart.
+* The estimator needs no such guard. ``clk_core`` runs during the reset
+  and keeps its synchronizer current, and the estimator asks only when
+  ``snap_ack`` equals ``snap_req``, so a stale acknowledge only makes it
+  wait until the APB side clears it.
+
+The bridge must see the cleared request before the APB side can send a new
+one. The APB side sends its first request after the core reset on the third
+``pclk`` edge after ``rst_core_n`` rises at the earliest, so more than two
+``pclk`` cycles after the rise. The first sample of ``rd_req`` that the
+bridge compares after its reset is taken no later than 12 ``clk_core``
+cycles after the rise, and the pin may reach the two synchronizers up to
+one ``clk_core`` cycle apart. Two ``pclk`` cycles must therefore last longer
+than 13 ``clk_core`` cycles (11.6 ns), which leaves 8.4 ns at 100 MHz.

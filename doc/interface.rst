@@ -987,12 +987,13 @@ and during the release. ``pclk`` may stop outside ``rst_apb_n``. The
      - Everything in the ``clk_core`` family. Its copy of the settings
        follows the reset values from the next snapshot on.
 
-The minimum assertion of ``rst_core_n`` is 4 ``clk_core`` cycles, and the
-minimum assertion of ``rst_apb_n`` is 2 ``pclk`` cycles. These two figures
-are to be confirmed against the RTL of the clock generator and of the APB
-block. The core release sequence itself keeps every domain in reset for at
-least two ``clk_qtr`` cycles with its clock running, so the assertion only has
-to reach the reset registers of the clock groups.
+The minimum assertion of ``rst_core_n`` is 4 ``clk_core`` cycles (3.6 ns),
+whether ``pclk`` runs or not. The core release sequence itself keeps every
+domain in reset for at least two ``clk_qtr`` cycles with its clock running,
+so the assertion only has to reach the reset registers of the clock groups.
+The minimum assertion of ``rst_apb_n`` is 2 ``pclk`` cycles. Both resets
+reach the ``pclk`` domain through synchronizers that clear at once on any
+pulse, and the ``pclk`` flops take the reset at the next ``pclk`` edge.
 
 Core reset
 ~~~~~~~~~~
@@ -1045,6 +1046,11 @@ access. An access whose setup phase is in the first ``pclk`` cycle after
 states. ``rst_apb_n`` alone does not change any state of the ``clk_core``
 family other than, through the next snapshot, its settings.
 
+A core read cut short by ``rst_apb_n`` is still answered by the ``clk_core``
+family. The next core read waits for that answer before it asks for its own
+value, so it can take longer than usual, but it stays within the 64-cycle
+limit and returns its own register.
+
 APB accesses and the core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1054,6 +1060,11 @@ after the release. A core read whose access phase overlaps the time from
 the assertion of ``rst_core_n`` to 3 ``pclk`` cycles after the release edge
 ends either with the error response or with a value that the register held
 after the release. A core read that starts later completes normally.
+
+``pclk`` may be stopped during the core reset. If it restarts after
+``rst_core_n`` has risen, the APB side takes the core reset at the first
+``pclk`` edge and leaves it on the second, so a core read in those two
+cycles can end with the error response.
 
 
 Scan

@@ -42,6 +42,7 @@ module qbm_apb
 
   logic       rst_n;
   logic       core_running;
+  logic       core_error;
   logic       req_sync;
   logic       ack_sync;
 
@@ -87,11 +88,14 @@ module qbm_apb
     .rst_sync_n  (rst_n)
   );
 
-  // see whether the core family is out of reset
-  qbm_sync u_core_reset_sync (
-    .clk      (pclk),
-    .async_in (rst_core_n),
-    .sync_out (core_running)
+  // Take the core reset through a reset synchroniser, so that a pulse shorter
+  // than a pclk cycle still clears this side of both handshakes. Its two
+  // stages match those of the handshake synchronisers, which therefore hold
+  // fresh values at the release even when pclk was stopped during the reset.
+  qbm_reset_sync u_core_reset_sync (
+    .clk         (pclk),
+    .rst_async_n (rst_core_n),
+    .rst_sync_n  (core_running)
   );
 
   // synchronise the two handshakes
@@ -166,7 +170,7 @@ module qbm_apb
   end
 
   // A new core read waits until the last one has been answered, including
-  // one that was given up after a core reset or the time limit.
+  // one that was given up after an APB reset or the time limit.
   assign handshake_idle = ack_sync == rd_req;
 
   // Answer each transfer. Settings and constants answer in the first access
@@ -180,8 +184,6 @@ module qbm_apb
       pslverr_r  <= 1'b0;
       wait_count <= '0;
       issued     <= 1'b0;
-      rd_req     <= 1'b0;
-      rd_addr    <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -220,7 +222,9 @@ module qbm_apb
         end
         default: begin
           wait_count <= wait_count + 1'b1;
-          if (!core_running || wait_count == 6'(READ_LIMIT - 2)) begin
+          if (core_error) begin
+            state <= IDLE;
+          end else if (wait_count == 6'(READ_LIMIT - 2)) begin
             state     <= RESPOND;
             pready_r  <= 1'b1;
             pslverr_r <= 1'b1;
@@ -230,7 +234,7 @@ module qbm_apb
             pready_r  <= 1'b1;
             pslverr_r <= 1'b0;
             prdata_r  <= rd_data;
-          end else if (!issued && handshake_idle) begin
+          end else if (!issued && handshake_idle && core_running) begin
             rd_req  <= !rd_req;
             rd_addr <= apb_paddr[11:2];
             issued  <= 1'b1;
@@ -238,13 +242,32 @@ module qbm_apb
         end
       endcase
     end
+
+    // Clear the request with the core family's reset and never with
+    // rst_apb_n, so that both ends of the handshake leave reset together.
+    if (!core_running) begin
+      rd_req  <= 1'b0;
+      rd_addr <= '0;
+    end
+  end
+
+  // End a core read with an error while the core family is in reset. The
+  // core reset is asserted asynchronously, so this one flop takes the
+  // decision and overrides the response registers at the pins. Otherwise an
+  // assertion close to a pclk edge could set pready without pslverr.
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      core_error <= 1'b0;
+    end else begin
+      core_error <= state == CORE_READ && !core_error && !core_running;
+    end
   end
 
   // Hold pready low from the moment the reset is asserted, so that no
   // transfer completes while the registers are in reset.
-  assign apb_pready  = pready_r && rst_n;
-  assign apb_prdata  = prdata_r;
-  assign apb_pslverr = pslverr_r;
+  assign apb_pready  = (pready_r || core_error) && rst_n;
+  assign apb_prdata  = core_error ? '0 : prdata_r;
+  assign apb_pslverr = pslverr_r || core_error;
 
   // write the settings at the end of the access phase
   always_ff @(posedge pclk) begin
@@ -285,9 +308,10 @@ module qbm_apb
 
   // Copy the settings into the held snapshot on each request. The copy stays
   // unchanged until the core family asks again, so its registers can take it
-  // at any edge after the acknowledge arrives.
+  // at any edge after the acknowledge arrives. No request is answered while
+  // the core family is in reset.
   always_ff @(posedge pclk) begin
-    if (!rst_n) begin
+    if (!core_running) begin
       snap_ack        <= 1'b0;
       set_rate_shift  <= 4'd3;
       set_buf_low     <= 10'd64;

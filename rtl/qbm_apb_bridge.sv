@@ -46,6 +46,7 @@ module qbm_apb_bridge
   } source_t;
 
   logic          req_sync;
+  logic          armed;
   bridge_state_t state;
   source_t       source;
   source_t       source_next;
@@ -62,6 +63,18 @@ module qbm_apb_bridge
     .async_in (rd_req),
     .sync_out (req_sync)
   );
+
+  // Serve requests only once the request has been seen equal to the
+  // acknowledge after reset. When pclk is stopped through a core reset, the
+  // APB side still holds its old request at the release and clears it at its
+  // first pclk edge, and that old request must not be served.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (req_sync == rd_ack) begin
+      armed <= 1'b1;
+    end
+  end
 
   // decode the held address
   always_comb begin
@@ -101,7 +114,7 @@ module qbm_apb_bridge
     end else begin
       case (state)
         IDLE: begin
-          if (req_sync != rd_ack) begin
+          if (armed && req_sync != rd_ack) begin
             state        <= HOLD;
             hold_count   <= '0;
             source       <= source_next;
