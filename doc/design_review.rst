@@ -252,7 +252,8 @@ holding. None of the flow and timing checks has been run yet.
        several ports, ``ready`` high, truncations counted and marked, and
        eight rounds of stalls that truncate at other buffer entries and
        fill the partition buffer to 16 beats)
-     - passes in bench-3 (``spill``), and with the stall rounds in bench-7
+     - passed in bench-3 (``spill``) and with the stall rounds in bench-7,
+       but ``ready`` still fell under a long stall, so M6 replaces the fix
    * - S4
      - Port 2's cell A waits on lane 0 behind a full beat register while its
        cell B is granted lane 1 and is taken first. The HBM controller
@@ -336,3 +337,42 @@ holding. None of the flow and timing checks has been run yet.
        buffer now peaks at 12 beats, one below the ready threshold.
      - ``line_rate``
      - fixed with one beat of margin, passes in bench-3
+   * - M6
+     - Found by directed runs at the pins after layout. With ``spill_ready``
+       low for 20,000 ``clk_core`` cycles, a port's on-chip words wait at
+       the top behind its spill word, the port buffer fills with on-chip
+       beats, which the port's cut never touches, and ``portP_ready`` is low
+       for 9,758 of 10,000 ``clk_half`` cycles. About 400 Gb/s offered to
+       the spill port lowers ``ready`` in the same way. At the default
+       ``SPILL_LOW`` one port of 72-byte packets spills only two packets in
+       three, and the lanes, with two half buffers each, carry a lone port
+       at about two thirds of its line rate.
+     - serious
+     - The top sets each port's spill word aside, so on-chip words pass it,
+       and cuts or discards spill packets at the top once the word aside
+       waits while the port is close to the end of its credit. A port keeps
+       its lane for its next cell while no other port waits, each lane has
+       three half buffers, a packet counts as open until its last word
+       leaves for a lane, and ``SPILL_LOW`` defaults to 16 cells and 6
+       packets.
+     - ``line_rate`` (spill port stalled at three ``SPILL_LOW`` values,
+       oversubscribed lanes, and one and two ports of 72-byte packets at
+       the default), ``spill``
+     - fixed
+   * - M7
+     - Found by directed runs at the pins after layout. A core read set up
+       just after a short ``rst_core_n`` returns 0 without ``pslverr``, and
+       so does the next read, because the read handshake's two toggles are
+       cleared by different resets and the APB side sees the core reset
+       through a plain synchronizer that misses a short pulse. After an
+       ``rst_apb_n`` that cuts a read, the next read takes the cut read's
+       late answer. The settings snapshot handshake is built the same way.
+     - serious
+     - Both ends of each handshake are cleared by the core reset, which the
+       APB side sees through a reset synchronizer that asserts at once, and
+       the bridge serves a request only after it has seen the two toggles
+       equal since its reset.
+     - ``reset_min`` (reads across a core reset of 4 cycles to 1,000 ns,
+       and reads cut by it), ``reset_alone`` (reads after an ``rst_apb_n``
+       that cut a read, and settings across both resets)
+     - fixed

@@ -671,17 +671,26 @@ holds:
   number at least ``SPILL_LOW.backlog``
 * the spill packets open at the top number at least ``SPILL_LOW.open_limit``
   (a packet is open at the top from the arrival of its first word until its
-  last half is taken)
+  last word leaves for a spill lane or it is discarded)
 
 While ``spill_low`` is raised, the ports drop every new packet that their
-admission table sends to spill, so a stalled spill port never lowers
-``portP_ready``. A spill packet that is already open at a port goes on. If
-its port's buffer comes to hold 12 or more of its 16 beats, the port
-discards the rest of the packet (the beats are still taken), marks the last
-beat already in its buffer as the packet's end, and counts one in its
-``SPILL_TRUNCATIONS`` register. That packet's last half then has
-``spill_eop`` and ``spill_abort`` high, and its bytes are a prefix of the
-packet ending on a beat boundary.
+admission table sends to spill. A spill packet that is already open goes on.
+
+Cuts. A port's words reach the top in arrival order. The top sets each
+spill word aside while it waits for a lane or a free half, so the port's
+on-chip words pass it. If the word aside still waits while the port's words
+and unlinked cells at the top hold 10 or more of its 12 credits, the top
+cuts the word's packet: the word aside becomes the packet's last, and the
+rest of the packet is discarded. Every new spill packet of the port that
+reaches the top before the word aside has left is then discarded whole. A
+port also cuts its open spill packet when its 16-beat buffer comes to hold
+12 or more beats, at the last beat already in the buffer, and discards the
+rest. The beats of a cut or discarded packet are still taken at the port. A
+cut packet's last half has ``spill_eop`` and ``spill_abort`` high, and its
+bytes are a prefix of the packet that ends on a 16-byte boundary. Each
+packet cut or discarded whole counts one in its port's
+``SPILL_TRUNCATIONS`` register. Neither a stalled spill port nor spill
+traffic beyond the capacity lowers ``portP_ready``.
 
 
 Pass-through
@@ -780,7 +789,8 @@ a. every packet that any port admitted on either path, for any queue, up to
    switch reached the ports, has finished. A packet admitted on-chip finishes
    when it is appended to its queue (with or without ``abort``) or discarded
    whole at the top for want of a free cell. A spill packet finishes when its
-   last half is taken at the spill port.
+   last half is taken at the spill port or when it is discarded whole at the
+   top.
 b. for a switch to on-chip, the queue's on-chip list is empty.
 
 Every update of a queue reaches all eight ports in the same ``clk_half``
@@ -860,9 +870,9 @@ returns the value that the register held at one moment of its access phase.
    * - 0x010
      - ``SPILL_LOW``
      - RW
-     - 0x0000_0048
-     - [4:0] ``backlog``, spill cells at the top (default 8).
-       [7:5] ``open_limit``, open spill packets at the top (default 2).
+     - 0x0000_00D0
+     - [4:0] ``backlog``, spill cells at the top (default 16).
+       [7:5] ``open_limit``, open spill packets at the top (default 6).
    * - 0x014
      - ``FREE_COUNT``
      - RO, core
@@ -919,7 +929,8 @@ returns the value that the register held at one moment of its access phase.
      - ``SPILL_TRUNCATIONS[p]``
      - RO, core
      - 0x0000_0000
-     - [31:0] spill packets cut short by the port
+     - [31:0] spill packets cut short or discarded whole, by the port or
+       at the top
    * - 0x310 + 32p
      - ``FREE_ABORTS[p]``
      - RO, core
@@ -1136,12 +1147,17 @@ order is free, the table says so.
      - Each packet is appended whole, so packets never interleave. The order
        between ports is free.
    * - Spill lanes wanted by more ports than there are lanes
-     - A port holds a lane for a whole cell, and changes lanes only after its
+     - A port holds a lane for a whole cell, and keeps it for its next cell
+       while no other port waits for a lane. It changes lanes only after its
        earlier halves have been taken. The order between ports is free.
    * - ``spill_ready`` low for a long time
-     - ``spill_low`` rises and new spill packets are dropped. Open spill
-       packets are cut short with ``spill_abort`` once their port buffer
-       holds 12 of its 16 beats. ``portP_ready`` stays high.
+     - ``spill_low`` rises and new spill packets are dropped. Spill packets
+       already admitted are cut short with ``spill_abort``, or discarded
+       whole, as given under the spill port. ``portP_ready`` stays high.
+   * - Spill traffic beyond the spill port's capacity
+     - Spill packets are dropped through ``spill_low``, or cut short or
+       discarded whole at the top. Which packets are cut is free.
+       ``portP_ready`` stays high, and on-chip packets are stored as usual.
    * - Spill packets open at the top reach ``open_limit``
      - ``spill_low`` rises and new spill packets are dropped until one of
        them finishes.

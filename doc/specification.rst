@@ -290,7 +290,9 @@ Top
      - core
      - Per port a 12-word FIFO with credit return as words leave it, a free
        cell id taken ahead, the issue register to the banks, the port's
-       private cell chain, append requests and spill words. In the middle of
+       private cell chain, append requests, and the spill word set aside
+       for a lane, which sheds spill packets that would hold up the port. In
+       the middle of
        the spine the id refill, the link request arbiter and the spill lane
        grant, which gives a lane for a whole cell.
    * - ``qbm_bank`` (x ``NUM_BANKS``)
@@ -558,7 +560,8 @@ Epoch switch).
 
 The top counts finished packets per port and per path. On-chip, these are
 appends retired by the link manager and packets discarded whole at the top.
-On spill, they are packets whose last half was taken at the spill port. A
+On spill, they are packets whose last half was taken at the spill port and
+packets discarded whole at the top. A
 single count per port fails, because a port's packets finish in order on
 each path but not across the two (finding M2).
 
@@ -576,22 +579,36 @@ enough.
 Spill
 -----
 
-A spill cell's words leave the port's top buffer on one of two 128-bit
-lanes. A lane is granted to a port for a whole cell. Each lane's 4:1 gearbox
-fills one 512-bit half per ``clk_qtr`` cycle with up to four words of one
-cell, and the two halves leave together as a 1024-bit beat, ping-ponging
-between two beat registers so that one can wait for ``spill_ready`` while
-the other fills. A half never holds words of two cells, so a cell of five
-words (a 72-byte packet) takes two halves, eight word slots. A port changes
-lanes only after all its earlier halves have been taken, which keeps each
-port's halves in order at the pin.
+A spill cell's words leave the port's top buffer one at a time into a
+register set aside, and from there on one of two 128-bit lanes. A lane is
+granted to a port for a whole cell, and the port keeps it for its next cell
+while no other port waits for a lane, so back-to-back spill cells need no
+new grant. Each lane's 4:1 gearbox fills one 512-bit half per ``clk_qtr``
+cycle with up to four words of one cell, and the two halves leave together
+as a 1024-bit beat, ping-ponging between two beat registers so that one can
+wait for ``spill_ready`` while the other fills. A half never holds words of
+two cells, so a cell of five words (a 72-byte packet) takes two halves,
+eight word slots. A port changes lanes only after all its earlier halves
+have been taken, which keeps each port's halves in order at the pin. One
+port's 72-byte packets at line rate therefore fill 97% of one lane.
 
 ``spill_low`` is raised when the spill backlog at the top reaches
 ``SPILL_LOW.backlog`` cells or the open spill packets at the top reach
 ``SPILL_LOW.open_limit``. While it is raised the partitions drop new spill
-packets, so ``ready`` never falls for spill. A spill packet that is open at a
-port when the lanes back up is cut short once the port's buffer holds 12 of
-its 16 beats, and its last half carries ``spill_abort``.
+packets. The defaults of 16 cells and 6 packets sit above what two ports of
+72-byte packets at line rate, 97% of both lanes, hold at the top, so that
+traffic spills whole (the ``line_rate`` run checks it). Packets already admitted can still back up when ``spill_ready``
+stays low or the lanes are oversubscribed. Because a port's words pass the
+top in one order, a spill word that waits for a lane would hold up every
+on-chip word behind it, and the port's buffer would fill. The word set aside
+lets the on-chip words pass. When the word aside still waits while the port
+is close to the end of its credit (10 of 12 held at the top), the top makes
+it the packet's last, with ``spill_abort``, sheds the rest of the packet,
+and sheds every new spill packet of the port whole until the word aside has
+left. The partition's own cut, when its buffer holds 12 of its 16 beats,
+stays as a second line. Each cut or shed packet counts in
+``SPILL_TRUNCATIONS``, and a packet that the partition has already cut
+counts there once.
 
 
 Rates
@@ -634,7 +651,8 @@ Line rate is counted with 20 bytes of preamble and gap a packet.
 
 Three ports at 75 Gb/s of 72-byte packets into one spilling queue offer
 306 M cells a second, more than the spill port carries, which is why the
-spill path drops through ``spill_low`` instead of stopping credit.
+spill path drops through ``spill_low``, and sheds at the top, instead of
+stopping credit.
 
 A lone port at 1,500 bytes needs 0.687 words a cycle. Against a dequeue that
 streams full cells with priority it keeps, by a hand count, only about 0.71

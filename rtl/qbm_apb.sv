@@ -274,7 +274,7 @@ module qbm_apb
     if (!rst_n) begin
       rate_shift <= 4'd3;
       buf_low    <= 10'd64;
-      spill_low  <= {3'd2, 5'd8};
+      spill_low  <= {3'd6, 5'd16};
       for (int c = 0; c < 8; c++) begin
         drop_delay[c]  <= '0;
         drop_floor[c]  <= 16'hFFFF;
@@ -315,7 +315,7 @@ module qbm_apb
       snap_ack        <= 1'b0;
       set_rate_shift  <= 4'd3;
       set_buf_low     <= 10'd64;
-      set_spill_low   <= {3'd2, 5'd8};
+      set_spill_low   <= {3'd6, 5'd16};
       for (int c = 0; c < 8; c++) begin
         set_drop_delay[c]  <= '0;
         set_drop_floor[c]  <= 16'hFFFF;

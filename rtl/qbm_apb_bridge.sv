@@ -19,7 +19,8 @@ module qbm_apb_bridge
   input  logic                         status_pending,
   input  logic [16:0]                  status_rate,
   output logic [2:0]                   abort_port,
-  input  logic [31:0]                  abort_count
+  input  logic [31:0]                  abort_count,
+  input  logic [31:0]                  cut_count
 );
 
   // Wait this many clk_half cycles after the read addresses settle. The
@@ -42,7 +43,8 @@ module qbm_apb_bridge
     SOURCE_QUEUE,
     SOURCE_RATE,
     SOURCE_PORT,
-    SOURCE_ABORTS
+    SOURCE_ABORTS,
+    SOURCE_TRUNCATIONS
   } source_t;
 
   logic          req_sync;
@@ -88,6 +90,9 @@ module qbm_apb_bridge
       source_next = SOURCE_RATE;
     end else if (rd_addr[11:8] == 4'h3 && rd_addr[4:2] == 3'd4) begin
       source_next = SOURCE_ABORTS;
+    end else if (rd_addr[11:8] == 4'h3 && rd_addr[4:2] == 3'd3) begin
+      source_next    = SOURCE_TRUNCATIONS;
+      stat_addr_next = 7'd64 + 7'(rd_addr[3:2]);
     end else if (rd_addr[11:8] == 4'h3) begin
       stat_addr_next = 7'd64 + 7'(rd_addr[3:2]);
     end
@@ -148,6 +153,7 @@ module qbm_apb_bridge
       SOURCE_QUEUE:  selected = {15'd0, status_pending, status_epoch, status_state, 1'b0, stat_count};
       SOURCE_RATE:   selected = 32'(status_rate);
       SOURCE_ABORTS: selected = abort_count;
+      SOURCE_TRUNCATIONS: selected = stat_data[port] + cut_count;
       default:       selected = stat_data[port];
     endcase
   end

@@ -15,6 +15,7 @@ module qbm_delay_estimator
   input  logic                              done_valid,
   input  logic [2:0]                        done_port,
   input  logic [NUM_PORTS-1:0][1:0]         discards,
+  input  logic [NUM_PORTS-1:0]              spill_discards,
   input  logic [1:0]                        sdone_valid,
   input  logic [5:0]                        sdone_port,
   input  logic [NUM_PORTS-1:0][5:0]         adm_count_chip,
@@ -213,7 +214,7 @@ module qbm_delay_estimator
     if (!rst_settings_n) begin
       rate_shift_set <= 4'd3;
       buf_low_set    <= 10'd64;
-      spill_low_set  <= {3'd2, 5'd8};
+      spill_low_set  <= {3'd6, 5'd16};
       for (int c = 0; c < 8; c++) begin
         drop_delay_set[c]  <= '0;
         drop_floor_set[c]  <= 16'hFFFF;
@@ -350,7 +351,8 @@ module qbm_delay_estimator
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       chip_add[p]  = 2'(done_valid && done_port == 3'(p)) + discards[p];
-      spill_add[p] = 2'(sdone_valid[0] && sdone_port[2:0] == 3'(p)) + 2'(sdone_valid[1] && sdone_port[5:3] == 3'(p));
+      spill_add[p] = 2'(sdone_valid[0] && sdone_port[2:0] == 3'(p)) + 2'(sdone_valid[1] && sdone_port[5:3] == 3'(p))
+                     + 2'(spill_discards[p]);
     end
   end
 

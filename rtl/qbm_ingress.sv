@@ -56,9 +56,13 @@ module qbm_ingress
   input  logic [1:0][2:0]                       cell_done_port,
   output logic [NUM_PORTS-1:0]                  spill_cell_new,
   output logic [NUM_PORTS-1:0]                  spill_packet_new,
+  output logic [NUM_PORTS-1:0]                  spill_cell_gone,
+  output logic [NUM_PORTS-1:0]                  spill_packet_gone,
+  output logic [NUM_PORTS-1:0]                  spill_packet_sent,
 
   output logic [NUM_PORTS-1:0][1:0]             discards,
-  output logic [NUM_PORTS-1:0][31:0]            abort_count
+  output logic [NUM_PORTS-1:0][31:0]            abort_count,
+  output logic [NUM_PORTS-1:0][31:0]            cut_count
 );
 
   // Copy the reset from the release a cycle ahead, beside this unit's flops.
@@ -108,8 +112,10 @@ module qbm_ingress
   logic [NUM_PORTS-1:0][1:0]           lane_ok;
   logic [NUM_PORTS-1:0]                lane_grant;
   logic                                lane_grant_lane;
-  logic [1:0]                          lane_space;
+  logic [1:0][1:0]                     lane_room;
   logic [NUM_PORTS-1:0]                spill_valid;
+  logic [NUM_PORTS-1:0]                spill_keep;
+  logic                                lane_wanted;
   logic [NUM_PORTS-1:0]                spill_lane;
   logic [NUM_PORTS-1:0][WORD_W-1:0]    spill_data;
   logic [NUM_PORTS-1:0][3:0]           spill_word;
@@ -171,8 +177,10 @@ module qbm_ingress
       .lane_ok          (lane_ok[p]),
       .lane_grant       (lane_grant[p]),
       .lane_grant_lane  (lane_grant_lane),
-      .lane_space       (lane_space),
+      .lane_room        (lane_room),
+      .lane_wanted      (lane_wanted),
       .spill_valid      (spill_valid[p]),
+      .spill_keep       (spill_keep[p]),
       .spill_lane       (spill_lane[p]),
       .spill_data       (spill_data[p]),
       .spill_word       (spill_word[p]),
@@ -186,8 +194,12 @@ module qbm_ingress
       .cell_done        (port_cell_done[p]),
       .spill_cell_new   (spill_cell_new[p]),
       .spill_packet_new (spill_packet_new[p]),
+      .spill_cell_gone  (spill_cell_gone[p]),
+      .spill_packet_gone (spill_packet_gone[p]),
+      .spill_packet_sent (spill_packet_sent[p]),
       .discards         (discards[p]),
-      .abort_count      (abort_count[p])
+      .abort_count      (abort_count[p]),
+      .cut_count        (cut_count[p])
     );
   end
 
@@ -330,6 +342,7 @@ module qbm_ingress
 
   // Grant a free spill lane to one port a cycle for a whole cell. A port that
   // owns a lane is passed over, since its request register lags its grant.
+  // The owner keeps the lane for its next cell while no other port asks.
   logic [1:0]                 lane_busy;
   logic [1:0][NUM_PORTS-1:0]  lane_owner;
   logic [1:0][1:0]            lane_halves;
@@ -352,9 +365,19 @@ module qbm_ingress
 
   assign lane_pick = lane_free ? pick_port(lane_askers, lane_pointer) : '0;
 
+  // tell the owners whether another port waits for a lane
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_wanted <= 1'b0;
+    end else begin
+      lane_wanted <= (lane_req & ~owners) != '0;
+    end
+  end
+
   // take the owner's word into the lane register through a one-hot select
   logic [1:0]                lane_take;
   logic [1:0]                lane_take_last;
+  logic [1:0]                lane_release;
   logic [1:0][WORD_W-1:0]    taken_data;
   logic [1:0][QUEUE_W-1:0]   taken_queue;
   logic [1:0][EPOCH_W-1:0]   taken_epoch;
@@ -368,6 +391,7 @@ module qbm_ingress
     for (int h = 0; h < 2; h++) begin
       lane_take[h]      = 1'b0;
       lane_take_last[h] = 1'b0;
+      lane_release[h]   = 1'b0;
       taken_data[h]     = '0;
       taken_queue[h]    = '0;
       taken_epoch[h]    = '0;
@@ -380,6 +404,7 @@ module qbm_ingress
         if (lane_owner[h][p]) begin
           lane_take[h]      = lane_take[h] | spill_valid[p];
           lane_take_last[h] = lane_take_last[h] | (spill_valid[p] & spill_last[p]);
+          lane_release[h]   = lane_release[h] | (spill_valid[p] & spill_last[p] & ~spill_keep[p]);
           taken_data[h]     = taken_data[h] | spill_data[p];
           taken_queue[h]    = taken_queue[h] | spill_queue[p];
           taken_epoch[h]    = taken_epoch[h] | spill_epoch[p];
@@ -392,6 +417,7 @@ module qbm_ingress
       end
       lane_take[h]      = lane_take[h] & lane_busy[h];
       lane_take_last[h] = lane_take_last[h] & lane_busy[h];
+      lane_release[h]   = lane_release[h] & lane_busy[h];
     end
   end
 
@@ -407,7 +433,7 @@ module qbm_ingress
       lane_grant      <= lane_pick;
       lane_grant_lane <= lane_next;
       for (int h = 0; h < 2; h++) begin
-        if (lane_take_last[h]) begin
+        if (lane_release[h]) begin
           lane_busy[h] <= 1'b0;
         end
       end
@@ -448,15 +474,13 @@ module qbm_ingress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_halves <= {2'd2, 2'd2};
-      lane_space  <= '1;
+      lane_halves <= {2'd3, 2'd3};
     end else begin
       lane_halves <= halves_next;
-      for (int h = 0; h < 2; h++) begin
-        lane_space[h] <= halves_next[h] != '0;
-      end
     end
   end
+
+  assign lane_room = lane_halves;
 
   // route accepted spill cells back to their ports
   always_ff @(posedge clk) begin

@@ -44,8 +44,10 @@ module qbm_ingress_port
   output logic [1:0]               lane_ok,
   input  logic                     lane_grant,
   input  logic                     lane_grant_lane,
-  input  logic [1:0]               lane_space,
+  input  logic [1:0][1:0]          lane_room,
+  input  logic                     lane_wanted,
   output logic                     spill_valid,
+  output logic                     spill_keep,
   output logic                     spill_lane,
   output logic [WORD_W-1:0]        spill_data,
   output logic [3:0]               spill_word,
@@ -59,9 +61,13 @@ module qbm_ingress_port
   input  logic                     cell_done,
   output logic                     spill_cell_new,
   output logic                     spill_packet_new,
+  output logic                     spill_cell_gone,
+  output logic                     spill_packet_gone,
+  output logic                     spill_packet_sent,
 
   output logic [1:0]               discards,
-  output logic [31:0]              abort_count
+  output logic [31:0]              abort_count,
+  output logic [31:0]              cut_count
 );
 
   // Copy the reset from the release a cycle ahead, beside this unit's flops.
@@ -285,25 +291,46 @@ module qbm_ingress_port
 
   assign slot_free = ~busy | freed;
 
-  // Copy the lanes' free-half flags beside the port. A half start reaches the
-  // copy three cycles after its send, and no port sends two half starts on a
-  // lane that close together: they are four words apart in a cell, and a new
-  // owner sends four cycles after the lane's last word at the earliest.
-  logic [1:0] space_seen;
+  // Copy the lanes' free-half counts beside the port. A half start reaches the
+  // copy four cycles after its send, so the port takes off its own half starts
+  // of the last three cycles. A new owner sends four cycles after the lane's
+  // last word at the earliest, so the copy then holds every earlier owner's.
+  logic [1:0][1:0] free_seen;
+  logic [2:0]      recent_starts;
+  logic [1:0]      starts_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      space_seen <= '0;
+      free_seen <= '0;
     end else begin
-      space_seen <= lane_space;
+      free_seen <= lane_room;
     end
   end
+
+  assign starts_pending = 2'(recent_starts[0]) + 2'(recent_starts[1]) + 2'(recent_starts[2]);
 
   // spill lane ownership
   logic       own_valid;
   logic       own_lane;
   logic       last_lane;
   logic [2:0] outstanding;
+
+  // spill word set aside from the FIFO while it waits for a lane or a half
+  logic   aside_valid;
+  entry_t aside;
+  logic   aside_half_start;
+  logic   aside_send;
+  logic   keep_lane;
+
+  assign aside_send = aside_valid & own_valid & (~aside_half_start | (free_seen[own_lane] > starts_pending));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_starts <= '0;
+    end else begin
+      recent_starts <= {recent_starts[1:0], aside_send & aside_half_start};
+    end
+  end
 
   // cells in flight, oldest at the head
   logic [DEPTH-1:0]                cell_sop;
@@ -331,9 +358,14 @@ module qbm_ingress_port
   logic                 cut_head;
   logic                 discard_now;
   logic                 cut_now;
-  logic                 spill_now;
+  logic                 spill_take;
+  logic                 spill_shed;
+  logic                 spill_cut;
   logic                 new_cell;
   logic                 pop_return;
+  logic                 spill_dropping;
+  logic                 spill_blocked;
+  logic                 pressure;
 
   assign drop_head  = front_valid & dropping_q & ~(front.first & front.sop);
   assign chip_head  = front_valid & ~drop_head & ~front.spill;
@@ -348,9 +380,21 @@ module qbm_ingress_port
   assign cut_head    = chip_head & front.first & ~front.bound & ~spare_valid & empty_seen;
   assign discard_now = cut_head & front.sop;
   assign cut_now     = cut_head & ~front.sop;
-  assign spill_now   = spill_head & own_valid & (~front.half_start | space_seen[own_lane]);
 
-  assign pop        = issue_now | cut_head | spill_now | drop_head;
+  // Shed spill words that would hold up the port. Once the word set aside
+  // still waits while the port is short of credit, its packet is cut there
+  // and the rest of it is discarded, and so is every new spill packet until
+  // the word aside leaves. A stalled or oversubscribed spill port then never
+  // backs up the port's on-chip words.
+  assign spill_shed = spill_head & (spill_dropping | (aside_valid & ~aside_send & (pressure | spill_blocked)));
+  assign spill_cut  = spill_head & ~spill_dropping & spill_shed & ~(aside.last & aside.eop);
+  assign spill_take = spill_head & ~spill_shed & (~aside_valid | aside_send);
+
+  // Keep the lane for the next spill cell when no other port waits for one,
+  // so back-to-back spill cells skip the lane request and grant.
+  assign keep_lane = aside_send & aside.last & spill_take & ~lane_wanted;
+
+  assign pop        = issue_now | cut_head | spill_take | spill_shed | drop_head;
   assign new_cell   = (issue_now & front.first) | cut_now;
   assign pop_return = pop & ~new_cell;
 
@@ -431,29 +475,114 @@ module qbm_ingress_port
     end
   end
 
+  // set the head spill word aside
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aside_valid <= 1'b0;
+    end else begin
+      aside_valid <= spill_take | (aside_valid & ~aside_send);
+    end
+  end
+
+  // A cut makes the word aside its packet's last, so the bytes sent end on a
+  // 16-byte boundary. The count field gives the bytes of the half up to it.
+  always_ff @(posedge clk) begin
+    if (spill_take) begin
+      aside            <= head;
+      aside.first      <= front.first;
+      aside.last       <= front.last;
+      aside.sop        <= front.sop;
+      aside.eop        <= front.eop;
+      aside_half_start <= front.half_start;
+    end else if (spill_cut) begin
+      aside.last    <= 1'b1;
+      aside.eop     <= 1'b1;
+      aside.aborted <= 1'b1;
+      aside.bytes   <= {aside.word[3:1], aside.word[0], 4'hF};
+    end
+  end
+
+  // drop the rest of a cut or discarded spill packet
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_dropping <= 1'b0;
+      spill_blocked  <= 1'b0;
+    end else begin
+      if (spill_shed) begin
+        spill_dropping <= ~(front.last & front.eop);
+      end
+      if (aside_send) begin
+        spill_blocked <= 1'b0;
+      end else if (spill_shed) begin
+        spill_blocked <= 1'b1;
+      end
+    end
+  end
+
+  // Count words held against the port's credits, to tell when the port is
+  // about to run out. The count runs a cycle behind, which the margin covers.
+  localparam int CUT_LEVEL = DEPTH - 2;
+
+  logic [PW:0] held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held     <= '0;
+      pressure <= 1'b0;
+    end else begin
+      held     <= held + (PW+1)'(in_valid) - (PW+1)'(credit);
+      pressure <= held >= (PW+1)'(CUT_LEVEL);
+    end
+  end
+
+  // report spill cells and packets that leave the port for the backlog and fence counts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_cell_gone   <= 1'b0;
+      spill_packet_gone <= 1'b0;
+      spill_packet_sent <= 1'b0;
+    end else begin
+      spill_cell_gone   <= spill_shed & front.first;
+      spill_packet_gone <= spill_shed & front.first & front.sop;
+      spill_packet_sent <= aside_send & aside.last & aside.eop;
+    end
+  end
+
+  // Count a cut or discarded packet when its end word is shed, unless the
+  // port already cut it, which it counts itself.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_count <= '0;
+    end else if (spill_shed && front.last && front.eop && !head.aborted) begin
+      cut_count <= cut_count + 32'd1;
+    end
+  end
+
   // send spill words on the owned lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spill_valid <= 1'b0;
+      spill_keep  <= 1'b0;
     end else begin
-      spill_valid <= spill_now;
+      spill_valid <= aside_send;
+      spill_keep  <= keep_lane;
     end
   end
 
   // The cell's queue, epoch and sop are taken from its first word and held for the rest.
   always_ff @(posedge clk) begin
-    if (spill_now) begin
+    if (aside_send) begin
       spill_lane  <= own_lane;
-      spill_data  <= head.data;
-      spill_word  <= head.word;
-      spill_last  <= front.last;
-      spill_eop   <= front.eop;
-      spill_abort <= head.aborted;
-      spill_bytes <= head.bytes;
-      if (front.first) begin
-        spill_sop   <= front.sop;
-        spill_queue <= head.queue_number;
-        spill_epoch <= head.epoch;
+      spill_data  <= aside.data;
+      spill_word  <= aside.word;
+      spill_last  <= aside.last;
+      spill_eop   <= aside.eop;
+      spill_abort <= aside.aborted;
+      spill_bytes <= aside.bytes;
+      if (aside.first) begin
+        spill_sop   <= aside.sop;
+        spill_queue <= aside.queue_number;
+        spill_epoch <= aside.epoch;
       end
     end
   end
@@ -472,11 +601,11 @@ module qbm_ingress_port
         own_valid <= 1'b1;
         own_lane  <= lane_grant_lane;
         last_lane <= lane_grant_lane;
-      end else if (spill_now && front.last) begin
+      end else if (aside_send && aside.last && !keep_lane) begin
         own_valid <= 1'b0;
       end
-      outstanding <= outstanding + 3'(spill_now & front.first) - 3'(cell_done);
-      lane_req    <= spill_head & front.first & ~own_valid & ~lane_grant;
+      outstanding <= outstanding + 3'(aside_send & aside.first) - 3'(cell_done);
+      lane_req    <= aside_valid & aside.first & ~own_valid & ~lane_grant;
       lane_ok[0]  <= (outstanding == '0) | ~last_lane;
       lane_ok[1]  <= (outstanding == '0) | last_lane;
     end
@@ -782,7 +911,8 @@ module qbm_ingress_port
       assert ((freed & ~busy) == '0);
       assert (!issue_now || (target_bank & (target_bank - 1'b1)) == '0);
       assert (!(spare_load && spare_valid && !spare_take));
-      assert (!(spill_now && !front.first && !own_valid));
+      assert (!(aside_valid && !aside.first && !own_valid));
+      assert (!(spill_cut && !aside_valid));
       assert (!(lane_grant && own_valid));
       assert (!(lane_grant && outstanding != '0 && lane_grant_lane != last_lane));
       if (link_gnt) begin

@@ -24,6 +24,9 @@ module qbm_spill
 
   input  logic [NUM_PORTS-1:0]         spill_cell_new,
   input  logic [NUM_PORTS-1:0]         spill_packet_new,
+  input  logic [NUM_PORTS-1:0]         spill_cell_gone,
+  input  logic [NUM_PORTS-1:0]         spill_packet_gone,
+  input  logic [NUM_PORTS-1:0]         spill_packet_sent,
   input  logic [4:0]                   low_cells,
   input  logic [2:0]                   low_packets,
   output logic                         spill_low,
@@ -51,19 +54,27 @@ module qbm_spill
     rst_n <= rst_early_n;
   end
 
-  // two half buffers a lane, filled at clk_core
-  logic [1:0][1:0][3:0][WORD_W-1:0]  fill_data;
-  logic [1:0][1:0][2:0]              fill_port;
-  logic [1:0][1:0][QUEUE_W-1:0]      fill_queue;
-  logic [1:0][1:0][EPOCH_W-1:0]      fill_epoch;
-  logic [1:0][1:0]                   fill_sop;
-  logic [1:0][1:0]                   fill_eop;
-  logic [1:0][1:0]                   fill_abort;
-  logic [1:0][1:0]                   fill_end;
-  logic [1:0][1:0][6:0]              fill_bytes;
-  logic [1:0][1:0]                   fill_closed;
-  logic [1:0]                        write_half;
-  logic [1:0]                        read_half;
+  // Three half buffers a lane, filled at clk_core. A half's buffer is free
+  // again at the port about three cycles after its take, so two would leave
+  // every second clk_qtr take empty behind a lone port.
+  localparam int HALVES = 3;
+
+  function automatic logic [1:0] next_half(input logic [1:0] index);
+    return (index == 2'(HALVES - 1)) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  logic [1:0][HALVES-1:0][3:0][WORD_W-1:0]  fill_data;
+  logic [1:0][HALVES-1:0][2:0]              fill_port;
+  logic [1:0][HALVES-1:0][QUEUE_W-1:0]      fill_queue;
+  logic [1:0][HALVES-1:0][EPOCH_W-1:0]      fill_epoch;
+  logic [1:0][HALVES-1:0]                   fill_sop;
+  logic [1:0][HALVES-1:0]                   fill_eop;
+  logic [1:0][HALVES-1:0]                   fill_abort;
+  logic [1:0][HALVES-1:0]                   fill_end;
+  logic [1:0][HALVES-1:0][6:0]              fill_bytes;
+  logic [1:0][HALVES-1:0]                   fill_closed;
+  logic [1:0][1:0]                          write_half;
+  logic [1:0][1:0]                          read_half;
 
   // clk_qtr side
   logic [1:0]                        take;
@@ -98,11 +109,11 @@ module qbm_spill
       for (int h = 0; h < 2; h++) begin
         if (taken[h]) begin
           fill_closed[h][read_half[h]] <= 1'b0;
-          read_half[h] <= ~read_half[h];
+          read_half[h] <= next_half(read_half[h]);
         end
         if (lane_valid[h] && (lane_word[h][1:0] == 2'd3 || lane_last[h])) begin
           fill_closed[h][write_half[h]] <= 1'b1;
-          write_half[h] <= ~write_half[h];
+          write_half[h] <= next_half(write_half[h]);
         end
       end
       take_seen   <= take_toggle;
@@ -213,27 +224,42 @@ module qbm_spill
   logic [5:0] open_packets;
   logic [3:0] cells_in;
   logic [3:0] packets_in;
+  logic [4:0] cells_out;
+  logic [4:0] packets_out;
 
   // Register the ports' events before they are counted, since they come from the spine.
   logic [NUM_PORTS-1:0] cell_new_q;
   logic [NUM_PORTS-1:0] packet_new_q;
+  logic [NUM_PORTS-1:0] cell_gone_q;
+  logic [NUM_PORTS-1:0] packet_gone_q;
+  logic [NUM_PORTS-1:0] packet_sent_q;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      cell_new_q   <= '0;
-      packet_new_q <= '0;
+      cell_new_q    <= '0;
+      packet_new_q  <= '0;
+      cell_gone_q   <= '0;
+      packet_gone_q <= '0;
+      packet_sent_q <= '0;
     end else begin
-      cell_new_q   <= spill_cell_new;
-      packet_new_q <= spill_packet_new;
+      cell_new_q    <= spill_cell_new;
+      packet_new_q  <= spill_packet_new;
+      cell_gone_q   <= spill_cell_gone;
+      packet_gone_q <= spill_packet_gone;
+      packet_sent_q <= spill_packet_sent;
     end
   end
 
   always_comb begin
     cells_in = '0;
     packets_in = '0;
+    cells_out = '0;
+    packets_out = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       cells_in = cells_in + 4'(cell_new_q[p]);
       packets_in = packets_in + 4'(packet_new_q[p]);
+      cells_out = cells_out + 5'(cell_gone_q[p]);
+      packets_out = packets_out + 5'(packet_gone_q[p]) + 5'(packet_sent_q[p]);
     end
   end
 
@@ -243,8 +269,8 @@ module qbm_spill
       open_packets  <= '0;
       spill_low     <= 1'b0;
     end else begin
-      backlog_cells <= backlog_cells + 8'(cells_in) - 8'(cell_done[0]) - 8'(cell_done[1]);
-      open_packets  <= open_packets + 6'(packets_in) - 6'(sdone_valid[0]) - 6'(sdone_valid[1]);
+      backlog_cells <= backlog_cells + 8'(cells_in) - 8'(cells_out) - 8'(cell_done[0]) - 8'(cell_done[1]);
+      open_packets  <= open_packets + 6'(packets_in) - 6'(packets_out);
       spill_low     <= (backlog_cells >= 8'(low_cells)) | (open_packets >= 6'(low_packets));
     end
   end

@@ -834,8 +834,12 @@ module quillwort_bm
   logic [1:0][2:0]                       cell_done_port;
   logic [NUM_PORTS-1:0]                  spill_cell_new;
   logic [NUM_PORTS-1:0]                  spill_packet_new;
+  logic [NUM_PORTS-1:0]                  spill_cell_gone;
+  logic [NUM_PORTS-1:0]                  spill_packet_gone;
+  logic [NUM_PORTS-1:0]                  spill_packet_sent;
   logic [NUM_PORTS-1:0][1:0]             discards;
   logic [NUM_PORTS-1:0][31:0]            abort_count;
+  logic [NUM_PORTS-1:0][31:0]            cut_count;
 
   qbm_ingress u_ingress (
     .clk              (spine_clk_core),
@@ -887,8 +891,12 @@ module quillwort_bm
     .cell_done_port   (cell_done_port),
     .spill_cell_new   (spill_cell_new),
     .spill_packet_new (spill_packet_new),
+    .spill_cell_gone  (spill_cell_gone),
+    .spill_packet_gone (spill_packet_gone),
+    .spill_packet_sent (spill_packet_sent),
     .discards         (discards),
-    .abort_count      (abort_count)
+    .abort_count      (abort_count),
+    .cut_count        (cut_count)
   );
 
   qbm_link_manager u_link (
@@ -1028,6 +1036,9 @@ module quillwort_bm
     .cell_done_port   (cell_done_port),
     .spill_cell_new   (spill_cell_new),
     .spill_packet_new (spill_packet_new),
+    .spill_cell_gone  (spill_cell_gone),
+    .spill_packet_gone (spill_packet_gone),
+    .spill_packet_sent (spill_packet_sent),
     .low_cells        (spill_low_level),
     .low_packets      (spill_open_limit),
     .spill_low        (spill_low),
@@ -1087,6 +1098,7 @@ module quillwort_bm
     .done_valid       (done_valid),
     .done_port        (done_port),
     .discards         (discards),
+    .spill_discards   (spill_packet_gone),
     .sdone_valid      (sdone_valid),
     .sdone_port       (sdone_port),
     .adm_count_chip   (adm_count_chip),
@@ -1175,7 +1187,8 @@ module quillwort_bm
     .status_pending (status_pending),
     .status_rate    (status_rate),
     .abort_port     (abort_port),
-    .abort_count    (abort_count[abort_port])
+    .abort_count    (abort_count[abort_port]),
+    .cut_count      (cut_count[abort_port])
   );
 
   // pass-through
