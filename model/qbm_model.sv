@@ -448,9 +448,11 @@ package qbm_model_pkg;
         error($sformatf("%s: %s spilled %0d bytes, only %0d taken", where, packet.name(),
                         packet.delivered, packet.bytes));
       if (eop) begin
+        // A spill packet is cut at the port on a beat or at the top on a word, so its prefix ends on a
+        // 16-byte boundary.
         if (abort) begin
           packet.aborted = 1;
-          if (packet.delivered % 32 != 0 || (packet.closed && packet.delivered >= packet.bytes))
+          if (packet.delivered % 16 != 0 || (packet.closed && packet.delivered >= packet.bytes))
             error($sformatf("%s: truncated %s ends after %0d bytes", where, packet.name(),
                             packet.delivered));
         end else if (!packet.closed || packet.delivered != packet.bytes)

@@ -241,6 +241,13 @@ module qbm_tb;
     $display("[%0d] %s: %s", core_cycle, test_name, text);
   endfunction
 
+  // "1 port", "2 ports"
+  function automatic string count_of(int count, string word);
+    if (count == 1)
+      return $sformatf("1 %s", word);
+    return $sformatf("%0d %ss", count, word);
+  endfunction
+
   // Random numbers, independent of $urandom so that a run repeats exactly
   int unsigned random_state = 32'h1234_5678;
 
@@ -277,6 +284,11 @@ module qbm_tb;
     qtr_rises++;
     qtr_rise_time = $realtime;
   end
+
+  realtime pclk_rise_time = -1;
+
+  always @(posedge pclk)
+    pclk_rise_time = $realtime;
 
   // Clock generators
   task automatic run_core_clock();
@@ -1200,6 +1212,23 @@ module qbm_tb;
 
   function automatic real random_fraction();
     return 0.35 + 0.6 * (random32() % 1000) / 1000.0;
+  endfunction
+
+  // The latest time at or before t that lies 35% to 95% into a clk_core cycle, as random_fraction gives, so
+  // that a reset pin edge placed there stays clear of the agents' drive and sample points.
+  function automatic realtime clear_of_core_edges(realtime t);
+    real phase = (t - core_edge_time) / period_ns;
+    phase -= $floor(phase);
+    if (phase < 0.35)
+      return t - (phase + 0.05) * period_ns;
+    if (phase > 0.95)
+      return t - (phase - 0.95) * period_ns;
+    return t;
+  endfunction
+
+  // The first pclk rising edge at or after t
+  function automatic realtime next_pclk_edge(realtime t);
+    return pclk_rise_time + PCLK_PERIOD * $ceil((t - pclk_rise_time) / PCLK_PERIOD);
   endfunction
 
   // Test steps act after the agents have handled the edge.
@@ -2186,118 +2215,226 @@ module qbm_tb;
       reg_write(reg_spill_floor(c), 16'hFFFF);
   endtask
 
-  // With spill_ready low, a 1,500-byte spill packet fills the port's top buffer and is truncated once its
-  // partition buffer holds 12 beats. One-beat on-chip packets behind it then fill the partition buffer to
-  // all 16 entries, which stay unread until spill_ready rises. Every packet must come out whole or
-  // truncated on a beat, and every beat unchanged.
-  //
-  // The end mark of a truncated packet goes on the buffer entry of its last stored beat. The pins give that
-  // entry only up to a fixed offset a port, as the count of beats stored since the first round, so each
-  // round sends the one-beat packets that put the next truncation on an entry not yet used, assuming the
-  // prefix length of the round before. Rounds go on until every port has truncated on all 16 entries.
-  localparam int STALL_ROUNDS = 24;
+  // Stalled spill port. In each round spill_ready stays low for 600 ns while every stall port sends a long
+  // spill packet, 72-byte on-chip packets and two short spill packets, all paced at line rate, and one
+  // more spill packet follows once spill_ready is back. The top cuts the long packet at the word it set
+  // aside. In the first round, where spill_ready falls before any spill word, the short packets reach the
+  // top while that word still waits, so they must not come out. The on-chip packets pass the cut packet,
+  // ready never falls, and the last packet spills whole. The second round lowers spill_ready only once
+  // part of its long packet has gone out, with the lanes oversubscribed, and the short packets may then
+  // come out whole, cut or not at all.
   localparam int STALL_PORTS = 4;
-  localparam int STALL_FILL = 20;
+  localparam int STALL_FILL = 8;
+  localparam int STALL_SPILLS = 4;
   int filler_queues[$] = '{42, 43, 44, 45};
+  int stall_lengths[$] = '{1500, 1500};
+  int stall_delays[$] = '{0, 60};
 
-  task automatic stalled_buffer_rounds();
-    int truncated = 0;
-    int rounds = STALL_ROUNDS;
-    int rounds_run = 0;
-    int stored [STALL_PORTS];
-    int prefix [STALL_PORTS];
-    int lead [STALL_PORTS];
-    int first_packet [STALL_PORTS];
-    bit [15:0] entries_hit [STALL_PORTS];
-    string entries;
-    void'($value$plusargs("stall_rounds=%d", rounds));
-    note("stalled spill port: SPILL_LOW open limit raised, egress drains queues 42 to 45");
+  task automatic stall_round(int round);
+    for (int p = 0; p < STALL_PORTS; p++) begin
+      job_t job = make_job(class1[p], stall_lengths[round]);
+      job.not_before = core_cycle + 12 * p;
+      jobs[p].push_back(job);
+      for (int i = 0; i < 3 * STALL_FILL; i++) begin
+        send(p, filler_queues[p], 72);
+        if (i == STALL_FILL)
+          send(p, class1[p], 200);
+        if (i == 2 * STALL_FILL)
+          send(p, class1[p], 64);
+      end
+    end
+    wait_cycles(stall_delays[round]);
+    spill_hold_from = $realtime;
+    spill_hold_to = $realtime + 600.0;
+    wait_sources(2000);
+    while ($realtime < spill_hold_to)
+      tick();
+
+    // one spill packet a port once the words set aside have left, one port at a time
+    wait_cycles(150);
+    for (int p = 0; p < STALL_PORTS; p++) begin
+      job_t job = make_job(class1[p], 300);
+      job.not_before = core_cycle + 40 * p;
+      jobs[p].push_back(job);
+    end
+    wait_sources(1000);
+    wait_cycles(150);
+  endtask
+
+  function automatic string spill_outcome(qbm_packet packet);
+    if (!packet.seen)
+      return "missing";
+    if (packet.aborted)
+      return "cut";
+    return "whole";
+  endfunction
+
+  task automatic stalled_spill_rounds();
+    int first_seq [STALL_PORTS];
+    int truncations [STALL_PORTS];
+    int drops [STALL_PORTS];
+    longint from_cycle;
+    logic [31:0] value;
+    string counts = "";
+    int discarded_total = 0;
+    int sent;
+    int whole;
+    int cut;
+    int missing;
+    note("stalled spill port: SPILL_LOW 0xFF, sources paced at 100 Gb/s, egress drains queues 42 to 45");
     reg_write(REG_SPILL_LOW, 32'hFF);
     wait_cycles(settings_grace);
     egress(filler_queues);
-    ready_watch = test_name == "spill_stall";
+    fate_of(filler_queues, core_cycle, FATE_KEEP);
     for (int p = 0; p < STALL_PORTS; p++) begin
-      stored[p] = 0;
-      prefix[p] = 0;
-      entries_hit[p] = '0;
+      core_value(reg_port(p, 'h0C), value);
+      truncations[p] = value;
+      core_value(reg_drop_packets(p, class1[p]), value);
+      drops[p] = value;
+      first_seq[p] = next_seq[p];
+      rate_gbps[p] = 100.0;
+      pace_beats[p] = 1;
+      pace_credit[p] = 0.0;
     end
-
-    for (int round = 0; round < rounds; round++) begin
-      bit all_hit;
-      all_hit = 1;
-      for (int p = 0; p < STALL_PORTS; p++)
-        all_hit &= entries_hit[p] == '1;
-      if (all_hit)
-        break;
-      rounds_run++;
-
-      // aim each port at its next free entry
-      for (int p = 0; p < STALL_PORTS; p++) begin
-        int target;
-        target = 0;
-        while (entries_hit[p][(target + 5 * p + 7 * round) % 16] && target < 15)
-          target++;
-        target = (target + 5 * p + 7 * round) % 16;
-        lead[p] = ((target - stored[p] - prefix[p] + 1) % 16 + 16) % 16;
-        first_packet[p] = model.packets[p].size();
-        for (int i = 0; i < lead[p]; i++)
-          send(p, filler_queues[p], 16);
-      end
-      wait_sources(400);
-      wait_cycles(40);
-
-      // stall the spill port under a long spill packet
-      spill_hold_from = $realtime;
-      spill_hold_to = $realtime + 600.0;
-      for (int p = 0; p < STALL_PORTS; p++) begin
-        send(p, class1[p], 1500);
-        for (int i = 0; i < STALL_FILL; i++)
-          send(p, filler_queues[p], 16);
-      end
-      wait_sources(3000);
-      wait_cycles(100);
-
-      // place the truncation and count the stored beats
-      for (int p = 0; p < STALL_PORTS; p++) begin
-        qbm_packet packet;
-        if (model.packets[p].size() <= first_packet[p] + lead[p]) begin
-          fail($sformatf("stalled spill port: port %0d took only %0d packets in round %0d", p,
-                         model.packets[p].size() - first_packet[p], round));
-          continue;
-        end
-        packet = model.packets[p][first_packet[p] + lead[p]];
-        if (packet.queue != class1[p] || packet.path != PATH_SPILL || !packet.aborted) begin
-          stored[p] += lead[p] + (packet.seen ? (packet.delivered + 31) / 32 : 0) + STALL_FILL;
-          continue;
-        end
-        prefix[p] = packet.delivered / 32;
-        entries_hit[p][(stored[p] + lead[p] + prefix[p] - 1) % 16] = 1;
-        stored[p] += lead[p] + prefix[p] + STALL_FILL;
-      end
+    from_cycle = core_cycle;
+    ready_watch = 1;
+    load_watch_from();
+    foreach (stall_lengths[r]) begin
+      note($sformatf("stalled spill port: spill_ready low for 600 ns from %0d cycles into a %0d-byte spill packet",
+                     stall_delays[r], stall_lengths[r]));
+      stall_round(r);
     end
+    load_watch_report("stalled spill port");
     ready_watch = 0;
-    wait_cycles(300);
+    for (int p = 0; p < STALL_PORTS; p++) begin
+      rate_gbps[p] = 0.0;
+      pace_beats[p] = 0;
+    end
+
+    // each spill packet against its part in the round
+    for (int p = 0; p < STALL_PORTS; p++) begin
+      int index = 0;
+      int lost = 0;
+      int cut_here = 0;
+      int truncated;
+      int dropped;
+      foreach (model.packets[p][i]) begin
+        qbm_packet packet = model.packets[p][i];
+        string outcome;
+        string expected;
+        int part;
+        if (packet.seq < first_seq[p] || packet.queue != class1[p])
+          continue;
+        part = index % STALL_SPILLS;
+        outcome = spill_outcome(packet);
+        expected = outcome;
+        if (part == 0)
+          expected = "cut";
+        else if (part == STALL_SPILLS - 1)
+          expected = "whole";
+        else if (index < STALL_SPILLS)
+          expected = "missing";
+        if (outcome != expected)
+          fail($sformatf("stalled spill port: %s is %s in round %0d, expected %s", packet.name(), outcome,
+                         index / STALL_SPILLS, expected));
+        lost += !packet.seen;
+        cut_here += packet.seen && packet.aborted;
+        index++;
+      end
+
+      // every cut and every packet discarded at the top counts once, and a drop at admission does not
+      core_value(reg_port(p, 'h0C), value);
+      truncated = value - truncations[p];
+      core_value(reg_drop_packets(p, class1[p]), value);
+      dropped = value - drops[p];
+      if (truncated != cut_here + lost - dropped)
+        fail($sformatf("stalled spill port: port %0d SPILL_TRUNCATIONS +%0d for %0d cut, %0d missing, %0d dropped", p,
+                       truncated, cut_here, lost, dropped));
+      discarded_total += lost - dropped;
+      counts = {counts, $sformatf(" %0d/%0d/%0d", cut_here, lost - dropped, dropped)};
+    end
+    count_spill_packets(from_cycle, core_cycle, STALL_PORTS, sent, whole, cut, missing);
+    note($sformatf("stalled spill port: %0d spill packets, %0d whole; cut, discarded and dropped by port:%s", sent,
+                   whole, counts));
+    if (discarded_total == 0)
+      fail("stalled spill port: no spill packet was discarded whole at the top");
+    reg_write(REG_SPILL_LOW, 32'hD0);
+    wait_cycles(settings_grace);
+  endtask
+
+  // Every port bursts long on-chip packets above line rate while the egress streams their full cells, so
+  // the top takes on-chip words slower than they arrive and the port buffers fill, as the interface allows
+  // from 2,048 bytes. Port 0 sends back to back and follows each long packet with a spill packet, which
+  // starts behind the full buffer and is cut there at its newest buffered beat. The top may cut the same
+  // packet again at the word it sets aside, and the packet then counts once.
+  localparam int BURST_CYCLES = 3000;
+  int burst_lengths[$] = '{2048, 96, 2080, 256, 2112, 160, 2048, 512, 2144, 64};
+
+  task automatic burst_spill_cuts();
+    int queues[$];
+    int port0_queues[$];
+    int cycles = BURST_CYCLES;
+    longint from_cycle;
+    logic [31:0] value;
+    int truncations;
+    int drops;
+    int free = 0;
+    int at_beat = 0;
+    int sent;
+    int whole;
+    int cut;
+    int missing;
+    void'($value$plusargs("burst_cycles=%d", cycles));
+    void'(queue_list(0, NUM_PORTS, 8, queues));
+    fate_of(queues, core_cycle, FATE_ANY);
+    foreach (burst_lengths[i])
+      port0_queues.push_back(i % 2 == 0 ? queues[0] : class1[0]);
+    core_value(reg_port(0, 'h0C), value);
+    truncations = value;
+    core_value(reg_drop_packets(0, class1[0]), value);
+    drops = value;
+
+    note("spill behind full port buffers: every port bursts 2,048-byte packets into class 0, port 0 back to back");
+    egress(queues);
+    from_cycle = core_cycle;
+    stream(0, port0_queues, burst_lengths, 0.0);
+    for (int p = 1; p < NUM_PORTS; p++)
+      stream(p, '{queues[p]}, '{2048}, 100.0);
+    wait_cycles(cycles);
+    stop_streams();
+    wait_sources(4000);
+    for (int p = 0; p < NUM_PORTS; p++)
+      rate_gbps[p] = 0.0;
+
+    // empty class 0, and leave the spilling queues their cells
+    for (int i = 0; i < 40 && free < NUM_CELLS - 2 * NUM_PORTS; i++)
+      read_free_count(free);
+    if (free < NUM_CELLS - 2 * NUM_PORTS)
+      fail($sformatf("spill behind full port buffers: FREE_COUNT reads %0d after the burst", free));
     egress_pause();
     wait_responses(200);
 
-    // every port truncated on every entry
-    for (int p = 0; p < STALL_PORTS; p++)
-      foreach (model.packets[p][i])
-        if (model.packets[p][i].aborted && model.packets[p][i].path == PATH_SPILL)
-          truncated++;
-    entries = "";
-    for (int p = 0; p < STALL_PORTS; p++)
-      entries = {entries, $sformatf(" %0d", $countones(entries_hit[p]))};
-    note($sformatf("stalled spill port: %0d rounds, %0d spill packets truncated, entries truncated on by port:%s",
-                   rounds_run, truncated, entries));
-    if (truncated < 2 * rounds_run)
-      fail($sformatf("stalled spill port: only %0d spill packets were truncated", truncated));
-    for (int p = 0; p < STALL_PORTS; p++)
-      if (entries_hit[p] != '1)
-        fail($sformatf("stalled spill port: port %0d truncated on only %0d of the 16 buffer entries (%b)", p,
-                       $countones(entries_hit[p]), entries_hit[p]));
-    reg_write(REG_SPILL_LOW, 32'h48);
-    wait_cycles(settings_grace);
+    // Count the cuts once each, and those at a beat. The top cuts only at a word that opens a half, 16
+    // bytes past a beat, so a prefix that ends on a beat was cut by the port.
+    count_spill_packets(from_cycle, core_cycle, 1, sent, whole, cut, missing);
+    foreach (model.packets[0][i]) begin
+      qbm_packet packet = model.packets[0][i];
+      if (packet.start_cycle >= from_cycle && packet.seen && packet.path == PATH_SPILL && packet.aborted &&
+          packet.delivered % 32 == 0)
+        at_beat++;
+    end
+    core_value(reg_port(0, 'h0C), value);
+    truncations = value - truncations;
+    core_value(reg_drop_packets(0, class1[0]), value);
+    drops = value - drops;
+    note($sformatf("spill behind full port buffers: port 0 sent %0d spill packets, %0d whole, %0d cut, %0d missing",
+                   sent, whole, cut, missing));
+    note($sformatf("spill behind full port buffers: %0d cuts on a beat", at_beat));
+    if (truncations != cut + missing - drops)
+      fail($sformatf("spill behind full port buffers: SPILL_TRUNCATIONS +%0d for %0d cut, %0d missing, %0d dropped",
+                     truncations, cut, missing, drops));
+    if (at_beat < 4)
+      fail($sformatf("spill behind full port buffers: only %0d of %0d cut spill packets end on a beat", at_beat, cut));
   endtask
 
   task automatic run_spill();
@@ -2313,7 +2450,8 @@ module qbm_tb;
     fate_of(class1, 0, FATE_ANY);
     egress_pause();
     plug_spill_queues();
-    stalled_buffer_rounds();
+    stalled_spill_rounds();
+    burst_spill_cuts();
 
     // Every port's admission table must now send these queues to spill or drop.
     fate_of(class1, core_cycle + SWEEP_CYCLES, FATE_OFFCHIP);
@@ -2589,7 +2727,7 @@ module qbm_tb;
     expect_reg(REG_CONFIG, CONFIG_VALUE);
     expect_reg(REG_CONTROL, 3);
     expect_reg(REG_BUF_LOW, 32'h40);
-    expect_reg(REG_SPILL_LOW, 32'h48);
+    expect_reg(REG_SPILL_LOW, 32'hD0);
     for (int c = 0; c < 8; c++) begin
       expect_reg(reg_drop_delay(c), 0);
       expect_reg(reg_drop_floor(c), 32'hFFFF);
@@ -2603,8 +2741,8 @@ module qbm_tb;
     reg_write(REG_CONTROL, 3);
     reg_write(REG_BUF_LOW, 32'hFFFF_FC40);
     expect_reg(REG_BUF_LOW, 32'h40);
-    reg_write(REG_SPILL_LOW, 32'hFFFF_FF48);
-    expect_reg(REG_SPILL_LOW, 32'h48);
+    reg_write(REG_SPILL_LOW, 32'hFFFF_FFD0);
+    expect_reg(REG_SPILL_LOW, 32'hD0);
     reg_write(reg_drop_delay(5), 32'hABCD_1234);
     expect_reg(reg_drop_delay(5), 32'h1234);
     reg_write(reg_drop_delay(5), 0);
@@ -2894,6 +3032,212 @@ module qbm_tb;
     ready_watch = 0;
     drain(20000);
     check_counters();
+    spill_load_case();
+  endtask
+
+  // Spill load at line rate. Classes 4 and 5 spill, as each of their queues holds one cell, class 6 drops,
+  // as each of its queues holds one cell, and classes 2 and 3 stay on-chip. Port p sends half its packets to
+  // spilling queues 8p + 4 and 8(p + 1) + 5, four in ten to its on-chip queues 8p + 2 and 8p + 3, and one in
+  // ten to its dropping queue 8p + 6, and the egress requests the on-chip queues every cycle.
+  localparam int LOAD_STALL_CYCLES = 2500;
+  localparam int LOAD_SHORT_CYCLES = 3000;
+  int load_spilling[$];
+  int load_dropping[$];
+  int load_onchip[$];
+
+  function automatic void load_pattern(int port, ref int queues[$]);
+    int s4 = 8 * port + 4;
+    int s5 = 8 * ((port + 1) % NUM_PORTS) + 5;
+    int o2 = 8 * port + 2;
+    int o3 = 8 * port + 3;
+    int d6 = 8 * port + 6;
+    queues = '{s4, o2, s5, o3, s4, d6, s5, o2, s4, o3};
+  endfunction
+
+  // 37 lengths a port, a count prime to the pattern's 10, of 72 to 1,518 bytes, with short_share in ten
+  // of them 72 bytes
+  function automatic void load_lengths(int short_share, ref int lengths[$]);
+    lengths.delete();
+    for (int i = 0; i < 37; i++)
+      lengths.push_back(random32() % 10 < short_share ? 72 : random_range(72, 1518));
+  endfunction
+
+  function automatic void load_streams(int short_share);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int queues[$];
+      int lengths[$];
+      load_pattern(p, queues);
+      load_lengths(short_share, lengths);
+      stream_paced(p, queues, lengths, 100.0);
+    end
+  endfunction
+
+  task automatic plug_spill_load();
+    int plugs[$];
+    note("spill load: classes 4 and 5 spill and class 6 drops from one cell, and each of their queues takes one");
+    reg_write(reg_spill_floor(4), 0);
+    reg_write(reg_spill_floor(5), 0);
+    reg_write(reg_drop_floor(6), 0);
+    wait_cycles(settings_grace);
+    load_spilling.delete();
+    load_dropping.delete();
+    load_onchip.delete();
+    for (int q = 0; q < NUM_QUEUES; q++)
+      case (q % 8)
+        2, 3: load_onchip.push_back(q);
+        4, 5: load_spilling.push_back(q);
+        6: load_dropping.push_back(q);
+        default: ;
+      endcase
+    plugs = {load_spilling, load_dropping};
+    spill_allow(load_spilling);
+    fate_of(plugs, core_cycle, FATE_ANY);
+    foreach (plugs[i])
+      send(i % NUM_PORTS, plugs[i], 64);
+    wait_sources(1000);
+    wait_state(4, STATE_SPILL, 3 * SWEEP_CYCLES + 200);
+    wait_state(61, STATE_SPILL, 3 * SWEEP_CYCLES + 200);
+    wait_state(62, STATE_DROP, 3 * SWEEP_CYCLES + 200);
+    wait_cycles(SWEEP_CYCLES);
+    fate_of(load_spilling, core_cycle, FATE_OFFCHIP);
+    fate_of(load_dropping, core_cycle, FATE_DROP);
+  endtask
+
+  // Spill packets of the ports in [from_cycle, to_cycle): whole, cut short or missing, and in port order
+  function automatic void count_spill_packets(longint from_cycle, longint to_cycle, int ports, output int sent,
+                                              output int whole, output int cut, output int missing);
+    sent = 0;
+    whole = 0;
+    cut = 0;
+    missing = 0;
+    for (int p = 0; p < ports; p++) begin
+      longint last_finish = -1;
+      foreach (model.packets[p][i]) begin
+        qbm_packet packet = model.packets[p][i];
+        if (packet.start_cycle < from_cycle || packet.start_cycle >= to_cycle || !packet.closed ||
+            !model.spill_ok[packet.queue])
+          continue;
+        sent++;
+        if (!packet.seen) begin
+          missing++;
+          continue;
+        end
+        if (packet.path != PATH_SPILL)
+          continue;
+        if (packet.aborted)
+          cut++;
+        else
+          whole++;
+        if (packet.finish_cycle <= last_finish)
+          fail($sformatf("%s left the spill port before an earlier spill packet of its port",
+                         packet.name()));
+        last_finish = packet.finish_cycle;
+      end
+    end
+  endfunction
+
+  // Default SPILL_LOW, never written in this run. One port, then two, send 72-byte packets at 100 Gb/s into
+  // a spilling queue each and nothing else is sent: two ports offer 272 million cells a second against the
+  // 281 million of the spill port, so every packet spills whole.
+  task automatic default_spill_low_case();
+    int targets[2] = '{4, 13};
+    for (int ports = 1; ports <= 2; ports++) begin
+      longint from_cycle = core_cycle;
+      int sent;
+      int whole;
+      int cut;
+      int missing;
+      note($sformatf("default SPILL_LOW: %s at 100 Gb/s of 72-byte packets into spilling queues",
+                     count_of(ports, "port")));
+      for (int p = 0; p < ports; p++)
+        stream_paced(p, '{targets[p]}, '{72}, 100.0);
+      wait_cycles(700);
+      stop_streams();
+      wait_sources(400);
+      wait_cycles(100);
+      count_spill_packets(from_cycle, core_cycle, ports, sent, whole, cut, missing);
+      note($sformatf("default SPILL_LOW, %s: %0d packets sent, %0d spilled whole, %0d cut, %0d dropped",
+                     count_of(ports, "port"), sent, whole, cut, missing));
+      if (sent == 0 || whole != sent)
+        fail($sformatf("default SPILL_LOW, %s: only %0d of %0d packets spilled whole (%0d cut, %0d dropped)",
+                       count_of(ports, "port"), whole, sent, cut, missing));
+    end
+  endtask
+
+  // ready on every port over a stretch of the load, which must never fall
+  longint load_low_from [NUM_PORTS];
+
+  function automatic void load_watch_from();
+    for (int p = 0; p < NUM_PORTS; p++)
+      load_low_from[p] = ready_low[p];
+  endfunction
+
+  function automatic void load_watch_report(string label);
+    string counts = "";
+    longint total = 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      counts = {counts, $sformatf(" %0d", ready_low[p] - load_low_from[p])};
+      total += ready_low[p] - load_low_from[p];
+    end
+    note($sformatf("%s: clk_half cycles with portP_ready low, by port:%s", label, counts));
+    if (total > 0)
+      fail($sformatf("%s: portP_ready low in %0d watched clk_half cycles", label, total));
+  endfunction
+
+  task automatic stall_spill_load(string setting);
+    string label = $sformatf("stalled spill port, SPILL_LOW %s", setting);
+    note($sformatf("%s: spill_ready low for %0d clk_core cycles", label, LOAD_STALL_CYCLES));
+    load_watch_from();
+    wait_cycles(300);
+    spill_hold_from = $realtime;
+    spill_hold_to = $realtime + LOAD_STALL_CYCLES * period_ns;
+    wait_cycles(LOAD_STALL_CYCLES + 300);
+    load_watch_report(label);
+  endtask
+
+  task automatic spill_load_case();
+    longint from_cycle;
+    int sent;
+    int whole;
+    int cut;
+    int missing;
+    int free_aborts = last_free_aborts;
+    plug_spill_load();
+    default_spill_low_case();
+
+    note("spill load: every port at 100 Gb/s of 72 to 1,518 bytes, half to spilling queues, egress every cycle");
+    from_cycle = core_cycle;
+    ready_watch = 1;
+    egress(load_onchip);
+    load_streams(0);
+    stall_spill_load("0xD0 (reset value)");
+
+    reg_write(REG_SPILL_LOW, 32'hFF);
+    note("oversubscribed spill lanes: SPILL_LOW 0xFF, four in ten packets of 72 bytes, spill_ready high");
+    load_streams(4);
+    wait_cycles(settings_grace);
+    load_watch_from();
+    wait_cycles(LOAD_SHORT_CYCLES);
+    load_watch_report("oversubscribed spill lanes, SPILL_LOW 0xFF");
+
+    load_streams(0);
+    stall_spill_load("0xFF");
+    reg_write(REG_SPILL_LOW, 0);
+    wait_cycles(settings_grace);
+    stall_spill_load("0x00");
+    stop_streams();
+    wait_sources(4000);
+    ready_watch = 0;
+    reg_write(REG_SPILL_LOW, 32'hD0);
+    wait_cycles(400);
+    count_spill_packets(from_cycle, core_cycle, NUM_PORTS, sent, whole, cut, missing);
+    note($sformatf("spill load: %0d spill packets sent, %0d spilled whole, %0d cut short, %0d missing", sent, whole,
+                   cut, missing));
+    drain(20000);
+    check_counters();
+    if (last_free_aborts != free_aborts)
+      fail($sformatf("spill load: FREE_ABORTS rose by %0d, although every on-chip packet was kept",
+                     last_free_aborts - free_aborts));
   endtask
 
   // Run: reset_alone
@@ -2903,6 +3247,135 @@ module qbm_tb;
         return 0;
     return 1;
   endfunction
+
+  // A read cut by rst_apb_n, idle block. rst_apb_n falls 10 to 60 ns into the access phase of a
+  // QUEUE_STATUS read and stays low 2 pclk cycles, and the master drops psel and penable at the first pclk
+  // edge of the reset, as the APB bus is idle in reset. Sets completed if the read ended before the reset.
+  task automatic abandoned_read(logic [11:0] addr, realtime into, output bit completed);
+    realtime access_edge;
+    bit ready;
+    bit pin;
+    while (apb_busy)
+      @(posedge pclk);
+    apb_busy = 1;
+    @(posedge pclk);
+    #(PCLK_DRIVE);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = addr;
+    apb_pwdata = 0;
+    @(posedge pclk);
+    access_edge = $realtime;
+    #(PCLK_DRIVE);
+    apb_penable = 1;
+    completed = 0;
+    fork
+      begin
+        #(access_edge + into - $realtime);
+        rst_apb_n = 0;
+        repeat (2)
+          @(posedge pclk);
+        #(into - PCLK_PERIOD * $floor(into / PCLK_PERIOD));
+        rst_apb_n = 1;
+        apb_release_time = $realtime;
+      end
+      begin
+        forever begin
+          #(PCLK_SAMPLE - PCLK_DRIVE);
+          ready = apb_pready;
+          @(posedge pclk);
+          pin = rst_apb_n;
+          #(PCLK_DRIVE);
+          if (!pin)
+            break;
+          if (ready) begin
+            completed = 1;
+            break;
+          end
+        end
+        apb_psel = 0;
+        apb_penable = 0;
+        apb_free_at = $realtime;
+      end
+    join
+    apb_busy = 0;
+  endtask
+
+  // A FREE_COUNT read set up 1.5 to 17.5 ns after rst_apb_n rises, in its first or second pclk cycle,
+  // follows the cut read. It completes normally, after wait states at most, with 376 to 384 free cells, and never
+  // with the late answer of the cut read.
+  task automatic apb_reset_read_case();
+    realtime offsets[4] = '{3.5, 5.5, 7.5, 9.5};
+    int trials = 24;
+    int early = 0;
+    logic [31:0] value;
+    bit ok;
+    note("read after rst_apb_n: a QUEUE_STATUS read cut by rst_apb_n, then a FREE_COUNT read 0 to 20 ns after it");
+    egress_pause();
+    wait_responses(200);
+    for (int i = 0; i < trials; i++) begin
+      realtime into = 10.0 * (1 + i % 5) + offsets[(i / 4) % 4];
+      int setup_edge = 1 + (i / 2) % 2;
+      realtime setup_at;
+      bit completed;
+      // an extra read in every other trial leaves the read handshake in either phase
+      if (i % 2 == 1)
+        core_value(reg_queue_status(48), value);
+      abandoned_read(reg_queue_status(40 + i % 8), into, completed);
+      early += completed;
+      setup_at = next_pclk_edge($realtime + 0.001) + PCLK_PERIOD * (setup_edge - 1) + PCLK_DRIVE;
+      repeat (setup_edge - 1)
+        @(posedge pclk);
+      core_read(REG_FREE_COUNT, value, ok);
+      if (!ok || !idle_free_count(value))
+        fail($sformatf("read after rst_apb_n: QUEUE_STATUS cut %0.1f ns into its access phase, FREE_COUNT set up %0.1f ns after the rise returned %0d, pslverr %0d",
+                       into, setup_at - apb_release_time, value, !ok));
+      repeat (random_range(1, 4))
+        @(posedge pclk);
+    end
+    note($sformatf("read after rst_apb_n: %0d trials, the QUEUE_STATUS read ended before the reset in %0d", trials,
+                   early));
+    if (early == trials)
+      fail("read after rst_apb_n: no QUEUE_STATUS read was cut by the reset");
+  endtask
+
+  // Settings snapshot across a short core reset and rst_apb_n. BUF_LOW 1023 is written and rst_core_n falls
+  // for 4 clk_core cycles 0 to 390 ns after the write, offsets over nearly two sweeps. A sweep and 8 pclk cycles
+  // after the release admission must drop on-chip packets. rst_apb_n then returns BUF_LOW to 0x40, and a
+  // sweep and 8 pclk cycles later admission must keep them again.
+  task automatic snapshot_reset_case();
+    int queue = 10;
+    int dropped;
+    logic [31:0] value;
+    note("settings snapshot: BUF_LOW 1023 and rst_core_n after it, then rst_apb_n");
+    fate_of('{queue}, core_cycle, FATE_ANY);
+    for (int k = 0; k < 7; k++) begin
+      realtime after_write = 65.0 * k;
+      reg_write(REG_BUF_LOW, 1023);
+      #(after_write);
+      core_reset_pulse(4, random_fraction());
+      wait_release(100);
+      wait_cycles(settings_grace);
+      for (int i = 0; i < 4; i++)
+        send(0, queue, 20);
+      wait_sources(400);
+      core_value(reg_drop_packets(0, queue), value);
+      dropped = value;
+      if (dropped != 4)
+        fail($sformatf("settings snapshot: rst_core_n %0.0f ns after writing BUF_LOW 1023, %0d of 4 packets dropped",
+                       after_write, dropped));
+      apb_reset_pulse(2, 5.0);
+      wait_cycles(settings_grace);
+      for (int i = 0; i < 4; i++)
+        send(0, queue, 20);
+      wait_sources(400);
+      core_value(reg_drop_packets(0, queue), value);
+      if (value != dropped)
+        fail($sformatf("settings snapshot: rst_apb_n after BUF_LOW 1023 (rst_core_n %0.0f ns after the write), %0d of 4 packets dropped",
+                       after_write, value - dropped));
+    end
+  endtask
 
   task automatic run_reset_alone();
     int queues[$];
@@ -3004,7 +3477,7 @@ module qbm_tb;
       fail("read of ID completed during rst_apb_n");
     expect_reg(REG_BUF_LOW, 32'h40);
     expect_reg(REG_CONTROL, 3);
-    expect_reg(REG_SPILL_LOW, 32'h48);
+    expect_reg(REG_SPILL_LOW, 32'hD0);
 
     note("rst_apb_n again, then a write in the first pclk cycle after it");
     apb_reset_pulse(2, 6.0);
@@ -3023,6 +3496,8 @@ module qbm_tb;
     if (must_drop == 0)
       fail("no packet was sent while BUF_LOW 1023 was in use");
     check_counters();
+    apb_reset_read_case();
+    snapshot_reset_case();
   endtask
 
   // Run: reset_min
@@ -3064,6 +3539,157 @@ module qbm_tb;
     core_read(REG_FREE_COUNT, value, ok);
     if (!ok || value > NUM_CELLS)
       fail($sformatf("core read after the reset returned %0d, pslverr %0d", value, !ok));
+  endtask
+
+  // Core reads across the settling of a core reset, idle block. One or two QUEUE_STATUS reads leave the
+  // read handshake in either phase, rst_core_n is low for 4.0 ns (the minimum of 4 clk_core cycles), 200 ns
+  // or 1,000 ns, and a FREE_COUNT read has its setup phase 0 to 30 ns after rst_core_n rises. That read
+  // overlaps the time up to 3 pclk cycles after the release edge, so it ends with pslverr or with a count
+  // held after the release, 376 to 384 free cells. A second read after that time completes normally with
+  // such a count. Neither may take the late answer of an earlier read.
+  int rise_read_errors = 0;
+  int rise_read_values = 0;
+
+  function automatic bit idle_free_count(logic [31:0] value);
+    return value >= NUM_CELLS - NUM_PORTS && value <= NUM_CELLS;
+  endfunction
+
+  task automatic read_after_rise_trial(int status_reads, realtime low, realtime setup_after);
+    logic [31:0] value;
+    bit ok;
+    realtime setup_at;
+    realtime rise_at;
+    realtime assert_at;
+    string label;
+    for (int i = 0; i < status_reads; i++)
+      core_value(reg_queue_status(40 + i), value);
+    setup_at = next_pclk_edge($realtime + low + setup_after + 8.0) + PCLK_DRIVE;
+    rise_at = clear_of_core_edges(setup_at - setup_after);
+    assert_at = clear_of_core_edges(rise_at - low);
+    label = $sformatf("%s of QUEUE_STATUS, rst_core_n low %0.1f ns, FREE_COUNT setup %0.1f ns after the rise",
+                      count_of(status_reads, "read"), rise_at - assert_at, setup_at - rise_at);
+    fork
+      begin
+        #(assert_at - $realtime);
+        assert_core_reset();
+        #(rise_at - $realtime);
+        release_core_reset();
+      end
+      begin
+        // inside the pclk cycle before the setup phase, which apb_access starts at the next edge
+        #(setup_at - PCLK_DRIVE - 5.0 - $realtime);
+        core_read(REG_FREE_COUNT, value, ok);
+      end
+    join
+    if (ok)
+      rise_read_values++;
+    else
+      rise_read_errors++;
+    if (ok && !idle_free_count(value))
+      fail($sformatf("read after rise: %s: FREE_COUNT returned %0d without pslverr", label, value));
+    wait_release(100);
+    if ($realtime < core_read_ok_after)
+      #(core_read_ok_after - $realtime);
+    core_read(REG_FREE_COUNT, value, ok);
+    if (!ok || !idle_free_count(value))
+      fail($sformatf("read after rise: %s: the next FREE_COUNT read returned %0d, pslverr %0d", label, value, !ok));
+  endtask
+
+  task automatic read_after_rise_case();
+    realtime lows[3] = '{4.0, 200.0, 1000.0};
+    int steps[3] = '{7, 3, 1};
+    logic [31:0] value;
+    bit ok;
+    note("read after rise: QUEUE_STATUS reads, rst_core_n, and a FREE_COUNT read set up 0 to 30 ns after its rise");
+    egress_pause();
+    wait_responses(200);
+    core_read(REG_FREE_COUNT, value, ok);
+    if (!ok || !idle_free_count(value))
+      fail($sformatf("read after rise: idle FREE_COUNT reads %0d, pslverr %0d", value, !ok));
+    foreach (lows[l])
+      for (int reads = 1; reads <= 2; reads++)
+        for (int k = 0; k < steps[l]; k++)
+          read_after_rise_trial(reads, lows[l], 30.0 * (k + 0.5 * (reads - 1)) / steps[l]);
+    note($sformatf("read after rise: the first read ended with pslverr %0d times and with a count %0d times",
+                   rise_read_errors, rise_read_values));
+  endtask
+
+  // Core reads that a core reset cuts. Cells are stored before each reset, so that FREE_COUNT reads fewer
+  // than 376 before it and 376 to 384 after it. rst_core_n falls 2 to 57 ns after the setup phase of a
+  // FREE_COUNT read, clear of the pclk edges, and stays low 4 to 12 clk_core cycles. A read that the reset
+  // overlaps ends with pslverr or with a count held after the release, never with the count from before
+  // the reset. The one exception is a read that completes at the first pclk edge after the assertion: its
+  // pready was raised at the edge before, with the answer already there, and no pclk register can take it
+  // back, so it may return the count from before the reset.
+  int cut_read_errors = 0;
+  int cut_read_values = 0;
+  int cut_read_before = 0;
+  int cut_read_answered = 0;
+
+  task automatic cut_read_trial(realtime into, int cycles);
+    logic [31:0] stored_count;
+    logic [31:0] value;
+    bit ok;
+    realtime setup_at;
+    realtime assert_at;
+    realtime done_at;
+    realtime first_edge;
+    string label;
+    for (int p = 0; p < 4; p++)
+      send(p, 8 + p, 1024);
+    wait_sources(400);
+    wait_cycles(60);
+    core_value(REG_FREE_COUNT, stored_count);
+    if (idle_free_count(stored_count))
+      fail($sformatf("cut read: FREE_COUNT reads %0d with 16 cells stored", stored_count));
+    setup_at = next_pclk_edge($realtime + 8.0) + PCLK_DRIVE;
+    assert_at = clear_of_core_edges(setup_at + into);
+    label = $sformatf("rst_core_n %0.1f ns after the setup phase for %0d cycles", assert_at - setup_at, cycles);
+    fork
+      begin
+        #(assert_at - $realtime);
+        assert_core_reset();
+        first_edge = next_pclk_edge($realtime);
+        #(cycles * period_ns);
+        release_core_reset();
+      end
+      begin
+        #(setup_at - PCLK_DRIVE - 5.0 - $realtime);
+        core_read(REG_FREE_COUNT, value, ok);
+        done_at = $realtime - PCLK_DRIVE;
+      end
+    join
+    if (done_at < assert_at)
+      cut_read_before++;
+    else if (ok && done_at < first_edge + 0.01 && value == stored_count)
+      cut_read_answered++;
+    else if (!ok)
+      cut_read_errors++;
+    else begin
+      cut_read_values++;
+      if (!idle_free_count(value))
+        fail($sformatf("cut read: %s: FREE_COUNT returned %0d without pslverr %0.1f ns after the assertion (%0d before the reset)",
+                       label, value, done_at - assert_at, stored_count));
+    end
+    wait_release(100);
+    if ($realtime < core_read_ok_after)
+      #(core_read_ok_after - $realtime);
+    core_read(REG_FREE_COUNT, value, ok);
+    if (!ok || !idle_free_count(value))
+      fail($sformatf("cut read: %s: the next FREE_COUNT read returned %0d, pslverr %0d", label, value, !ok));
+  endtask
+
+  task automatic cut_read_case();
+    int trials = 12;
+    note("cut read: cells stored, then rst_core_n 0 to 60 ns into a FREE_COUNT read for 4 to 12 cycles");
+    egress_pause();
+    wait_responses(200);
+    for (int p = 0; p < 4; p++)
+      rate_gbps[p] = 0.0;
+    for (int i = 0; i < trials; i++)
+      cut_read_trial(2.0 + 5.0 * i, 4 + 4 * (i % 3));
+    note($sformatf("cut read: %0d reads ended before the reset, %0d at its first pclk edge with the count from before, %0d with pslverr, %0d later without pslverr",
+                   cut_read_before, cut_read_answered, cut_read_errors, cut_read_values));
   endtask
 
   task automatic run_reset_min();
@@ -3140,6 +3766,8 @@ module qbm_tb;
     stop_streams();
     drain(10000);
     check_counters();
+    read_after_rise_case();
+    cut_read_case();
   endtask
 
   // Run: reset_phase
@@ -3389,8 +4017,7 @@ module qbm_tb;
     check_settings_copy();
   endtask
 
-  // Run: spill_stall, the stall rounds of spill with ready watched, kept out of the listed runs because
-  // ready falls on the RTL in every port that stalls
+  // Run: spill_stall, the stall rounds of spill alone, unlisted since spill runs them too
   task automatic run_spill_stall();
     note("class 1 spills once a queue holds a cell");
     reg_write(reg_spill_floor(1), 0);
@@ -3399,7 +4026,7 @@ module qbm_tb;
     fate_of(class1, 0, FATE_ANY);
     egress_pause();
     plug_spill_queues();
-    stalled_buffer_rounds();
+    stalled_spill_rounds();
     reg_write(reg_spill_floor(1), 16'hFFFF);
     drain(20000);
     check_counters();
