@@ -173,8 +173,8 @@ $(PORT_BUILD)/9_route.odb $(PORT_BUILD)/9_route.spef &: $(PORT_BUILD)/8_groute.o
 	$(call run_stage,qbm_port,detailed_route)
 
 # The timing ECO repairs the global route's database with the parasitics of
-# the last detailed route and routes the partition again, in one round, or
-# two, the default. A round that changes nothing keeps the last route.
+# the last detailed route and routes the partition again, in one to three
+# rounds, two by default. A round that changes nothing keeps the last route.
 # Each round's router run took 50 to 90 minutes at 8 threads.
 ECO_ROUNDS ?= 2
 
@@ -183,6 +183,9 @@ $(PORT_BUILD)/9_1_eco.odb $(PORT_BUILD)/9_1_eco.spef &: $(PORT_BUILD)/9_route.od
 
 $(PORT_BUILD)/9_2_eco.odb $(PORT_BUILD)/9_2_eco.spef &: $(PORT_BUILD)/9_1_eco.odb $(PORT_BUILD)/9_1_eco.spef $(call stamp,eco-port)
 	$(call run_stage,qbm_port,eco,ECO_ROUND=2,_2)
+
+$(PORT_BUILD)/9_3_eco.odb $(PORT_BUILD)/9_3_eco.spef &: $(PORT_BUILD)/9_2_eco.odb $(PORT_BUILD)/9_2_eco.spef $(call stamp,eco-port)
+	$(call run_stage,qbm_port,eco,ECO_ROUND=3,_3)
 
 $(PORT_BUILD)/10_antenna.odb: $(PORT_BUILD)/9_$(ECO_ROUNDS)_eco.odb $(call stamp,antenna-port)
 	$(call run_stage,qbm_port,antenna,ECO_ROUNDS=$(ECO_ROUNDS))
