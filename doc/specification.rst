@@ -1073,7 +1073,10 @@ has not been run yet.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c7f56df, the RTL of the top placement
-place-top-24 and of the partition routes that follow it. A later change to
-``rtl/`` must have a reason from a timing or sign-off report, a design review
-finding or a failing test, and its commit message names that reason.
+The RTL was frozen at commit c7f56df, the RTL of the top placement
+place-top-24 and of the partition routes that follow it. Two faults found
+by directed runs at the pins (design review, M6 and M7) changed the top's
+RTL since, in the spill path and in the APB handshakes. The partition's RTL
+is unchanged since c7f56df. A later change to ``rtl/`` must have a reason
+from a timing or sign-off report, a design review finding or a failing
+test, and its commit message names that reason.
