@@ -175,3 +175,10 @@ place-top-32,quillwort_bm,placement,769c5f8+wip,-167.3,-8567.0,,,,35592.3,225948
 groute-top-11,quillwort_bm,global route,769c5f8+wip,-813.6,-364518.5,-236.6,14913,,,,place-top-32 on early views; 14328 hold buffers; north band clk_qtr groups 661 to 687 ps; clock report clk_core max 772.9 clk_qtr max 717.2 related 136.3 ps; overflow in the south band under the west bank pair on spill nets; fence settings not kept
 route-port-11,qbm_port,second ECO round to GDS and views,3b4c5bd,-0.4,-0.4,7.3,0,0,5479.1,35935,make views-port ECO_ROUNDS=2 on route-port-10: repair with its routed parasitics at a 25 ps margin (55 cells; +16.9 ps estimated) then a new route from the guides to iteration 15 with 0 markers (1 h 24 min); sign-off slack check alone -0.3 ps on 1 endpoint (rst_core_n into a u_admission clock gate enable); electrical pass
 signoff-port-8,qbm_port,signoff,3b4c5bd,-0.3,-0.3,7.3,,0,5479.1,35935,whole run -j 7 --record on route-port-11: SIGNOFF OPEN; 25 checks pass; open slack -0.3 ps (1 endpoint rst_core_n into a u_admission clock gate enable); gatesim 24 of 24; mutants 93.3% and 95%; IR 0.28% and 0.34%; power 2.835 mW; 1 h 10 min
+route-port-12,qbm_port,final,86ae853,-0.4,-0.4,7.3,,0,5479.1,35935,rebuild from an empty build folder at 8 threads with two ECO rounds; every figure equals route-port-11; 3 h 43 min
+synth-top-11,quillwort_bm,synthesis,aa70806,,,,,,27710.5,180874,the mended RTL (spill word set aside; three half buffers a lane; APB handshakes across the resets); u_ingress 67279 u_spill 12025
+place-top-33,quillwort_bm,placement,aa70806,-48.2,-4420.9,,,,38005.3,239024,synth-top-11 at the committed settings at 4 threads; utilization 68.7%
+groute-top-12,quillwort_bm,global route,aa70806,-160.2,-3168.8,-151.1,0,,,,place-top-33 through tree repair and global route at 4 threads on early views of route-port-12; 8108 hold buffers; repair check -382.8 ps; balance step latest expected group south_qtr_2 918.5 ps
+bench-21,quillwort_bm,RTL bench,ac11269,,,,,,,,the mended RTL and the new bench in a clean clone (make ci); 12 of 12 in 44.7 s of walltime beside an 8-thread router run; reset_alone 67135 cycles; spill 53232; cells_per_cycle 0.9998; port_gbps 133.14; spill_stall passes
+mutants-20,quillwort_bm,mutants,ac11269,,,,,,,,signoff --only mutants in make ci on the bench of bench-21: 29 of 30 and 19 of 20 control caught; survivors 24 (proved by proofs-1) and 98 (qbm_port_buffer.sv:141 in u_port2; the bench reaches the port's own cut only on port 0); 1468 s
+mutants-21,qbm_port,mutants,ac11269,,,,,,,,signoff --only mutants in make ci on the bench of bench-21: 28 of 30 and 18 of 20 control caught; survivors 7 25 93 (proved by proofs-1) and 96 (qbm_port_buffer.sv:122 write stuck at 1 in the byte count; shows only with the buffer full); 1077 s

@@ -22,30 +22,35 @@ what is seen at the pins and registers is in doc/interface.rst.
 ## Targets and results
 
 The design is not signed off. Figures come from the runs named, recorded in
-runs/, at the commits that runs/runs.csv gives. The RTL is frozen at commit
-c7f56df (doc/specification.rst, RTL freeze). The bench figures are those of
-commit dc0b095 (bench-20, mutants-16 and mutants-19), except where a row
-names an earlier run. The partition's figures come from route-port-11 and
-its whole sign-off run signoff-port-8. runs/signoff.csv is written by `signoff run --record`, which
+runs/, at the commits that runs/runs.csv gives. The RTL was frozen at
+commit c7f56df. The top's RTL has changed since for two faults, the spill
+path's flow control and the APB handshakes across the resets
+(doc/design_review.rst, M6 and M7), and the partition's has not
+(doc/specification.rst, RTL freeze). The bench and mutant figures are those
+of bench-21, mutants-20 and mutants-21 on that RTL, except where a row names
+an earlier run. The partition's layout figures come from route-port-11 and
+its whole sign-off run signoff-port-8, rebuilt identically this time as
+route-port-12. runs/signoff.csv is written by `signoff run --record`, which
 later runs compare with.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels | partition, whole run on route-port-11: SIGNOFF OPEN, 25 checks pass (routing, LVS and DRC clean, gatesim 24 of 24), slack -0.3 ps on one endpoint open and pending; top, whole run on route-top-8: bench, coverage, mutants, gatesim, equiv and rtl pass, structure, slack and electrical fail, the rest not finished at this record | signoff-port-8, signoff-top-1 |
-| bench runs | 12 of 12 pass, under 40 s | 12 of 12, 29.7 s beside other jobs (18.8 s alone on the bench of bench-14) | bench-20, bench-17 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 100% | mutants-19 |
-| mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 95% | mutants-16 |
+| bench runs | 12 of 12 pass, under 40 s | 12 of 12, 44.7 s beside an 8-thread router run (20.1 s in an earlier build of the same bench beside lighter jobs; 18.8 s alone on the bench of bench-14) | bench-21, bench-14 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 95% | mutants-20 |
+| mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 90% | mutants-21 |
 | RTL coverage, lines and branches | 90% | top 99.85%, 99.45% and partition 99.57%, 98.89% | coverage-top-4, coverage-port-5 |
 | `cells_per_cycle` | at least 1.0 | 0.9998 in the 4,096-cycle window | bench-14 |
 | `port_gbps` | at least 100 | 133.14 | bench-14 |
 | line rate, paced sources, 72 to 9,216 bytes | ready never falls | never falls | bench-10, line_rate and line_rate_long |
-| ready while the spill port stalls | ready never falls | falls for about 2,550 clk_half cycles | bench-10, spill_stall |
+| ready while the spill port stalls or is oversubscribed | ready never falls | never falls: `spill_ready` low for 2,500 clk_core cycles at `SPILL_LOW` 0xD0, 0xFF and 0x00, and about 400 Gb/s offered to the spill port | bench-21, line_rate and spill |
+| spill within the spill port's capacity, default `SPILL_LOW` | spilled whole | one and two ports of 72-byte packets at line rate: every packet spilled whole | bench-21, line_rate |
 | first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-14 |
 | partition cells | 21,000 planned, 63,000 size bar | 31,201 synthesized; 35,935 routed | synth-port-2, route-port-11 |
-| top cells | 19,000 planned, 57,000 size bar | 170,900 | synth-top-10 |
+| top cells | 19,000 planned, 57,000 size bar | 180,874 synthesized, 239,024 placed | synth-top-11, place-top-33 |
 | partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +4.5 ps placed; with the trees of cts-port-10, -45.1 ps routed before the ECO, -8.6 ps after its first round (sign-off -10.0 ps, 6 endpoints) and -0.4 ps after its second (sign-off's slack check alone: -0.3 ps, 1 endpoint) | route-port-6, route-port-10, signoff-port-7, route-port-11 |
 | partition utilization | 58% | 56.1% routed (final stage); 58.3% on route-port-4 by `make targets-port` | route-port-10, route-port-4 |
-| top setup at placement, SS | within 5% of 889 ps (-44.4 ps) | -33.0 ps on the 30 um channels (-20.2 ps on place-top-24) | place-top-26 |
+| top setup at placement, SS | within 5% of 889 ps (-44.4 ps) | -48.2 ps on the current RTL; -33.0 ps on the 30 um channels with the RTL of c7f56df (-20.2 ps on place-top-24) | place-top-33, place-top-26 |
 | channels between partitions | at most 10 um | 9.984 um, on the M4 track grid | place-top-18 |
 | SLVT share | at most 35% of cells | top 13.4% on its routed database (19.5% placed); the partition uses none | route-top-8 (`make targets-top`), checks-1, route-port-4 |
 | scan shift through every chain | no bit wrong | 0 wrong: 5 partition chains on the routed netlist, 72 top chains at placement | checks-3, checks-1 |
@@ -55,7 +60,8 @@ later runs compare with.
 
 ## What is closed and what is open
 
-Closed: the RTL of every unit at full size, frozen at c7f56df, the
+Closed: the RTL of every unit at full size, with the spill path's flow
+control and the APB handshakes across the resets mended (M6, M7), the
 specification and interface
 document, the reference model and the self-checking testbench, the model
 checks of the link pipeline and the epoch rule (`make model`), mutants above
@@ -69,9 +75,22 @@ project's four-state, scan shift and target scripts. `NUM_BANKS` is set to 12 (d
 
 Open, each listed in signoff/pending or in doc/design_review.rst:
 
-- `portP_ready` falls while the spill port stalls (`spill_stall`, not a
-  listed run).
-- The top is 170,900 cells against its size bar of 57,000, mostly flops
+- The top's layout is older than its RTL. route-top-8 and signoff-top-1
+  below used the RTL of c7f56df. The current RTL is placed and globally
+  routed on early partition views (place-top-33, groute-top-12: no overflow,
+  -160.2 ps setup at SS, 8,108 hold buffers) and not yet routed. The
+  partition's layout is unchanged, and its sign-off function checks (bench
+  and mutants) pass with the current top RTL in its bench (mutants-21); its
+  coverage and gate-level runs were not run again.
+- Weaknesses of the new tests, found by reasoning and by the testbench's own
+  altered copies: no run stops `pclk` during a core reset, so a bridge that
+  served a request without first seeing the two toggles equal would pass the
+  bench; a top that never kept shedding new spill packets after a cut, and
+  shed them only under credit pressure, would pass it too; the port's own
+  spill cut is reached only in the `spill` run, on 10 of port 0's 16 buffer
+  entries. An `rst_apb_n` asserted right at a `pclk` edge can leave the
+  settings snapshot with a mix of old and reset bits for one sweep.
+- The top is 180,874 cells against its size bar of 57,000, mostly flops
   with their inverters and the write slots beside the banks
   (doc/specification.rst, cell counts).
 - The partition's setup at SS: -0.3 ps on one endpoint by sign-off's
@@ -129,15 +148,21 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   of an older draw were never caught (runs/bench-4.rst). The partition's
   mutants and gate runs used the bench one change before the last (the
   drops of `reset_alone`).
-- The bench took 29.7 s against its limit of 40 s beside other jobs, and
-  the new stalled spill rounds add 2 to 3 s (runs/bench-6.rst).
+- The bench took 44.7 s of walltime beside an 8-thread router run
+  (bench-21), over the 40 s that sign-off asks for, though its check passed.
+  The new phases took it from 23.5 to 27.5 s on one machine at one time.
+- Mutant survivors new with the current bench: top 98 (the marking of the
+  port's own spill cut, in port 2, whose cut the bench never reaches) and
+  partition 96 (the buffer's byte count written with no beat to store,
+  which shows only with the buffer full); both need better tests
+  (runs/bench-21.rst).
 - Coverage misses `qbm_delay_estimator.sv:517` (the spill threshold from
   `SPILL_DELAY` above its floor) and the `packet_dead` release of
   `qbm_ingress_port.sv` (coverage-top-4).
 - The top's placed goal holds at 4 threads (place-top-24); at 6 threads
   the tail lookup, a scan output and the next table's address were beyond
-  it. The unlisted runs (`spill_stall`, `line_rate_long`) were not run on
-  c7f56df.
+  it. The unlisted run `line_rate_long` was not run on the current RTL;
+  `spill_stall` passes on it.
 
 ## Tools
 
@@ -155,7 +180,7 @@ and rumur for `make model`.
 | `make check-function`, `make check-function-port` | `signoff run` of lock, design and bench on each level |
 | `make prove-mutants` | the equivalence proofs of mutants that no output can show |
 | `make synth-port`, `make place-port` | the partition through synthesis or placement |
-| `make cts-port`, `make route-port`, `make eco-port`, `make final-port`, `make views-port` | the partition's tree, routing, post-route ECO (repair with the routed parasitics, then a new route from the guides; `ECO_ROUNDS`, 2 by default), final database and its LEF, Liberty (one session a corner), netlist and GDS |
+| `make cts-port`, `make route-port`, `make eco-port`, `make final-port`, `make views-port` | the partition's tree, routing, post-route ECO (repair with the routed parasitics, then a new route from the guides; `ECO_ROUNDS`, 2 by default, 3 for a third round), final database and its LEF, Liberty (one session a corner), netlist and GDS |
 | `make synth-top`, `make floorplan-top`, `make place-top` | the top through synthesis, floorplan or placement |
 | `make cts-top`, `make repair-top`, `make groute-top`, `make route-top`, `make final-top` | the top's tree, repair and routing stages (the detailed router stops after its second iteration, or after `ROUTE_END_ITERATION`); `PORT_VIEWS` names the folder of the partition's routed abstract, GDS and timing views, by default the partition's own final output |
 | `make clock-report-top` | insertion and skew per clock domain on the top's tree |
