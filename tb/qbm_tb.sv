@@ -2362,44 +2362,43 @@ module qbm_tb;
     wait_cycles(settings_grace);
   endtask
 
-  // Every port bursts long on-chip packets above line rate while the egress streams their full cells, so
-  // the top takes on-chip words slower than they arrive and the port buffers fill, as the interface allows
-  // from 2,048 bytes. Port 0 sends back to back and follows each long packet with a spill packet, which
-  // starts behind the full buffer and is cut there at its newest buffered beat. The top may cut the same
-  // packet again at the word it sets aside, and the packet then counts once.
+  // Every port bursts long on-chip packets back to back while the egress streams their full cells, so the
+  // top takes on-chip words slower than they arrive and the port buffers fill, as the interface allows from
+  // 2,048 bytes. Each port follows every long packet with a spill packet of its own, which starts behind the
+  // full buffer and is cut there at its newest buffered beat. The top may cut the same packet again at the
+  // word it sets aside, and the packet then counts once.
   localparam int BURST_CYCLES = 3000;
+  localparam int BURST_BEAT_CUTS = 2;
   int burst_lengths[$] = '{2048, 96, 2080, 256, 2112, 160, 2048, 512, 2144, 64};
 
   task automatic burst_spill_cuts();
     int queues[$];
-    int port0_queues[$];
     int cycles = BURST_CYCLES;
     longint from_cycle;
     logic [31:0] value;
-    int truncations;
-    int drops;
+    int truncations [NUM_PORTS];
+    int drops [NUM_PORTS];
     int free = 0;
-    int at_beat = 0;
-    int sent;
-    int whole;
-    int cut;
-    int missing;
+    string counts = "";
     void'($value$plusargs("burst_cycles=%d", cycles));
     void'(queue_list(0, NUM_PORTS, 8, queues));
     fate_of(queues, core_cycle, FATE_ANY);
-    foreach (burst_lengths[i])
-      port0_queues.push_back(i % 2 == 0 ? queues[0] : class1[0]);
-    core_value(reg_port(0, 'h0C), value);
-    truncations = value;
-    core_value(reg_drop_packets(0, class1[0]), value);
-    drops = value;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      core_value(reg_port(p, 'h0C), value);
+      truncations[p] = value;
+      core_value(reg_drop_packets(p, class1[p]), value);
+      drops[p] = value;
+    end
 
-    note("spill behind full port buffers: every port bursts 2,048-byte packets into class 0, port 0 back to back");
+    note("spill behind full port buffers: every port bursts 2,048-byte packets into class 0 back to back");
     egress(queues);
     from_cycle = core_cycle;
-    stream(0, port0_queues, burst_lengths, 0.0);
-    for (int p = 1; p < NUM_PORTS; p++)
-      stream(p, '{queues[p]}, '{2048}, 100.0);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int port_queues[$];
+      foreach (burst_lengths[i])
+        port_queues.push_back(i % 2 == 0 ? queues[p] : class1[p]);
+      stream(p, port_queues, burst_lengths, 0.0);
+    end
     wait_cycles(cycles);
     stop_streams();
     wait_sources(4000);
@@ -2414,27 +2413,36 @@ module qbm_tb;
     egress_pause();
     wait_responses(200);
 
-    // Count the cuts once each, and those at a beat. The top cuts only at a word that opens a half, 16
-    // bytes past a beat, so a prefix that ends on a beat was cut by the port.
-    count_spill_packets(from_cycle, core_cycle, 1, sent, whole, cut, missing);
-    foreach (model.packets[0][i]) begin
-      qbm_packet packet = model.packets[0][i];
-      if (packet.start_cycle >= from_cycle && packet.seen && packet.path == PATH_SPILL && packet.aborted &&
-          packet.delivered % 32 == 0)
-        at_beat++;
+    // Count each port's cuts once, and those at a beat. The top cuts only at a word that opens a half, 16
+    // bytes past a beat, so a prefix that ends on a beat was cut by the port's own buffer.
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int sent;
+      int whole;
+      int cut;
+      int missing;
+      int truncated;
+      int dropped;
+      int at_beat = 0;
+      count_port_spill_packets(p, from_cycle, core_cycle, sent, whole, cut, missing);
+      foreach (model.packets[p][i]) begin
+        qbm_packet packet = model.packets[p][i];
+        if (packet.start_cycle >= from_cycle && packet.seen && packet.path == PATH_SPILL && packet.aborted &&
+            packet.delivered % 32 == 0)
+          at_beat++;
+      end
+      core_value(reg_port(p, 'h0C), value);
+      truncated = value - truncations[p];
+      core_value(reg_drop_packets(p, class1[p]), value);
+      dropped = value - drops[p];
+      if (truncated != cut + missing - dropped)
+        fail($sformatf("spill behind full port buffers: port %0d SPILL_TRUNCATIONS +%0d for %0d cut, %0d missing, %0d dropped",
+                       p, truncated, cut, missing, dropped));
+      if (at_beat < BURST_BEAT_CUTS)
+        fail($sformatf("spill behind full port buffers: port %0d ends only %0d of %0d cut spill packets on a beat", p,
+                       at_beat, cut));
+      counts = {counts, $sformatf(" %0d/%0d/%0d/%0d/%0d", sent, whole, cut, missing, at_beat)};
     end
-    core_value(reg_port(0, 'h0C), value);
-    truncations = value - truncations;
-    core_value(reg_drop_packets(0, class1[0]), value);
-    drops = value - drops;
-    note($sformatf("spill behind full port buffers: port 0 sent %0d spill packets, %0d whole, %0d cut, %0d missing",
-                   sent, whole, cut, missing));
-    note($sformatf("spill behind full port buffers: %0d cuts on a beat", at_beat));
-    if (truncations != cut + missing - drops)
-      fail($sformatf("spill behind full port buffers: SPILL_TRUNCATIONS +%0d for %0d cut, %0d missing, %0d dropped",
-                     truncations, cut, missing, drops));
-    if (at_beat < 4)
-      fail($sformatf("spill behind full port buffers: only %0d of %0d cut spill packets end on a beat", at_beat, cut));
+    note($sformatf("spill behind full port buffers: sent, whole, cut, missing and cut on a beat by port:%s", counts));
   endtask
 
   task automatic run_spill();
@@ -3103,7 +3111,37 @@ module qbm_tb;
     fate_of(load_dropping, core_cycle, FATE_DROP);
   endtask
 
-  // Spill packets of the ports in [from_cycle, to_cycle): whole, cut short or missing, and in port order
+  // Spill packets of one port in [from_cycle, to_cycle): whole, cut short or missing, and in order
+  function automatic void count_port_spill_packets(int port, longint from_cycle, longint to_cycle, output int sent,
+                                                   output int whole, output int cut, output int missing);
+    longint last_finish = -1;
+    sent = 0;
+    whole = 0;
+    cut = 0;
+    missing = 0;
+    foreach (model.packets[port][i]) begin
+      qbm_packet packet = model.packets[port][i];
+      if (packet.start_cycle < from_cycle || packet.start_cycle >= to_cycle || !packet.closed ||
+          !model.spill_ok[packet.queue])
+        continue;
+      sent++;
+      if (!packet.seen) begin
+        missing++;
+        continue;
+      end
+      if (packet.path != PATH_SPILL)
+        continue;
+      if (packet.aborted)
+        cut++;
+      else
+        whole++;
+      if (packet.finish_cycle <= last_finish)
+        fail($sformatf("%s left the spill port before an earlier spill packet of its port", packet.name()));
+      last_finish = packet.finish_cycle;
+    end
+  endfunction
+
+  // Spill packets of the ports below ports, summed
   function automatic void count_spill_packets(longint from_cycle, longint to_cycle, int ports, output int sent,
                                               output int whole, output int cut, output int missing);
     sent = 0;
@@ -3111,28 +3149,15 @@ module qbm_tb;
     cut = 0;
     missing = 0;
     for (int p = 0; p < ports; p++) begin
-      longint last_finish = -1;
-      foreach (model.packets[p][i]) begin
-        qbm_packet packet = model.packets[p][i];
-        if (packet.start_cycle < from_cycle || packet.start_cycle >= to_cycle || !packet.closed ||
-            !model.spill_ok[packet.queue])
-          continue;
-        sent++;
-        if (!packet.seen) begin
-          missing++;
-          continue;
-        end
-        if (packet.path != PATH_SPILL)
-          continue;
-        if (packet.aborted)
-          cut++;
-        else
-          whole++;
-        if (packet.finish_cycle <= last_finish)
-          fail($sformatf("%s left the spill port before an earlier spill packet of its port",
-                         packet.name()));
-        last_finish = packet.finish_cycle;
-      end
+      int port_sent;
+      int port_whole;
+      int port_cut;
+      int port_missing;
+      count_port_spill_packets(p, from_cycle, to_cycle, port_sent, port_whole, port_cut, port_missing);
+      sent += port_sent;
+      whole += port_whole;
+      cut += port_cut;
+      missing += port_missing;
     end
   endfunction
 
