@@ -182,3 +182,4 @@ groute-top-12,quillwort_bm,global route,aa70806,-160.2,-3168.8,-151.1,0,,,,place
 bench-21,quillwort_bm,RTL bench,ac11269,,,,,,,,the mended RTL and the new bench in a clean clone (make ci); 12 of 12 in 44.7 s of walltime beside an 8-thread router run; reset_alone 67135 cycles; spill 53232; cells_per_cycle 0.9998; port_gbps 133.14; spill_stall passes
 mutants-20,quillwort_bm,mutants,ac11269,,,,,,,,signoff --only mutants in make ci on the bench of bench-21: 29 of 30 and 19 of 20 control caught; survivors 24 (proved by proofs-1) and 98 (qbm_port_buffer.sv:141 in u_port2; the bench reaches the port's own cut only on port 0); 1468 s
 mutants-21,qbm_port,mutants,ac11269,,,,,,,,signoff --only mutants in make ci on the bench of bench-21: 28 of 30 and 18 of 20 control caught; survivors 7 25 93 (proved by proofs-1) and 96 (qbm_port_buffer.sv:122 write stuck at 1 in the byte count; shows only with the buffer full); 1077 s
+route-port-13,qbm_port,third ECO round to GDS and views,ded1b9e,4.8,0.0,7.5,,0,5481.7,35953,make views-port ECO_ROUNDS=3 on route-port-12 (rounds 1 and 2 kept): repair with its routed parasitics at a 25 ps margin (18 cells; +9.5 ps estimated) then a new route from the guides: 16 iterations 59 min 0 markers; sign-off slack alone passes (signoff-port-9)
