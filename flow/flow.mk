@@ -57,9 +57,10 @@ FORCE:
 
 LOAD_SCRIPTS := flow/scripts/load.tcl flow/scripts/platform.tcl
 
-# rounds of the partition's timing ECO after routing (1 or 2); the second
-# took setup at SS from -8.6 to -0.4 ps (route-port-11)
-ECO_ROUNDS ?= 2
+# Rounds of the partition's timing ECO after routing (1 to 3). The second
+# took setup at SS from -8.6 to -0.4 ps (route-port-11), and the third to
+# +4.8 ps (route-port-13), which signs off.
+ECO_ROUNDS ?= 3
 
 # The top's settings for the tree, and for repair and routing, which the
 # stages before them do not use.
@@ -173,10 +174,9 @@ $(PORT_BUILD)/9_route.odb $(PORT_BUILD)/9_route.spef &: $(PORT_BUILD)/8_groute.o
 	$(call run_stage,qbm_port,detailed_route)
 
 # The timing ECO repairs the global route's database with the parasitics of
-# the last detailed route and routes the partition again, in one to three
-# rounds, two by default. A round that changes nothing keeps the last route.
-# Each round's router run took 50 to 90 minutes at 8 threads.
-ECO_ROUNDS ?= 2
+# the last detailed route and routes the partition again, in ECO_ROUNDS
+# rounds. A round that changes nothing keeps the last route. Each round's
+# router run took 50 to 90 minutes at 8 threads.
 
 $(PORT_BUILD)/9_1_eco.odb $(PORT_BUILD)/9_1_eco.spef &: $(PORT_BUILD)/9_route.odb $(PORT_BUILD)/9_route.spef $(call stamp,eco-port)
 	$(call run_stage,qbm_port,eco,ECO_ROUND=1,_1)

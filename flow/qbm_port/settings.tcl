@@ -95,12 +95,10 @@ set route_layer_adjustments {M2 0.45}
 # report. The first iterations take 18 to 25 minutes each on 8 threads here.
 set route_end_iteration 10
 
-# Timing ECO after routing, in two rounds, or three with ECO_ROUNDS=3. Round
-# 1 repairs with the routed parasitics and the usual margin, but after its
-# reroute in the crowded u_admission region 257 endpoints still missed setup
-# at SS in func (worst -35.8 ps), so round 2 repairs with 25 ps of margin.
-# Its route left -0.4 ps on one clock gate enable (route-port-11), which
-# round 3 repairs with the same margin. Each round's router run may take up
-# to eight iterations, and stops early once no marker is left.
+# Timing ECO after routing, in three rounds. Round 1 repairs with the
+# routed parasitics and the usual margin, but after its reroute in the
+# crowded u_admission region 257 endpoints still missed setup at SS in func
+# (worst -35.8 ps), so round 2 repairs with 25 ps of margin. Its route left
+# -0.4 ps on one clock gate enable (route-port-11), which round 3 repairs
+# with the same margin (+4.8 ps, route-port-13).
 set eco_setup_margins {10 25 25}
-set eco_route_end_iteration 8

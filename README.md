@@ -13,7 +13,7 @@ what is seen at the pins and registers is in doc/interface.rst.
 
 ![qbm_port after routing](doc/images/qbm_port_route.png)
 
-*qbm_port after the ECO, routing and fill (run route-port-10), 175.50 x 56.16 um.*
+*qbm_port after the ECO's third round, routing and fill (run route-port-13), 175.50 x 56.16 um.*
 
 ![quillwort_bm after one router iteration](doc/images/quillwort_bm_route.png)
 
@@ -21,42 +21,43 @@ what is seen at the pins and registers is in doc/interface.rst.
 
 ## Targets and results
 
-The design is not signed off. Figures come from the runs named, recorded in
-runs/, at the commits that runs/runs.csv gives. The RTL was frozen at
+The partition is signed off (SIGNOFF PASS, signoff-port-9) and the top is
+not. Figures come from the runs named, recorded in runs/, at the commits
+that runs/runs.csv gives. The RTL was frozen at
 commit c7f56df. The top's RTL has changed since for two faults, the spill
 path's flow control and the APB handshakes across the resets
 (doc/design_review.rst, M6 and M7), and the partition's has not
 (doc/specification.rst, RTL freeze). The bench and mutant figures are those
 of bench-21, mutants-20 and mutants-21 on that RTL, except where a row names
-an earlier run. The partition's layout figures come from route-port-11 and
-its whole sign-off run signoff-port-8, rebuilt identically this time as
-route-port-12. runs/signoff.csv is written by `signoff run --record`, which
+an earlier run. The partition's layout figures come from route-port-13, a third
+round of its post-route ECO on the layout of route-port-12, and its whole
+sign-off run signoff-port-9, whose bench runs through the current top RTL. runs/signoff.csv is written by `signoff run --record`, which
 later runs compare with.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | partition, whole run on route-port-11: SIGNOFF OPEN, 25 checks pass (routing, LVS and DRC clean, gatesim 24 of 24), slack -0.3 ps on one endpoint open and pending; top, whole run on route-top-8: bench, coverage, mutants, gatesim, equiv and rtl pass, structure, slack and electrical fail, the rest not finished at this record | signoff-port-8, signoff-top-1 |
+| sign-off | SIGNOFF PASS at both levels | partition, whole run on route-port-13: SIGNOFF PASS, 26 checks pass (setup +4.7 ps, hold +7.5 ps, gatesim 24 of 24); top, whole run on route-top-8: bench, coverage, mutants, gatesim, equiv and rtl pass, structure, slack and electrical fail, the rest not finished at this record | signoff-port-9, signoff-top-1 |
 | bench runs | 12 of 12 pass, under 40 s | 12 of 12, 44.7 s beside an 8-thread router run (20.1 s in an earlier build of the same bench beside lighter jobs; 18.8 s alone on the bench of bench-14) | bench-21, bench-14 |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 95% | mutants-20 |
-| mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 90% | mutants-21 |
-| RTL coverage, lines and branches | 90% | top 99.85%, 99.45% and partition 99.57%, 98.89% | coverage-top-4, coverage-port-5 |
+| mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 90% | mutants-21, signoff-port-9 |
+| RTL coverage, lines and branches | 90% | top 99.85%, 99.45% and partition 99.57%, 98.89% | coverage-top-4, signoff-port-9 |
 | `cells_per_cycle` | at least 1.0 | 0.9998 in the 4,096-cycle window | bench-14 |
 | `port_gbps` | at least 100 | 133.14 | bench-14 |
 | line rate, paced sources, 72 to 9,216 bytes | ready never falls | never falls | bench-10, line_rate and line_rate_long |
 | ready while the spill port stalls or is oversubscribed | ready never falls | never falls: `spill_ready` low for 2,500 clk_core cycles at `SPILL_LOW` 0xD0, 0xFF and 0x00, and about 400 Gb/s offered to the spill port | bench-21, line_rate and spill |
 | spill within the spill port's capacity, default `SPILL_LOW` | spilled whole | one and two ports of 72-byte packets at line rate: every packet spilled whole | bench-21, line_rate |
 | first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-14 |
-| partition cells | 21,000 planned, 63,000 size bar | 31,201 synthesized; 35,935 routed | synth-port-2, route-port-11 |
+| partition cells | 21,000 planned, 63,000 size bar | 31,201 synthesized; 35,953 routed | synth-port-2, route-port-13 |
 | top cells | 19,000 planned, 57,000 size bar | 180,874 synthesized, 239,024 placed | synth-top-11, place-top-33 |
-| partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +4.5 ps placed; with the trees of cts-port-10, -45.1 ps routed before the ECO, -8.6 ps after its first round (sign-off -10.0 ps, 6 endpoints) and -0.4 ps after its second (sign-off's slack check alone: -0.3 ps, 1 endpoint) | route-port-6, route-port-10, signoff-port-7, route-port-11 |
-| partition utilization | 58% | 56.1% routed (final stage); 58.3% on route-port-4 by `make targets-port` | route-port-10, route-port-4 |
+| partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +4.5 ps placed; with the trees of cts-port-10, -45.1 ps routed before the ECO, -8.6 ps after its first round, -0.4 ps after its second and +4.8 ps after its third (sign-off +4.7 ps) | route-port-6, route-port-10, route-port-11, route-port-13, signoff-port-9 |
+| partition utilization | 58% | 56.2% routed (final stage); 58.3% on route-port-4 by `make targets-port` | route-port-13, route-port-4 |
 | top setup at placement, SS | within 5% of 889 ps (-44.4 ps) | -48.2 ps on the current RTL; -33.0 ps on the 30 um channels with the RTL of c7f56df (-20.2 ps on place-top-24) | place-top-33, place-top-26 |
 | channels between partitions | at most 10 um | 9.984 um, on the M4 track grid | place-top-18 |
 | SLVT share | at most 35% of cells | top 13.4% on its routed database (19.5% placed); the partition uses none | route-top-8 (`make targets-top`), checks-1, route-port-4 |
 | scan shift through every chain | no bit wrong | 0 wrong: 5 partition chains on the routed netlist, 72 top chains at placement | checks-3, checks-1 |
 | four-state reset simulation | no unknown control output, aligned divided clocks | passes | bench-14, CI |
 | clock insertion, skew | 715 ps, 100 ps | flat, on route-top-8 with route-port-8: at SS clk_core up to 888.6 ps, clk_half 781.5 ps, clk_qtr 814.2 ps, related skew up to 281.5 ps (flat-1); partition registers 359.1 ps below the clk_half pin at SS (route-port-4), 292.8 and 288.4 ps mean at the tree stage (cts-port-10); top clk_core registers up to 857.7 ps, clk_qtr up to 819.2 ps, related skew 92.6 ps (cts-top-18); with the shorter trunk, placement estimates only, up to 756.6 ps with the partition at 359 ps and 698.9 ps at 280 ps, related skew 89.5 and 96.1 ps | route-port-4, cts-port-10, cts-top-18, cts-top-24, cts-top-25, flat-1 |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.35% (VSS); top not read (signoff-top-1 stopped before its IR check) | signoff-port-8, signoff-top-1 |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.34% (VSS); top not read (signoff-top-1 stopped before its IR check) | signoff-port-9, signoff-top-1 |
 
 ## What is closed and what is open
 
@@ -70,7 +71,8 @@ their bars at both levels, the constraints of both levels and both modes
 assertions), synthesis of both levels with clock gates, both levels through
 placement with scan chains, the top's setup goal at placement
 (place-top-24, at 4 threads), the partition through detailed routing to GDS
-and timing views, the partition's gate-level runs (gatesim-port-1), and the
+and timing views and its whole sign-off (SIGNOFF PASS on route-port-13,
+signoff-port-9, after a third round of the post-route ECO), and the
 project's four-state, scan shift and target scripts. `NUM_BANKS` is set to 12 (doc/specification.rst, bank count).
 
 Open, each listed in signoff/pending or in doc/design_review.rst:
@@ -93,14 +95,6 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
 - The top is 180,874 cells against its size bar of 57,000, mostly flops
   with their inverters and the write slots beside the banks
   (doc/specification.rst, cell counts).
-- The partition's setup at SS: -0.3 ps on one endpoint by sign-off's
-  slack check, `rst_core_n` into the enable of a clock gate of
-  `u_admission`, after the ECO's second round (route-port-11; -10.0 ps on
-  6 endpoints after one round, signoff-port-7). Its routing is clean: the
-  ECO's router, now allowed twenty iterations, ended with no marker in both
-  rounds, and no pin is over the slew limit (route-port-10, route-port-11).
-  Its whole sign-off run is OPEN on that row alone, 25 checks passing
-  (signoff-port-8).
 - The partition's clock trees reach their registers at 292.8 ps (clk_core)
   and 288.4 ps (clk_half) mean at the tree stage against the 280 ps budget
   (cts-port-10).
@@ -180,7 +174,7 @@ and rumur for `make model`.
 | `make check-function`, `make check-function-port` | `signoff run` of lock, design and bench on each level |
 | `make prove-mutants` | the equivalence proofs of mutants that no output can show |
 | `make synth-port`, `make place-port` | the partition through synthesis or placement |
-| `make cts-port`, `make route-port`, `make eco-port`, `make final-port`, `make views-port` | the partition's tree, routing, post-route ECO (repair with the routed parasitics, then a new route from the guides; `ECO_ROUNDS`, 2 by default, 3 for a third round), final database and its LEF, Liberty (one session a corner), netlist and GDS |
+| `make cts-port`, `make route-port`, `make eco-port`, `make final-port`, `make views-port` | the partition's tree, routing, post-route ECO (repair with the routed parasitics, then a new route from the guides, in `ECO_ROUNDS` rounds, 3 by default), final database and its LEF, Liberty (one session a corner), netlist and GDS |
 | `make synth-top`, `make floorplan-top`, `make place-top` | the top through synthesis, floorplan or placement |
 | `make cts-top`, `make repair-top`, `make groute-top`, `make route-top`, `make final-top` | the top's tree, repair and routing stages (the detailed router stops after its second iteration, or after `ROUTE_END_ITERATION`); `PORT_VIEWS` names the folder of the partition's routed abstract, GDS and timing views, by default the partition's own final output |
 | `make clock-report-top` | insertion and skew per clock domain on the top's tree |
