@@ -437,6 +437,7 @@ module qbm_tb;
   longint window_to = -1;
   bit ready_watch = 0;
   longint ready_low [NUM_PORTS];
+  longint ready_fell [NUM_PORTS];
   bit start_logging = 0;
   longint start_log [NUM_PORTS][$];
 
@@ -630,6 +631,8 @@ module qbm_tb;
 
       #(core_sample - core_drive);
       ready_seen[port] = port_ready[port];
+      if (rst_core_n && core_up && !port_ready[port])
+        ready_fell[port]++;
       if (ready_watch && rst_core_n && core_up && !port_ready[port]) begin
         if (ready_low[port] == 0)
           fail($sformatf("port%0d_ready fell", port));
@@ -1695,6 +1698,51 @@ module qbm_tb;
   endfunction
 
   // Run: port_gbps
+  // Back-to-back one-beat packets of 4 to 32 bytes ask for a cell append on every port every clk_half
+  // cycle, four times what one append a cycle gives eight ports, so the top holds each port's credits and
+  // its buffer fills until portP_ready falls. The write pointer of a full buffer wraps onto the oldest
+  // beat, an end beat whose byte count must hold until it is read, and the lengths are chosen so that the
+  // newest beat's count differs from it. The model checks the bytes of every packet that the egress takes.
+  int one_beat_lengths[$] = '{5, 32, 12, 27, 4, 19, 8, 31, 16, 23, 7, 17, 30};
+
+  task automatic full_buffer_case();
+    int queues[$];
+    longint fell_before [NUM_PORTS];
+    longint from_cycle = core_cycle;
+    string counts = "";
+    void'(queue_list(16, NUM_PORTS, 1, queues));
+    fate_of(queues, core_cycle, FATE_ANY);
+    egress(queues);
+    note("back-to-back one-beat packets of 4 to 32 bytes from every port into queues 16 to 23, so the port buffers fill");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      fell_before[p] = ready_fell[p];
+      stream(p, '{queues[p]}, one_beat_lengths, 0.0);
+    end
+    wait_cycles(1500);
+    stop_streams();
+    wait_sources(2000);
+    wait_cycles(200);
+
+    // Most packets must be stored, so that their bytes are checked, and not dropped at admission.
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      longint fell = ready_fell[p] - fell_before[p];
+      int sent = 0;
+      int out = 0;
+      foreach (model.packets[p][i])
+        if (model.packets[p][i].start_cycle >= from_cycle) begin
+          sent++;
+          out += model.packets[p][i].seen;
+        end
+      if (fell == 0)
+        fail($sformatf("full port buffers: port%0d_ready never fell under one-beat packets", p));
+      if (2 * out < sent)
+        fail($sformatf("full port buffers: only %0d of port %0d's %0d packets came out", out, p, sent));
+      counts = {counts, $sformatf(" %0d/%0d/%0d", sent, out, fell)};
+    end
+    note($sformatf("full port buffers: packets sent, packets out and clk_half cycles with ready low by port:%s",
+                   counts));
+  endtask
+
   task automatic run_port_gbps();
     int queues[$];
     real slowest = 1.0e9;
@@ -1725,6 +1773,7 @@ module qbm_tb;
     $display("FIGURE port_gbps %0.2f", slowest);
     note($sformatf("slowest port %0d", slowest_port));
     stop_streams();
+    full_buffer_case();
     drain(20000);
     check_counters();
   endtask
