@@ -2407,8 +2407,88 @@ module qbm_tb;
                    whole, counts));
     if (discarded_total == 0)
       fail("stalled spill port: no spill packet was discarded whole at the top");
+    shed_after_cut_round(0);
+    shed_after_cut_round(SHED_PORTS);
     reg_write(REG_SPILL_LOW, 32'hD0);
     wait_cycles(settings_grace);
+  endtask
+
+  // Shedding after a cut at the top, four ports a round. spill_ready stays low while each port sends a
+  // 1,024-byte spill packet back to back with nothing behind it, so the word set aside waits, the port's
+  // words at the top reach 10 of its 12 credits and the top cuts the packet at that word. Once the rest
+  // is discarded the port holds no words at the top and sends a 64-byte spill packet. It reaches the top
+  // while the word aside still waits, so it must be discarded whole although the port is no longer short
+  // of credit. spill_ready then rises, and a 64-byte spill packet sent after the words aside have left
+  // must come out whole.
+  localparam int SHED_PORTS = 4;
+
+  task automatic shed_after_cut_round(int first_port);
+    int truncations [SHED_PORTS];
+    int drops [SHED_PORTS];
+    int first_seq [SHED_PORTS];
+    logic [31:0] value;
+    for (int i = 0; i < SHED_PORTS; i++) begin
+      int p = first_port + i;
+      core_value(reg_port(p, 'h0C), value);
+      truncations[i] = value;
+      core_value(reg_drop_packets(p, class1[p]), value);
+      drops[i] = value;
+      first_seq[i] = next_seq[p];
+    end
+    note($sformatf("shed after a cut: spill_ready low, ports %0d to %0d send a 1,024-byte spill packet", first_port,
+                   first_port + SHED_PORTS - 1));
+    spill_hold_from = $realtime;
+    spill_hold_to = 1.0e12;
+    wait_cycles(8);
+    for (int i = 0; i < SHED_PORTS; i++)
+      send(first_port + i, class1[first_port + i], 1024);
+    wait_sources(1000);
+    wait_cycles(100);
+
+    note("shed after a cut: a 64-byte spill packet a port while the words aside wait");
+    for (int i = 0; i < SHED_PORTS; i++)
+      send(first_port + i, class1[first_port + i], 64);
+    wait_sources(400);
+    wait_cycles(100);
+    spill_hold_to = $realtime;
+    wait_cycles(300);
+
+    note("shed after a cut: spill_ready high, a 64-byte spill packet a port after the words aside have left");
+    for (int i = 0; i < SHED_PORTS; i++)
+      send(first_port + i, class1[first_port + i], 64);
+    wait_sources(400);
+    wait_cycles(200);
+
+    // the cut at the top, the packet shed behind it and the packet after it, and their counts
+    for (int i = 0; i < SHED_PORTS; i++) begin
+      int p = first_port + i;
+      qbm_packet cut;
+      qbm_packet shed;
+      qbm_packet after;
+      if (!model.by_seq[p].exists(first_seq[i] + 2)) begin
+        fail($sformatf("shed after a cut: port %0d did not send its three packets", p));
+        continue;
+      end
+      cut = model.by_seq[p][first_seq[i]];
+      shed = model.by_seq[p][first_seq[i] + 1];
+      after = model.by_seq[p][first_seq[i] + 2];
+      if (!cut.seen || cut.path != PATH_SPILL || !cut.aborted || cut.delivered % 32 != 16)
+        fail($sformatf("shed after a cut: %s is %s after %0d bytes, not cut at a word set aside at the top",
+                       cut.name(), spill_outcome(cut), cut.delivered));
+      if (shed.seen)
+        fail($sformatf("shed after a cut: %s reached the top while the word aside waited and came out %s",
+                       shed.name(), spill_outcome(shed)));
+      if (!after.seen || after.path != PATH_SPILL || after.aborted || !after.complete)
+        fail($sformatf("shed after a cut: %s, sent after the word aside had left, is %s", after.name(),
+                       spill_outcome(after)));
+      core_value(reg_port(p, 'h0C), value);
+      if (value - truncations[i] != 2)
+        fail($sformatf("shed after a cut: port %0d SPILL_TRUNCATIONS +%0d for a cut and a packet shed whole", p,
+                       value - truncations[i]));
+      core_value(reg_drop_packets(p, class1[p]), value);
+      if (value != drops[i])
+        fail($sformatf("shed after a cut: port %0d dropped %0d spill packets at admission", p, value - drops[i]));
+    end
   endtask
 
   // Every port bursts long on-chip packets back to back while the egress streams their full cells, so the
