@@ -303,6 +303,9 @@ module qbm_tb;
     end
   endtask
 
+  // pclk stops low after its current cycle while pclk_stopped is set, and rises again as it is cleared.
+  bit pclk_stopped = 0;
+
   task automatic run_pclk(realtime offset);
     #(offset);
     forever begin
@@ -310,6 +313,8 @@ module qbm_tb;
       #(PCLK_PERIOD / 2);
       pclk = 0;
       #(PCLK_PERIOD / 2);
+      if (pclk_stopped)
+        wait (!pclk_stopped);
     end
   endtask
 
@@ -1030,6 +1035,7 @@ module qbm_tb;
   // APB master
   bit apb_busy = 0;
   realtime apb_free_at = -1.0;
+  bit apb_setup_now = 0;
 
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit slverr, output int waits,
@@ -1042,8 +1048,9 @@ module qbm_tb;
       @(posedge pclk);
     apb_busy = 1;
 
-    // Start the setup phase at once when the previous transfer ended at this edge.
-    if ($realtime != apb_free_at) begin
+    // Start the setup phase at once when the previous transfer ended at this edge, or when pclk is
+    // stopped and the setup phase must already be on the bus as it restarts.
+    if ($realtime != apb_free_at && !apb_setup_now) begin
       @(posedge pclk);
       #(PCLK_DRIVE);
     end
@@ -3768,6 +3775,87 @@ module qbm_tb;
                    rise_read_errors, rise_read_values));
   endtask
 
+  // Core reads with pclk stopped through a core reset, idle block. A QUEUE_STATUS read, after a FREE_COUNT
+  // read in every other trial, is the last request before pclk stops, so the read handshake is left in
+  // either phase, and in one of them the APB side still holds that request at the release. rst_core_n is
+  // low for the minimum of 4 clk_core cycles or for 300 cycles, and pclk restarts 30 to 500 ns after the
+  // rise with the setup phase of a FREE_COUNT read already on the bus. That read falls in the two pclk
+  // cycles in which the APB side takes the core reset, so it ends with pslverr or with 376 to 384 free
+  // cells. Every read after it completes normally with its own register, FREE_COUNT or a QUEUE_STATUS of
+  // 0. An answer to the held QUEUE_STATUS request would hand 0 to the next FREE_COUNT read.
+  int stopped_read_errors = 0;
+  int stopped_read_values = 0;
+
+  task automatic stopped_pclk_trial(int reads, int low_cycles, realtime restart_after);
+    logic [31:0] value;
+    bit error;
+    bit ok;
+    int waits;
+    realtime start;
+    realtime rise_at;
+    realtime restart_at;
+    string label;
+    if (reads == 2)
+      core_value(REG_FREE_COUNT, value);
+    core_value(reg_queue_status(40), value);
+    label = $sformatf("%s before pclk stopped, rst_core_n low %0d cycles, pclk back %0.0f ns after the rise",
+                      count_of(reads, "read"), low_cycles, restart_after);
+
+    // stop pclk, then pulse rst_core_n
+    pclk_stopped = 1;
+    #(PCLK_PERIOD + 0.5);
+    core_reset_pulse(low_cycles, random_fraction());
+    rise_at = $realtime;
+
+    // restart pclk under the setup phase of a FREE_COUNT read
+    apb_setup_now = 1;
+    fork
+      apb_access(0, REG_FREE_COUNT, 0, value, error, waits, start);
+      begin
+        #(rise_at + restart_after - $realtime);
+        restart_at = $realtime;
+        pclk_stopped = 0;
+      end
+    join
+    apb_setup_now = 0;
+    if (start > restart_at + PCLK_PERIOD + 0.01)
+      fail($sformatf("pclk stopped: %s: the first read began its access phase %0.1f ns after the restart", label,
+                     start - restart_at));
+    if (error)
+      stopped_read_errors++;
+    else
+      stopped_read_values++;
+    if (error && value !== 0)
+      fail($sformatf("pclk stopped: %s: the first FREE_COUNT read returned %h with pslverr", label, value));
+    if (!error && !idle_free_count(value))
+      fail($sformatf("pclk stopped: %s: the first FREE_COUNT read returned %0d without pslverr", label, value));
+
+    // every later read returns its own register
+    core_read(REG_FREE_COUNT, value, ok);
+    if (!ok || !idle_free_count(value))
+      fail($sformatf("pclk stopped: %s: the next FREE_COUNT read returned %0d, pslverr %0d", label, value, !ok));
+    core_read(reg_queue_status(41), value, ok);
+    if (!ok || value != 0)
+      fail($sformatf("pclk stopped: %s: QUEUE_STATUS of queue 41 returned %h, pslverr %0d", label, value, !ok));
+    core_read(REG_FREE_COUNT, value, ok);
+    if (!ok || !idle_free_count(value))
+      fail($sformatf("pclk stopped: %s: the last FREE_COUNT read returned %0d, pslverr %0d", label, value, !ok));
+  endtask
+
+  task automatic stopped_pclk_case();
+    int lows[2] = '{4, 300};
+    realtime restarts[3] = '{30.0, 120.0, 500.0};
+    note("pclk stopped: QUEUE_STATUS read, pclk stopped through rst_core_n, FREE_COUNT read as pclk restarts");
+    egress_pause();
+    wait_responses(200);
+    foreach (lows[l])
+      foreach (restarts[r])
+        for (int reads = 1; reads <= 2; reads++)
+          stopped_pclk_trial(reads, lows[l], restarts[r]);
+    note($sformatf("pclk stopped: the first read ended with pslverr %0d times and with a count %0d times",
+                   stopped_read_errors, stopped_read_values));
+  endtask
+
   // Core reads that a core reset cuts. Cells are stored before each reset, so that FREE_COUNT reads fewer
   // than 376 before it and 376 to 384 after it. rst_core_n falls 2 to 57 ns after the setup phase of a
   // FREE_COUNT read, clear of the pclk edges, and stays low 4 to 12 clk_core cycles. A read that the reset
@@ -3921,6 +4009,7 @@ module qbm_tb;
     drain(10000);
     check_counters();
     read_after_rise_case();
+    stopped_pclk_case();
     cut_read_case();
   endtask
 
