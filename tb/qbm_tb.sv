@@ -303,6 +303,9 @@ module qbm_tb;
     end
   endtask
 
+  // pclk stops low after its current cycle while pclk_stopped is set, and rises again as it is cleared.
+  bit pclk_stopped = 0;
+
   task automatic run_pclk(realtime offset);
     #(offset);
     forever begin
@@ -310,6 +313,8 @@ module qbm_tb;
       #(PCLK_PERIOD / 2);
       pclk = 0;
       #(PCLK_PERIOD / 2);
+      if (pclk_stopped)
+        wait (!pclk_stopped);
     end
   endtask
 
@@ -437,6 +442,7 @@ module qbm_tb;
   longint window_to = -1;
   bit ready_watch = 0;
   longint ready_low [NUM_PORTS];
+  longint ready_fell [NUM_PORTS];
   bit start_logging = 0;
   longint start_log [NUM_PORTS][$];
 
@@ -630,6 +636,8 @@ module qbm_tb;
 
       #(core_sample - core_drive);
       ready_seen[port] = port_ready[port];
+      if (rst_core_n && core_up && !port_ready[port])
+        ready_fell[port]++;
       if (ready_watch && rst_core_n && core_up && !port_ready[port]) begin
         if (ready_low[port] == 0)
           fail($sformatf("port%0d_ready fell", port));
@@ -1027,6 +1035,7 @@ module qbm_tb;
   // APB master
   bit apb_busy = 0;
   realtime apb_free_at = -1.0;
+  bit apb_setup_now = 0;
 
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit slverr, output int waits,
@@ -1039,8 +1048,9 @@ module qbm_tb;
       @(posedge pclk);
     apb_busy = 1;
 
-    // Start the setup phase at once when the previous transfer ended at this edge.
-    if ($realtime != apb_free_at) begin
+    // Start the setup phase at once when the previous transfer ended at this edge, or when pclk is
+    // stopped and the setup phase must already be on the bus as it restarts.
+    if ($realtime != apb_free_at && !apb_setup_now) begin
       @(posedge pclk);
       #(PCLK_DRIVE);
     end
@@ -1695,6 +1705,51 @@ module qbm_tb;
   endfunction
 
   // Run: port_gbps
+  // Back-to-back one-beat packets of 4 to 32 bytes ask for a cell append on every port every clk_half
+  // cycle, four times what one append a cycle gives eight ports, so the top holds each port's credits and
+  // its buffer fills until portP_ready falls. The write pointer of a full buffer wraps onto the oldest
+  // beat, an end beat whose byte count must hold until it is read, and the lengths are chosen so that the
+  // newest beat's count differs from it. The model checks the bytes of every packet that the egress takes.
+  int one_beat_lengths[$] = '{5, 32, 12, 27, 4, 19, 8, 31, 16, 23, 7, 17, 30};
+
+  task automatic full_buffer_case();
+    int queues[$];
+    longint fell_before [NUM_PORTS];
+    longint from_cycle = core_cycle;
+    string counts = "";
+    void'(queue_list(16, NUM_PORTS, 1, queues));
+    fate_of(queues, core_cycle, FATE_ANY);
+    egress(queues);
+    note("back-to-back one-beat packets of 4 to 32 bytes from every port into queues 16 to 23, so the port buffers fill");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      fell_before[p] = ready_fell[p];
+      stream(p, '{queues[p]}, one_beat_lengths, 0.0);
+    end
+    wait_cycles(1500);
+    stop_streams();
+    wait_sources(2000);
+    wait_cycles(200);
+
+    // Most packets must be stored, so that their bytes are checked, and not dropped at admission.
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      longint fell = ready_fell[p] - fell_before[p];
+      int sent = 0;
+      int out = 0;
+      foreach (model.packets[p][i])
+        if (model.packets[p][i].start_cycle >= from_cycle) begin
+          sent++;
+          out += model.packets[p][i].seen;
+        end
+      if (fell == 0)
+        fail($sformatf("full port buffers: port%0d_ready never fell under one-beat packets", p));
+      if (2 * out < sent)
+        fail($sformatf("full port buffers: only %0d of port %0d's %0d packets came out", out, p, sent));
+      counts = {counts, $sformatf(" %0d/%0d/%0d", sent, out, fell)};
+    end
+    note($sformatf("full port buffers: packets sent, packets out and clk_half cycles with ready low by port:%s",
+                   counts));
+  endtask
+
   task automatic run_port_gbps();
     int queues[$];
     real slowest = 1.0e9;
@@ -1725,6 +1780,7 @@ module qbm_tb;
     $display("FIGURE port_gbps %0.2f", slowest);
     note($sformatf("slowest port %0d", slowest_port));
     stop_streams();
+    full_buffer_case();
     drain(20000);
     check_counters();
   endtask
@@ -2358,8 +2414,88 @@ module qbm_tb;
                    whole, counts));
     if (discarded_total == 0)
       fail("stalled spill port: no spill packet was discarded whole at the top");
+    shed_after_cut_round(0);
+    shed_after_cut_round(SHED_PORTS);
     reg_write(REG_SPILL_LOW, 32'hD0);
     wait_cycles(settings_grace);
+  endtask
+
+  // Shedding after a cut at the top, four ports a round. spill_ready stays low while each port sends a
+  // 1,024-byte spill packet back to back with nothing behind it, so the word set aside waits, the port's
+  // words at the top reach 10 of its 12 credits and the top cuts the packet at that word. Once the rest
+  // is discarded the port holds no words at the top and sends a 64-byte spill packet. It reaches the top
+  // while the word aside still waits, so it must be discarded whole although the port is no longer short
+  // of credit. spill_ready then rises, and a 64-byte spill packet sent after the words aside have left
+  // must come out whole.
+  localparam int SHED_PORTS = 4;
+
+  task automatic shed_after_cut_round(int first_port);
+    int truncations [SHED_PORTS];
+    int drops [SHED_PORTS];
+    int first_seq [SHED_PORTS];
+    logic [31:0] value;
+    for (int i = 0; i < SHED_PORTS; i++) begin
+      int p = first_port + i;
+      core_value(reg_port(p, 'h0C), value);
+      truncations[i] = value;
+      core_value(reg_drop_packets(p, class1[p]), value);
+      drops[i] = value;
+      first_seq[i] = next_seq[p];
+    end
+    note($sformatf("shed after a cut: spill_ready low, ports %0d to %0d send a 1,024-byte spill packet", first_port,
+                   first_port + SHED_PORTS - 1));
+    spill_hold_from = $realtime;
+    spill_hold_to = 1.0e12;
+    wait_cycles(8);
+    for (int i = 0; i < SHED_PORTS; i++)
+      send(first_port + i, class1[first_port + i], 1024);
+    wait_sources(1000);
+    wait_cycles(100);
+
+    note("shed after a cut: a 64-byte spill packet a port while the words aside wait");
+    for (int i = 0; i < SHED_PORTS; i++)
+      send(first_port + i, class1[first_port + i], 64);
+    wait_sources(400);
+    wait_cycles(100);
+    spill_hold_to = $realtime;
+    wait_cycles(300);
+
+    note("shed after a cut: spill_ready high, a 64-byte spill packet a port after the words aside have left");
+    for (int i = 0; i < SHED_PORTS; i++)
+      send(first_port + i, class1[first_port + i], 64);
+    wait_sources(400);
+    wait_cycles(200);
+
+    // the cut at the top, the packet shed behind it and the packet after it, and their counts
+    for (int i = 0; i < SHED_PORTS; i++) begin
+      int p = first_port + i;
+      qbm_packet cut;
+      qbm_packet shed;
+      qbm_packet after;
+      if (!model.by_seq[p].exists(first_seq[i] + 2)) begin
+        fail($sformatf("shed after a cut: port %0d did not send its three packets", p));
+        continue;
+      end
+      cut = model.by_seq[p][first_seq[i]];
+      shed = model.by_seq[p][first_seq[i] + 1];
+      after = model.by_seq[p][first_seq[i] + 2];
+      if (!cut.seen || cut.path != PATH_SPILL || !cut.aborted || cut.delivered % 32 != 16)
+        fail($sformatf("shed after a cut: %s is %s after %0d bytes, not cut at a word set aside at the top",
+                       cut.name(), spill_outcome(cut), cut.delivered));
+      if (shed.seen)
+        fail($sformatf("shed after a cut: %s reached the top while the word aside waited and came out %s",
+                       shed.name(), spill_outcome(shed)));
+      if (!after.seen || after.path != PATH_SPILL || after.aborted || !after.complete)
+        fail($sformatf("shed after a cut: %s, sent after the word aside had left, is %s", after.name(),
+                       spill_outcome(after)));
+      core_value(reg_port(p, 'h0C), value);
+      if (value - truncations[i] != 2)
+        fail($sformatf("shed after a cut: port %0d SPILL_TRUNCATIONS +%0d for a cut and a packet shed whole", p,
+                       value - truncations[i]));
+      core_value(reg_drop_packets(p, class1[p]), value);
+      if (value != drops[i])
+        fail($sformatf("shed after a cut: port %0d dropped %0d spill packets at admission", p, value - drops[i]));
+    end
   endtask
 
   // Every port bursts long on-chip packets back to back while the egress streams their full cells, so the
@@ -3639,6 +3775,87 @@ module qbm_tb;
                    rise_read_errors, rise_read_values));
   endtask
 
+  // Core reads with pclk stopped through a core reset, idle block. A QUEUE_STATUS read, after a FREE_COUNT
+  // read in every other trial, is the last request before pclk stops, so the read handshake is left in
+  // either phase, and in one of them the APB side still holds that request at the release. rst_core_n is
+  // low for the minimum of 4 clk_core cycles or for 300 cycles, and pclk restarts 30 to 500 ns after the
+  // rise with the setup phase of a FREE_COUNT read already on the bus. That read falls in the two pclk
+  // cycles in which the APB side takes the core reset, so it ends with pslverr or with 376 to 384 free
+  // cells. Every read after it completes normally with its own register, FREE_COUNT or a QUEUE_STATUS of
+  // 0. An answer to the held QUEUE_STATUS request would hand 0 to the next FREE_COUNT read.
+  int stopped_read_errors = 0;
+  int stopped_read_values = 0;
+
+  task automatic stopped_pclk_trial(int reads, int low_cycles, realtime restart_after);
+    logic [31:0] value;
+    bit error;
+    bit ok;
+    int waits;
+    realtime start;
+    realtime rise_at;
+    realtime restart_at;
+    string label;
+    if (reads == 2)
+      core_value(REG_FREE_COUNT, value);
+    core_value(reg_queue_status(40), value);
+    label = $sformatf("%s before pclk stopped, rst_core_n low %0d cycles, pclk back %0.0f ns after the rise",
+                      count_of(reads, "read"), low_cycles, restart_after);
+
+    // stop pclk, then pulse rst_core_n
+    pclk_stopped = 1;
+    #(PCLK_PERIOD + 0.5);
+    core_reset_pulse(low_cycles, random_fraction());
+    rise_at = $realtime;
+
+    // restart pclk under the setup phase of a FREE_COUNT read
+    apb_setup_now = 1;
+    fork
+      apb_access(0, REG_FREE_COUNT, 0, value, error, waits, start);
+      begin
+        #(rise_at + restart_after - $realtime);
+        restart_at = $realtime;
+        pclk_stopped = 0;
+      end
+    join
+    apb_setup_now = 0;
+    if (start > restart_at + PCLK_PERIOD + 0.01)
+      fail($sformatf("pclk stopped: %s: the first read began its access phase %0.1f ns after the restart", label,
+                     start - restart_at));
+    if (error)
+      stopped_read_errors++;
+    else
+      stopped_read_values++;
+    if (error && value !== 0)
+      fail($sformatf("pclk stopped: %s: the first FREE_COUNT read returned %h with pslverr", label, value));
+    if (!error && !idle_free_count(value))
+      fail($sformatf("pclk stopped: %s: the first FREE_COUNT read returned %0d without pslverr", label, value));
+
+    // every later read returns its own register
+    core_read(REG_FREE_COUNT, value, ok);
+    if (!ok || !idle_free_count(value))
+      fail($sformatf("pclk stopped: %s: the next FREE_COUNT read returned %0d, pslverr %0d", label, value, !ok));
+    core_read(reg_queue_status(41), value, ok);
+    if (!ok || value != 0)
+      fail($sformatf("pclk stopped: %s: QUEUE_STATUS of queue 41 returned %h, pslverr %0d", label, value, !ok));
+    core_read(REG_FREE_COUNT, value, ok);
+    if (!ok || !idle_free_count(value))
+      fail($sformatf("pclk stopped: %s: the last FREE_COUNT read returned %0d, pslverr %0d", label, value, !ok));
+  endtask
+
+  task automatic stopped_pclk_case();
+    int lows[2] = '{4, 300};
+    realtime restarts[3] = '{30.0, 120.0, 500.0};
+    note("pclk stopped: QUEUE_STATUS read, pclk stopped through rst_core_n, FREE_COUNT read as pclk restarts");
+    egress_pause();
+    wait_responses(200);
+    foreach (lows[l])
+      foreach (restarts[r])
+        for (int reads = 1; reads <= 2; reads++)
+          stopped_pclk_trial(reads, lows[l], restarts[r]);
+    note($sformatf("pclk stopped: the first read ended with pslverr %0d times and with a count %0d times",
+                   stopped_read_errors, stopped_read_values));
+  endtask
+
   // Core reads that a core reset cuts. Cells are stored before each reset, so that FREE_COUNT reads fewer
   // than 376 before it and 376 to 384 after it. rst_core_n falls 2 to 57 ns after the setup phase of a
   // FREE_COUNT read, clear of the pclk edges, and stays low 4 to 12 clk_core cycles. A read that the reset
@@ -3792,6 +4009,7 @@ module qbm_tb;
     drain(10000);
     check_counters();
     read_after_rise_case();
+    stopped_pclk_case();
     cut_read_case();
   endtask
 
