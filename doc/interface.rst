@@ -681,8 +681,9 @@ spill word aside while it waits for a lane or a free half, so the port's
 on-chip words pass it. If the word aside still waits while the port's words
 and unlinked cells at the top hold 10 or more of its 12 credits, the top
 cuts the word's packet: the word aside becomes the packet's last, and the
-rest of the packet is discarded. Every new spill packet of the port that
-reaches the top before the word aside has left is then discarded whole. A
+rest of the packet is discarded. Every new spill packet of the port whose
+first word comes next in that order before the word aside has left is then
+discarded whole. A
 port also cuts its open spill packet when its 16-beat buffer comes to hold
 12 or more beats, at the last beat already in the buffer, and discards the
 rest. The beats of a cut or discarded packet are still taken at the port. A

@@ -604,8 +604,8 @@ on-chip word behind it, and the port's buffer would fill. The word set aside
 lets the on-chip words pass. When the word aside still waits while the port
 is close to the end of its credit (10 of 12 held at the top), the top makes
 it the packet's last, with ``spill_abort``, sheds the rest of the packet,
-and sheds every new spill packet of the port whole until the word aside has
-left. The partition's own cut, when its buffer holds 12 of its 16 beats,
+and sheds whole every new spill packet of the port whose first word comes
+next in the port's order before the word aside has left. The partition's own cut, when its buffer holds 12 of its 16 beats,
 stays as a second line. Each cut or shed packet counts in
 ``SPILL_TRUNCATIONS``, and a packet that the partition has already cut
 counts there once.

@@ -25,6 +25,13 @@ set port_buffer_reach 20.0
 # cts-top-16, with 18,404 endpoints inside the margin at its start.
 set repair_hold_options {-max_buffer_percent 8 -max_passes 4}
 
+# Run the hold repair again while it gains. One call puts at most one
+# buffer on a path and then stops with RSZ-0064, whatever -max_passes says,
+# which left -117.0 ps at FF where the spill unit's registers take data from
+# the ingress across 173 ps of skew (groute-top-13). Three more calls took
+# that to -10.8 ps for 1,687 more buffers (hold-probe-1).
+set hold_repair_rounds 6
+
 # hold paths read by clock pair before and after the repair
 set hold_group_paths 25000
 

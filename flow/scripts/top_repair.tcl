@@ -123,7 +123,14 @@ switch $step {
     report_corners cts_ff
     report_hold_groups cts_ff
     if {"hold" in $repair_checks} {
-      repair_timing -hold -hold_margin $hold_margin {*}$repair_hold_options
+      for {set round 1} {$round <= $hold_repair_rounds} {incr round} {
+        set before [llength [$block getInsts]]
+        repair_timing -hold -hold_margin $hold_margin {*}$repair_hold_options
+        set added [expr {[llength [$block getInsts]] - $before}]
+        set worst [sta::worst_slack -min]
+        puts [format "repair_hold: round %d added %d buffers, hold worst %.1f ps" $round $added $worst]
+        if {$added == 0 || $worst >= 0} break
+      }
       legalize
     }
     report_corners repair_hold

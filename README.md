@@ -84,13 +84,17 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   partition's layout is unchanged, and its sign-off function checks (bench
   and mutants) pass with the current top RTL in its bench (mutants-21); its
   coverage and gate-level runs were not run again.
-- Weaknesses of the new tests, found by reasoning and by the testbench's own
-  altered copies: no run stops `pclk` during a core reset, so a bridge that
-  served a request without first seeing the two toggles equal would pass the
-  bench; a top that never kept shedding new spill packets after a cut, and
-  shed them only under credit pressure, would pass it too; the port's own
-  spill cut is reached only in the `spill` run, on 10 of port 0's 16 buffer
-  entries. An `rst_apb_n` asserted right at a `pclk` edge can leave the
+- Weaknesses of the tests, found by reasoning and by the testbench's own
+  altered copies. The `pclk` stop in `reset_min` catches a bridge that
+  serves a request without first seeing the two toggles equal in 5 of its
+  12 trials, since a restart 500 ns after the release comes after the stale
+  answer is done, and the first read in the window ended with the error
+  response in all 12, so the branch that takes a value there never ran. No
+  run checks that a spill packet whose first word comes up behind waiting
+  on-chip words only after the word aside has left is taken, or a cut
+  whose word aside is its packet's last. The check
+  that enough packets leave the full buffers in `port_gbps` was never seen
+  to fail. An `rst_apb_n` asserted right at a `pclk` edge can leave the
   settings snapshot with a mix of old and reset bits for one sweep.
 - The top is 180,874 cells against its size bar of 57,000, mostly flops
   with their inverters and the write slots beside the banks
