@@ -28,7 +28,7 @@ commit c7f56df. The top's RTL has changed since for two faults, the spill
 path's flow control and the APB handshakes across the resets
 (doc/design_review.rst, M6 and M7), and the partition's has not
 (doc/specification.rst, RTL freeze). The bench and mutant figures are those
-of bench-21, mutants-20 and mutants-21 on that RTL, except where a row names
+of bench-22, mutants-22 and mutants-23 on that RTL, except where a row names
 an earlier run. The partition's layout figures come from route-port-13, a third
 round of its post-route ECO on the layout of route-port-12, and its whole
 sign-off run signoff-port-9, whose bench runs through the current top RTL. runs/signoff.csv is written by `signoff run --record`, which
@@ -37,9 +37,9 @@ later runs compare with.
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels | partition, whole run on route-port-13: SIGNOFF PASS, 26 checks pass (setup +4.7 ps, hold +7.5 ps, gatesim 24 of 24); top, whole run on route-top-8: bench, coverage, mutants, gatesim, equiv and rtl pass, structure, slack and electrical fail, the rest not finished at this record | signoff-port-9, signoff-top-1 |
-| bench runs | 12 of 12 pass, under 40 s | 12 of 12, 44.7 s beside an 8-thread router run (20.1 s in an earlier build of the same bench beside lighter jobs; 18.8 s alone on the bench of bench-14) | bench-21, bench-14 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 95% | mutants-20 |
-| mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 90% | mutants-21, signoff-port-9 |
+| bench runs | 12 of 12 pass, under 40 s | 12 of 12, 26.6 s beside an 8-thread router run (44.7 s on the bench before at another time, bench-21) | bench-22, bench-21 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 90% | mutants-22 |
+| mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 95% | mutants-23 (93.3%, 90% in signoff-port-9 on the bench before) |
 | RTL coverage, lines and branches | 90% | top 99.85%, 99.45% and partition 99.57%, 98.89% | coverage-top-4, signoff-port-9 |
 | `cells_per_cycle` | at least 1.0 | 0.9998 in the 4,096-cycle window | bench-14 |
 | `port_gbps` | at least 100 | 133.14 | bench-14 |
@@ -143,17 +143,11 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   endpoint.
 - Mutant survivors: partition 7, 25 and 93 and top 24 are proved
   equivalent by `make prove-mutants` on c7f56df (proofs-1). Top 4 and 92
-  of an older draw were never caught (runs/bench-4.rst). The partition's
-  mutants and gate runs used the bench one change before the last (the
-  drops of `reset_alone`).
-- The bench took 44.7 s of walltime beside an 8-thread router run
-  (bench-21), over the 40 s that sign-off asks for, though its check passed.
-  The new phases took it from 23.5 to 27.5 s on one machine at one time.
-- Mutant survivors new with the current bench: top 98 (the marking of the
-  port's own spill cut, in port 2, whose cut the bench never reaches) and
-  partition 96 (the buffer's byte count written with no beat to store,
-  which shows only with the buffer full); both need better tests
-  (runs/bench-21.rst).
+  of an older draw were never caught (runs/bench-4.rst).
+- Top mutant survivors that need better tests (runs/bench-22.rst): 98,
+  the abort mark of the partition's own spill cut left out in port 2 (the
+  cut's last and end marks stay), and 95, a top cut of a spill packet whose
+  word aside is already its last word, which no run reaches.
 - Coverage misses `qbm_delay_estimator.sv:517` (the spill threshold from
   `SPILL_DELAY` above its floor) and the `packet_dead` release of
   `qbm_ingress_port.sv` (coverage-top-4).
