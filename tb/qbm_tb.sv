@@ -2581,6 +2581,110 @@ module qbm_tb;
     note($sformatf("spill behind full port buffers: sent, whole, cut, missing and cut on a beat by port:%s", counts));
   endtask
 
+  // Own cuts on every buffer entry, in 16 rounds. Each port sends 16 one-beat on-chip packets, whose cells
+  // wait for links and fill its buffer, then a 512-byte on-chip packet and a 64-byte spill packet, and
+  // stays idle for a while. The spill packet's start beat brings the buffer to 12 or more beats and the
+  // port cuts the packet there, so the cut lands on the entry of that beat. A round stores 33 beats, so
+  // the cut moves on by one entry a round. A lead-in round comes first and is not counted, because its
+  // spill packets, the first after the burst, are sometimes cut again at the top.
+  // The idle time matters. Without it the port is still short of credit when the first word of the cut
+  // packet waits for a lane, and the top cuts the packet again at that word, which hides the port's mark.
+  localparam int ENTRY_ROUNDS = 16;
+  localparam int ENTRY_ONE_BEAT = 16;
+  localparam int ENTRY_IDLE = 60;
+
+  task automatic buffer_entry_cuts();
+    int queues[$];
+    logic [31:0] value;
+    int truncations [NUM_PORTS];
+    int lead_seq [NUM_PORTS];
+    int first_seq [NUM_PORTS];
+    int free = 0;
+    string counts = "";
+    void'(queue_list(0, NUM_PORTS, 8, queues));
+    fate_of(queues, core_cycle, FATE_ANY);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      core_value(reg_port(p, 'h0C), value);
+      truncations[p] = value;
+      lead_seq[p] = next_seq[p];
+    end
+
+    note($sformatf("own cuts on every buffer entry: %0d rounds of %0d one-beat packets, 512 bytes on-chip, 64 spilled",
+                   ENTRY_ROUNDS, ENTRY_ONE_BEAT));
+    egress(queues);
+    for (int r = 0; r <= ENTRY_ROUNDS; r++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (r == 1)
+          first_seq[p] = next_seq[p];
+        for (int i = 0; i < ENTRY_ONE_BEAT; i++)
+          send(p, queues[p], one_beat_lengths[(r + i) % one_beat_lengths.size()]);
+        send(p, queues[p], 512);
+        send(p, class1[p], 64);
+      end
+      wait_sources(2000);
+      wait_cycles(ENTRY_IDLE);
+    end
+
+    // empty class 0
+    for (int i = 0; i < 40 && free < NUM_CELLS - 2 * NUM_PORTS; i++)
+      read_free_count(free);
+    if (free < NUM_CELLS - 2 * NUM_PORTS)
+      fail($sformatf("own cuts on every buffer entry: FREE_COUNT reads %0d after the rounds", free));
+    egress_pause();
+    wait_responses(200);
+
+    // Place each cut by the beats that the port stored before it. A packet that came out whole was stored
+    // whole, and a cut on a beat was stored up to that beat. After a missing packet or a cut at a word the
+    // count is lost, and later cuts cannot be placed.
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int stored = 0;
+      bit placed = 1;
+      bit [15:0] entries = '0;
+      int at_beat = 0;
+      int other = 0;
+      int lead_cuts = 0;
+      for (int seq = lead_seq[p]; seq < first_seq[p]; seq++) begin
+        qbm_packet packet = model.by_seq[p][seq];
+        lead_cuts += model.spill_ok[packet.queue] &&
+                     !(packet.seen && !packet.aborted && packet.delivered == packet.bytes);
+      end
+      for (int seq = first_seq[p]; seq < next_seq[p]; seq++) begin
+        qbm_packet packet = model.by_seq[p][seq];
+        int beats = (packet.bytes + 31) / 32;
+        bit spilled = packet.seen && packet.path == PATH_SPILL;
+        if (spilled && packet.delivered < packet.bytes && packet.delivered % 32 == 0) begin
+          if (!packet.aborted)
+            fail($sformatf("own cuts on every buffer entry: %s ends after %0d bytes without spill_abort",
+                           packet.name(), packet.delivered));
+          at_beat++;
+          stored += packet.delivered / 32;
+          if (placed)
+            entries[(stored - 1) % 16] = 1'b1;
+        end else if (packet.seen && !packet.aborted && (!spilled || packet.delivered == packet.bytes))
+          stored += beats;
+        else begin
+          if (other == 0)
+            fail($sformatf("own cuts on every buffer entry: %s is %s after %0d bytes, so later cuts cannot be placed",
+                           packet.name(), spill_outcome(packet), packet.delivered));
+          other++;
+          placed = 0;
+        end
+      end
+      core_value(reg_port(p, 'h0C), value);
+      if (value - truncations[p] != lead_cuts + at_beat + other)
+        fail($sformatf("own cuts on every buffer entry: port %0d SPILL_TRUNCATIONS +%0d for %0d cuts on a beat, %0d %s",
+                       p, value - truncations[p], at_beat, lead_cuts + other, "others and those of the lead-in"));
+      if (at_beat != ENTRY_ROUNDS || other != 0)
+        fail($sformatf("own cuts on every buffer entry: port %0d cut %0d of %0d spill packets on a beat, %0d %s", p,
+                       at_beat, ENTRY_ROUNDS, other, "packets missing or cut at a word"));
+      if (entries != 16'hFFFF)
+        fail($sformatf("own cuts on every buffer entry: port %0d cuts fell on %0d of its 16 buffer entries", p,
+                       $countones(entries)));
+      counts = {counts, $sformatf(" %0d/%0d", at_beat, $countones(entries))};
+    end
+    note($sformatf("own cuts on every buffer entry: cuts on a beat and entries reached by port:%s", counts));
+  endtask
+
   task automatic run_spill();
     real slowest = 1.0e9;
     int occupancy;
@@ -2596,6 +2700,7 @@ module qbm_tb;
     plug_spill_queues();
     stalled_spill_rounds();
     burst_spill_cuts();
+    buffer_entry_cuts();
 
     // Every port's admission table must now send these queues to spill or drop.
     fate_of(class1, core_cycle + SWEEP_CYCLES, FATE_OFFCHIP);
