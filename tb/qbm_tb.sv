@@ -2685,6 +2685,74 @@ module qbm_tb;
     note($sformatf("own cuts on every buffer entry: cuts on a beat and entries reached by port:%s", counts));
   endtask
 
+  // Last word set aside, one port at a time. spill_ready is low while the port sends three 64-byte spill
+  // packets, which fill the three half buffers of its lane and the beat held at the spill port, and then a
+  // 72-byte spill packet A, whose fifth and last word waits aside for a half. An on-chip packet passes it,
+  // and a 256-byte spill packet B comes up behind it and holds the port until it is short of credit, then a
+  // 64-byte spill packet C. The top must shed B and C whole and leave A whole, because its word aside
+  // already ends it. Once spill_ready is back, a 64-byte spill packet D must come out whole.
+  localparam int ASIDE_FILLS = 3;
+  localparam int ASIDE_SHED = 2;
+
+  task automatic last_word_aside_round(int port);
+    int queue = class1[port];
+    int first_seq = next_seq[port];
+    int truncations;
+    int drops;
+    logic [31:0] value;
+    qbm_packet packet;
+    core_value(reg_port(port, 'h0C), value);
+    truncations = value;
+    core_value(reg_drop_packets(port, queue), value);
+    drops = value;
+
+    note($sformatf("last word aside: spill_ready low, port %0d fills its lane and sends A, an on-chip packet, B and C",
+                   port));
+    spill_hold_from = $realtime;
+    spill_hold_to = 1.0e12;
+    wait_cycles(8);
+    for (int i = 0; i < ASIDE_FILLS; i++)
+      send(port, queue, 64);
+    send(port, queue, 72);
+    send(port, 8 * port, 72);
+    send(port, queue, 256);
+    send(port, queue, 64);
+    wait_sources(600);
+    wait_cycles(60);
+    spill_hold_to = $realtime;
+    wait_cycles(100);
+    send(port, queue, 64);
+    wait_sources(400);
+    wait_cycles(100);
+
+    // the fills, A and D whole, B and C shed whole, and one count for each of them
+    if (!model.by_seq[port].exists(first_seq + ASIDE_FILLS + 4)) begin
+      fail($sformatf("last word aside: port %0d did not send its packets", port));
+      return;
+    end
+    for (int i = 0; i <= ASIDE_FILLS + 4; i++) begin
+      packet = model.by_seq[port][first_seq + i];
+      if (i == ASIDE_FILLS + 1)
+        continue;
+      if (i == ASIDE_FILLS + 2 || i == ASIDE_FILLS + 3) begin
+        if (packet.seen)
+          fail($sformatf("last word aside: %s came up while the last word of A waited aside, and is %s after %0d bytes",
+                         packet.name(), spill_outcome(packet), packet.delivered));
+      end else if (!packet.seen || packet.path != PATH_SPILL || packet.aborted || !packet.complete ||
+                   packet.delivered != packet.bytes)
+        fail($sformatf("last word aside: %s%s is %s after %0d bytes, not whole", packet.name(),
+                       i == ASIDE_FILLS ? ", whose last word waited aside," : "", spill_outcome(packet),
+                       packet.delivered));
+    end
+    core_value(reg_port(port, 'h0C), value);
+    if (value - truncations != ASIDE_SHED)
+      fail($sformatf("last word aside: port %0d SPILL_TRUNCATIONS +%0d for %0d spill packets shed whole", port,
+                     value - truncations, ASIDE_SHED));
+    core_value(reg_drop_packets(port, queue), value);
+    if (value != drops)
+      fail($sformatf("last word aside: port %0d dropped %0d spill packets at admission", port, value - drops));
+  endtask
+
   task automatic run_spill();
     real slowest = 1.0e9;
     int occupancy;
@@ -2701,6 +2769,8 @@ module qbm_tb;
     stalled_spill_rounds();
     burst_spill_cuts();
     buffer_entry_cuts();
+    for (int p = 0; p < NUM_PORTS; p++)
+      last_word_aside_round(p);
 
     // Every port's admission table must now send these queues to spill or drop.
     fate_of(class1, core_cycle + SWEEP_CYCLES, FATE_OFFCHIP);
