@@ -2581,6 +2581,178 @@ module qbm_tb;
     note($sformatf("spill behind full port buffers: sent, whole, cut, missing and cut on a beat by port:%s", counts));
   endtask
 
+  // Own cuts on every buffer entry, in 16 rounds. Each port sends 16 one-beat on-chip packets, whose cells
+  // wait for links and fill its buffer, then a 512-byte on-chip packet and a 64-byte spill packet, and
+  // stays idle for a while. The spill packet's start beat brings the buffer to 12 or more beats and the
+  // port cuts the packet there, so the cut lands on the entry of that beat. A round stores 33 beats, so
+  // the cut moves on by one entry a round. A lead-in round comes first and is not counted, because its
+  // spill packets, the first after the burst, are sometimes cut again at the top.
+  // The idle time matters. Without it the port is still short of credit when the first word of the cut
+  // packet waits for a lane, and the top cuts the packet again at that word, which hides the port's mark.
+  localparam int ENTRY_ROUNDS = 16;
+  localparam int ENTRY_ONE_BEAT = 16;
+  localparam int ENTRY_IDLE = 60;
+
+  task automatic buffer_entry_cuts();
+    int queues[$];
+    logic [31:0] value;
+    int truncations [NUM_PORTS];
+    int lead_seq [NUM_PORTS];
+    int first_seq [NUM_PORTS];
+    int free = 0;
+    string counts = "";
+    void'(queue_list(0, NUM_PORTS, 8, queues));
+    fate_of(queues, core_cycle, FATE_ANY);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      core_value(reg_port(p, 'h0C), value);
+      truncations[p] = value;
+      lead_seq[p] = next_seq[p];
+    end
+
+    note($sformatf("own cuts on every buffer entry: %0d rounds of %0d one-beat packets, 512 bytes on-chip, 64 spilled",
+                   ENTRY_ROUNDS, ENTRY_ONE_BEAT));
+    egress(queues);
+    for (int r = 0; r <= ENTRY_ROUNDS; r++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (r == 1)
+          first_seq[p] = next_seq[p];
+        for (int i = 0; i < ENTRY_ONE_BEAT; i++)
+          send(p, queues[p], one_beat_lengths[(r + i) % one_beat_lengths.size()]);
+        send(p, queues[p], 512);
+        send(p, class1[p], 64);
+      end
+      wait_sources(2000);
+      wait_cycles(ENTRY_IDLE);
+    end
+
+    // empty class 0
+    for (int i = 0; i < 40 && free < NUM_CELLS - 2 * NUM_PORTS; i++)
+      read_free_count(free);
+    if (free < NUM_CELLS - 2 * NUM_PORTS)
+      fail($sformatf("own cuts on every buffer entry: FREE_COUNT reads %0d after the rounds", free));
+    egress_pause();
+    wait_responses(200);
+
+    // Place each cut by the beats that the port stored before it. A packet that came out whole was stored
+    // whole, and a cut on a beat was stored up to that beat. After a missing packet or a cut at a word the
+    // count is lost, and later cuts cannot be placed.
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int stored = 0;
+      bit placed = 1;
+      bit [15:0] entries = '0;
+      int at_beat = 0;
+      int other = 0;
+      int lead_cuts = 0;
+      for (int seq = lead_seq[p]; seq < first_seq[p]; seq++) begin
+        qbm_packet packet = model.by_seq[p][seq];
+        lead_cuts += model.spill_ok[packet.queue] &&
+                     !(packet.seen && !packet.aborted && packet.delivered == packet.bytes);
+      end
+      for (int seq = first_seq[p]; seq < next_seq[p]; seq++) begin
+        qbm_packet packet = model.by_seq[p][seq];
+        int beats = (packet.bytes + 31) / 32;
+        bit spilled = packet.seen && packet.path == PATH_SPILL;
+        if (spilled && packet.delivered < packet.bytes && packet.delivered % 32 == 0) begin
+          if (!packet.aborted)
+            fail($sformatf("own cuts on every buffer entry: %s ends after %0d bytes without spill_abort",
+                           packet.name(), packet.delivered));
+          at_beat++;
+          stored += packet.delivered / 32;
+          if (placed)
+            entries[(stored - 1) % 16] = 1'b1;
+        end else if (packet.seen && !packet.aborted && (!spilled || packet.delivered == packet.bytes))
+          stored += beats;
+        else begin
+          if (other == 0)
+            fail($sformatf("own cuts on every buffer entry: %s is %s after %0d bytes, so later cuts cannot be placed",
+                           packet.name(), spill_outcome(packet), packet.delivered));
+          other++;
+          placed = 0;
+        end
+      end
+      core_value(reg_port(p, 'h0C), value);
+      if (value - truncations[p] != lead_cuts + at_beat + other)
+        fail($sformatf("own cuts on every buffer entry: port %0d SPILL_TRUNCATIONS +%0d for %0d cuts on a beat, %0d %s",
+                       p, value - truncations[p], at_beat, lead_cuts + other, "others and those of the lead-in"));
+      if (at_beat != ENTRY_ROUNDS || other != 0)
+        fail($sformatf("own cuts on every buffer entry: port %0d cut %0d of %0d spill packets on a beat, %0d %s", p,
+                       at_beat, ENTRY_ROUNDS, other, "packets missing or cut at a word"));
+      if (entries != 16'hFFFF)
+        fail($sformatf("own cuts on every buffer entry: port %0d cuts fell on %0d of its 16 buffer entries", p,
+                       $countones(entries)));
+      counts = {counts, $sformatf(" %0d/%0d", at_beat, $countones(entries))};
+    end
+    note($sformatf("own cuts on every buffer entry: cuts on a beat and entries reached by port:%s", counts));
+  endtask
+
+  // Last word set aside, one port at a time. spill_ready is low while the port sends three 64-byte spill
+  // packets, which fill the three half buffers of its lane and the beat held at the spill port, and then a
+  // 72-byte spill packet A, whose fifth and last word waits aside for a half. An on-chip packet passes it,
+  // and a 256-byte spill packet B comes up behind it and holds the port until it is short of credit, then a
+  // 64-byte spill packet C. The top must shed B and C whole and leave A whole, because its word aside
+  // already ends it. Once spill_ready is back, a 64-byte spill packet D must come out whole.
+  localparam int ASIDE_FILLS = 3;
+  localparam int ASIDE_SHED = 2;
+
+  task automatic last_word_aside_round(int port);
+    int queue = class1[port];
+    int first_seq = next_seq[port];
+    int truncations;
+    int drops;
+    logic [31:0] value;
+    qbm_packet packet;
+    core_value(reg_port(port, 'h0C), value);
+    truncations = value;
+    core_value(reg_drop_packets(port, queue), value);
+    drops = value;
+
+    note($sformatf("last word aside: spill_ready low, port %0d fills its lane and sends A, an on-chip packet, B and C",
+                   port));
+    spill_hold_from = $realtime;
+    spill_hold_to = 1.0e12;
+    wait_cycles(8);
+    for (int i = 0; i < ASIDE_FILLS; i++)
+      send(port, queue, 64);
+    send(port, queue, 72);
+    send(port, 8 * port, 72);
+    send(port, queue, 256);
+    send(port, queue, 64);
+    wait_sources(600);
+    wait_cycles(60);
+    spill_hold_to = $realtime;
+    wait_cycles(100);
+    send(port, queue, 64);
+    wait_sources(400);
+    wait_cycles(100);
+
+    // the fills, A and D whole, B and C shed whole, and one count for each of them
+    if (!model.by_seq[port].exists(first_seq + ASIDE_FILLS + 4)) begin
+      fail($sformatf("last word aside: port %0d did not send its packets", port));
+      return;
+    end
+    for (int i = 0; i <= ASIDE_FILLS + 4; i++) begin
+      packet = model.by_seq[port][first_seq + i];
+      if (i == ASIDE_FILLS + 1)
+        continue;
+      if (i == ASIDE_FILLS + 2 || i == ASIDE_FILLS + 3) begin
+        if (packet.seen)
+          fail($sformatf("last word aside: %s came up while the last word of A waited aside, and is %s after %0d bytes",
+                         packet.name(), spill_outcome(packet), packet.delivered));
+      end else if (!packet.seen || packet.path != PATH_SPILL || packet.aborted || !packet.complete ||
+                   packet.delivered != packet.bytes)
+        fail($sformatf("last word aside: %s%s is %s after %0d bytes, not whole", packet.name(),
+                       i == ASIDE_FILLS ? ", whose last word waited aside," : "", spill_outcome(packet),
+                       packet.delivered));
+    end
+    core_value(reg_port(port, 'h0C), value);
+    if (value - truncations != ASIDE_SHED)
+      fail($sformatf("last word aside: port %0d SPILL_TRUNCATIONS +%0d for %0d spill packets shed whole", port,
+                     value - truncations, ASIDE_SHED));
+    core_value(reg_drop_packets(port, queue), value);
+    if (value != drops)
+      fail($sformatf("last word aside: port %0d dropped %0d spill packets at admission", port, value - drops));
+  endtask
+
   task automatic run_spill();
     real slowest = 1.0e9;
     int occupancy;
@@ -2596,6 +2768,9 @@ module qbm_tb;
     plug_spill_queues();
     stalled_spill_rounds();
     burst_spill_cuts();
+    buffer_entry_cuts();
+    for (int p = 0; p < NUM_PORTS; p++)
+      last_word_aside_round(p);
 
     // Every port's admission table must now send these queues to spill or drop.
     fate_of(class1, core_cycle + SWEEP_CYCLES, FATE_OFFCHIP);
