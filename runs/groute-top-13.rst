@@ -18,9 +18,9 @@ equal stamps.
    * - balance step: latest expected group
      - 918.5 ps (south_qtr_2)
      - 918.5 ps (south_qtr_2)
-   * - hold buffers
+   * - hold buffers, by the repair's count (RSZ-0032)
      - 8,108
-     - 5,231
+     - 5,231 (15,418 instances, groute-top-14)
    * - hold at FF after repair
      - -117.0 ps
      - -117.0 ps
@@ -52,7 +52,7 @@ spill unit's registers fed from the ingress ports (908 at up to
 sees its clock at 339.6 ps at FF and the capturing register of
 ``u_spill`` at 512.4 ps, so one clock has 173 ps of skew between the
 two units. The repair put a single BUFx2 on each such path and ended
-with RSZ-0064 after one pass, far below its bound of 18,000 buffers:
+with RSZ-0064 after one pass, below its bound of 8% of the instances:
 
 .. code-block:: text
 

@@ -29,6 +29,7 @@ still short. Setup at FF stayed at +120.6 ps. Setup at SS after these
 buffers was not read in the probe, and neither was legalization after the
 last three calls.
 
-The flow now repeats the hold repair, up to six calls, until hold is met or
+The counts above are the repair's own (RSZ-0032), which are lower than
+the instances that each call adds (groute-top-14). The flow now repeats the hold repair, up to six calls, until hold is met or
 a call adds no buffer (``hold_repair_rounds``). No top layout had used it at
 this record.

@@ -184,8 +184,9 @@ mutants-20,quillwort_bm,mutants,ac11269,,,,,,,,signoff --only mutants in make ci
 mutants-21,qbm_port,mutants,ac11269,,,,,,,,signoff --only mutants in make ci on the bench of bench-21: 28 of 30 and 18 of 20 control caught; survivors 7 25 93 (proved by proofs-1) and 96 (qbm_port_buffer.sv:122 write stuck at 1 in the byte count; shows only with the buffer full); 1077 s
 route-port-13,qbm_port,third ECO round to GDS and views,ded1b9e,4.8,0.0,7.5,,0,5481.7,35953,make views-port ECO_ROUNDS=3 on route-port-12 (rounds 1 and 2 kept): repair with its routed parasitics at a 25 ps margin (18 cells; +9.5 ps estimated) then a new route from the guides: 16 iterations 59 min 0 markers; sign-off slack alone passes (signoff-port-9)
 signoff-port-9,qbm_port,signoff,2f9a4cc,4.7,0,7.5,,0,5481.7,35953,whole run -j 7 --record on route-port-13 with the bench of 65ac5d4: SIGNOFF PASS; 26 checks pass; setup +4.7 ps (rst_core_n into a u_admission clock gate enable) hold +7.5 ps; gatesim 24 of 24; mutants 93.3% and 90% (survivors 7 25 93 proved and 96); IR 0.34%; power 2.837 mW; 53 min
-groute-top-13,quillwort_bm,global route,2f9a4cc,-135.7,-1605.2,-150.9,0,,,243997,place-top-33 through the tree repair and global route at 8 threads on route-port-13's final views; 528 delay buffers; 5231 hold buffers (repair stops with RSZ-0064 after one pass; FF hold -117.0 ps on spill scan inputs fed from ingress with 173 ps of clk_core skew); repair check -151.1 ps
+groute-top-13,quillwort_bm,global route,2f9a4cc,-135.7,-1605.2,-150.9,0,,,243997,place-top-33 through the tree repair and global route at 8 threads on route-port-13's final views; 528 delay buffers; 5231 hold buffers by RSZ-0032's count and 15418 instances (repair stops with RSZ-0064 after one pass; FF hold -117.0 ps on spill scan inputs fed from ingress with 173 ps of clk_core skew); repair check -151.1 ps
 hold-probe-1,quillwort_bm,hold repair probe,eacd8d3,,,-10.8,,,,,copy of groute-top-13 7_1_design.odb at FF 3 threads: first hold call at -max_passes 50 equals the flow (5231 buffers -117.0 ps); three more calls 1153 520 14 buffers to -94.4 -49.4 -10.8 ps; FF setup +120.6 ps; SS not read
 bench-22,quillwort_bm,RTL bench,a5f0edc,,,,,,,,make ci in a clean clone beside the top router at 8 threads: 12 of 12 in 26.6 s of walltime; new phases in spill (every port bursts; shedding after a cut) port_gbps (every buffer full) reset_min (pclk stopped through core resets); each seen failing on its fault
 mutants-22,quillwort_bm,mutants,a5f0edc,,,,,,,,signoff --only mutants in make ci on the bench of bench-22: 29 of 30 and 18 of 20 control caught; survivors 24 (proved by proofs-1) 95 (qbm_ingress_port.sv:390 in g_port[3]: cut of a packet whose word aside is its last) and 98 (qbm_port_buffer.sv:141 in u_port2: abort mark of the own cut)
 mutants-23,qbm_port,mutants,a5f0edc,,,,,,,,signoff --only mutants in make ci on the bench of bench-22: 28 of 30 and 19 of 20 control caught; survivors 7 25 93 (proved by proofs-1); 96 caught by the full-buffer phase of port_gbps
+groute-top-14,quillwort_bm,global route,f512111,-115.1,-2136.4,-18.0,0,,,,6_cts.odb of groute-top-13 through repair with the hold repair repeated and global route at 4 threads: 5 hold calls adding 15418 9137 2371 80 0 buffers; FF hold -10.8 ps (1 endpoint); repair check SS setup -152.2 ps hold -20.4 ps; not routed

@@ -29,7 +29,7 @@ set repair_hold_options {-max_buffer_percent 8 -max_passes 4}
 # buffer on a path and then stops with RSZ-0064, whatever -max_passes says,
 # which left -117.0 ps at FF where the spill unit's registers take data from
 # the ingress across 173 ps of skew (groute-top-13). Three more calls took
-# that to -10.8 ps for 1,687 more buffers (hold-probe-1).
+# that to -10.8 ps for 11,588 more buffers (groute-top-14).
 set hold_repair_rounds 6
 
 # hold paths read by clock pair before and after the repair
