@@ -80,4 +80,59 @@ on, although the burst phase checks every port's own cut: the mutant leaves
 the cut entry's last and end marks alone and drops only its abort mark, in
 port 2. Survivor 95 is new to this draw: it makes the top cut a spill
 packet whose word aside is already its last word, a case that no run
-reaches. Both need better tests.
+reaches. Both need better tests, which the next section adds.
+
+Survivors 95 and 98
+-------------------
+
+Port 2's own cut is reached in the burst phase, and a cut without
+``spill_abort`` already fails there: the bench fails four times with the
+mutation applied to all 16 entries of port 2's buffer. The drawn mutant
+breaks the comparison of one entry, since each ``newest == 4'(i)`` is a cell
+of its own after synthesis, and port 2's own cuts in the burst fell on
+entries 15, 1, 4, 5 and 11 only. With entry 0 alone mutated on port 2, the
+old bench passes. Which entry the draw broke is inferred from these runs,
+since the mutant's description does not name it. Two phases were added to
+``spill``:
+
+* Own cuts on every buffer entry (7b10786): in each of 16 rounds every port
+  sends 16 one-beat on-chip packets, a 512-byte on-chip packet and a
+  64-byte spill packet that the port cuts at its start beat, then idles for
+  60 cycles so that the top does not cut the packet first. A round stores
+  33 beats, so the cut moves one entry a round. The bench finds each cut's
+  entry from the beats stored before it and checks that every port cuts on
+  all 16 entries, each cut ending on a 32-byte beat with ``spill_eop`` and
+  ``spill_abort`` on its last half.
+* Last word aside (e4b9275): with ``spill_ready`` low, each port in turn
+  fills its lane's three half buffers, then sends a 72-byte spill packet
+  whose last word waits aside, a 72-byte on-chip packet, a 256-byte spill
+  packet that brings the port short of credit and a 64-byte spill packet.
+  The 72-byte packet must come out whole, the two behind it must be shed
+  whole, ``SPILL_TRUNCATIONS`` must rise by exactly 2 and the queue's
+  admission drops must stay, and a packet after ``spill_ready`` rises must
+  come out whole.
+
+.. code-block:: text
+
+   mutant 98 on port 2, entry 0: own cuts on every buffer entry: packet 2.208 (queue 17, 64 bytes) ends after 32 bytes without spill_abort
+   (each of the 16 entries alone fails with exactly one own-cut error)
+   mutant 95 on port 3: last word aside: packet 3.411 (queue 25, 72 bytes), whose last word waited aside, is cut after 80 bytes, not whole
+
+``make ci`` in a clean clone of 238db5b (``mutants-24``, ``mutants-25``):
+
+.. code-block:: text
+
+   top:        mutants all 96.667 %, 29 of 30 caught; control 100 %, 20 of 20; survivor 24
+   bench walltime of the twelve runs: 31.4 s beside the top's sign-off checks and the mutants' own runs
+
+The ``spill`` run grew by 9,021 cycles. The entry phase is tuned to the
+present link and lane timing (16 one-beat packets, 60 idle cycles), so a
+correct change there could make it fail, loudly. Its lead-in round is left
+uncounted because its spill packets were sometimes cut again at the top,
+for a reason not found. The aside phase relies on a lane holding exactly
+four halves and covers only a last word that is not also the packet's
+first. Checks added and never seen to fail: the shed packets coming out,
+the packet after the stall not whole, the admission drops, both phases'
+``SPILL_TRUNCATIONS`` checks, the ``FREE_COUNT`` check after the rounds, and
+the count of entries that the cuts fell on (while the phase was written,
+only its "cut 15 of 16 on a beat" form was seen to fail).

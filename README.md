@@ -15,9 +15,9 @@ what is seen at the pins and registers is in doc/interface.rst.
 
 *qbm_port after the ECO's third round, routing and fill (run route-port-13), 175.50 x 56.16 um.*
 
-![quillwort_bm after one router iteration](doc/images/quillwort_bm_route.png)
+![quillwort_bm after two router iterations](doc/images/quillwort_bm_route.png)
 
-*quillwort_bm after one detailed-route iteration, before fill (run route-top-8, not clean), 383.40 x 570.00 um.*
+*quillwort_bm after two detailed-route iterations, before fill (run route-top-9, not clean), 383.40 x 570.00 um.*
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ commit c7f56df. The top's RTL has changed since for two faults, the spill
 path's flow control and the APB handshakes across the resets
 (doc/design_review.rst, M6 and M7), and the partition's has not
 (doc/specification.rst, RTL freeze). The bench and mutant figures are those
-of bench-22, mutants-22 and mutants-23 on that RTL, except where a row names
+of bench-22, mutants-24 and mutants-25 on that RTL, except where a row names
 an earlier run. The partition's layout figures come from route-port-13, a third
 round of its post-route ECO on the layout of route-port-12, and its whole
 sign-off run signoff-port-9, whose bench runs through the current top RTL. runs/signoff.csv is written by `signoff run --record`, which
@@ -37,8 +37,8 @@ later runs compare with.
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels | partition, whole run on route-port-13: SIGNOFF PASS, 26 checks pass (setup +4.7 ps, hold +7.5 ps, gatesim 24 of 24); top, whole run on route-top-8: bench, coverage, mutants, gatesim, equiv and rtl pass, structure, slack and electrical fail, the rest not finished at this record | signoff-port-9, signoff-top-1 |
-| bench runs | 12 of 12 pass, under 40 s | 12 of 12, 26.6 s beside an 8-thread router run (44.7 s on the bench before at another time, bench-21) | bench-22, bench-21 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 90% | mutants-22 |
+| bench runs | 12 of 12 pass, under 40 s | 12 of 12, 31.4 s beside the top's sign-off checks and the mutant runs (26.6 s beside an 8-thread router run one change before) | bench-22 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 100% | mutants-24 |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 95% | mutants-23 (93.3%, 90% in signoff-port-9 on the bench before) |
 | RTL coverage, lines and branches | 90% | top 99.85%, 99.45% and partition 99.57%, 98.89% | coverage-top-4, signoff-port-9 |
 | `cells_per_cycle` | at least 1.0 | 0.9998 in the 4,096-cycle window | bench-14 |
@@ -48,7 +48,7 @@ later runs compare with.
 | spill within the spill port's capacity, default `SPILL_LOW` | spilled whole | one and two ports of 72-byte packets at line rate: every packet spilled whole | bench-21, line_rate |
 | first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-14 |
 | partition cells | 21,000 planned, 63,000 size bar | 31,201 synthesized; 35,953 routed | synth-port-2, route-port-13 |
-| top cells | 19,000 planned, 57,000 size bar | 180,874 synthesized, 239,024 placed | synth-top-11, place-top-33 |
+| top cells | 19,000 planned, 57,000 size bar | 180,874 synthesized, 239,024 placed, 244,840 routed (one hold repair call) | synth-top-11, place-top-33, route-top-9 |
 | partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +4.5 ps placed; with the trees of cts-port-10, -45.1 ps routed before the ECO, -8.6 ps after its first round, -0.4 ps after its second and +4.8 ps after its third (sign-off +4.7 ps) | route-port-6, route-port-10, route-port-11, route-port-13, signoff-port-9 |
 | partition utilization | 58% | 56.2% routed (final stage); 58.3% on route-port-4 by `make targets-port` | route-port-13, route-port-4 |
 | top setup at placement, SS | within 5% of 889 ps (-44.4 ps) | -48.2 ps on the current RTL; -33.0 ps on the 30 um channels with the RTL of c7f56df (-20.2 ps on place-top-24) | place-top-33, place-top-26 |
@@ -77,13 +77,16 @@ project's four-state, scan shift and target scripts. `NUM_BANKS` is set to 12 (d
 
 Open, each listed in signoff/pending or in doc/design_review.rst:
 
-- The top's layout is older than its RTL. route-top-8 and signoff-top-1
-  below used the RTL of c7f56df. The current RTL is placed and globally
-  routed on early partition views (place-top-33, groute-top-12: no overflow,
-  -160.2 ps setup at SS, 8,108 hold buffers) and not yet routed. The
-  partition's layout is unchanged, and its sign-off function checks (bench
-  and mutants) pass with the current top RTL in its bench (mutants-21); its
-  coverage and gate-level runs were not run again.
+- The top's layout. The current RTL is routed once, on the partition's
+  final views: the database of groute-top-13 through two router
+  iterations, which left 156,962 violations, most of them on M3, with
+  -223.7 ps setup at SS and -150.7 ps hold at FF on that layout
+  (route-top-9). Its hold repair had called `repair_timing -hold` once,
+  which puts at most one buffer on a path and stops. The flow now repeats
+  the call, which took hold at FF after repair from -117.0 to -10.8 ps, and
+  at global route hold at SS from -150.9 to -18.0 ps and setup from
+  -135.7 to -115.1 ps, with no overflow (groute-top-14); that database is
+  not routed. SIGNOFF_TOP_2
 - Weaknesses of the tests, found by reasoning and by the testbench's own
   altered copies. The `pclk` stop in `reset_min` catches a bridge that
   serves a request without first seeing the two toggles equal in 5 of its
@@ -91,10 +94,12 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   answer is done, and the first read in the window ended with the error
   response in all 12, so the branch that takes a value there never ran. No
   run checks that a spill packet whose first word comes up behind waiting
-  on-chip words only after the word aside has left is taken, or a cut
-  whose word aside is its packet's last. The check
-  that enough packets leave the full buffers in `port_gbps` was never seen
-  to fail. An `rst_apb_n` asserted right at a `pclk` edge can leave the
+  on-chip words only after the word aside has left is taken, nor a
+  one-word spill packet whose word waits aside. The phase that cuts a spill
+  packet at every buffer entry is tuned to the present link and lane
+  timing. Several of the new checks were never seen to fail, among them
+  the packets out of the full buffers in `port_gbps` and the counter checks
+  of the new `spill` phases (runs/bench-22.rst). An `rst_apb_n` asserted right at a `pclk` edge can leave the
   settings snapshot with a mix of old and reset bits for one sweep.
 - The top is 180,874 cells against its size bar of 57,000, mostly flops
   with their inverters and the write slots beside the banks
@@ -102,40 +107,26 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
 - The partition's clock trees reach their registers at 292.8 ps (clk_core)
   and 288.4 ps (clk_half) mean at the tree stage against the 280 ps budget
   (cts-port-10).
-- The top's back end. The top has a routed database and a GDS
-  (route-top-8), built to reach a whole sign-off run however dirty: the
-  trunk of cts-top-18, the density of place-top-27 and one router iteration,
-  which left 367,196 violations, most of them (in the router's capped
-  sample) where the channels held 88 to 92% of their rows after repair.
-  Its final timing is -267.4 ps setup at SS and -126.5 ps hold at FF, and
-  the flat timing across both levels fails both corners: insertion up to
-  888.6 ps at SS against 715, related skew up to 281.5 ps, `clk_half_out`
-  57.3 ps off its registers (flat-1). The top now places at density 0.50
-  with 5% overflow, which takes the channels' worst band from 82.0% to
-  69.8% after placement (place-top-28, place-top-29), but spreads the
-  estimator and the spill gearbox over the die, out of the bands that the
-  plan gives them: the tree's balance step expects clk_qtr registers at up
-  to 865 ps, the clock report reads clk_core up to 795.4 ps and related
-  skew 118.1 ps. Putting those units in their bands after global placement
+- The top's back end. The detailed router converges slowly, from 248,366
+  violations after its first iteration to 156,962 after its second, at 40
+  to 50 minutes an iteration, and the settings stop it there, so no top
+  layout is clean (route-top-9). The placement at density 0.50 with 5%
+  overflow keeps the channels' worst band at 69.8% of its rows
+  (place-top-29), but spreads the estimator and the spill gearbox over the
+  die, out of the bands that the plan gives them, and the south band's
+  trees come late: the balance step expects south clk_qtr registers at up
+  to 918.5 ps and south clk_core registers at up to 777.2 ps against its
+  674.2 ps target (groute-top-13), the skew that the hold buffers make up
+  for. Fencing those units in their bands after global placement
   (`flow/scripts/band_fence.tcl`) brought the north band's clk_qtr groups
   to 772 ps (north and south fenced) or 687 ps (south alone), but global
-  route then overflowed in the bands, by 378,270 and 14,913, so no unit
-  is fenced in the committed settings (groute-top-9 to groute-top-11, on
-  early partition views from `make early-views-port`). A full run at
-  these settings, with the
-  committed trunk (clock nets on M6 and M7, partition gates straight on
-  their columns) and the partition's new views, reached global route with
-  no overflow (571 before), 11,764 hold buffers (15,231 before) and
-  -132.9 ps setup at SS (groute-top-8); it is not routed.
-  The top's first whole sign-off run (signoff-top-1, on route-top-8) passes
-  bench, coverage, mutants, gate-level runs, equivalence and the RTL match
-  on the final netlist, and fails structure (reserved APB bits, now listed),
-  slack and electrical; its other checks had not finished at this record.
-  Its routing settings are those of a first pass: global route keeps its
-  overflow after ten rounds, the detailed router stops after its second
-  iteration (`ROUTE_END_ITERATION` bounds it lower), and the antenna stage
-  keeps what it cannot repair. `make signoff`, written, has not yet run
-  through.
+  route then overflowed in the bands, by 378,270 and 14,913, so no unit is
+  fenced in the committed settings (groute-top-9 to groute-top-11). The
+  antenna stage keeps what it cannot repair. `make signoff`, written, has
+  not yet run through. The top's first whole sign-off run (signoff-top-1,
+  on route-top-8 and the RTL of c7f56df) passed bench, coverage, mutants,
+  gate-level runs, equivalence and the RTL match on the final netlist, and
+  failed structure (reserved APB bits, since listed), slack and electrical.
 - The flat timing script (`make flat-timing`) ran on route-top-8 (flat-1)
   and fails both corners. Its first run took the worst setup slack from one
   path group only and passed clk_core with 1,862 failing endpoints; it now
@@ -144,10 +135,6 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
 - Mutant survivors: partition 7, 25 and 93 and top 24 are proved
   equivalent by `make prove-mutants` on c7f56df (proofs-1). Top 4 and 92
   of an older draw were never caught (runs/bench-4.rst).
-- Top mutant survivors that need better tests (runs/bench-22.rst): 98,
-  the abort mark of the partition's own spill cut left out in port 2 (the
-  cut's last and end marks stay), and 95, a top cut of a spill packet whose
-  word aside is already its last word, which no run reaches.
 - Coverage misses `qbm_delay_estimator.sv:517` (the spill threshold from
   `SPILL_DELAY` above its floor) and the `packet_dead` release of
   `qbm_ingress_port.sv` (coverage-top-4).
