@@ -71,7 +71,7 @@ PORT_STAGE := $(LOAD_SCRIPTS) constraints/qbm_port.sdc
 TOP_STAGE := $(LOAD_SCRIPTS) constraints/quillwort_bm.sdc
 
 $(eval $(call content_stamp,synth-port,flow/qbm_port/config.mk flow/scripts/synth.tcl $(PORT_RTL),$(SYNTH_DONT_USE)))
-$(eval $(call content_stamp,synth-top,flow/quillwort_bm/config.mk flow/scripts/synth.tcl $(TOP_RTL),$(SYNTH_DONT_USE)))
+$(eval $(call content_stamp,synth-top,flow/quillwort_bm/config.mk flow/scripts/synth_top.tcl flow/scripts/synth.tcl $(TOP_RTL),$(SYNTH_DONT_USE)))
 $(eval $(call content_stamp,counts-port,flow/scripts/cell_counts.tcl flow/qbm_port/settings.tcl $(LOAD_SCRIPTS)))
 $(eval $(call content_stamp,counts-top,flow/scripts/cell_counts.tcl flow/quillwort_bm/settings.tcl $(LOAD_SCRIPTS)))
 $(eval $(call content_stamp,floorplan-port,flow/scripts/port_floorplan.tcl flow/qbm_port/settings.tcl $(LOAD_SCRIPTS)))

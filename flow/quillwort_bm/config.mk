@@ -31,8 +31,9 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 889
 
 # Gate the clocks of enabled registers ahead of flop mapping, as in the
-# partition. The clock groups' own gates come from the RTL.
-export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/scripts/synth.tcl
+# partition, and keep the state encodings. The clock groups' own gates come
+# from the RTL.
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/scripts/synth_top.tcl
 export CLOCK_GATE_MIN_FLOPS ?= 4
 
 # keep every unit by name
