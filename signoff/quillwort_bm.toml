@@ -97,3 +97,28 @@ lib = { slow = "build/qbm_port/qbm_port_SS.lib", typical = "build/qbm_port/qbm_p
 what = "unread_input"
 names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "reserved write-data bits: every APB register is 16 bits or narrower and its reserved bits ignore writes"
+
+# Crossings between pclk and the clk_core family. The read and the settings
+# snapshot are toggle handshakes, each toggle into a two-flop synchronizer of
+# the other domain, and the data that they carry is held until the
+# synchronized toggle has been seen (interface, Registers and Settings).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.rd_req", "u_apb.snap_ack", "u_apb_bridge.rd_ack", "u_estimator.snap_req"]
+reason = "request and answer toggles of the core read and the settings snapshot"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_apb_n", "rst_core_n"]
+reason = "each reset is asserted at once and released through a synchronizer of its own clock; rst_core_n also reaches the pclk side through one"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.set_spill_low", "u_apb.set_spill_floor", "u_apb.set_spill_delay", "u_apb.set_rate_shift",
+        "u_apb.set_drop_floor", "u_apb.set_drop_delay", "u_apb.set_buf_low"]
+reason = "settings copied into the estimator only once the synchronized snapshot toggle shows them held"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.rd_addr", "u_apb_bridge.rd_data"]
+reason = "read address and answer held from one toggle of the read handshake to the next"

@@ -36,7 +36,7 @@ later runs compare with.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | partition, whole run on route-port-13: SIGNOFF PASS, 26 checks pass (setup +4.7 ps, hold +7.5 ps, gatesim 24 of 24); top, whole run on route-top-8: bench, coverage, mutants, gatesim, equiv and rtl pass, structure, slack and electrical fail, the rest not finished at this record | signoff-port-9, signoff-top-1 |
+| sign-off | SIGNOFF PASS at both levels | partition, whole run on route-port-13: SIGNOFF PASS, 26 checks pass (setup +4.7 ps, hold +7.5 ps, gatesim 24 of 24); top, layout checks on route-top-9 (the current RTL, not a whole run): structure, placement, equiv, power, grid and corners pass, LVS (the router's shorts), slack, electrical, crossings and the RTL match fail | signoff-port-9, signoff-top-2 |
 | bench runs | 12 of 12 pass, under 40 s | 12 of 12, 31.4 s beside the top's sign-off checks and the mutant runs (26.6 s beside an 8-thread router run one change before) | bench-22 |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 100% | mutants-24 |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 95% | mutants-23 (93.3%, 90% in signoff-port-9 on the bench before) |
@@ -86,7 +86,17 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   the call, which took hold at FF after repair from -117.0 to -10.8 ps, and
   at global route hold at SS from -150.9 to -18.0 ps and setup from
   -135.7 to -115.1 ps, with no overflow (groute-top-14); that database is
-  not routed. SIGNOFF_TOP_2
+  not routed. Sign-off's layout checks on route-top-9 (signoff-top-2, not
+  a whole run) pass structure, placement, equivalence, power, the grid and
+  the corners, and fail LVS on the router's 3,057 shorts, slack, electrical
+  (slews, mostly on `clk_thru` and long wires), crossings and the RTL
+  match. No crossing of the top had been listed, and entries for the
+  handshake toggles, the resets, the settings and the read address and
+  answer are now in `signoff/quillwort_bm.toml`. The RTL match fails on
+  5,406 registers: Yosys had re-encoded the APB bridge's state registers
+  as one-hot, which synthesis no longer does, and why the estimator's
+  `pop_count`, the ports' word aside and the link's `at_sop` have no
+  partner was not found.
 - Weaknesses of the tests, found by reasoning and by the testbench's own
   altered copies. The `pclk` stop in `reset_min` catches a bridge that
   serves a request without first seeing the two toggles equal in 5 of its
