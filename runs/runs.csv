@@ -192,3 +192,4 @@ mutants-23,qbm_port,mutants,a5f0edc,,,,,,,,signoff --only mutants in make ci on 
 groute-top-14,quillwort_bm,global route,f512111,-115.1,-2136.4,-18.0,0,,,,6_cts.odb of groute-top-13 through repair with the hold repair repeated and global route at 4 threads: 5 hold calls adding 15418 9137 2371 80 0 buffers; FF hold -10.8 ps (1 endpoint); repair check SS setup -152.2 ps hold -20.4 ps; not routed
 mutants-24,quillwort_bm,mutants,238db5b,,,,,,,,signoff --only mutants in make ci on the bench with the spill run's own-cut-on-every-entry and last-word-aside phases: 29 of 30 and 20 of 20 control caught; survivor 24 (proved by proofs-1); 95 and 98 caught; bench 31.4 s walltime
 mutants-25,qbm_port,mutants,238db5b,,,,,,,,signoff --only mutants in make ci on the bench of mutants-24: 28 of 30 and 19 of 20 control caught; survivors 7 25 93 (proved by proofs-1)
+signoff-top-2,quillwort_bm,signoff checks,9c06f43,-223.7,,-150.7,,,41584.6,244840,signoff run --only (all but bench mutants coverage gatesim drc) -j 5 on route-top-9: structure placement equiv power grid corners parasitics pass; rtl (5406 registers unpaired or different; one-hot APB bridge states) lvs (3057 shorts) crossings (none listed) electrical (4363 slew pins at SS) slack fail; size open; crossings alone with the new entries at dd90344: PASS 8 of 8

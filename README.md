@@ -92,7 +92,8 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   (slews, mostly on `clk_thru` and long wires), crossings and the RTL
   match. No crossing of the top had been listed, and entries for the
   handshake toggles, the resets, the settings and the read address and
-  answer are now in `signoff/quillwort_bm.toml`. The RTL match fails on
+  answer are now in `signoff/quillwort_bm.toml`, with which the crossings
+  check alone passes on route-top-9. The RTL match fails on
   5,406 registers: Yosys had re-encoded the APB bridge's state registers
   as one-hot, which synthesis no longer does, and why the estimator's
   `pop_count`, the ports' word aside and the link's `at_sop` have no
@@ -109,8 +110,9 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   packet at every buffer entry is tuned to the present link and lane
   timing. Several of the new checks were never seen to fail, among them
   the packets out of the full buffers in `port_gbps` and the counter checks
-  of the new `spill` phases (runs/bench-22.rst). An `rst_apb_n` asserted right at a `pclk` edge can leave the
-  settings snapshot with a mix of old and reset bits for one sweep.
+  of the new `spill` phases (runs/bench-22.rst). An `rst_apb_n` asserted
+  right at a `pclk` edge can leave the settings snapshot with a mix of old
+  and reset bits for one sweep.
 - The top is 180,874 cells against its size bar of 57,000, mostly flops
   with their inverters and the write slots beside the banks
   (doc/specification.rst, cell counts).
@@ -138,7 +140,7 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   gate-level runs, equivalence and the RTL match on the final netlist, and
   failed structure (reserved APB bits, since listed), slack and electrical.
 - The flat timing script (`make flat-timing`) ran on route-top-8 (flat-1)
-  and fails both corners. Its first run took the worst setup slack from one
+  and fails both corners. It was not run on route-top-9. Its first run took the worst setup slack from one
   path group only and passed clk_core with 1,862 failing endpoints; it now
   takes the least over all groups and fails any clock with a failing
   endpoint.
