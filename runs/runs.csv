@@ -193,3 +193,4 @@ groute-top-14,quillwort_bm,global route,f512111,-115.1,-2136.4,-18.0,0,,,,6_cts.
 mutants-24,quillwort_bm,mutants,238db5b,,,,,,,,signoff --only mutants in make ci on the bench with the spill run's own-cut-on-every-entry and last-word-aside phases: 29 of 30 and 20 of 20 control caught; survivor 24 (proved by proofs-1); 95 and 98 caught; bench 31.4 s walltime
 mutants-25,qbm_port,mutants,238db5b,,,,,,,,signoff --only mutants in make ci on the bench of mutants-24: 28 of 30 and 19 of 20 control caught; survivors 7 25 93 (proved by proofs-1)
 signoff-top-2,quillwort_bm,signoff checks,9c06f43,-223.7,,-150.7,,,41584.6,244840,signoff run --only (all but bench mutants coverage gatesim drc) -j 5 on route-top-9: structure placement equiv power grid corners parasitics pass; rtl (5406 registers unpaired or different; one-hot APB bridge states) lvs (3057 shorts) crossings (none listed) electrical (4363 slew pins at SS) slack fail; size open; crossings alone with the new entries at dd90344: PASS 8 of 8
+flat-2,quillwort_bm,flat timing,000cd44,-223.7,,-150.7,,,,,make flat-timing on route-top-9 with route-port-13 in each copy; SS insertion clk_core 871.9 clk_half 692.2 clk_qtr 871.9 ps; related skew up to 303.8 ps; clk_half_out offset -29.1 ps SS +37.3 ps FF; fails both corners

@@ -56,7 +56,7 @@ later runs compare with.
 | SLVT share | at most 35% of cells | top 13.4% on its routed database (19.5% placed); the partition uses none | route-top-8 (`make targets-top`), checks-1, route-port-4 |
 | scan shift through every chain | no bit wrong | 0 wrong: 5 partition chains on the routed netlist, 72 top chains at placement | checks-3, checks-1 |
 | four-state reset simulation | no unknown control output, aligned divided clocks | passes | bench-14, CI |
-| clock insertion, skew | 715 ps, 100 ps | flat, on route-top-8 with route-port-8: at SS clk_core up to 888.6 ps, clk_half 781.5 ps, clk_qtr 814.2 ps, related skew up to 281.5 ps (flat-1); partition registers 359.1 ps below the clk_half pin at SS (route-port-4), 292.8 and 288.4 ps mean at the tree stage (cts-port-10); top clk_core registers up to 857.7 ps, clk_qtr up to 819.2 ps, related skew 92.6 ps (cts-top-18); with the shorter trunk, placement estimates only, up to 756.6 ps with the partition at 359 ps and 698.9 ps at 280 ps, related skew 89.5 and 96.1 ps | route-port-4, cts-port-10, cts-top-18, cts-top-24, cts-top-25, flat-1 |
+| clock insertion, skew | 715 ps, 100 ps | flat, on route-top-9 with route-port-13: at SS clk_core up to 871.9 ps, clk_half 692.2 ps, clk_qtr 871.9 ps, related skew up to 303.8 ps (flat-2); partition registers 359.1 ps below the clk_half pin at SS (route-port-4), 292.8 and 288.4 ps mean at the tree stage (cts-port-10); top clk_core registers up to 857.7 ps, clk_qtr up to 819.2 ps, related skew 92.6 ps (cts-top-18); with the shorter trunk, placement estimates only, up to 756.6 ps with the partition at 359 ps and 698.9 ps at 280 ps, related skew 89.5 and 96.1 ps | route-port-4, cts-port-10, cts-top-18, cts-top-24, cts-top-25, flat-2 |
 | static IR drop | 0.5% partition, 2.5% top | partition 0.34% (VSS); top not read (signoff-top-1 stopped before its IR check) | signoff-port-9, signoff-top-1 |
 
 ## What is closed and what is open
@@ -139,8 +139,8 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   on route-top-8 and the RTL of c7f56df) passed bench, coverage, mutants,
   gate-level runs, equivalence and the RTL match on the final netlist, and
   failed structure (reserved APB bits, since listed), slack and electrical.
-- The flat timing script (`make flat-timing`) ran on route-top-8 (flat-1)
-  and fails both corners. It was not run on route-top-9. Its first run took the worst setup slack from one
+- The flat timing script (`make flat-timing`) fails both corners on
+  route-top-9 (flat-2), as on route-top-8 (flat-1). Its first run took the worst setup slack from one
   path group only and passed clk_core with 1,862 failing endpoints; it now
   takes the least over all groups and fails any clock with a failing
   endpoint.
