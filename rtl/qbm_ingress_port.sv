@@ -366,6 +366,7 @@ module qbm_ingress_port
   logic                 spill_dropping;
   logic                 spill_blocked;
   logic                 pressure;
+  logic                 backed_up;
 
   assign drop_head  = front_valid & dropping_q & ~(front.first & front.sop);
   assign chip_head  = front_valid & ~drop_head & ~front.spill;
@@ -382,17 +383,19 @@ module qbm_ingress_port
   assign cut_now     = cut_head & ~front.sop;
 
   // Shed spill words that would hold up the port. Once the word set aside
-  // still waits while the port is short of credit, its packet is cut there
-  // and the rest of it is discarded, and so is every new spill packet until
-  // the word aside leaves. A stalled or oversubscribed spill port then never
-  // backs up the port's on-chip words.
+  // still waits while the port's buffer may hold 9 or more beats, its packet
+  // is cut there and the rest of it is discarded, and so is every new spill
+  // packet until the word aside leaves. A stalled or oversubscribed spill
+  // port then never fills the port's buffer.
   assign spill_shed = spill_head & (spill_dropping | (aside_valid & ~aside_send & (pressure | spill_blocked)));
   assign spill_cut  = spill_head & ~spill_dropping & spill_shed & ~(aside.last & aside.eop);
   assign spill_take = spill_head & ~spill_shed & (~aside_valid | aside_send);
 
   // Keep the lane for the next spill cell when no other port waits for one,
-  // so back-to-back spill cells skip the lane request and grant.
-  assign keep_lane = aside_send & aside.last & spill_take & ~lane_wanted;
+  // so back-to-back spill cells skip the lane request and grant, and also
+  // while the port's buffer fills, since its words then go at the lane's
+  // full rate.
+  assign keep_lane = aside_send & aside.last & spill_take & (~lane_wanted | backed_up);
 
   assign pop        = issue_now | cut_head | spill_take | spill_shed | drop_head;
   assign new_cell   = (issue_now & front.first) | cut_now;
@@ -513,25 +516,54 @@ module qbm_ingress_port
       end
       if (aside_send) begin
         spill_blocked <= 1'b0;
-      end else if (spill_shed) begin
+      end else if (spill_shed && aside_valid) begin
         spill_blocked <= 1'b1;
       end
     end
   end
 
-  // Count words held against the port's credits, to tell when the port is
-  // about to run out. The count runs a cycle behind, which the margin covers.
-  localparam int CUT_LEVEL = DEPTH - 2;
+  // Bound the beats that wait in the port's buffer, in half beats. A source
+  // adds at most one half beat a clk_core cycle, and every word taken
+  // removes one, or two when it is a beat of its own. The buffer was empty
+  // when the port had a credit two cycles ago and sent no word, and the
+  // credit it had then is rebuilt here from the words held and the two
+  // latest credits returned. The buffer grows only while the port is out of
+  // credit, so the cut waits for that too. The cut at 9 beats leaves the
+  // buffer under its own cut level of 12 while the shed words' credits reach
+  // the port.
+  localparam int BACKLOG_W = 6;
+  localparam logic [BACKLOG_W-1:0] CUT_BACKLOG = BACKLOG_W'(18);
+  localparam logic [BACKLOG_W-1:0] IDLE_BACKLOG = BACKLOG_W'(2);
+  localparam logic [BACKLOG_W-1:0] KEEP_BACKLOG = BACKLOG_W'(8);
 
-  logic [PW:0] held;
+  logic [PW:0]          held;
+  logic [1:0]           credit_sent;
+  logic [BACKLOG_W-1:0] backlog;
+  logic [1:0]           backlog_taken;
+  logic                 port_idle;
+
+  assign port_idle     = ~in_valid & (held + (PW+1)'(credit_sent[0]) + (PW+1)'(credit_sent[1]) < (PW+1)'(DEPTH));
+  assign backlog_taken = ~in_valid ? 2'd0 : (in_entry.last & ~in_entry.word[0]) ? 2'd2 : 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held     <= '0;
-      pressure <= 1'b0;
+      held        <= '0;
+      credit_sent <= '0;
+      backlog     <= '0;
+      pressure    <= 1'b0;
+      backed_up   <= 1'b0;
     end else begin
-      held     <= held + (PW+1)'(in_valid) - (PW+1)'(credit);
-      pressure <= held >= (PW+1)'(CUT_LEVEL);
+      held        <= held + (PW+1)'(in_valid) - (PW+1)'(credit);
+      credit_sent <= {credit_sent[0], credit};
+      if (port_idle) begin
+        backlog <= IDLE_BACKLOG;
+      end else if (backlog_taken == 2'd0 && backlog != '1) begin
+        backlog <= backlog + 1'b1;
+      end else if (backlog_taken == 2'd2 && backlog != '0) begin
+        backlog <= backlog - 1'b1;
+      end
+      backed_up   <= backlog >= KEEP_BACKLOG;
+      pressure    <= backlog >= CUT_BACKLOG && held >= (PW+1)'(DEPTH - 1);
     end
   end
 
