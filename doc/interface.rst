@@ -647,7 +647,7 @@ low byte of its data.
    * - ``spill_eop``
      - Last half of the packet.
    * - ``spill_abort``
-     - With ``spill_eop``, the packet was cut short by the port.
+     - With ``spill_eop``, the packet was cut short.
    * - ``spill_bytes``
      - Valid bytes of the half, 1 to 64.
 
@@ -662,7 +662,11 @@ port's order. The order between halves of different ports is free.
 
 Capacity. The two lanes carry 562.5 million halves a second. At 72-byte
 packets (two halves a cell) that is 281 million cells a second, or 207 Gb/s
-of line rate counted with 20 bytes of preamble and gap.
+of line rate counted with 20 bytes of preamble and gap. A port at line rate
+sends a spill packet at up to 100 Gb/s, so three ports that send spill
+packets at the same time offer more than the lanes carry (about 296 Gb/s of
+data at long packets against 288 Gb/s). Spill traffic within the capacity
+therefore means at most two ports inside a spill packet at any time.
 
 Backlog. The top raises ``spill_low`` to every port when either of these
 holds:
@@ -678,10 +682,13 @@ admission table sends to spill. A spill packet that is already open goes on.
 
 Cuts. A port's words reach the top in arrival order. The top sets each
 spill word aside while it waits for a lane or a free half, so the port's
-on-chip words pass it. If the word aside still waits while the port's words
-and unlinked cells at the top hold 10 or more of its 12 credits, the top
-cuts the word's packet: the word aside becomes the packet's last, and the
-rest of the packet is discarded. Every new spill packet of the port whose
+on-chip words pass it. The top also bounds the beats in the port's 16-beat
+buffer: a source adds at most half a beat a ``clk_core`` cycle, each beat
+that the top takes removes one, and the bound falls to one beat once the port
+had a credit and sent no word. If the word aside still waits while the port
+has 11 or more of its 12 credits at the top and the bound reaches 9 beats,
+the top cuts the word's packet: the word aside becomes the packet's last,
+and the rest of the packet is discarded. Every new spill packet of the port whose
 first word comes next in that order before the word aside has left is then
 discarded whole. A
 port also cuts its open spill packet when its 16-beat buffer comes to hold
@@ -950,7 +957,11 @@ width and clear only with ``rst_core_n``. The core reset values apply after
 counter is 48 bits, read as two registers that are not captured together, so
 read ``DROP_BYTES_HI``, ``DROP_BYTES_LO`` and ``DROP_BYTES_HI`` again and
 repeat if the high half changed. A dropped packet is in both its counters
-by the time its end beat has been taken.
+by the time its end beat has been taken. A spill packet that the port cuts is
+in ``SPILL_TRUNCATIONS`` by the same time. One that the top cuts short or
+discards whole is counted when its end word reaches the top, at most 64
+``clk_core`` cycles after its end beat has been taken or after the cut or
+discard, whichever is later.
 
 ``FREE_COUNT`` counts the cells that no port, queue or dequeue holds. The
 ingress takes one free cell ahead for each port, so an idle block reads 376
@@ -1071,7 +1082,9 @@ Settings reads and writes work without wait states during and after
 after the release. A core read whose access phase overlaps the time from
 the assertion of ``rst_core_n`` to 3 ``pclk`` cycles after the release edge
 ends either with the error response or with a value that the register held
-after the release. A core read that starts later completes normally.
+after the release. A read that already has ``apb_pready`` high when
+``rst_core_n`` falls completes with its value. A core read that starts later
+completes normally.
 
 ``pclk`` may be stopped during the core reset. If it restarts after
 ``rst_core_n`` has risen, the APB side takes the core reset at the first
@@ -1149,12 +1162,15 @@ order is free, the table says so.
        between ports is free.
    * - Spill lanes wanted by more ports than there are lanes
      - A port holds a lane for a whole cell, and keeps it for its next cell
-       while no other port waits for a lane. It changes lanes only after its
-       earlier halves have been taken. The order between ports is free.
+       while no other port waits for a lane or while the bound on its buffer
+       (see Cuts) is 4 beats or more. It changes lanes only after its earlier
+       halves have been taken. The order between ports is free.
    * - ``spill_ready`` low for a long time
      - ``spill_low`` rises and new spill packets are dropped. Spill packets
        already admitted are cut short with ``spill_abort``, or discarded
        whole, as given under the spill port. ``portP_ready`` stays high.
+   * - Spill packets from at most two ports at a time, ``spill_ready`` high
+     - Every spill packet that the port admits reaches the spill port whole.
    * - Spill traffic beyond the spill port's capacity
      - Spill packets are dropped through ``spill_low``, or cut short or
        discarded whole at the top. Which packets are cut is free.
