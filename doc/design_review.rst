@@ -376,3 +376,21 @@ holding. None of the flow and timing checks has been run yet.
        and reads cut by it), ``reset_alone`` (reads after an ``rst_apb_n``
        that cut a read, and settings across both resets)
      - fixed
+   * - M8
+     - Found by directed runs at the pins after layout. Eight ports at line
+       rate with two spilling queues of ten (about 155 Gb/s offered to the
+       spill port) had 30% to 35% of their spill packets cut. A shed of the
+       rest of a packet already cut set the block on new spill packets after
+       the word aside had left, so the cuts chained, and the cut needed only
+       10 of 12 credits held, which the port's on-chip words reach at line
+       rate, so a short wait for a lane cut the packet.
+     - serious
+     - The block is set only while a word is aside. The top cuts only when
+       the word aside waits, the port is out of credit and a bound on the
+       beats in the port's buffer reaches 9, and a port keeps its lane while
+       that bound is 4 beats or more. Cuts remain while three or more ports
+       send spill packets at the same time, which exceeds the lanes.
+     - ``line_rate`` (eight ports at line rate, spill packets of at most
+       two at a time, and the 155 Gb/s load with every cut checked against
+       the ports sending spill packets), ``spill``
+     - fixed

@@ -601,12 +601,23 @@ traffic spills whole (the ``line_rate`` run checks it). Packets already admitted
 stays low or the lanes are oversubscribed. Because a port's words pass the
 top in one order, a spill word that waits for a lane would hold up every
 on-chip word behind it, and the port's buffer would fill. The word set aside
-lets the on-chip words pass. When the word aside still waits while the port
-is close to the end of its credit (10 of 12 held at the top), the top makes
-it the packet's last, with ``spill_abort``, sheds the rest of the packet,
-and sheds whole every new spill packet of the port whose first word comes
-next in the port's order before the word aside has left. The partition's own cut, when its buffer holds 12 of its 16 beats,
-stays as a second line. Each cut or shed packet counts in
+lets the on-chip words pass. A short wait for a lane is normal at line
+rate, and the port's buffer absorbs it, so the top keeps an upper bound of
+the beats in that buffer. The source adds at most half a beat a ``clk_core``
+cycle, each beat taken removes one, and the bound drops to one beat when
+the port had a credit two cycles before and sent no word, a credit that the
+top rebuilds from the words it holds and the two latest credits returned.
+When the word aside still waits while the port holds 11 or more of its 12
+credits and the bound reaches 9 beats, the top makes it the packet's last,
+with ``spill_abort``, sheds the rest of the packet, and sheds whole every
+new spill packet of the port whose first word comes next in the port's
+order before the word aside has left. The bound of 9 leaves the buffer
+below the partition's own cut at 12 beats while the credits of the shed
+words return, so that cut stays as a second line for a buffer filled by
+on-chip words. A port whose bound is 4 beats or more keeps its lane for its
+next cell, since it then sends at the lane's full rate. Three ports at line
+rate that send spill packets at the same time exceed the two lanes, and
+only then are spill packets cut while ``spill_ready`` is high. Each cut or shed packet counts in
 ``SPILL_TRUNCATIONS``, and a packet that the partition has already cut
 counts there once.
 

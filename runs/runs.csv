@@ -194,3 +194,4 @@ mutants-24,quillwort_bm,mutants,238db5b,,,,,,,,signoff --only mutants in make ci
 mutants-25,qbm_port,mutants,238db5b,,,,,,,,signoff --only mutants in make ci on the bench of mutants-24: 28 of 30 and 19 of 20 control caught; survivors 7 25 93 (proved by proofs-1)
 signoff-top-2,quillwort_bm,signoff checks,9c06f43,-223.7,,-150.7,,,41584.6,244840,signoff run --only (all but bench mutants coverage gatesim drc) -j 5 on route-top-9: structure placement equiv power grid corners parasitics pass; rtl (5406 registers unpaired or different; one-hot APB bridge states) lvs (3057 shorts) crossings (none listed) electrical (4363 slew pins at SS) slack fail; size open; crossings alone with the new entries at dd90344: PASS 8 of 8
 flat-2,quillwort_bm,flat timing,000cd44,-223.7,,-150.7,,,,,make flat-timing on route-top-9 with route-port-13 in each copy; SS insertion clk_core 871.9 clk_half 692.2 clk_qtr 871.9 ps; related skew up to 303.8 ps; clk_half_out offset -29.1 ps SS +37.3 ps FF; fails both corners
+groute-top-15,quillwort_bm,global route,ec9cec8,-140.3,-2476.4,-169.9,2547,,,,make groute-top THREADS=8 from synthesis on route-port-13's views: 1 h 31 min; FF hold after repair +5.5 ps with 25897 hold buffers; repair check SS setup -240.2 ps; overflow 2547 after 10 rounds (u_estimator cells in the channels between partitions; M6 M7); SS hold -169.9 ps with routed clock parasitics
