@@ -50,7 +50,7 @@ The hold repair now ends met at FF, but with the global route's
 parasitics the SS hold worst is -169.9 ps on scan inputs inside
 ``u_estimator`` (``pop_count`` shift path, 619.6 ps against 769.7 ps of
 clock), so the estimator's clock skew grows once its tree is routed. The
-overflow is left in 132 gcells of the 10 um channels between the
-partitions, where the placer put ``u_estimator`` cells (near x = 6 um),
-and on M6 and M7. Neither was solved here. The same database went on to
+overflow report names 132 gcells at x = 0 to 10 um, in the 6 um pin strip
+west of the partitions and at their edge, on ``u_estimator`` nets and its
+clock nets, so the placer put estimator cells in that strip. Neither was solved here. The same database went on to
 detailed routing as ``route-top-10``.
