@@ -3531,6 +3531,171 @@ module qbm_tb;
     load_watch_report(label);
   endtask
 
+  // Spill load within the spill port's capacity. Port p sends two packets in ten to spilling queues 8p + 4
+  // and 8(p + 1) + 5, one to its dropping queue 8p + 6 and seven to on-chip queues of classes 0 to 3 and 7,
+  // four in ten of them 72 bytes. The eight ports then offer about 155 Gb/s of line rate to the spill port,
+  // well below its 207 Gb/s at 72 bytes, so with spill_ready high every spill packet must come out whole.
+  localparam int CAPACITY_CYCLES = 8000;
+  int capacity_onchip[$];
+
+  function automatic void capacity_pattern(int port, ref int queues[$]);
+    int row = 8 * port;
+    int next_row = 8 * ((port + 1) % NUM_PORTS);
+    queues = '{row + 4, row + 0, row + 1, row + 2, next_row + 5, row + 3, row + 7, row + 6, next_row + 0,
+               next_row + 1};
+  endfunction
+
+  function automatic void capacity_streams();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int queues[$];
+      int lengths[$];
+      capacity_pattern(p, queues);
+      load_lengths(4, lengths);
+      stream_paced(p, queues, lengths, 100.0);
+    end
+  endfunction
+
+  // SPILL_TRUNCATIONS of every port and DROP_PACKETS of its two spilling queues
+  task automatic read_spill_counts(ref int truncations[NUM_PORTS], ref int drops[NUM_PORTS]);
+    logic [31:0] value;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int queues[$];
+      capacity_pattern(p, queues);
+      core_value(reg_port(p, 'h0C), value);
+      truncations[p] = value;
+      core_value(reg_drop_packets(p, queues[0]), value);
+      drops[p] = value;
+      core_value(reg_drop_packets(p, queues[4]), value);
+      drops[p] += value;
+    end
+  endtask
+
+  // On-chip packets of the load in [from_cycle, to_cycle): stored or dropped
+  function automatic void count_capacity_onchip(longint from_cycle, longint to_cycle, output int sent,
+                                                output int stored);
+    sent = 0;
+    stored = 0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      foreach (model.packets[p][i]) begin
+        qbm_packet packet = model.packets[p][i];
+        if (packet.start_cycle < from_cycle || packet.start_cycle >= to_cycle || !packet.closed ||
+            model.spill_ok[packet.queue] || packet.queue % 8 == 6)
+          continue;
+        sent++;
+        stored += packet.seen && packet.path == PATH_ONCHIP && !packet.aborted;
+      end
+  endfunction
+
+  // One window of the load from a quiet block, and its spill packets against the counters
+  task automatic capacity_window(string setting, int cycles, ref int truncations[NUM_PORTS],
+                                 ref int drops[NUM_PORTS]);
+    string label = $sformatf("spill within capacity, SPILL_LOW %s", setting);
+    int truncations_after [NUM_PORTS];
+    int drops_after [NUM_PORTS];
+    longint from_cycle;
+    int sent = 0;
+    int whole = 0;
+    int cut = 0;
+    int discarded = 0;
+    int dropped = 0;
+    int onchip_sent;
+    int onchip_stored;
+    string counts = "";
+    note($sformatf("%s: every port at 100 Gb/s for %0d clk_core cycles, spill_ready high", label, cycles));
+    load_watch_from();
+    from_cycle = core_cycle;
+    capacity_streams();
+    wait_cycles(cycles);
+    stop_streams();
+    wait_sources(2000);
+    wait_cycles(200);
+    load_watch_report(label);
+
+    // each port's spill packets against its counters
+    read_spill_counts(truncations_after, drops_after);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int port_sent;
+      int port_whole;
+      int port_cut;
+      int port_missing;
+      int truncated = truncations_after[p] - truncations[p];
+      int port_dropped = drops_after[p] - drops[p];
+      int port_discarded;
+      count_port_spill_packets(p, from_cycle, core_cycle, port_sent, port_whole, port_cut, port_missing);
+      port_discarded = port_missing - port_dropped;
+      if (truncated != port_cut + port_discarded)
+        fail($sformatf("%s: port %0d SPILL_TRUNCATIONS +%0d for %0d cut, %0d missing, %0d dropped", label, p,
+                       truncated, port_cut, port_missing, port_dropped));
+      if (truncated != 0)
+        fail($sformatf("%s: port %0d SPILL_TRUNCATIONS rose by %0d", label, p, truncated));
+      if (port_dropped != 0)
+        fail($sformatf("%s: port %0d DROP_PACKETS of its spilling queues rose by %0d", label, p, port_dropped));
+      counts = {counts, $sformatf(" %0d/%0d/%0d/%0d/%0d", port_sent, port_whole, port_cut, port_discarded,
+                                  port_dropped)};
+      sent += port_sent;
+      whole += port_whole;
+      cut += port_cut;
+      discarded += port_discarded;
+      dropped += port_dropped;
+      truncations[p] = truncations_after[p];
+      drops[p] = drops_after[p];
+    end
+    note($sformatf("%s: %0d spill packets sent, %0d whole, %0d cut short, %0d discarded whole, %0d dropped", label,
+                   sent, whole, cut, discarded, dropped));
+    note($sformatf("%s: sent, whole, cut, discarded and dropped by port:%s", label, counts));
+    count_capacity_onchip(from_cycle, core_cycle, onchip_sent, onchip_stored);
+    note($sformatf("%s: %0d on-chip packets sent, %0d stored, %0d dropped under buf_low", label, onchip_sent,
+                   onchip_stored, onchip_sent - onchip_stored));
+    if (sent == 0)
+      fail($sformatf("%s: no spill packet was sent", label));
+    else if (whole != sent)
+      fail($sformatf("%s: only %0d of %0d spill packets came out whole (%0d cut, %0d discarded, %0d dropped)", label,
+                     whole, sent, cut, discarded, dropped));
+  endtask
+
+  task automatic spill_capacity_case();
+    int truncations [NUM_PORTS];
+    int drops [NUM_PORTS];
+    int cycles = CAPACITY_CYCLES;
+    int target = NUM_CELLS - 2 * NUM_PORTS - load_spilling.size() - load_dropping.size();
+    int free = 0;
+    int fates[$];
+    void'($value$plusargs("capacity_cycles=%d", cycles));
+    capacity_onchip.delete();
+    for (int q = 0; q < NUM_QUEUES; q++)
+      if (q % 8 <= 3 || q % 8 == 7)
+        capacity_onchip.push_back(q);
+
+    // The on-chip share asks the egress for slightly more beats than one a cycle, so buf_low may drop
+    // on-chip packets. Free their fate for the windows and restore it afterwards.
+    foreach (capacity_onchip[i])
+      fates.push_back(model.fate(capacity_onchip[i], core_cycle));
+    fate_of(capacity_onchip, core_cycle, FATE_ANY);
+    note("spill within capacity: two in ten packets spill, one drops, seven stay on-chip, egress every cycle");
+    ready_watch = 1;
+    egress(capacity_onchip);
+    read_spill_counts(truncations, drops);
+    capacity_window("0xD0 (reset value)", cycles, truncations, drops);
+
+    reg_write(REG_SPILL_LOW, 32'hFF);
+    wait_cycles(settings_grace);
+    capacity_window("0xFF", cycles, truncations, drops);
+    reg_write(REG_SPILL_LOW, 32'hD0);
+    ready_watch = 0;
+
+    // empty the on-chip queues, and leave the spilling and dropping queues their cells
+    for (int i = 0; i < 40 && free < target; i++)
+      read_free_count(free);
+    if (free < target)
+      fail($sformatf("spill within capacity: FREE_COUNT reads %0d after the load, expected %0d or more", free,
+                     target));
+    egress_pause();
+    wait_responses(200);
+    foreach (capacity_onchip[i])
+      model.set_fate(capacity_onchip[i], core_cycle, fates[i]);
+    wait_cycles(settings_grace);
+  endtask
+
   task automatic spill_load_case();
     longint from_cycle;
     int sent;
@@ -3540,6 +3705,7 @@ module qbm_tb;
     int free_aborts = last_free_aborts;
     plug_spill_load();
     default_spill_low_case();
+    spill_capacity_case();
 
     note("spill load: every port at 100 Gb/s of 72 to 1,518 bytes, half to spilling queues, egress every cycle");
     from_cycle = core_cycle;
