@@ -896,6 +896,17 @@ module qbm_tb;
   longint halves_out = 0;
   longint last_half_out = 0;
 
+  typedef struct {
+    longint cycle;
+    int lane;
+    int port;
+    bit sop;
+    bit eop;
+  } half_t;
+
+  bit half_logging = 0;
+  half_t half_log[$];
+
   function automatic void spill_take(longint cycle);
     spill_beats++;
     if (seen_lane_valid == 2'b00)
@@ -906,6 +917,8 @@ module qbm_tb;
       if (seen_lane_valid[h]) begin
         halves_out++;
         last_half_out = cycle;
+        if (half_logging)
+          half_log.push_back('{cycle, h, int'(seen_port[3*h +: 3]), seen_sop[h], seen_eop[h]});
         model.spill_half(int'(seen_port[3*h +: 3]), int'(seen_queue[6*h +: 6]), int'(seen_epoch[4*h +: 4]),
                          seen_sop[h], seen_eop[h], seen_abort[h], int'(seen_bytes[7*h +: 7]),
                          seen_data[512*h +: 512], cycle);
@@ -2416,6 +2429,7 @@ module qbm_tb;
       fail("stalled spill port: no spill packet was discarded whole at the top");
     shed_after_cut_round(0);
     shed_after_cut_round(SHED_PORTS);
+    late_packet_after_cut(0, 1, 2);
     reg_write(REG_SPILL_LOW, 32'hD0);
     wait_cycles(settings_grace);
   endtask
@@ -2496,6 +2510,105 @@ module qbm_tb;
       if (value != drops[i])
         fail($sformatf("shed after a cut: port %0d dropped %0d spill packets at admission", p, value - drops[i]));
     end
+  endtask
+
+  // A new packet after the word aside has left. spill_ready is low while the port sends a 1,024-byte spill
+  // packet, which the top cuts at its word aside, and rises until that word has left. spill_ready then falls
+  // again while two other ports send a 512-byte spill packet each. A lane holds three halves while the spill
+  // port is stalled, so neither helper can finish its first cell and both lanes stay owned. The port then
+  // sends a 64-byte spill packet, whose first word waits for a lane grant with four words held. It is not
+  // behind a word aside of the cut and must come out whole.
+  localparam int LATE_HOLD_CYCLES = 150;
+
+  task automatic late_packet_after_cut(int port, int helper_a, int helper_b);
+    int queue = class1[port];
+    int first_seq = next_seq[port];
+    int truncations;
+    int drops;
+    bit offered;
+    int previous = -1;
+    longint first_half = -1;
+    logic [31:0] value;
+    qbm_packet cut;
+    qbm_packet late;
+    core_value(reg_port(port, 'h0C), value);
+    truncations = value;
+    core_value(reg_drop_packets(port, queue), value);
+    drops = value;
+
+    note($sformatf("late packet after a cut: spill_ready low, port %0d sends a 1,024-byte spill packet", port));
+    spill_hold_from = $realtime;
+    spill_hold_to = 1.0e12;
+    wait_cycles(8);
+    send(port, queue, 1024);
+    wait_sources(1000);
+    wait_cycles(100);
+    spill_hold_to = $realtime;
+    wait_cycles(300);
+
+    note($sformatf("late packet after a cut: spill_ready low, ports %0d and %0d take both lanes, port %0d sends 64 bytes",
+                   helper_a, helper_b, port));
+    half_log.delete();
+    half_logging = 1;
+    spill_hold_from = $realtime;
+    spill_hold_to = 1.0e12;
+    wait_cycles(8);
+    send(helper_a, class1[helper_a], 512);
+    send(helper_b, class1[helper_b], 512);
+    wait_sources(1000);
+    wait_cycles(40);
+    send(port, queue, 64);
+    wait_sources(400);
+    wait_cycles(LATE_HOLD_CYCLES);
+
+    // both helpers on the beat held at the spill port
+    offered = spill_valid && spill_lane_valid == 2'b11 &&
+              (spill_port == {3'(helper_b), 3'(helper_a)} || spill_port == {3'(helper_a), 3'(helper_b)});
+    spill_hold_to = $realtime;
+    wait_cycles(300);
+    half_logging = 0;
+
+    if (!model.by_seq[port].exists(first_seq + 1)) begin
+      fail($sformatf("late packet after a cut: port %0d did not send its two packets", port));
+      return;
+    end
+    cut = model.by_seq[port][first_seq];
+    late = model.by_seq[port][first_seq + 1];
+    if (!offered)
+      fail($sformatf("late packet after a cut: the stalled beat holds lanes %b of ports %0d and %0d, not both helpers",
+                     spill_lane_valid, spill_port[2:0], spill_port[5:3]));
+    if (!cut.seen || cut.path != PATH_SPILL || !cut.aborted || !cut.complete)
+      fail($sformatf("late packet after a cut: %s is %s, not cut at the top", cut.name(), spill_outcome(cut)));
+    else if (cut.finish_cycle >= late.start_cycle)
+      fail($sformatf("late packet after a cut: %s ended at the spill port in cycle %0d, after %s started in cycle %0d",
+                     cut.name(), cut.finish_cycle, late.name(), late.start_cycle));
+
+    // the late packet's first half takes a lane from a helper that has ended its cell
+    foreach (half_log[i])
+      if (half_log[i].port == port && half_log[i].sop) begin
+        first_half = half_log[i].cycle;
+        for (int j = i - 1; j >= 0 && previous < 0; j--)
+          if (half_log[j].lane == half_log[i].lane)
+            previous = j;
+        if (previous < 0 || half_log[previous].port == port || !half_log[previous].eop)
+          fail($sformatf("late packet after a cut: %s took lane %0d without waiting for a helper's cell to end",
+                         late.name(), half_log[i].lane));
+        break;
+      end
+
+    if (!late.seen || late.path != PATH_SPILL || late.aborted || !late.complete || late.delivered != late.bytes)
+      fail($sformatf("late packet after a cut: %s, started after the word aside had left, is %s after %0d bytes",
+                     late.name(), spill_outcome(late), late.delivered));
+    core_value(reg_port(port, 'h0C), value);
+    if (value - truncations != 1)
+      fail($sformatf("late packet after a cut: port %0d SPILL_TRUNCATIONS +%0d for one cut", port,
+                     value - truncations));
+    core_value(reg_drop_packets(port, queue), value);
+    if (value != drops)
+      fail($sformatf("late packet after a cut: port %0d dropped %0d spill packets at admission", port, value - drops));
+    note($sformatf("late packet after a cut: %s %s after %0d bytes, %s %s after %0d bytes, first half %0d cycles after its start",
+                   cut.name(), spill_outcome(cut), cut.delivered, late.name(), spill_outcome(late), late.delivered,
+                   first_half - late.start_cycle));
   endtask
 
   // Every port bursts long on-chip packets back to back while the egress streams their full cells, so the
