@@ -3668,19 +3668,21 @@ module qbm_tb;
     end
   endfunction
 
-  // SPILL_TRUNCATIONS of every port and DROP_PACKETS of its two spilling queues
-  task automatic read_spill_counts(ref int truncations[NUM_PORTS], ref int drops[NUM_PORTS]);
+  // SPILL_TRUNCATIONS of a port and DROP_PACKETS of its two spilling queues
+  task automatic read_spill_truncations(int port, output int truncations);
     logic [31:0] value;
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      int queues[$];
-      capacity_pattern(p, queues);
-      core_value(reg_port(p, 'h0C), value);
-      truncations[p] = value;
-      core_value(reg_drop_packets(p, queues[0]), value);
-      drops[p] = value;
-      core_value(reg_drop_packets(p, queues[4]), value);
-      drops[p] += value;
-    end
+    core_value(reg_port(port, 'h0C), value);
+    truncations = value;
+  endtask
+
+  task automatic read_spill_drops(int port, output int drops);
+    logic [31:0] value;
+    int queues[$];
+    capacity_pattern(port, queues);
+    core_value(reg_drop_packets(port, queues[0]), value);
+    drops = value;
+    core_value(reg_drop_packets(port, queues[4]), value);
+    drops += value;
   endtask
 
   // On-chip packets of the load in [from_cycle, to_cycle): stored or dropped
@@ -3699,20 +3701,52 @@ module qbm_tb;
       end
   endfunction
 
-  // One window of the load from a quiet block, and its spill packets against the counters
-  task automatic capacity_window(string setting, int cycles, ref int truncations[NUM_PORTS],
+  // Spill packets that may have been open at the top when the port decided the packet's fate. A packet is
+  // open from the arrival of its first word, which follows its start beat, until its last word leaves for a
+  // lane, which precedes its last half at the spill port. OPEN_LAG covers the path from the open count to
+  // the port's decision.
+  localparam int OPEN_LAG = 16;
+
+  function automatic int open_bound(qbm_packet packet, longint from_cycle);
+    int open = 0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      foreach (model.packets[p][i]) begin
+        qbm_packet other = model.packets[p][i];
+        if (other != packet && other.start_cycle >= from_cycle && other.start_cycle <= packet.start_cycle &&
+            other.seen && other.path == PATH_SPILL && other.finish_cycle >= packet.start_cycle - OPEN_LAG)
+          open++;
+      end
+    return open;
+  endfunction
+
+  // Missing spill packets of a port in the window that started with open_limit or more packets open
+  function automatic int excused_drops(int port, longint from_cycle, longint to_cycle, int open_limit);
+    int excused = 0;
+    foreach (model.packets[port][i]) begin
+      qbm_packet packet = model.packets[port][i];
+      if (packet.start_cycle >= from_cycle && packet.start_cycle < to_cycle && packet.closed && !packet.seen &&
+          model.spill_ok[packet.queue] && open_bound(packet, from_cycle) >= open_limit)
+        excused++;
+    end
+    return excused;
+  endfunction
+
+  // One window of the load from a quiet block, and its spill packets against the counters. SPILL_LOW may
+  // drop a new spill packet while open_limit packets are open, so only those drops are allowed.
+  task automatic capacity_window(string setting, int open_limit, int cycles, ref int truncations[NUM_PORTS],
                                  ref int drops[NUM_PORTS]);
     string label = $sformatf("spill within capacity, SPILL_LOW %s", setting);
-    int truncations_after [NUM_PORTS];
-    int drops_after [NUM_PORTS];
     longint from_cycle;
     int sent = 0;
     int whole = 0;
     int cut = 0;
     int discarded = 0;
     int dropped = 0;
+    int excused = 0;
     int onchip_sent;
     int onchip_stored;
+    int target = NUM_CELLS - 2 * NUM_PORTS - load_spilling.size() - load_dropping.size();
+    int free = 0;
     string counts = "";
     note($sformatf("%s: every port at 100 Gb/s for %0d clk_core cycles, spill_ready high", label, cycles));
     load_watch_from();
@@ -3724,25 +3758,35 @@ module qbm_tb;
     wait_cycles(200);
     load_watch_report(label);
 
-    // each port's spill packets against its counters
-    read_spill_counts(truncations_after, drops_after);
+    // Check each port's spill packets against its counters. DROP_PACKETS can rise only for a packet that
+    // is missing at the spill port, so it is read only then, to keep the window short.
     for (int p = 0; p < NUM_PORTS; p++) begin
       int port_sent;
       int port_whole;
       int port_cut;
       int port_missing;
-      int truncated = truncations_after[p] - truncations[p];
-      int port_dropped = drops_after[p] - drops[p];
+      int truncations_after;
+      int drops_after = drops[p];
+      int truncated;
+      int port_dropped;
       int port_discarded;
+      int port_excused;
       count_port_spill_packets(p, from_cycle, core_cycle, port_sent, port_whole, port_cut, port_missing);
+      port_excused = excused_drops(p, from_cycle, core_cycle, open_limit);
+      read_spill_truncations(p, truncations_after);
+      if (port_missing > 0)
+        read_spill_drops(p, drops_after);
+      truncated = truncations_after - truncations[p];
+      port_dropped = drops_after - drops[p];
       port_discarded = port_missing - port_dropped;
       if (truncated != port_cut + port_discarded)
         fail($sformatf("%s: port %0d SPILL_TRUNCATIONS +%0d for %0d cut, %0d missing, %0d dropped", label, p,
                        truncated, port_cut, port_missing, port_dropped));
       if (truncated != 0)
         fail($sformatf("%s: port %0d SPILL_TRUNCATIONS rose by %0d", label, p, truncated));
-      if (port_dropped != 0)
-        fail($sformatf("%s: port %0d DROP_PACKETS of its spilling queues rose by %0d", label, p, port_dropped));
+      if (port_dropped > port_excused)
+        fail($sformatf("%s: port %0d DROP_PACKETS of its spilling queues rose by %0d, with %0d open at %0d of them",
+                       label, p, port_dropped, open_limit, port_excused));
       counts = {counts, $sformatf(" %0d/%0d/%0d/%0d/%0d", port_sent, port_whole, port_cut, port_discarded,
                                   port_dropped)};
       sent += port_sent;
@@ -3750,28 +3794,35 @@ module qbm_tb;
       cut += port_cut;
       discarded += port_discarded;
       dropped += port_dropped;
-      truncations[p] = truncations_after[p];
-      drops[p] = drops_after[p];
+      excused += port_dropped < port_excused ? port_dropped : port_excused;
+      truncations[p] = truncations_after;
+      drops[p] = drops_after;
     end
-    note($sformatf("%s: %0d spill packets sent, %0d whole, %0d cut short, %0d discarded whole, %0d dropped", label,
-                   sent, whole, cut, discarded, dropped));
+    note($sformatf("%s: %0d spill packets sent, %0d whole, %0d cut short, %0d discarded whole, %0d dropped (%0d with %0d open)",
+                   label, sent, whole, cut, discarded, dropped, excused, open_limit));
     note($sformatf("%s: sent, whole, cut, discarded and dropped by port:%s", label, counts));
+    if (sent == 0)
+      fail($sformatf("%s: no spill packet was sent", label));
+    else if (whole + excused != sent)
+      fail($sformatf("%s: only %0d of %0d spill packets came out whole (%0d cut, %0d discarded, %0d dropped, %0d of them with %0d open)",
+                     label, whole, sent, cut, discarded, dropped, excused, open_limit));
+
+    // Empty the on-chip queues before the next window, and leave the spilling and dropping queues their
+    // cells. An on-chip packet counts as stored only once the egress has taken it.
+    for (int i = 0; i < 60 && free < target; i++)
+      read_free_count(free);
+    if (free < target)
+      fail($sformatf("%s: FREE_COUNT reads %0d after the load, expected %0d or more", label, free, target));
+    wait_cycles(200);
     count_capacity_onchip(from_cycle, core_cycle, onchip_sent, onchip_stored);
     note($sformatf("%s: %0d on-chip packets sent, %0d stored, %0d dropped under buf_low", label, onchip_sent,
                    onchip_stored, onchip_sent - onchip_stored));
-    if (sent == 0)
-      fail($sformatf("%s: no spill packet was sent", label));
-    else if (whole != sent)
-      fail($sformatf("%s: only %0d of %0d spill packets came out whole (%0d cut, %0d discarded, %0d dropped)", label,
-                     whole, sent, cut, discarded, dropped));
   endtask
 
   task automatic spill_capacity_case();
     int truncations [NUM_PORTS];
     int drops [NUM_PORTS];
     int cycles = CAPACITY_CYCLES;
-    int target = NUM_CELLS - 2 * NUM_PORTS - load_spilling.size() - load_dropping.size();
-    int free = 0;
     int fates[$];
     void'($value$plusargs("capacity_cycles=%d", cycles));
     capacity_onchip.delete();
@@ -3787,21 +3838,17 @@ module qbm_tb;
     note("spill within capacity: two in ten packets spill, one drops, seven stay on-chip, egress every cycle");
     ready_watch = 1;
     egress(capacity_onchip);
-    read_spill_counts(truncations, drops);
-    capacity_window("0xD0 (reset value)", cycles, truncations, drops);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      read_spill_truncations(p, truncations[p]);
+      read_spill_drops(p, drops[p]);
+    end
+    capacity_window("0xD0 (reset value)", 6, cycles, truncations, drops);
 
     reg_write(REG_SPILL_LOW, 32'hFF);
     wait_cycles(settings_grace);
-    capacity_window("0xFF", cycles, truncations, drops);
+    capacity_window("0xFF", 7, cycles, truncations, drops);
     reg_write(REG_SPILL_LOW, 32'hD0);
     ready_watch = 0;
-
-    // empty the on-chip queues, and leave the spilling and dropping queues their cells
-    for (int i = 0; i < 40 && free < target; i++)
-      read_free_count(free);
-    if (free < target)
-      fail($sformatf("spill within capacity: FREE_COUNT reads %0d after the load, expected %0d or more", free,
-                     target));
     egress_pause();
     wait_responses(200);
     foreach (capacity_onchip[i])
