@@ -2512,12 +2512,13 @@ module qbm_tb;
     end
   endtask
 
-  // A new packet after the word aside has left. spill_ready is low while the port sends a 1,024-byte spill
-  // packet, which the top cuts at its word aside, and rises until that word has left. spill_ready then falls
-  // again while two other ports send a 512-byte spill packet each. A lane holds three halves while the spill
-  // port is stalled, so neither helper can finish its first cell and both lanes stay owned. The port then
-  // sends a 64-byte spill packet, whose first word waits for a lane grant with four words held. It is not
-  // behind a word aside of the cut and must come out whole.
+  // A new packet after the word aside has left. spill_ready is low while the port sends a 64-byte and a
+  // 1,024-byte spill packet, and the top cuts the long one at its word aside, and rises until that word has
+  // left. The short packet takes a half of the lane first, so the cut lands inside a cell and not at its
+  // first word. spill_ready then falls again while two other ports send a 512-byte spill packet each. A lane
+  // holds three halves while the spill port is stalled, so neither helper can finish its first cell and both
+  // lanes stay owned. The port then sends a 64-byte spill packet, whose first word waits for a lane grant
+  // with four words held. It is not behind a word aside of the cut and must come out whole.
   localparam int LATE_HOLD_CYCLES = 150;
 
   task automatic late_packet_after_cut(int port, int helper_a, int helper_b);
@@ -2529,6 +2530,7 @@ module qbm_tb;
     int previous = -1;
     longint first_half = -1;
     logic [31:0] value;
+    qbm_packet fill;
     qbm_packet cut;
     qbm_packet late;
     core_value(reg_port(port, 'h0C), value);
@@ -2536,10 +2538,12 @@ module qbm_tb;
     core_value(reg_drop_packets(port, queue), value);
     drops = value;
 
-    note($sformatf("late packet after a cut: spill_ready low, port %0d sends a 1,024-byte spill packet", port));
+    note($sformatf("late packet after a cut: spill_ready low, port %0d sends a 64-byte and a 1,024-byte spill packet",
+                   port));
     spill_hold_from = $realtime;
     spill_hold_to = 1.0e12;
     wait_cycles(8);
+    send(port, queue, 64);
     send(port, queue, 1024);
     wait_sources(1000);
     wait_cycles(100);
@@ -2568,17 +2572,22 @@ module qbm_tb;
     wait_cycles(300);
     half_logging = 0;
 
-    if (!model.by_seq[port].exists(first_seq + 1)) begin
-      fail($sformatf("late packet after a cut: port %0d did not send its two packets", port));
+    if (!model.by_seq[port].exists(first_seq + 2)) begin
+      fail($sformatf("late packet after a cut: port %0d did not send its three packets", port));
       return;
     end
-    cut = model.by_seq[port][first_seq];
-    late = model.by_seq[port][first_seq + 1];
+    fill = model.by_seq[port][first_seq];
+    cut = model.by_seq[port][first_seq + 1];
+    late = model.by_seq[port][first_seq + 2];
+    if (!fill.seen || fill.path != PATH_SPILL || fill.aborted || !fill.complete)
+      fail($sformatf("late packet after a cut: %s is %s, not whole", fill.name(), spill_outcome(fill)));
     if (!offered)
       fail($sformatf("late packet after a cut: the stalled beat holds lanes %b of ports %0d and %0d, not both helpers",
                      spill_lane_valid, spill_port[2:0], spill_port[5:3]));
     if (!cut.seen || cut.path != PATH_SPILL || !cut.aborted || !cut.complete)
       fail($sformatf("late packet after a cut: %s is %s, not cut at the top", cut.name(), spill_outcome(cut)));
+    else if (cut.delivered % BYTES_PER_CELL == 16)
+      fail($sformatf("late packet after a cut: %s was cut at the first word of a cell, not inside one", cut.name()));
     else if (cut.finish_cycle >= late.start_cycle)
       fail($sformatf("late packet after a cut: %s ended at the spill port in cycle %0d, after %s started in cycle %0d",
                      cut.name(), cut.finish_cycle, late.name(), late.start_cycle));
