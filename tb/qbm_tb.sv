@@ -446,6 +446,26 @@ module qbm_tb;
   bit start_logging = 0;
   longint start_log [NUM_PORTS][$];
 
+  // Spill turns. While turns are on, a stream packet to a turn queue starts only while fewer than
+  // SPILL_TURNS ports hold a turn, and otherwise goes to the port's next fallback queue. A port holds its turn
+  // from the start of the packet until its end beat is taken, so no more than SPILL_TURNS ports are ever
+  // inside such packets at the pins.
+  localparam int SPILL_TURNS = 2;
+  bit turns_on = 0;
+  bit turn_queue [NUM_QUEUES];
+  int turn_fallback [NUM_PORTS][$];
+  int turn_refused [NUM_PORTS];
+  bit turn_held [NUM_PORTS];
+  int turns_held = 0;
+  int turns_refused = 0;
+
+  function automatic void release_turn(int port);
+    if (turn_held[port]) begin
+      turn_held[port] = 0;
+      turns_held--;
+    end
+  endfunction
+
   function automatic job_t make_job(int queue, int bytes);
     job_t job;
     job.queue = queue;
@@ -539,6 +559,7 @@ module qbm_tb;
         source_restart[port] = 0;
         source_active[port] = 0;
         port_valid[port] = 0;
+        release_turn(port);
       end else if (port_valid[port] && ready_seen[port] && pin) begin
         int count = 32;
         if (port_end[port]) begin
@@ -562,8 +583,10 @@ module qbm_tb;
           last_start_cycle[port] = cycle;
         end
         beat++;
-        if (beat == beats)
+        if (beat == beats) begin
           source_active[port] = 0;
+          release_turn(port);
+        end
       end
 
       // Bank no more than a start beat and one cycle's credit. A flowing source never reaches the cap,
@@ -599,6 +622,16 @@ module qbm_tb;
           allowed = 0;
         if (rate_gbps[port] > 0.0 && !pace_beats[port] && take_time < next_start - 0.001)
           allowed = 0;
+        if (allowed && turns_on && from_stream && turn_queue[job.queue]) begin
+          if (turns_held < SPILL_TURNS) begin
+            turn_held[port] = 1;
+            turns_held++;
+          end else begin
+            job.queue = turn_fallback[port][turn_refused[port] % turn_fallback[port].size()];
+            turn_refused[port]++;
+            turns_refused++;
+          end
+        end
         if (allowed) begin
           if (take_time - next_start > wire_time)
             next_start = take_time;
@@ -3653,26 +3686,51 @@ module qbm_tb;
     load_watch_report(label);
   endtask
 
-  // Spill load within the spill port's capacity. Port p sends two packets in ten to spilling queues 8p + 4
-  // and 8(p + 1) + 5, one to its dropping queue 8p + 6 and seven to on-chip queues of classes 0 to 3 and 7,
-  // four in ten of them 72 bytes. The eight ports then offer about 155 Gb/s of line rate to the spill port,
-  // well below its 207 Gb/s at 72 bytes, so with spill_ready high every spill packet must come out whole.
+  // Spill load at line rate with spill_ready high. Port p sends to spilling queues 8p + 4 and 8(p + 1) + 5,
+  // to its dropping queue 8p + 6 and to on-chip queues of classes 0 to 3 and 7, four in ten packets of 72
+  // bytes, in one of three loads:
+  //   turns: six in ten packets spill, each only while fewer than two ports are inside a spill packet
+  //   two queues: two in ten spill, about 155 Gb/s of line rate offered to the spill port
+  //   one queue: one in ten spills, about 77 Gb/s
+  // Under turns every spill packet must come out whole. The other loads often have three ports at a time
+  // inside spill packets, which offer more than the two lanes carry, so a packet may be cut or discarded,
+  // but only if three or more ports were inside spill packets while it was at the port or at the top.
   localparam int CAPACITY_CYCLES = 8000;
+  localparam int CROWD_PORTS = 3;
+
+  // A discarded packet's end word reaches the top within 64 clk_core cycles of its end beat, the same
+  // bound that its SPILL_TRUNCATIONS count is given by.
+  localparam int DISCARD_MARGIN = 64;
+
+  typedef enum {LOAD_TURNS, LOAD_TWO_QUEUES, LOAD_ONE_QUEUE} capacity_load_t;
   int capacity_onchip[$];
 
-  function automatic void capacity_pattern(int port, ref int queues[$]);
+  function automatic void capacity_pattern(int port, capacity_load_t load, ref int queues[$]);
     int row = 8 * port;
     int next_row = 8 * ((port + 1) % NUM_PORTS);
-    queues = '{row + 4, row + 0, row + 1, row + 2, next_row + 5, row + 3, row + 7, row + 6, next_row + 0,
-               next_row + 1};
+    case (load)
+      LOAD_TURNS:
+        queues = '{row + 4, row + 0, next_row + 5, row + 4, row + 1, next_row + 5, row + 6, row + 4, row + 2,
+                   next_row + 5};
+      LOAD_TWO_QUEUES:
+        queues = '{row + 4, row + 0, row + 1, row + 2, next_row + 5, row + 3, row + 7, row + 6, next_row + 0,
+                   next_row + 1};
+      default:
+        queues = '{row + 4, row + 0, row + 1, row + 2, row + 3, row + 3, row + 7, row + 6, next_row + 0,
+                   next_row + 1};
+    endcase
   endfunction
 
-  function automatic void capacity_streams();
+  function automatic void capacity_streams(capacity_load_t load);
+    foreach (turn_queue[q])
+      turn_queue[q] = q % 8 == 4 || q % 8 == 5;
     for (int p = 0; p < NUM_PORTS; p++) begin
+      int next = (p + 1) % NUM_PORTS;
       int queues[$];
       int lengths[$];
-      capacity_pattern(p, queues);
+      capacity_pattern(p, load, queues);
       load_lengths(4, lengths);
+      turn_fallback[p] = '{8 * p, 8 * p + 1, 8 * p + 2, 8 * p + 3, 8 * p + 7, 8 * next + 0, 8 * next + 1};
       stream_paced(p, queues, lengths, 100.0);
     end
   endfunction
@@ -3686,11 +3744,9 @@ module qbm_tb;
 
   task automatic read_spill_drops(int port, output int drops);
     logic [31:0] value;
-    int queues[$];
-    capacity_pattern(port, queues);
-    core_value(reg_drop_packets(port, queues[0]), value);
+    core_value(reg_drop_packets(port, 8 * port + 4), value);
     drops = value;
-    core_value(reg_drop_packets(port, queues[4]), value);
+    core_value(reg_drop_packets(port, 8 * ((port + 1) % NUM_PORTS) + 5), value);
     drops += value;
   endtask
 
@@ -3728,93 +3784,185 @@ module qbm_tb;
     return open;
   endfunction
 
-  // Missing spill packets of a port in the window that started with open_limit or more packets open
-  function automatic int excused_drops(int port, longint from_cycle, longint to_cycle, int open_limit);
-    int excused = 0;
-    foreach (model.packets[port][i]) begin
-      qbm_packet packet = model.packets[port][i];
-      if (packet.start_cycle >= from_cycle && packet.start_cycle < to_cycle && packet.closed && !packet.seen &&
-          model.spill_ok[packet.queue] && open_bound(packet, from_cycle) >= open_limit)
-        excused++;
-    end
-    return excused;
+  // Ports inside a spill packet in each cycle of [from_cycle, to_cycle), as seen at the pins, where a port
+  // is inside a packet from its start beat to its end beat. With admitted set, only packets that reached
+  // the spill port count.
+  function automatic void spill_occupancy(longint from_cycle, longint to_cycle, bit admitted, ref int occupancy[$]);
+    occupancy.delete();
+    for (longint c = from_cycle; c < to_cycle; c++)
+      occupancy.push_back(0);
+    for (int p = 0; p < NUM_PORTS; p++)
+      foreach (model.packets[p][i]) begin
+        qbm_packet packet = model.packets[p][i];
+        longint first = packet.start_cycle > from_cycle ? packet.start_cycle : from_cycle;
+        longint last = packet.closed && packet.end_cycle < to_cycle ? packet.end_cycle : to_cycle - 1;
+        if (!model.spill_ok[packet.queue] || (admitted && !(packet.seen && packet.path == PATH_SPILL)))
+          continue;
+        for (longint c = first; c <= last; c++)
+          occupancy[c - from_cycle]++;
+      end
   endfunction
 
-  // One window of the load from a quiet block, and its spill packets against the counters. SPILL_LOW may
-  // drop a new spill packet while open_limit packets are open, so only those drops are allowed.
-  task automatic capacity_window(string setting, int open_limit, int cycles, ref int truncations[NUM_PORTS],
-                                 ref int drops[NUM_PORTS]);
-    string label = $sformatf("spill within capacity, SPILL_LOW %s", setting);
+  function automatic int most_inside(ref int occupancy[$], input longint from_cycle, longint first, longint last);
+    int most = 0;
+    for (longint c = first > from_cycle ? first : from_cycle; c <= last && c - from_cycle < occupancy.size(); c++)
+      if (occupancy[c - from_cycle] > most)
+        most = occupancy[c - from_cycle];
+    return most;
+  endfunction
+
+  // Halves at the spill port that come from another port than the half before them in the same lane
+  function automatic int lane_handovers();
+    int previous [2] = '{-1, -1};
+    int count = 0;
+    foreach (half_log[i]) begin
+      count += previous[half_log[i].lane] >= 0 && previous[half_log[i].lane] != half_log[i].port;
+      previous[half_log[i].lane] = half_log[i].port;
+    end
+    return count;
+  endfunction
+
+  // Check one port's spill packets of a window against its counters. A cut needs three or more ports inside
+  // spill packets from the packet's start beat until its last half is taken, and a discard the same until
+  // DISCARD_MARGIN after its end beat. A drop at admission needs open_limit packets that may have been
+  // open. Under turns no packet may be cut or discarded. Each missing packet must be explained, as a
+  // discard or as a drop, within the counts that the registers give.
+  task automatic capacity_port(string label, int port, bit crowds_allowed, int open_limit, longint from_cycle,
+                               ref int occupancy[$], ref int truncations[NUM_PORTS], ref int drops[NUM_PORTS],
+                               ref int totals[6], ref int cut_crowds[NUM_PORTS + 1]);
+    int sent;
+    int whole;
+    int cut;
+    int missing;
+    int truncations_after;
+    int drops_after = drops[port];
+    int truncated;
+    int dropped;
+    int discarded;
+    int must_discard = 0;
+    int must_drop = 0;
+    int crowded_whole = 0;
+    count_port_spill_packets(port, from_cycle, core_cycle, sent, whole, cut, missing);
+    read_spill_truncations(port, truncations_after);
+    if (missing > 0)
+      read_spill_drops(port, drops_after);
+    truncated = truncations_after - truncations[port];
+    dropped = drops_after - drops[port];
+    discarded = missing - dropped;
+    if (truncated != cut + discarded)
+      fail($sformatf("%s: port %0d SPILL_TRUNCATIONS +%0d for %0d cut, %0d missing, %0d dropped", label, port,
+                     truncated, cut, missing, dropped));
+    if (!crowds_allowed && truncated != 0)
+      fail($sformatf("%s: port %0d SPILL_TRUNCATIONS rose by %0d", label, port, truncated));
+
+    foreach (model.packets[port][i]) begin
+      qbm_packet packet = model.packets[port][i];
+      int crowd;
+      if (packet.start_cycle < from_cycle || packet.start_cycle >= core_cycle || !packet.closed ||
+          !model.spill_ok[packet.queue])
+        continue;
+      if (packet.seen) begin
+        crowd = most_inside(occupancy, from_cycle, packet.start_cycle, packet.finish_cycle);
+        if (!packet.aborted) begin
+          crowded_whole += crowd >= CROWD_PORTS;
+          continue;
+        end
+        cut_crowds[crowd]++;
+        if (!crowds_allowed || crowd < CROWD_PORTS)
+          fail($sformatf("%s: %s cut after %0d bytes with at most %0d ports inside spill packets from its start beat in cycle %0d to its last half in cycle %0d",
+                         label, packet.name(), packet.delivered, crowd, packet.start_cycle, packet.finish_cycle));
+      end else begin
+        bit crowded;
+        bit open;
+        crowd = most_inside(occupancy, from_cycle, packet.start_cycle, packet.end_cycle + DISCARD_MARGIN);
+        crowded = crowds_allowed && crowd >= CROWD_PORTS;
+        open = open_bound(packet, from_cycle) >= open_limit;
+        must_discard += crowded && !open;
+        must_drop += open && !crowded;
+        if (!crowded && !open)
+          fail($sformatf("%s: %s missing with at most %0d ports inside spill packets and fewer than %0d open",
+                         label, packet.name(), crowd, open_limit));
+      end
+    end
+    if (must_discard > discarded || must_drop > dropped)
+      fail($sformatf("%s: port %0d has %0d spill packets missing, of which %0d only discarded and %0d only dropped, for %0d discarded and %0d dropped",
+                     label, port, missing, must_discard, must_drop, discarded, dropped));
+    totals[0] += sent;
+    totals[1] += whole;
+    totals[2] += cut;
+    totals[3] += discarded;
+    totals[4] += dropped;
+    totals[5] += crowded_whole;
+    truncations[port] = truncations_after;
+    drops[port] = drops_after;
+  endtask
+
+  // One window of a load from a quiet block
+  task automatic capacity_window(capacity_load_t load, string setting, int open_limit, int cycles,
+                                 ref int truncations[NUM_PORTS], ref int drops[NUM_PORTS]);
+    string label;
     longint from_cycle;
-    int sent = 0;
-    int whole = 0;
-    int cut = 0;
-    int discarded = 0;
-    int dropped = 0;
-    int excused = 0;
+    int occupancy[$];
+    int totals[6] = '{default: 0};
+    int cut_crowds[NUM_PORTS + 1] = '{default: 0};
     int onchip_sent;
     int onchip_stored;
     int target = NUM_CELLS - 2 * NUM_PORTS - load_spilling.size() - load_dropping.size();
     int free = 0;
-    string counts = "";
+    case (load)
+      LOAD_TURNS: label = "spill two ports at a time";
+      LOAD_TWO_QUEUES: label = "spill from two queues in ten";
+      default: label = "spill from one queue in ten";
+    endcase
+    label = $sformatf("%s, SPILL_LOW %s", label, setting);
     note($sformatf("%s: every port at 100 Gb/s for %0d clk_core cycles, spill_ready high", label, cycles));
     load_watch_from();
     from_cycle = core_cycle;
-    capacity_streams();
+    turns_on = load == LOAD_TURNS;
+    turns_refused = 0;
+    half_log.delete();
+    half_logging = 1;
+    capacity_streams(load);
     wait_cycles(cycles);
     stop_streams();
     wait_sources(2000);
+    turns_on = 0;
     wait_cycles(200);
+    half_logging = 0;
     load_watch_report(label);
 
-    // Check each port's spill packets against its counters. DROP_PACKETS can rise only for a packet that
-    // is missing at the spill port, so it is read only then, to keep the window short.
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      int port_sent;
-      int port_whole;
-      int port_cut;
-      int port_missing;
-      int truncations_after;
-      int drops_after = drops[p];
-      int truncated;
-      int port_dropped;
-      int port_discarded;
-      int port_excused;
-      count_port_spill_packets(p, from_cycle, core_cycle, port_sent, port_whole, port_cut, port_missing);
-      port_excused = excused_drops(p, from_cycle, core_cycle, open_limit);
-      read_spill_truncations(p, truncations_after);
-      if (port_missing > 0)
-        read_spill_drops(p, drops_after);
-      truncated = truncations_after - truncations[p];
-      port_dropped = drops_after - drops[p];
-      port_discarded = port_missing - port_dropped;
-      if (truncated != port_cut + port_discarded)
-        fail($sformatf("%s: port %0d SPILL_TRUNCATIONS +%0d for %0d cut, %0d missing, %0d dropped", label, p,
-                       truncated, port_cut, port_missing, port_dropped));
-      if (truncated != 0)
-        fail($sformatf("%s: port %0d SPILL_TRUNCATIONS rose by %0d", label, p, truncated));
-      if (port_dropped > port_excused)
-        fail($sformatf("%s: port %0d DROP_PACKETS of its spilling queues rose by %0d, with %0d open at %0d of them",
-                       label, p, port_dropped, open_limit, port_excused));
-      counts = {counts, $sformatf(" %0d/%0d/%0d/%0d/%0d", port_sent, port_whole, port_cut, port_discarded,
-                                  port_dropped)};
-      sent += port_sent;
-      whole += port_whole;
-      cut += port_cut;
-      discarded += port_discarded;
-      dropped += port_dropped;
-      excused += port_dropped < port_excused ? port_dropped : port_excused;
-      truncations[p] = truncations_after;
-      drops[p] = drops_after;
+    // two ports at a time at the pins, and lanes that change hands
+    if (load == LOAD_TURNS) begin
+      int pairs = 0;
+      int most = 0;
+      int handovers = lane_handovers();
+      spill_occupancy(from_cycle, core_cycle, 0, occupancy);
+      foreach (occupancy[c]) begin
+        pairs += occupancy[c] == SPILL_TURNS;
+        if (occupancy[c] > most)
+          most = occupancy[c];
+      end
+      note($sformatf("%s: %0d spill slots sent on-chip for want of a turn, two ports inside spill packets in %0d of %0d cycles, %0d lane handovers",
+                     label, turns_refused, pairs, occupancy.size(), handovers));
+      if (most != SPILL_TURNS)
+        fail($sformatf("%s: up to %0d ports inside spill packets at a time, expected %0d", label, most, SPILL_TURNS));
+      if (handovers == 0)
+        fail($sformatf("%s: the spill lanes never changed hands", label));
     end
-    note($sformatf("%s: %0d spill packets sent, %0d whole, %0d cut short, %0d discarded whole, %0d dropped (%0d with %0d open)",
-                   label, sent, whole, cut, discarded, dropped, excused, open_limit));
-    note($sformatf("%s: sent, whole, cut, discarded and dropped by port:%s", label, counts));
-    if (sent == 0)
+
+    // each port's spill packets against its counters
+    spill_occupancy(from_cycle, core_cycle, 1, occupancy);
+    for (int p = 0; p < NUM_PORTS; p++)
+      capacity_port(label, p, load != LOAD_TURNS, open_limit, from_cycle, occupancy, truncations, drops, totals,
+                    cut_crowds);
+    note($sformatf("%s: %0d spill packets sent, %0d whole, %0d cut short, %0d discarded whole, %0d dropped",
+                   label, totals[0], totals[1], totals[2], totals[3], totals[4]));
+    if (load != LOAD_TURNS)
+      note($sformatf("%s: cut packets by most ports inside spill packets meanwhile, 0 to 2/3/4/5 or more: %0d/%0d/%0d/%0d, and %0d of the whole ones had 3 or more",
+                     label, cut_crowds[0] + cut_crowds[1] + cut_crowds[2], cut_crowds[3], cut_crowds[4],
+                     cut_crowds[5] + cut_crowds[6] + cut_crowds[7] + cut_crowds[8], totals[5]));
+    if (totals[0] == 0)
       fail($sformatf("%s: no spill packet was sent", label));
-    else if (whole + excused != sent)
-      fail($sformatf("%s: only %0d of %0d spill packets came out whole (%0d cut, %0d discarded, %0d dropped, %0d of them with %0d open)",
-                     label, whole, sent, cut, discarded, dropped, excused, open_limit));
 
     // Empty the on-chip queues before the next window, and leave the spilling and dropping queues their
     // cells. An on-chip packet counts as stored only once the egress has taken it.
@@ -3844,18 +3992,21 @@ module qbm_tb;
     foreach (capacity_onchip[i])
       fates.push_back(model.fate(capacity_onchip[i], core_cycle));
     fate_of(capacity_onchip, core_cycle, FATE_ANY);
-    note("spill within capacity: two in ten packets spill, one drops, seven stay on-chip, egress every cycle");
+    note("spill at line rate: every port at 100 Gb/s, some packets spill, one in ten drops, egress every cycle");
     ready_watch = 1;
     egress(capacity_onchip);
     for (int p = 0; p < NUM_PORTS; p++) begin
       read_spill_truncations(p, truncations[p]);
       read_spill_drops(p, drops[p]);
     end
-    capacity_window("0xD0 (reset value)", 6, cycles, truncations, drops);
+    capacity_window(LOAD_TURNS, "0xD0 (reset value)", 6, cycles, truncations, drops);
+    capacity_window(LOAD_TWO_QUEUES, "0xD0 (reset value)", 6, cycles, truncations, drops);
+    capacity_window(LOAD_ONE_QUEUE, "0xD0 (reset value)", 6, cycles, truncations, drops);
 
     reg_write(REG_SPILL_LOW, 32'hFF);
     wait_cycles(settings_grace);
-    capacity_window("0xFF", 7, cycles, truncations, drops);
+    capacity_window(LOAD_TURNS, "0xFF", 7, cycles, truncations, drops);
+    capacity_window(LOAD_TWO_QUEUES, "0xFF", 7, cycles, truncations, drops);
     reg_write(REG_SPILL_LOW, 32'hD0);
     ready_watch = 0;
     egress_pause();
