@@ -2468,12 +2468,12 @@ module qbm_tb;
   endtask
 
   // Shedding after a cut at the top, four ports a round. spill_ready stays low while each port sends a
-  // 1,024-byte spill packet back to back with nothing behind it, so the word set aside waits, the port's
-  // words at the top reach 10 of its 12 credits and the top cuts the packet at that word. Once the rest
-  // is discarded the port holds no words at the top and sends a 64-byte spill packet. It reaches the top
-  // while the word aside still waits, so it must be discarded whole although the port is no longer short
-  // of credit. spill_ready then rises, and a 64-byte spill packet sent after the words aside have left
-  // must come out whole.
+  // 1,024-byte spill packet back to back with nothing behind it, so the word set aside waits, the port runs
+  // out of credit, its buffer fills and the top cuts the packet at that word. Once the rest is discarded
+  // the port holds no words at the top and sends a 64-byte spill packet. It reaches the top while the word
+  // aside still waits, so it must be discarded whole although the port's buffer is empty again.
+  // spill_ready then rises, and a 64-byte spill packet sent after the words aside have left must come out
+  // whole.
   localparam int SHED_PORTS = 4;
 
   task automatic shed_after_cut_round(int first_port);
@@ -2741,9 +2741,9 @@ module qbm_tb;
   // stays idle for a while. The spill packet's start beat brings the buffer to 12 or more beats and the
   // port cuts the packet there, so the cut lands on the entry of that beat. A round stores 33 beats, so
   // the cut moves on by one entry a round. A lead-in round comes first and is not counted, because its
-  // spill packets, the first after the burst, are sometimes cut again at the top.
-  // The idle time matters. Without it the port is still short of credit when the first word of the cut
-  // packet waits for a lane, and the top cuts the packet again at that word, which hides the port's mark.
+  // spill packets, the first after the burst, may be cut again at the top.
+  // The idle time matters. Without it a round starts before the last one has drained, its 512-byte packets
+  // are dropped, and later cuts cannot be placed.
   localparam int ENTRY_ROUNDS = 16;
   localparam int ENTRY_ONE_BEAT = 16;
   localparam int ENTRY_IDLE = 60;
@@ -2843,7 +2843,7 @@ module qbm_tb;
   // Last word set aside, one port at a time. spill_ready is low while the port sends three 64-byte spill
   // packets, which fill the three half buffers of its lane and the beat held at the spill port, and then a
   // 72-byte spill packet A, whose fifth and last word waits aside for a half. An on-chip packet passes it,
-  // and a 256-byte spill packet B comes up behind it and holds the port until it is short of credit, then a
+  // and a 256-byte spill packet B comes up behind it and holds the port until its buffer fills, then a
   // 64-byte spill packet C. The top must shed B and C whole and leave A whole, because its word aside
   // already ends it. Once spill_ready is back, a 64-byte spill packet D must come out whole.
   localparam int ASIDE_FILLS = 3;
