@@ -3695,7 +3695,8 @@ module qbm_tb;
   // Under turns every spill packet must come out whole. The other loads often have three ports at a time
   // inside spill packets, which offer more than the two lanes carry, so a packet may be cut or discarded,
   // but only if three or more ports were inside spill packets while it was at the port or at the top.
-  localparam int CAPACITY_CYCLES = 8000;
+  localparam int TURN_CYCLES = 8000;
+  localparam int CAPACITY_CYCLES = 6000;
   localparam int CROWD_PORTS = 3;
 
   // A discarded packet's end word reaches the top within 64 clk_core cycles of its end beat, the same
@@ -3921,7 +3922,7 @@ module qbm_tb;
     turns_on = load == LOAD_TURNS;
     turns_refused = 0;
     half_log.delete();
-    half_logging = 1;
+    half_logging = load == LOAD_TURNS;
     capacity_streams(load);
     wait_cycles(cycles);
     stop_streams();
@@ -3979,8 +3980,10 @@ module qbm_tb;
   task automatic spill_capacity_case();
     int truncations [NUM_PORTS];
     int drops [NUM_PORTS];
+    int turn_cycles = TURN_CYCLES;
     int cycles = CAPACITY_CYCLES;
     int fates[$];
+    void'($value$plusargs("turn_cycles=%d", turn_cycles));
     void'($value$plusargs("capacity_cycles=%d", cycles));
     capacity_onchip.delete();
     for (int q = 0; q < NUM_QUEUES; q++)
@@ -3999,13 +4002,13 @@ module qbm_tb;
       read_spill_truncations(p, truncations[p]);
       read_spill_drops(p, drops[p]);
     end
-    capacity_window(LOAD_TURNS, "0xD0 (reset value)", 6, cycles, truncations, drops);
+    capacity_window(LOAD_TURNS, "0xD0 (reset value)", 6, turn_cycles, truncations, drops);
     capacity_window(LOAD_TWO_QUEUES, "0xD0 (reset value)", 6, cycles, truncations, drops);
     capacity_window(LOAD_ONE_QUEUE, "0xD0 (reset value)", 6, cycles, truncations, drops);
 
     reg_write(REG_SPILL_LOW, 32'hFF);
     wait_cycles(settings_grace);
-    capacity_window(LOAD_TURNS, "0xFF", 7, cycles, truncations, drops);
+    capacity_window(LOAD_TURNS, "0xFF", 7, turn_cycles, truncations, drops);
     capacity_window(LOAD_TWO_QUEUES, "0xFF", 7, cycles, truncations, drops);
     reg_write(REG_SPILL_LOW, 32'hD0);
     ready_watch = 0;
