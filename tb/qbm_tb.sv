@@ -446,6 +446,26 @@ module qbm_tb;
   bit start_logging = 0;
   longint start_log [NUM_PORTS][$];
 
+  // Spill turns. While turns are on, a stream packet to a turn queue starts only while fewer than
+  // SPILL_TURNS ports hold a turn, and otherwise goes to the port's next fallback queue. A port holds its turn
+  // from the start of the packet until its end beat is taken, so no more than SPILL_TURNS ports are ever
+  // inside such packets at the pins.
+  localparam int SPILL_TURNS = 2;
+  bit turns_on = 0;
+  bit turn_queue [NUM_QUEUES];
+  int turn_fallback [NUM_PORTS][$];
+  int turn_refused [NUM_PORTS];
+  bit turn_held [NUM_PORTS];
+  int turns_held = 0;
+  int turns_refused = 0;
+
+  function automatic void release_turn(int port);
+    if (turn_held[port]) begin
+      turn_held[port] = 0;
+      turns_held--;
+    end
+  endfunction
+
   function automatic job_t make_job(int queue, int bytes);
     job_t job;
     job.queue = queue;
@@ -539,6 +559,7 @@ module qbm_tb;
         source_restart[port] = 0;
         source_active[port] = 0;
         port_valid[port] = 0;
+        release_turn(port);
       end else if (port_valid[port] && ready_seen[port] && pin) begin
         int count = 32;
         if (port_end[port]) begin
@@ -562,8 +583,10 @@ module qbm_tb;
           last_start_cycle[port] = cycle;
         end
         beat++;
-        if (beat == beats)
+        if (beat == beats) begin
           source_active[port] = 0;
+          release_turn(port);
+        end
       end
 
       // Bank no more than a start beat and one cycle's credit. A flowing source never reaches the cap,
@@ -599,6 +622,16 @@ module qbm_tb;
           allowed = 0;
         if (rate_gbps[port] > 0.0 && !pace_beats[port] && take_time < next_start - 0.001)
           allowed = 0;
+        if (allowed && turns_on && from_stream && turn_queue[job.queue]) begin
+          if (turns_held < SPILL_TURNS) begin
+            turn_held[port] = 1;
+            turns_held++;
+          end else begin
+            job.queue = turn_fallback[port][turn_refused[port] % turn_fallback[port].size()];
+            turn_refused[port]++;
+            turns_refused++;
+          end
+        end
         if (allowed) begin
           if (take_time - next_start > wire_time)
             next_start = take_time;
@@ -896,6 +929,17 @@ module qbm_tb;
   longint halves_out = 0;
   longint last_half_out = 0;
 
+  typedef struct {
+    longint cycle;
+    int lane;
+    int port;
+    bit sop;
+    bit eop;
+  } half_t;
+
+  bit half_logging = 0;
+  half_t half_log[$];
+
   function automatic void spill_take(longint cycle);
     spill_beats++;
     if (seen_lane_valid == 2'b00)
@@ -906,6 +950,8 @@ module qbm_tb;
       if (seen_lane_valid[h]) begin
         halves_out++;
         last_half_out = cycle;
+        if (half_logging)
+          half_log.push_back('{cycle, h, int'(seen_port[3*h +: 3]), seen_sop[h], seen_eop[h]});
         model.spill_half(int'(seen_port[3*h +: 3]), int'(seen_queue[6*h +: 6]), int'(seen_epoch[4*h +: 4]),
                          seen_sop[h], seen_eop[h], seen_abort[h], int'(seen_bytes[7*h +: 7]),
                          seen_data[512*h +: 512], cycle);
@@ -2416,17 +2462,18 @@ module qbm_tb;
       fail("stalled spill port: no spill packet was discarded whole at the top");
     shed_after_cut_round(0);
     shed_after_cut_round(SHED_PORTS);
+    late_packet_after_cut(0, 1, 2);
     reg_write(REG_SPILL_LOW, 32'hD0);
     wait_cycles(settings_grace);
   endtask
 
   // Shedding after a cut at the top, four ports a round. spill_ready stays low while each port sends a
-  // 1,024-byte spill packet back to back with nothing behind it, so the word set aside waits, the port's
-  // words at the top reach 10 of its 12 credits and the top cuts the packet at that word. Once the rest
-  // is discarded the port holds no words at the top and sends a 64-byte spill packet. It reaches the top
-  // while the word aside still waits, so it must be discarded whole although the port is no longer short
-  // of credit. spill_ready then rises, and a 64-byte spill packet sent after the words aside have left
-  // must come out whole.
+  // 1,024-byte spill packet back to back with nothing behind it, so the word set aside waits, the port runs
+  // out of credit, its buffer fills and the top cuts the packet at that word. Once the rest is discarded
+  // the port holds no words at the top and sends a 64-byte spill packet. It reaches the top while the word
+  // aside still waits, so it must be discarded whole although the port's buffer is empty again.
+  // spill_ready then rises, and a 64-byte spill packet sent after the words aside have left must come out
+  // whole.
   localparam int SHED_PORTS = 4;
 
   task automatic shed_after_cut_round(int first_port);
@@ -2496,6 +2543,114 @@ module qbm_tb;
       if (value != drops[i])
         fail($sformatf("shed after a cut: port %0d dropped %0d spill packets at admission", p, value - drops[i]));
     end
+  endtask
+
+  // A new packet after the word aside has left. spill_ready is low while the port sends a 64-byte and a
+  // 1,024-byte spill packet, and the top cuts the long one at its word aside, and rises until that word has
+  // left. The short packet takes a half of the lane first, so the cut lands inside a cell and not at its
+  // first word. spill_ready then falls again while two other ports send a 512-byte spill packet each. A lane
+  // holds three halves while the spill port is stalled, so neither helper can finish its first cell and both
+  // lanes stay owned. The port then sends a 64-byte spill packet, whose first word waits for a lane grant
+  // with four words held. It is not behind a word aside of the cut and must come out whole.
+  localparam int LATE_HOLD_CYCLES = 150;
+
+  task automatic late_packet_after_cut(int port, int helper_a, int helper_b);
+    int queue = class1[port];
+    int first_seq = next_seq[port];
+    int truncations;
+    int drops;
+    bit offered;
+    int previous = -1;
+    longint first_half = -1;
+    logic [31:0] value;
+    qbm_packet fill;
+    qbm_packet cut;
+    qbm_packet late;
+    core_value(reg_port(port, 'h0C), value);
+    truncations = value;
+    core_value(reg_drop_packets(port, queue), value);
+    drops = value;
+
+    note($sformatf("late packet after a cut: spill_ready low, port %0d sends a 64-byte and a 1,024-byte spill packet",
+                   port));
+    spill_hold_from = $realtime;
+    spill_hold_to = 1.0e12;
+    wait_cycles(8);
+    send(port, queue, 64);
+    send(port, queue, 1024);
+    wait_sources(1000);
+    wait_cycles(100);
+    spill_hold_to = $realtime;
+    wait_cycles(300);
+
+    note($sformatf("late packet after a cut: spill_ready low, ports %0d and %0d take both lanes, port %0d sends 64 bytes",
+                   helper_a, helper_b, port));
+    half_log.delete();
+    half_logging = 1;
+    spill_hold_from = $realtime;
+    spill_hold_to = 1.0e12;
+    wait_cycles(8);
+    send(helper_a, class1[helper_a], 512);
+    send(helper_b, class1[helper_b], 512);
+    wait_sources(1000);
+    wait_cycles(40);
+    send(port, queue, 64);
+    wait_sources(400);
+    wait_cycles(LATE_HOLD_CYCLES);
+
+    // both helpers on the beat held at the spill port
+    offered = spill_valid && spill_lane_valid == 2'b11 &&
+              (spill_port == {3'(helper_b), 3'(helper_a)} || spill_port == {3'(helper_a), 3'(helper_b)});
+    spill_hold_to = $realtime;
+    wait_cycles(300);
+    half_logging = 0;
+
+    if (!model.by_seq[port].exists(first_seq + 2)) begin
+      fail($sformatf("late packet after a cut: port %0d did not send its three packets", port));
+      return;
+    end
+    fill = model.by_seq[port][first_seq];
+    cut = model.by_seq[port][first_seq + 1];
+    late = model.by_seq[port][first_seq + 2];
+    if (!fill.seen || fill.path != PATH_SPILL || fill.aborted || !fill.complete)
+      fail($sformatf("late packet after a cut: %s is %s, not whole", fill.name(), spill_outcome(fill)));
+    if (!offered)
+      fail($sformatf("late packet after a cut: the stalled beat holds lanes %b of ports %0d and %0d, not both helpers",
+                     spill_lane_valid, spill_port[2:0], spill_port[5:3]));
+    if (!cut.seen || cut.path != PATH_SPILL || !cut.aborted || !cut.complete)
+      fail($sformatf("late packet after a cut: %s is %s, not cut at the top", cut.name(), spill_outcome(cut)));
+    else if (cut.delivered % BYTES_PER_CELL == 16)
+      fail($sformatf("late packet after a cut: %s was cut at the first word of a cell, not inside one", cut.name()));
+    else if (cut.finish_cycle >= late.start_cycle)
+      fail($sformatf("late packet after a cut: %s ended at the spill port in cycle %0d, after %s started in cycle %0d",
+                     cut.name(), cut.finish_cycle, late.name(), late.start_cycle));
+
+    // the late packet's first half takes a lane from a helper that has ended its cell
+    foreach (half_log[i])
+      if (half_log[i].port == port && half_log[i].sop) begin
+        first_half = half_log[i].cycle;
+        for (int j = i - 1; j >= 0 && previous < 0; j--)
+          if (half_log[j].lane == half_log[i].lane)
+            previous = j;
+        if (previous < 0 || half_log[previous].port == port || !half_log[previous].eop)
+          fail($sformatf("late packet after a cut: %s took lane %0d without waiting for a helper's cell to end",
+                         late.name(), half_log[i].lane));
+        break;
+      end
+
+    if (!late.seen || late.path != PATH_SPILL || late.aborted || !late.complete || late.delivered != late.bytes)
+      fail($sformatf("late packet after a cut: %s, started after the word aside had left, is %s after %0d bytes",
+                     late.name(), spill_outcome(late), late.delivered));
+    core_value(reg_port(port, 'h0C), value);
+    if (value - truncations != 1)
+      fail($sformatf("late packet after a cut: port %0d SPILL_TRUNCATIONS +%0d for one cut", port,
+                     value - truncations));
+    core_value(reg_drop_packets(port, queue), value);
+    if (value != drops)
+      fail($sformatf("late packet after a cut: port %0d dropped %0d spill packets at admission", port, value - drops));
+    note($sformatf("late packet after a cut: %s %s after %0d bytes, %s %s after %0d bytes, first half %0d cycles after its start",
+                   cut.name(), spill_outcome(cut), cut.delivered, late.name(), spill_outcome(late), late.delivered,
+                   first_half - late.start_cycle));
   endtask
 
   // Every port bursts long on-chip packets back to back while the egress streams their full cells, so the
@@ -2586,9 +2741,9 @@ module qbm_tb;
   // stays idle for a while. The spill packet's start beat brings the buffer to 12 or more beats and the
   // port cuts the packet there, so the cut lands on the entry of that beat. A round stores 33 beats, so
   // the cut moves on by one entry a round. A lead-in round comes first and is not counted, because its
-  // spill packets, the first after the burst, are sometimes cut again at the top.
-  // The idle time matters. Without it the port is still short of credit when the first word of the cut
-  // packet waits for a lane, and the top cuts the packet again at that word, which hides the port's mark.
+  // spill packets, the first after the burst, may be cut again at the top.
+  // The idle time matters. Without it a round starts before the last one has drained, its 512-byte packets
+  // are dropped, and later cuts cannot be placed.
   localparam int ENTRY_ROUNDS = 16;
   localparam int ENTRY_ONE_BEAT = 16;
   localparam int ENTRY_IDLE = 60;
@@ -2688,7 +2843,7 @@ module qbm_tb;
   // Last word set aside, one port at a time. spill_ready is low while the port sends three 64-byte spill
   // packets, which fill the three half buffers of its lane and the beat held at the spill port, and then a
   // 72-byte spill packet A, whose fifth and last word waits aside for a half. An on-chip packet passes it,
-  // and a 256-byte spill packet B comes up behind it and holds the port until it is short of credit, then a
+  // and a 256-byte spill packet B comes up behind it and holds the port until its buffer fills, then a
   // 64-byte spill packet C. The top must shed B and C whole and leave A whole, because its word aside
   // already ends it. Once spill_ready is back, a 64-byte spill packet D must come out whole.
   localparam int ASIDE_FILLS = 3;
@@ -3531,6 +3686,339 @@ module qbm_tb;
     load_watch_report(label);
   endtask
 
+  // Spill load at line rate with spill_ready high. Port p sends to spilling queues 8p + 4 and 8(p + 1) + 5,
+  // to its dropping queue 8p + 6 and to on-chip queues of classes 0 to 3 and 7, four in ten packets of 72
+  // bytes, in one of three loads:
+  //   turns: six in ten packets spill, each only while fewer than two ports are inside a spill packet
+  //   two queues: two in ten spill, about 155 Gb/s of line rate offered to the spill port
+  //   one queue: one in ten spills, about 77 Gb/s
+  // Under turns every spill packet must come out whole. The other loads often have three ports at a time
+  // inside spill packets, which offer more than the two lanes carry, so a packet may be cut or discarded,
+  // but only if three or more ports were inside spill packets while it was at the port or at the top.
+  localparam int TURN_CYCLES = 8000;
+  localparam int CAPACITY_CYCLES = 6000;
+  localparam int CROWD_PORTS = 3;
+
+  // A discarded packet's end word reaches the top within 64 clk_core cycles of its end beat, the same
+  // bound that its SPILL_TRUNCATIONS count is given by.
+  localparam int DISCARD_MARGIN = 64;
+
+  typedef enum {LOAD_TURNS, LOAD_TWO_QUEUES, LOAD_ONE_QUEUE} capacity_load_t;
+  int capacity_onchip[$];
+
+  function automatic void capacity_pattern(int port, capacity_load_t load, ref int queues[$]);
+    int row = 8 * port;
+    int next_row = 8 * ((port + 1) % NUM_PORTS);
+    case (load)
+      LOAD_TURNS:
+        queues = '{row + 4, row + 0, next_row + 5, row + 4, row + 1, next_row + 5, row + 6, row + 4, row + 2,
+                   next_row + 5};
+      LOAD_TWO_QUEUES:
+        queues = '{row + 4, row + 0, row + 1, row + 2, next_row + 5, row + 3, row + 7, row + 6, next_row + 0,
+                   next_row + 1};
+      default:
+        queues = '{row + 4, row + 0, row + 1, row + 2, row + 3, row + 3, row + 7, row + 6, next_row + 0,
+                   next_row + 1};
+    endcase
+  endfunction
+
+  function automatic void capacity_streams(capacity_load_t load);
+    foreach (turn_queue[q])
+      turn_queue[q] = q % 8 == 4 || q % 8 == 5;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int next = (p + 1) % NUM_PORTS;
+      int queues[$];
+      int lengths[$];
+      capacity_pattern(p, load, queues);
+      load_lengths(4, lengths);
+      turn_fallback[p] = '{8 * p, 8 * p + 1, 8 * p + 2, 8 * p + 3, 8 * p + 7, 8 * next + 0, 8 * next + 1};
+      stream_paced(p, queues, lengths, 100.0);
+    end
+  endfunction
+
+  // SPILL_TRUNCATIONS of a port and DROP_PACKETS of its two spilling queues
+  task automatic read_spill_truncations(int port, output int truncations);
+    logic [31:0] value;
+    core_value(reg_port(port, 'h0C), value);
+    truncations = value;
+  endtask
+
+  task automatic read_spill_drops(int port, output int drops);
+    logic [31:0] value;
+    core_value(reg_drop_packets(port, 8 * port + 4), value);
+    drops = value;
+    core_value(reg_drop_packets(port, 8 * ((port + 1) % NUM_PORTS) + 5), value);
+    drops += value;
+  endtask
+
+  // On-chip packets of the load in [from_cycle, to_cycle): stored or dropped
+  function automatic void count_capacity_onchip(longint from_cycle, longint to_cycle, output int sent,
+                                                output int stored);
+    sent = 0;
+    stored = 0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      foreach (model.packets[p][i]) begin
+        qbm_packet packet = model.packets[p][i];
+        if (packet.start_cycle < from_cycle || packet.start_cycle >= to_cycle || !packet.closed ||
+            model.spill_ok[packet.queue] || packet.queue % 8 == 6)
+          continue;
+        sent++;
+        stored += packet.seen && packet.path == PATH_ONCHIP && !packet.aborted;
+      end
+  endfunction
+
+  // Spill packets that may have been open at the top when the port decided the packet's fate. A packet is
+  // open from the arrival of its first word, which follows its start beat, until its last word leaves for a
+  // lane, which precedes its last half at the spill port. OPEN_LAG covers the path from the open count to
+  // the port's decision.
+  localparam int OPEN_LAG = 16;
+
+  function automatic int open_bound(qbm_packet packet, longint from_cycle);
+    int open = 0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      foreach (model.packets[p][i]) begin
+        qbm_packet other = model.packets[p][i];
+        if (other != packet && other.start_cycle >= from_cycle && other.start_cycle <= packet.start_cycle &&
+            other.seen && other.path == PATH_SPILL && other.finish_cycle >= packet.start_cycle - OPEN_LAG)
+          open++;
+      end
+    return open;
+  endfunction
+
+  // Ports inside a spill packet in each cycle of [from_cycle, to_cycle), as seen at the pins, where a port
+  // is inside a packet from its start beat to its end beat. With admitted set, only packets that reached
+  // the spill port count.
+  function automatic void spill_occupancy(longint from_cycle, longint to_cycle, bit admitted, ref int occupancy[$]);
+    occupancy.delete();
+    for (longint c = from_cycle; c < to_cycle; c++)
+      occupancy.push_back(0);
+    for (int p = 0; p < NUM_PORTS; p++)
+      foreach (model.packets[p][i]) begin
+        qbm_packet packet = model.packets[p][i];
+        longint first = packet.start_cycle > from_cycle ? packet.start_cycle : from_cycle;
+        longint last = packet.closed && packet.end_cycle < to_cycle ? packet.end_cycle : to_cycle - 1;
+        if (!model.spill_ok[packet.queue] || (admitted && !(packet.seen && packet.path == PATH_SPILL)))
+          continue;
+        for (longint c = first; c <= last; c++)
+          occupancy[c - from_cycle]++;
+      end
+  endfunction
+
+  function automatic int most_inside(ref int occupancy[$], input longint from_cycle, longint first, longint last);
+    int most = 0;
+    for (longint c = first > from_cycle ? first : from_cycle; c <= last && c - from_cycle < occupancy.size(); c++)
+      if (occupancy[c - from_cycle] > most)
+        most = occupancy[c - from_cycle];
+    return most;
+  endfunction
+
+  // Halves at the spill port that come from another port than the half before them in the same lane
+  function automatic int lane_handovers();
+    int previous [2] = '{-1, -1};
+    int count = 0;
+    foreach (half_log[i]) begin
+      count += previous[half_log[i].lane] >= 0 && previous[half_log[i].lane] != half_log[i].port;
+      previous[half_log[i].lane] = half_log[i].port;
+    end
+    return count;
+  endfunction
+
+  // Check one port's spill packets of a window against its counters. A cut needs three or more ports inside
+  // spill packets from the packet's start beat until its last half is taken, and a discard the same until
+  // DISCARD_MARGIN after its end beat. A drop at admission needs open_limit packets that may have been
+  // open. Under turns no packet may be cut or discarded. Each missing packet must be explained, as a
+  // discard or as a drop, within the counts that the registers give.
+  task automatic capacity_port(string label, int port, bit crowds_allowed, int open_limit, longint from_cycle,
+                               ref int occupancy[$], ref int truncations[NUM_PORTS], ref int drops[NUM_PORTS],
+                               ref int totals[6], ref int cut_crowds[NUM_PORTS + 1]);
+    int sent;
+    int whole;
+    int cut;
+    int missing;
+    int truncations_after;
+    int drops_after = drops[port];
+    int truncated;
+    int dropped;
+    int discarded;
+    int must_discard = 0;
+    int must_drop = 0;
+    int crowded_whole = 0;
+    count_port_spill_packets(port, from_cycle, core_cycle, sent, whole, cut, missing);
+    read_spill_truncations(port, truncations_after);
+    if (missing > 0)
+      read_spill_drops(port, drops_after);
+    truncated = truncations_after - truncations[port];
+    dropped = drops_after - drops[port];
+    discarded = missing - dropped;
+    if (truncated != cut + discarded)
+      fail($sformatf("%s: port %0d SPILL_TRUNCATIONS +%0d for %0d cut, %0d missing, %0d dropped", label, port,
+                     truncated, cut, missing, dropped));
+    if (!crowds_allowed && truncated != 0)
+      fail($sformatf("%s: port %0d SPILL_TRUNCATIONS rose by %0d", label, port, truncated));
+
+    foreach (model.packets[port][i]) begin
+      qbm_packet packet = model.packets[port][i];
+      int crowd;
+      if (packet.start_cycle < from_cycle || packet.start_cycle >= core_cycle || !packet.closed ||
+          !model.spill_ok[packet.queue])
+        continue;
+      if (packet.seen) begin
+        crowd = most_inside(occupancy, from_cycle, packet.start_cycle, packet.finish_cycle);
+        if (!packet.aborted) begin
+          crowded_whole += crowd >= CROWD_PORTS;
+          continue;
+        end
+        cut_crowds[crowd]++;
+        if (!crowds_allowed || crowd < CROWD_PORTS)
+          fail($sformatf("%s: %s cut after %0d bytes with at most %0d ports inside spill packets from its start beat in cycle %0d to its last half in cycle %0d",
+                         label, packet.name(), packet.delivered, crowd, packet.start_cycle, packet.finish_cycle));
+      end else begin
+        bit crowded;
+        bit open;
+        crowd = most_inside(occupancy, from_cycle, packet.start_cycle, packet.end_cycle + DISCARD_MARGIN);
+        crowded = crowds_allowed && crowd >= CROWD_PORTS;
+        open = open_bound(packet, from_cycle) >= open_limit;
+        must_discard += crowded && !open;
+        must_drop += open && !crowded;
+        if (!crowded && !open)
+          fail($sformatf("%s: %s missing with at most %0d ports inside spill packets and fewer than %0d open",
+                         label, packet.name(), crowd, open_limit));
+      end
+    end
+    if (must_discard > discarded || must_drop > dropped)
+      fail($sformatf("%s: port %0d has %0d spill packets missing, of which %0d only discarded and %0d only dropped, for %0d discarded and %0d dropped",
+                     label, port, missing, must_discard, must_drop, discarded, dropped));
+    totals[0] += sent;
+    totals[1] += whole;
+    totals[2] += cut;
+    totals[3] += discarded;
+    totals[4] += dropped;
+    totals[5] += crowded_whole;
+    truncations[port] = truncations_after;
+    drops[port] = drops_after;
+  endtask
+
+  // One window of a load from a quiet block
+  task automatic capacity_window(capacity_load_t load, string setting, int open_limit, int cycles,
+                                 ref int truncations[NUM_PORTS], ref int drops[NUM_PORTS]);
+    string label;
+    longint from_cycle;
+    int occupancy[$];
+    int totals[6] = '{default: 0};
+    int cut_crowds[NUM_PORTS + 1] = '{default: 0};
+    int onchip_sent;
+    int onchip_stored;
+    int target = NUM_CELLS - 2 * NUM_PORTS - load_spilling.size() - load_dropping.size();
+    int free = 0;
+    case (load)
+      LOAD_TURNS: label = "spill two ports at a time";
+      LOAD_TWO_QUEUES: label = "spill from two queues in ten";
+      default: label = "spill from one queue in ten";
+    endcase
+    label = $sformatf("%s, SPILL_LOW %s", label, setting);
+    note($sformatf("%s: every port at 100 Gb/s for %0d clk_core cycles, spill_ready high", label, cycles));
+    load_watch_from();
+    from_cycle = core_cycle;
+    turns_on = load == LOAD_TURNS;
+    turns_refused = 0;
+    half_log.delete();
+    half_logging = load == LOAD_TURNS;
+    capacity_streams(load);
+    wait_cycles(cycles);
+    stop_streams();
+    wait_sources(2000);
+    turns_on = 0;
+    wait_cycles(200);
+    half_logging = 0;
+    load_watch_report(label);
+
+    // two ports at a time at the pins, and lanes that change hands
+    if (load == LOAD_TURNS) begin
+      int pairs = 0;
+      int most = 0;
+      int handovers = lane_handovers();
+      spill_occupancy(from_cycle, core_cycle, 0, occupancy);
+      foreach (occupancy[c]) begin
+        pairs += occupancy[c] == SPILL_TURNS;
+        if (occupancy[c] > most)
+          most = occupancy[c];
+      end
+      note($sformatf("%s: %0d spill slots sent on-chip for want of a turn, two ports inside spill packets in %0d of %0d cycles, %0d lane handovers",
+                     label, turns_refused, pairs, occupancy.size(), handovers));
+      if (most != SPILL_TURNS)
+        fail($sformatf("%s: up to %0d ports inside spill packets at a time, expected %0d", label, most, SPILL_TURNS));
+      if (handovers == 0)
+        fail($sformatf("%s: the spill lanes never changed hands", label));
+    end
+
+    // each port's spill packets against its counters
+    spill_occupancy(from_cycle, core_cycle, 1, occupancy);
+    for (int p = 0; p < NUM_PORTS; p++)
+      capacity_port(label, p, load != LOAD_TURNS, open_limit, from_cycle, occupancy, truncations, drops, totals,
+                    cut_crowds);
+    note($sformatf("%s: %0d spill packets sent, %0d whole, %0d cut short, %0d discarded whole, %0d dropped",
+                   label, totals[0], totals[1], totals[2], totals[3], totals[4]));
+    if (load != LOAD_TURNS)
+      note($sformatf("%s: cut packets by most ports inside spill packets meanwhile, 0 to 2/3/4/5 or more: %0d/%0d/%0d/%0d, and %0d of the whole ones had 3 or more",
+                     label, cut_crowds[0] + cut_crowds[1] + cut_crowds[2], cut_crowds[3], cut_crowds[4],
+                     cut_crowds[5] + cut_crowds[6] + cut_crowds[7] + cut_crowds[8], totals[5]));
+    if (totals[0] == 0)
+      fail($sformatf("%s: no spill packet was sent", label));
+
+    // Empty the on-chip queues before the next window, and leave the spilling and dropping queues their
+    // cells. An on-chip packet counts as stored only once the egress has taken it.
+    for (int i = 0; i < 60 && free < target; i++)
+      read_free_count(free);
+    if (free < target)
+      fail($sformatf("%s: FREE_COUNT reads %0d after the load, expected %0d or more", label, free, target));
+    wait_cycles(200);
+    count_capacity_onchip(from_cycle, core_cycle, onchip_sent, onchip_stored);
+    note($sformatf("%s: %0d on-chip packets sent, %0d stored, %0d dropped under buf_low", label, onchip_sent,
+                   onchip_stored, onchip_sent - onchip_stored));
+  endtask
+
+  task automatic spill_capacity_case();
+    int truncations [NUM_PORTS];
+    int drops [NUM_PORTS];
+    int turn_cycles = TURN_CYCLES;
+    int cycles = CAPACITY_CYCLES;
+    int fates[$];
+    void'($value$plusargs("turn_cycles=%d", turn_cycles));
+    void'($value$plusargs("capacity_cycles=%d", cycles));
+    capacity_onchip.delete();
+    for (int q = 0; q < NUM_QUEUES; q++)
+      if (q % 8 <= 3 || q % 8 == 7)
+        capacity_onchip.push_back(q);
+
+    // The on-chip share asks the egress for slightly more beats than one a cycle, so buf_low may drop
+    // on-chip packets. Free their fate for the windows and restore it afterwards.
+    foreach (capacity_onchip[i])
+      fates.push_back(model.fate(capacity_onchip[i], core_cycle));
+    fate_of(capacity_onchip, core_cycle, FATE_ANY);
+    note("spill at line rate: every port at 100 Gb/s, some packets spill, one in ten drops, egress every cycle");
+    ready_watch = 1;
+    egress(capacity_onchip);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      read_spill_truncations(p, truncations[p]);
+      read_spill_drops(p, drops[p]);
+    end
+    capacity_window(LOAD_TURNS, "0xD0 (reset value)", 6, turn_cycles, truncations, drops);
+    capacity_window(LOAD_TWO_QUEUES, "0xD0 (reset value)", 6, cycles, truncations, drops);
+    capacity_window(LOAD_ONE_QUEUE, "0xD0 (reset value)", 6, cycles, truncations, drops);
+
+    reg_write(REG_SPILL_LOW, 32'hFF);
+    wait_cycles(settings_grace);
+    capacity_window(LOAD_TURNS, "0xFF", 7, turn_cycles, truncations, drops);
+    capacity_window(LOAD_TWO_QUEUES, "0xFF", 7, cycles, truncations, drops);
+    reg_write(REG_SPILL_LOW, 32'hD0);
+    ready_watch = 0;
+    egress_pause();
+    wait_responses(200);
+    foreach (capacity_onchip[i])
+      model.set_fate(capacity_onchip[i], core_cycle, fates[i]);
+    wait_cycles(settings_grace);
+  endtask
+
   task automatic spill_load_case();
     longint from_cycle;
     int sent;
@@ -3540,6 +4028,7 @@ module qbm_tb;
     int free_aborts = last_free_aborts;
     plug_spill_load();
     default_spill_low_case();
+    spill_capacity_case();
 
     note("spill load: every port at 100 Gb/s of 72 to 1,518 bytes, half to spilling queues, egress every cycle");
     from_cycle = core_cycle;
