@@ -1,0 +1,42 @@
+The bench on the spill cut repair
+=================================
+
+Run ``bench-23`` is the bench of commit 03e95ba (the spill cut rule of
+ec9cec8 and the new spill phases) built with Verilator at -O0 and run from
+the project root, the 12 listed runs and the unlisted ``spill_stall`` and
+``line_rate_long``: all 14 pass. The walltime figures come from an -Os
+build of commit 18074eb, whose ``line_rate`` had 8,000-cycle windows where
+03e95ba has 6,000 for the 155 and 77 Gb/s loads, run seven at a time
+beside the top's router and a CI dry run.
+
+.. code-block:: text
+
+   spill two ports at a time, SPILL_LOW 0xD0 (reset value): 306 spill packets sent, 306 whole, 0 cut short, 0 discarded whole, 0 dropped
+   spill from two queues in ten, SPILL_LOW 0xD0 (reset value): 212 spill packets sent, 195 whole, 16 cut short, 0 discarded whole, 1 dropped
+   spill from two queues in ten, SPILL_LOW 0xD0 (reset value): cut packets by most ports inside spill packets meanwhile, 0 to 2/3/4/5 or more: 0/0/10/6
+   spill from one queue in ten, SPILL_LOW 0xD0 (reset value): 106 spill packets sent, 105 whole, 1 cut short, 0 discarded whole, 0 dropped
+   spill two ports at a time, SPILL_LOW 0xFF: 327 spill packets sent, 327 whole, 0 cut short, 0 discarded whole, 0 dropped
+   spill from two queues in ten, SPILL_LOW 0xFF: 200 spill packets sent, 183 whole, 17 cut short, 0 discarded whole, 0 dropped
+   spill from two queues in ten, SPILL_LOW 0xFF: cut packets by most ports inside spill packets meanwhile, 0 to 2/3/4/5 or more: 0/3/5/9
+   late packet after a cut: packet 0.61 (queue 1, 1024 bytes) cut after 208 bytes, packet 0.62 (queue 1, 64 bytes) whole after 64 bytes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RTL before the repair (58b70ca)
+     - ec9cec8
+   * - spill packets cut, two spilling queues of ten (whole-only check, 8,000 cycles a setting)
+     - 81 of 289 and 88 of 290
+     - every cut with three or more ports inside spill packets
+   * - listed runs together, -Os build
+     - 31.3 s (bench-22's bench)
+     - 47.6 s (18074eb), current bench not timed
+
+The phase with at most two ports inside spill packets at a time passes on
+the RTL before the repair too, so it does not show the fault; the whole-only
+check on the 155 Gb/s load failed there as shown, and the late-packet round
+failed on two altered copies of the RTL outside the repository (the shed
+state cleared only at a lane grant or at a cell's first word). The 40 s
+target for the listed runs together is missed on the timed build, and the
+current bench was not timed on an optimised build.

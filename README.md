@@ -24,11 +24,13 @@ what is seen at the pins and registers is in doc/interface.rst.
 The partition is signed off (SIGNOFF PASS, signoff-port-9) and the top is
 not. Figures come from the runs named, recorded in runs/, at the commits
 that runs/runs.csv gives. The RTL was frozen at
-commit c7f56df. The top's RTL has changed since for two faults, the spill
-path's flow control and the APB handshakes across the resets
-(doc/design_review.rst, M6 and M7), and the partition's has not
-(doc/specification.rst, RTL freeze). The bench and mutant figures are those
-of bench-22, mutants-24 and mutants-25 on that RTL, except where a row names
+commit c7f56df. The top's RTL has changed since for three faults, the spill
+path's flow control, the APB handshakes across the resets and the spill
+cuts within the spill port's capacity (doc/design_review.rst, M6 to M8),
+and the partition's has not (doc/specification.rst, RTL freeze). The bench
+figures are those of bench-23 on the current RTL, and the mutant figures
+those of mutants-24 and mutants-25 on the RTL before M8 and of mutants-26
+on the current RTL with the bench before bench-23, except where a row names
 an earlier run. The partition's layout figures come from route-port-13, a third
 round of its post-route ECO on the layout of route-port-12, and its whole
 sign-off run signoff-port-9, whose bench runs through the current top RTL. runs/signoff.csv is written by `signoff run --record`, which
@@ -37,21 +39,22 @@ later runs compare with.
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels | partition, whole run on route-port-13: SIGNOFF PASS, 26 checks pass (setup +4.7 ps, hold +7.5 ps, gatesim 24 of 24); top, layout checks on route-top-9 (the current RTL, not a whole run): structure, placement, equiv, power, grid and corners pass, LVS (the router's shorts), slack, electrical, crossings and the RTL match fail | signoff-port-9, signoff-top-2 |
-| bench runs | 12 of 12 pass, under 40 s | 12 of 12, 31.4 s beside the top's sign-off checks and the mutant runs (26.6 s beside an 8-thread router run one change before) | bench-22 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 100% | mutants-24 |
+| bench runs | 12 of 12 pass, under 40 s | 12 of 12 pass; 47.6 s together on an optimised build of the bench one change before the current one (`line_rate` 16.3 s), beside a router run and a CI run; the current bench, with shorter `line_rate` windows, was not timed on an optimised build, so the target is not shown to be met | bench-23 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 95% on the current RTL (survivors 24 and 104); 96.7%, 100% before M8 | mutants-26, mutants-24 |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 95% | mutants-23 (93.3%, 90% in signoff-port-9 on the bench before) |
 | RTL coverage, lines and branches | 90% | top 99.85%, 99.45% and partition 99.57%, 98.89% | coverage-top-4, signoff-port-9 |
 | `cells_per_cycle` | at least 1.0 | 0.9998 in the 4,096-cycle window | bench-14 |
 | `port_gbps` | at least 100 | 133.14 | bench-14 |
 | line rate, paced sources, 72 to 9,216 bytes | ready never falls | never falls | bench-10, line_rate and line_rate_long |
 | ready while the spill port stalls or is oversubscribed | ready never falls | never falls: `spill_ready` low for 2,500 clk_core cycles at `SPILL_LOW` 0xD0, 0xFF and 0x00, and about 400 Gb/s offered to the spill port | bench-21, line_rate and spill |
-| spill within the spill port's capacity, default `SPILL_LOW` | spilled whole | one and two ports of 72-byte packets at line rate: every packet spilled whole | bench-21, line_rate |
+| spill within the spill port's capacity | spilled whole | all eight ports at line rate with at most two inside spill packets at a time, at `SPILL_LOW` 0xD0 and 0xFF: 306 and 327 spill packets, every one whole; one and two ports of 72-byte packets at the default: every packet whole | bench-23, line_rate |
+| spill beyond the capacity, `spill_ready` high | cut only while three or more ports send spill packets | eight ports at line rate with two spilling queues of ten (about 155 Gb/s): 16 of 212 and 17 of 200 cut, each while three or more ports were inside spill packets; one spilling queue of ten: 1 of 106 cut, with four | bench-23, line_rate |
 | first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-14 |
 | partition cells | 21,000 planned, 63,000 size bar | 31,201 synthesized; 35,953 routed | synth-port-2, route-port-13 |
-| top cells | 19,000 planned, 57,000 size bar | 180,874 synthesized, 239,024 placed, 244,840 routed (one hold repair call) | synth-top-11, place-top-33, route-top-9 |
+| top cells | 19,000 planned, 57,000 size bar | 180,874 synthesized and 239,024 placed before M8, 239,976 placed on the current RTL; 244,840 routed (route-top-9, RTL before M8) | synth-top-11, place-top-33, groute-top-15, route-top-9 |
 | partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +4.5 ps placed; with the trees of cts-port-10, -45.1 ps routed before the ECO, -8.6 ps after its first round, -0.4 ps after its second and +4.8 ps after its third (sign-off +4.7 ps) | route-port-6, route-port-10, route-port-11, route-port-13, signoff-port-9 |
 | partition utilization | 58% | 56.2% routed (final stage); 58.3% on route-port-4 by `make targets-port` | route-port-13, route-port-4 |
-| top setup at placement, SS | within 5% of 889 ps (-44.4 ps) | -48.2 ps on the current RTL; -33.0 ps on the 30 um channels with the RTL of c7f56df (-20.2 ps on place-top-24) | place-top-33, place-top-26 |
+| top setup at placement, SS | within 5% of 889 ps (-44.4 ps) | -48.2 ps on the current RTL (groute-top-15) and before M8 (place-top-33); -33.0 ps on the 30 um channels with the RTL of c7f56df (-20.2 ps on place-top-24) | place-top-33, place-top-26 |
 | channels between partitions | at most 10 um | 9.984 um, on the M4 track grid | place-top-18 |
 | SLVT share | at most 35% of cells | top 13.4% on its routed database (19.5% placed); the partition uses none | route-top-8 (`make targets-top`), checks-1, route-port-4 |
 | scan shift through every chain | no bit wrong | 0 wrong: 5 partition chains on the routed netlist, 72 top chains at placement | checks-3, checks-1 |
@@ -62,7 +65,8 @@ later runs compare with.
 ## What is closed and what is open
 
 Closed: the RTL of every unit at full size, with the spill path's flow
-control and the APB handshakes across the resets mended (M6, M7), the
+control, the APB handshakes across the resets and the spill cuts mended
+(M6 to M8), the
 specification and interface
 document, the reference model and the self-checking testbench, the model
 checks of the link pipeline and the epoch rule (`make model`), mutants above
@@ -77,9 +81,17 @@ project's four-state, scan shift and target scripts. `NUM_BANKS` is set to 12 (d
 
 Open, each listed in signoff/pending or in doc/design_review.rst:
 
-- The top's layout. The current RTL is routed once, on the partition's
-  final views: the database of groute-top-13 through two router
-  iterations, which left 156,962 violations, most of them on M3, with
+- The top's layout. The current RTL (with M8) went from synthesis to
+  global route on the partition's final views in 1 h 31 min: hold at FF
+  met after repair with 25,897 hold buffers, setup at SS -240.2 ps before
+  routing and -140.3 ps after global route, 2,547 overflow left where the
+  placer put estimator cells in the pin strip west of the partitions, and
+  -169.9 ps hold at SS on the estimator's scan path once its clock is
+  routed (groute-top-15). Its first router iteration left 264,562
+  violations, and the kernel killed the router for memory in the second,
+  beside a CI dry run, so no layout of the current RTL exists
+  (route-top-10). The RTL before M8 was routed once: the database of
+  groute-top-13 through two router iterations, which left 156,962 violations, most of them on M3, with
   -223.7 ps setup at SS and -150.7 ps hold at FF on that layout
   (route-top-9). Its hold repair had called `repair_timing -hold` once,
   which puts at most one buffer on a path and stops. The flow now repeats
@@ -99,14 +111,23 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   `pop_count`, the ports' word aside and the link's `at_sop` have no
   partner was not found.
 - Weaknesses of the tests, found by reasoning and by the testbench's own
-  altered copies. The `pclk` stop in `reset_min` catches a bridge that
+  altered copies. Top mutant 104 (`lane_wanted` inverted, so an owner
+  keeps its lane while another port waits) survives the bench before
+  bench-23 and was not run against the new phases. The spill phases of
+  `line_rate` run one seed and one stimulus each, at about 58% of the
+  lanes, and allow a `spill_low` drop where a bound on the open packets
+  taken at the pins reaches `open_limit`, which is generous; a backlog of
+  16 cells with fewer packets open is judged unreachable there, not
+  proved. The late-packet round of `spill` covers one port and one timing.
+  The bound that the top keeps on each port's buffer was checked against
+  the partition's own level, and its rebuilt credit against the
+  partition's, only in a probe build outside the repository, over all 14
+  runs. The `pclk` stop in `reset_min` catches a bridge that
   serves a request without first seeing the two toggles equal in 5 of its
   12 trials, since a restart 500 ns after the release comes after the stale
   answer is done, and the first read in the window ended with the error
   response in all 12, so the branch that takes a value there never ran. No
-  run checks that a spill packet whose first word comes up behind waiting
-  on-chip words only after the word aside has left is taken, nor a
-  one-word spill packet whose word waits aside. The phase that cuts a spill
+  run checks a one-word spill packet whose word waits aside. The phase that cuts a spill
   packet at every buffer entry is tuned to the present link and lane
   timing. Several of the new checks were never seen to fail, among them
   the packets out of the full buffers in `port_gbps` and the counter checks
