@@ -23,20 +23,26 @@ beside the top's router and a CI dry run.
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - RTL before the repair (58b70ca)
+   * - Phase of ``line_rate``, at -O0
+     - RTL before the repair (``qbm_ingress_port.sv`` of 58b70ca)
      - ec9cec8
-   * - spill packets cut, two spilling queues of ten (whole-only check, 8,000 cycles a setting)
-     - 81 of 289 and 88 of 290
-     - every cut with three or more ports inside spill packets
+   * - two ports at a time, 0xD0 and 0xFF (cut / sent)
+     - 2 / 306 and 5 / 327, fails
+     - 0 / 306 and 0 / 327, passes
+   * - two spilling queues of ten, 0xD0 and 0xFF
+     - 71 / 212 and 71 / 200, many with at most one or two ports in spill packets, fails
+     - 16 / 212 and 17 / 200, each with three or more, passes
+   * - one spilling queue of ten, 0xD0
+     - 14 / 106, fails
+     - 1 / 106, passes
    * - listed runs together, -Os build
      - 31.3 s (bench-22's bench)
      - 47.6 s (18074eb), current bench not timed
 
-The phase with at most two ports inside spill packets at a time passes on
-the RTL before the repair too, so it does not show the fault; the whole-only
-check on the 155 Gb/s load failed there as shown, and the late-packet round
-failed on two altered copies of the RTL outside the repository (the shed
-state cleared only at a lane grant or at a cell's first word). The 40 s
-target for the listed runs together is missed on the timed build, and the
-current bench was not timed on an optimised build.
+The RTL before the repair was built from a copy of the tree outside the
+repository with its old ``qbm_ingress_port.sv``; ``line_rate`` then ends
+with 53 bench errors. The late-packet round of ``spill`` passes on that RTL
+and failed on two altered copies of it (the shed state cleared only at a
+lane grant or at a cell's first word). The 40 s target for the listed runs
+together is missed on the timed build, and the current bench was not timed
+on an optimised build.
