@@ -35,14 +35,14 @@ beside the top's router and a CI dry run.
    * - one spilling queue of ten, 0xD0
      - 14 / 106, fails
      - 1 / 106, passes
-   * - listed runs together, -Os build
+   * - listed runs together, ``make sim``'s optimised build
      - 31.3 s (bench-22's bench)
-     - 47.6 s (18074eb), current bench not timed
+     - 35.1 s on 972eb77, the bench of 03e95ba (``line_rate`` 9.5 s); 43.6 and 47.6 s on 18074eb under heavier load
 
 The RTL before the repair was built from a copy of the tree outside the
 repository with its old ``qbm_ingress_port.sv``; ``line_rate`` then ends
 with 53 bench errors. The late-packet round of ``spill`` passes on that RTL
 and failed on two altered copies of it (the shed state cleared only at a
-lane grant or at a cell's first word). The 40 s target for the listed runs
-together is missed on the timed build, and the current bench was not timed
-on an optimised build.
+lane grant or at a cell's first word). The listed runs take 35.1 s together on
+``scripts/run_bench.py`` at a load average of about 3, under the 40 s
+target; a heavier load can take them past it.

@@ -39,7 +39,7 @@ later runs compare with.
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels | partition, whole run on route-port-13: SIGNOFF PASS, 26 checks pass (setup +4.7 ps, hold +7.5 ps, gatesim 24 of 24); top, layout checks on route-top-9 (the current RTL, not a whole run): structure, placement, equiv, power, grid and corners pass, LVS (the router's shorts), slack, electrical, crossings and the RTL match fail | signoff-port-9, signoff-top-2 |
-| bench runs | 12 of 12 pass, under 40 s | 12 of 12 pass; 47.6 s together on an optimised build of the bench one change before the current one (`line_rate` 16.3 s), beside a router run and a CI run; the current bench, with shorter `line_rate` windows, was not timed on an optimised build, so the target is not shown to be met | bench-23 |
+| bench runs | 12 of 12 pass, under 40 s | 12 of 12 pass in 35.1 s together on `make sim`'s optimised build (`line_rate` 9.5 s), beside a CI run; 43.6 s and 47.6 s on the version one change before, with longer `line_rate` windows, under heavier load | bench-23 |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 95% on the current RTL (survivors 24 and 104); 96.7%, 100% before M8 | mutants-26, mutants-24 |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 95% | mutants-23 (93.3%, 90% in signoff-port-9 on the bench before) |
 | RTL coverage, lines and branches | 90% | top 99.85%, 99.45% and partition 99.57%, 98.89% | coverage-top-4, signoff-port-9 |
@@ -118,7 +118,12 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   lanes, and allow a `spill_low` drop where a bound on the open packets
   taken at the pins reaches `open_limit`, which is generous; a backlog of
   16 cells with fewer packets open is judged unreachable there, not
-  proved. The late-packet round of `spill` covers one port and one timing.
+  proved. The check that every cut at 155 Gb/s had three or more ports
+  inside spill packets is a necessary condition only: 137 of 195 and 128
+  of 183 whole packets also had three or more during their own time, so
+  a needless cut would often pass; the two-at-a-time phase fails on the
+  RTL before M8 by only 2 and 5 cuts; no discard occurred in the final
+  run, and the 77 Gb/s window runs at 0xD0 alone. The late-packet round of `spill` covers one port and one timing.
   The bound that the top keeps on each port's buffer was checked against
   the partition's own level, and its rebuilt credit against the
   partition's, only in a probe build outside the repository, over all 14
