@@ -40,8 +40,8 @@ set clock_trunk {
   column_south    hub_ports        4.4 165.0 BUFx16f_ASAP7_75t_L
   spine_north     hub_east        40.0 420.0 BUFx24_ASAP7_75t_L
   spine_south     hub_east        40.0 150.0 BUFx24_ASAP7_75t_L
-  field           hub_east       147.0 292.0 BUFx24_ASAP7_75t_L
-  fall            spine_south     76.4  75.0 BUFx12_ASAP7_75t_L
+  field           hub_east       164.0 292.0 BUFx24_ASAP7_75t_L
+  fall            spine_south     83.4  75.0 BUFx12_ASAP7_75t_L
   band_south      spine_south      0.0  14.0 BUFx16f_ASAP7_75t_L
   band_north      spine_north      0.0 556.0 BUFx16f_ASAP7_75t_L
   strip_root      pin           -178.5 300.0 BUFx24_ASAP7_75t_L

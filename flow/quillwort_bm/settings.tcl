@@ -12,7 +12,10 @@ set channel_limit 10.0
 set port_count 8
 set macro_halo 2.0
 set width_grid 0.54
-set target_utilization 0.58
+# The spine is sized at this utilization of its rows, before the growth
+# allowance. At 0.58 its middle bands were 61 to 64% full after hold repair
+# and held a fifth of the router's markers (groute-top-15, route-top-9).
+set target_utilization 0.52
 set growth_allowance 0.10
 
 # The spine and the east zone are sized from the cells of these units. The
@@ -28,10 +31,15 @@ set east_min_width 10.0
 # buffers on the macro inputs. At 18 um the west channel's rows were 72%
 # full, and every odd bank put some 700 cells in the back channel behind
 # its macros (place-top-24). At 30 um a channel has 14,973 um2 of rows,
-# the band rows included.
+# the band rows included, and after hold repair the channels' four middle
+# bands of 71.25 um were 68 to 78% full, with the ingress's write path and
+# the spill unit beside the banks' slots (groute-top-15). The router's
+# markers lay mostly there, on M2 to M4 (route-top-9), where the partition
+# routes clean at 56%. At 40 um the same cells fill those bands to about
+# 58%.
 set bank_columns 4
 set bank_rows 6
-set bank_channel 30.0
+set bank_channel 40.0
 
 # The write words and addresses that every bank's slots take are split into
 # one net for each channel.
@@ -92,6 +100,15 @@ set place_modes {-timing_driven -routability_driven -overflow 0.05}
 # the x of its first placement (groute-top-11); without a fence it ends
 # with none (groute-top-9).
 set place_fences {}
+
+# Keep the global placer out of the west strip, which holds only the port
+# buffers, the forwarded clocks' gates and taps. Open, it took 4,974 cells
+# of u_estimator and their clock nets, whose wires to the rest crowd the
+# strip's edge and the partitions' channels: 2,547 gcells over capacity
+# after global route, 132 of them at x 0 to 10 um (groute-top-15). The
+# boxes are x0 y0 x1 y1 in um from the die's origin, and apply only to the
+# global placement; the cells already placed inside are held there.
+set place_keepouts [list [list 0.0 0.0 $strip_width $die_height]]
 set place_density 0.50
 set place_utilization_limit 0.70
 set max_fanout 24

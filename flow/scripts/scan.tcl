@@ -171,7 +171,32 @@ while {$used < $scan_chain_count} {
 # legalizes.
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer}
 pad_cells
+
+# A level's place_keepouts are hard blockages for this placement alone. The
+# cells already placed inside one (the floorplan's port buffers) are held
+# FIRM through it, and the blockages are taken away after it, so that
+# legalization and repair may still put a buffer there.
+set keepouts {}
+set keepout_held {}
+if {[info exists place_keepouts]} {
+  set keepout_dbu [$block getDbUnitsPerMicron]
+  foreach box $place_keepouts {
+    lassign [lmap value $box {expr {int(round($value * $keepout_dbu))}}] x0 y0 x1 y1
+    lappend keepouts [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      set bbox [$inst getBBox]
+      if {[$bbox xMin] < $x1 && [$bbox xMax] > $x0 && [$bbox yMin] < $y1 && [$bbox yMax] > $y0} {
+        $inst setPlacementStatus FIRM
+        lappend keepout_held $inst
+      }
+    }
+  }
+  puts "scan: [llength $keepouts] placement keep-outs, [llength $keepout_held] placed cells held inside them"
+}
 global_placement {*}$place_modes -density $place_density -skip_io
+foreach inst $keepout_held { $inst setPlacementStatus PLACED }
+foreach blockage $keepouts { odb::dbBlockage_destroy $blockage }
 
 source $::env(PROJECT_ROOT)/flow/scripts/band_fence.tcl
 
