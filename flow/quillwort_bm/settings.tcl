@@ -13,7 +13,7 @@ set port_count 8
 set macro_halo 2.0
 set width_grid 0.54
 # The spine is sized at this utilization of its rows, before the growth
-# allowance. At 0.58 its middle bands were 61 to 64% full after hold repair
+# allowance. At 0.58 its middle bands were 59 to 64% full after hold repair
 # and held a fifth of the router's markers (groute-top-15, route-top-9).
 set target_utilization 0.52
 set growth_allowance 0.10
@@ -31,12 +31,12 @@ set east_min_width 10.0
 # buffers on the macro inputs. At 18 um the west channel's rows were 72%
 # full, and every odd bank put some 700 cells in the back channel behind
 # its macros (place-top-24). At 30 um a channel has 14,973 um2 of rows,
-# the band rows included, and after hold repair the channels' four middle
-# bands of 71.25 um were 68 to 78% full, with the ingress's write path and
-# the spill unit beside the banks' slots (groute-top-15). The router's
-# markers lay mostly there, on M2 to M4 (route-top-9), where the partition
-# routes clean at 56%. At 40 um the same cells fill those bands to about
-# 58%.
+# the band rows included, and after hold repair the bank pairs' four
+# middle bands of 71.25 um were 56 to 78% full, with the ingress's write
+# path and the spill unit beside the banks' slots (groute-top-15). The
+# router's markers lay mostly there, on M2 to M4 (route-top-9), where the
+# partition routes clean at 56%. At 40 um they were 44 to 74% full
+# (groute-top-16), since the west channel also took the spill unit.
 set bank_columns 4
 set bank_rows 6
 set bank_channel 40.0
