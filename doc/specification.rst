@@ -897,21 +897,23 @@ Floorplan
      - Content
    * - west strip
      - x 0 to 6 um
-     - Port input buffers, with placed taps.
+     - Port input buffers, with placed taps. The global placer puts no
+       other cell there.
    * - partition stack
-     - x 6 to 136 um
-     - ``qbm_port``, eight partitions of 130 x 56.16 um with 10 um channels,
-       port 7 at the north and port 0 at the south.
+     - x 6 to 181.50 um
+     - ``qbm_port``, eight partitions of 175.50 x 56.16 um with 9.984 um
+       channels, port 7 at the north and port 0 at the south.
    * - spine
-     - x 136 to 196 um
+     - x 181.50 to 251.70 um
      - ``qbm_ingress``, the clock generator at mid-height, the link manager
        and its two register files, and the pass-through corridor.
    * - bank field
-     - x 196 to 342 um
-     - Four columns of six ``fakeram_256x128`` with their pins facing three
-       logic channels, the bank logic, the ports' write slots and the write muxes.
+     - x 251.70 to 402.58 um
+     - Two pairs of columns of six ``fakeram_256x128``, each pair with its
+       pins facing a 40 um logic channel between its columns, with the bank
+       logic, the ports' write slots and the write muxes.
    * - east zone
-     - x 342 to 382 um
+     - x 402.58 to 413.10 um
      - Read crossbar, dequeue output and the ``deq_*`` pins.
    * - north band
      - y 545 to 570 um
@@ -921,8 +923,9 @@ Floorplan
      - Spill gearbox under the ``spill_*`` pins and the second pass-through
        stage.
 
-The die is about 382 x 570 um. Its height follows the partition stack and its
-width the bank field.
+The die is 413.10 x 570 um. Its height follows the partition stack and its
+width the partition, the spine and the bank field. The spine is sized for
+its synthesized cells at 52% of its rows less a growth allowance of 10%.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -1023,9 +1026,13 @@ Bank field
 ~~~~~~~~~~
 
 A ``fakeram_256x128`` is 16.72 x 84.0 um. Six in a column are 504 um high,
-which fits in the 520 um between the bands. Four columns take 66.88 um of the
-field's 146 um, which leaves 79.12 um for the three logic channels and the
-macro halos. The two ``fakeregfile_128x64`` (8.36 x 33.6 um) sit in the
+which fits in the 520 um between the bands. The field is two pairs of
+columns, 16.72 + 40 + 16.72 um each, with a back channel of 4 um (the two
+macro halos, no rows) between them, 150.88 um in all. Each 40 um channel
+has 20,600 um2 of rows, the band rows included. At 30 um the middle of
+each channel was up to 78% full after hold repair and held most of the
+detailed router's markers (runs ``groute-top-15`` and ``route-top-9``); at
+40 um the middle bands are 44 to 74% full (run ``groute-top-16``). The two ``fakeregfile_128x64`` (8.36 x 33.6 um) sit in the
 spine beside the queue-state flops.
 
 The memories' pins are 24 nm squares on M4 at a 48 nm pitch. The floorplan
