@@ -2908,6 +2908,123 @@ module qbm_tb;
       fail($sformatf("last word aside: port %0d dropped %0d spill packets at admission", port, value - drops));
   endtask
 
+  // Lane handover, four rounds. Two owners start 2,048-byte spill packets together on idle lanes and send
+  // their beats back to back at the port's full rate. One lane carries that rate, so each owner holds its
+  // lane with a buffer bound of one beat and always has its next word ready at a cell end. A third port
+  // starts a spill packet while both lanes are held, and must take an owner's lane at that owner's next cell
+  // end, before either long packet ends. A cell at full rate takes 16 clk_core cycles, so the waiting port's
+  // first half is allowed the owners' own latency on idle lanes and two cells, one for the cell under way and
+  // one for the grant and the owner's halves still ahead in the lane. The waiting port is paced at 60 Gb/s,
+  // so that this wait does not fill its buffer, and its start moves over a cell from round to round.
+  localparam int HANDOVER_CELL_CYCLES = 16;
+  localparam int HANDOVER_OWNER_BYTES = 2048;
+  localparam int HANDOVER_WAITER_BYTES = 1024;
+  localparam real HANDOVER_WAITER_GBPS = 60.0;
+  int handover_delays[$] = '{32, 36, 40, 44};
+
+  function automatic longint first_half_of(int port);
+    foreach (half_log[i])
+      if (half_log[i].port == port)
+        return half_log[i].cycle;
+    return -1;
+  endfunction
+
+  function automatic longint last_half_of(int port);
+    for (int i = half_log.size() - 1; i >= 0; i--)
+      if (half_log[i].port == port)
+        return half_log[i].cycle;
+    return -1;
+  endfunction
+
+  task automatic lane_handover_round(int round);
+    int ports[3];
+    int seqs[3];
+    int delay = handover_delays[round];
+    qbm_packet packets[3];
+    longint first[3];
+    longint last[3];
+    longint latency = 0;
+    longint limit;
+    longint waited;
+    for (int i = 0; i < 3; i++) begin
+      ports[i] = (3 * round + i) % NUM_PORTS;
+      seqs[i] = next_seq[ports[i]];
+    end
+    note($sformatf("lane handover: ports %0d and %0d own the lanes, port %0d starts %0d cycles later", ports[0],
+                   ports[1], ports[2], delay));
+
+    // start the owners together and the waiting port behind them
+    half_log.delete();
+    half_logging = 1;
+    for (int i = 0; i < 2; i++) begin
+      rate_gbps[ports[i]] = 0.0;
+      pace_beats[ports[i]] = 0;
+    end
+    rate_gbps[ports[2]] = HANDOVER_WAITER_GBPS;
+    pace_beats[ports[2]] = 1;
+    pace_credit[ports[2]] = 0.0;
+    for (int i = 0; i < 3; i++) begin
+      job_t job = make_job(class1[ports[i]], i < 2 ? HANDOVER_OWNER_BYTES : HANDOVER_WAITER_BYTES);
+      job.not_before = core_cycle + 8 + (i < 2 ? 0 : delay);
+      jobs[ports[i]].push_back(job);
+    end
+    wait_sources(1000);
+    wait_cycles(100);
+    half_logging = 0;
+    rate_gbps[ports[2]] = 0.0;
+    pace_beats[ports[2]] = 0;
+
+    for (int i = 0; i < 3; i++) begin
+      if (!model.by_seq[ports[i]].exists(seqs[i])) begin
+        fail($sformatf("lane handover: port %0d did not send its packet", ports[i]));
+        return;
+      end
+      packets[i] = model.by_seq[ports[i]][seqs[i]];
+      first[i] = first_half_of(ports[i]);
+      last[i] = last_half_of(ports[i]);
+      if (first[i] < 0) begin
+        fail($sformatf("lane handover: %s put no half on the spill port", packets[i].name()));
+        return;
+      end
+    end
+
+    // the waiting port within the owners' latency and two cells, and ahead of both owners' last halves
+    for (int i = 0; i < 2; i++)
+      if (first[i] - packets[i].start_cycle > latency)
+        latency = first[i] - packets[i].start_cycle;
+    limit = latency + 2 * HANDOVER_CELL_CYCLES;
+    waited = first[2] - packets[2].start_cycle;
+    if (waited > limit)
+      fail($sformatf("lane handover: %s waited %0d cycles for its first half, more than the %0d allowed",
+                     packets[2].name(), waited, limit));
+    for (int i = 0; i < 2; i++)
+      if (last[i] <= first[2])
+        fail($sformatf("lane handover: %s ended on the spill port in cycle %0d, before %s had a half in cycle %0d",
+                       packets[i].name(), last[i], packets[2].name(), first[2]));
+
+    // the lane taken from an owner at the end of one of its cells, four halves each
+    foreach (half_log[i])
+      if (half_log[i].port == ports[2]) begin
+        int owner = -1;
+        int halves = 0;
+        for (int j = i - 1; j >= 0 && owner < 0; j--)
+          if (half_log[j].lane == half_log[i].lane)
+            owner = half_log[j].port;
+        for (int j = 0; j < i; j++)
+          halves += half_log[j].port == owner && half_log[j].lane == half_log[i].lane;
+        if (owner != ports[0] && owner != ports[1])
+          fail($sformatf("lane handover: %s took lane %0d, which no owner had held", packets[2].name(),
+                         half_log[i].lane));
+        else if (halves % 4 != 0)
+          fail($sformatf("lane handover: %s took lane %0d from port %0d after %0d halves, inside a cell",
+                         packets[2].name(), half_log[i].lane, owner, halves));
+        break;
+      end
+    note($sformatf("lane handover: first half of port %0d after %0d cycles (allowed %0d), owners %s and %s, waiter %s",
+                   ports[2], waited, limit, spill_outcome(packets[0]), spill_outcome(packets[1]),
+                   spill_outcome(packets[2])));
+  endtask
+
   task automatic run_spill();
     real slowest = 1.0e9;
     int occupancy;
@@ -2926,6 +3043,8 @@ module qbm_tb;
     buffer_entry_cuts();
     for (int p = 0; p < NUM_PORTS; p++)
       last_word_aside_round(p);
+    foreach (handover_delays[r])
+      lane_handover_round(r);
 
     // Every port's admission table must now send these queues to spill or drop.
     fate_of(class1, core_cycle + SWEEP_CYCLES, FATE_OFFCHIP);
