@@ -112,8 +112,15 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   partner was not found.
 - Weaknesses of the tests, found by reasoning and by the testbench's own
   altered copies. Top mutant 104 (`lane_wanted` inverted, so an owner
-  keeps its lane while another port waits) survives the bench before
-  bench-23 and was not run against the new phases. The spill phases of
+  keeps its lane while another port waits) survived mutants-26. It now
+  fails the lane handover rounds of `spill` in three of their four rounds
+  (bench-24), on a copy built by hand and not in a mutant run. Those rounds
+  check only the first handover, from two owners that never waited to one
+  waiting port, with one seed and fixed start times. They do not check
+  that an owner keeps its lane while no other port waits, or while its
+  buffer bound is 4 beats or more. The owners' bound is taken to stay at
+  one beat because they send at the rate that one lane carries, and it is
+  not seen at the pins. The spill phases of
   `line_rate` run one seed and one stimulus each, at about 58% of the
   lanes, and allow a `spill_low` drop where a bound on the open packets
   taken at the pins reaches `open_limit`, which is generous; a backlog of
