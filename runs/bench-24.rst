@@ -63,7 +63,7 @@ never put a half on the spill port.
      - 40.9 s
      - 40.3 and 42.8 s
 
-Under that load, the 12 listed runs reach the 40 s target before the change
-as well as after it, so the timings at a lower load in bench-23 were not
-repeated. The rounds add 900 cycles to ``spill``, and their cost is within
+Under that load the 12 listed runs take over the 40 s target before the
+change as well as after it. The timings at a lower load in bench-23 were
+not repeated. The rounds add 900 cycles to ``spill``, and their cost is within
 the spread of these runs.
