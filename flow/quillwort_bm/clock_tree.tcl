@@ -20,6 +20,10 @@ set sram_clock_pins {clk wclk rclk}
 # are moved to the centre of their registers before the trunk is built.
 set clock_moved_groups {u_cg_north u_cg_south}
 
+# The logic of these groups is drawn to their fixed flops and gates after
+# global placement.
+set clock_local_groups {u_cg_fwd}
+
 # Trunk of clk_core from its root buffer beside the pin: each node is a
 # buffer of the given cell at a point, driven by its parent (pin for the
 # clk_core pin's own net). The x of a node counts from the spine's west
@@ -71,7 +75,7 @@ set clock_taps {
   bank           field          {u_cg_bank/*}
   north          hub_east       {u_cg_north/*}
   south          field          {u_cg_south/*}
-  generator      fall           {u_clock_gen/*}
+  generator      hub_east       {u_clock_gen/*}
 }
 
 # Synthesized gates are split into copies along the longer side of their

@@ -198,6 +198,81 @@ global_placement {*}$place_modes -density $place_density -skip_io
 foreach inst $keepout_held { $inst setPlacementStatus PLACED }
 foreach blockage $keepouts { odb::dbBlockage_destroy $blockage }
 
+# Move the clock groups that serve registers spread by the placer to the
+# centre of those registers now, before the place stage buffers their
+# nets. Moved only at the tree stage, the group kept the buffer chains
+# that placement had laid to its fixed place, and the reset from the clock
+# generator ran to the north band and back (groute-top-16).
+if {[info exists clock_moved_groups]} {
+  set dbu [$block getDbUnitsPerMicron]
+  source $::env(PROJECT_ROOT)/flow/scripts/top_clock_edit.tcl
+  foreach group $clock_moved_groups {
+    set registers {}
+    foreach inst [$block getInsts] {
+      if {[string match $group/* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+        lappend registers {*}[register_iterms [[$inst findITerm GCLK] getNet]]
+      }
+    }
+    if {![llength $registers]} { error "scan: $group has no registers behind its gates" }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $registers {
+      lassign [center [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $registers]}]
+    set y [expr {$sum_y / [llength $registers]}]
+    foreach inst [$block getInsts] {
+      if {![string match $group/* [$inst getName]]} continue
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    }
+    puts [format "scan: %s moved to (%.1f, %.1f) um, the centre of its %d registers" $group $x $y [llength $registers]]
+  }
+}
+
+# Draw the free logic of the listed groups to the fixed flops and gates
+# that it serves. The forwarded clocks' group has its reset flops in the
+# west strip and its quarter gate at the south pin, and the placer left
+# the gate between two of those reset flops near the clock generator, so
+# that the path ran 175 um out through the stack's middle channel, where
+# no buffer can stand, and back (-119.8 ps at global route).
+if {[info exists clock_local_groups]} {
+  foreach group $clock_local_groups {
+    set anchors [dict create]
+    foreach inst [$block getInsts] {
+      if {[string match $group/* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} { dict set anchors $inst 1 }
+    }
+    set moved 0
+    for {set pass 0} {$pass < 2} {incr pass} {
+      foreach inst [$block getInsts] {
+        if {![string match $group/* [$inst getName]] || [dict exists $anchors $inst]} continue
+        set points {}
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+          foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour ne $inst && [dict exists $anchors $neighbour]} { lappend points [$neighbour getLocation] }
+          }
+        }
+        if {![llength $points]} continue
+        set sum_x 0
+        set sum_y 0
+        foreach point $points {
+          set sum_x [expr {$sum_x + [lindex $point 0]}]
+          set sum_y [expr {$sum_y + [lindex $point 1]}]
+        }
+        $inst setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+        dict set anchors $inst 1
+        incr moved
+      }
+    }
+    puts "scan: $moved cells of $group moved to the flops and gates they serve"
+  }
+}
+
 source $::env(PROJECT_ROOT)/flow/scripts/band_fence.tcl
 
 # Cut each domain into bands from north to south, one a chain. A chain runs

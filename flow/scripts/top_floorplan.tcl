@@ -388,13 +388,40 @@ set deq_names [concat [pins_like east {deq_req_*}] [pins_like east {deq_valid de
   [pins_like east {deq_bytes* deq_queue* deq_epoch*}] [pins_like east {deq_data*}]]
 place_row $deq_names $pin_layer_horizontal east $band_height [expr {$die_height - $band_height}]
 
-# North: scan and test pins over the stack, whose chains are most of them,
-# the pass-through over the spine, where its corridor runs, and the clocks,
-# resets and APB over the bank field and the east zone, above the north band.
-place_row [pins_like north {test_mode scan_en scan_in* scan_out*}] $pin_layer_vertical north \
-  $strip_width $spine_x
+# North: the test pins and the partitions' scan pins over the stack, the
+# pass-through over the spine, where its corridor runs, and the top's own
+# scan pins, the clocks, resets and APB over the bank field and the east
+# zone, above the north band. No buffer can stand over a partition, so a
+# scan net that must cross the stack from the west runs unbuffered there:
+# the scan inputs of port 0 came in at the stack's west end and missed a
+# clk_core cycle by up to 177 ps (groute-top-16). The partitions' scan pins
+# therefore run from the northern partition to the southern towards the
+# spine, down which they run to the partitions' east edges, and the top's
+# chains start and end beside the spine.
+set stack_test_names [pins_like north {test_mode scan_en}]
+set top_test_names {}
+set partition_test_names [dict create]
+foreach name [pins_like north {scan_in* scan_out*}] {
+  set owner ""
+  set net [[$block findBTerm $name] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "qbm_port"} { set owner [[$iterm getInst] getName] }
+    }
+  }
+  if {$owner eq ""} {
+    lappend top_test_names $name
+  } else {
+    dict lappend partition_test_names $owner $name
+  }
+}
+for {set index [expr {$port_count - 1}]} {$index >= 0} {incr index -1} {
+  if {![dict exists $partition_test_names u_port$index]} { error "floorplan: no scan pins of u_port$index" }
+  lappend stack_test_names {*}[dict get $partition_test_names u_port$index]
+}
+place_row $stack_test_names $pin_layer_vertical north $strip_width $spine_x
 place_row [lreverse [pins_like north {thru_in*}]] $pin_layer_vertical north $spine_x $field_x
-place_row [pins_like north {clk_thru pclk rst_apb_n apb_*}] $pin_layer_vertical north $field_x $die_width
+place_row [concat $top_test_names [pins_like north {clk_thru pclk rst_apb_n apb_*}]] $pin_layer_vertical north $field_x $die_width
 
 # South: the pass-through under the spine, bit for bit below its input, and
 # the spill port with its forwarded clock under the bank field and the east
@@ -578,6 +605,12 @@ for {set index 0} {$index < $port_count} {incr index} {
   incr fixed [place_group [group_cells u_cg_port$index] $group_x [expr {[lindex $port_y $index] + $clock_pin_y}]]
 }
 incr fixed [place_group [group_cells u_cg_spine] [expr {$spine_x + $spine_width / 2.0}] [expr {$die_height / 2.0}]]
+
+# Put the clock generator beside the spine's group, at the die's
+# mid-height. Its reset and enables reach every clock group within one
+# clk_core cycle, and from the south band the one to the north group took
+# 546 um (groute-top-16).
+incr fixed [place_group [group_cells u_clock_gen] [expr {$spine_x + $spine_width / 2.0}] [expr {$die_height / 2.0 - 3.0}]]
 incr fixed [place_group [group_cells u_cg_bank] [expr {$field_x + $field_width / 2.0}] [expr {$die_height / 2.0}]]
 set band_middle [expr {($spine_x + $die_width) / 2.0}]
 incr fixed [place_group [group_cells u_cg_north] $band_middle [expr {$die_height - $band_height / 2.0}]]
