@@ -96,7 +96,7 @@ the group to the centre of its registers at (190.8, 275.6) um, so that
 the buffered wire runs north and back. Neither was mended here. The
 database went on to detailed routing as ``route-top-11``.
 
-.. image:: ../doc/images/quillwort_bm_groute.png
+.. image:: ../doc/images/quillwort_bm_groute_16.png
    :width: 400
 
 *groute-top-16, drawn by ``make image-top`` with ``IMAGE_DB`` set to
