@@ -1052,7 +1052,11 @@ layer over the macros, which block M1 to M4. The 1,024 word bits and their
 controls take about 16% of the 7,875 M6 tracks over a 504 um column. The
 pass-through runs north to south on M7 in the spine (320 wires at 0.064 um
 pitch take 20.5 um of its 60 um width), crossing the port words at right
-angles, with repeaters in the spine's rows. Partitions route M1 to M5. The
+angles, with repeaters in the spine's rows. On the north edge, the test pins and
+the partitions' scan pins lie over the stack, port 7's first and port 0's
+nearest the spine, since no buffer can stand over a partition and these
+nets run down the spine to the partitions' east edges. The top's own scan
+pins lie over the bank field, beside the APB pins. Partitions route M1 to M5. The
 top routes signals on M1 to M7, and M8 and M9 carry power.
 
 
