@@ -15,9 +15,9 @@ what is seen at the pins and registers is in doc/interface.rst.
 
 *qbm_port after the ECO's third round, routing and fill (run route-port-13), 175.50 x 56.16 um.*
 
-![quillwort_bm after two router iterations](doc/images/quillwort_bm_route.png)
+![quillwort_bm after six router iterations](doc/images/quillwort_bm_route_11.png)
 
-*quillwort_bm after two detailed-route iterations, before fill (run route-top-9, not clean), 383.40 x 570.00 um.*
+*quillwort_bm after six detailed-route iterations, before fill (run route-top-11, not clean: 41,689 violations), 413.10 x 570.00 um, on the placement before groute-top-18.*
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ commit c7f56df. The top's RTL has changed since for three faults, the spill
 path's flow control, the APB handshakes across the resets and the spill
 cuts within the spill port's capacity (doc/design_review.rst, M6 to M8),
 and the partition's has not (doc/specification.rst, RTL freeze). The bench
-figures are those of bench-23 on the current RTL, and the mutant figures
+figures are those of bench-23 and bench-24 on the current RTL, and the mutant figures
 those of mutants-24 and mutants-25 on the RTL before M8 and of mutants-26
 on the current RTL with the bench before bench-23, except where a row names
 an earlier run. The partition's layout figures come from route-port-13, a third
@@ -38,8 +38,8 @@ later runs compare with.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | partition, whole run on route-port-13: SIGNOFF PASS, 26 checks pass (setup +4.7 ps, hold +7.5 ps, gatesim 24 of 24); top, layout checks on route-top-9 (the current RTL, not a whole run): structure, placement, equiv, power, grid and corners pass, LVS (the router's shorts), slack, electrical, crossings and the RTL match fail | signoff-port-9, signoff-top-2 |
-| bench runs | 12 of 12 pass, under 40 s | 12 of 12 pass in 35.1 s together on `make sim`'s optimised build (`line_rate` 9.5 s), beside a CI run; 43.6 s and 47.6 s on the version one change before, with longer `line_rate` windows, under heavier load | bench-23 |
+| sign-off | SIGNOFF PASS at both levels | partition, whole run on route-port-13: SIGNOFF PASS, 26 checks pass (setup +4.7 ps, hold +7.5 ps, gatesim 24 of 24); top, layout checks on route-top-9 (the RTL before M8, not a whole run; the current RTL has no sign-off run): structure, placement, equiv, power, grid and corners pass, LVS (the router's shorts), slack, electrical, crossings and the RTL match fail | signoff-port-9, signoff-top-2 |
+| bench runs | 12 of 12 pass, under 40 s | 12 of 12 pass; 35.1 s together on `make sim`'s optimised build (`line_rate` 9.5 s) beside a CI run, on the bench before the lane handover rounds; with them, 40.3 and 42.8 s at a load average of 12 to 14, where the bench before them took 40.9 s; not timed again at a light load | bench-23, bench-24 |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 95% on the current RTL (survivors 24 and 104); 96.7%, 100% before M8 | mutants-26, mutants-24 |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 95% | mutants-23 (93.3%, 90% in signoff-port-9 on the bench before) |
 | RTL coverage, lines and branches | 90% | top 99.85%, 99.45% and partition 99.57%, 98.89% | coverage-top-4, signoff-port-9 |
@@ -51,10 +51,10 @@ later runs compare with.
 | spill beyond the capacity, `spill_ready` high | cut only while three or more ports send spill packets | eight ports at line rate with two spilling queues of ten (about 155 Gb/s): 16 of 212 and 17 of 200 cut, each while three or more ports were inside spill packets; one spilling queue of ten: 1 of 106 cut, with four | bench-23, line_rate |
 | first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-14 |
 | partition cells | 21,000 planned, 63,000 size bar | 31,201 synthesized; 35,953 routed | synth-port-2, route-port-13 |
-| top cells | 19,000 planned, 57,000 size bar | 180,874 synthesized and 239,024 placed before M8, 239,976 placed on the current RTL; 244,840 routed (route-top-9, RTL before M8) | synth-top-11, place-top-33, groute-top-15, route-top-9 |
+| top cells | 19,000 planned, 57,000 size bar | 180,874 synthesized; 238,687 placed on the committed flow; 245,988 routed on the 40 um channels (route-top-11, the placement before groute-top-18) | synth-top-11, place-top-37, route-top-11 |
 | partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +4.5 ps placed; with the trees of cts-port-10, -45.1 ps routed before the ECO, -8.6 ps after its first round, -0.4 ps after its second and +4.8 ps after its third (sign-off +4.7 ps) | route-port-6, route-port-10, route-port-11, route-port-13, signoff-port-9 |
 | partition utilization | 58% | 56.2% routed (final stage); 58.3% on route-port-4 by `make targets-port` | route-port-13, route-port-4 |
-| top setup at placement, SS | within 5% of 889 ps (-44.4 ps) | -48.2 ps on the current RTL (groute-top-15) and before M8 (place-top-33); -33.0 ps on the 30 um channels with the RTL of c7f56df (-20.2 ps on place-top-24) | place-top-33, place-top-26 |
+| top setup at placement, SS | within 5% of 889 ps (-44.4 ps) | -27.3 ps on the committed flow at 3 threads, and -39.7 ps after global route (groute-top-18); -88.1 ps before the clock generator and the scan pins were placed for their ends (place-top-34) | place-top-37, groute-top-18, place-top-34 |
 | channels between partitions | at most 10 um | 9.984 um, on the M4 track grid | place-top-18 |
 | SLVT share | at most 35% of cells | top 13.4% on its routed database (19.5% placed); the partition uses none | route-top-8 (`make targets-top`), checks-1, route-port-4 |
 | scan shift through every chain | no bit wrong | 0 wrong: 5 partition chains on the routed netlist, 72 top chains at placement | checks-3, checks-1 |
@@ -74,31 +74,30 @@ their bars at both levels, the constraints of both levels and both modes
 (the multicycle on `scan_en` and `test_mode` is held by testbench
 assertions), synthesis of both levels with clock gates, both levels through
 placement with scan chains, the top's setup goal at placement
-(place-top-24, at 4 threads), the partition through detailed routing to GDS
+(place-top-37, at 3 threads), the partition through detailed routing to GDS
 and timing views and its whole sign-off (SIGNOFF PASS on route-port-13,
 signoff-port-9, after a third round of the post-route ECO), and the
 project's four-state, scan shift and target scripts. `NUM_BANKS` is set to 12 (doc/specification.rst, bank count).
 
 Open, each listed in signoff/pending or in doc/design_review.rst:
 
-- The top's layout. The current RTL (with M8) went from synthesis to
-  global route on the partition's final views in 1 h 31 min: hold at FF
-  met after repair with 25,897 hold buffers, setup at SS -240.2 ps before
-  routing and -140.3 ps after global route, 2,547 overflow left where the
-  placer put estimator cells in the pin strip west of the partitions, and
-  -169.9 ps hold at SS on the estimator's scan path once its clock is
-  routed (groute-top-15). Its first router iteration left 264,562
-  violations, and the kernel killed the router for memory in the second,
-  beside a CI dry run, so no layout of the current RTL exists
-  (route-top-10). The RTL before M8 was routed once: the database of
-  groute-top-13 through two router iterations, which left 156,962 violations, most of them on M3, with
-  -223.7 ps setup at SS and -150.7 ps hold at FF on that layout
-  (route-top-9). Its hold repair had called `repair_timing -hold` once,
-  which puts at most one buffer on a path and stops. The flow now repeats
-  the call, which took hold at FF after repair from -117.0 to -10.8 ps, and
-  at global route hold at SS from -150.9 to -18.0 ps and setup from
-  -135.7 to -115.1 ps, with no overflow (groute-top-14); that database is
-  not routed. Sign-off's layout checks on route-top-9 (signoff-top-2, not
+- The top's layout. No layout of the top is clean, and the top has no
+  sign-off run on the current RTL. On 40 um bank channels, with the west
+  strip kept from global placement, global route ends with no overflow
+  (groute-top-16), and six detailed-route iterations of that database
+  left 41,689 violations, most of them on M3 and M4 in the middle of the
+  west bank channel, with -222.3 ps setup at SS and -64.0 ps hold at FF on
+  that layout (route-top-11; route-top-9, on 30 um channels and the RTL
+  before M8, left 156,962 after two). The committed flow also places the
+  clock generator at mid-height, moves the north and south clock groups
+  to their registers before buffering and puts the scan pins beside the
+  spine, which took setup at SS after global route from -177.3 to
+  -39.7 ps with no overflow and hold at SS to -10.7 ps (groute-top-18),
+  but that database was not routed. The router needs about 2.5 hours at
+  12 threads and the machine to itself, and the middle of the west
+  channel needs fewer cells or more room before it can end clean. Hold
+  repair takes 22,850 buffers on the committed flow.
+- Sign-off's layout checks on route-top-9 (signoff-top-2, not
   a whole run) pass structure, placement, equivalence, power, the grid and
   the corners, and fail LVS on the router's 3,057 shorts, slack, electrical
   (slews, mostly on `clk_thru` and long wires), crossings and the RTL
@@ -152,26 +151,19 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
 - The partition's clock trees reach their registers at 292.8 ps (clk_core)
   and 288.4 ps (clk_half) mean at the tree stage against the 280 ps budget
   (cts-port-10).
-- The top's back end. The detailed router converges slowly, from 248,366
-  violations after its first iteration to 156,962 after its second, at 40
-  to 50 minutes an iteration, and the settings stop it there, so no top
-  layout is clean (route-top-9). The placement at density 0.50 with 5%
-  overflow keeps the channels' worst band at 69.8% of its rows
-  (place-top-29), but spreads the estimator and the spill gearbox over the
-  die, out of the bands that the plan gives them, and the south band's
-  trees come late: the balance step expects south clk_qtr registers at up
-  to 918.5 ps and south clk_core registers at up to 777.2 ps against its
-  674.2 ps target (groute-top-13), the skew that the hold buffers make up
-  for. Fencing those units in their bands after global placement
-  (`flow/scripts/band_fence.tcl`) brought the north band's clk_qtr groups
-  to 772 ps (north and south fenced) or 687 ps (south alone), but global
-  route then overflowed in the bands, by 378,270 and 14,913, so no unit is
-  fenced in the committed settings (groute-top-9 to groute-top-11). The
-  antenna stage keeps what it cannot repair. `make signoff`, written, has
-  not yet run through. The top's first whole sign-off run (signoff-top-1,
-  on route-top-8 and the RTL of c7f56df) passed bench, coverage, mutants,
-  gate-level runs, equivalence and the RTL match on the final netlist, and
-  failed structure (reserved APB bits, since listed), slack and electrical.
+- The top's back end, further. The placement at density 0.50 spreads the
+  estimator and the spill gearbox over the die, out of the bands that
+  the plan gives them, and the south band's trees came late on
+  groute-top-13, the skew that the hold buffers make up for. Fencing
+  those units in their bands after global placement
+  (`flow/scripts/band_fence.tcl`) overflowed global route in the bands, by
+  378,270 and 14,913, so no unit is fenced in the committed settings
+  (groute-top-9 to groute-top-11). The antenna stage keeps what it cannot
+  repair. `make signoff`, written, has not yet run through. The top's
+  first whole sign-off run (signoff-top-1, on route-top-8 and the RTL of
+  c7f56df) passed bench, coverage, mutants, gate-level runs, equivalence
+  and the RTL match on the final netlist, and failed structure (reserved
+  APB bits, since listed), slack and electrical.
 - The flat timing script (`make flat-timing`) fails both corners on
   route-top-9 (flat-2), as on route-top-8 (flat-1). Its first run took the worst setup slack from one
   path group only and passed clk_core with 1,862 failing endpoints; it now
@@ -183,10 +175,10 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
 - Coverage misses `qbm_delay_estimator.sv:517` (the spill threshold from
   `SPILL_DELAY` above its floor) and the `packet_dead` release of
   `qbm_ingress_port.sv` (coverage-top-4).
-- The top's placed goal holds at 4 threads (place-top-24); at 6 threads
-  the tail lookup, a scan output and the next table's address were beyond
-  it. The unlisted run `line_rate_long` was not run on the current RTL;
-  `spill_stall` passes on it.
+- The top's placed goal holds on the committed flow at 3 threads
+  (place-top-37), the only count it ran at; the earlier flow met it at 4
+  threads (place-top-24) and not at 6. The unlisted runs `line_rate_long`
+  and `spill_stall` pass on the current RTL (bench-24, at -O0).
 
 ## Tools
 
