@@ -394,3 +394,19 @@ holding. None of the flow and timing checks has been run yet.
        two at a time, and the 155 Gb/s load with every cut checked against
        the ports sending spill packets), ``spill``
      - fixed
+   * - M9
+     - Found in layout. The top has 238,700 placed cells against the plan's
+       19,000. On 30 um bank channels, the channels' middle bands were 56 to
+       78% full after hold repair and the detailed router left 156,962
+       violations after two iterations, most in those bands on M3 and M4
+       (runs ``groute-top-15`` and ``route-top-9``). The placer also put
+       estimator cells in the west strip, whose wires overflowed global
+       route there.
+     - serious
+     - The bank channels are 40 um and the spine is sized at 52%, so the
+       die is 413.10 x 570 um, and global placement keeps out of the west
+       strip. Global route then ends with no overflow, but six router
+       iterations still leave 41,689 violations, most in the middle of the
+       west channel.
+     - ``groute-top-16``, ``route-top-11``
+     - open
