@@ -5,7 +5,7 @@ Runs ``place-top-35`` to ``place-top-37`` and ``groute-top-17`` to
 ``groute-top-18`` took the top of ``groute-top-16`` (40 um bank channels)
 through placement and global route again with four placement changes, in
 a build folder of their own, at ``THREADS=3``, beside ``route-top-11``.
-Floorplan to global route took about 1 h 15 min at 3 threads. The last
+Floorplan to global route took about an hour at 3 threads. The last
 of them is the committed flow.
 
 Cause
