@@ -17,7 +17,8 @@ set sram_clock_pins {clk wclk rclk}
 # The placer spreads the estimator and the spill gearbox far outside their
 # bands (register centres near (184, 233) and (336, 360) um at placement),
 # and a tree from the band to them had over 1 ns of insertion. These groups
-# are moved to the centre of their registers before the trunk is built.
+# are moved to the centre of their registers after global placement, before
+# their nets are buffered, and once more before the trunk is built.
 set clock_moved_groups {u_cg_north u_cg_south}
 
 # The logic of these groups is drawn to their fixed flops and gates after
