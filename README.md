@@ -29,9 +29,8 @@ path's flow control, the APB handshakes across the resets and the spill
 cuts within the spill port's capacity (doc/design_review.rst, M6 to M8),
 and the partition's has not (doc/specification.rst, RTL freeze). The bench
 figures are those of bench-23 and bench-24 on the current RTL, and the mutant figures
-those of mutants-24 and mutants-25 on the RTL before M8 and of mutants-26
-on the current RTL with the bench before bench-23, except where a row names
-an earlier run. The partition's layout figures come from route-port-13, a third
+those of mutants-27 on the current RTL and bench, except where a row
+names an earlier run. The partition's layout figures come from route-port-13, a third
 round of its post-route ECO on the layout of route-port-12, and its whole
 sign-off run signoff-port-9, whose bench runs through the current top RTL. runs/signoff.csv is written by `signoff run --record`, which
 later runs compare with.
@@ -40,7 +39,7 @@ later runs compare with.
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels | partition, whole run on route-port-13: SIGNOFF PASS, 26 checks pass (setup +4.7 ps, hold +7.5 ps, gatesim 24 of 24); top, layout checks on route-top-9 (the RTL before M8, not a whole run; the current RTL has no sign-off run): structure, placement, equiv, power, grid and corners pass, LVS (the router's shorts), slack, electrical, crossings and the RTL match fail | signoff-port-9, signoff-top-2 |
 | bench runs | 12 of 12 pass, under 40 s | 12 of 12 pass; 35.1 s together on `make sim`'s optimised build (`line_rate` 9.5 s) beside a CI run, on the bench before the lane handover rounds; with them, 40.3 and 42.8 s at a load average of 12 to 14, where the bench before them took 40.9 s; not timed again at a light load | bench-23, bench-24 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 95% on the current RTL (survivors 24 and 104); 96.7%, 100% before M8 | mutants-26, mutants-24 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 100% on the current RTL and bench (survivor 24, proved equivalent); 96.7%, 95% with the bench before bench-24 (survivors 24 and 104) | mutants-27, mutants-26 |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 95% | mutants-23 (93.3%, 90% in signoff-port-9 on the bench before) |
 | RTL coverage, lines and branches | 90% | top 99.85%, 99.45% and partition 99.57%, 98.89% | coverage-top-4, signoff-port-9 |
 | `cells_per_cycle` | at least 1.0 | 0.9998 in the 4,096-cycle window | bench-14 |
@@ -113,7 +112,7 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   altered copies. Top mutant 104 (`lane_wanted` inverted, so an owner
   keeps its lane while another port waits) survived mutants-26. It now
   fails the lane handover rounds of `spill` in three of their four rounds
-  (bench-24), on a copy built by hand and not in a mutant run. Those rounds
+  (bench-24), and mutants-27 counts it caught. Those rounds
   check only the first handover, from two owners that never waited to one
   waiting port, with one seed and fixed start times. They do not check
   that an owner keeps its lane while no other port waits, or while its
