@@ -2,7 +2,7 @@ Top mutants with the lane handover rounds
 =========================================
 
 Run ``mutants-27`` is ``signoff run signoff/quillwort_bm.toml --only
-mutants -j 10`` at commit cb44e73, on the current RTL with the bench of
+mutants -j 10`` at commit a50c4db, on the current RTL with the bench of
 bench-24. It took 3,037 s, most of it one compile of the mutated bench.
 
 .. code-block:: text
