@@ -52,8 +52,8 @@ module qbm_ingress
   output logic [1:0]                            lane_abort,
   output logic [1:0][7:0]                       lane_bytes,
   input  logic [1:0]                            lane_credit,
-  input  logic [1:0]                            cell_done,
-  input  logic [1:0][2:0]                       cell_done_port,
+  input  logic [1:0]                            cell_left,
+  input  logic [1:0][2:0]                       cell_left_port,
   output logic [NUM_PORTS-1:0]                  spill_cell_new,
   output logic [NUM_PORTS-1:0]                  spill_packet_new,
   output logic [NUM_PORTS-1:0]                  spill_cell_gone,
@@ -113,9 +113,13 @@ module qbm_ingress
   logic [NUM_PORTS-1:0]                lane_grant;
   logic                                lane_grant_lane;
   logic [1:0][1:0]                     lane_room;
+  logic [1:0]                          lane_yield;
+  logic [1:0]                          lane_wanted;
+  logic [NUM_PORTS-1:0]                lane_close;
+  logic [NUM_PORTS-1:0]                lane_close_start;
+  logic [NUM_PORTS-1:0][3:0]           lane_urgency;
   logic [NUM_PORTS-1:0]                spill_valid;
   logic [NUM_PORTS-1:0]                spill_keep;
-  logic                                lane_wanted;
   logic [NUM_PORTS-1:0]                spill_lane;
   logic [NUM_PORTS-1:0][WORD_W-1:0]    spill_data;
   logic [NUM_PORTS-1:0][3:0]           spill_word;
@@ -126,7 +130,7 @@ module qbm_ingress
   logic [NUM_PORTS-1:0][7:0]           spill_bytes;
   logic [NUM_PORTS-1:0][QUEUE_W-1:0]   spill_queue;
   logic [NUM_PORTS-1:0][EPOCH_W-1:0]   spill_epoch;
-  logic [NUM_PORTS-1:0]                port_cell_done;
+  logic [NUM_PORTS-1:0]                port_cell_left;
 
   // turn the banks' write reports around by port
   always_comb begin
@@ -178,7 +182,11 @@ module qbm_ingress
       .lane_grant       (lane_grant[p]),
       .lane_grant_lane  (lane_grant_lane),
       .lane_room        (lane_room),
+      .lane_yield       (lane_yield),
       .lane_wanted      (lane_wanted),
+      .lane_close       (lane_close[p]),
+      .lane_close_start (lane_close_start[p]),
+      .lane_urgency     (lane_urgency[p]),
       .spill_valid      (spill_valid[p]),
       .spill_keep       (spill_keep[p]),
       .spill_lane       (spill_lane[p]),
@@ -191,7 +199,7 @@ module qbm_ingress
       .spill_bytes      (spill_bytes[p]),
       .spill_queue      (spill_queue[p]),
       .spill_epoch      (spill_epoch[p]),
-      .cell_done        (port_cell_done[p]),
+      .cell_left        (port_cell_left[p]),
       .spill_cell_new   (spill_cell_new[p]),
       .spill_packet_new (spill_packet_new[p]),
       .spill_cell_gone  (spill_cell_gone[p]),
@@ -340,44 +348,103 @@ module qbm_ingress
     offer_sent   <= offer_picked;
   end
 
-  // Grant a free spill lane to one port a cycle for a whole cell. A port that
-  // owns a lane is passed over, since its request register lags its grant.
-  // The owner keeps the lane for its next cell while no other port asks.
+  // Grant a spill lane to one port a cycle for a whole cell. A lane is open
+  // when it is free, when its owner sends its last word without keeping it,
+  // or when its owner announces that its next word closes its cell and a
+  // waiting port is at least as urgent. A lane handed over that way carries the old
+  // owner's last word and the new owner's first in back-to-back cycles. A
+  // port that owns a lane is passed over, since its request register lags
+  // its grant.
   logic [1:0]                 lane_busy;
   logic [1:0][NUM_PORTS-1:0]  lane_owner;
+  logic [1:0][NUM_PORTS-1:0]  lane_sender;
   logic [1:0][1:0]            lane_halves;
   logic [NUM_PORTS-1:0]       lane_pointer;
-  logic [NUM_PORTS-1:0]       lane_askers;
+  logic [1:0][NUM_PORTS-1:0]  lane_askers;
   logic [NUM_PORTS-1:0]       owners;
   logic [NUM_PORTS-1:0]       lane_pick;
-  logic                       lane_free;
+  logic [1:0]                 lane_open;
+  logic [1:0]                 lane_asked;
+  logic [1:0]                 lane_closing;
+  logic [1:0]                 lane_closing_start;
+  logic [1:0]                 lane_release;
+  logic [1:0][3:0]            owner_urgency;
+  logic [1:0][3:0]            asker_urgency;
+  logic [1:0]                 lane_handed;
   logic                       lane_next;
 
-  assign lane_free = ~lane_busy[0] | ~lane_busy[1];
-  assign lane_next = lane_busy[0];
-  assign owners    = (lane_busy[0] ? lane_owner[0] : '0) | (lane_busy[1] ? lane_owner[1] : '0);
+  assign owners = (lane_busy[0] ? lane_owner[0] : '0) | (lane_busy[1] ? lane_owner[1] : '0);
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        lane_askers[h][p] = lane_req[p] & lane_ok[p][h] & ~owners[p];
+      end
+      lane_asked[h] = lane_askers[h] != '0;
+    end
+  end
+
+  // find the most urgent asker and each owner's urgency
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      asker_urgency[h] = '0;
+      owner_urgency[h] = '0;
+      lane_closing_start[h] = 1'b0;
+      lane_closing[h] = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (lane_askers[h][p] && lane_urgency[p] > asker_urgency[h]) begin
+          asker_urgency[h] = lane_urgency[p];
+        end
+        owner_urgency[h] = owner_urgency[h] | (lane_owner[h][p] ? lane_urgency[p] : 4'd0);
+        lane_closing[h] = lane_closing[h] | (lane_owner[h][p] & lane_close[p]);
+        lane_closing_start[h] = lane_closing_start[h] | (lane_owner[h][p] & lane_close_start[p]);
+      end
+    end
+  end
+
+  // Hand a closing lane over to a port that is at least as urgent, so that
+  // the port with the most words waiting gets the next cell. A closing owner
+  // that yields but loses the one pick of the cycle to the other lane
+  // releases its lane after its last word instead.
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      lane_yield[h] = lane_busy[h] & lane_closing[h] & lane_asked[h] & (asker_urgency[h] >= owner_urgency[h]);
+      lane_open[h]  = ~lane_busy[h] | lane_release[h] | lane_yield[h];
+    end
+  end
+
+  assign lane_next      = ~(lane_open[0] & lane_asked[0]);
+  assign lane_handed[0] = lane_yield[0] & lane_asked[0];
+  assign lane_handed[1] = lane_yield[1] & lane_asked[1] & lane_next;
+
+  logic [NUM_PORTS-1:0] lane_candidates;
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      lane_askers[p] = lane_req[p] & lane_ok[p][lane_next] & ~owners[p];
+      lane_candidates[p] = lane_askers[lane_next][p] & (lane_urgency[p] == asker_urgency[lane_next]);
     end
   end
 
-  assign lane_pick = lane_free ? pick_port(lane_askers, lane_pointer) : '0;
+  assign lane_pick = (lane_open[lane_next] & lane_asked[lane_next]) ? pick_port(lane_candidates, lane_pointer) : '0;
 
-  // tell the owners whether another port waits for a lane
+  // tell the owners whether another port waits for their lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_wanted <= 1'b0;
+      lane_wanted <= '0;
     end else begin
-      lane_wanted <= (lane_req & ~owners) != '0;
+      for (int h = 0; h < 2; h++) begin
+        lane_wanted[h] <= (lane_askers[h] & ~lane_pick) != '0;
+      end
     end
   end
 
-  // take the owner's word into the lane register through a one-hot select
+  // Take the sender's word into the lane register through a one-hot select.
+  // The sender is the owner, or the old owner with its last word in the
+  // cycle after a handover.
   logic [1:0]                lane_take;
   logic [1:0]                lane_take_last;
-  logic [1:0]                lane_release;
+  logic [1:0]                lane_take_start;
+  logic [1:0][2:0]           taken_port;
   logic [1:0][WORD_W-1:0]    taken_data;
   logic [1:0][QUEUE_W-1:0]   taken_queue;
   logic [1:0][EPOCH_W-1:0]   taken_epoch;
@@ -389,35 +456,38 @@ module qbm_ingress
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      lane_take[h]      = 1'b0;
-      lane_take_last[h] = 1'b0;
-      lane_release[h]   = 1'b0;
-      taken_data[h]     = '0;
-      taken_queue[h]    = '0;
-      taken_epoch[h]    = '0;
-      taken_word[h]     = '0;
-      taken_sop[h]      = 1'b0;
-      taken_eop[h]      = 1'b0;
-      taken_abort[h]    = 1'b0;
-      taken_bytes[h]    = '0;
+      lane_take[h]       = 1'b0;
+      lane_take_last[h]  = 1'b0;
+      lane_take_start[h] = 1'b0;
+      lane_release[h]    = 1'b0;
+      taken_port[h]      = '0;
+      taken_data[h]      = '0;
+      taken_queue[h]     = '0;
+      taken_epoch[h]     = '0;
+      taken_word[h]      = '0;
+      taken_sop[h]       = 1'b0;
+      taken_eop[h]       = 1'b0;
+      taken_abort[h]     = 1'b0;
+      taken_bytes[h]     = '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if (lane_owner[h][p]) begin
-          lane_take[h]      = lane_take[h] | spill_valid[p];
-          lane_take_last[h] = lane_take_last[h] | (spill_valid[p] & spill_last[p]);
-          lane_release[h]   = lane_release[h] | (spill_valid[p] & spill_last[p] & ~spill_keep[p]);
-          taken_data[h]     = taken_data[h] | spill_data[p];
-          taken_queue[h]    = taken_queue[h] | spill_queue[p];
-          taken_epoch[h]    = taken_epoch[h] | spill_epoch[p];
-          taken_word[h]     = taken_word[h] | spill_word[p];
-          taken_sop[h]      = taken_sop[h] | spill_sop[p];
-          taken_eop[h]      = taken_eop[h] | spill_eop[p];
-          taken_abort[h]    = taken_abort[h] | spill_abort[p];
-          taken_bytes[h]    = taken_bytes[h] | spill_bytes[p];
+        lane_sender[h][p] = spill_valid[p] & (spill_lane[p] == h[0]);
+        lane_release[h]   = lane_release[h] | (lane_owner[h][p] & spill_valid[p] & spill_last[p] & ~spill_keep[p]);
+        if (lane_sender[h][p]) begin
+          lane_take[h]       = 1'b1;
+          lane_take_last[h]  = lane_take_last[h] | spill_last[p];
+          lane_take_start[h] = lane_take_start[h] | (spill_word[p][1:0] == 2'd0);
+          taken_port[h]      = taken_port[h] | 3'(p);
+          taken_data[h]      = taken_data[h] | spill_data[p];
+          taken_queue[h]     = taken_queue[h] | spill_queue[p];
+          taken_epoch[h]     = taken_epoch[h] | spill_epoch[p];
+          taken_word[h]      = taken_word[h] | spill_word[p];
+          taken_sop[h]       = taken_sop[h] | spill_sop[p];
+          taken_eop[h]       = taken_eop[h] | spill_eop[p];
+          taken_abort[h]     = taken_abort[h] | spill_abort[p];
+          taken_bytes[h]     = taken_bytes[h] | spill_bytes[p];
         end
       end
-      lane_take[h]      = lane_take[h] & lane_busy[h];
-      lane_take_last[h] = lane_take_last[h] & lane_busy[h];
-      lane_release[h]   = lane_release[h] & lane_busy[h];
+      lane_release[h] = lane_release[h] & lane_busy[h];
     end
   end
 
@@ -450,7 +520,7 @@ module qbm_ingress
     for (int h = 0; h < 2; h++) begin
       if (lane_take[h]) begin
         lane_data[h]  <= taken_data[h];
-        lane_port[h]  <= port_number(lane_owner[h]);
+        lane_port[h]  <= taken_port[h];
         lane_queue[h] <= taken_queue[h];
         lane_epoch[h] <= taken_epoch[h];
         lane_word[h]  <= taken_word[h];
@@ -463,7 +533,10 @@ module qbm_ingress
     end
   end
 
-  // count each lane's free halves from the lane register
+  // Count each lane's free halves from the lane register, and give the ports
+  // the count less the half starts still on their way to it: the word in the
+  // senders' registers, and the closing word of a lane handed over now. A new
+  // owner sends its first word in its grant cycle against this count.
   logic [1:0][1:0] halves_next;
 
   always_comb begin
@@ -475,20 +548,22 @@ module qbm_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_halves <= {2'd3, 2'd3};
+      lane_room   <= '0;
     end else begin
       lane_halves <= halves_next;
+      for (int h = 0; h < 2; h++) begin
+        lane_room[h] <= halves_next[h] - 2'(lane_take_start[h]) - 2'(lane_closing_start[h] & lane_handed[h]);
+      end
     end
   end
 
-  assign lane_room = lane_halves;
-
-  // route accepted spill cells back to their ports
+  // route cell ends back to their ports
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_cell_done <= '0;
+      port_cell_left <= '0;
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        port_cell_done[p] <= (cell_done[0] & (cell_done_port[0] == 3'(p))) | (cell_done[1] & (cell_done_port[1] == 3'(p)));
+        port_cell_left[p] <= (cell_left[0] & (cell_left_port[0] == 3'(p))) | (cell_left[1] & (cell_left_port[1] == 3'(p)));
       end
     end
   end
@@ -497,12 +572,17 @@ module qbm_ingress
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        assert (!(spill_valid[p] && !owners[p]));
+        assert (!(lane_close[p] && !owners[p]));
+      end
+      for (int h = 0; h < 2; h++) begin
+        assert ((lane_sender[h] & (lane_sender[h] - 1'b1)) == '0);
+        assert (halves_next[h] >= 2'(lane_take_start[h]) + 2'(lane_closing_start[h] & lane_handed[h]));
       end
       assert ((spare_used & ~held) == '0);
       for (int h = 0; h < 2; h++) begin
         assert ((lane_owner[h] & (lane_owner[h] - 1'b1)) == '0);
         assert (!(lane_valid[h] && lane_word[h][1:0] == 2'd0 && lane_halves[h] == '0));
+        assert (!(lane_handed[h] && !lane_busy[h]));
       end
       assert ((lane_owner[0] & lane_owner[1] & {NUM_PORTS{lane_busy[0] & lane_busy[1]}}) == '0);
       assert ((link_pick & link_gnt) == '0);

@@ -45,7 +45,11 @@ module qbm_ingress_port
   input  logic                     lane_grant,
   input  logic                     lane_grant_lane,
   input  logic [1:0][1:0]          lane_room,
-  input  logic                     lane_wanted,
+  input  logic [1:0]               lane_yield,
+  input  logic [1:0]               lane_wanted,
+  output logic                     lane_close,
+  output logic                     lane_close_start,
+  output logic [3:0]               lane_urgency,
   output logic                     spill_valid,
   output logic                     spill_keep,
   output logic                     spill_lane,
@@ -58,7 +62,7 @@ module qbm_ingress_port
   output logic [7:0]               spill_bytes,
   output logic [QUEUE_W-1:0]       spill_queue,
   output logic [EPOCH_W-1:0]       spill_epoch,
-  input  logic                     cell_done,
+  input  logic                     cell_left,
   output logic                     spill_cell_new,
   output logic                     spill_packet_new,
   output logic                     spill_cell_gone,
@@ -292,11 +296,11 @@ module qbm_ingress_port
   assign slot_free = ~busy | freed;
 
   // Copy the lanes' free-half counts beside the port. A half start reaches the
-  // copy four cycles after its send, so the port takes off its own half starts
-  // of the last three cycles. A new owner sends four cycles after the lane's
-  // last word at the earliest, so the copy then holds every earlier owner's.
+  // copy three cycles after its send, so the port takes off its own half
+  // starts of the last two cycles. The count already holds every earlier
+  // owner's words when the port's grant arrives.
   logic [1:0][1:0] free_seen;
-  logic [2:0]      recent_starts;
+  logic [1:0]      recent_starts;
   logic [1:0]      starts_pending;
 
   always_ff @(posedge clk) begin
@@ -307,13 +311,15 @@ module qbm_ingress_port
     end
   end
 
-  assign starts_pending = 2'(recent_starts[0]) + 2'(recent_starts[1]) + 2'(recent_starts[2]);
+  assign starts_pending = 2'(recent_starts[0]) + 2'(recent_starts[1]);
 
   // spill lane ownership
   logic       own_valid;
   logic       own_lane;
   logic       last_lane;
   logic [2:0] outstanding;
+  logic       send_lane;
+  logic       half_room;
 
   // spill word set aside from the FIFO while it waits for a lane or a half
   logic   aside_valid;
@@ -322,13 +328,16 @@ module qbm_ingress_port
   logic   aside_send;
   logic   keep_lane;
 
-  assign aside_send = aside_valid & own_valid & (~aside_half_start | (free_seen[own_lane] > starts_pending));
+  // A new owner sends in its grant cycle against the lane's own count.
+  assign send_lane  = lane_grant ? lane_grant_lane : own_lane;
+  assign half_room  = lane_grant ? lane_room[lane_grant_lane] != '0 : free_seen[own_lane] > starts_pending;
+  assign aside_send = aside_valid & (own_valid | lane_grant) & (~aside_half_start | half_room);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       recent_starts <= '0;
     end else begin
-      recent_starts <= {recent_starts[1:0], aside_send & aside_half_start};
+      recent_starts <= {recent_starts[0], aside_send & aside_half_start};
     end
   end
 
@@ -366,7 +375,6 @@ module qbm_ingress_port
   logic                 spill_dropping;
   logic                 spill_blocked;
   logic                 pressure;
-  logic                 backed_up;
 
   assign drop_head  = front_valid & dropping_q & ~(front.first & front.sop);
   assign chip_head  = front_valid & ~drop_head & ~front.spill;
@@ -391,11 +399,36 @@ module qbm_ingress_port
   assign spill_cut  = spill_head & ~spill_dropping & spill_shed & ~(aside.last & aside.eop);
   assign spill_take = spill_head & ~spill_shed & (~aside_valid | aside_send);
 
-  // Keep the lane for the next spill cell when no other port waits for one,
-  // so back-to-back spill cells skip the lane request and grant, and also
-  // while the port's buffer fills, since its words then go at the lane's
-  // full rate.
-  assign keep_lane = aside_send & aside.last & spill_take & (~lane_wanted | backed_up);
+  // Announce a cell's end a cycle ahead, when the next word sent is certain
+  // to be the cell's last, so the top can hand the lane over with no gap.
+  // Keep the lane for the next spill cell unless the top yields it to
+  // another port, or, without the announcement, unless another port waits
+  // for it.
+  logic close_now;
+  logic next_valid;
+  logic next_last;
+  logic next_start;
+  logic next_room;
+
+  assign next_valid  = spill_take | (aside_valid & ~aside_send);
+  assign next_last   = spill_take ? front.last : aside.last;
+  assign next_start  = spill_take ? front.half_start : aside_half_start;
+  assign next_room   = lane_room[send_lane] > 2'(recent_starts[0]) + 2'(aside_send & aside_half_start);
+  assign close_now   = (own_valid | lane_grant) & ~(aside_send & aside.last) & next_valid & next_last
+                     & (~next_start | next_room);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_close       <= 1'b0;
+      lane_close_start <= 1'b0;
+    end else begin
+      lane_close       <= close_now;
+      lane_close_start <= close_now & next_start;
+    end
+  end
+
+  assign keep_lane = aside_send & aside.last & spill_take
+                   & (lane_close ? ~lane_yield[send_lane] : ~lane_wanted[send_lane]);
 
   assign pop        = issue_now | cut_head | spill_take | spill_shed | drop_head;
   assign new_cell   = (issue_now & front.first) | cut_now;
@@ -523,47 +556,68 @@ module qbm_ingress_port
   end
 
   // Bound the beats that wait in the port's buffer, in half beats. A source
-  // adds at most one half beat a clk_core cycle, and every word taken
-  // removes one, or two when it is a beat of its own. The buffer was empty
-  // when the port had a credit two cycles ago and sent no word, and the
-  // credit it had then is rebuilt here from the words held and the two
-  // latest credits returned. The buffer grows only while the port is out of
-  // credit, so the cut waits for that too. The cut at 9 beats leaves the
+  // at line rate with packets of 72 bytes or more adds at most 0.76 half
+  // beats a clk_core cycle (97-byte packets), so the bound adds one on 49
+  // cycles of 64, and every word taken removes one, or two when it is a beat
+  // of its own. The buffer was empty when the port had a credit two cycles
+  // ago and sent no word, and the credit it had then is rebuilt here from
+  // the words held and the two latest credits returned. The buffer grows
+  // only while the port is out of credit, so the cut waits for that too. The cut at 9 beats leaves the
   // buffer under its own cut level of 12 while the shed words' credits reach
   // the port.
   localparam int BACKLOG_W = 6;
   localparam logic [BACKLOG_W-1:0] CUT_BACKLOG = BACKLOG_W'(18);
   localparam logic [BACKLOG_W-1:0] IDLE_BACKLOG = BACKLOG_W'(2);
-  localparam logic [BACKLOG_W-1:0] KEEP_BACKLOG = BACKLOG_W'(8);
+  localparam logic [5:0] PACE_STEP = 6'd49;
 
   logic [PW:0]          held;
   logic [1:0]           credit_sent;
   logic [BACKLOG_W-1:0] backlog;
   logic [1:0]           backlog_taken;
   logic                 port_idle;
+  logic [5:0]           pace;
+  logic                 pace_tick;
+  logic [BACKLOG_W:0]   backlog_sum;
 
   assign port_idle     = ~in_valid & (held + (PW+1)'(credit_sent[0]) + (PW+1)'(credit_sent[1]) < (PW+1)'(DEPTH));
   assign backlog_taken = ~in_valid ? 2'd0 : (in_entry.last & ~in_entry.word[0]) ? 2'd2 : 2'd1;
+  assign pace_tick     = {1'b0, pace} + 7'(PACE_STEP) > 7'd63;
+  assign backlog_sum   = (BACKLOG_W+1)'(backlog) + (BACKLOG_W+1)'(pace_tick);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held        <= '0;
       credit_sent <= '0;
       backlog     <= '0;
+      pace        <= '0;
       pressure    <= 1'b0;
-      backed_up   <= 1'b0;
     end else begin
       held        <= held + (PW+1)'(in_valid) - (PW+1)'(credit);
       credit_sent <= {credit_sent[0], credit};
+      pace        <= pace + PACE_STEP;
       if (port_idle) begin
         backlog <= IDLE_BACKLOG;
-      end else if (backlog_taken == 2'd0 && backlog != '1) begin
-        backlog <= backlog + 1'b1;
-      end else if (backlog_taken == 2'd2 && backlog != '0) begin
-        backlog <= backlog - 1'b1;
+      end else if (backlog_sum < (BACKLOG_W+1)'(backlog_taken)) begin
+        backlog <= '0;
+      end else if (backlog_sum - (BACKLOG_W+1)'(backlog_taken) > (BACKLOG_W+1)'({BACKLOG_W{1'b1}})) begin
+        backlog <= '1;
+      end else begin
+        backlog <= BACKLOG_W'(backlog_sum - (BACKLOG_W+1)'(backlog_taken));
       end
-      backed_up   <= backlog >= KEEP_BACKLOG;
       pressure    <= backlog >= CUT_BACKLOG && held >= (PW+1)'(DEPTH - 1);
+    end
+  end
+
+  // Rank the port for a lane by the words it holds and the bound behind them.
+  logic [BACKLOG_W:0] waiting;
+
+  assign waiting = (BACKLOG_W+1)'(held) + (BACKLOG_W+1)'(backlog);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_urgency <= '0;
+    end else begin
+      lane_urgency <= (waiting >= (BACKLOG_W+1)'(30)) ? 4'd15 : 4'(waiting >> 1);
     end
   end
 
@@ -604,7 +658,7 @@ module qbm_ingress_port
   // The cell's queue, epoch and sop are taken from its first word and held for the rest.
   always_ff @(posedge clk) begin
     if (aside_send) begin
-      spill_lane  <= own_lane;
+      spill_lane  <= send_lane;
       spill_data  <= aside.data;
       spill_word  <= aside.word;
       spill_last  <= aside.last;
@@ -619,7 +673,15 @@ module qbm_ingress_port
     end
   end
 
-  // own a lane for a whole cell, change lanes only when the old one is drained
+  // Own a lane for a whole cell, and change lanes only after the port's
+  // earlier cells have left theirs, so that its halves reach the spill port
+  // in order.
+  logic [2:0] outstanding_next;
+  logic       last_lane_next;
+
+  assign outstanding_next = outstanding + 3'(aside_send & aside.first) - 3'(cell_left);
+  assign last_lane_next   = lane_grant ? lane_grant_lane : last_lane;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       own_valid   <= 1'b0;
@@ -629,17 +691,13 @@ module qbm_ingress_port
       lane_req    <= 1'b0;
       lane_ok     <= '0;
     end else begin
-      if (lane_grant) begin
-        own_valid <= 1'b1;
-        own_lane  <= lane_grant_lane;
-        last_lane <= lane_grant_lane;
-      end else if (aside_send && aside.last && !keep_lane) begin
-        own_valid <= 1'b0;
-      end
-      outstanding <= outstanding + 3'(aside_send & aside.first) - 3'(cell_done);
+      own_valid   <= (own_valid | lane_grant) & ~(aside_send & aside.last & ~keep_lane);
+      own_lane    <= send_lane;
+      last_lane   <= last_lane_next;
+      outstanding <= outstanding_next;
       lane_req    <= aside_valid & aside.first & ~own_valid & ~lane_grant;
-      lane_ok[0]  <= (outstanding == '0) | ~last_lane;
-      lane_ok[1]  <= (outstanding == '0) | last_lane;
+      lane_ok[0]  <= (outstanding_next == '0) | ~last_lane_next;
+      lane_ok[1]  <= (outstanding_next == '0) | last_lane_next;
     end
   end
 
@@ -946,6 +1004,7 @@ module qbm_ingress_port
       assert (!(aside_valid && !aside.first && !own_valid));
       assert (!(spill_cut && !aside_valid));
       assert (!(lane_grant && own_valid));
+      assert (!lane_close || (aside_send && aside.last));
       assert (!(lane_grant && outstanding != '0 && lane_grant_lane != last_lane));
       if (link_gnt) begin
         assert (offer_valid && link_req);

@@ -19,8 +19,8 @@ module qbm_spill
   input  logic [1:0]                   lane_abort,
   input  logic [1:0][7:0]              lane_bytes,
   output logic [1:0]                   lane_credit,
-  output logic [1:0]                   cell_done,
-  output logic [1:0][2:0]              cell_done_port,
+  output logic [1:0]                   cell_left,
+  output logic [1:0][2:0]              cell_left_port,
 
   input  logic [NUM_PORTS-1:0]         spill_cell_new,
   input  logic [NUM_PORTS-1:0]         spill_packet_new,
@@ -199,11 +199,22 @@ module qbm_spill
   // early in a core reset.
   assign spill_lane_valid = out_lane_valid;
 
-  // report accepted cell and packet ends at clk_core
+  // Report a cell's end as its last half leaves the lane for the output
+  // register. The port may then start its next cell on the other lane, since
+  // the output register takes that cell's halves at a later clk_qtr edge.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      cell_done[h]      = accepted & accept_end[h];
-      cell_done_port[h] = accept_port[h];
+      cell_left[h]      = taken[h] & fill_end[h][read_half[h]];
+      cell_left_port[h] = fill_port[h][read_half[h]];
+    end
+  end
+
+  // count accepted cell ends for the backlog
+  logic [1:0] cell_done;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      cell_done[h] = accepted & accept_end[h];
     end
   end
 

@@ -830,8 +830,8 @@ module quillwort_bm
   logic [1:0]                            lane_abort;
   logic [1:0][7:0]                       lane_bytes;
   logic [1:0]                            lane_credit;
-  logic [1:0]                            cell_done;
-  logic [1:0][2:0]                       cell_done_port;
+  logic [1:0]                            cell_left;
+  logic [1:0][2:0]                       cell_left_port;
   logic [NUM_PORTS-1:0]                  spill_cell_new;
   logic [NUM_PORTS-1:0]                  spill_packet_new;
   logic [NUM_PORTS-1:0]                  spill_cell_gone;
@@ -887,8 +887,8 @@ module quillwort_bm
     .lane_abort       (lane_abort),
     .lane_bytes       (lane_bytes),
     .lane_credit      (lane_credit),
-    .cell_done        (cell_done),
-    .cell_done_port   (cell_done_port),
+    .cell_left        (cell_left),
+    .cell_left_port   (cell_left_port),
     .spill_cell_new   (spill_cell_new),
     .spill_packet_new (spill_packet_new),
     .spill_cell_gone  (spill_cell_gone),
@@ -1032,8 +1032,8 @@ module quillwort_bm
     .lane_abort       (lane_abort),
     .lane_bytes       (lane_bytes),
     .lane_credit      (lane_credit),
-    .cell_done        (cell_done),
-    .cell_done_port   (cell_done_port),
+    .cell_left        (cell_left),
+    .cell_left_port   (cell_left_port),
     .spill_cell_new   (spill_cell_new),
     .spill_packet_new (spill_packet_new),
     .spill_cell_gone  (spill_cell_gone),
