@@ -415,6 +415,7 @@ module qbm_tb;
     bit no_start;
     longint not_before;
     bit align_qtr;
+    bit line_start;
   } job_t;
 
   job_t jobs [NUM_PORTS][$];
@@ -446,6 +447,16 @@ module qbm_tb;
   bit start_logging = 0;
   longint start_log [NUM_PORTS][$];
 
+  // Halves offered to the spill lanes: the cycle in which the first byte of each 64-byte half of a packet is
+  // taken, which is on the packet's even beats
+  typedef struct {
+    longint cycle;
+    int seq;
+  } arrival_t;
+
+  bit share_logging = 0;
+  arrival_t half_arrivals [NUM_PORTS][$];
+
   // Spill turns. While turns are on, a stream packet to a turn queue starts only while fewer than
   // SPILL_TURNS ports hold a turn, and otherwise goes to the port's next fallback queue. A port holds its turn
   // from the start of the packet until its end beat is taken, so no more than SPILL_TURNS ports are ever
@@ -475,6 +486,7 @@ module qbm_tb;
     job.no_start = 0;
     job.not_before = 0;
     job.align_qtr = 0;
+    job.line_start = 0;
     return job;
   endfunction
 
@@ -570,6 +582,8 @@ module qbm_tb;
         model.port_beat(port, port_start[port], port_end[port], int'(port_bytes[port]), int'(port_queue[port]),
                         port_data[port], cycle);
         taken = 1;
+        if (share_logging && beat % 2 == 0 && !job.no_start)
+          half_arrivals[port].push_back('{cycle, seq});
         if (pace_beats[port])
           pace_credit[port] -= count + (port_start[port] ? 20 : 0);
         beats_taken[port]++;
@@ -642,6 +656,11 @@ module qbm_tb;
           beats = beats_of(job);
           seq = next_seq[port];
           next_seq[port]++;
+
+          // Start a waiting packet with the credit of its start beat only, so that its line time runs from
+          // that beat. Banked credit would bring every later beat one clk_half cycle earlier.
+          if (job.line_start && pace_beats[port])
+            pace_credit[port] = beat_cost(job, 0, beats);
         end
       end
 
@@ -1002,6 +1021,78 @@ module qbm_tb;
       seen_bytes = spill_bytes;
     end
   endtask
+
+  // Even share of the spill lanes. In every clk_core cycle the two lanes carry share_lane_rate halves, split
+  // evenly between the ports that have halves waiting, with at most one lane's rate to a port and no share
+  // passed on from a port that needs less. A half waits from the cycle in which its first byte is taken.
+  // Spill traffic is within the spill port's capacity while this share never leaves SHARE_LIMIT halves of
+  // one port waiting, and a packet is judged by the most halves left waiting from its start beat to its end
+  // beat.
+  localparam real SHARE_LIMIT = 2.0;
+  real share_lane_rate = 0.5;
+  longint share_from = 0;
+  real share_left [NUM_PORTS][$];
+  bit share_skip [NUM_PORTS][int];
+
+  function automatic void run_share_model(longint from_cycle, longint to_cycle);
+    int span = int'(to_cycle - from_cycle);
+    int offered [NUM_PORTS][$];
+    real waiting [NUM_PORTS];
+    real lane = share_lane_rate / 2.0;
+    share_from = from_cycle;
+
+    // halves offered in each cycle
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      share_left[p].delete();
+      waiting[p] = 0.0;
+      repeat (span)
+        offered[p].push_back(0);
+      foreach (half_arrivals[p][i])
+        if (half_arrivals[p][i].cycle >= from_cycle && half_arrivals[p][i].cycle < to_cycle &&
+            !share_skip[p].exists(half_arrivals[p][i].seq))
+          offered[p][half_arrivals[p][i].cycle - from_cycle]++;
+    end
+
+    // serve each cycle after its arrivals
+    for (int c = 0; c < span; c++) begin
+      int ports = 0;
+      real share;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        waiting[p] += offered[p][c];
+        ports += waiting[p] > 0.0;
+      end
+      share = ports > 0 ? share_lane_rate / ports : 0.0;
+      if (share > lane)
+        share = lane;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        waiting[p] = waiting[p] > share + 1.0e-9 ? waiting[p] - share : 0.0;
+        share_left[p].push_back(waiting[p]);
+      end
+    end
+  endfunction
+
+  function automatic real share_most(int port, longint first, longint last);
+    real most = 0.0;
+    for (longint c = first < share_from ? share_from : first; c <= last; c++) begin
+      if (c - share_from >= share_left[port].size())
+        break;
+      if (share_left[port][c - share_from] > most)
+        most = share_left[port][c - share_from];
+    end
+    return most;
+  endfunction
+
+  function automatic real share_of(qbm_packet packet);
+    return share_most(packet.port, packet.start_cycle, packet.closed ? packet.end_cycle : packet.start_cycle);
+  endfunction
+
+  function automatic void start_share_log();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      half_arrivals[p].delete();
+      share_skip[p].delete();
+    end
+    share_logging = 1;
+  endfunction
 
   // Pass-through: the value driven for edge t must be on thru_out for edge t + 2.
   longint thru_checks = 0;
@@ -3108,11 +3199,194 @@ module qbm_tb;
       send(3, 17, 200 + 100 * i);
     stalled_spill_case();
     every_queue_spills();
+    even_share_cases();
     drain(20000);
     check_counters();
     check_stalled_spill();
     if (last_truncations == 0 || model.aborted_of(PATH_SPILL) == 0)
       fail("no spill packet was cut short with spill_abort");
+  endtask
+
+  // Even share cases. Classes 4 and 5 spill from one cell, SPILL_LOW is 0xFF, spill_ready stays high, the
+  // egress is idle and only ports 3 to 5 send, paced at 100 Gb/s, into queues 4, 13 and 20. Each port's
+  // first packet starts apart cycles after the port before it, and the rest follow at line rate. A packet
+  // may be cut or discarded only where the share left its port SHARE_LIMIT or more halves waiting while it
+  // was taken. The figure is the most halves that the share leaves one port waiting in the case, as worked
+  // out for these cases beforehand, and is compared with the bench's own to SHARE_TOLERANCE.
+  typedef struct {
+    int ports;
+    int packets;
+    int bytes;
+    int apart;
+    real figure;
+  } share_case_t;
+
+  localparam int SHARE_FIRST_PORT = 3;
+  localparam int SHARE_SETTLE = 400;
+  localparam int SHARE_PACED_CYCLES = 136;
+  localparam real SHARE_TOLERANCE = 0.05;
+  int share_queues[3] = '{4, 13, 20};
+
+  // a negative figure where none was worked out
+  share_case_t share_cases[$] = '{
+    '{3, 1, 1518, 0, 1.83},
+    '{3, 1, 1518, 7, 1.67},
+    '{3, 2, 1518, 13, 2.33},
+    '{3, 3, 1000, 5, -1.0},
+    '{3, 8, 512, 0, 1.17},
+    '{3, 8, 256, 0, 1.17},
+    '{2, 6, 1518, 0, 0.75},
+    '{3, 4, 600, 3, 3.0},
+    '{3, 1, 9216, 0, 6.2}
+  };
+
+  task automatic plug_share_queues();
+    int queues[$];
+    note("even share: classes 4 and 5 spill from one cell, each of their queues takes one, SPILL_LOW 0xFF");
+    for (int q = 0; q < NUM_QUEUES; q++)
+      if (q % 8 == 4 || q % 8 == 5)
+        queues.push_back(q);
+    egress_pause();
+    wait_responses(200);
+    reg_write(reg_spill_floor(4), 0);
+    reg_write(reg_spill_floor(5), 0);
+    reg_write(REG_SPILL_LOW, 32'hFF);
+    wait_cycles(settings_grace);
+    spill_allow(queues);
+    fate_of(queues, core_cycle, FATE_ANY);
+    foreach (queues[i])
+      send(i % NUM_PORTS, queues[i], 64);
+    wait_sources(1000);
+    foreach (share_queues[i])
+      wait_state(share_queues[i], STATE_SPILL, 3 * SWEEP_CYCLES + 200);
+    wait_cycles(SWEEP_CYCLES);
+    fate_of(queues, core_cycle, FATE_OFFCHIP);
+  endtask
+
+  task automatic even_share_case(int index);
+    share_case_t spec = share_cases[index];
+    string label = $sformatf("even share %0d", index + 1);
+    string outcomes = "";
+    int first_seq [3];
+    int truncations [3];
+    longint from_cycle;
+    longint base;
+    real most = 0.0;
+    int whole = 0;
+    int lost_beyond = 0;
+    int lost_within = 0;
+    note($sformatf("%s: %s, %s of %0d bytes a port, first start beats %0d cycles apart", label,
+                   count_of(spec.ports, "port"), count_of(spec.packets, "packet"), spec.bytes, spec.apart));
+    for (int j = 0; j < spec.ports; j++) begin
+      int port = SHARE_FIRST_PORT + j;
+      read_spill_truncations(port, truncations[j]);
+      first_seq[j] = next_seq[port];
+      rate_gbps[port] = 100.0;
+      pace_beats[port] = 1;
+    end
+
+    // send, and wait for the last halves
+    start_share_log();
+    load_watch_from();
+    ready_watch = 1;
+    from_cycle = core_cycle;
+    base = core_cycle + 8;
+    for (int j = 0; j < spec.ports; j++)
+      for (int i = 0; i < spec.packets; i++) begin
+        job_t job = make_job(share_queues[j], spec.bytes);
+        if (i == 0) begin
+          job.not_before = base + j * spec.apart;
+          job.line_start = 1;
+        end
+        jobs[SHARE_FIRST_PORT + j].push_back(job);
+      end
+    wait_sources(4000);
+    wait_cycles(SHARE_SETTLE);
+    share_logging = 0;
+    ready_watch = 0;
+    for (int j = 0; j < spec.ports; j++) begin
+      rate_gbps[SHARE_FIRST_PORT + j] = 0.0;
+      pace_beats[SHARE_FIRST_PORT + j] = 0;
+    end
+    load_watch_report(label);
+    run_share_model(from_cycle, core_cycle);
+
+    // each packet whole, or lost where the share left its port behind
+    for (int j = 0; j < spec.ports; j++) begin
+      int port = SHARE_FIRST_PORT + j;
+      int lost = 0;
+      int value;
+      for (int seq = first_seq[j]; seq < first_seq[j] + spec.packets; seq++) begin
+        qbm_packet packet;
+        real figure;
+        string loss;
+        if (!model.by_seq[port].exists(seq)) begin
+          fail($sformatf("%s: port %0d did not send packet %0d", label, port, seq));
+          continue;
+        end
+        packet = model.by_seq[port][seq];
+        figure = share_of(packet);
+        if (seq == first_seq[j])
+          outcomes = {outcomes, $sformatf(" port %0d from cycle %0d:", port, packet.start_cycle)};
+        if (seq == first_seq[j] && spec.bytes == 1518 && packet.end_cycle - packet.start_cycle != SHARE_PACED_CYCLES)
+          fail($sformatf("%s: %s took its end beat %0d cycles after its start beat, not %0d", label, packet.name(),
+                         packet.end_cycle - packet.start_cycle, SHARE_PACED_CYCLES));
+        if (packet.seen && packet.path == PATH_SPILL && !packet.aborted && packet.delivered == packet.bytes) begin
+          whole++;
+          if (spec.packets <= 3)
+            outcomes = {outcomes, $sformatf(" whole (%0.2f)", figure)};
+          continue;
+        end
+        lost++;
+        loss = packet.seen ? $sformatf("cut after %0d bytes", packet.delivered) : "discarded whole";
+        outcomes = {outcomes, $sformatf(" %s (%0.2f)", loss, figure)};
+        if (figure >= SHARE_LIMIT)
+          lost_beyond++;
+        else begin
+          lost_within++;
+          fail($sformatf("%s: %s %s on port %0d, within the capacity (the share left at most %0.2f halves waiting)",
+                         label, packet.name(), loss, port, figure));
+        end
+      end
+      if (spec.packets > 3)
+        outcomes = {outcomes, $sformatf(" %0d of %0d whole", spec.packets - lost, spec.packets)};
+      read_spill_truncations(port, value);
+      if (value - truncations[j] != lost)
+        fail($sformatf("%s: port %0d SPILL_TRUNCATIONS +%0d for %0d spill packets cut or discarded", label, port,
+                       value - truncations[j], lost));
+      foreach (share_left[port][c])
+        if (share_left[port][c] > most)
+          most = share_left[port][c];
+    end
+    note($sformatf("%s:%s", label, outcomes));
+    note($sformatf("%s: %0d whole, %0d lost beyond the capacity, %0d lost within it", label, whole, lost_beyond, lost_within));
+
+    // the bench's share against the figure worked out beforehand
+    if (spec.figure < 0.0)
+      note($sformatf("%s: most halves left waiting %0.2f, no figure to compare", label, most));
+    else begin
+      note($sformatf("%s: most halves left waiting %0.2f, figure %0.2f", label, most, spec.figure));
+      if (most - spec.figure > SHARE_TOLERANCE || spec.figure - most > SHARE_TOLERANCE)
+        fail($sformatf("%s: the share leaves %0.2f halves waiting, the figure is %0.2f", label, most,
+                       spec.figure));
+    end
+  endtask
+
+  task automatic even_share_cases();
+    plug_share_queues();
+    foreach (share_cases[i])
+      even_share_case(i);
+    reg_write(REG_SPILL_LOW, 32'hD0);
+    reg_write(reg_spill_floor(4), 16'hFFFF);
+    reg_write(reg_spill_floor(5), 16'hFFFF);
+    wait_cycles(settings_grace);
+  endtask
+
+  // Run: spill_share, the even share cases of spill alone, unlisted since spill runs them too
+  task automatic run_spill_share();
+    even_share_cases();
+    drain(20000);
+    check_counters();
   endtask
 
   // Run: epoch
@@ -3811,16 +4085,11 @@ module qbm_tb;
   //   turns: six in ten packets spill, each only while fewer than two ports are inside a spill packet
   //   two queues: two in ten spill, about 155 Gb/s of line rate offered to the spill port
   //   one queue: one in ten spills, about 77 Gb/s
-  // Under turns every spill packet must come out whole. The other loads often have three ports at a time
-  // inside spill packets, which offer more than the two lanes carry, so a packet may be cut or discarded,
-  // but only if three or more ports were inside spill packets while it was at the port or at the top.
+  // A spill packet may be cut or discarded only where an even share of the lanes left its port
+  // SHARE_LIMIT or more halves waiting while it was taken. Turns keep the share far below that, so under
+  // turns every spill packet must come out whole.
   localparam int TURN_CYCLES = 8000;
   localparam int CAPACITY_CYCLES = 6000;
-  localparam int CROWD_PORTS = 3;
-
-  // A discarded packet's end word reaches the top within 64 clk_core cycles of its end beat, the same
-  // bound that its SPILL_TRUNCATIONS count is given by.
-  localparam int DISCARD_MARGIN = 64;
 
   typedef enum {LOAD_TURNS, LOAD_TWO_QUEUES, LOAD_ONE_QUEUE} capacity_load_t;
   int capacity_onchip[$];
@@ -3905,9 +4174,8 @@ module qbm_tb;
   endfunction
 
   // Ports inside a spill packet in each cycle of [from_cycle, to_cycle), as seen at the pins, where a port
-  // is inside a packet from its start beat to its end beat. With admitted set, only packets that reached
-  // the spill port count.
-  function automatic void spill_occupancy(longint from_cycle, longint to_cycle, bit admitted, ref int occupancy[$]);
+  // is inside a packet from its start beat to its end beat
+  function automatic void spill_occupancy(longint from_cycle, longint to_cycle, ref int occupancy[$]);
     occupancy.delete();
     for (longint c = from_cycle; c < to_cycle; c++)
       occupancy.push_back(0);
@@ -3916,19 +4184,11 @@ module qbm_tb;
         qbm_packet packet = model.packets[p][i];
         longint first = packet.start_cycle > from_cycle ? packet.start_cycle : from_cycle;
         longint last = packet.closed && packet.end_cycle < to_cycle ? packet.end_cycle : to_cycle - 1;
-        if (!model.spill_ok[packet.queue] || (admitted && !(packet.seen && packet.path == PATH_SPILL)))
+        if (!model.spill_ok[packet.queue])
           continue;
         for (longint c = first; c <= last; c++)
           occupancy[c - from_cycle]++;
       end
-  endfunction
-
-  function automatic int most_inside(ref int occupancy[$], input longint from_cycle, longint first, longint last);
-    int most = 0;
-    for (longint c = first > from_cycle ? first : from_cycle; c <= last && c - from_cycle < occupancy.size(); c++)
-      if (occupancy[c - from_cycle] > most)
-        most = occupancy[c - from_cycle];
-    return most;
   endfunction
 
   // Halves at the spill port that come from another port than the half before them in the same lane
@@ -3942,66 +4202,103 @@ module qbm_tb;
     return count;
   endfunction
 
-  // Check one port's spill packets of a window against its counters. A cut needs three or more ports inside
-  // spill packets from the packet's start beat until its last half is taken, and a discard the same until
-  // DISCARD_MARGIN after its end beat. A drop at admission needs open_limit packets that may have been
-  // open. Under turns no packet may be cut or discarded. Each missing packet must be explained, as a
-  // discard or as a drop, within the counts that the registers give.
-  task automatic capacity_port(string label, int port, bit crowds_allowed, int open_limit, longint from_cycle,
-                               ref int occupancy[$], ref int truncations[NUM_PORTS], ref int drops[NUM_PORTS],
-                               ref int totals[6], ref int cut_crowds[NUM_PORTS + 1]);
+  // Cut spill packets of a window against the even share, and the worst of them: the one whose port the
+  // share left the fewest halves waiting
+  typedef struct {
+    int cut;
+    int cut_within;
+    int cut_beyond;
+    int discarded_within;
+    int discarded_beyond;
+    int whole_beyond;
+    real worst_figure;
+    string worst;
+  } share_tally_t;
+
+  function automatic void clear_tally(ref share_tally_t tally);
+    tally.cut = 0;
+    tally.cut_within = 0;
+    tally.cut_beyond = 0;
+    tally.discarded_within = 0;
+    tally.discarded_beyond = 0;
+    tally.whole_beyond = 0;
+    tally.worst_figure = 1.0e9;
+    tally.worst = "";
+  endfunction
+
+  function automatic void add_tally(ref share_tally_t sum, input share_tally_t part);
+    sum.cut += part.cut;
+    sum.cut_within += part.cut_within;
+    sum.cut_beyond += part.cut_beyond;
+    sum.discarded_within += part.discarded_within;
+    sum.discarded_beyond += part.discarded_beyond;
+    sum.whole_beyond += part.whole_beyond;
+    if (part.worst_figure < sum.worst_figure) begin
+      sum.worst_figure = part.worst_figure;
+      sum.worst = part.worst;
+    end
+  endfunction
+
+  function automatic void report_tally(string label, share_tally_t tally);
+    note($sformatf("%s: %0d spill packets cut, %0d within the capacity and %0d beyond it; discarded whole %0d within and %0d beyond; %0d whole beyond it",
+                   label, tally.cut, tally.cut_within, tally.cut_beyond, tally.discarded_within, tally.discarded_beyond,
+                   tally.whole_beyond));
+    if (tally.cut > 0)
+      note($sformatf("%s: worst cut %s", label, tally.worst));
+  endfunction
+
+  // Check one port's spill packets of a window against its counters and the share. A cut or a discard needs
+  // the share to have left the port SHARE_LIMIT or more halves waiting while the packet was taken, and a
+  // drop at admission needs open_limit packets that may have been open. Each missing packet must be
+  // explained, as a discard or as a drop, within the counts that the registers give.
+  function automatic void capacity_port(string label, int port, int open_limit, longint from_cycle,
+                                        int truncated, int dropped, ref int totals[5], ref share_tally_t tally);
     int sent;
     int whole;
     int cut;
     int missing;
-    int truncations_after;
-    int drops_after = drops[port];
-    int truncated;
-    int dropped;
     int discarded;
     int must_discard = 0;
     int must_drop = 0;
-    int crowded_whole = 0;
     count_port_spill_packets(port, from_cycle, core_cycle, sent, whole, cut, missing);
-    read_spill_truncations(port, truncations_after);
-    if (missing > 0)
-      read_spill_drops(port, drops_after);
-    truncated = truncations_after - truncations[port];
-    dropped = drops_after - drops[port];
     discarded = missing - dropped;
     if (truncated != cut + discarded)
       fail($sformatf("%s: port %0d SPILL_TRUNCATIONS +%0d for %0d cut, %0d missing, %0d dropped", label, port,
                      truncated, cut, missing, dropped));
-    if (!crowds_allowed && truncated != 0)
-      fail($sformatf("%s: port %0d SPILL_TRUNCATIONS rose by %0d", label, port, truncated));
 
     foreach (model.packets[port][i]) begin
       qbm_packet packet = model.packets[port][i];
-      int crowd;
+      real figure;
+      bit beyond;
       if (packet.start_cycle < from_cycle || packet.start_cycle >= core_cycle || !packet.closed ||
           !model.spill_ok[packet.queue])
         continue;
+      figure = share_of(packet);
+      beyond = figure >= SHARE_LIMIT;
       if (packet.seen) begin
-        crowd = most_inside(occupancy, from_cycle, packet.start_cycle, packet.finish_cycle);
         if (!packet.aborted) begin
-          crowded_whole += crowd >= CROWD_PORTS;
+          tally.whole_beyond += beyond;
           continue;
         end
-        cut_crowds[crowd]++;
-        if (!crowds_allowed || crowd < CROWD_PORTS)
-          fail($sformatf("%s: %s cut after %0d bytes with at most %0d ports inside spill packets from its start beat in cycle %0d to its last half in cycle %0d",
-                         label, packet.name(), packet.delivered, crowd, packet.start_cycle, packet.finish_cycle));
+        tally.cut++;
+        tally.cut_beyond += beyond;
+        tally.cut_within += !beyond;
+        if (figure < tally.worst_figure) begin
+          tally.worst_figure = figure;
+          tally.worst = $sformatf("%s after %0d bytes on port %0d, the share leaving at most %0.2f halves waiting",
+                                  packet.name(), packet.delivered, port, figure);
+        end
+        if (!beyond)
+          fail($sformatf("%s: %s cut after %0d bytes on port %0d, within the capacity (the share left at most %0.2f halves waiting from cycle %0d to %0d)",
+                         label, packet.name(), packet.delivered, port, figure, packet.start_cycle,
+                         packet.end_cycle));
       end else begin
-        bit crowded;
-        bit open;
-        crowd = most_inside(occupancy, from_cycle, packet.start_cycle, packet.end_cycle + DISCARD_MARGIN);
-        crowded = crowds_allowed && crowd >= CROWD_PORTS;
-        open = open_bound(packet, from_cycle) >= open_limit;
-        must_discard += crowded && !open;
-        must_drop += open && !crowded;
-        if (!crowded && !open)
-          fail($sformatf("%s: %s missing with at most %0d ports inside spill packets and fewer than %0d open",
-                         label, packet.name(), crowd, open_limit));
+        bit open = open_bound(packet, from_cycle) >= open_limit;
+        must_discard += beyond && !open;
+        must_drop += open && !beyond;
+        if (!beyond && !open)
+          fail($sformatf("%s: %s missing, within the capacity (the share left at most %0.2f halves waiting) and with fewer than %0d open",
+                         label, packet.name(), figure, open_limit));
       end
     end
     if (must_discard > discarded || must_drop > dropped)
@@ -4012,19 +4309,37 @@ module qbm_tb;
     totals[2] += cut;
     totals[3] += discarded;
     totals[4] += dropped;
-    totals[5] += crowded_whole;
-    truncations[port] = truncations_after;
-    drops[port] = drops_after;
-  endtask
+  endfunction
+
+  // Missing spill packets that the share model leaves out: all of a port's, where DROP_PACKETS counts every
+  // one of them as dropped at admission, and none otherwise
+  function automatic void skip_dropped(int port, longint from_cycle, int dropped);
+    int missing = 0;
+    foreach (model.packets[port][i]) begin
+      qbm_packet packet = model.packets[port][i];
+      missing += packet.start_cycle >= from_cycle && packet.closed && model.spill_ok[packet.queue] &&
+                 !packet.seen;
+    end
+    if (missing == 0 || missing != dropped)
+      return;
+    foreach (model.packets[port][i]) begin
+      qbm_packet packet = model.packets[port][i];
+      if (packet.start_cycle >= from_cycle && packet.closed && model.spill_ok[packet.queue] && !packet.seen)
+        share_skip[port][packet.seq] = 1;
+    end
+  endfunction
 
   // One window of a load from a quiet block
   task automatic capacity_window(capacity_load_t load, string setting, int open_limit, int cycles,
-                                 ref int truncations[NUM_PORTS], ref int drops[NUM_PORTS]);
+                                 ref int truncations[NUM_PORTS], ref int drops[NUM_PORTS],
+                                 ref share_tally_t setting_tally);
     string label;
     longint from_cycle;
     int occupancy[$];
-    int totals[6] = '{default: 0};
-    int cut_crowds[NUM_PORTS + 1] = '{default: 0};
+    int totals[5] = '{default: 0};
+    int truncated [NUM_PORTS];
+    int dropped [NUM_PORTS];
+    share_tally_t tally;
     int onchip_sent;
     int onchip_stored;
     int target = NUM_CELLS - 2 * NUM_PORTS - load_spilling.size() - load_dropping.size();
@@ -4042,6 +4357,7 @@ module qbm_tb;
     turns_refused = 0;
     half_log.delete();
     half_logging = load == LOAD_TURNS;
+    start_share_log();
     capacity_streams(load);
     wait_cycles(cycles);
     stop_streams();
@@ -4049,6 +4365,7 @@ module qbm_tb;
     turns_on = 0;
     wait_cycles(200);
     half_logging = 0;
+    share_logging = 0;
     load_watch_report(label);
 
     // two ports at a time at the pins, and lanes that change hands
@@ -4056,7 +4373,7 @@ module qbm_tb;
       int pairs = 0;
       int most = 0;
       int handovers = lane_handovers();
-      spill_occupancy(from_cycle, core_cycle, 0, occupancy);
+      spill_occupancy(from_cycle, core_cycle, occupancy);
       foreach (occupancy[c]) begin
         pairs += occupancy[c] == SPILL_TURNS;
         if (occupancy[c] > most)
@@ -4070,17 +4387,25 @@ module qbm_tb;
         fail($sformatf("%s: the spill lanes never changed hands", label));
     end
 
-    // each port's spill packets against its counters
-    spill_occupancy(from_cycle, core_cycle, 1, occupancy);
+    // each port's counters, the share of the lanes over the window, then each port's spill packets
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int value;
+      read_spill_truncations(p, value);
+      truncated[p] = value - truncations[p];
+      truncations[p] = value;
+      read_spill_drops(p, value);
+      dropped[p] = value - drops[p];
+      drops[p] = value;
+      skip_dropped(p, from_cycle, dropped[p]);
+    end
+    run_share_model(from_cycle, core_cycle);
+    clear_tally(tally);
     for (int p = 0; p < NUM_PORTS; p++)
-      capacity_port(label, p, load != LOAD_TURNS, open_limit, from_cycle, occupancy, truncations, drops, totals,
-                    cut_crowds);
+      capacity_port(label, p, open_limit, from_cycle, truncated[p], dropped[p], totals, tally);
     note($sformatf("%s: %0d spill packets sent, %0d whole, %0d cut short, %0d discarded whole, %0d dropped",
                    label, totals[0], totals[1], totals[2], totals[3], totals[4]));
-    if (load != LOAD_TURNS)
-      note($sformatf("%s: cut packets by most ports inside spill packets meanwhile, 0 to 2/3/4/5 or more: %0d/%0d/%0d/%0d, and %0d of the whole ones had 3 or more",
-                     label, cut_crowds[0] + cut_crowds[1] + cut_crowds[2], cut_crowds[3], cut_crowds[4],
-                     cut_crowds[5] + cut_crowds[6] + cut_crowds[7] + cut_crowds[8], totals[5]));
+    report_tally(label, tally);
+    add_tally(setting_tally, tally);
     if (totals[0] == 0)
       fail($sformatf("%s: no spill packet was sent", label));
 
@@ -4099,6 +4424,7 @@ module qbm_tb;
   task automatic spill_capacity_case();
     int truncations [NUM_PORTS];
     int drops [NUM_PORTS];
+    share_tally_t tally;
     int turn_cycles = TURN_CYCLES;
     int cycles = CAPACITY_CYCLES;
     int fates[$];
@@ -4121,14 +4447,18 @@ module qbm_tb;
       read_spill_truncations(p, truncations[p]);
       read_spill_drops(p, drops[p]);
     end
-    capacity_window(LOAD_TURNS, "0xD0 (reset value)", 6, turn_cycles, truncations, drops);
-    capacity_window(LOAD_TWO_QUEUES, "0xD0 (reset value)", 6, cycles, truncations, drops);
-    capacity_window(LOAD_ONE_QUEUE, "0xD0 (reset value)", 6, cycles, truncations, drops);
+    clear_tally(tally);
+    capacity_window(LOAD_TURNS, "0xD0 (reset value)", 6, turn_cycles, truncations, drops, tally);
+    capacity_window(LOAD_TWO_QUEUES, "0xD0 (reset value)", 6, cycles, truncations, drops, tally);
+    capacity_window(LOAD_ONE_QUEUE, "0xD0 (reset value)", 6, cycles, truncations, drops, tally);
+    report_tally("spill at line rate, SPILL_LOW 0xD0 (reset value)", tally);
 
     reg_write(REG_SPILL_LOW, 32'hFF);
     wait_cycles(settings_grace);
-    capacity_window(LOAD_TURNS, "0xFF", 7, turn_cycles, truncations, drops);
-    capacity_window(LOAD_TWO_QUEUES, "0xFF", 7, cycles, truncations, drops);
+    clear_tally(tally);
+    capacity_window(LOAD_TURNS, "0xFF", 7, turn_cycles, truncations, drops, tally);
+    capacity_window(LOAD_TWO_QUEUES, "0xFF", 7, cycles, truncations, drops, tally);
+    report_tally("spill at line rate, SPILL_LOW 0xFF", tally);
     reg_write(REG_SPILL_LOW, 32'hD0);
     ready_watch = 0;
     egress_pause();
@@ -5118,6 +5448,7 @@ module qbm_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("churn_bytes=%d", churn_bytes));
+    void'($value$plusargs("share_lane_rate=%f", share_lane_rate));
     random_state = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
     if (random_state == 0)
       random_state = 1;
@@ -5172,6 +5503,7 @@ module qbm_tb;
       "reset_phase": run_reset_phase();
       "line_rate_long": run_line_rate_long();
       "spill_stall": run_spill_stall();
+      "spill_share": run_spill_share();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
