@@ -1041,16 +1041,18 @@ module qbm_tb;
     real lane = share_lane_rate / 2.0;
     share_from = from_cycle;
 
-    // halves offered in each cycle
+    // spill halves offered in each cycle
     for (int p = 0; p < NUM_PORTS; p++) begin
       share_left[p].delete();
       waiting[p] = 0.0;
       repeat (span)
         offered[p].push_back(0);
-      foreach (half_arrivals[p][i])
-        if (half_arrivals[p][i].cycle >= from_cycle && half_arrivals[p][i].cycle < to_cycle &&
-            !share_skip[p].exists(half_arrivals[p][i].seq))
-          offered[p][half_arrivals[p][i].cycle - from_cycle]++;
+      foreach (half_arrivals[p][i]) begin
+        arrival_t arrival = half_arrivals[p][i];
+        if (arrival.cycle >= from_cycle && arrival.cycle < to_cycle && model.by_seq[p].exists(arrival.seq) &&
+            model.spill_ok[model.by_seq[p][arrival.seq].queue] && !share_skip[p].exists(arrival.seq))
+          offered[p][arrival.cycle - from_cycle]++;
+      end
     end
 
     // serve each cycle after its arrivals
