@@ -1041,7 +1041,7 @@ module qbm_tb;
     real lane = share_lane_rate / 2.0;
     share_from = from_cycle;
 
-    // spill halves offered in each cycle
+    // count the spill halves offered in each cycle
     for (int p = 0; p < NUM_PORTS; p++) begin
       share_left[p].delete();
       waiting[p] = 0.0;
@@ -3213,8 +3213,8 @@ module qbm_tb;
   // egress is idle and only ports 3 to 5 send, paced at 100 Gb/s, into queues 4, 13 and 20. Each port's
   // first packet starts apart cycles after the port before it, and the rest follow at line rate. A packet
   // may be cut or discarded only where the share left its port SHARE_LIMIT or more halves waiting while it
-  // was taken. The figure is the most halves that the share leaves one port waiting in the case, as worked
-  // out for these cases beforehand, and is compared with the bench's own to SHARE_TOLERANCE.
+  // was taken. Each case comes with the most halves that the share leaves one port waiting in it, and the
+  // bench's own share must agree with that figure to SHARE_TOLERANCE.
   typedef struct {
     int ports;
     int packets;
@@ -3229,7 +3229,7 @@ module qbm_tb;
   localparam real SHARE_TOLERANCE = 0.05;
   int share_queues[3] = '{4, 13, 20};
 
-  // a negative figure where none was worked out
+  // a negative figure where the case has none
   share_case_t share_cases[$] = '{
     '{3, 1, 1518, 0, 1.83},
     '{3, 1, 1518, 7, 1.67},
@@ -3313,7 +3313,7 @@ module qbm_tb;
     load_watch_report(label);
     run_share_model(from_cycle, core_cycle);
 
-    // each packet whole, or lost where the share left its port behind
+    // check that each packet is whole, or lost only where the share left its port behind
     for (int j = 0; j < spec.ports; j++) begin
       int port = SHARE_FIRST_PORT + j;
       int lost = 0;
@@ -3330,7 +3330,8 @@ module qbm_tb;
         figure = share_of(packet);
         if (seq == first_seq[j])
           outcomes = {outcomes, $sformatf(" port %0d from cycle %0d:", port, packet.start_cycle)};
-        if (seq == first_seq[j] && spec.bytes == 1518 && packet.end_cycle - packet.start_cycle != SHARE_PACED_CYCLES)
+        if (seq == first_seq[j] && spec.bytes == 1518 &&
+            packet.end_cycle - packet.start_cycle != SHARE_PACED_CYCLES)
           fail($sformatf("%s: %s took its end beat %0d cycles after its start beat, not %0d", label, packet.name(),
                          packet.end_cycle - packet.start_cycle, SHARE_PACED_CYCLES));
         if (packet.seen && packet.path == PATH_SPILL && !packet.aborted && packet.delivered == packet.bytes) begin
@@ -3361,9 +3362,10 @@ module qbm_tb;
           most = share_left[port][c];
     end
     note($sformatf("%s:%s", label, outcomes));
-    note($sformatf("%s: %0d whole, %0d lost beyond the capacity, %0d lost within it", label, whole, lost_beyond, lost_within));
+    note($sformatf("%s: %0d whole, %0d lost beyond the capacity, %0d lost within it", label, whole, lost_beyond,
+                   lost_within));
 
-    // the bench's share against the figure worked out beforehand
+    // compare the share with the case's figure
     if (spec.figure < 0.0)
       note($sformatf("%s: most halves left waiting %0.2f, no figure to compare", label, most));
     else begin
@@ -4242,8 +4244,8 @@ module qbm_tb;
   endfunction
 
   function automatic void report_tally(string label, share_tally_t tally);
-    note($sformatf("%s: %0d spill packets cut, %0d within the capacity and %0d beyond it; discarded whole %0d within and %0d beyond; %0d whole beyond it",
-                   label, tally.cut, tally.cut_within, tally.cut_beyond, tally.discarded_within, tally.discarded_beyond,
+    note($sformatf("%s: %s cut, %0d within the capacity and %0d beyond it; discarded whole %0d within and %0d beyond; %0d whole beyond it",
+                   label, count_of(tally.cut, "spill packet"), tally.cut_within, tally.cut_beyond, tally.discarded_within, tally.discarded_beyond,
                    tally.whole_beyond));
     if (tally.cut > 0)
       note($sformatf("%s: worst cut %s", label, tally.worst));
@@ -4389,7 +4391,7 @@ module qbm_tb;
         fail($sformatf("%s: the spill lanes never changed hands", label));
     end
 
-    // each port's counters, the share of the lanes over the window, then each port's spill packets
+    // read every port's counters, run the share over the window, then check each port's spill packets
     for (int p = 0; p < NUM_PORTS; p++) begin
       int value;
       read_spill_truncations(p, value);
