@@ -383,17 +383,26 @@ holding. None of the flow and timing checks has been run yet.
        rest of a packet already cut set the block on new spill packets after
        the word aside had left, so the cuts chained, and the cut needed only
        10 of 12 credits held, which the port's on-chip words reach at line
-       rate, so a short wait for a lane cut the packet.
+       rate, so a short wait for a lane cut the packet. Later runs judged by
+       an even share of the lanes also found cuts within the spill port's
+       capacity: three 1,518-byte packets whose start beats came at one
+       ``clk_half`` edge lost port 3's after 1,040 bytes. The lanes stood
+       empty at each handover, owners kept their lanes while their bound was
+       4 beats or more, and the bound counted the source at the port's full
+       rate.
      - serious
      - The block is set only while a word is aside. The top cuts only when
        the word aside waits, the port is out of credit and a bound on the
-       beats in the port's buffer reaches 9, and a port keeps its lane while
-       that bound is 4 beats or more. Cuts remain while three or more ports
-       send spill packets at the same time, which exceeds the lanes.
-     - ``line_rate`` (eight ports at line rate, spill packets of at most
-       two at a time, and the 155 Gb/s load with every cut checked against
-       the ports sending spill packets), ``spill``
-     - fixed
+       beats in the port's buffer reaches 9, and the bound counts the source
+       at line rate. At a cell's end a lane goes with no empty cycle to the
+       waiting port with the most words held and the highest bound, and a
+       port changes lanes once its earlier halves have left their lane.
+     - ``spill`` (nine even-share cases, the first the three 1,518-byte
+       packets), ``line_rate`` (eight ports at line rate, every cut judged
+       by the even share at ``SPILL_LOW`` 0xD0 and 0xFF)
+     - open: the listed runs pass, but at seed 4 ``line_rate`` cuts a
+       72-byte packet on port 4 after 16 bytes, where an even share leaves
+       that port at most 1.38 halves waiting (bench-25)
    * - M9
      - Found in layout. The top has 238,700 placed cells against the plan's
        19,000. On 30 um bank channels, the channels' middle bands were 56 to

@@ -653,20 +653,28 @@ low byte of its data.
 
 Order. A lane carries a port's cell whole, with no half of another port
 between the halves of that cell. A port changes lanes only after all its
-earlier halves have been taken at the spill port. It follows that the two
+earlier halves have left their lane for the spill port's beat register, so
+they go out in earlier beats. It follows that the two
 halves of a beat always come from different ports, and that the halves of a
 port, taken in the order of the beats that carry them, are in the port's
 order. You can therefore rebuild each port's packets by port number, without
 any further order information. A port's spill packets are whole and in the
 port's order. The order between halves of different ports is free.
 
-Capacity. The two lanes carry 562.5 million halves a second. At 72-byte
-packets (two halves a cell) that is 281 million cells a second, or 207 Gb/s
-of line rate counted with 20 bytes of preamble and gap. A port at line rate
-sends a spill packet at up to 100 Gb/s, so three ports that send spill
-packets at the same time offer more than the lanes carry (about 296 Gb/s of
-data at long packets against 288 Gb/s). Spill traffic within the capacity
-therefore means at most two ports inside a spill packet at any time.
+Capacity. The two lanes carry 562.5 million halves a second, and a port
+uses at most one lane at a time. At 72-byte packets (two halves a cell) that
+is 281 million cells a second, or 207 Gb/s of line rate counted with 20
+bytes of preamble and gap. A half counts as waiting from the ``clk_core``
+cycle in which its first byte is taken at the port. Spill traffic is within
+the capacity while an even share of the lanes' 562.5 million halves a
+second, at most one lane to a port, between the ports with halves waiting
+would never leave 2 halves of one port waiting. A packet is judged by its
+own port from its start beat to its end beat. Ports at line rate can
+exceed the lanes for a while and stay within the capacity, since each
+port's 16-beat buffer holds 8 halves: three 1,518-byte packets that start
+together need 72 halves in the 138 ``clk_core`` cycles in which they arrive,
+the lanes carry 69 in that time, and an even share leaves no port 2 halves
+waiting.
 
 Backlog. The top raises ``spill_low`` to every port when either of these
 holds:
@@ -683,9 +691,14 @@ admission table sends to spill. A spill packet that is already open goes on.
 Cuts. A port's words reach the top in arrival order. The top sets each
 spill word aside while it waits for a lane or a free half, so the port's
 on-chip words pass it. The top also bounds the beats in the port's 16-beat
-buffer: a source adds at most half a beat a ``clk_core`` cycle, each beat
-that the top takes removes one, and the bound falls to one beat once the port
-had a credit and sent no word. If the word aside still waits while the port
+buffer: it adds 49 half beats in every 64 ``clk_core`` cycles, the most that
+a source at line rate with packets of 72 bytes or more can send (0.76 half
+beats a cycle, at 97 bytes), each beat that the top takes removes one, and
+the bound falls to one beat once the port had a credit and sent no word. A
+source that sends faster, with beats back to back or with shorter packets,
+can fill the buffer beyond the bound, by up to 11 beats over a 1,500-byte
+packet. The port's own cut at 12 beats (below) then keeps the buffer from
+filling with spill beats. If the word aside still waits while the port
 has 11 or more of its 12 credits at the top and the bound reaches 9 beats,
 the top cuts the word's packet: the word aside becomes the packet's last,
 and the rest of the packet is discarded. Every new spill packet of the port whose
@@ -1161,15 +1174,17 @@ order is free, the table says so.
      - Each packet is appended whole, so packets never interleave. The order
        between ports is free.
    * - Spill lanes wanted by more ports than there are lanes
-     - A port holds a lane for a whole cell, and keeps it for its next cell
-       while no other port waits for a lane or while the bound on its buffer
-       (see Cuts) is 4 beats or more. It changes lanes only after its earlier
-       halves have been taken. The order between ports is free.
+     - A port holds a lane for a whole cell. At the cell's end the lane goes
+       to the waiting port with the most words held at the top and the
+       highest bound on its buffer (see Cuts), or stays with its owner for
+       its next cell while no waiting port ranks as high. A port changes
+       lanes only after its earlier halves have left their lane. The order
+       between ports is free.
    * - ``spill_ready`` low for a long time
      - ``spill_low`` rises and new spill packets are dropped. Spill packets
        already admitted are cut short with ``spill_abort``, or discarded
        whole, as given under the spill port. ``portP_ready`` stays high.
-   * - Spill packets from at most two ports at a time, ``spill_ready`` high
+   * - Spill traffic within the spill port's capacity, ``spill_ready`` high
      - Every spill packet that the port admits reaches the spill port whole.
    * - Spill traffic beyond the spill port's capacity
      - Spill packets are dropped through ``spill_low``, or cut short or

@@ -581,15 +581,21 @@ Spill
 
 A spill cell's words leave the port's top buffer one at a time into a
 register set aside, and from there on one of two 128-bit lanes. A lane is
-granted to a port for a whole cell, and the port keeps it for its next cell
-while no other port waits for a lane, so back-to-back spill cells need no
-new grant. Each lane's 4:1 gearbox fills one 512-bit half per ``clk_qtr``
+granted to a port for a whole cell. Each port ranks itself for a lane by the
+words it holds at the top and the bound on its buffer (below), and the grant
+goes to the highest-ranked port that asks, round-robin among equals. A port
+announces a cycle ahead that its next word closes its cell. The lane then
+goes to a waiting port that ranks at least as high, which sends its first
+word in its grant cycle, so the lane carries the old owner's last word and
+the new owner's first in consecutive cycles. Otherwise the owner keeps the
+lane for its next cell, so back-to-back spill cells need no new grant. Each lane's 4:1 gearbox fills one 512-bit half per ``clk_qtr``
 cycle with up to four words of one cell, and the two halves leave together
 as a 1024-bit beat, ping-ponging between two beat registers so that one can
 wait for ``spill_ready`` while the other fills. A half never holds words of
 two cells, so a cell of five words (a 72-byte packet) takes two halves,
 eight word slots. A port changes lanes only after all its earlier halves
-have been taken, which keeps each port's halves in order at the pin. One
+have left their lane for the beat register, which keeps each port's halves
+in order at the pin. One
 port's 72-byte packets at line rate therefore fill 97% of one lane.
 
 ``spill_low`` is raised when the spill backlog at the top reaches
@@ -603,8 +609,10 @@ top in one order, a spill word that waits for a lane would hold up every
 on-chip word behind it, and the port's buffer would fill. The word set aside
 lets the on-chip words pass. A short wait for a lane is normal at line
 rate, and the port's buffer absorbs it, so the top keeps an upper bound of
-the beats in that buffer. The source adds at most half a beat a ``clk_core``
-cycle, each beat taken removes one, and the bound drops to one beat when
+the beats in that buffer. The bound adds 49 half beats in every 64
+``clk_core`` cycles, the most that a source at line rate adds with packets
+of 72 bytes or more (0.76 half beats a cycle at 97 bytes), each beat taken
+removes one, and the bound drops to one beat when
 the port had a credit two cycles before and sent no word, a credit that the
 top rebuilds from the words it holds and the two latest credits returned.
 When the word aside still waits while the port holds 11 or more of its 12
@@ -614,10 +622,9 @@ new spill packet of the port whose first word comes next in the port's
 order before the word aside has left. The bound of 9 leaves the buffer
 below the partition's own cut at 12 beats while the credits of the shed
 words return, so that cut stays as a second line for a buffer filled by
-on-chip words. A port whose bound is 4 beats or more keeps its lane for its
-next cell, since it then sends at the lane's full rate. Three ports at line
-rate that send spill packets at the same time exceed the two lanes, and
-only then are spill packets cut while ``spill_ready`` is high. Each cut or shed packet counts in
+on-chip words and for a source faster than line rate, which the bound does
+not cover. Spill packets are cut while ``spill_ready`` is high only by
+traffic beyond the spill port's capacity (interface, spill port). Each cut or shed packet counts in
 ``SPILL_TRUNCATIONS``, and a packet that the partition has already cut
 counts there once.
 
@@ -760,8 +767,9 @@ The rules that the design relies on are checked every cycle in simulation:
      - ``qbm_ingress_port``
    * - A half starts on a lane only when the lane has a free half.
      - ``qbm_ingress``
-   * - A lane takes words only from its owner, a port owns at most one
-       lane, and it changes lanes only once its earlier halves are taken.
+   * - A lane takes words from one port a cycle, its owner or the old owner
+       with its last word after a handover, a port owns at most one lane,
+       and it changes lanes only once its earlier halves have left theirs.
      - ``qbm_ingress``, ``qbm_ingress_port``
    * - A port never holds two spare ids, and a word that holds an id is
        never dropped or cut.

@@ -28,9 +28,9 @@ commit c7f56df. The top's RTL has changed since for three faults, the spill
 path's flow control, the APB handshakes across the resets and the spill
 cuts within the spill port's capacity (doc/design_review.rst, M6 to M8),
 and the partition's has not (doc/specification.rst, RTL freeze). The bench
-figures are those of bench-23 and bench-24 on the current RTL, and the mutant figures
-those of mutants-27 on the current RTL and bench, except where a row
-names an earlier run. The partition's layout figures come from route-port-13, a third
+figures are those of bench-25 on the current RTL, and the mutant figures
+those of mutants-27, on the RTL and bench before the spill lane mend of
+bench-25, except where a row names another run. The partition's layout figures come from route-port-13, a third
 round of its post-route ECO on the layout of route-port-12, and its whole
 sign-off run signoff-port-9, whose bench runs through the current top RTL. runs/signoff.csv is written by `signoff run --record`, which
 later runs compare with.
@@ -45,9 +45,9 @@ later runs compare with.
 | `cells_per_cycle` | at least 1.0 | 0.9998 in the 4,096-cycle window | bench-14 |
 | `port_gbps` | at least 100 | 133.14 | bench-14 |
 | line rate, paced sources, 72 to 9,216 bytes | ready never falls | never falls | bench-10, line_rate and line_rate_long |
-| ready while the spill port stalls or is oversubscribed | ready never falls | never falls: `spill_ready` low for 2,500 clk_core cycles at `SPILL_LOW` 0xD0, 0xFF and 0x00, and about 400 Gb/s offered to the spill port | bench-21, line_rate and spill |
-| spill within the spill port's capacity | spilled whole | all eight ports at line rate with at most two inside spill packets at a time, at `SPILL_LOW` 0xD0 and 0xFF: 306 and 327 spill packets, every one whole; one and two ports of 72-byte packets at the default: every packet whole | bench-23, line_rate |
-| spill beyond the capacity, `spill_ready` high | cut only while three or more ports send spill packets | eight ports at line rate with two spilling queues of ten (about 155 Gb/s): 16 of 212 and 17 of 200 cut, each while three or more ports were inside spill packets; one spilling queue of ten: 1 of 106 cut, with four | bench-23, line_rate |
+| ready while the spill port stalls or is oversubscribed | ready never falls | never falls: `spill_ready` low for 2,500 clk_core cycles at `SPILL_LOW` 0xD0, 0xFF and 0x00, and about 400 Gb/s offered to the spill port | bench-25, line_rate and spill |
+| spill within the spill port's capacity (an even share of the lanes leaves the packet's port under 2 halves waiting) | spilled whole | the nine even-share cases of `spill`: every packet within the capacity whole, the first case's three 1,518-byte packets included; eight ports at line rate, seed 1, at `SPILL_LOW` 0xD0 and 0xFF: no packet cut within the capacity; at seeds 2 to 5, outside the listed runs: 5 packets of 72 to 88 bytes cut after 16 bytes within the capacity (even shares of 1.30 to 1.64 halves) | bench-25, spill and line_rate |
+| spill beyond the capacity, `spill_ready` high | cut only beyond the capacity | eight ports at line rate with two spilling queues of ten (about 155 Gb/s), seed 1: 2 of 191 cut at 0xD0 and 7 of 190 at 0xFF, every one where the even share left its port 4.0 halves waiting or more; one spilling queue of ten: none of 106 cut | bench-25, line_rate |
 | first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-14 |
 | partition cells | 21,000 planned, 63,000 size bar | 31,201 synthesized; 35,953 routed | synth-port-2, route-port-13 |
 | top cells | 19,000 planned, 57,000 size bar | 180,874 synthesized; 238,687 placed on the committed flow; 245,988 routed on the 40 um channels (route-top-11, the placement before groute-top-18) | synth-top-11, place-top-37, route-top-11 |
@@ -64,8 +64,9 @@ later runs compare with.
 ## What is closed and what is open
 
 Closed: the RTL of every unit at full size, with the spill path's flow
-control, the APB handshakes across the resets and the spill cuts mended
-(M6 to M8), the
+control and the APB handshakes across the resets mended (M6, M7) and the
+spill cuts within the capacity mended in every listed run (M8 stays open
+for the pattern below), the
 specification and interface
 document, the reference model and the self-checking testbench, the model
 checks of the link pipeline and the epoch rule (`make model`), mutants above
@@ -108,42 +109,59 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   as one-hot, which synthesis no longer does, and why the estimator's
   `pop_count`, the ports' word aside and the link's `at_sop` have no
   partner was not found.
+- Spill packets within the spill port's capacity are still cut in one
+  pattern (doc/design_review.rst, M8, open). At seeds 2 to 5 of
+  `line_rate`, outside the listed runs, 5 packets of 72 to 88 bytes were
+  cut after 16 bytes where an even share of the lanes left their port 1.30
+  to 1.64 halves waiting (bench-25; 30 such cuts on the RTL before). The
+  packet's first word waits for a lane while the port's on-chip words fill
+  the 12-word buffer behind it, and with four or five ports waiting the
+  lane comes after two cells of other ports.
+- `spill_share` (unlisted) fails: the bench's even share differs from the
+  figures given for 5 of its 8 directed cases, by 0.17 to 0.33 halves,
+  because those figures do not state the phase of the source's beats.
+  `spill` runs the same cases and reports the differences without failing
+  (bench-25).
+- The bound that the top keeps on a port's buffer counts a source at line
+  rate. A source that sends beats back to back, or packets shorter than 72
+  bytes at line rate, can fill the buffer up to 11 beats beyond it, and
+  the partition's own cut at 12 beats then stands in for spill beats. No
+  run sends on-chip packets back to back behind a spill word that waits
+  while the spill port stalls, where `portP_ready` could then fall.
 - Weaknesses of the tests, found by reasoning and by the testbench's own
-  altered copies. Top mutant 104 (`lane_wanted` inverted, so an owner
-  keeps its lane while another port waits) survived mutants-26. It now
-  fails the lane handover rounds of `spill` in three of their four rounds
-  (bench-24), and mutants-27 counts it caught. Those rounds
-  check only the first handover, from two owners that never waited to one
-  waiting port, with one seed and fixed start times. They do not check
-  that an owner keeps its lane while no other port waits, or while its
-  buffer bound is 4 beats or more. The owners' bound is taken to stay at
-  one beat because they send at the rate that one lane carries, and it is
-  not seen at the pins. The spill phases of
-  `line_rate` run one seed and one stimulus each, at about 58% of the
-  lanes, and allow a `spill_low` drop where a bound on the open packets
-  taken at the pins reaches `open_limit`, which is generous; a backlog of
-  16 cells with fewer packets open is judged unreachable there, not
-  proved. The check that every cut at 155 Gb/s had three or more ports
-  inside spill packets is a necessary condition only: 137 of 195 and 128
-  of 183 whole packets also had three or more during their own time, so
-  a needless cut would often pass; the two-at-a-time phase fails on the
-  RTL before M8 by only 2 and 5 cuts; no discard occurred in the final
-  run, and the 77 Gb/s window runs at 0xD0 alone. The late-packet round of `spill` covers one port and one timing.
-  The bound that the top keeps on each port's buffer was checked against
-  the partition's own level, and its rebuilt credit against the
-  partition's, only in a probe build outside the repository, over all 14
-  runs. The `pclk` stop in `reset_min` catches a bridge that
-  serves a request without first seeing the two toggles equal in 5 of its
-  12 trials, since a restart 500 ns after the release comes after the stale
-  answer is done, and the first read in the window ended with the error
-  response in all 12, so the branch that takes a value there never ran. No
-  run checks a one-word spill packet whose word waits aside. The phase that cuts a spill
-  packet at every buffer entry is tuned to the present link and lane
-  timing. Several of the new checks were never seen to fail, among them
-  the packets out of the full buffers in `port_gbps` and the counter checks
-  of the new `spill` phases (runs/bench-22.rst). An `rst_apb_n` asserted
-  right at a `pclk` edge can leave the settings snapshot with a mix of old
-  and reset bits for one sweep.
+  altered copies. The even share model is fluid: it cannot see cells,
+  lane handovers or the words held at the top, it judges each packet from
+  its start beat to its end beat, and at 0xD0 a port's packets that the
+  bench cannot place count as spill traffic, which can let a cut pass. A
+  lane rate set too low in the model (0.3 halves a cycle) still passes
+  `spill`, since every loss then looks beyond the capacity; only the
+  figure check of `spill_share` catches it. The directed cases use ports
+  3 to 5 and queues 4, 13 and 20 only, and the `line_rate` windows are
+  6,000 cycles. Top mutant 104 (`lane_wanted` inverted) survived
+  mutants-26; it fails the lane handover rounds of `spill` in three of
+  their four rounds (bench-24), and mutants-27 counts it caught. Those
+  rounds check only the first handover, from two owners that never waited
+  to one waiting port, with one seed and fixed start times, and they do
+  not check that an owner keeps its lane while no other port waits. The
+  spill phases of `line_rate` allow a `spill_low` drop where a bound on
+  the open packets taken at the pins reaches `open_limit`, which is
+  generous; a backlog of 16 cells with fewer packets open is judged
+  unreachable there, not proved. The late-packet round of `spill` covers
+  one port and one timing. The bound that the top keeps on each port's
+  buffer was checked against the partition's own level only in probe
+  builds outside the repository. The `pclk` stop in `reset_min` catches a
+  bridge that serves a request without first seeing the two toggles equal
+  in 5 of its 12 trials, since a restart 500 ns after the release comes
+  after the stale answer is done, and the first read in the window ended
+  with the error response in all 12, so the branch that takes a value
+  there never ran. No run checks a one-word spill packet whose word waits
+  aside. The phase that cuts a spill packet at every buffer entry is tuned
+  to the present link and lane timing. Several of the new checks were
+  never seen to fail, among them the packets out of the full buffers in
+  `port_gbps` and the counter checks of the new `spill` phases
+  (runs/bench-22.rst). An `rst_apb_n` asserted right at a `pclk` edge can
+  leave the settings snapshot with a mix of old and reset bits for one
+  sweep.
 - The top is 180,874 cells against its size bar of 57,000, mostly flops
   with their inverters and the write slots beside the banks
   (doc/specification.rst, cell counts).
@@ -177,7 +195,7 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
 - The top's placed goal holds on the committed flow at 3 threads
   (place-top-37), the only count it ran at; the earlier flow met it at 4
   threads (place-top-24) and not at 6. The unlisted runs `line_rate_long`
-  and `spill_stall` pass on the current RTL (bench-24, at -O0).
+  and `spill_stall` pass on the current RTL (bench-25, at -O0).
 
 ## Tools
 
