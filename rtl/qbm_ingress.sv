@@ -368,8 +368,6 @@ module qbm_ingress
   logic [1:0]                 lane_closing;
   logic [1:0]                 lane_closing_start;
   logic [1:0]                 lane_release;
-  logic [1:0][3:0]            owner_urgency;
-  logic [1:0][3:0]            asker_urgency;
   logic [1:0]                 lane_handed;
   logic                       lane_next;
 
@@ -384,19 +382,39 @@ module qbm_ingress
     end
   end
 
-  // find the most urgent asker and each owner's urgency
+  // Rank the askers by urgency through pairwise compares, which keeps the
+  // pick shallow: an asker is ranked first when no other asker on the lane
+  // is more urgent, and an owner is outranked when some asker is at least as
+  // urgent.
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] at_least;
+  logic [1:0][NUM_PORTS-1:0]           ranked;
+  logic [1:0]                          outranked;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        at_least[p][q] = lane_urgency[p] >= lane_urgency[q];
+      end
+    end
+    for (int h = 0; h < 2; h++) begin
+      outranked[h] = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        ranked[h][p] = lane_askers[h][p];
+        for (int q = 0; q < NUM_PORTS; q++) begin
+          ranked[h][p] = ranked[h][p] & (~lane_askers[h][q] | at_least[p][q]);
+          outranked[h] = outranked[h] | (lane_askers[h][p] & lane_owner[h][q] & at_least[p][q]);
+        end
+      end
+    end
+  end
+
+  // find the closing owners
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      asker_urgency[h] = '0;
-      owner_urgency[h] = '0;
+      lane_closing[h]       = 1'b0;
       lane_closing_start[h] = 1'b0;
-      lane_closing[h] = 1'b0;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if (lane_askers[h][p] && lane_urgency[p] > asker_urgency[h]) begin
-          asker_urgency[h] = lane_urgency[p];
-        end
-        owner_urgency[h] = owner_urgency[h] | (lane_owner[h][p] ? lane_urgency[p] : 4'd0);
-        lane_closing[h] = lane_closing[h] | (lane_owner[h][p] & lane_close[p]);
+        lane_closing[h]       = lane_closing[h] | (lane_owner[h][p] & lane_close[p]);
         lane_closing_start[h] = lane_closing_start[h] | (lane_owner[h][p] & lane_close_start[p]);
       end
     end
@@ -404,28 +422,29 @@ module qbm_ingress
 
   // Hand a closing lane over to a port that is at least as urgent, so that
   // the port with the most words waiting gets the next cell. A closing owner
-  // that yields but loses the one pick of the cycle to the other lane
-  // releases its lane after its last word instead.
+  // that yields but loses the one pick of the cycle to the other lane gives
+  // its lane up after its last word instead.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      lane_yield[h] = lane_busy[h] & lane_closing[h] & lane_asked[h] & (asker_urgency[h] >= owner_urgency[h]);
+      lane_yield[h] = lane_busy[h] & lane_closing[h] & outranked[h];
       lane_open[h]  = ~lane_busy[h] | lane_release[h] | lane_yield[h];
     end
   end
 
   assign lane_next      = ~(lane_open[0] & lane_asked[0]);
-  assign lane_handed[0] = lane_yield[0] & lane_asked[0];
-  assign lane_handed[1] = lane_yield[1] & lane_asked[1] & lane_next;
+  assign lane_handed[0] = lane_yield[0];
+  assign lane_handed[1] = lane_yield[1] & lane_next;
 
-  logic [NUM_PORTS-1:0] lane_candidates;
+  // pick for both lanes, then take the one for the lane chosen
+  logic [1:0][NUM_PORTS-1:0] lane_choice;
 
   always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      lane_candidates[p] = lane_askers[lane_next][p] & (lane_urgency[p] == asker_urgency[lane_next]);
+    for (int h = 0; h < 2; h++) begin
+      lane_choice[h] = (lane_open[h] & lane_asked[h]) ? pick_port(ranked[h], lane_pointer) : '0;
     end
   end
 
-  assign lane_pick = (lane_open[lane_next] & lane_asked[lane_next]) ? pick_port(lane_candidates, lane_pointer) : '0;
+  assign lane_pick = lane_choice[lane_next];
 
   // tell the owners whether another port waits for their lane
   always_ff @(posedge clk) begin
@@ -503,7 +522,7 @@ module qbm_ingress
       lane_grant      <= lane_pick;
       lane_grant_lane <= lane_next;
       for (int h = 0; h < 2; h++) begin
-        if (lane_release[h]) begin
+        if (lane_release[h] || (lane_yield[h] && !lane_handed[h])) begin
           lane_busy[h] <= 1'b0;
         end
       end

@@ -328,10 +328,15 @@ module qbm_ingress_port
   logic   aside_send;
   logic   keep_lane;
 
-  // A new owner sends in its grant cycle against the lane's own count.
+  // A new owner sends in its grant cycle against the lane's own count. An
+  // owner that had to yield its lane at its last word holds its next word.
+  logic lane_lost;
+  logic own_now;
+
+  assign own_now    = own_valid & ~lane_lost;
   assign send_lane  = lane_grant ? lane_grant_lane : own_lane;
   assign half_room  = lane_grant ? lane_room[lane_grant_lane] != '0 : free_seen[own_lane] > starts_pending;
-  assign aside_send = aside_valid & (own_valid | lane_grant) & (~aside_half_start | half_room);
+  assign aside_send = aside_valid & (own_now | lane_grant) & (~aside_half_start | half_room);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -401,9 +406,9 @@ module qbm_ingress_port
 
   // Announce a cell's end a cycle ahead, when the next word sent is certain
   // to be the cell's last, so the top can hand the lane over with no gap.
-  // Keep the lane for the next spill cell unless the top yields it to
-  // another port, or, without the announcement, unless another port waits
-  // for it.
+  // Keep the lane for the next spill cell after an announcement, unless the
+  // top's yield shows a cycle later, and without one while no other port
+  // waits for it.
   logic close_now;
   logic next_valid;
   logic next_last;
@@ -414,21 +419,22 @@ module qbm_ingress_port
   assign next_last   = spill_take ? front.last : aside.last;
   assign next_start  = spill_take ? front.half_start : aside_half_start;
   assign next_room   = lane_room[send_lane] > 2'(recent_starts[0]) + 2'(aside_send & aside_half_start);
-  assign close_now   = (own_valid | lane_grant) & ~(aside_send & aside.last) & next_valid & next_last
+  assign close_now   = (own_now | lane_grant) & ~(aside_send & aside.last) & next_valid & next_last
                      & (~next_start | next_room);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_close       <= 1'b0;
       lane_close_start <= 1'b0;
+      lane_lost        <= 1'b0;
     end else begin
       lane_close       <= close_now;
       lane_close_start <= close_now & next_start;
+      lane_lost        <= lane_close & lane_yield[own_lane];
     end
   end
 
-  assign keep_lane = aside_send & aside.last & spill_take
-                   & (lane_close ? ~lane_yield[send_lane] : ~lane_wanted[send_lane]);
+  assign keep_lane = aside_send & aside.last & spill_take & (lane_close | ~lane_wanted[send_lane]);
 
   assign pop        = issue_now | cut_head | spill_take | spill_shed | drop_head;
   assign new_cell   = (issue_now & front.first) | cut_now;
@@ -691,11 +697,11 @@ module qbm_ingress_port
       lane_req    <= 1'b0;
       lane_ok     <= '0;
     end else begin
-      own_valid   <= (own_valid | lane_grant) & ~(aside_send & aside.last & ~keep_lane);
+      own_valid   <= (own_now | lane_grant) & ~(aside_send & aside.last & ~keep_lane);
       own_lane    <= send_lane;
       last_lane   <= last_lane_next;
       outstanding <= outstanding_next;
-      lane_req    <= aside_valid & aside.first & ~own_valid & ~lane_grant;
+      lane_req    <= aside_valid & aside.first & ~own_now & ~lane_grant;
       lane_ok[0]  <= (outstanding_next == '0) | ~last_lane_next;
       lane_ok[1]  <= (outstanding_next == '0) | last_lane_next;
     end
@@ -1001,9 +1007,10 @@ module qbm_ingress_port
       assert ((freed & ~busy) == '0);
       assert (!issue_now || (target_bank & (target_bank - 1'b1)) == '0);
       assert (!(spare_load && spare_valid && !spare_take));
-      assert (!(aside_valid && !aside.first && !own_valid));
+      assert (!(aside_valid && !aside.first && !own_now));
       assert (!(spill_cut && !aside_valid));
-      assert (!(lane_grant && own_valid));
+      assert (!(lane_grant && own_now));
+      assert (!(lane_grant && lane_lost));
       assert (!lane_close || (aside_send && aside.last));
       assert (!(lane_grant && outstanding != '0 && lane_grant_lane != last_lane));
       if (link_gnt) begin
