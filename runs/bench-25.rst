@@ -69,7 +69,12 @@ Results
      - never
 
 The 12 listed runs pass on f5c987f, and so do ``spill_stall`` and
-``line_rate_long``. The five packets still cut within the capacity at
+``line_rate_long``. Commit d758d9e restructures the lane grant for timing
+(pairwise urgency compares, a pick for each lane in parallel, and the
+owner's yield registered in the port) and gives the same figures: the
+same runs pass, no directed case loses a packet within the capacity, and
+``line_rate`` at seeds 1 to 5 cuts 0, 1, 0, 3 and 1 packets within the
+capacity. The five packets still cut within the capacity at
 seeds 2, 4 and 5 are all of 72 to 88 bytes and are cut after 16 bytes
 (even shares of 1.30 to 1.64 halves). Their first word waits for a lane
 while the port's on-chip words fill the 12-word buffer behind it, and with

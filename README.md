@@ -50,10 +50,10 @@ later runs compare with.
 | spill beyond the capacity, `spill_ready` high | cut only beyond the capacity | eight ports at line rate with two spilling queues of ten (about 155 Gb/s), seed 1: 2 of 191 cut at 0xD0 and 7 of 190 at 0xFF, every one where the even share left its port 4.0 halves waiting or more; one spilling queue of ten: none of 106 cut | bench-25, line_rate |
 | first beat after a dequeue request | at most 8 clk_core cycles | 8 | bench-14 |
 | partition cells | 21,000 planned, 63,000 size bar | 31,201 synthesized; 35,953 routed | synth-port-2, route-port-13 |
-| top cells | 19,000 planned, 57,000 size bar | 180,874 synthesized; 238,687 placed on the committed flow; 245,988 routed on the 40 um channels (route-top-11, the placement before groute-top-18) | synth-top-11, place-top-37, route-top-11 |
+| top cells | 19,000 planned, 57,000 size bar | 180,874 synthesized (synth-top-11, the RTL before the spill lane mend); 239,575 placed on the current RTL (place-top-39); 245,988 routed on the 40 um channels (route-top-11, the placement before groute-top-18) | synth-top-11, place-top-39, route-top-11 |
 | partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +4.5 ps placed; with the trees of cts-port-10, -45.1 ps routed before the ECO, -8.6 ps after its first round, -0.4 ps after its second and +4.8 ps after its third (sign-off +4.7 ps) | route-port-6, route-port-10, route-port-11, route-port-13, signoff-port-9 |
 | partition utilization | 58% | 56.2% routed (final stage); 58.3% on route-port-4 by `make targets-port` | route-port-13, route-port-4 |
-| top setup at placement, SS | within 5% of 889 ps (-44.4 ps) | -27.3 ps on the committed flow at 3 threads, and -39.7 ps after global route (groute-top-18); -88.1 ps before the clock generator and the scan pins were placed for their ends (place-top-34) | place-top-37, groute-top-18, place-top-34 |
+| top setup at placement, SS | within 5% of 889 ps (-44.4 ps) | -18.2 ps on the current RTL and the committed flow at 3 threads; -409.8 ps on the first RTL of the spill lane mend, whose lane grant was too deep (place-top-38); -27.3 ps and -39.7 ps after global route on the RTL before that mend (place-top-37, groute-top-18) | place-top-39, place-top-38, place-top-37, groute-top-18 |
 | channels between partitions | at most 10 um | 9.984 um, on the M4 track grid | place-top-18 |
 | SLVT share | at most 35% of cells | top 13.4% on its routed database (19.5% placed); the partition uses none | route-top-8 (`make targets-top`), checks-1, route-port-4 |
 | scan shift through every chain | no bit wrong | 0 wrong: 5 partition chains on the routed netlist, 72 top chains at placement | checks-3, checks-1 |
@@ -74,7 +74,7 @@ their bars at both levels, the constraints of both levels and both modes
 (the multicycle on `scan_en` and `test_mode` is held by testbench
 assertions), synthesis of both levels with clock gates, both levels through
 placement with scan chains, the top's setup goal at placement
-(place-top-37, at 3 threads), the partition through detailed routing to GDS
+(place-top-39, at 3 threads), the partition through detailed routing to GDS
 and timing views and its whole sign-off (SIGNOFF PASS on route-port-13,
 signoff-port-9, after a third round of the post-route ECO), and the
 project's four-state, scan shift and target scripts. `NUM_BANKS` is set to 12 (doc/specification.rst, bank count).
@@ -193,7 +193,7 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   `SPILL_DELAY` above its floor) and the `packet_dead` release of
   `qbm_ingress_port.sv` (coverage-top-4).
 - The top's placed goal holds on the committed flow at 3 threads
-  (place-top-37), the only count it ran at; the earlier flow met it at 4
+  (place-top-39 on the current RTL, place-top-37 before), the only count it ran at; the earlier flow met it at 4
   threads (place-top-24) and not at 6. The unlisted runs `line_rate_long`
   and `spill_stall` pass on the current RTL (bench-25, at -O0).
 
