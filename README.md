@@ -19,6 +19,10 @@ what is seen at the pins and registers is in doc/interface.rst.
 
 *quillwort_bm after six detailed-route iterations, before fill (run route-top-11, not clean: 41,689 violations), 413.10 x 570.00 um, on the placement before groute-top-18.*
 
+![quillwort_bm after global route on the current RTL](doc/images/quillwort_bm_groute_19.png)
+
+*quillwort_bm after global route on the current RTL, with the partition's early views (run groute-top-19, no overflow, not detailed-routed).*
+
 ## Targets and results
 
 The partition is signed off (SIGNOFF PASS, signoff-port-9) and the top is
@@ -53,7 +57,7 @@ later runs compare with.
 | top cells | 19,000 planned, 57,000 size bar | 180,874 synthesized (synth-top-11, the RTL before the spill lane mend); 239,575 placed on the current RTL (place-top-39); 245,988 routed on the 40 um channels (route-top-11, the placement before groute-top-18) | synth-top-11, place-top-39, route-top-11 |
 | partition setup, SS | within 5% of 889 ps at placement; met at sign-off | +4.5 ps placed; with the trees of cts-port-10, -45.1 ps routed before the ECO, -8.6 ps after its first round, -0.4 ps after its second and +4.8 ps after its third (sign-off +4.7 ps) | route-port-6, route-port-10, route-port-11, route-port-13, signoff-port-9 |
 | partition utilization | 58% | 56.2% routed (final stage); 58.3% on route-port-4 by `make targets-port` | route-port-13, route-port-4 |
-| top setup at placement, SS | within 5% of 889 ps (-44.4 ps) | -18.2 ps on the current RTL and the committed flow at 3 threads; -409.8 ps on the first RTL of the spill lane mend, whose lane grant was too deep (place-top-38); -27.3 ps and -39.7 ps after global route on the RTL before that mend (place-top-37, groute-top-18) | place-top-39, place-top-38, place-top-37, groute-top-18 |
+| top setup at placement, SS | within 5% of 889 ps (-44.4 ps) | -18.2 ps on the current RTL and the committed flow at 3 threads; -409.8 ps on the first RTL of the spill lane mend, whose lane grant was too deep (place-top-38); -62.6 ps after global route on the current RTL with the partition's early views (groute-top-19); -27.3 ps and -39.7 ps after global route on the RTL before that mend (place-top-37, groute-top-18) | place-top-39, place-top-38, groute-top-19, place-top-37, groute-top-18 |
 | channels between partitions | at most 10 um | 9.984 um, on the M4 track grid | place-top-18 |
 | SLVT share | at most 35% of cells | top 13.4% on its routed database (19.5% placed); the partition uses none | route-top-8 (`make targets-top`), checks-1, route-port-4 |
 | scan shift through every chain | no bit wrong | 0 wrong: 5 partition chains on the routed netlist, 72 top chains at placement | checks-3, checks-1 |
@@ -81,22 +85,23 @@ project's four-state, scan shift and target scripts. `NUM_BANKS` is set to 12 (d
 
 Open, each listed in signoff/pending or in doc/design_review.rst:
 
-- The top's layout. No layout of the top is clean, and the top has no
-  sign-off run on the current RTL. On 40 um bank channels, with the west
-  strip kept from global placement, global route ends with no overflow
-  (groute-top-16), and six detailed-route iterations of that database
-  left 41,689 violations, most of them on M3 and M4 in the middle of the
-  west bank channel, with -222.3 ps setup at SS and -64.0 ps hold at FF on
-  that layout (route-top-11; route-top-9, on 30 um channels and the RTL
-  before M8, left 156,962 after two). The committed flow also places the
-  clock generator at mid-height, moves the north and south clock groups
-  to their registers before buffering and puts the scan pins beside the
-  spine, which took setup at SS after global route from -177.3 to
-  -39.7 ps with no overflow and hold at SS to -10.7 ps (groute-top-18),
-  but that database was not routed. The router needs about 2.5 hours at
-  12 threads and the machine to itself, and the middle of the west
-  channel needs fewer cells or more room before it can end clean. Hold
-  repair takes 22,850 buffers on the committed flow.
+- The top's layout. The new layout of the current RTL is not finished:
+  it reached global route and stopped there. On the committed flow at 3
+  threads, placement ends at -18.2 ps setup at SS (place-top-39), and the
+  tree, repair and global route stages, run on the partition's early
+  views because its routed views were being rebuilt, end with no overflow
+  at -62.6 ps setup and -13.1 ps hold at SS, estimates for the
+  partition's side (groute-top-19). No detailed route, layout check or
+  sign-off run has been made on the current RTL. The last top layout
+  taken through detailed routing is route-top-11 (commit 30e846f, the RTL
+  before the spill lane mend), which is not clean: six router iterations
+  on 40 um bank channels left 41,689 violations, most of them on M3 and M4
+  in the middle of the west bank channel, with -222.3 ps setup at SS and
+  -64.0 ps hold at FF. The last whole sign-off run of the top,
+  signoff-top-1, was on route-top-8 at the RTL of c7f56df. The router
+  needs about 2.5 hours at 12 threads and the machine to itself, and the
+  middle of the west channel needs fewer cells or more room before it can
+  end clean. Hold repair takes 23,101 buffers on the current RTL.
 - Sign-off's layout checks on route-top-9 (signoff-top-2, not
   a whole run) pass structure, placement, equivalence, power, the grid and
   the corners, and fail LVS on the router's 3,057 shorts, slack, electrical
