@@ -43,7 +43,7 @@ later runs compare with.
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels | partition, whole run on route-port-13: SIGNOFF PASS, 26 checks pass (setup +4.7 ps, hold +7.5 ps, gatesim 24 of 24); top, layout checks on route-top-9 (the RTL before M8, not a whole run; the current RTL has no sign-off run): structure, placement, equiv, power, grid and corners pass, LVS (the router's shorts), slack, electrical, crossings and the RTL match fail | signoff-port-9, signoff-top-2 |
 | bench runs | 12 of 12 pass, under 40 s | 12 of 12 pass on the current RTL (bench-25 at -O0, and sign-off's bench check, 17 of 17 items, whose build and runs took 4,166 s beside the partition's ECO), not timed on `make sim`'s build since the mend; before it, 35.1 s together on `make sim`'s optimised build (`line_rate` 9.5 s) beside a CI run, on the bench before the lane handover rounds; with them, 40.3 and 42.8 s at a load average of 12 to 14, where the bench before them took 40.9 s; not timed again at a light load | bench-25, bench-23, bench-24 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 100% on the current RTL and bench (survivor 24, proved equivalent); 96.7%, 95% with the bench before bench-24 (survivors 24 and 104) | mutants-27, mutants-26 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | the check passes on the current RTL and bench, with survivors 24 and 99 (control); 96.7%, 100% on the current RTL and bench (survivor 24, proved equivalent); 96.7%, 95% with the bench before bench-24 (survivors 24 and 104) | mutants-27, mutants-26 |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 93.3%, 95% | mutants-23 (93.3%, 90% in signoff-port-9 on the bench before) |
 | RTL coverage, lines and branches | 90% | top 99.85%, 99.45% and partition 99.57%, 98.89% | coverage-top-4, signoff-port-9 |
 | `cells_per_cycle` | at least 1.0 | 0.9998 in the 4,096-cycle window | bench-14 |
@@ -133,6 +133,13 @@ Open, each listed in signoff/pending or in doc/design_review.rst:
   the partition's own cut at 12 beats then stands in for spill beats. No
   run sends on-chip packets back to back behind a spill word that waits
   while the spill port stalls, where `portP_ready` could then fall.
+- Top control mutant 99 (the closing owner's announcement stuck at 0 in
+  `lane_closing`, so no lane is handed over with no gap) survives the
+  current bench: sign-off's mutants check on the current RTL passes its
+  bars with survivors 24 (proved equivalent before) and 99. With the
+  handover gone the lanes lose a cycle or more at each change of owner,
+  which the even-share cases and `line_rate` at seed 1 do not turn into a
+  cut. No test for it was written yet.
 - Weaknesses of the tests, found by reasoning and by the testbench's own
   altered copies. The even share model is fluid: it cannot see cells,
   lane handovers or the words held at the top, it judges each packet from
